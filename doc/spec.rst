@@ -1,0 +1,562 @@
+===============================================
+Cluster timer: block implementation specification
+===============================================
+
+1. Function
+===========
+
+The cluster timer is the part of the Portlandite-TCT trigger ASIC that turns
+calibrated SiPM hits from one detector half into timed clusters. The half has
+256 scintillator pixels in a grid of 16 rows by 16 columns, and each pixel is
+read by a SiPM at both ends. Four input lanes take the hits, calibrate them
+and pair the two ends of each pixel in a hit bank. Cluster engines then start
+from seed pixels, follow the positron track from column to column, and fit a
+weighted mean time for each cluster. One 64-bit record per cluster leaves on
+the east edge.
+
+The block is one flat level, ``cluster_timer``, in IHP SG13G2. It has 16 SRAM
+macros and runs at 133 MHz on the core clock. Registers are reached through a
+32-bit AHB-Lite port on the fabric clock, and test access follows the 1500
+core-wrapper scheme described in *Basics of SOC Testing* (section "1500
+Wrapper") and in *Design-for-Testability Techniques for 3D ICs* (section
+"IEEE 1500 Test Wrapper").
+
+The number of cluster engines is the parameter ``NUM_ENGINES`` (1 to 3). Its
+value is fixed at the first synthesis, as the value whose cell count comes
+nearest the planned 32,000.
+
+1.1 Throughput
+--------------
+
+The four lanes together accept two hits per cycle, one hit every two cycles
+in each lane. A lane never drops ready because of a bank. Without contention
+an engine finishes an N-pixel cluster in at most 5N cycles of growth and a
+fit of at most 24 cycles. The fit of one cluster runs while the engine grows
+the next one.
+
+2. Pixel grid and lanes
+=======================
+
+Pixel (row r, column c) belongs to lane r mod 4. Its word address in the
+lane's banks and delay SRAM is w = 16 (r div 4) + c, and its two channels are
+2w (end 0, upstream SiPM) and 2w + 1 (end 1, downstream SiPM). The pixel
+identifier used in records is {r[3:0], c[3:0]}.
+
+The track direction d is +1 or -1 in the column (register CTRL). The three
+pixels that a track can reach next from (r, c) are (r-1, c+d), (r, c+d) and
+(r+1, c+d). They lie in three different lanes and are read in one cycle.
+Candidates outside the grid (row -1 or 16, column -1 or 16) are masked and
+never read.
+
+3. Record formats
+=================
+
+3.1 Hit
+-------
+
+Each lane takes a 40-bit hit on ``hitL_data`` with a valid/ready handshake.
+The fields are given in the following table.
+
+======= ========= ==========================================================
+Bits    Field     Meaning
+======= ========= ==========================================================
+6:0     channel   2w + end within the lane
+24:7    time      18-bit time stamp, modulo 2^18
+35:25   charge    11-bit charge
+39:36   flags     front-end flags, carried as their OR into pixel and cluster
+======= ========= ==========================================================
+
+3.2 Calibration word
+--------------------
+
+The calibration SRAM of a lane holds two sets of 128 words, one per channel.
+The address is {set, channel}. Each word has the fields below.
+
+======= ========= ==========================================================
+Bits    Field     Meaning
+======= ========= ==========================================================
+15:0    offset    signed time offset in time units
+31:16   gain      unsigned gain, 8 integer and 8 fraction bits (1.0 = 0x0100)
+======= ========= ==========================================================
+
+The calibrated time is (time + offset) mod 2^18. The calibrated charge is
+(charge x gain) >> 8, saturated at 4095, so it has 12 bits.
+
+3.3 Bank word
+-------------
+
+A bank word holds one pixel record. While only one end has arrived it holds
+that end. When the second end arrives, the lane merges it into the full
+record below. Which ends are present is kept in the lane's bitmaps (section
+4.3), never in the word.
+
+======= ========= ==========================================================
+Bits    Field     Meaning
+======= ========= ==========================================================
+17:0    time      one end: its calibrated time. Both ends: the mean time
+35:18   diff      both ends: (t1 - t0) mod 2^18 as a signed number, else 0
+48:36   charge    one end: its calibrated charge. Both ends: the sum
+50:49   bin       position bin, both ends only, else 0
+54:51   flags     OR of the flags of the ends present
+63:55   zero      written as 0
+======= ========= ==========================================================
+
+With t0 and t1 the calibrated times of end 0 and end 1, the mean time is
+(t0 + (diff >>> 1)) mod 2^18, where >>> is an arithmetic shift of the signed
+18-bit difference. The position bin compares diff with the register
+POS_THRESHOLD (T): bin 0 for diff < -T, bin 1 for -T <= diff < 0, bin 2 for
+0 <= diff < T and bin 3 for diff >= T.
+
+3.4 Delay word
+--------------
+
+The delay SRAM of a lane holds one word for each of its 64 pixels and four
+position bins, at address {w, bin}.
+
+======= ========= ==========================================================
+Bits    Field     Meaning
+======= ========= ==========================================================
+15:0    delay     unsigned position-dependent delay in time units
+31:16   weight    unsigned weight of the pixel in the fit
+======= ========= ==========================================================
+
+3.5 Cluster record
+------------------
+
+Each cluster leaves on ``clu_data`` with a valid/ready handshake, one record
+per cluster, in the order in which fits end.
+
+======= ========= ==========================================================
+Bits    Field     Meaning
+======= ========= ==========================================================
+17:0    time      fitted cluster time, modulo 2^18
+25:18   seed      pixel identifier {r, c} of the seed
+33:26   last      pixel identifier of the last pixel accepted
+38:34   size      number of pixels, 1 to 16
+55:39   charge    sum of the pixel charges (17 bits, never saturates)
+56      zero_wt   the weight sum was zero, and time is the seed's time
+57      capped    growth stopped because the cluster reached 16 pixels
+61:58   flags     OR of the flags of all pixels
+63:62   window    window number modulo 4 of the bank that was clustered
+======= ========= ==========================================================
+
+4. Lanes
+========
+
+4.1 Pipeline
+------------
+
+A lane accepts one hit every two cycles. ``hitL_ready`` is a register. After
+a transfer it is low for exactly one cycle, and it is high in every other
+cycle in which the lane is enabled (section 7.3). The pipeline has five
+stages from the input register to the bank write, as the following table
+shows.
+
+======= =====================================================================
+Stage   Work
+======= =====================================================================
+L1      input register. Bank choice (section 5.3). Calibration address
+        {active set, channel} to the macro
+L2      calibration word out of the macro, registered beside it. Bank read
+        address to the macro
+L3      bank word out of the macro, registered beside it. Time plus offset,
+        charge times gain
+L4      merge with the bank word or with a word still in flight, mean,
+        difference and position bin
+L5      bank write, bitmaps updated
+======= =====================================================================
+
+The bank is single-port. The read of one hit and the write of the previous
+hit fall three cycles apart, so reads and writes alternate. A second hit on
+the same bank word inside the read-to-write window takes the merged word by
+forwarding, never the stale bank word. Forwarding compares bank and word.
+
+4.2 Pairing rules
+-----------------
+
+The first end of a pixel in a window is written as it is. The second end is
+merged into the full record of section 3.3. An end that is already present
+in the bank being written (a repeated channel in one window) is dropped, the
+earlier hit is kept, and the counter REPEAT_COUNT steps.
+
+4.3 Bitmaps
+-----------
+
+Each lane keeps three 64-bit bitmaps for each bank: end 0 present, end 1
+present and seedable. A pixel is complete when both ends are present. It is
+seedable when it is complete and its charge (the sum) is at least
+SEED_THRESHOLD. The bitmaps of a bank are cleared when the bank becomes the
+write bank at a swap. Bank words themselves are never cleared, so only the
+bitmaps tell whether a word belongs to the current window.
+
+5. Event windows
+================
+
+5.1 Swap
+--------
+
+Each lane has bank A and bank B. In each window the lanes write one bank
+while the cluster engines read the other. The window timer counts core cycles
+from the last swap while CTRL.RUN is set. The banks swap in the first cycle in
+which either of the following holds:
+
+* the timer has reached WINDOW_LEN and the clustering side has finished its
+  bank (section 6.5), or
+* the timer has reached WINDOW_LIMIT. The dispatcher then stops, the engines
+  finish their current growth and fit, the seeds left are counted in
+  DROP_COUNT, and the swap follows once that is done.
+
+Until a swap, the lanes go on writing the current bank, so hit ready never
+depends on the clustering side. Each swap steps WINDOW_COUNT. The window
+number of a bank is WINDOW_COUNT at the time that its writing ended.
+
+5.2 Boundary time
+-----------------
+
+Tracks cross the boundary in the hits' own time base, not in the order in
+which hits arrive. At each swap the window control takes the boundary time
+T_b, one more than the latest calibrated time accepted by any lane (the
+latest by signed modular difference). A hit belongs to the old window when
+its calibrated time t satisfies signed(t - T_b) < 0.
+
+5.3 Grace period and bank choice
+--------------------------------
+
+For GRACE cycles after a swap both banks stay open to the lanes. In L1 each
+hit chooses its bank by these rules, in this order:
+
+1. if the new bank holds only the other end of its pixel, the new bank;
+2. if the old bank holds only the other end of its pixel, the old bank;
+3. during the grace period, the old bank if the hit belongs to the old
+   window, and otherwise the new bank;
+4. after the grace period, the new bank.
+
+The checks of rules 1 and 2 include the hits still in L2 to L5 with their
+bank, so that an end written a few cycles earlier counts. A hit that takes
+the new bank by rule 4 while the old bank holds only the other end of its
+pixel steps LOST_COUNT, because that pair is split.
+
+The clustering side starts on the old bank only when the grace period has
+ended and no lane still holds a hit for the old bank in L1 to L5. A hit that
+writes the old bank therefore never meets a read from a cluster engine.
+
+5.4 Calibration set swap
+------------------------
+
+AHB-Lite writes to the calibration SRAM go to the shadow set. Software writes
+COMMIT to make the shadow set active. COMMIT then reads as pending
+(STATUS.COMMIT_PENDING). The active set changes at the first window boundary
+at which a commit is pending and no lane is copying, or at once while
+CTRL.RUN is clear. At that change CAL_VALID is set.
+
+After the change each lane copies the new active set into the new shadow set
+in cycles in which its calibration SRAM is free, 128 reads and 128 writes.
+STATUS.COPY_BUSY is set while any lane is copying. AHB calibration writes
+and reads wait until every copy has ended. A commit written during a copy is
+held, and takes effect at the first boundary after all copies have ended, so
+a set is never made active half-copied. AHB reads of the calibration SRAM
+return the shadow set.
+
+6. Clustering
+=============
+
+6.1 Seeds
+---------
+
+The seed dispatcher looks for seeds in the bank being clustered. The search
+runs in two passes, each over the columns in direction d (column 0 first for
+d = +1, column 15 first for d = -1) and over the rows from 0 up within a
+column.
+
+* Pass 1: a pixel is a seed if it is seedable, unused, and none of its three
+  predecessors (r-1, c-d), (r, c-d), (r+1, c-d) is complete. Seeds are handed
+  to any idle engine, so several engines grow at once.
+* Pass 2 starts when pass 1 finds no seed. A pixel is a seed if it is
+  seedable and unused. A seed is handed out only when every engine is idle,
+  so one cluster grows at a time. This recovers a track whose first pixel is
+  below the threshold or outside the time window.
+
+The dispatcher sets the used bit of a seed when it claims it, and reads the
+seed's bank word in a cycle in which the lane's bank port is free, before it
+hands the seed to an engine.
+
+6.2 Growth step
+---------------
+
+Growth proceeds in steps of five cycles from the current pixel. The steps
+are listed in the following table.
+
+====== =====================================================================
+Cycle  Work
+====== =====================================================================
+G1     the three candidate addresses from the engine's registers through the
+       crossbar to the bank pins. The crossbar grants an engine all three
+       lanes or none
+G2     bank read, registered at the macro
+G3     read data through the crossbar into the engine's candidate registers
+G4     each candidate is accepted if it is in the grid, complete, unused and
+       within the time window of the current pixel
+G5     the next pixel is selected, its used bit is set, its delay word is
+       read, and the next candidate addresses are registered
+====== =====================================================================
+
+A candidate is within the time window when |signed(t_cand - t_cur)| <=
+TIME_WINDOW, with the difference taken modulo 2^18 as a signed 18-bit
+number. The next pixel is the accepted candidate with the smallest such
+difference, and the lowest row wins a tie. Its time becomes the current time.
+Growth ends when no candidate is accepted, or when the cluster holds 16
+pixels (the seed and 15 accepted pixels, with ``capped`` set).
+
+6.3 Claims between engines
+--------------------------
+
+The used bitmap is a test-and-set. Because the crossbar grants all three
+lanes at once, two engines are never in G1 in the same cycle, so they are
+never in G5 in the same cycle either. In G5 an engine masks its accepted
+candidates with the pixels that other engines and the dispatcher claimed in
+the previous cycle, which the used bits read in G4 did not yet show. A
+dispatcher claim that falls in the same cycle as an engine's claim of the
+same pixel is withdrawn, and the engine keeps the pixel. No used bit is ever
+set twice in one window.
+
+6.4 Fit
+-------
+
+For each pixel i of a cluster, with the seed first, the engine reads the
+delay word at {w_i, bin_i} of the pixel's lane. With dt_i the signed 18-bit
+value of (t_i - t_seed) mod 2^18, it accumulates the weight sum
+S_w = sum(weight_i) and S_wt = sum(weight_i x (dt_i - delay_i)). After the
+last step a radix-2 divider forms Q = S_wt / S_w, truncated toward zero, and
+the fitted time is (t_seed + Q) mod 2^18. The fit ends at most 24 cycles
+after the last growth step. When S_w is zero the fitted time is t_seed,
+``zero_wt`` is set and ZERO_WEIGHT_COUNT steps.
+
+6.5 End of clustering
+---------------------
+
+The clustering side has finished its bank when pass 2 finds no seed and no
+engine is growing. Fits still running and records in the output FIFO do not
+hold the swap, since they no longer read the bank.
+
+6.6 Output
+----------
+
+The engines' records go through a round-robin arbiter into a four-deep FIFO
+that drives ``clu_valid`` and ``clu_data``. An engine whose record is not
+taken waits before it starts a new fit, so no record is lost. CLUSTER_COUNT
+steps for each record that leaves the block.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The clocks are listed in the following table. Every crossing between them is
+a two-flop synchronizer, or a word held stable under a synchronized
+four-phase request and acknowledge.
+
+=========== ======== ============ =============================================
+Clock       Period   Test mode    Reaches
+=========== ======== ============ =============================================
+clk_core    7.518 ns wrck         lanes, engines, crossbar, banks, MBIST
+hclk        20 ns    wrck         AHB-Lite slave and the bridge's fabric half
+wrck        50 ns    wrck         WIR, WBY, MBIST data register
+=========== ======== ============ =============================================
+
+7.2 Resets
+----------
+
+Each reset asserts asynchronously and is released through a reset
+synchronizer, which ``test_mode`` bypasses. The registers that drive SRAM
+pins take a reset that is synchronous at both edges, so that a reset arriving
+during a write cannot change the macro's inputs inside its hold window. A
+reset of one domain alone has the effect given in the following table.
+
+=========== ===================================================================
+Reset alone Effect
+=========== ===================================================================
+rst_core_n  all core state returns to reset, configuration and counters too.
+            Every hit ready and ``clu_valid`` are low. CAL_VALID is clear, so
+            hit ready stays low until the next commit. The bridge ends a
+            pending core-side transfer with ERROR, and answers core-side
+            accesses with ERROR until the core is out of reset. Software must
+            reload the calibration and delay SRAMs before that commit
+hresetn     the core's configuration and traffic are untouched. The bridge's
+            core half drops its handshake without executing the held word
+wrstn       the WIR returns to bypass. A running memory BIST is aborted, and
+            the datapath is cleared as after BIST (section 7.4)
+=========== ===================================================================
+
+7.3 Lane enable
+---------------
+
+A lane raises ``hitL_ready`` only when CTRL.RUN and CAL_VALID are set, no
+memory BIST is active, and the core is out of reset.
+
+7.4 Memory BIST
+---------------
+
+The WIR instruction MBIST puts the core in BIST mode. On entry every hit
+ready drops, the lanes finish the hits they hold, the dispatcher and the
+engines stop, ``clu_valid`` is held low, and AHB accesses to the SRAMs are
+answered with ERROR. Every memory enable is low for at least one cycle on
+each side of a change of ``A_BIST_EN``. A start bit in the MBIST data
+register then runs March C- on all 16 macros at once, at 133 MHz. Each
+macro's collar compares its read data locally and reports done and fail.
+
+On exit from BIST, or on an abort by ``wrstn``, the datapath is cleared as by
+a core reset except for configuration and counters: CAL_VALID is clear, and
+hit ready stays low until software has reloaded the SRAMs and committed a
+calibration set.
+
+The macros are numbered 4L + k in lane L, with k = 0 for bank A, 1 for bank
+B, 2 for the calibration SRAM and 3 for the delay SRAM.
+
+7.5 Scan
+--------
+
+In mode ``shift``, ``test_mode`` is 1 and ``wrck`` clocks every scan flop
+through the clock muxes. Eight chains run from ``scan_in`` to ``scan_out``.
+They are stitched by location after placement, balanced within 2%, and carry
+a lockup latch where a chain passes between the core and fabric trees. No
+chain ends on a synchronizer's first stage. The WIR, WBY and MBIST data
+register are on no chain.
+
+8. Memories
+===========
+
+All macros are the kit's single-port parts with the BIST port, behind a
+wrapper that ties ``A_DLY`` to 1 and the bit masks to all ones, and registers
+the read data beside the macro with no logic in between. They are listed in
+the following table.
+
+================================= ===== ====================== ===============
+Macro                             Count Use                    Size (um)
+================================= ===== ====================== ===============
+RM_IHPSG13_1P_64x64_c2_bm_bist    8     banks A and B per lane 784.48 x 64.36
+RM_IHPSG13_1P_256x32_c2_bm_bist   4     calibration, per lane  416.64 x 118.78
+RM_IHPSG13_1P_256x32_c2_bm_bist   4     delay, per lane        416.64 x 118.78
+================================= ===== ====================== ===============
+
+A functional read always wins an SRAM cycle over an AHB access, which waits.
+
+9. Units
+========
+
+The RTL has one module per file. The top, ``cluster_timer``, holds the clock
+muxes, the reset synchronizers and the wiring between the units below. All
+core units run on the muxed core clock and take ``rst_n`` (asynchronous
+assertion, synchronous release). ``datapath_clear`` is a one-cycle or longer
+synchronous clear of all datapath state, configuration and counters aside,
+raised by the BIST controller on exit or abort.
+
+9.1 Lane and window control
+---------------------------
+
+The signals between the lanes and the window control have the meanings
+given in the following table.
+
+================ ========= ====================================================
+Signal           From      Meaning
+================ ========= ====================================================
+enable           top       RUN and CAL_VALID set and no BIST hold
+write_bank       window    bank written by rule 4 (0 = A, 1 = B)
+grace            window    high during the grace period after a swap
+boundary_time    window    T_b of the last swap
+swap             window    one cycle. write_bank changes at the same edge,
+                           and the lanes clear the bitmaps of the bank that
+                           becomes the write bank
+cal_active_set   window    active calibration set
+cal_copy_start   window    one cycle, at the edge at which cal_active_set
+                           changes
+newest_time      lane      latest calibrated time accepted, valid when
+                           newest_valid is set (cleared by datapath_clear)
+old_bank_busy    lane      a hit for the bank that is not write_bank is in
+                           L1 to L5
+copy_busy        lane      the lane is copying the active set
+idle             lane      no hit in L1 to L5
+hit_accepted     lane      one cycle per transfer on the hit port
+repeat_end       lane      one cycle per repeated end dropped
+lost_pair        lane      one cycle per pair split by a swap
+================ ========= ====================================================
+
+9.2 Bank and delay ports
+------------------------
+
+Each lane serves the clustering side through one bank port and one delay
+port. ``cl_read`` and ``cl_addr`` presented in cycle n read the bank that is
+not ``write_bank`` at the edge ending cycle n, and ``cl_rdata`` holds the
+word from cycle n + 2 until the next read. ``complete`` and ``seedable`` are
+that bank's bitmaps by word. ``dly_read`` and ``dly_addr`` work the same way
+on the delay SRAM, with ``dly_rdata`` valid from cycle n + 2.
+
+The crossbar drives ``cl_read`` only when the clustering side owns the bank,
+which the window control guarantees by starting clustering after the grace
+period and after ``old_bank_busy`` has fallen in every lane.
+
+9.3 AHB SRAM port
+-----------------
+
+``sram_req`` to one lane is a level held with ``sram_write``,
+``sram_select`` (0 calibration, 1 delay), ``sram_addr`` (the channel for
+calibration, {w, bin} for delay) and ``sram_wdata`` until ``sram_ack``, a
+one-cycle pulse that also marks ``sram_rdata`` valid. The lane serves the
+request in a cycle in which the macro is free of functional accesses and, for
+calibration, when no copy is running. A calibration write goes to the shadow
+set and a calibration read comes from it.
+
+9.4 Clustering band
+-------------------
+
+The signals between the seed dispatcher, the crossbar, the engines and the
+output have the meanings given in the following table. Pixel vectors are
+indexed by 16 r + c.
+
+================ ============ =================================================
+Signal           From         Meaning
+================ ============ =================================================
+cl_start         window       one cycle, the bank is ready for clustering
+cl_stop          window       level, the window limit has been reached
+cl_done          dispatcher   level, the bank is finished (section 6.5) or,
+                              after cl_stop, the remaining seeds are counted;
+                              falls at the next cl_start
+cl_window        window       window number modulo 4 of the clustered bank
+seed_valid       dispatcher   a seed for that engine, with seed_pixel and
+                              seed_word, taken when seed_ready is high
+seed_ready       engine       the engine is idle and takes a seed
+busy             engine       the engine is growing a cluster
+claim_valid      engine       G5 claims claim_pixel
+used             dispatcher   used bitmap, updated at the edge after a claim
+prev_claim_*     dispatcher   the claims of the previous cycle, engines first,
+                              the dispatcher's in the last slot
+req              engine       G1 request, with req_lanes (the three lanes to
+                              reserve), req_read (lanes with a candidate in
+                              the grid) and req_addr (6 bits per lane)
+grant            crossbar     same cycle, all three lanes or none
+disp_req         dispatcher   a one-lane read for a seed word, granted last
+dly_read         engine       delay read at {w, bin} of lane dly_lane
+rec_valid        engine       a cluster record, taken when rec_ready is high
+seed_dropped     dispatcher   one cycle per seed dropped at the limit
+================ ============ =================================================
+
+9.5 Bridge and registers
+------------------------
+
+The AHB slave presents one transfer at a time to the bridge as a level
+``req`` with ``req_write``, ``req_addr`` and ``req_wdata``, held until the
+one-cycle ``done`` with ``error`` and ``rdata``. The bridge carries it into
+the core domain under a four-phase request and acknowledge. On the core side
+``reg_req`` is one cycle, and ``control_registers`` answers with the
+one-cycle ``reg_done`` with ``reg_error`` and ``reg_rdata``, at once for a
+register and after ``sram_ack`` for an SRAM word.
+
+9.6 Memory BIST
+---------------
+
+``bist_mode`` and ``bist_start`` are levels in the ``wrck`` domain and are
+synchronized by the controller. ``bist_hold`` quiesces the datapath from BIST
+entry until the clear after exit. ``bist_en`` drives ``A_BIST_EN`` of every
+macro. ``bist_cmd`` carries the March step from the controller to the 16
+collars, and each collar reports a sticky ``fail`` and a ``done``, which are
+stable once ``bist_running`` has fallen and which the test wrapper captures.
