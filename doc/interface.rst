@@ -91,7 +91,7 @@ Offset   Name               Type Reset    Fields
 0x00C    COMMIT             WO   0        [0] write 1 to commit the shadow set
 0x010    WINDOW_LEN         RW   1024     [15:0] cycles
 0x014    WINDOW_LIMIT       RW   4096     [15:0] cycles
-0x018    GRACE              RW   16       [7:0] cycles
+0x018    GRACE              RW   64       [7:0] cycles
 0x01C    TIME_WINDOW        RW   16       [15:0] time units
 0x020    SEED_THRESHOLD     RW   0        [12:0] pixel charge
 0x024    POS_THRESHOLD      RW   64       [15:0] time units

@@ -203,8 +203,10 @@ which either of the following holds:
 * the timer has reached WINDOW_LEN and the clustering side has finished its
   bank (section 6.5), or
 * the timer has reached WINDOW_LIMIT. The dispatcher then stops, the engines
-  finish their current growth and fit, the seeds left are counted in
-  DROP_COUNT, and the swap follows once that is done.
+  finish their current growth, the seeds left are counted in DROP_COUNT, and
+  the swap follows once that is done. Fits and records waiting for the
+  output do not hold the swap, so a receiver that holds ``clu_ready`` low
+  cannot stop the windows.
 
 Until a swap, the lanes go on writing the current bank, so hit ready never
 depends on the clustering side. Each swap steps WINDOW_COUNT. The window
@@ -214,27 +216,42 @@ number of a bank is WINDOW_COUNT at the time that its writing ended.
 -----------------
 
 Tracks cross the boundary in the hits' own time base, not in the order in
-which hits arrive. At each swap the window control takes the boundary time
-T_b, one more than the latest calibrated time accepted by any lane (the
-latest by signed modular difference). A hit belongs to the old window when
-its calibrated time t satisfies signed(t - T_b) < 0.
+which hits arrive. A lane takes the 32 hits of a track along one row over 64
+cycles, but their time stamps lie within the track's own duration. At each
+swap the window control takes the boundary time T_b = t_last + 16 x
+TIME_WINDOW + 1, where t_last is the latest calibrated time accepted by any
+lane since the last clear (the latest by signed modular difference). A track
+that started before the swap ends within 15 x TIME_WINDOW of its seed, so
+all its hits fall before T_b. A hit belongs to the old window when its
+calibrated time t satisfies signed(t - T_b) < 0. If no lane has accepted a
+hit since the last clear, T_b is 0.
 
 5.3 Grace period and bank choice
 --------------------------------
 
-For GRACE cycles after a swap both banks stay open to the lanes. In L1 each
-hit chooses its bank by these rules, in this order:
+The swap takes place at a clock edge. The grace period is the GRACE cycles
+that follow that edge, and both banks stay open to the lanes during it. A hit
+chooses its bank by these rules, in this order, with grace taken in the cycle
+in which the hit is in L1:
 
 1. if the new bank holds only the other end of its pixel, the new bank;
-2. if the old bank holds only the other end of its pixel, the old bank;
+2. during the grace period, if the old bank holds only the other end of its
+   pixel, the old bank;
 3. during the grace period, the old bank if the hit belongs to the old
    window, and otherwise the new bank;
-4. after the grace period, the new bank.
+4. otherwise the new bank.
 
 The checks of rules 1 and 2 include the hits still in L2 to L5 with their
-bank, so that an end written a few cycles earlier counts. A hit that takes
+bank, so that an end written a few cycles earlier counts. Rules 1, 2 and 4
+are decided in L1. A hit left to rule 3 holds no other end in either bank, so
+it is the first end of its pixel and needs no bank word. Its rule is
+therefore decided in L3, once its calibrated time is known. A hit that takes
 the new bank by rule 4 while the old bank holds only the other end of its
 pixel steps LOST_COUNT, because that pair is split.
+
+GRACE must cover the longest arrival spread of one track's hits in a lane.
+A track along one row sends 32 hits to one lane, which take 64 cycles, so
+GRACE resets to 64.
 
 The clustering side starts on the old bank only when the grace period has
 ended and no lane still holds a hit for the old bank in L1 to L5. A hit that
@@ -246,8 +263,9 @@ writes the old bank therefore never meets a read from a cluster engine.
 AHB-Lite writes to the calibration SRAM go to the shadow set. Software writes
 COMMIT to make the shadow set active. COMMIT then reads as pending
 (STATUS.COMMIT_PENDING). The active set changes at the first window boundary
-at which a commit is pending and no lane is copying, or at once while
-CTRL.RUN is clear. At that change CAL_VALID is set.
+at which a commit is pending and no lane is copying or, while CTRL.RUN is
+clear, in the first cycle in which a commit is pending and no lane is
+copying. At that change CAL_VALID is set.
 
 After the change each lane copies the new active set into the new shadow set
 in cycles in which its calibration SRAM is free, 128 reads and 128 writes.
@@ -256,6 +274,11 @@ and reads wait until every copy has ended. A commit written during a copy is
 held, and takes effect at the first boundary after all copies have ended, so
 a set is never made active half-copied. AHB reads of the calibration SRAM
 return the shadow set.
+
+The set is chosen for each hit in L1, by arrival. Hits accepted from the
+change on use the new set, also those that the grace rules place in the old
+bank. Every hit is calibrated from one set, never from a mix of words of
+both.
 
 6. Clustering
 =============
@@ -278,7 +301,10 @@ column.
 
 The dispatcher sets the used bit of a seed when it claims it, and reads the
 seed's bank word in a cycle in which the lane's bank port is free, before it
-hands the seed to an engine.
+hands the seed to an engine. The used bitmap is cleared when clustering
+starts on a bank. A pixel below the seed threshold can join a cluster as a
+grown pixel, never as a seed, so pass 2 leaves a weak first pixel of a track
+out of the track's cluster.
 
 6.2 Growth step
 ---------------
@@ -335,7 +361,9 @@ after the last growth step. When S_w is zero the fitted time is t_seed,
 ---------------------
 
 The clustering side has finished its bank when pass 2 finds no seed and no
-engine is growing. Fits still running and records in the output FIFO do not
+engine is growing. After WINDOW_LIMIT, the seeds left are the pixels that
+are seedable and unused when the dispatcher stops, whichever pass it was
+in. Fits still running and records in the output FIFO do not
 hold the swap, since they no longer read the bank.
 
 6.6 Output
