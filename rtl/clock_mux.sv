@@ -1,0 +1,20 @@
+// ---------------------------------------------------------------------------
+// clock_mux.sv : static clock select for test mode
+// ---------------------------------------------------------------------------
+
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic select,
+  output logic clk
+);
+
+  // select is static in every mode, so a plain mux cell is glitch free here
+  sg13g2_mux2_1 u_cell (
+    .A0 (clk0),
+    .A1 (clk1),
+    .S  (select),
+    .X  (clk)
+  );
+
+endmodule
