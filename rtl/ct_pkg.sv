@@ -36,6 +36,18 @@ package ct_pkg;
   localparam int CR_WIN_LSB   = 62;
 
   // memory BIST command bus, controller to collars
-  localparam int BIST_CMD_W   = 16;
+  localparam int BIST_ADDR_W      = 8;
+  localparam int BIST_CMD_ENABLE  = 0;
+  localparam int BIST_CMD_WRITE   = 1;
+  localparam int BIST_CMD_DATA    = 2;
+  localparam int BIST_CMD_CLEAR   = 3;
+  localparam int BIST_CMD_FINAL   = 4;
+  localparam int BIST_CMD_ADDR    = 5;
+  localparam int BIST_CMD_W       = BIST_CMD_ADDR + BIST_ADDR_W;
+
+  // wrapper instructions and MBIST data register
+  localparam logic [2:0] WIR_BYPASS = 3'b000;
+  localparam logic [2:0] WIR_MBIST  = 3'b001;
+  localparam int         MBIST_DR_W = 33;
 
 endpackage
