@@ -75,7 +75,8 @@ SRAM word, which waits for a free SRAM cycle and for the calibration copy.
 ----------------
 
 The registers are listed in the following table. Reset values are those
-after ``rst_core_n``. Counters wrap, and CLEAR sets every counter to zero.
+after ``rst_core_n``. Counters wrap. CLEAR sets every counter to zero except
+WINDOW_COUNT, which numbers the windows and only a core reset clears.
 
 ======== ================== ==== ======== =====================================
 Offset   Name               Type Reset    Fields
@@ -132,8 +133,8 @@ COMMIT and a running copy              the commit stays pending until every
                                        window boundary
 Two engines on one pixel               the engine whose G5 comes first takes
                                        it. The other masks it in its G5
-Engine and dispatcher on one pixel     the engine takes it, and the dispatcher
-                                       withdraws its claim
+Engine and dispatcher on one pixel     cannot meet in one cycle (spec 6.3).
+                                       A claim from an earlier cycle wins
 A hit and a swap                       the hit takes the bank of the rules in
                                        spec section 5.3
 A reset during an AHB transfer         rst_core_n: ERROR. hresetn: the core

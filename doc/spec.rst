@@ -197,8 +197,10 @@ bitmaps tell whether a word belongs to the current window.
 
 Each lane has bank A and bank B. In each window the lanes write one bank
 while the cluster engines read the other. The window timer counts core cycles
-from the last swap while CTRL.RUN is set. The banks swap in the first cycle in
-which either of the following holds:
+from 0 after each swap while CTRL.RUN is set, so a window lasts at least
+WINDOW_LEN + 1 cycles. The banks swap in the first cycle in which the
+clustering side has finished the previous bank and either of the following
+holds:
 
 * the timer has reached WINDOW_LEN and the clustering side has finished its
   bank (section 6.5), or
@@ -209,8 +211,9 @@ which either of the following holds:
   cannot stop the windows.
 
 Until a swap, the lanes go on writing the current bank, so hit ready never
-depends on the clustering side. Each swap steps WINDOW_COUNT. The window
-number of a bank is WINDOW_COUNT at the time that its writing ended.
+depends on the clustering side. Each swap steps WINDOW_COUNT, which only a
+core reset clears. The window number of a bank is WINDOW_COUNT after the step
+at the swap that ends its writing, so the first window is number 1.
 
 5.2 Boundary time
 -----------------
@@ -219,8 +222,8 @@ Tracks cross the boundary in the hits' own time base, not in the order in
 which hits arrive. A lane takes the 32 hits of a track along one row over 64
 cycles, but their time stamps lie within the track's own duration. At each
 swap the window control takes the boundary time T_b = t_last + 16 x
-TIME_WINDOW + 1, where t_last is the latest calibrated time accepted by any
-lane since the last clear (the latest by signed modular difference). A track
+TIME_WINDOW + 1, where t_last is the latest calibrated time that any lane has
+formed in L3 since the last clear (the latest by signed modular difference). A track
 that started before the swap ends within 15 x TIME_WINDOW of its seed, so
 all its hits fall before T_b. A hit belongs to the old window when its
 calibrated time t satisfies signed(t - T_b) < 0. If no lane has accepted a
@@ -247,7 +250,8 @@ are decided in L1. A hit left to rule 3 holds no other end in either bank, so
 it is the first end of its pixel and needs no bank word. Its rule is
 therefore decided in L3, once its calibrated time is known. A hit that takes
 the new bank by rule 4 while the old bank holds only the other end of its
-pixel steps LOST_COUNT, because that pair is split.
+pixel, and the new bank holds neither end, steps LOST_COUNT, because that
+pair is split. A hit that is a repeated end counts as a repeat only.
 
 GRACE must cover the longest arrival spread of one track's hits in a lane.
 A track along one row sends 32 hits to one lane, which take 64 cycles, so
@@ -275,7 +279,7 @@ held, and takes effect at the first boundary after all copies have ended, so
 a set is never made active half-copied. AHB reads of the calibration SRAM
 return the shadow set.
 
-The set is chosen for each hit in L1, by arrival. Hits accepted from the
+The set is chosen for each hit at its transfer, by arrival. Hits accepted from the
 change on use the new set, also those that the grace rules place in the old
 bank. Every hit is calibrated from one set, never from a mix of words of
 both.
@@ -295,9 +299,12 @@ column.
   predecessors (r-1, c-d), (r, c-d), (r+1, c-d) is complete. Seeds are handed
   to any idle engine, so several engines grow at once.
 * Pass 2 starts when pass 1 finds no seed. A pixel is a seed if it is
-  seedable and unused. A seed is handed out only when every engine is idle,
-  so one cluster grows at a time. This recovers a track whose first pixel is
-  below the threshold or outside the time window.
+  seedable and unused. A seed is claimed and handed out only while no engine
+  is growing, so one cluster grows at a time and no pass-2 seed is taken
+  from a track that is still growing. This recovers a track whose first
+  pixel is below the threshold or outside the time window.
+
+A seed goes to the lowest-numbered engine that is ready for one.
 
 The dispatcher sets the used bit of a seed when it claims it, and reads the
 seed's bank word in a cycle in which the lane's bank port is free, before it
@@ -322,8 +329,9 @@ G2     bank read, registered at the macro
 G3     read data through the crossbar into the engine's candidate registers
 G4     each candidate is accepted if it is in the grid, complete, unused and
        within the time window of the current pixel
-G5     the next pixel is selected, its used bit is set, its delay word is
-       read, and the next candidate addresses are registered
+G5     the next pixel is selected, its used bit is set, the delay word of
+       the current pixel is read, and the next candidate addresses are
+       registered
 ====== =====================================================================
 
 A candidate is within the time window when |signed(t_cand - t_cur)| <=
@@ -331,7 +339,12 @@ TIME_WINDOW, with the difference taken modulo 2^18 as a signed 18-bit
 number. The next pixel is the accepted candidate with the smallest such
 difference, and the lowest row wins a tie. Its time becomes the current time.
 Growth ends when no candidate is accepted, or when the cluster holds 16
-pixels (the seed and 15 accepted pixels, with ``capped`` set).
+pixels (the seed and 15 accepted pixels, with ``capped`` set). Each step
+reads the delay word of its current pixel in G5, the seed's in the first
+step and the last pixel's in the step that ends growth, so an N-pixel
+cluster takes exactly N steps. A step whose candidates all lie outside the
+grid, or that follows the 16th pixel, still takes its three-lane grant
+without reading, which keeps its G5 free for the delay read.
 
 6.3 Claims between engines
 --------------------------
@@ -340,10 +353,12 @@ The used bitmap is a test-and-set. Because the crossbar grants all three
 lanes at once, two engines are never in G1 in the same cycle, so they are
 never in G5 in the same cycle either. In G5 an engine masks its accepted
 candidates with the pixels that other engines and the dispatcher claimed in
-the previous cycle, which the used bits read in G4 did not yet show. A
-dispatcher claim that falls in the same cycle as an engine's claim of the
-same pixel is withdrawn, and the engine keeps the pixel. No used bit is ever
-set twice in one window.
+the previous cycle, which the used bits read in G4 did not yet show.
+
+An engine and the dispatcher never claim one pixel in the same cycle. Every
+pixel that an engine claims has a complete predecessor, its current pixel,
+so it is never a pass-1 seed, and pass-2 seeds are claimed only while no
+engine grows. No used bit is ever set twice in one window.
 
 6.4 Fit
 -------
@@ -361,7 +376,9 @@ after the last growth step. When S_w is zero the fitted time is t_seed,
 ---------------------
 
 The clustering side has finished its bank when pass 2 finds no seed and no
-engine is growing. After WINDOW_LIMIT, the seeds left are the pixels that
+engine is growing. At WINDOW_LIMIT the dispatcher drops the seed that it
+holds or is fetching, waits for growth to end, and then counts the seeds
+left one by one, marking each used. After WINDOW_LIMIT, the seeds left are the pixels that
 are seedable and unused when the dispatcher stops, whichever pass it was
 in. Fits still running and records in the output FIFO do not
 hold the swap, since they no longer read the bank.
@@ -370,8 +387,10 @@ hold the swap, since they no longer read the bank.
 ----------
 
 The engines' records go through a round-robin arbiter into a four-deep FIFO
-that drives ``clu_valid`` and ``clu_data``. An engine whose record is not
-taken waits before it starts a new fit, so no record is lost. CLUSTER_COUNT
+that drives ``clu_valid`` and ``clu_data``. An engine holds at most one
+cluster growing, one in its fit and one finished record. While the record
+waits for the FIFO, the fit ahead of it waits, and the engine takes no new
+seed, so no record is lost. CLUSTER_COUNT
 steps for each record that leaves the block.
 
 7. Clocks, resets and modes
@@ -434,9 +453,10 @@ register then runs March C- on all 16 macros at once, at 133 MHz. Each
 macro's collar compares its read data locally and reports done and fail.
 
 On exit from BIST, or on an abort by ``wrstn``, the datapath is cleared as by
-a core reset except for configuration and counters: CAL_VALID is clear, and
-hit ready stays low until software has reloaded the SRAMs and committed a
-calibration set.
+a core reset, except that configuration, counters, WINDOW_COUNT and the
+active set bit are kept. CAL_VALID and COMMIT_PENDING are clear, the lanes
+write bank A next, and hit ready stays low until software has reloaded the
+SRAMs and committed a calibration set.
 
 The macros are numbered 4L + k in lane L, with k = 0 for bank A, 1 for bank
 B, 2 for the calibration SRAM and 3 for the delay SRAM.

@@ -106,19 +106,12 @@ module cluster_timer
     .rst_out_n (core_sync_rst_n)
   );
 
-  reset_sync u_fabric_reset (
-    .clk       (fabric_clk),
-    .rst_in_n  (hresetn),
-    .test_mode (test_mode),
-    .rst_out_n (fabric_rst_n)
-  );
-
-  reset_sync u_wrapper_reset (
-    .clk       (wrck),
-    .rst_in_n  (wrstn),
-    .test_mode (test_mode),
-    .rst_out_n (wrapper_rst_n)
-  );
+  // The AHB system releases hresetn at a rising edge of hclk, and the test
+  // access releases wrstn between wrck edges, so both are taken directly.
+  // A synchronizer here would hold the port in reset for two more cycles,
+  // and a transfer in the first cycle after the reset would be lost.
+  assign fabric_rst_n  = hresetn;
+  assign wrapper_rst_n = wrstn;
 
   // scan chains are stitched after placement
   assign scan_out = '0;
@@ -312,6 +305,7 @@ module cluster_timer
     .window_len     (cfg_window_len),
     .window_limit   (cfg_window_limit),
     .grace_cycles   (cfg_grace),
+    .time_window    (cfg_time_window),
 
     .commit_request (commit_request),
     .commit_pending (commit_pending),
@@ -637,9 +631,11 @@ module cluster_timer
     .bist_running (bist_running)
   );
 
+  // The controller drives A_BIST_EN, so it sees the core reset only at
+  // clock edges, like every other register on the SRAM pins.
   mbist_controller u_mbist_controller (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_sync_rst_n),
 
     .bist_mode      (bist_mode),
     .bist_start     (bist_start),
