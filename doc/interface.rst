@@ -70,6 +70,13 @@ read-only registers are ignored with OKAY. IDLE and BUSY transfers get a
 zero-wait OKAY. A transfer to the core domain holds HREADYOUT low until the
 core has answered, about six ``hclk`` cycles for a register and longer for an
 SRAM word, which waits for a free SRAM cycle and for the calibration copy.
+Addresses 0x028 to 0x038, above 0x064 in the register page, 0x1800 to 0x1FFF
+and from 0x3000 on are unmapped. HRDATA keeps the last read value.
+
+``hresetn`` is released synchronously to ``hclk``, as the AHB-Lite protocol
+requires, and the slave takes a transfer in the first cycle after it. After
+``rst_core_n`` rises, core-side accesses are answered with ERROR until the
+release has reached the fabric side, for up to five ``hclk`` cycles.
 
 3.1 Register map
 ----------------
@@ -143,3 +150,34 @@ BIST entry and an AHB SRAM access      ERROR
 Two engine records in one cycle        round robin. Both are sent, one after
                                        the other
 ====================================== ========================================
+
+5. Test access
+==============
+
+The wrapper serial port follows the 1500 scheme of *Design-for-Testability
+Techniques for 3D ICs* (section "Wrapper Interface Ports"). Every operation,
+update included, takes effect at a rising edge of ``wrck``, and capture wins
+over shift, which wins over update. The instructions are listed in the
+following table. Every other code selects the bypass register.
+
+======== ============ ========================================================
+Code     Instruction  Selected register
+======== ============ ========================================================
+3'b000   BYPASS       WBY, one bit, captures 0. Reset value of the WIR
+3'b001   MBIST        the 33-bit MBIST data register, and the core enters BIST
+======== ============ ========================================================
+
+The MBIST data register shifts out least significant bit first. Its fields
+are given in the following table.
+
+======== ============ ========================================================
+Bits     Field        Meaning
+======== ============ ========================================================
+0        running      captures 1 while the March runs. Update: start, a run
+                      begins at each change from 0 to 1
+16:1     done         macro 4L + k done, read as 0 while running
+32:17    fail         macro 4L + k failed, read as 0 while running
+======== ============ ========================================================
+
+A run takes 2,560 core cycles of March C- plus about 80 cycles of lead and
+settle. The results of a run stay until the next start or a core reset.
