@@ -5,7 +5,7 @@
 module cluster_timer
   import ct_pkg::*;
 #(
-  parameter int NUM_ENGINES = 2
+  parameter int NUM_ENGINES = 1
 ) (
   // hit lanes
   input  logic        hit0_valid,

@@ -1,0 +1,189 @@
+# ----------------------------------------------------------------------------
+# place.tcl : global placement, legalization and stage checks
+# ----------------------------------------------------------------------------
+
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Read registers
+# ----------------------------------------------------------------------------
+
+# The placer does not know that A_DOUT drives only a short wire, so it may
+# buffer the read data and leave the register far off. Those buffers are
+# removed, every register on a macro's read data is moved just past the halo
+# at its pin, and legalization then spreads them along the pin edge.
+set read_pins {}
+foreach macro [$block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+        foreach term [$macro getITerms] {
+            if {[string match A_DOUT* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
+                lappend read_pins $term
+            }
+        }
+    }
+}
+
+set buffers {}
+foreach term $read_pins {
+    foreach sink [[$term getNet] getITerms] {
+        if {[regexp {^sg13g2_buf_} [[[$sink getInst] getMaster] getName]]} {
+            lappend buffers [[$sink getInst] getName]
+        }
+    }
+}
+if {[llength $buffers]} {
+    remove_buffers {*}$buffers
+}
+
+set halo  [expr {round($::env(HALO_PIN_EDGE) * $dbu)}]
+set moved 0
+foreach term $read_pins {
+    set macro [$term getInst]
+    set box   [$macro getBBox]
+    set pin_x [expr {([[$term getBBox] xMin] + [[$term getBBox] xMax]) / 2}]
+    foreach sink [[$term getNet] getITerms] {
+        set register [$sink getInst]
+        set master   [$register getMaster]
+        if {[$master isBlock] || ![$master isSequential]} {
+            continue
+        }
+        if {[$macro getOrient] eq "MX"} {
+            set y [expr {[$box yMax] + $halo}]
+        } else {
+            set y [expr {[$box yMin] - $halo - [$master getHeight]}]
+        }
+        $register setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+        incr moved
+    }
+}
+puts "read data buffers removed: [llength $buffers], registers moved to their pins: $moved"
+detailed_placement
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+set placed_slack [worst_slack -max -corner slow]
+set placed_tns   [total_negative_slack -max -corner slow]
+report_checks -path_delay max -corner slow > $stage/setup_placed.rpt
+
+repair_timing -setup
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $stage/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $stage/hold.rpt
+
+write_unit_area $stage/area.rpt
+
+set report [open $stage/timing.rpt w]
+puts $report [format "%-44s %10.3f ns" "worst setup slack, slow, before repair" $placed_slack]
+puts $report [format "%-44s %10.3f ns" "setup TNS, slow, before repair" $placed_tns]
+puts $report [format "%-44s %10.3f ns" "worst setup slack, slow corner" [worst_slack -max -corner slow]]
+puts $report [format "%-44s %10.3f ns" "setup TNS, slow corner" [total_negative_slack -max -corner slow]]
+puts $report [format "%-44s %10.3f ns" "worst hold slack, fast corner" [worst_slack -min -corner fast]]
+close $report
+
+# ----------------------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------------------
+
+set faults {}
+
+# Every endpoint has a clock and a required time. The timer also lists an
+# endpoint whose hold side alone is cut, as behind a bounded reset port, so a
+# listed endpoint passes only if it still has a setup path.
+tee -quiet -variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
+foreach line [split $setup_messages \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+        continue
+    }
+    set endpoint [get_pins -quiet $line]
+    if {![llength $endpoint]} {
+        set endpoint [get_ports -quiet $line]
+    }
+    if {[llength $endpoint] && [llength [find_timing_paths -to $endpoint -path_delay max]]} {
+        continue
+    }
+    lappend faults "constraints: $line"
+}
+
+# Macros stay fixed inside the core, apart and on the placement grid.
+set core     [$block getCoreArea]
+set site     [[lindex [$block getRows] 0] getSite]
+set macros   {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set box  [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend faults "macro $name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend faults "macro $name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % [$site getWidth] || ([$box yMin] - [$core yMin]) % [$site getHeight]} {
+        lappend faults "macro $name is off the placement grid"
+    }
+    foreach other $macros {
+        set near [$other getBBox]
+        if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax]
+                && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+            lappend faults "macro $name overlaps [$other getName]"
+        }
+    }
+}
+
+# Every supply pin of every instance is on its net, and both nets form one grid.
+foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+            lappend faults "supply pin [$inst getName]/[[$term getMTerm] getName] is unconnected"
+        }
+    }
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        lappend faults "grid $net: $message"
+    }
+}
+
+set report [open $stage/checks.rpt w]
+puts $report [expr {[llength $faults] ? [join $faults \n] : "no faults"}]
+close $report
+
+write_db  $stage/$design.odb
+write_def $stage/$design.def
+
+if {[llength $faults]} {
+    puts [join [lrange $faults 0 49] \n]
+    error "[llength $faults] stage check faults, see $stage/checks.rpt"
+}
