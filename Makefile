@@ -94,3 +94,80 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Own checks on the netlist and the clock tree
+# ----------------------------------------------------------------------------
+
+include tools/checks.mk
+
+CHECK_DIR      := build/checks
+CHECK_DB       ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).odb $(BUILD)/route/$(DESIGN).odb) $(PLACE_DB))
+CLOCK_CHECK_DB ?= $(firstword $(wildcard $(BUILD)/final/$(DESIGN).odb $(BUILD)/route/$(DESIGN).odb) $(CLOCK_DB))
+CHECK_NETLIST  := $(CHECK_DIR)/$(DESIGN).v
+CHECK_SIM       = --simulator "$(SIMULATOR)"
+
+.PHONY: checks check-scan check-xprop check-mbist check-clocks
+.PHONY: check-scan-bad check-xprop-bad check-mbist-bad check-clocks-bad
+
+checks: check-scan check-xprop check-mbist check-clocks
+
+$(CHECK_NETLIST): $(CHECK_DB)
+	@mkdir -p $(@D)
+	INPUT_DB=$(CHECK_DB) OUTPUT_NETLIST=$@ $(ROUTER) scripts/write_netlist.tcl > $(CHECK_DIR)/netlist.log 2>&1 \
+		|| { tail -20 $(CHECK_DIR)/netlist.log; exit 1; }
+
+check-scan: $(CHECK_NETLIST)
+	python3 scripts/check_scan.py --netlist $< --bench tests/scan_shift_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/scan
+
+check-xprop: $(CHECK_NETLIST)
+	python3 scripts/check_xprop.py --netlist $< --bench tests/xprop_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/xprop
+
+check-mbist: $(CHECK_NETLIST)
+	python3 scripts/check_mbist.py --netlist $< --bench tests/mbist_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/mbist
+
+check-clocks: $(CLOCK_CHECK_DB)
+	STAGE_DIR=$(CHECK_DIR)/clocks INPUT_DB=$(CLOCK_CHECK_DB) $(ROUTER) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|clock |clk_core|hclk|wrck|check_clocks)' $(CHECK_DIR)/clocks.log; \
+		if [ $$status -ne 0 ]; then tail -5 $(CHECK_DIR)/clocks.log; fi; exit $$status
+
+# ----------------------------------------------------------------------------
+# Each check seen to fail on a bad input
+# ----------------------------------------------------------------------------
+
+# A bad run passes only when the check fails with the expected line.
+define expect_failure
+	if $(1) > $(2) 2>&1; then cat $(2); echo "the check passed on a bad input"; exit 1; fi
+	cat $(2)
+	grep -q -- $(3) $(2) && echo "failed as expected"
+endef
+
+check-scan-bad: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)/bad
+	INPUT_DB=$(CHECK_DB) OUTPUT_NETLIST=$(CHECK_DIR)/bad/scan_break.v $(ROUTER) tests/cases/scan_break.tcl \
+		> $(CHECK_DIR)/bad/scan_break.log 2>&1 || { tail -20 $(CHECK_DIR)/bad/scan_break.log; exit 1; }
+	$(call expect_failure,python3 scripts/check_scan.py --netlist $(CHECK_DIR)/bad/scan_break.v \
+		--bench tests/scan_shift_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/bad/scan, \
+		$(CHECK_DIR)/bad/scan.out,'^FAIL chain count 7 of 8')
+
+check-xprop-bad: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)/bad
+	INPUT_DB=$(CHECK_DB) OUTPUT_NETLIST=$(CHECK_DIR)/bad/xprop_no_reset.v $(ROUTER) tests/cases/xprop_no_reset.tcl \
+		> $(CHECK_DIR)/bad/xprop_no_reset.log 2>&1 || { tail -20 $(CHECK_DIR)/bad/xprop_no_reset.log; exit 1; }
+	$(call expect_failure,python3 scripts/check_xprop.py --netlist $(CHECK_DIR)/bad/xprop_no_reset.v \
+		--bench tests/xprop_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/bad/xprop, \
+		$(CHECK_DIR)/bad/xprop.out,'^FAIL clu_valid')
+
+check-mbist-bad: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)/bad
+	$(call expect_failure,python3 scripts/check_mbist.py --netlist $(CHECK_NETLIST) --bench tests/mbist_tb.sv \
+		$(CHECK_SIM) --work $(CHECK_DIR)/bad/mbist --plusarg +fault_macro=6, \
+		$(CHECK_DIR)/bad/mbist.out,'^FAIL first run: no macro failed .*failed: 6 ')
+
+check-clocks-bad: $(CLOCK_CHECK_DB)
+	@mkdir -p $(CHECK_DIR)/bad
+	INPUT_DB=$(CLOCK_CHECK_DB) OUTPUT_DB=$(CHECK_DIR)/bad/trunk_strip.odb $(ROUTER) tests/cases/trunk_strip.tcl \
+		> $(CHECK_DIR)/bad/trunk_strip.log 2>&1 || { tail -20 $(CHECK_DIR)/bad/trunk_strip.log; exit 1; }
+	$(call expect_failure,env STAGE_DIR=$(CHECK_DIR)/bad/clocks INPUT_DB=$(CHECK_DIR)/bad/trunk_strip.odb \
+		$(ROUTER) scripts/check_clocks.tcl, \
+		$(CHECK_DIR)/bad/clocks.out,'^FAIL clk_core trunk: 1 nets without clock_trunk')

@@ -118,6 +118,44 @@ proc scan_fix_end {members pattern} {
   return [linsert $members end $keep]
 }
 
+# A net left without loads loses its driver, back through buffers to the tie
+proc scan_remove_dead {net} {
+  while {$net ne "NULL" && $net ne ""} {
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      return
+    }
+    if {$driver eq ""} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|tie)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # Tie cell for the lockup latch reset
 set tie_master [$db findMaster sg13g2_tiehi]
 set latch_master [$db findMaster sg13g2_dllrq_1]
@@ -159,22 +197,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $inst
   }
 
-  # The port's tie from synthesis gives way to the last flop
+  # The port's tie from synthesis, and any buffers behind it, give way to
+  # the last flop
   set port [$block findBTerm "scan_out\[$chain\]"]
   set old [$port getNet]
   $port disconnect
   $port connect $net
-  if {$old ne "NULL"} {
-    foreach iterm [$old getITerms] {
-      set driver [$iterm getInst]
-      if {[string match {sg13g2_tie*} [[$driver getMaster] getName]] && [llength [$old getITerms]] == 1} {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
-  }
+  scan_remove_dead $old
   puts "scan: chain $chain has [llength $members] flops, ends at [[lindex $members end] getName]"
 }
 
