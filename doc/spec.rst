@@ -222,12 +222,14 @@ Tracks cross the boundary in the hits' own time base, not in the order in
 which hits arrive. A lane takes the 32 hits of a track along one row over 64
 cycles, but their time stamps lie within the track's own duration. At each
 swap the window control takes the boundary time T_b = t_last + 16 x
-TIME_WINDOW + 1, where t_last is the latest calibrated time that any lane has
-formed in L3 since the last clear (the latest by signed modular difference). A track
-that started before the swap ends within 15 x TIME_WINDOW of its seed, so
-all its hits fall before T_b. A hit belongs to the old window when its
-calibrated time t satisfies signed(t - T_b) < 0. If no lane has accepted a
-hit since the last clear, T_b is 0.
+TIME_WINDOW + 1, where t_last is the latest time stamp (before calibration)
+of any hit accepted before the swap, the latest by signed modular difference.
+T_b is taken one cycle after the swap, so that the hit in L1 in the cycle of
+the swap, which takes the old bank by arrival, counts in it. A track that
+started before the swap ends within 15 x TIME_WINDOW of its seed, so all its
+hits fall before T_b. A hit belongs to the old window when its time stamp t
+satisfies signed(t - T_b) < 0. If no lane has accepted a hit since the last
+clear, T_b is 0.
 
 5.3 Grace period and bank choice
 --------------------------------
@@ -247,8 +249,8 @@ in which the hit is in L1:
 The checks of rules 1 and 2 include the hits still in L2 to L5 with their
 bank, so that an end written a few cycles earlier counts. Rules 1, 2 and 4
 are decided in L1. A hit left to rule 3 holds no other end in either bank, so
-it is the first end of its pixel and needs no bank word. Its rule is
-therefore decided in L3, once its calibrated time is known. A hit that takes
+it is the first end of its pixel and needs no bank word. Its time stamp is
+compared with T_b in L2, and the bank is applied in L3. A hit that takes
 the new bank by rule 4 while the old bank holds only the other end of its
 pixel, and the new bank holds neither end, steps LOST_COUNT, because that
 pair is split. A hit that is a repeated end counts as a repeat only.

@@ -310,7 +310,6 @@ module hit_lane
   logic [TIME_W-1:0] offset;
   logic [15:0]       gain;
   logic [TIME_W-1:0] l3_time_cal;
-  logic [TIME_W-1:0] l3_window_step;
   logic              l3_old_window;
   logic [18:0]       l3_scaled;
   logic [11:0]       l3_charge_cal;
@@ -323,9 +322,9 @@ module hit_lane
   assign offset = {{(TIME_W-16){cal_rdata[15]}}, cal_rdata[15:0]};
   assign gain   = cal_rdata[31:16];
 
+  // The window boundary lies in the hits' own time stamps, before calibration.
   assign l3_time_cal    = l3_time + offset;
-  assign l3_window_step = l3_from_boundary + offset;
-  assign l3_old_window  = l3_window_step[TIME_W-1];
+  assign l3_old_window  = l3_from_boundary[TIME_W-1];
 
   assign {l3_scaled, l3_fraction} = l3_charge * gain;
   assign l3_charge_cal = (|l3_scaled[18:12]) ? 12'hFFF : l3_scaled[11:0];
@@ -437,25 +436,27 @@ module hit_lane
   end
 
   // -------------------------------------------------------------------------
-  // Newest calibrated time
+  // Newest time stamp
   // -------------------------------------------------------------------------
 
+  // Taken in L1, so that every hit accepted before a swap counts in its
+  // boundary.
   logic              newest_clk;
   logic [TIME_W-1:0] newest_step;
   logic              newer;
 
-  assign newest_step = l4_time - newest_time;
+  assign newest_step = l1_time - newest_time;
   assign newer       = !newest_valid || (!newest_step[TIME_W-1] && newest_step != '0);
 
   clock_gate u_newest_gate (
     .clk         (clk),
-    .enable      (l4_valid && newer),
+    .enable      (l1_valid && newer),
     .test_enable (scan_en),
     .gated_clk   (newest_clk)
   );
 
   always_ff @(posedge newest_clk) begin
-    newest_time <= l4_time;
+    newest_time <= l1_time;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -463,7 +464,7 @@ module hit_lane
       newest_valid <= 1'b0;
     end else if (datapath_clear) begin
       newest_valid <= 1'b0;
-    end else if (l4_valid) begin
+    end else if (l1_valid) begin
       newest_valid <= 1'b1;
     end
   end

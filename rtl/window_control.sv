@@ -156,13 +156,27 @@ module window_control
 
   assign track_span = TIME_W'({time_window, 4'b0000});
 
+  // The hit in L1 in the cycle of the swap still takes the old bank by
+  // arrival, and reaches the lanes' newest time one cycle later, so the
+  // boundary is taken one cycle after the swap. A grace hit compares its
+  // time with it in L2, which is no earlier.
+  logic swap_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_last <= 1'b0;
+    end else begin
+      swap_last <= swap;
+    end
+  end
+
   // with no hit since the last clear the previous boundary is kept
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       boundary_time <= '0;
     end else if (datapath_clear) begin
       boundary_time <= '0;
-    end else if (swap && latest[TIME_W]) begin
+    end else if (swap_last && latest[TIME_W]) begin
       boundary_time <= latest[TIME_W-1:0] + track_span + 1'b1;
     end
   end
