@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile : block build from RTL through placement
+# Makefile : block build from RTL to GDS and views
 # ----------------------------------------------------------------------------
 
 DESIGN  := cluster_timer
@@ -20,19 +20,38 @@ SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
 CLOCK_DIR     := $(BUILD)/clock
+ROUTE_DIR     := $(BUILD)/route
+ECO_DIR       := $(BUILD)/eco
+FINAL_DIR     := $(BUILD)/final
+VIEWS_DIR     := $(BUILD)/views
 
 NETLIST         := $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_DB    := $(FLOORPLAN_DIR)/$(DESIGN).odb
 PLACE_DB        := $(PLACE_DIR)/$(DESIGN).odb
 CLOCK_DB        := $(CLOCK_DIR)/$(DESIGN).odb
+ROUTE_DB        := $(ROUTE_DIR)/$(DESIGN).odb
+ECO_DB          := $(ECO_DIR)/$(DESIGN).odb
+FINAL_DB        := $(FINAL_DIR)/$(DESIGN).odb
+FINAL_GDS       := $(FINAL_DIR)/$(DESIGN).gds
+VIEWS           := $(VIEWS_DIR)/$(DESIGN)_fast.lib
 
-.PHONY: synth floorplan place clock check_floorplan versions clean FORCE
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS          := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+PYTHON_EXE      ?= python3
+
+.PHONY: synth floorplan place clock route eco final gds views check_floorplan versions clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place:     $(PLACE_DB)
 clock:     $(CLOCK_DB)
+route:     $(ROUTE_DB)
+eco:       $(ECO_DB)
+final:     $(FINAL_DB)
+gds:       $(FINAL_GDS)
+views:     $(VIEWS)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -59,6 +78,21 @@ $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
 $(CLOCK_DIR)/inputs.sha256: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(SDC_FILES) $(SETTINGS) flow/clock.tcl tools/tools.mk)
 
+$(ROUTE_DIR)/inputs.sha256: $(CLOCK_DB) FORCE
+	$(call stamp,$(CLOCK_DB) $(SDC_FILES) $(SETTINGS) flow/route.tcl tools/tools.mk)
+
+$(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SETTINGS) flow/eco.tcl tools/tools.mk)
+
+$(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) $(SDC_FILES) $(SETTINGS) flow/finish.tcl tools/tools.mk)
+
+$(FINAL_DIR)/gds.sha256: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DIR)/$(DESIGN).def scripts/merge_gds.py)
+
+$(VIEWS_DIR)/inputs.sha256: $(FINAL_DB) FORCE
+	$(call stamp,$(FINAL_DB) $(SDC_FILES) $(SETTINGS) flow/views.tcl tools/tools.mk)
+
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
@@ -80,6 +114,41 @@ $(CLOCK_DB): $(CLOCK_DIR)/inputs.sha256
 	STAGE_DIR=$(CLOCK_DIR) INPUT_DB=$(PLACE_DB) $(ROUTER) flow/clock.tcl > $(CLOCK_DIR)/clock.log 2>&1 \
 		|| { tail -40 $(CLOCK_DIR)/clock.log; exit 1; }
 	cat $(CLOCK_DIR)/timing.rpt
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha256
+	STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CLOCK_DB) $(ROUTER) flow/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+		|| { tail -40 $(ROUTE_DIR)/route.log; exit 1; }
+	cat $(ROUTE_DIR)/timing.rpt
+
+# The shift pass comes first, and the functional pass has the last word.
+$(ECO_DB): $(ECO_DIR)/inputs.sha256
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ROUTE_DB) ECO_PASS=shift $(ROUTER) flow/eco.tcl > $(ECO_DIR)/eco_shift.log 2>&1 \
+		|| { tail -40 $(ECO_DIR)/eco_shift.log; exit 1; }
+	STAGE_DIR=$(ECO_DIR) INPUT_DB=$(ECO_DIR)/$(DESIGN)_shift.odb ECO_PASS=func $(ROUTER) flow/eco.tcl > $(ECO_DIR)/eco_func.log 2>&1 \
+		|| { tail -40 $(ECO_DIR)/eco_func.log; exit 1; }
+	cat $(ECO_DIR)/timing_shift.rpt $(ECO_DIR)/timing_func.rpt
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha256
+	STAGE_DIR=$(FINAL_DIR) INPUT_DB=$(ECO_DB) $(ROUTER) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
+		|| { tail -40 $(FINAL_DIR)/finish.log; exit 1; }
+	cat $(FINAL_DIR)/final.rpt
+
+# The kit's cell and SRAM layouts are read in place and never copied.
+$(FINAL_GDS): $(FINAL_DIR)/gds.sha256
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DIR)/$(DESIGN).def --top $(DESIGN) --out $@ \
+		--map $(PLATFORM_DIR)/sg13g2.map \
+		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+		$(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
+		--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+		$(foreach macro,$(MACROS),--gds $(SRAM_DIR)/gds/$(macro).gds) \
+		--picture runs/layout.png --layer-properties $(PLATFORM_DIR)/sg13g2.lyp
+
+# The abstract and constraints come first, then one session for each corner.
+$(VIEWS): $(VIEWS_DIR)/inputs.sha256
+	for corner in none slow typical fast; do \
+		STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) VIEW_CORNER=$$corner $(ROUTER) flow/views.tcl \
+			> $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Checks and housekeeping
@@ -171,3 +240,17 @@ check-clocks-bad: $(CLOCK_CHECK_DB)
 	$(call expect_failure,env STAGE_DIR=$(CHECK_DIR)/bad/clocks INPUT_DB=$(CHECK_DIR)/bad/trunk_strip.odb \
 		$(ROUTER) scripts/check_clocks.tcl, \
 		$(CHECK_DIR)/bad/clocks.out,'^FAIL clk_core trunk: 1 nets without clock_trunk')
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+include tools/equiv.mk
+
+EQUIV_DIR := $(BUILD)/equiv
+
+.PHONY: equiv
+
+# The placed netlist against the RTL, with the scan chains held off
+equiv: $(PLACE_DB)
+	RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(PLACE_DIR)/$(DESIGN).v $(SYNTH_DIR)/stages $(EQUIV_DIR)

@@ -319,7 +319,14 @@ Target              Script                       Result
 ``floorplan``       ``flow/floorplan.tcl``,      outline, macros, pins, grid
                     ``flow/power_grid.tcl``
 ``place``           ``flow/place.tcl``           placed design and checks
-``clock``           ``flow/clock.tcl``           trees, trunk rule, repair
+``clock``           ``flow/clock.tcl``           port buffers, trees, trunk
+                                                 rule, repair
+``route``           ``flow/route.tcl``           global route, repair, fill,
+                                                 detailed route
+``eco``             ``flow/eco.tcl``             repair on extracted wires
+``final``           ``flow/finish.tcl``          final database, netlist, SPEF
+``gds``             ``scripts/merge_gds.py``     GDS and layout picture
+``views``           ``flow/views.tcl``           abstract, timing models, SDC
 ``check_floorplan`` ``scripts/check_floorplan``  floorplan and scan rules
 =================== ============================ ==============================
 
@@ -338,5 +345,283 @@ placed and before the grid is built, and the eight chains are stitched by
 location after global placement, with a lockup latch where a chain passes
 between the core and fabric trees.
 
-Routing, extraction, the workload's power, IR drop and current density are
-not run yet.
+The workload's power, IR drop and current density are not run yet.
+
+7. Clock tree
+=============
+
+The figures of sections 7 to 10 come from run R6, ``make gds views`` with 8
+threads on the netlist with the SHA-256 prefix 4a12318fb6fe, and from the
+sign-off run on its final DEF (``signoff run --only
+slack,electrical,clocks,routing,antenna``). The SRAM timing rests on the
+kit's Liberty views at the slow, typical and fast corners.
+
+7.1 Rows beside the macros
+--------------------------
+
+The clock stage first cuts the rows within 4 um above and below every macro,
+and the cells on them move to the nearest free sites. With the 2 um halo of
+the floorplan, the N-well of a row above a calibration or delay SRAM stood
+1.79 um from the macro's own N-well, and rule NW.b1 asks for 1.8 um.
+
+7.2 Build
+---------
+
+The stage then puts a buffer (``sg13g2_buf_1``) on every input and output
+port that switches, 233 inputs and 112 outputs, so that the boundary sees
+one known load. It builds the three trees from ``sg13g2_buf_4``,
+``sg13g2_buf_8`` and ``sg13g2_buf_16``, with ``sg13g2_buf_16`` at the root.
+Leaf clusters hold at most 8 sinks within 60 um, because the kit's fanout
+limit of 8 holds on clock nets too. The trees of run R6 are listed in the
+following table.
+
+=========== ======= ======== =====================================
+Clock       Sinks   Buffers  Note
+=========== ======= ======== =====================================
+clk_core    6,124   1,835    through ``u_core_clock_mux``
+hclk        104     41       through ``u_fabric_clock_mux``
+wrck        43      40       wrapper registers, delayed to match
+                             the muxed trees in scan shift
+=========== ======= ======== =====================================
+
+The tree builder gives the SRAM clock pins a branch of their own, which
+reaches them earlier than the flops (from 1.27 ns against up to 2.34 ns at
+the slow corner, by the stage's wire estimate). The early SRAM clock adds to
+the time of the read path and to the hold margin at the macro inputs, and
+takes the same amount from the paths into the macro inputs.
+
+7.3 Trunk rule
+--------------
+
+The nets from ``clk_core`` through the mux and the upper tree down to the
+clock gates nearest the root take the ``clock_trunk`` rule of double width
+and double spacing. The walk stops at a clock gate and at any net that
+reaches a register or a macro, so leaf nets keep the default rule. Run R6
+gave 153 trunk nets. The router writes 996 um of their wire at the default
+width as a taper where it enters a pin, 9.0 um of it on 10 nets where the
+pin's surroundings left no room for the wide rule. The sign-off routing
+check holds these nets to the LEF's spacing, not to the rule's, so the
+double spacing rests on the router alone.
+
+7.4 Via resistance
+------------------
+
+The kit's file of wire estimates sets every via to 2 ohm a cut, which the
+session keeps in the database, while the technology LEF gives 20 ohm for
+Via1 to Via4, 4 for TopVia1 and 2.2 for TopVia2. The clock, route, ECO and
+final stages put the LEF's values back after the estimates are loaded. With
+the estimate's values, the extraction of a trunk net came to 335 ohm
+against 1,218 at sign-off, and the core tree's latency to the crossing
+registers came out 0.23 ns early.
+
+7.5 Results
+-----------
+
+After the tree the constraints are read again, so that port budgets count
+from the built tree, and the stage repairs slew, load, setup and hold with
+a hold margin of 0.1 ns. The sign-off figures of the clocks in run R6 are
+given in the following table.
+
+=============================== =========== ==============
+Figure                          Run R6      Limit
+=============================== =========== ==============
+mean arrival, clk_core, slow    2.399 ns
+mean arrival, clk_core, typical 1.567 ns
+mean arrival, clk_core, fast    1.088 ns
+largest mean arrival            2.499 ns
+clock skew                      0.328 ns
+port register skew, clk_core    0.117 ns    0.500 ns
+port register skew, worst       0.144 ns    1.500 ns
+clock-pin slew, typical         60.6 ps     150 ps
+=============================== =========== ==============
+
+The port register skew is the largest distance of a register on a port path
+from the mean arrival of its clock. For ``clk_core`` it is found at
+``u_cluster_output`` at the slow corner, and the worst of all clocks at
+``u_ahb_bridge`` on ``wrck`` in scan shift.
+
+8. Routing
+==========
+
+8.1 Layers and reserve
+----------------------
+
+Signals and clocks route on Metal2 to Metal5. Metal1 carries only the ways
+into cell pins and short jogs, and Metal5, TopMetal1 and TopMetal2 carry the
+grid. A Metal1 obstruction of 0.5 um runs round every macro, because the
+router kept Metal1 wires 0.18 um from an SRAM edge, where the macro's wide
+Metal1 needs 0.22 um (rule M1.e). The global router keeps 0.05 of every
+layer in reserve. A larger reserve (0.65 on Metal2 and 0.5 on Metal3) left
+13,420 tracks of overflow, because the ends of the bank pairs are short of
+tracks whatever the reserve.
+
+8.2 Steps
+---------
+
+The route stage runs the steps below in this order.
+
+1. Global route, with up to 100 rounds against congestion.
+2. Repair of slew and load, of setup up to 0.1 ns and of hold up to 0.1 ns,
+   on the global routes, which follow every edit.
+3. Antenna diodes (``sg13g2_antennanp``) on the global routes, with 10% of
+   the allowed ratio in hand.
+4. Fill with ``sg13g2_fill_1`` to ``sg13g2_fill_8``. Decap cells are left
+   out, because they break the Metal1 rule M1.b next to some cells.
+5. Detailed route on Metal1 to Metal5. One call stops once a round gains
+   little, and the stage calls the router again while the count of
+   violations falls, at most four times.
+
+8.3 Results
+-----------
+
+The routing figures of run R6 are given in the following table.
+
+=================================== =============
+Figure                              Run R6
+=================================== =============
+global-route overflow               1,152 tracks
+router violations, first call       0
+antenna violations                  0
+signal wire length                  4,239,500 um
+Metal1                              153,870 um
+Metal2                              839,500 um
+Metal3                              1,412,900 um
+Metal4                              793,840 um
+Metal5                              1,039,500 um
+vias                                416,450
+clock stage run time                24 s
+route stage run time                4 min 33 s
+=================================== =============
+
+The overflow sits at the ends of the bank pairs, where the gap between
+bank B of one lane and bank A of the next meets the side columns (the
+tightest gcells at x = 680 to 706 um, y = 239 to 265 um). The detailed
+router closes it, but detailed routing starts from a global route that is
+not free of overflow. A soft blockage or a lower density over those corners
+at placement has not been tried.
+
+9. ECO stage
+============
+
+The ECO stage works on the routed database with extracted parasitics. The
+extraction uses the kit's rules (``IHP_rcx_patterns.rules``), which hold one
+nominal model. The slow and fast corners take its capacitance 12% higher and
+lower, the spread of the kit's corner rules. Each pass first saves the
+design, because extraction drops the router's patches.
+
+The stage runs in two passes. The stages before time the functional mode
+alone, so the first pass loads the shift constraints and repairs hold up to
+0.05 ns there, where the scan inputs and the crossings between the core and
+fabric trees have hold checks on ``wrck``. The second pass repairs slew and
+load, setup up to 0.1 ns and hold up to 0.05 ns in the functional mode. It
+routes again after each round and goes round again while the functional mode
+fails, at most three times, because the repair judges the wires that it
+removes by estimate. The functional pass comes last, so that the hold cells
+of the shift pass cannot take the last setup slack. Each round places
+antenna diodes with a 10% margin and fills the rows before it routes, and
+any new cell at which a router marker stays is moved by two sites. The ECO
+of run R6 is summarized in the following table.
+
+======================================= ========= =========
+Figure (stage's own extraction)         Routed    After ECO
+======================================= ========= =========
+hold WNS, shift, fast                   +0.007 ns +0.080 ns
+hold WNS, shift, slow                   +0.208 ns +0.272 ns
+setup WNS, func, slow                   -0.420 ns +0.005 ns
+hold WNS, func, fast                    +0.091 ns +0.091 ns
+slew and load misses, func              1         0
+router violations                       0         0
+======================================= ========= =========
+
+The functional pass closed in one round. The stage fails if a router or
+antenna violation remains.
+
+10. Final layout and hand-off
+=============================
+
+10.1 Results
+------------
+
+The sign-off figures of run R6 are given in the following table. Setup is
+at the slow corner and hold at the fast corner, with 5% derates, the locked
+uncertainties and extracted parasitics. Mode ``mbist`` shares the functional
+constraints and gives the same figures as ``func``.
+
+=================================== ============ ============ ============
+Figure                              func         shift        mbist
+=================================== ============ ============ ============
+setup WNS, slow                     +0.091 ns    +6.806 ns    +0.091 ns
+hold WNS, fast                      +0.082 ns    +0.082 ns    +0.082 ns
+hold WNS, slow                      +0.254 ns    +0.254 ns    +0.254 ns
+=================================== ============ ============ ============
+
+No setup or hold endpoint fails in any mode, so every TNS is 0. The checks
+of slew, capacitance and fanout, port buffers, clocks, routing and antennas
+passed. The final stage's own extraction read +0.005 ns of setup and
++0.091 ns of hold. The size of the final layout of run R6 is given in the
+following table.
+
+=================================== ==============
+Figure                              Run R6
+=================================== ==============
+standard cells, fill excluded       46,561
+buffers, delay and tie cells        10,808
+standard-cell area                  770,325 um2
+SRAM area                           799,821 um2
+core area                           2,722,700 um2
+utilization                         57.67%
+fill cells                          89,741
+=================================== ==============
+
+Hold repair placed 1,663 cells over the clock, route and ECO stages (1,269
+buffers and 394 delay cells), and 593 of them drive an SRAM input directly.
+
+10.2 GDS
+--------
+
+The GDS is streamed by KLayout from the final DEF. The kit's standard-cell
+and SRAM layouts are read in place from the kit and replace the LEF
+abstracts, and the merge stops if a placed master has no layout of its own
+or if the top cell has no pin shapes (seen once with an SRAM layout left
+out). The kit's layer map puts pin shapes on datatype 2 and their text on
+datatype 25, beside the drawing on datatype 0, so the pins need no copy to
+another datatype. The same step draws ``runs/layout.png``.
+
+10.3 Views
+----------
+
+The hand-off views are written to ``build/flow/views`` and listed in the
+following table. Each timing model is written in a session of its own with
+one corner loaded, because with several loaded the fast model takes the
+slow clock-to-output. The views take the functional constraints without the
+boundary drivers (``set_driving_cell``), so the chip's own drivers are not
+counted twice into the input arcs.
+
+=================================== =======================================
+File                                Content
+=================================== =======================================
+``cluster_timer.lef``               abstract, pins and obstructions
+``cluster_timer_slow.lib``          timing model, 1.08 V, 125 C
+``cluster_timer_typical.lib``       timing model, 1.20 V, 25 C
+``cluster_timer_fast.lib``          timing model, 1.32 V, -40 C
+``cluster_timer.v``                 final netlist, fill cells left out
+``cluster_timer.slow.spef``         parasitics, capacitance +12%
+``cluster_timer.typical.spef``      parasitics, nominal
+``cluster_timer.fast.spef``         parasitics, capacitance -12%
+``cluster_timer.sdc``               functional constraints after the tree,
+                                    without boundary drivers
+=================================== =======================================
+
+The timing models leave out path exceptions with ``-through`` or ``-to``,
+so the crossing bounds of the functional constraints are not in them. The
+input and output delays of the SDC refer to register clock pins inside the
+block (``-reference_pin``). No run has yet read the models or the abstract.
+
+10.4 Decks
+----------
+
+The kit's DRC deck, main and extra rules, found no marker in the GDS of run
+R6, and LVS matched all 138,933 instances, 47,897 nets and 356 ports. The
+SRAMs are the kit's black boxes in both, and density was not checked,
+because no metal fill is placed. Power, IR drop and current density were not
+run.

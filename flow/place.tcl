@@ -182,6 +182,7 @@ close $report
 
 write_db  $stage/$design.odb
 write_def $stage/$design.def
+write_verilog $stage/$design.v
 
 if {[llength $faults]} {
     puts [join [lrange $faults 0 49] \n]

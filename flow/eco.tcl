@@ -1,0 +1,281 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : repair on extracted parasitics and incremental route
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set fill  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# Via resistance
+# ----------------------------------------------------------------------------
+
+# The kit's wire estimates set every via to a tenth of the resistance that the
+# technology LEF gives, and estimates and extraction take the database's value.
+# The LEF's values are put back, or clock trunks come out 0.2 ns early.
+set file [open $::env(TECH_LEF)]
+set cut  0
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set cut 0
+    } elseif {[regexp {^\s*(END|VIA)\s} $line]} {
+        set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)} $line -> ohms]} {
+        [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
+    }
+}
+close $file
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+# The rules hold one nominal model. The slow and fast corners take its
+# capacitance 12% higher and lower, the spread of the kit's corner rules.
+proc extract_corners {stage rules} {
+    define_process_corner -ext_model_index 0 nominal
+    extract_parasitics -ext_model_file $rules
+    write_spef $stage/nominal.spef
+    set file [open $stage/nominal.spef]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set file [open $stage/$corner.spef w]
+        puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+        close $file
+        read_spef -corner $corner $stage/$corner.spef
+    }
+}
+
+proc electrical_count {} {
+    tee -quiet -variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+proc router_violations {path} {
+    set file [open $path]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
+}
+
+# One call of the router stops once a round gains little, and a further call
+# goes on from its wires. It is called again while the count falls.
+proc route_until_clean {stage} {
+    set last -1
+    for {set call 1} {$call <= 4} {incr call} {
+        detailed_route \
+            -output_drc $stage/drc.rpt \
+            -bottom_routing_layer Metal1 \
+            -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+            -verbose 1
+        set count [router_violations $stage/drc.rpt]
+        puts "eco: route call $call leaves $count violations"
+        if {$count == 0 || ($last >= 0 && $count >= $last)} {
+            return $count
+        }
+        set last $count
+    }
+    return $last
+}
+
+# Movable cells on the nets of each router marker, within 2 um of it
+proc marker_cells {path} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set file  [open $path]
+    set text  [read $file]
+    close $file
+    set reach [expr {2.0 * $dbu}]
+    set found {}
+    foreach {- nets x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+        foreach source [regexp -all -inline {net:\S+} $nets] {
+            set net [$block findNet [string range $source 4 end]]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                set box  [$inst getBBox]
+                if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+                    continue
+                }
+                if {[$box xMax] + $reach < $x0 * $dbu || [$box xMin] - $reach > $x1 * $dbu
+                        || [$box yMax] + $reach < $y0 * $dbu || [$box yMin] - $reach > $y1 * $dbu} {
+                    continue
+                }
+                if {$inst ni $found} {
+                    lappend found $inst
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+# Routed design as it stands
+# ----------------------------------------------------------------------------
+
+# The stage runs twice. The shift pass comes first, because the shift
+# constraints take the place of the functional ones for the rest of its
+# session, and the functional pass then has the last word on setup. Each
+# pass saves the design before it extracts, because extraction drops the
+# router's patches, and passes it on unchanged when nothing needs repair.
+set pass $::env(ECO_PASS)
+set name [expr {$pass eq "shift" ? "${design}_shift" : $design}]
+write_db  $stage/$name.odb
+write_def $stage/$name.def
+
+# Setup is repaired up to 0.1 ns, to cover the difference to the sign-off
+# extraction. The route stage already padded hold by the full margin on
+# estimated wires, and here only ends within 0.05 ns are padded, so that the
+# edit stays small enough for the router to close around it.
+set setup_margin 0.1
+set hold_margin  0.05
+set drc_count    0
+
+# ----------------------------------------------------------------------------
+# Repair round
+# ----------------------------------------------------------------------------
+
+proc repair_round {stage fill setup hold rule setup_margin hold_margin} {
+    remove_fillers
+    global_route -start_incremental
+    if {$rule > 0} {
+        repair_design
+    }
+    if {$setup < $setup_margin} {
+        repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+    }
+    if {$hold < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    detailed_placement
+    global_route -end_incremental
+
+    # The router's own antenna cure keeps no margin, and sign-off read one
+    # net at a ratio of 202 against 200, so diodes go in with 10% in hand.
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    filler_placement $fill
+    check_placement
+    return [route_until_clean $stage]
+}
+
+# ----------------------------------------------------------------------------
+# Scan shift pass
+# ----------------------------------------------------------------------------
+
+# The stages before time the functional mode alone, so the shift paths (scan
+# inputs and the crossings, all on wrck) get their hold repair here.
+if {$pass eq "shift"} {
+    set_mode shift
+    read_sdc constraints/cluster_timer_shift.sdc
+    extract_corners $stage $rules
+    set hold_fast [worst_slack -min -corner fast]
+    set hold_slow [worst_slack -min -corner slow]
+    report_checks -path_delay min -corner fast -group_path_count 5 > $stage/hold_shift.rpt
+    if {min($hold_fast, $hold_slow) < $hold_margin} {
+        set drc_count [repair_round $stage $fill 1.0 -1.0 0 $setup_margin $hold_margin]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Functional pass
+# ----------------------------------------------------------------------------
+
+# The repair judges the wires that it removes by estimate, and the new route
+# can come out longer, so repair and route go round again while the
+# functional mode fails, at most three times.
+if {$pass eq "func"} {
+    extract_corners $stage $rules
+    set setup [worst_slack -max -corner slow]
+    set hold  [worst_slack -min -corner fast]
+    set rule  [electrical_count]
+    set first [list $setup $hold $rule]
+    report_checks -path_delay max -corner slow -group_path_count 5 > $stage/setup_func.rpt
+    for {set round 1} {$round <= 3} {incr round} {
+        if {$round > 1 && $setup >= 0 && $hold >= 0 && $rule == 0} {
+            break
+        }
+        if {$setup >= $setup_margin && $hold >= $hold_margin && $rule == 0} {
+            break
+        }
+        set drc_count [repair_round $stage $fill $setup $hold $rule $setup_margin $hold_margin]
+        write_db  $stage/$name.odb
+        write_def $stage/$name.def
+        extract_corners $stage $rules
+        set setup [worst_slack -max -corner slow]
+        set hold  [worst_slack -min -corner fast]
+        set rule  [electrical_count]
+        puts [format "eco: round %d gives setup %.3f ns, hold %.3f ns, %d limit misses" $round $setup $hold $rule]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Router markers
+# ----------------------------------------------------------------------------
+
+# A new cell whose pin the router cannot reach beside a rail is moved by
+# two sites, and its nets are routed again.
+if {$drc_count > 0} {
+    set moved [marker_cells $stage/drc.rpt]
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    puts "eco: moving [llength $moved] cells at router markers"
+    remove_fillers
+    global_route -start_incremental
+    foreach inst $moved {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + 2 * $site_width}] $y
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill
+    check_placement
+    set drc_count [route_until_clean $stage]
+}
+set antenna_count [check_antennas -report_file $stage/antenna_$pass.rpt]
+
+write_db  $stage/$name.odb
+write_def $stage/$name.def
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_corners $stage $rules
+set report [open $stage/timing_$pass.rpt w]
+if {$pass eq "shift"} {
+    puts $report [format "%-40s %10.3f ns" "shift hold WNS, fast, routed" $hold_fast]
+    puts $report [format "%-40s %10.3f ns" "shift hold WNS, slow, routed" $hold_slow]
+    puts $report [format "%-40s %10.3f ns" "shift hold WNS, fast, after ECO" [worst_slack -min -corner fast]]
+    puts $report [format "%-40s %10.3f ns" "shift hold WNS, slow, after ECO" [worst_slack -min -corner slow]]
+} else {
+    lassign $first setup_first hold_first rule_first
+    puts $report [format "%-40s %10.3f ns" "func setup WNS, slow, before" $setup_first]
+    puts $report [format "%-40s %10.3f ns" "func hold WNS, fast, before" $hold_first]
+    puts $report [format "%-40s %10d" "func slew, load, fanout misses, before" $rule_first]
+    puts $report [format "%-40s %10.3f ns" "func setup WNS, slow, after ECO" [worst_slack -max -corner slow]]
+    puts $report [format "%-40s %10.3f ns" "func hold WNS, fast, after ECO" [worst_slack -min -corner fast]]
+    puts $report [format "%-40s %10d" "func slew, load, fanout misses, after" [electrical_count]]
+}
+puts $report [format "%-40s %10d" "router violations after ECO" $drc_count]
+puts $report [format "%-40s %10d" "antenna violations after ECO" $antenna_count]
+close $report
+
+if {$drc_count > 0 || $antenna_count > 0} {
+    error "eco: $drc_count router and $antenna_count antenna violations remain, see $stage"
+}

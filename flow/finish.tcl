@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# finish.tcl : final database, netlist, parasitics and reports
+# ----------------------------------------------------------------------------
+
+set ::clock_tree_built 1
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Via resistance
+# ----------------------------------------------------------------------------
+
+# The kit's wire estimates set every via to a tenth of the resistance that the
+# technology LEF gives, and estimates and extraction take the database's value.
+# The LEF's values are put back, or clock trunks come out 0.2 ns early.
+set file [open $::env(TECH_LEF)]
+set cut  0
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set cut 0
+    } elseif {[regexp {^\s*(END|VIA)\s} $line]} {
+        set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)} $line -> ohms]} {
+        [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
+    }
+}
+close $file
+
+# ----------------------------------------------------------------------------
+# Final database and netlist
+# ----------------------------------------------------------------------------
+
+# Extraction drops the router's patches, so everything that carries the
+# layout is written first.
+write_db  $stage/$design.odb
+write_def $stage/$design.def
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $stage/$design.v
+write_verilog -include_pwr_gnd -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
+    $stage/${design}_power.v
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The rules hold one nominal model, written for the typical corner. The slow
+# and fast corners take its capacitance 12% higher and lower, the spread of
+# the kit's corner rules.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $rules
+write_spef $stage/typical.spef
+
+set file [open $stage/typical.spef]
+set text [read $file]
+close $file
+foreach {corner scale} {slow 1.12 fast 0.88} {
+    set file [open $stage/$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $file
+    read_spef -corner $corner $stage/$corner.spef
+}
+
+# ----------------------------------------------------------------------------
+# Timing and limits
+# ----------------------------------------------------------------------------
+
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $stage/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $stage/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/electrical.rpt
+report_clock_skew > $stage/skew.rpt
+report_clock_latency > $stage/latency.rpt
+check_antennas -report_file $stage/antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Size
+# ----------------------------------------------------------------------------
+
+write_unit_area $stage/area.rpt
+
+set core       [$block getCoreArea]
+set core_area  [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area  0.0
+set macro_area 0.0
+set cells      0
+set buffers    0
+set fill       0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area   [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        incr fill
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+        if {[regexp $::env(BUFFER_TIE_PATTERN) [$master getName]]} {
+            incr buffers
+        }
+    }
+}
+
+set report [open $stage/final.rpt w]
+puts $report [format "%-40s %12.3f ns" "setup WNS, slow" [worst_slack -max -corner slow]]
+puts $report [format "%-40s %12.3f ns" "setup TNS, slow" [total_negative_slack -max -corner slow]]
+puts $report [format "%-40s %12.3f ns" "hold WNS, fast" [worst_slack -min -corner fast]]
+puts $report [format "%-40s %12.3f ns" "hold TNS, fast" [total_negative_slack -min -corner fast]]
+puts $report [format "%-40s %12d" "standard cells, fill excluded" $cells]
+puts $report [format "%-40s %12d" "buffers, delay and tie cells" $buffers]
+puts $report [format "%-40s %12d" "fill cells" $fill]
+puts $report [format "%-40s %12.1f um2" "standard-cell area" $cell_area]
+puts $report [format "%-40s %12.1f um2" "macro area" $macro_area]
+puts $report [format "%-40s %12.1f um2" "core area" $core_area]
+puts $report [format "%-40s %12.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+close $report
