@@ -224,16 +224,20 @@ if {$pass eq "func"} {
 # ----------------------------------------------------------------------------
 
 # A new cell whose pin the router cannot reach beside a rail is moved by
-# two sites, and its nets are routed again.
-if {$drc_count > 0} {
+# two sites, and its nets are routed again. Rerouted nets can break an
+# antenna rule again, so diodes are checked in the same round. The move
+# alternates right and left, at most three rounds.
+set site_width    [[[lindex [$block getRows] 0] getSite] getWidth]
+set antenna_count [check_antennas -report_file $stage/antenna_$pass.rpt]
+for {set attempt 1} {$attempt <= 3 && ($drc_count > 0 || $antenna_count > 0)} {incr attempt} {
     set moved [marker_cells $stage/drc.rpt]
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    puts "eco: moving [llength $moved] cells at router markers"
+    set step  [expr {$attempt % 2 ? 2 * $site_width : -2 * $site_width}]
+    puts "eco: round $attempt moves [llength $moved] cells at router markers"
     remove_fillers
     global_route -start_incremental
     foreach inst $moved {
         lassign [$inst getLocation] x y
-        $inst setLocation [expr {$x + 2 * $site_width}] $y
+        $inst setLocation [expr {$x + $step}] $y
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -243,11 +247,13 @@ if {$drc_count > 0} {
     }
     detailed_placement
     global_route -end_incremental
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
     filler_placement $fill
     check_placement
     set drc_count [route_until_clean $stage]
+    set antenna_count [check_antennas -report_file $stage/antenna_$pass.rpt]
 }
-set antenna_count [check_antennas -report_file $stage/antenna_$pass.rpt]
 
 write_db  $stage/$name.odb
 write_def $stage/$name.def
