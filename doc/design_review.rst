@@ -15,8 +15,9 @@ Each finding has a row in the table of section 2, with its failing case, its
 severity, the fix as the block implementation specification now states it,
 and the test or run that covers it. Section numbers in parentheses refer to
 *Cluster timer: block implementation specification*, and bench runs are
-named by their test. None of the tests or runs in the table has been made
-yet, and their results will be recorded against each row.
+named by their test. Section 3 gives the result of each test or run, and
+section 4 the points that working the cases through the specification left
+open, with how each was settled.
 
 2. Findings
 ===========
@@ -95,12 +96,12 @@ R2-1  A track whose first pixel is   high   A second seed pass takes any       e
 R2-2  A one-lane track that arrives  high   The boundary is a time, and during swap
       across a swap is split by             the grace period a hit older than
       arrival order between the             it goes to the old bank (5.2,
-      banks and gives two clusters.         5.3). Partly open (OP-2, OP-3).
+      banks and gives two clusters.         5.3, settled by OP-2 and OP-3).
 R2-3  An end just after a swap       high   The bank checks include hits in L2 swap
       misses its partner still in           to L5, and clustering starts after
       the lane pipeline, and a late         the grace period once no lane
       grace hit writes a bank that          holds a hit for the old bank (5.3,
-      clustering is reading.                9.2). Open (OP-1).
+      clustering is reading.                9.2, settled by OP-1).
 R2-4  Growth accepts one-ended       high   G4 also requires the complete bit, edges
       pixels and stale words left           and a bank's bitmaps are cleared
       from earlier windows.                 when it becomes the write bank
@@ -116,57 +117,99 @@ R2-6  A second commit while one lane high   A commit is held until every copy  c
       half-copied set in that lane.         window boundary (5.4).
 ===== ============================== ====== ================================== ======================
 
-The floorplan fixes of DR-7 to DR-9 are stated in the architecture plan and
-are not yet part of the specification.
+The floorplan fixes of DR-7 to DR-9 are derived in *Cluster timer: physical
+design*, sections 1 and 2.
 
-The runs named above leave out the following cases:
+3. Results
+==========
 
-* DR-1 at values of NUM_ENGINES other than the one the bench is built with.
-* DR-5 with ``rst_core_n`` alone in each handshake phase. The resets run
-  places ``hresetn`` in each phase and ``rst_core_n`` in mid-traffic only.
-* DR-6 with a zero weight sum, which no run names.
-* R2-5 with a reset close to a clock edge during an SRAM write. A
-  zero-delay simulation cannot show a hold violation at the macro.
+The bench runs were made on the RTL of the commit that adds the bench, with
+``NUM_ENGINES`` = 1, and all twelve pass. The physical runs are those of the
+run table. The result of each row is given in the following table.
 
-3. Open points
-==============
+====== ====================================================================
+ID     Result
+====== ====================================================================
+DR-1   races passes: one 6-pixel track gives one cluster, converging and
+       merging tracks give no pixel in two clusters, and the dispatcher's
+       assertion that no used bit is set twice holds. Races between two
+       engines are not run, because the bench cannot change NUM_ENGINES
+DR-2   workload passes with 2,000 hits per 1,000 cycles, one accept every two
+       cycles on each lane. swap passes with ``clu_ready`` low over several
+       windows and with a window shorter than clustering
+DR-3   swap passes: ends 2, 4 and G cycles apart give one complete pixel,
+       and ends G + 2 apart step LOST_COUNT once per pair
+DR-4   calibration passes: a full load over four windows, a single-channel
+       update and a commit during the copy
+DR-5   resets passes: ``hresetn`` alone at ten points of the handshake and
+       ``rst_core_n`` alone at eight, each followed by an access in the first
+       cycle after the reset. The first run found a write lost after
+       ``hresetn`` (the slave was held in reset two cycles longer than the
+       port), and the fabric domain now takes ``hresetn`` directly
+DR-6   mbist passes on the RTL: entry during traffic, done without fail on
+       all 16 macros, exit and an abort by ``wrstn``. The project's BIST
+       check on the placed netlist passes with the abort too. The random
+       runs give 4% of the delay words a zero weight, and every record with
+       ``zero_wt`` matches the model and ZERO_WEIGHT_COUNT
+DR-7   the floorplan check finds 16 open rows in every bank channel of 83.06
+       um. Three of the 1,536 ``A_DOUT`` pins had their register more than
+       50 um away in run P4
+DR-8   synthesis gives 34,009 cells without buffers and ties at one engine
+       (run S1). Every stripe stays under 60% density after placement
+DR-9   the floorplan check reads a die ratio of 1.4999 and a starting
+       utilization of 54.12% (run P4)
+DR-10  wrap passes: pairs, an offset and a 4-pixel cluster across the wrap
+DR-11  edges passes: tracks to each grid edge in both directions and a track
+       longer than the cap
+R2-1   edges passes: a weak first pixel and a first pixel out of the time
+       window both leave the rest of the track as one cluster
+R2-2   swap failed first: a one-lane track whose first pixel arrived in the
+       cycle before a swap gave a 1-pixel and a 15-pixel cluster. The
+       boundary now comes from the time stamps in L1, a cycle after the
+       swap, and the run passes
+R2-3   swap passes with a hit in every lane stage at a boundary
+R2-4   edges passes: one-ended and stale pixels are never accepted
+R2-5   calibration passes with a core reset, reload, commit and a hit
+       waiting. The macro's hold window cannot be shown in a zero-delay
+       simulation, so the synchronous reset of the SRAM-pin registers rests
+       on the RTL as written and on sign-off timing
+R2-6   calibration passes with a second commit during the copy
+====== ====================================================================
 
-Working the cases through the specification left the points in the following
-table unsettled. Each is given with its failing case.
+4. Points settled after the review
+==================================
 
-===== ========== ============================================================================
-ID    Rows       Failing case
-===== ========== ============================================================================
-OP-1  DR-3, R2-3 Rule 2 of the bank choice is not limited to the grace period, so it takes
-                 precedence over rule 4 in every cycle. With ends G + 2 cycles apart across a
-                 swap, the second end finds its partner alone in the old bank and writes that
-                 bank after clustering has started on it. The write meets an engine read on
-                 the single-port bank, and LOST_COUNT never steps.
-OP-2  R2-2       Rule 3 compares the calibrated time with T_b in L1, but the offset is added
-                 in L3 and the bank read address leaves in L2. The bank choice cannot be made
-                 in L1 as stated.
-OP-3  R2-2       T_b is one more than the newest time accepted. With lanes 0, 2 and 3 idle,
-                 the row-5 track arrives in time order in lane 1 and the swap falls after its
-                 sixteenth hit. The later hits are newer than T_b, take the new bank by rule
-                 3, and the track again gives two clusters. GRACE also resets to 16 cycles,
-                 while the 32 hits of a one-lane track arrive over at least 64 cycles.
-OP-4  DR-4       A hit accepted in the grace period for the old window is calibrated with the
-                 new set. If COMMIT changes the offset of channel 47, and pixel (5,7) has end
-                 0 accepted two cycles before the swap and end 1 two cycles after, the pixel
-                 mixes two tables. The DR-4 check that each window used one complete table
-                 can hold only per hit.
-OP-5  DR-2       At WINDOW_LIMIT the swap waits for the engines' fits (5.1), a fit waits
-                 until the engine's previous record is taken (6.6), and fits are said not to
-                 hold the swap (6.5). With clu_ready held low and the FIFO full, the swap at
-                 the limit waits on the receiver.
-OP-6  DR-1, R2-4 The specification does not say when the used bitmap is cleared. If it is
-                 kept across windows, a pixel used in one window is never seeded or accepted
-                 in a later one.
-OP-7  R2-5, DR-6 The reload before a commit is a rule for software that the block cannot
-                 check. After a core reset during a copy, a commit without the reload makes a
-                 half-copied set active.
-OP-8  R2-6       A commit takes effect at once while CTRL.RUN is clear, and the specification
-                 does not say whether that waits for a running copy. With RUN clear, a second
-                 commit during the first copy activates a half-copied set on a literal
-                 reading.
-===== ========== ============================================================================
+Working the cases through the specification left eight points open. Each is
+given with how the specification now settles it in the following table.
+
+===== ==========================================================================
+ID    Point and settlement
+===== ==========================================================================
+OP-1  Rule 2 applied after the grace period, so a late end wrote a bank under
+      clustering. Rule 2 now holds only during the grace period (5.3)
+OP-2  Rule 3 needed the calibrated time in L1. A hit left to rule 3 is a first
+      end and needs no bank word, so its time stamp is compared in L2 and the
+      bank applied in L3 (5.3)
+OP-3  T_b from the newest time split a one-lane track, and GRACE was shorter
+      than such a track. T_b now lies 16 time windows after the latest time
+      stamp, taken a cycle after the swap, and GRACE resets to 64 (5.2, 5.3)
+OP-4  A grace hit of the old window took the new calibration set. The set is
+      chosen per hit at its transfer, so every hit uses one whole set, and a
+      pixel's two ends can use different sets at a commit (5.4)
+OP-5  The swap at the limit could wait on ``clu_ready``. Only growth holds the
+      swap, and fits and records do not (5.1, 6.5)
+OP-6  The used bitmap had no clear. It is cleared when clustering starts on a
+      bank (6.1)
+OP-7  The reload before a commit after a core reset is a rule for software,
+      which the block cannot check. It stands in the reset table (7.2) and
+      remains a residual risk
+OP-8  A commit with RUN clear could meet a running copy. It now also waits for
+      every copy to end (5.4)
+===== ==========================================================================
+
+The runs leave out the following cases:
+
+* DR-1 with two or three engines, because the bench cannot override
+  NUM_ENGINES.
+* R2-5 at the macro pins, since a zero-delay simulation cannot show a hold
+  violation.
