@@ -80,3 +80,70 @@ reason = "scan chains are stitched by location after the first global placement"
 workload = "test=workload"
 from_ns  = "workload_start_ns"
 to_ns    = "workload_end_ns"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the lockup latch where the last scan chain passes from the core tree to the fabric tree"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ alike, so only HTRANS[1] tells an active transfer"
+
+# ------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_bridge.request", "u_ahb_bridge.acknowledge", "u_mbist_controller.bist_running", "u_test_wrapper.bist_start", "u_test_wrapper.mbist_selected"]
+reason = "bridge request and acknowledge, BIST start, mode and running flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "mbist"]
+from   = ["rst_core_n"]
+to     = ["u_core_reset.stages", "u_core_sync_reset.stages"]
+reason = "the core reset into its two reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "mbist"]
+from   = ["hresetn"]
+to     = ["u_ahb_bridge.u_fabric_reset_catch.first", "u_ahb_bridge.u_fabric_reset_catch.q"]
+reason = "the fabric reset clears the core side's catch, which releases it on clk_core"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "mbist"]
+from   = ["u_core_reset.stages[1]"]
+reason = "the synchronized core reset clears the fabric side's catch, which releases it on hclk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.held_addr", "u_ahb_bridge.held_wdata", "u_ahb_bridge.held_write"]
+reason = "the held transfer is stable while the request is high, and the core takes it after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_bridge.response_rdata", "u_ahb_bridge.response_error"]
+to     = ["u_ahb_slave.hrdata", "u_ahb_slave.hreadyout", "u_ahb_slave.hresp"]
+reason = "the response is stable while the acknowledge is high, and the slave takes it after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_lane[*].u_hit_lane.g_bank[*].u_collar.done", "g_lane[*].u_hit_lane.g_bank[*].u_collar.fail", "g_lane[*].u_hit_lane.u_cal_collar.done", "g_lane[*].u_hit_lane.u_cal_collar.fail", "g_lane[*].u_hit_lane.u_delay_collar.done", "g_lane[*].u_hit_lane.u_delay_collar.fail"]
+to     = ["u_test_wrapper.mbist_shift"]
+reason = "done and fail are stable once the March has ended, and the wrapper captures them only while the synchronized running flag is low"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func", "mbist"]
+from   = ["*"]
+to     = ["scan_out"]
+reason = "outside shift scan_en is 0, so scan_out shows the last flop of each chain and carries nothing to the tester; in shift every chain runs on wrck"
