@@ -72,10 +72,15 @@ module bank_crossbar
       end
     end
 
+    // Lane fields are written at constant offsets. A write at a variable
+    // offset becomes a part-select with a negative start in the flattened
+    // Verilog, and the simulator returns the wrong bits for it.
     disp_grant = disp_req && !reserved[disp_lane];
-    if (disp_grant) begin
-      cl_read[disp_lane]           = 1'b1;
-      cl_addr[disp_lane*6 +: 6]    = disp_addr;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (disp_grant && disp_lane == 2'(lane)) begin
+        cl_read[lane]        = 1'b1;
+        cl_addr[lane*6 +: 6] = disp_addr;
+      end
     end
   end
 
@@ -89,9 +94,11 @@ module bank_crossbar
     dly_read = '0;
     dly_addr = '0;
     for (int engine = 0; engine < NUM_ENGINES; engine++) begin
-      if (eng_dly_read[engine]) begin
-        dly_read[eng_dly_lane[engine*2 +: 2]]        = 1'b1;
-        dly_addr[eng_dly_lane[engine*2 +: 2]*8 +: 8] = eng_dly_addr[engine*8 +: 8];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (eng_dly_read[engine] && eng_dly_lane[engine*2 +: 2] == 2'(lane)) begin
+          dly_read[lane]        = 1'b1;
+          dly_addr[lane*8 +: 8] = eng_dly_addr[engine*8 +: 8];
+        end
       end
     end
   end

@@ -104,11 +104,18 @@ module cluster_engine
     result        = '0;
     result.enable = {row != 4'd15, 1'b1, row != 4'd0} & {3{column_inside & ~full}};
 
+    // Lane fields are written at constant offsets. A write at a variable
+    // offset becomes a part-select with a negative start in the flattened
+    // Verilog, and the simulator returns the wrong bits for it.
     for (int k = 0; k < 3; k++) begin
-      candidate_row                             = row + 4'(k) - 4'd1;
-      result.lanes[candidate_row[1:0]]          = 1'b1;
-      result.read[candidate_row[1:0]]           = result.enable[k];
-      result.addr[candidate_row[1:0]*6 +: 6]    = {candidate_row[3:2], column};
+      candidate_row = row + 4'(k) - 4'd1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (candidate_row[1:0] == 2'(lane)) begin
+          result.lanes[lane]       = 1'b1;
+          result.read[lane]        = result.enable[k];
+          result.addr[lane*6 +: 6] = {candidate_row[3:2], column};
+        end
+      end
     end
 
     return result;
