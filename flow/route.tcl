@@ -46,6 +46,39 @@ set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
 
 # ----------------------------------------------------------------------------
+# Port diodes
+# ----------------------------------------------------------------------------
+
+# The abstract of the block carries no antenna data for its pins, so the
+# chip's wire to an input pin is charged against the gate inside the block
+# without the chip's check seeing that gate. Every gate that an input pin
+# drives gets a diode of its own beside it, joined on the same net.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count  0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set sink  [$iterm getInst]
+        set diode [odb::dbInst_create $block $diode_master port_diode_$diode_count]
+        set location [$sink getLocation]
+        $diode setLocation [lindex $location 0] [lindex $location 1]
+        $diode setPlacementStatus PLACED
+        odb::dbITerm_connect [$diode findITerm A] $net
+        incr diode_count
+    }
+}
+puts "route: $diode_count port diodes"
+global_connect
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
