@@ -99,6 +99,15 @@ reason = "the slave treats SEQ and NONSEQ alike, so only HTRANS[1] tells an acti
 # Clock-domain crossings
 # ------------------------------------------------------------------
 
+# The first entry that matches takes a crossing, so the scan outputs come
+# first: the last flop of a chain may be a held AHB register.
+[[crossing]]
+scheme = "other"
+modes  = ["func", "mbist"]
+from   = ["*"]
+to     = ["scan_out"]
+reason = "outside shift scan_en is 0, so scan_out shows the last flop of each chain and carries nothing to the tester; in shift every chain runs on wrck"
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ahb_bridge.request", "u_ahb_bridge.acknowledge", "u_mbist_controller.bist_running", "u_test_wrapper.bist_start", "u_test_wrapper.mbist_selected"]
@@ -140,10 +149,3 @@ scheme = "qualified"
 from   = ["g_lane[*].u_hit_lane.g_bank[*].u_collar.done", "g_lane[*].u_hit_lane.g_bank[*].u_collar.fail", "g_lane[*].u_hit_lane.u_cal_collar.done", "g_lane[*].u_hit_lane.u_cal_collar.fail", "g_lane[*].u_hit_lane.u_delay_collar.done", "g_lane[*].u_hit_lane.u_delay_collar.fail"]
 to     = ["u_test_wrapper.mbist_shift"]
 reason = "done and fail are stable once the March has ended, and the wrapper captures them only while the synchronized running flag is low"
-
-[[crossing]]
-scheme = "other"
-modes  = ["func", "mbist"]
-from   = ["*"]
-to     = ["scan_out"]
-reason = "outside shift scan_en is 0, so scan_out shows the last flop of each chain and carries nothing to the tester; in shift every chain runs on wrck"
