@@ -6,7 +6,11 @@ Every run that decided something is listed in the following table, with
 the stage that it reached. Setup slack is at the slow corner (1.08 V,
 125 C) with 5% derates and the locked uncertainty, hold at the fast corner.
 Placement figures are with ideal clocks and estimated wires. Area is the
-standard-cell area of the stage's database.
+standard-cell area of the stage's database. For R1 and R2 the slack is the
+flow's after repair on global routes. From R3 on it is the sign-off
+command's, with the hold column giving the worst mode. The DRC column gives
+the router's violations up to R4 and the kit's deck markers from R5 on, and
+the overflow is the first global route's.
 
 ===== ========== ============ ========= ========== ========= ======== ===== ============= ==========================
 Run   Date       Stage        WNS (ns)  TNS (ns)   Hold (ns) Overflow DRC   Area (um2)    Record
@@ -16,4 +20,12 @@ P1    2026-12-22 placement    +0.503    0          n/a       n/a      n/a   680,
 P2    2026-12-22 placement    -1.761    -3.521     -0.295    n/a      n/a   n/a           002_reset_release.rst
 P3    2026-12-22 placement    -13.702   -211.874   -0.258    n/a      n/a   n/a           003_scan_ports.rst
 P4    2026-12-22 placement    +0.405    0          -0.271    n/a      n/a   714,894       003_scan_ports.rst
+R1    2026-12-22 route        +0.113    n/a        n/a       13,420   406   n/a           004_route_reserve.rst
+R2    2026-12-22 route        +0.211    n/a        n/a       877      0     n/a           004_route_reserve.rst
+R3    2026-12-22 GDS          -0.057    n/a        -0.023    n/a      0     n/a           005_first_route_signoff.rst
+R4    2026-12-22 GDS          +0.157    0          -0.029    n/a      1     n/a           005_first_route_signoff.rst
+R5    2026-12-22 GDS          +0.116    0          +0.089    889      269   777,298       006_via_resistance.rst
+R6    2026-12-22 GDS          +0.091    0          +0.082    1,152    0     770,325       007_macro_edges.rst
+R7    2026-12-22 sign-off     +0.158    0          +0.085    1,152    0     766,482       008_whole_signoff.rst
+R8    2026-12-22 sign-off     +0.161    0          +0.083    381      0     761,408       008_whole_signoff.rst
 ===== ========== ============ ========= ========== ========= ======== ===== ============= ==========================
