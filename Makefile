@@ -179,7 +179,7 @@ CHECK_SIM       = --simulator "$(SIMULATOR)"
 .PHONY: checks check-scan check-xprop check-mbist check-clocks
 .PHONY: check-scan-bad check-xprop-bad check-mbist-bad check-clocks-bad
 
-checks: check-scan check-xprop check-mbist check-clocks
+checks: check-scan check-xprop check-mbist check-clocks check-em check-idle-power
 
 $(CHECK_NETLIST): $(CHECK_DB)
 	@mkdir -p $(@D)
@@ -254,3 +254,53 @@ EQUIV_DIR := $(BUILD)/equiv
 # The placed netlist against the RTL, with the scan chains held off
 equiv: $(PLACE_DB)
 	RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(PLACE_DIR)/$(DESIGN).v $(SYNTH_DIR)/stages $(EQUIV_DIR)
+
+# ----------------------------------------------------------------------------
+# Supply current density
+# ----------------------------------------------------------------------------
+
+SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+EM_DIR      := build/checks/em
+EM_INPUTS    = --def $(FINAL_DIR)/$(DESIGN).def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+               --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+               $(foreach macro,$(MACROS),--cell-lef $(SRAM_DIR)/lef/$(macro).lef) \
+               --run $(SIGNOFF_RUN) --net VDD --net VSS
+
+.PHONY: check-em check-em-bad
+
+# The grid currents and the per-instance power are those of the sign-off run
+# in SIGNOFF_RUN on the final layout, at the workload's power.
+check-em:
+	python3 scripts/check_em.py $(EM_INPUTS)
+
+# Five times the checked current (6.25 times the workload's) must break the
+# bound on the Metal1 rails.
+check-em-bad:
+	@mkdir -p $(EM_DIR)
+	$(call expect_failure,python3 scripts/check_em.py $(EM_INPUTS) --scale 6.25, \
+		$(EM_DIR)/bad.out,'^FAIL over the derated limit on Metal1 bound')
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+# Liberty and parasitics of the typical corner, which the sign-off power
+# check also takes
+IDLE_DIR     := $(CHECK_DIR)/idle_power
+IDLE_LIBERTY  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+IDLE_INPUTS   = --netlist $(CHECK_NETLIST) --design design.json --signoff signoff/$(DESIGN).toml \
+                --spef $(ECO_DIR)/nominal.spef --sdc constraints/cluster_timer_func.sdc \
+                $(foreach liberty,$(IDLE_LIBERTY),--liberty $(liberty)) $(CHECK_SIM)
+
+.PHONY: check-idle-power check-idle-power-bad
+
+check-idle-power: $(CHECK_NETLIST)
+	python3 scripts/check_idle_power.py $(IDLE_INPUTS) --work $(IDLE_DIR)
+
+# The workload's interval in place of the idle one must fail at 100%.
+check-idle-power-bad: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)/bad
+	$(call expect_failure,python3 scripts/check_idle_power.py $(IDLE_INPUTS) --work $(CHECK_DIR)/bad/idle_power \
+		--idle-run test=workload --idle-from workload_start_ns --idle-to workload_end_ns, \
+		$(CHECK_DIR)/bad/idle_power.out,'^FAIL idle standard-cell power .* is 100.0% of')
