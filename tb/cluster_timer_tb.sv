@@ -13,6 +13,7 @@ package cluster_bench_pkg;
   // one possible set of records of an event
   class outcome;
     record_t records[$];
+    bit      side[$];
     bit      split;
   endclass
 
@@ -386,8 +387,10 @@ module cluster_timer_tb;
     for (int want = 0; want < 2; want++) begin
       repeats = build_bank(hit_group, side, want, table_cut);
       model.cluster_bank(order);
-      foreach (model.records[i])
+      foreach (model.records[i]) begin
         result.records.push_back(model.records[i]);
+        result.side.push_back(want[0]);
+      end
     end
     return result;
   endfunction
@@ -433,6 +436,8 @@ module cluster_timer_tb;
     seeds     = model.first_seeds;
     result    = new();
     result.records = model.records;
+    foreach (result.records[i])
+      result.side.push_back(0);
     hit_group.outcomes.push_back(result);
     repeats_expected += hit_group.repeats;
 
@@ -540,6 +545,58 @@ module cluster_timer_tb;
     return 1;
   endfunction
 
+  // The records of one bank carry one window number, and the two banks of
+  // a split carry different ones.
+  function automatic bit windows_fit(hit_event hit_group);
+    foreach (hit_group.outcomes[o]) begin
+      outcome result;
+      bit     taken[$];
+      int     window_of[2];
+      int     found;
+      int     side;
+      bit     fits;
+      result    = hit_group.outcomes[o];
+      window_of = '{-1, -1};
+      fits      = 1;
+      foreach (result.records[r])
+        taken.push_back(0);
+      for (int i = 0; i < hit_group.received.size() && fits; i++) begin
+        found = -1;
+        for (int r = 0; r < result.records.size() && found < 0; r++)
+          if (!taken[r] && result.records[r] == hit_group.received[i])
+            found = r;
+        if (found < 0) begin
+          fits = 0;
+        end else begin
+          taken[found] = 1;
+          side = result.side[found];
+          if (window_of[side] < 0)
+            window_of[side] = hit_group.received_window[i];
+          else if (window_of[side] != hit_group.received_window[i])
+            fits = 0;
+        end
+      end
+      if (fits && window_of[0] >= 0 && window_of[0] == window_of[1])
+        fits = 0;
+      if (fits)
+        return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void check_windows(hit_event hit_group);
+    string windows;
+    if (windows_fit(hit_group))
+      return;
+    windows = "";
+    foreach (hit_group.received[i])
+      windows = {windows, $sformatf(" %0d", hit_group.received_window[i])};
+    fail($sformatf("event %s: the window numbers of its records (%s) fit no split into banks",
+                   hit_group.name, windows.substr(1, windows.len() - 1)));
+    foreach (hit_group.received[i])
+      $display("  received %s", record_text({hit_group.received_window[i], hit_group.received[i]}));
+  endfunction
+
   function automatic bit try_assign(bit [63:0] data);
     record_t wanted[$];
     foreach (open_events[e]) begin
@@ -557,6 +614,8 @@ module cluster_timer_tb;
             if (hit_group.outcomes[p].records.size() == wanted.size() &&
                 multiset_contains(hit_group.outcomes[p].records, wanted))
               hit_group.closed = 1;
+          if (hit_group.closed)
+            check_windows(hit_group);
           return 1;
         end
       end
@@ -668,6 +727,8 @@ module cluster_timer_tb;
             hit_group.outcomes[o].records.size() < smallest)
           smallest = hit_group.outcomes[o].records.size();
       missing += smallest - hit_group.received.size();
+      if (hit_group.received.size() > 0)
+        check_windows(hit_group);
       if (!allow_drop) begin
         fail($sformatf("event %s: %0d of %0d expected records arrived", hit_group.name,
                        hit_group.received.size(), hit_group.outcomes[0].records.size()));

@@ -311,6 +311,25 @@ task automatic test_ahb();
       ahb_check(DELAY_BASE + 16'h400 * lane + 4 * (4 * word + bin), model.delay_word[lane][4 * word + bin]);
   end
   commit_and_wait();
+
+  // Delay words during a calibration copy. Only calibration accesses wait
+  // for the copy, so these are served at once, each read with its own word.
+  ahb_write(REG_COMMIT, 1);
+  wait_status(STATUS_COPY_BUSY, 1, 2000, "the calibration copy to start");
+  addresses = {3 * 256 + 17, 3 * 256 + 18, 0 * 256 + 240, 2 * 256 + 99};
+  foreach (addresses[i])
+    write_delay(addresses[i] / 256, addresses[i] % 256, {16'(random_range(1, 200)), 16'(100 + i)});
+  for (int round = 0; round < 2; round++)
+    foreach (addresses[i])
+      ahb_check(DELAY_BASE + 16'h400 * (addresses[i] / 256) + 4 * (addresses[i] % 256),
+                model.delay_word[addresses[i] / 256][addresses[i] % 256]);
+  read_status(value);
+  if (!value[STATUS_COPY_BUSY])
+    fail("the calibration copy ended during the delay accesses, so the case was not reached");
+  active_table = shadow_table.copy();
+  table_history.push_back(active_table);
+  wait_status(STATUS_COPY_BUSY, 0, 20000, "the calibration copy to end");
+
   clear_counters();
   set_run(1);
   foreach (pixels[i]) begin
@@ -544,6 +563,19 @@ task automatic test_edges();
   hit_group = straight_track("seed_weak_reverse", 10, 12, 6, centre, 4);
   add_pixel(hit_group, 16 * 10 + 13, centre, 20, 40, 40, 0);
   run_event(hit_group);
+
+  // Every row from column 15 down, alone in its bank. Each pixel after the
+  // first has a complete predecessor, so none of them may seed in pass 1.
+  for (int row = 0; row < 16; row++) begin
+    centre = next_time(event_spacing());
+    hit_group = new_event($sformatf("reverse_row%0d", row));
+    hit_group.exact = 1;
+    for (int column = 15; column >= 0; column--)
+      add_pixel(hit_group, 16 * row + column, centre + random_range(-3, 3), random_diff(4), 900, 900, 0);
+    run_event(hit_group);
+    if (hit_group.received.size() != 1 || hit_group.received[0][38:34] != 16)
+      fail($sformatf("row %0d from column 15 with d = -1 did not give one 16-pixel cluster", row));
+  end
 
   finish_traffic(0, 1000, 20000);
 endtask
@@ -799,6 +831,85 @@ task automatic pair_burst(int spacing, output int missing, output longint lost);
            spacing, missing, lost);
 endtask
 
+// One two-pixel track per window in lane 0, P = (r, c) and Q = (r, c + 1),
+// with the hits Q0, Q1, P0 and P1 in that order. Each track comes one cycle
+// later in its window than the one before, so that P1 meets every cycle
+// around the end of the grace period. While both pixels are in the old bank
+// they give one record seeded at P, and once P1 misses the grace period P
+// is lost and Q stays alone.
+task automatic grace_end_sweep();
+  localparam int SWEEP_LENGTH = 60;
+  localparam int SWEEP_GRACE  = 4;
+  hit_event sweep[$];
+  int       q_pixel[$];
+  hit_event hit_group;
+  int       centre;
+  int       row;
+  int       column;
+  int       missing;
+  longint   lost_before;
+  longint   lost;
+  bit       reached;
+  string    pattern;
+
+  ahb_write(REG_WINDOW_LEN, SWEEP_LENGTH);
+  ahb_write(REG_GRACE, SWEEP_GRACE);
+  wait_cycles(200);
+  read_counter(REG_LOST_COUNT, lost_before);
+
+  // A window with no hits left over lasts SWEEP_LENGTH + 1 cycles, so a
+  // step of one more moves the tracks by a cycle against the swaps.
+  for (int k = 0; k < SWEEP_LENGTH + 6; k++) begin
+    row    = 4 * (k % 4);
+    column = 2 * ((k / 4) % 8);
+    centre = next_time(event_spacing());
+    hit_group = new_event($sformatf("grace_end%0d", k));
+    add_end(hit_group, 16 * row + column + 1, 0, centre - 4, 800, 0);
+    add_end(hit_group, 16 * row + column + 1, 1, centre + 16, 800, 0);
+    add_end(hit_group, 16 * row + column, 0, centre - 10, 800, 0);
+    add_end(hit_group, 16 * row + column, 1, centre + 10, 800, 0);
+    send_event(hit_group);
+    sweep.push_back(hit_group);
+    q_pixel.push_back(16 * row + column + 1);
+    wait_cycles(SWEEP_LENGTH + 2);
+  end
+  drain(1000, 20000);
+  void'(missing_records(1));
+  read_counter(REG_LOST_COUNT, lost);
+  lost = lost - lost_before;
+  lost_expected += lost;
+
+  // A split pair leaves one pixel without a record. The last track that
+  // kept P in the old bank is followed by the first that lost it.
+  missing = 0;
+  reached = 0;
+  pattern = "";
+  foreach (sweep[k]) begin
+    bit together;
+    bit p_lost;
+    missing += 2;
+    foreach (sweep[k].received[r])
+      missing -= sweep[k].received[r][38:34];
+    together = sweep[k].received.size() == 1 && sweep[k].received[0][38:34] == 2;
+    p_lost   = sweep[k].received.size() == 1 && sweep[k].received[0][38:34] == 1 &&
+               sweep[k].received[0][25:18] == 8'(q_pixel[k]);
+    pattern = {pattern, together ? "t" : (p_lost ? "q" : $sformatf("%0d", sweep[k].received.size()))};
+    if (k > 0 && p_lost && sweep[k - 1].received.size() == 1 && sweep[k - 1].received[0][38:34] == 2)
+      reached = 1;
+    sweep[k].abandoned = 1;
+  end
+  compact_events();
+  $display("grace-end sweep (t one record, q P lost, else the record count): %s", pattern);
+  if (missing != lost)
+    fail($sformatf("grace-end sweep: %0d pixels without a record but LOST_COUNT stepped by %0d", missing, lost));
+  if (!reached)
+    fail("grace-end sweep: no track lost P right after one that kept it, so the last grace cycle was not met");
+
+  ahb_write(REG_WINDOW_LEN, cfg_window_len);
+  ahb_write(REG_GRACE, cfg_grace);
+  wait_cycles(200);
+endtask
+
 task automatic test_swap();
   int       pixels[$];
   int       track[$];
@@ -821,21 +932,25 @@ task automatic test_swap();
     if (missing != lost)
       fail($sformatf("%0d pixels without a record but LOST_COUNT stepped by %0d", missing, lost));
   end
+  grace_end_sweep();
   check_counters(0, 0);
 
-  // one-lane tracks back to back, so that swaps fall inside them
+  // One-lane tracks back to back, so that swaps fall inside them. With one
+  // lane busy at a time, the boundary time must come from that lane.
   ahb_write(REG_GRACE, 80);
   cfg_grace = 80;
-  for (int k = 0; k < 4; k++) begin
-    int centre;
-    centre = next_time(event_spacing());
-    hit_group = new_event($sformatf("lane1_row%0d", 4 * k + 1));
-    hit_group.exact = 1;
-    for (int column = 0; column < 16; column++)
-      add_pixel(hit_group, 16 * (4 * k + 1) + column, centre, 20, 700, 700, 0);
-    send_event(hit_group);
+  for (int lane = 0; lane < 4; lane++) begin
+    for (int k = 0; k < 4; k++) begin
+      int centre;
+      centre = next_time(event_spacing());
+      hit_group = new_event($sformatf("lane%0d_row%0d", lane, 4 * k + lane));
+      hit_group.exact = 1;
+      for (int column = 0; column < 16; column++)
+        add_pixel(hit_group, 16 * (4 * k + lane) + column, centre, 20, 700, 700, 0);
+      send_event(hit_group);
+    end
+    drain(1500, 20000);
   end
-  drain(1500, 20000);
   foreach (event_table[id])
     if (event_table[id].exact && event_table[id].received.size() != 1)
       fail($sformatf("one-lane track %s gave %0d records", event_table[id].name, event_table[id].received.size()));
@@ -1187,6 +1302,17 @@ localparam int MBIST_START_BIT = 0;
 localparam int MBIST_DONE_LSB  = 1;
 localparam int MBIST_FAIL_LSB  = 17;
 
+// March C- on 256 words, and the lead and settle around it
+localparam int MARCH_CYCLES    = 2560;
+localparam int LEAD_CYCLES     = 80;
+
+// Allowance for the start and running flags crossing between wrck and the
+// core clock, and for the lead and settle being given only roughly.
+localparam int CROSSING_CYCLES = 100;
+
+// core cycle of the last capture of the register that the WIR selects
+longint capture_cycle;
+
 task automatic wir_write(bit [2:0] code);
   @(negedge wrck);
   selectwir = 1;
@@ -1210,6 +1336,7 @@ task automatic dr_scan(input bit [63:0] shift_in, input int length, output bit [
   selectwir = 0;
   capturewr = 1;
   @(negedge wrck);
+  capture_cycle = cycle;
   capturewr = 0;
   shiftwr   = 1;
   for (int i = 0; i < length; i++) begin
@@ -1263,18 +1390,44 @@ task automatic enter_bist();
   ahb_write(DELAY_BASE + 16'h10, 32'h1234, 1);
 endtask
 
-// run the March and return the captured register once every macro is done
-task automatic run_march(output bit [63:0] captured, input int limit_us = 400);
+// Write the start bit well after the BIST entry, once the datapath has
+// drained. A run begins at the update, so a capture one microsecond later
+// reads running, with done and fail as 0.
+task automatic start_march(output longint start_cycle);
   bit [63:0] start;
-  longint    begin_ns;
+  bit [63:0] captured;
   start = 64'h1 << MBIST_START_BIT;
   dr_scan(0, MBIST_DR_W, captured);
   dr_scan(start, MBIST_DR_W, captured);
+  start_cycle = cycle;
+  #1us;
+  dr_scan(start, MBIST_DR_W, captured);
+  if (!captured[MBIST_START_BIT])
+    fail($sformatf("running not captured %0d core cycles after the start", capture_cycle - start_cycle));
+  if (captured[MBIST_DR_W - 1:1] != 0)
+    fail($sformatf("done or fail not 0 while running: %h", captured[MBIST_DR_W - 1:0]));
+endtask
+
+// run the March and return the captured register once the run is over
+task automatic run_march(output bit [63:0] captured, input int limit_us = 400);
+  bit [63:0] start;
+  longint    start_cycle;
+  longint    begin_ns;
+  bit        late;
+  start = 64'h1 << MBIST_START_BIT;
+  start_march(start_cycle);
   begin_ns = longint'($realtime);
+  late     = 0;
   do begin
-    #5us;
     dr_scan(start, MBIST_DR_W, captured);
-  end while (captured[MBIST_DONE_LSB +: 16] != 16'hffff && longint'($realtime) - begin_ns < limit_us * 1000);
+    if (captured[MBIST_START_BIT] && !late &&
+        capture_cycle - start_cycle > MARCH_CYCLES + LEAD_CYCLES + CROSSING_CYCLES) begin
+      fail($sformatf("running still captured %0d core cycles after the start", capture_cycle - start_cycle));
+      late = 1;
+    end
+  end while ((captured[MBIST_START_BIT] || captured[MBIST_DONE_LSB +: 16] != 16'hffff) &&
+             longint'($realtime) - begin_ns < limit_us * 1000);
+  $display("MBIST run over by the capture %0d core cycles after the start", capture_cycle - start_cycle);
 endtask
 
 // the datapath after a BIST exit or abort: CAL_VALID clear, then reloaded
@@ -1304,8 +1457,7 @@ endtask
 
 task automatic mbist_abort_case();
   int        pixels[$];
-  bit [63:0] captured;
-  bit [63:0] start;
+  longint    start_cycle;
 
   for (int p = 0; p < 128; p++)
     pixels.push_back(p);
@@ -1318,10 +1470,8 @@ task automatic mbist_abort_case();
       enter_bist();
     end
   join
-  start = 64'h1 << MBIST_START_BIT;
-  dr_scan(0, MBIST_DR_W, captured);
-  dr_scan(start, MBIST_DR_W, captured);
-  #8us;
+  start_march(start_cycle);
+  #5us;
   @(negedge wrck);
   wrstn = 0;
   repeat (3) @(negedge wrck);
@@ -1332,10 +1482,75 @@ task automatic mbist_abort_case();
   recover_after_bist(pixels);
 endtask
 
+// One end per lane goes into bank A, BIST is entered and left, and the
+// same pixels are then paired in bank A again. The clear at the exit leaves
+// nothing of the earlier ends, so each pixel gives its own record and no
+// end counts as a repeat.
+task automatic bist_exit_clear();
+  int        markers[$];
+  longint    windows;
+  longint    windows_after;
+  hit_event  hit_group;
+  bit [31:0] value;
+
+  markers = {16 * 0 + 9, 16 * 1 + 9, 16 * 2 + 9, 16 * 3 + 9};
+  configure(200, 4000, 64, 16, 0, 64, 1, markers, 2);
+
+  // no swap until the pairs after the exit are in, so that every hit goes
+  // to bank A
+  ahb_write(REG_WINDOW_LEN, 16'hffff);
+  ahb_write(REG_WINDOW_LIMIT, 16'hffff);
+  read_counter(REG_WINDOW_COUNT, windows);
+  foreach (markers[i]) begin
+    queued_hit_t entry;
+    entry.data     = make_hit(2 * pixel_word(markers[i]), next_time(event_spacing()), 700, 0);
+    entry.event_id = -1;
+    entry.index    = 0;
+    lane_queue[pixel_lane(markers[i])].push_back(entry);
+  end
+  while (lanes_pending() > 0)
+    wait_cycles(4);
+  wait_cycles(20);
+  read_counter(REG_WINDOW_COUNT, windows_after);
+  if (windows != 0 || windows_after != 0)
+    fail($sformatf("WINDOW_COUNT %0d and %0d around the first ends, so bank A was not the one written",
+                   windows, windows_after));
+
+  enter_bist();
+  wir_write(WIR_BYPASS);
+  bist_hold = 0;
+  wait_cycles(50);
+  ahb_read(REG_STATUS, value);
+  if (value[STATUS_CAL_VALID] || value[STATUS_BIST_ACTIVE])
+    fail($sformatf("STATUS %h after leaving memory BIST", value));
+  quiet_output = 0;
+
+  // RUN clear, so that the commit needs no window boundary
+  set_run(0);
+  fresh_tables();
+  load_pixels(markers, 2);
+  commit_and_wait();
+  clear_counters();
+  set_run(1);
+  foreach (markers[i]) begin
+    hit_group = new_event($sformatf("after_bist_lane%0d", pixel_lane(markers[i])));
+    hit_group.exact = 1;
+    add_pixel(hit_group, markers[i], next_time(event_spacing()), 20, 800, 800, 0);
+    send_event(hit_group);
+  end
+  while (lanes_pending() > 0)
+    wait_cycles(4);
+  wait_cycles(20);
+  ahb_write(REG_WINDOW_LEN, 200);
+  ahb_write(REG_WINDOW_LIMIT, 4000);
+  finish_traffic(0, 1000, 20000);
+endtask
+
 task automatic test_mbist();
   int        pixels[$];
   bit [63:0] captured;
 
+  bist_exit_clear();
   for (int p = 0; p < 128; p++)
     pixels.push_back(p);
   configure(200, 4000, 64, 16, 0, 64, 1, pixels, 2);
