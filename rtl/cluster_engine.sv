@@ -154,7 +154,18 @@ module cluster_engine
   assign req         = grow_state == GROW_REQUEST;
   assign busy        = (grow_state != GROW_IDLE) && (grow_state != GROW_CLOSE);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // every register of the engine, the grow and fit gates included
+  logic engine_request;
+  logic engine_clk;
+
+  clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (engine_request),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       grow_state <= GROW_IDLE;
     end else if (datapath_clear) begin
@@ -214,14 +225,14 @@ module cluster_engine
                        product_valid || (divide_state != DIVIDE_FREE);
 
   clock_gate u_grow_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (grow_enable),
     .test_enable (scan_en),
     .gated_clk   (grow_clk)
   );
 
   clock_gate u_fit_gate (
-    .clk         (clk),
+    .clk         (engine_clk),
     .enable      (fit_enable),
     .test_enable (scan_en),
     .gated_clk   (fit_clk)
@@ -461,7 +472,7 @@ module cluster_engine
 
   assign delay_word = dly_rdata[read_lane*32 +: 32];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending  <= '0;
       term_valid    <= 1'b0;
@@ -535,7 +546,7 @@ module cluster_engine
   assign step_quotient_bit = {step_remainder_in, step_bit_in} >= {1'b0, step_divisor_in};
   assign record_store      = (divide_state == DIVIDE_DONE) && (!rec_valid || rec_ready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       divide_state <= DIVIDE_FREE;
     end else if (datapath_clear) begin
@@ -642,7 +653,7 @@ module cluster_engine
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid   <= 1'b0;
       zero_weight <= 1'b0;
@@ -658,6 +669,15 @@ module cluster_engine
       end
     end
   end
+
+  // -------------------------------------------------------------------------
+  // Engine clock request
+  // -------------------------------------------------------------------------
+
+  // An idle engine leaves GROW_IDLE only on a seed, and the fit runs from
+  // its own state bits until the record is taken.
+  assign engine_request = datapath_clear || seed_valid || grow_state != GROW_IDLE || divide_state != DIVIDE_FREE ||
+                          (|read_pending) || term_valid || product_valid || sums_ready || rec_valid || zero_weight;
 
   // -------------------------------------------------------------------------
   // Assertions

@@ -7,6 +7,7 @@ module cluster_output #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      datapath_clear,
   input  logic                      hold,
 
@@ -37,6 +38,7 @@ module cluster_output #(
   logic                   full;
   logic                   push;
   logic                   pop;
+  logic                   state_clk;
 
   assign upper_valid = rec_valid & upper_mask;
   assign winner      = (|upper_valid) ? (upper_valid & (~upper_valid + 1'b1)) : (rec_valid & (~rec_valid + 1'b1));
@@ -52,7 +54,15 @@ module cluster_output #(
   assign rec_ready = winner & {NUM_ENGINES{!full}};
   assign push      = |rec_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // arbiter and FIFO state
+  clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      ((|rec_valid) || count != 3'd0 || cluster_sent || datapath_clear),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       upper_mask <= '1;
     end else if (datapath_clear) begin
@@ -70,18 +80,26 @@ module cluster_output #(
   logic [63:0] entries [DEPTH];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
+  logic        entries_clk;
 
   assign clu_valid = (count != 3'd0) && !hold;
   assign clu_data  = entries[read_pointer];
   assign pop       = clu_valid && clu_ready;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_entries_gate (
+    .clk         (clk),
+    .enable      (|rec_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entries_clk)
+  );
+
+  always_ff @(posedge entries_clk) begin
     if (push) begin
       entries[write_pointer] <= winner_data;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;

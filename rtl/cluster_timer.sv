@@ -169,6 +169,7 @@ module cluster_timer
   logic [LANES-1:0]        old_bank_busy;
   logic [LANES-1:0]        lane_copy_busy;
   logic [LANES-1:0]        lane_idle;
+  logic                    cluster_active;
 
   logic [LANES-1:0]        hit_accepted;
   logic [LANES-1:0]        repeat_end;
@@ -234,7 +235,9 @@ module cluster_timer
       .boundary_time   (boundary_time),
       .swap            (swap),
       .cal_active_set  (cal_active_set),
+      .commit_pending  (commit_pending),
       .cal_copy_start  (cal_copy_start),
+      .cluster_active  (cluster_active),
 
       .newest_time     (newest_time[lane*TIME_W +: TIME_W]),
       .newest_valid    (newest_valid[lane]),
@@ -264,6 +267,7 @@ module cluster_timer
       .sram_ack        (sram_ack[lane]),
       .sram_rdata      (sram_rdata[lane*32 +: 32]),
 
+      .bist_hold       (bist_hold),
       .bist_en         (bist_en),
       .bist_cmd        (bist_cmd),
       .bist_done       (collar_done[lane*4 +: 4]),
@@ -299,6 +303,7 @@ module cluster_timer
   window_control u_window_control (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .datapath_clear (datapath_clear),
 
     .run            (cfg_run),
@@ -368,11 +373,15 @@ module cluster_timer
   logic                seed_dropped;
   logic                cluster_sent;
 
+  // bank and delay reads come from a running search or a busy engine
+  assign cluster_active = !cl_done || (|engine_busy);
+
   seed_dispatcher #(
     .NUM_ENGINES (E)
   ) u_seed_dispatcher (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .datapath_clear   (datapath_clear),
     .hold             (bist_hold),
     .dir              (cfg_dir),
@@ -482,6 +491,7 @@ module cluster_timer
   ) u_cluster_output (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .datapath_clear (datapath_clear),
     .hold           (bist_hold),
 
@@ -568,6 +578,7 @@ module cluster_timer
   ) u_control_registers (
     .clk                (core_clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
 
     .req                (reg_req),
     .req_write          (reg_write),
@@ -636,6 +647,7 @@ module cluster_timer
   mbist_controller u_mbist_controller (
     .clk            (core_clk),
     .rst_n          (core_sync_rst_n),
+    .scan_en        (scan_en),
 
     .bist_mode      (bist_mode),
     .bist_start     (bist_start),

@@ -9,6 +9,7 @@ module control_registers
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   req,
   input  logic                   req_write,
@@ -149,6 +150,8 @@ module control_registers
   logic [$clog2(LANES+1)-1:0]           repeat_step;
   logic [$clog2(LANES+1)-1:0]           lost_step;
   logic [$clog2(NUM_ENGINES+1)-1:0]     zero_weight_step;
+  logic                                 hit_count_clk;
+  logic                                 event_count_clk;
 
   assign clear = register_write & (word == CLEAR_WORD);
 
@@ -165,26 +168,50 @@ module control_registers
     end
   end
 
+  // The counter gates open on every register request rather than on the
+  // decoded CLEAR write, because the request comes straight from core
+  // registers and the decode from the held AHB word.
+  clock_gate u_hit_count_gate (
+    .clk         (clk),
+    .enable      (req || (|hit_accepted)),
+    .test_enable (scan_en),
+    .gated_clk   (hit_count_clk)
+  );
+
+  clock_gate u_event_count_gate (
+    .clk         (clk),
+    .enable      (req || (|repeat_end) || (|lost_pair) || seed_dropped || cluster_sent || (|zero_weight)),
+    .test_enable (scan_en),
+    .gated_clk   (event_count_clk)
+  );
+
   // An event in the cycle of a CLEAR write is not counted.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge hit_count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_count         <= '0;
+      hit_count <= '0;
+    end else if (clear) begin
+      hit_count <= '0;
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        hit_count[lane] <= hit_count[lane] + 32'(hit_accepted[lane]);
+      end
+    end
+  end
+
+  always_ff @(posedge event_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       repeat_count      <= '0;
       lost_count        <= '0;
       drop_count        <= '0;
       cluster_count     <= '0;
       zero_weight_count <= '0;
     end else if (clear) begin
-      hit_count         <= '0;
       repeat_count      <= '0;
       lost_count        <= '0;
       drop_count        <= '0;
       cluster_count     <= '0;
       zero_weight_count <= '0;
     end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        hit_count[lane] <= hit_count[lane] + 32'(hit_accepted[lane]);
-      end
       repeat_count      <= repeat_count + 16'(repeat_step);
       lost_count        <= lost_count + 16'(lost_step);
       drop_count        <= drop_count + 16'(seed_dropped);

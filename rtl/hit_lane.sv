@@ -29,7 +29,9 @@ module hit_lane
   input  logic [TIME_W-1:0]     boundary_time,
   input  logic                  swap,
   input  logic                  cal_active_set,
+  input  logic                  commit_pending,
   input  logic                  cal_copy_start,
+  input  logic                  cluster_active,
 
   output logic [TIME_W-1:0]     newest_time,
   output logic                  newest_valid,
@@ -64,6 +66,7 @@ module hit_lane
   output logic [31:0]           sram_rdata,
 
   // memory BIST
+  input  logic                  bist_hold,
   input  logic                  bist_en,
   input  logic [BIST_CMD_W-1:0] bist_cmd,
   output logic [3:0]            bist_done,
@@ -76,6 +79,31 @@ module hit_lane
   localparam int DELAY  = 3;
 
   // -------------------------------------------------------------------------
+  // Lane clock
+  // -------------------------------------------------------------------------
+
+  // The lane clock runs for two cycles after the last request, so that the
+  // macro enables fall and the read registers take their last word.
+  logic       lane_request;
+  logic [1:0] request_delay;
+  logic       lane_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_delay <= '0;
+    end else begin
+      request_delay <= {request_delay[0], lane_request};
+    end
+  end
+
+  clock_gate u_lane_gate (
+    .clk         (clk),
+    .enable      (lane_request || (|request_delay)),
+    .test_enable (scan_en),
+    .gated_clk   (lane_clk)
+  );
+
+  // -------------------------------------------------------------------------
   // Hit port
   // -------------------------------------------------------------------------
 
@@ -83,7 +111,7 @@ module hit_lane
 
   assign transfer = hit_valid && hit_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_ready <= 1'b0;
     end else begin
@@ -101,8 +129,18 @@ module hit_lane
   logic l4_valid;
   logic l5_valid;
   logic l4_repeat;
+  logic pipeline_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // stage valid bits, pair events, newest flag and bank address
+  clock_gate u_pipeline_gate (
+    .clk         (lane_clk),
+    .enable      (transfer || l1_valid || l2_valid || l3_valid || l4_valid || l5_valid ||
+                  repeat_end || lost_pair || datapath_clear),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       l1_valid   <= 1'b0;
       l2_valid   <= 1'b0;
@@ -142,7 +180,7 @@ module hit_lane
   logic              l1_early;
 
   clock_gate u_stage1_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (transfer),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
@@ -221,7 +259,7 @@ module hit_lane
   assign l1_repeat    = !l1_merge && new_this;
   assign l1_lost      = !grace && !new_this && !new_other && old_other && !old_this;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_pair <= 1'b0;
     end else begin
@@ -247,7 +285,7 @@ module hit_lane
   logic              l2_repeat_new;
 
   clock_gate u_stage2_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (l1_valid),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
@@ -284,7 +322,7 @@ module hit_lane
   logic [TIME_W-1:0] l3_from_boundary;
 
   clock_gate u_stage3_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (l2_valid),
     .test_enable (scan_en),
     .gated_clk   (stage3_clk)
@@ -344,7 +382,7 @@ module hit_lane
   logic [3:0]        l4_flags;
 
   clock_gate u_stage4_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (l3_valid),
     .test_enable (scan_en),
     .gated_clk   (stage4_clk)
@@ -421,7 +459,7 @@ module hit_lane
   logic l5_seed;
 
   clock_gate u_stage5_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (l4_valid && !l4_repeat),
     .test_enable (scan_en),
     .gated_clk   (stage5_clk)
@@ -449,7 +487,7 @@ module hit_lane
   assign newer       = !newest_valid || (!newest_step[TIME_W-1] && newest_step != '0);
 
   clock_gate u_newest_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (l1_valid && newer),
     .test_enable (scan_en),
     .gated_clk   (newest_clk)
@@ -459,7 +497,7 @@ module hit_lane
     newest_time <= l1_time;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       newest_valid <= 1'b0;
     end else if (datapath_clear) begin
@@ -482,7 +520,7 @@ module hit_lane
     assign map_clear = datapath_clear || (swap && write_bank != 1'(bank));
 
     clock_gate u_map_gate (
-      .clk         (clk),
+      .clk         (lane_clk),
       .enable      (map_write || map_clear),
       .test_enable (scan_en),
       .gated_clk   (map_clk)
@@ -554,7 +592,7 @@ module hit_lane
 
   // Enables take the synchronous reset only, so a reset never cuts a write
   // short inside the macro's hold window.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!sync_rst_n || datapath_clear) begin
       bank_enable       <= '0;
       bank_write_enable <= 1'b0;
@@ -572,7 +610,7 @@ module hit_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (bank_write) begin
       bank_addr <= l4_word;
     end else if (early_read) begin
@@ -589,7 +627,7 @@ module hit_lane
   assign cl_select[BANK_A] = cl_read && write_bank;
   assign cl_select[BANK_B] = cl_read && !write_bank;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       cl_bank <= 1'b0;
     end else if (cl_read) begin
@@ -620,7 +658,7 @@ module hit_lane
   logic        copy_write_grant;
 
   // no new access next to a change of A_BIST_EN
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en_last <= 1'b0;
     end else begin
@@ -633,7 +671,17 @@ module hit_lane
   assign copy_read_grant  = copy_state == COPY_READ && !transfer && !quiet;
   assign copy_write_grant = copy_state == COPY_WRITE && !transfer && !quiet;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A copy starts only on a pending commit.
+  logic copy_clk;
+
+  clock_gate u_copy_gate (
+    .clk         (lane_clk),
+    .enable      (commit_pending || copy_busy || datapath_clear),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       copy_state   <= COPY_IDLE;
       copy_channel <= '0;
@@ -702,7 +750,16 @@ module hit_lane
   // a functional delay read takes the cycle, and the access tries again
   assign ahb_delay_done = ahb_state == AHB_DELAY && !dly_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ahb_clk;
+
+  clock_gate u_ahb_gate (
+    .clk         (lane_clk),
+    .enable      (sram_req || ahb_state != AHB_IDLE),
+    .test_enable (scan_en),
+    .gated_clk   (ahb_clk)
+  );
+
+  always_ff @(posedge ahb_clk or negedge rst_n) begin
     if (!rst_n) begin
       ahb_state  <= AHB_IDLE;
       ahb_target <= 1'b0;
@@ -755,7 +812,7 @@ module hit_lane
   assign cal_load = transfer || copy_read_grant || copy_write_grant || ahb_cal_grant
                  || copy_state == COPY_LOAD;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!sync_rst_n || datapath_clear) begin
       cal_enable       <= 1'b0;
       cal_write_enable <= 1'b0;
@@ -766,7 +823,7 @@ module hit_lane
   end
 
   clock_gate u_cal_pins_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (cal_load),
     .test_enable (scan_en),
     .gated_clk   (cal_pins_clk)
@@ -800,7 +857,7 @@ module hit_lane
   logic [7:0]  ahb_delay_addr;
   logic [31:0] ahb_delay_din;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lane_clk) begin
     if (!sync_rst_n) begin
       ahb_delay_enable <= 1'b0;
     end else if (ahb_delay_load) begin
@@ -811,7 +868,7 @@ module hit_lane
   end
 
   clock_gate u_delay_pins_gate (
-    .clk         (clk),
+    .clk         (lane_clk),
     .enable      (ahb_delay_load),
     .test_enable (scan_en),
     .gated_clk   (delay_pins_clk)
@@ -854,7 +911,7 @@ module hit_lane
     assign addr = bank_enable[bank] ? bank_addr : cl_addr;
 
     sram_64x64 u_sram (
-      .clk       (clk),
+      .clk       (lane_clk),
       .rst_n     (rst_n),
       .scan_en   (scan_en),
       .men       (men),
@@ -875,22 +932,24 @@ module hit_lane
       .WORDS (64),
       .WIDTH (64)
     ) u_collar (
-      .clk      (clk),
-      .rst_n    (sync_rst_n),
-      .bist_cmd (bist_cmd),
-      .rdata    (bank_rdata[bank]),
-      .mem_men  (collar_men[bank]),
-      .mem_wen  (collar_wen[bank]),
-      .mem_ren  (collar_ren[bank]),
-      .mem_addr (bank_bist_addr[bank]),
-      .mem_din  (bank_bist_din[bank]),
-      .done     (bist_done[bank]),
-      .fail     (bist_fail[bank])
+      .clk       (lane_clk),
+      .rst_n     (sync_rst_n),
+      .scan_en   (scan_en),
+      .bist_hold (bist_hold),
+      .bist_cmd  (bist_cmd),
+      .rdata     (bank_rdata[bank]),
+      .mem_men   (collar_men[bank]),
+      .mem_wen   (collar_wen[bank]),
+      .mem_ren   (collar_ren[bank]),
+      .mem_addr  (bank_bist_addr[bank]),
+      .mem_din   (bank_bist_din[bank]),
+      .done      (bist_done[bank]),
+      .fail      (bist_fail[bank])
     );
   end
 
   sram_256x32 u_cal_sram (
-    .clk       (clk),
+    .clk       (lane_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .men       (cal_enable),
@@ -911,17 +970,19 @@ module hit_lane
     .WORDS (256),
     .WIDTH (32)
   ) u_cal_collar (
-    .clk      (clk),
-    .rst_n    (sync_rst_n),
-    .bist_cmd (bist_cmd),
-    .rdata    (cal_rdata),
-    .mem_men  (collar_men[CAL]),
-    .mem_wen  (collar_wen[CAL]),
-    .mem_ren  (collar_ren[CAL]),
-    .mem_addr (cal_bist_addr),
-    .mem_din  (cal_bist_din),
-    .done     (bist_done[CAL]),
-    .fail     (bist_fail[CAL])
+    .clk       (lane_clk),
+    .rst_n     (sync_rst_n),
+    .scan_en   (scan_en),
+    .bist_hold (bist_hold),
+    .bist_cmd  (bist_cmd),
+    .rdata     (cal_rdata),
+    .mem_men   (collar_men[CAL]),
+    .mem_wen   (collar_wen[CAL]),
+    .mem_ren   (collar_ren[CAL]),
+    .mem_addr  (cal_bist_addr),
+    .mem_din   (cal_bist_din),
+    .done      (bist_done[CAL]),
+    .fail      (bist_fail[CAL])
   );
 
   logic        delay_enable;
@@ -933,7 +994,7 @@ module hit_lane
   assign delay_addr         = dly_read ? dly_addr : ahb_delay_addr;
 
   sram_256x32 u_delay_sram (
-    .clk       (clk),
+    .clk       (lane_clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .men       (delay_enable),
@@ -954,18 +1015,32 @@ module hit_lane
     .WORDS (256),
     .WIDTH (32)
   ) u_delay_collar (
-    .clk      (clk),
-    .rst_n    (sync_rst_n),
-    .bist_cmd (bist_cmd),
-    .rdata    (dly_rdata),
-    .mem_men  (collar_men[DELAY]),
-    .mem_wen  (collar_wen[DELAY]),
-    .mem_ren  (collar_ren[DELAY]),
-    .mem_addr (delay_bist_addr),
-    .mem_din  (delay_bist_din),
-    .done     (bist_done[DELAY]),
-    .fail     (bist_fail[DELAY])
+    .clk       (lane_clk),
+    .rst_n     (sync_rst_n),
+    .scan_en   (scan_en),
+    .bist_hold (bist_hold),
+    .bist_cmd  (bist_cmd),
+    .rdata     (dly_rdata),
+    .mem_men   (collar_men[DELAY]),
+    .mem_wen   (collar_wen[DELAY]),
+    .mem_ren   (collar_ren[DELAY]),
+    .mem_addr  (delay_bist_addr),
+    .mem_din   (delay_bist_din),
+    .done      (bist_done[DELAY]),
+    .fail      (bist_fail[DELAY])
   );
+
+  // -------------------------------------------------------------------------
+  // Lane clock request
+  // -------------------------------------------------------------------------
+
+  // The macros and every lane register but request_delay run on the lane
+  // clock, so the request covers each reason for one of them to change: a
+  // reset or clear, a swap, the ready flag, hits in flight, a calibration
+  // copy, an AHB access, clustering reads and the memory BIST.
+  assign lane_request = !sync_rst_n || datapath_clear || swap || (enable != hit_ready) || transfer ||
+                        any_in_flight || repeat_end || lost_pair || commit_pending || copy_busy ||
+                        sram_req || ahb_state != AHB_IDLE || cluster_active || bist_hold;
 
   // -------------------------------------------------------------------------
   // Pipeline checks

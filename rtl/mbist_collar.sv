@@ -12,6 +12,8 @@ module mbist_collar
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     bist_hold,
   input  logic [BIST_CMD_W-1:0]    bist_cmd,
   input  logic [WIDTH-1:0]         rdata,
   output logic                     mem_men,
@@ -44,6 +46,22 @@ module mbist_collar
   assign enable = bist_cmd[BIST_CMD_ENABLE] & in_range;
 
   // -------------------------------------------------------------------------
+  // Collar clock
+  // -------------------------------------------------------------------------
+
+  // The controller holds the datapath from before its first command until
+  // after the last compare has settled, and the command is zero outside
+  // that time, so no collar register changes with the hold low.
+  logic collar_clk;
+
+  clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (bist_hold),
+    .test_enable (scan_en),
+    .gated_clk   (collar_clk)
+  );
+
+  // -------------------------------------------------------------------------
   // Macro pins
   // -------------------------------------------------------------------------
 
@@ -52,7 +70,7 @@ module mbist_collar
 
   // The last read of the final element within this macro's own range marks
   // its range as done.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       mem_wen   <= 1'b0;
       mem_ren   <= 1'b0;
@@ -65,7 +83,7 @@ module mbist_collar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     mem_addr   <= address[ADDR_W-1:0];
     background <= bist_cmd[BIST_CMD_DATA];
   end
@@ -85,7 +103,7 @@ module mbist_collar
   logic [1:0] expect_delay;
   logic       mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay <= '0;
       last_delay <= '0;
@@ -95,7 +113,7 @@ module mbist_collar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     expect_delay <= {expect_delay[0], background};
   end
 
@@ -105,7 +123,7 @@ module mbist_collar
   // Results
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       fail <= 1'b0;
       done <= 1'b0;

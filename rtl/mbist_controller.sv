@@ -7,6 +7,7 @@ module mbist_controller
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  bist_mode,
   input  logic                  bist_start,
@@ -154,7 +155,18 @@ module mbist_controller
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The count runs on in OFF, where nothing reads it, so the sequence clock
+  // stops there until the mode request is seen.
+  logic sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (state != OFF || mode_seen || start_taken),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state          <= OFF;
       count          <= '0;
@@ -191,6 +203,7 @@ module mbist_controller
   logic                   op_write;
   logic                   op_data;
   logic                   next_down;
+  logic                   march_clk;
 
   assign two_ops      = (element != 3'd0) & (element != 3'd5);
   assign down         = (element == 3'd3) | (element == 3'd4);
@@ -201,7 +214,16 @@ module mbist_controller
                                  : ((element == 3'd2) | (element == 3'd4));
   assign march_end    = (element == 3'd5) & last_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The March registers and the command are non-zero only in LEAD and MARCH
+  // and in the cycle after, and A_BIST_EN is high in all of those.
+  clock_gate u_march_gate (
+    .clk         (sequence_clk),
+    .enable      (bist_en),
+    .test_enable (scan_en),
+    .gated_clk   (march_clk)
+  );
+
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       element <= '0;
       address <= '0;
@@ -242,7 +264,7 @@ module mbist_controller
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge march_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_cmd <= '0;
     end else begin

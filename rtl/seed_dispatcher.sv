@@ -9,6 +9,7 @@ module seed_dispatcher
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         datapath_clear,
   input  logic                         hold,
   input  logic                         dir,
@@ -74,6 +75,34 @@ module seed_dispatcher
   assign cl_done  = search_state == SEARCH_DONE;
 
   // -------------------------------------------------------------------------
+  // Dispatcher clock
+  // -------------------------------------------------------------------------
+
+  // The dispatcher clock runs for two cycles after the last request, so that
+  // the search stages, the claim history and the drop flag settle.
+  logic       dispatcher_request;
+  logic [1:0] request_delay;
+  logic       dispatcher_clk;
+
+  assign dispatcher_request = datapath_clear || cl_start || search_state != SEARCH_DONE || any_busy ||
+                              slot_state != SLOT_EMPTY;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_delay <= '0;
+    end else begin
+      request_delay <= {request_delay[0], dispatcher_request};
+    end
+  end
+
+  clock_gate u_dispatcher_gate (
+    .clk         (clk),
+    .enable      (dispatcher_request || (|request_delay)),
+    .test_enable (scan_en),
+    .gated_clk   (dispatcher_clk)
+  );
+
+  // -------------------------------------------------------------------------
   // Search stage A: seed test and first row of each column
   // -------------------------------------------------------------------------
 
@@ -124,21 +153,39 @@ module seed_dispatcher
   logic [3:0]  group_row [16];
   logic [3:0]  group_first_row [16];
   logic        search_active;
+  logic        search_clk;
 
   assign search_active = (search_state != SEARCH_DONE) && !cl_start;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The search registers follow the bitmaps only while a search runs. Their
+  // values are read only behind stage_a_valid and stage_b_valid, which are
+  // set from search_active in the same cycles.
+  clock_gate u_search_gate (
+    .clk         (dispatcher_clk),
+    .enable      (search_active || datapath_clear),
+    .test_enable (scan_en),
+    .gated_clk   (search_clk)
+  );
+
+  always_ff @(posedge dispatcher_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_a_valid <= 1'b0;
       stage_a_pass  <= 1'b0;
-      group_found   <= '0;
     end else if (datapath_clear) begin
       stage_a_valid <= 1'b0;
       stage_a_pass  <= 1'b0;
-      group_found   <= '0;
     end else begin
       stage_a_valid <= search_active;
       stage_a_pass  <= second_pass;
+    end
+  end
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_found <= '0;
+    end else if (datapath_clear) begin
+      group_found <= '0;
+    end else begin
       for (int group = 0; group < 16; group++) begin
         group_found[group] <= |group_hits[group];
       end
@@ -156,7 +203,7 @@ module seed_dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     group_row <= group_first_row;
   end
 
@@ -179,7 +226,7 @@ module seed_dispatcher
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge dispatcher_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_b_valid <= 1'b0;
       stage_b_pass  <= 1'b0;
@@ -195,7 +242,7 @@ module seed_dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge search_clk) begin
     stage_b_pixel <= first_pixel;
   end
 
@@ -228,7 +275,7 @@ module seed_dispatcher
   assign drop_mark  = (search_state == SEARCH_DROP) && available;
   assign slot_drop  = (search_state == SEARCH_RUN) && cl_stop && !cl_start && (slot_state != SLOT_EMPTY);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge dispatcher_clk or negedge rst_n) begin
     if (!rst_n) begin
       search_state <= SEARCH_DONE;
       second_pass  <= 1'b0;
@@ -274,6 +321,7 @@ module seed_dispatcher
   // -------------------------------------------------------------------------
 
   logic [PIXELS-1:0] claim_mask;
+  logic              used_clk;
 
   always_comb begin
     claim_mask = '0;
@@ -287,23 +335,34 @@ module seed_dispatcher
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Claims come only from a running search or a busy engine.
+  clock_gate u_used_gate (
+    .clk         (dispatcher_clk),
+    .enable      (datapath_clear || cl_start || search_state != SEARCH_DONE || any_busy),
+    .test_enable (scan_en),
+    .gated_clk   (used_clk)
+  );
+
+  always_ff @(posedge used_clk or negedge rst_n) begin
     if (!rst_n) begin
-      used             <= '0;
+      used <= '0;
+    end else if (datapath_clear || cl_start) begin
+      used <= '0;
+    end else begin
+      used <= used | claim_mask;
+    end
+  end
+
+  always_ff @(posedge dispatcher_clk or negedge rst_n) begin
+    if (!rst_n) begin
       prev_claim_valid <= '0;
       prev_claim_pixel <= '0;
       seed_dropped     <= 1'b0;
     end else if (datapath_clear) begin
-      used             <= '0;
       prev_claim_valid <= '0;
       prev_claim_pixel <= '0;
       seed_dropped     <= 1'b0;
     end else begin
-      if (cl_start) begin
-        used <= '0;
-      end else begin
-        used <= used | claim_mask;
-      end
       prev_claim_valid <= {seed_claim, claim_valid};
       prev_claim_pixel <= {stage_b_pixel, claim_pixel};
       seed_dropped     <= drop_mark || slot_drop;
@@ -339,7 +398,7 @@ module seed_dispatcher
   assign req_lane = seed_pixel[5:4];
   assign req_addr = {seed_pixel[7:6], seed_pixel[3:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge dispatcher_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_state <= SLOT_EMPTY;
     end else if (datapath_clear || cl_start || slot_drop) begin
@@ -374,8 +433,17 @@ module seed_dispatcher
     end
   end
 
+  logic slot_clk;
+
+  clock_gate u_slot_gate (
+    .clk         (dispatcher_clk),
+    .enable      ((search_state == SEARCH_RUN && slot_state == SLOT_EMPTY) || slot_state == SLOT_CAPTURE),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
   // The bank word is on lane_rdata two cycles after the granted read.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge slot_clk) begin
     if (seed_claim) begin
       seed_pixel <= stage_b_pixel;
     end

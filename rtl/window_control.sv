@@ -7,6 +7,7 @@ module window_control
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     datapath_clear,
 
   // configuration
@@ -110,7 +111,19 @@ module window_control
 
   assign swap = cluster_finished && (length_reached || limit_reached) && !datapath_clear;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Window registers change only at a swap, in the cycle after it and in the
+  // grace period that it starts.
+  logic swap_last;
+  logic window_clk;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (swap || swap_last || grace || datapath_clear),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bank   <= 1'b0;
       window_count <= '0;
@@ -160,8 +173,6 @@ module window_control
   // arrival, and reaches the lanes' newest time one cycle later, so the
   // boundary is taken one cycle after the swap. A grace hit compares its
   // time with it in L2, which is no earlier.
-  logic swap_last;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       swap_last <= 1'b0;
@@ -171,7 +182,7 @@ module window_control
   end
 
   // with no hit since the last clear the previous boundary is kept
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       boundary_time <= '0;
     end else if (datapath_clear) begin
@@ -187,7 +198,7 @@ module window_control
 
   logic [7:0] grace_left;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       grace_left <= '0;
     end else if (datapath_clear) begin
