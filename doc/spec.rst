@@ -610,3 +610,57 @@ entry until the clear after exit. ``bist_en`` drives ``A_BIST_EN`` of every
 macro. ``bist_cmd`` carries the March step from the controller to the 16
 collars, and each collar reports a sticky ``fail`` and a ``done``, which are
 stable once ``bist_running`` has fallen and which the test wrapper captures.
+
+9.7 Clock gates
+---------------
+
+Every clock gate is the kit's integrated gate with a test enable, behind the
+``clock_gate`` wrapper, and ``scan_en`` opens every gate in scan shift. The
+core clock reaches each unit through a gate of its own, and the register
+groups of the unit sit behind further gates on the unit's gated clock. A
+gate's enable is true in every cycle in which a register behind it can
+change, including clears and AHB writes, and a register behind a closed
+gate holds its value. The gates are listed in the following table.
+
+================== ========================================================
+Unit               Gates
+================== ========================================================
+hit lane           the lane (its registers and its four SRAM clock pins),
+                   and below it the pipeline stages L1 to L5, the newest
+                   time, the bank maps, the copy, the AHB access, and the
+                   SRAM pin and read registers
+seed dispatcher    the dispatcher, and below it the used bitmap, the search
+                   registers and the seed slot
+cluster engine     the engine, and below it the grow and fit registers
+cluster output     the FIFO entries and the FIFO state
+control registers  the hit counters and the event counters
+window control     the window count, boundary time, grace and write bank
+memory BIST        the sequence, and below it the March registers, and one
+                   gate in each of the 16 collars
+================== ========================================================
+
+The configuration registers, the core half of the AHB bridge, the window
+timer and the synchronizers stay on the free core clock. The block has 110
+gates in all.
+
+10. Outline and RTL freeze
+==========================
+
+The RTL is frozen at commit 2ededc7. From then on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit.
+
+The outline is computed at freeze from the synthesized netlist of that
+commit, with every flop counted at the area of its scan twin, and the 16
+macros, at 54% starting utilization, with the die at 3:2 and the core inside
+it. The derivation is given in *Cluster timer: physical design*, section
+1.1. The figures are given in the following table.
+
+============================== =====================================
+Item                           Value
+============================== =====================================
+standard cells, scan flops     671,486 um2
+16 SRAM macros                 799,821 um2
+starting utilization           54.04%
+die                            2075.04 x 1383.48 um, 2.871 mm2
+core                           2034.72 x 1338.12 um, 2.723 mm2
+============================== =====================================
