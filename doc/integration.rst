@@ -205,13 +205,29 @@ MBIST        001    the core enters BIST mode, and the MBIST data register
                     lies between wsi and wso
 ============ ====== ==========================================================
 
-The MBIST data register is 33 bits long. A start bit in it runs March C- on
-all 16 macros at once, and it captures a done bit and a sticky fail bit for
-each macro, which are stable once the March has ended.
+The MBIST data register is 33 bits long and shifts from ``wsi`` at bit 32
+toward ``wso`` at bit 0, so bit 0 leaves first. Its bits are given in the
+following table, where n is the macro number of section 6.3.
 
-This paragraph is a placeholder for the bit layout of the MBIST data
-register, which is fixed in the test wrapper RTL. That module is not yet
-written, and the layout will be given here from it.
+========== ========================== ======================================
+Bits       Capture                    Update
+========== ========================== ======================================
+0          1 while BIST runs, else 0  start: a change to 1 starts the March
+                                      on every macro once, and a 0 must be
+                                      updated before the next start
+16:1       done of macro n at bit     none
+           n + 1, while BIST is not
+           running, else 0
+32:17      fail of macro n at bit     none
+           n + 17, sticky, while
+           BIST is not running,
+           else 0
+========== ========================== ======================================
+
+While the March runs, a capture returns only bit 0 set, so a test program
+polls bit 0 until it reads 0 and then reads done and fail in a second
+capture. The done and fail bits are stable from the end of the March until
+the next start.
 
 6.3 Memory BIST
 ---------------
@@ -237,7 +253,10 @@ k   Macro                              Use
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and ``wrck`` shifts eight
 chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 20 MHz. The chains are
 stitched by location after placement, and their lengths must lie within 2%
-of each other. The chain lengths are to be produced at stitching.
+of each other. In run R9 the chains hold 767 or 768 flops (6,138 in all),
+a spread of 0.13%, and a shift simulation of the final netlist passes
+through every chain. Chain 7 passes from the core tree to the fabric tree
+through one lockup latch.
 
 7. Power
 ========
@@ -248,49 +267,62 @@ rails, Metal5 straps, TopMetal1 straps across them, and TopMetal2 straps
 that end in the taps given in the following table. The chip's TopMetal2
 straps must reach each tap.
 
-===== ============ ============ ============ ======================
-Rail  North edge   South edge   Layer        Positions
-===== ============ ============ ============ ======================
-VDD   3 taps       3 taps       TopMetal2    to be produced
-VSS   3 taps       3 taps       TopMetal2    to be produced
-===== ============ ============ ============ ======================
+===== ================= ================= ============ ===================
+Rail  North edge (y)    South edge (y)    Layer        Centres (x)
+===== ================= ================= ============ ===================
+VDD   3 taps, 1374.80   3 taps, 8.68      TopMetal2    345.84, 1037.52,
+                                                       1729.20
+VSS   3 taps, 1367.80   3 taps, 15.68     TopMetal2    345.84, 1037.52,
+                                                       1729.20
+===== ================= ================= ============ ===================
+
+Each tap is 20 um along the edge and 5 um wide, and the coordinates are in
+um from the die's lower left corner.
 
 Peak power is the power of the testbench's sustained run at full hit rate in
-all four lanes, with both engines growing 16-pixel clusters. The static drop
+all four lanes, with the engine growing 16-pixel clusters. The static drop
 and current limits below hold at 1.25 times peak power, and idle power is
 taken with the block configured, clocks running and no hits. The drop limit
 applies to the block's own drop, from its taps to its cells, which is its
 share of the chip's drop. It corresponds to 1.6% at peak power, the figure
 that sign-off checks. The drop in the chip's straps up to the taps adds to
-it and must be budgeted at chip level. The limits and figures are given in
-the following table. None of the figures has been measured yet.
+it and must be budgeted at chip level. The limits and the figures of run R9
+are given in the following table, at the typical corner, from activity
+without cell delays.
 
-============================== ============================ ===============
-Quantity                       Limit                        Measured
-============================== ============================ ===============
-static drop on VDD             2% of the supply (24 mV)     to be measured
-static drop on VSS             2% of the supply (24 mV)     to be measured
-strap and via current density  60% of the LEF's DC limits   to be measured
-peak power                                                  to be measured
-standard-cell idle power       15% of full load             to be measured
-============================== ============================ ===============
+============================== ============================ ====================
+Quantity                       Limit                        Measured (R9)
+============================== ============================ ====================
+static drop at peak power      1.6% of the supply (19.2 mV) 0.177% (2.12 mV)
+strap and via current density  60% of the LEF's DC limits   0.610 of the
+                               at 1.25 times peak           derated limit
+peak power                                                  42.33 mW, 13.79 mW
+                                                            of it in the macros
+standard-cell idle power       15% of full load             3.19 mW, 11.2% of
+                                                            28.55 mW
+============================== ============================ ====================
 
 8. Hand-off views
 =================
 
-The views handed to chip integration are to be built by make from the
-repository. They are listed in the following table. None has been produced
-yet.
+``make gds views`` builds the views handed to chip integration from the
+repository, in ``build/flow/final`` and ``build/flow/views``. Each timing
+view is written in a session of its own with one corner loaded. The views
+are listed in the following table.
 
-========= ============================================== ==================
-View      Content                                        Status
-========= ============================================== ==================
-GDS       layout of the block with the SRAM macros       to be produced
+========= ============================================== ==========================
+View      Content                                        File
+========= ============================================== ==========================
+GDS       layout of the block with the SRAM macros       final/cluster_timer.gds
           merged
-LEF       outline, pins, supply taps and blockages       to be produced
-Liberty   timing views at the slow and fast corners      to be produced
-netlist   final Verilog netlist with scan                to be produced
-SPEF      extracted parasitics of the routed block       to be produced
-SDC       constraints for func, shift and mbist          to be produced
-results   EM, static IR drop and idle power              to be produced
-========= ============================================== ==================
+LEF       outline, pins, supply taps and blockages       views/cluster_timer.lef
+Liberty   timing views at the slow, typical and fast     views/cluster_timer_*.lib
+          corners
+netlist   final Verilog netlist with scan                views/cluster_timer.v
+SPEF      extracted parasitics, one file per corner      views/cluster_timer.*.spef
+SDC       functional constraints of the block            views/cluster_timer.sdc
+========= ============================================== ==========================
+
+The constraints of the three modes stand in ``constraints/``. The drop,
+current-density and idle-power results are those of section 7, from the
+sign-off run and the checks ``make check-em`` and ``make check-idle-power``.

@@ -28,4 +28,5 @@ R5    2026-12-22 GDS          +0.116    0          +0.089    889      269   777,
 R6    2026-12-22 GDS          +0.091    0          +0.082    1,152    0     770,325       007_macro_edges.rst
 R7    2026-12-22 sign-off     +0.158    0          +0.085    1,152    0     766,482       008_whole_signoff.rst
 R8    2026-12-22 sign-off     +0.161    0          +0.083    381      0     761,408       008_whole_signoff.rst
+R9    2026-12-22 sign-off     +0.242    0          +0.087    245      0     762,661       009_clock_gates.rst
 ===== ========== ============ ========= ========== ========= ======== ===== ============= ==========================

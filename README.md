@@ -13,38 +13,66 @@ planned 32,000 (run record `runs/001_engine_count.rst`).
 
 ![Layout](runs/layout.png)
 
-The block is **not signed off**: the last whole sign-off run ended SIGNOFF
-FAIL, and its open items stand in `signoff/pending`.
+The sign-off command passes on run R9: `signoff run
+signoff/cluster_timer.toml --record` ended `SIGNOFF PASS` with 29 checks
+passed (commit 0982e0f holds its record, `runs/signoff.csv`). One of the
+project's own checks still fails, the clock trunk's wire widths, and stands
+in `signoff/pending` (see Open items).
+
+The RTL is frozen at commit 2ededc7. The outline at freeze is a die of
+2075.04 x 1383.48 um (2.871 mm2) with a core of 2034.72 x 1338.12 um, at
+54.04% starting utilization of the synthesized cells with scan flops and the
+macros.
 
 ## Targets and results
 
-Every figure comes from the whole sign-off run R7 (`signoff run
-signoff/cluster_timer.toml` on the routed block of commit 94ee678, before the
-last configuration entries) unless the table names another run. The
-structure and crossings checks were run again on the same layout after the
-crossing entries were added, and pass.
+Every figure comes from run R9 (`make gds views` with 8 threads on the RTL
+of 2ededc7 and the flow of 0982e0f) and from the whole sign-off run on it,
+unless the table names a project check (`make check-...` on the same
+layout).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock 133 MHz, slow corner, 5% OCV | setup slack >= 0 | +0.158 ns (func, mbist), +7.16 ns (shift) | R7 |
-| Hold, every mode, fast and slow | >= 0 | +0.085 ns fast, +0.158 ns slow | R7 |
-| Fabric 50 MHz, test 20 MHz, uncertainty 3%, hold 50 ps | constraints | sdc, constrained, exceptions pass | R7 |
-| Port budgets: hit 3.0 ns, cluster 4.0 ns, AHB 9 ns | at mean clock arrival | sdc passes, port skew 0.246 ns | R7 |
-| Scan: eight chains within 2% | lengths | 774 to 775 flops, shift simulation passes | `make check-scan` on P4 |
-| Static IR drop | 1.6% at workload power (2% at 1.25x) | 0.217% (2.60 mV) at 49.87 mW | R7 |
-| Current density, 60% of LEF limit at 1.25x | own check | not yet measured | pending |
-| Core clock trunk at double width and spacing | own check | 153 trunk nets carry the rule | `make check-clocks` |
-| Idle standard-cell power | <= 15% of full load | not yet measured | pending |
-| Hits accepted, four lanes | >= 1,950 per 1,000 cycles | 2,000 | R7 bench |
-| Clusters per engine | >= 8 per 1,000 cycles | 11.5 | R7 bench |
-| Memory BIST on the final netlist, 16 macros | done, no fail | passes with a wrstn abort (placed netlist); gatesim of the mbist run passes on the final netlist | `make check-mbist`, R7 |
-| Outline 3:2 from 54% starting utilization | ratio and utilization | 2075.04 x 1383.48 um, 54.12% | P4 |
-| Cells | planned 32,000 (limit 1.5 x 64,000) | 34,009 without buffers and ties at synthesis | S1 |
-| Coverage | 90% lines and branches | 97.7% lines, 95.7% branches | R7 |
-| Mutants | 26 of 30 and 14 of 20 | check cannot start (pending) | R7 |
-| Router, antenna, DRC, LVS | no marker | 0, 0, pass, pass | R7 |
+| Core clock 133 MHz, slow corner, 5% OCV | setup slack >= 0 | +0.242 ns (func, mbist), +7.51 ns (shift) | R9 |
+| Hold, every mode, fast and slow | >= 0 | +0.087 ns fast, +0.174 ns slow | R9 |
+| Fabric 50 MHz, test 20 MHz, uncertainty, hold 50 ps | constraints | sdc, constrained, exceptions pass | R9 |
+| Port budgets: hit 3.0 ns, cluster 4.0 ns, AHB 9 ns | at mean clock arrival | sdc passes, port skew 0.253 ns | R9 |
+| Clocks | sign-off clock check | latency 2.891 ns, skew 0.473 ns, clock slew 53.2 ps | R9 |
+| Scan: eight chains within 2% | lengths | 767 to 768 flops (0.13%), shift simulation passes | `make check-scan` |
+| Static IR drop | 1.6% at workload power (2% at 1.25x) | 0.177% (2.12 mV) at 42.33 mW | R9 |
+| Current density, 60% of LEF limit at 1.25x | ratio <= 1 | 0.610 (Metal1 rail bound), 0.323 from the grid analysis | `make check-em` |
+| Core clock trunk at double width and spacing | every trunk segment | 43 trunk nets carry the rule; 301 of 742 segments narrower (open) | `make check-clocks` |
+| Idle standard-cell power | <= 15% of full load | 3.19 mW against 28.55 mW, 11.2% | `make check-idle-power` |
+| Hits accepted, four lanes | >= 1,950 per 1,000 cycles | 2,000 | R9 bench |
+| Clusters per engine | >= 8 per 1,000 cycles | 11.5 | R9 bench |
+| Memory BIST on the final netlist, 16 macros | done, no fail | passes, with a wrstn abort and a second run | `make check-mbist`, R9 gatesim |
+| No unknown control output after reset | four-state | passes on the final netlist | `make check-xprop` |
+| Outline 3:2 from 54% starting utilization | ratio and utilization | 2075.04 x 1383.48 um, 54.04% | R9 floorplan |
+| Cells | planned 32,000 (limit 64,000) | 33,371 logic cells, 36,094 at synthesis | R9 |
+| Coverage | 90% lines and branches | 97.7% lines, 95.4% branches | R9 |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 18 of 20 | R9 |
+| Router, antenna, DRC, LVS | no marker | 0, 0, pass, pass | R9 |
 
-The run table and the records are in `runs/`.
+The run table and the records are in `runs/`; record 009 covers R9.
+
+## Open items
+
+- The clock trunk's wire widths (`make check-clocks`): the global router
+  dropped the double rule on 4 of the 43 trunk nets to relieve congestion
+  (39 segments), and the detailed router writes 168 um of trunk wire at the
+  default width as pin tapers. Routing the clock nets on Metal4 and Metal5
+  alone did not keep the rule. The item is in `signoff/pending`.
+- Mutation survivors of R9 that no test catches yet: the lost-pair term of
+  the event-counter gate's enable held at 1 (a power-only change), the
+  output's cluster_sent without reset, one term of a lane's pairing
+  forwarding, the clustering-active term of a lane gate, and the BIST read
+  enable of one calibration collar, which a fault-free macro cannot show at
+  the ports.
+- The bench's twelve runs took 60 s together in the R9 sign-off run on a
+  loaded machine, over the 40 s that the sign-off command asks for; it
+  passed, with a note.
+- Global routing leaves an overflow of 245 tracks at the bank-pair ends,
+  which the detailed router closes (record 004).
 
 ## What is in the repository
 
@@ -66,9 +94,11 @@ The run table and the records are in `runs/`.
 `make place` runs synthesis, floorplan and placement with scan, `make gds
 views` takes the block to GDS and the hand-off views (LEF, Liberty per
 corner, netlist, SPEF per corner, SDC) in `build/flow/`, and `make checks`
-runs the project's own checks. `.ci/run` is the CI entry: the sign-off
-command's lock, design and bench checks, the flow through placement, the
-floorplan check, the equivalence proof and the early sign-off run.
+runs the project's own checks (`check-em` reads the grid analysis of a
+whole sign-off run in `build/signoff/cluster_timer`). `.ci/run` is the CI
+entry: the sign-off command's lock, design, bench, coverage and mutation
+checks, the flow through placement, the floorplan check, the equivalence
+proof and the early sign-off run.
 
 The tools needed are the installed sign-off command `signoff` (the project's
 sign-off), OpenROAD, Verilator, KLayout, Python 3 and make, and the team's
