@@ -71,6 +71,13 @@ The run table and the records are in `runs/`; record 009 covers R9.
 - The bench's twelve runs took 60 s together in the R9 sign-off run on a
   loaded machine, over the 40 s that the sign-off command asks for; it
   passed, with a note.
+- The port diodes are placed before the route stage's repair and the ECO,
+  which later put delay cells or buffers behind 73 input pins, so on those
+  pins the diode no longer sits on the net of the first gate (on
+  `test_mode` four diodes ended on an internal net). Placing the diodes
+  again after the ECO would cure this; it was not done.
+- The outline is computed from the netlist by the floorplan script, so it
+  stays fixed only as long as the frozen RTL does.
 - Global routing leaves an overflow of 245 tracks at the bank-pair ends,
   which the detailed router closes (record 004).
 
