@@ -27,7 +27,7 @@ macros.
 ## Targets and results
 
 Every figure comes from run R9 (`make gds views` with 8 threads on the RTL
-of 2ededc7 and the flow of 0982e0f) and from the whole sign-off run on it,
+and flow of 2ededc7) and from the whole sign-off run on it,
 unless the table names a project check (`make check-...` on the same
 layout).
 
