@@ -88,3 +88,13 @@ min    = 1950.0
 figure = "clusters_per_kcycle_per_engine"
 value  = "bench_clusters_per_kcycle / bench_engines"
 min    = 8.0
+
+# ------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------
+
+# 3:2 die from 54% starting utilization of the frozen netlist with scan
+# flops and the 16 macros: 2075.04 x 1383.48 um.
+[[goal]]
+figure = "die_area_um2"
+max    = 2871000.0
