@@ -9,39 +9,6 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ----------------------------------------------------------------------------
-# Via resistance
-# ----------------------------------------------------------------------------
-
-# The kit's wire estimates set every via to a tenth of the resistance that the
-# technology LEF gives, and estimates and extraction take the database's value.
-# The LEF's values are put back, or clock trunks come out 0.2 ns early.
-set file [open $::env(TECH_LEF)]
-set cut  0
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        set cut 0
-    } elseif {[regexp {^\s*(END|VIA)\s} $line]} {
-        set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
-        set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)} $line -> ohms]} {
-        [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
-    }
-}
-close $file
-
-# ----------------------------------------------------------------------------
-# Rows beside the macros
-# ----------------------------------------------------------------------------
-
-# With the 2 um halo, the N-well of a row above a calibration or delay SRAM
-# stood 1.79 um from the macro's own N-well, short of the 1.8 um of rule
-# NW.b1. Rows within 4 um above and below every macro are cut, and the cells
-# on them move to the nearest free sites.
-cut_rows -halo_width_x $::env(HALO_OTHER_EDGES) -halo_width_y 4
-detailed_placement
-
-# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 

@@ -26,6 +26,11 @@ set ::env(CLOCK_GATE_CELL)  sg13g2_slgcp_1
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Outline frozen with the RTL. The boxes come from 54% starting utilization
+# of the frozen netlist on a 3:2 die with margins of about 20 um, and the
+# floorplan check holds them to those targets.
+set ::env(DIE_AREA)         {0 0 2075.04 1383.48}
+set ::env(CORE_AREA)        {20.16 22.68 2054.88 1360.80}
 set ::env(CORE_UTILIZATION) 54
 set ::env(DIE_ASPECT_RATIO) 1.5
 set ::env(CORE_MARGIN)      20
@@ -55,6 +60,7 @@ set ::env(BANK_B_PATTERN)     {g_bank\[1\]}
 set ::env(BANK_CHANNEL)       80
 set ::env(HALO_PIN_EDGE)      10
 set ::env(HALO_OTHER_EDGES)   2
+set ::env(HALO_SIDE_EDGES)    32
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -113,4 +119,8 @@ set ::env(CTS_CLUSTER_SIZE)     8
 set ::env(CTS_CLUSTER_DIAMETER) 60
 set ::env(CLOCK_TRUNK_PORTS)    {clk_core}
 set ::env(CLOCK_GATE_PATTERN)   {lgcp}
+
+# A trunk wire enters a default-width pin at the default width. It may do so
+# over the pin's shape and this many routing tracks beyond it.
+set ::env(TRUNK_TAPER_TRACKS)   3
 set ::env(HOLD_SLACK_MARGIN)    0.1

@@ -46,8 +46,7 @@ foreach inst [$block getInsts] {
 # Die and core
 # ----------------------------------------------------------------------------
 
-# The core holds the cells, with every flop counted as its scan twin, and the
-# macros at the starting utilization. The die is 3:2 around it.
+# The outline is fixed in the settings, so it no longer follows the netlist.
 foreach library [[ord::get_db] getLibs] {
     set site [$library findSite $::env(PLACE_SITE)]
     if {$site ne "NULL"} {
@@ -56,30 +55,17 @@ foreach library [[ord::get_db] getLibs] {
 }
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set ratio      $::env(DIE_ASPECT_RATIO)
-set core_goal  [expr {($scan_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 
-# The margins round up to whole sites and rows, so the core stays on the
-# placement grid.
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width - 1e-6) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height - 1e-6) * $row_height}]
-
-set b [expr {-2.0 * ($margin_x + $ratio * $margin_y)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_goal}]
-set die_height  [expr {(-$b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
-set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
-set die_height  [expr {$core_height + 2.0 * $margin_y}]
-set core_width  [expr {round(($ratio * $die_height - 2.0 * $margin_x) / $site_width) * $site_width}]
-set die_width   [expr {$core_width + 2.0 * $margin_x}]
-
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$margin_x + $core_width}]
-set core_y1 [expr {$margin_y + $core_height}]
+lassign $::env(DIE_AREA)  die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set die_width   [expr {$die_x1 - $die_x0}]
+set die_height  [expr {$die_y1 - $die_y0}]
+set core_width  [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 
 initialize_floorplan \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+    -die_area  $::env(DIE_AREA) \
+    -core_area $::env(CORE_AREA) \
     -site      $::env(PLACE_SITE)
 
 source $platform/make_tracks.tcl
@@ -169,8 +155,12 @@ foreach inst $macros {
 # Rows and halos
 # ----------------------------------------------------------------------------
 
-set side $::env(HALO_OTHER_EDGES)
-cut_rows -halo_width_x $side -halo_width_y $side
+# The east and west ends of every macro keep a wide row gap, because the
+# crossbar and lane wiring turns round the bank ends there and ran out of
+# tracks with rows up to the macro. Above and below a macro, rows within
+# 4 um are cut, because the N-well of such a row stood 1.79 um from the
+# macro's own, short of the 1.8 um of rule NW.b1.
+cut_rows -halo_width_x $::env(HALO_SIDE_EDGES) -halo_width_y 4
 
 # The pin edge keeps a wider hard halo for the macro's own wiring. The bank
 # channel between two halos stays open for the read registers.
@@ -186,6 +176,27 @@ foreach inst $macros {
         set box [list $x0 [expr {$y0 - $halo}] $x1 $y0]
     }
     odb::dbBlockage_create $block {*}[lmap value $box {expr {round($value * $dbu)}}]
+}
+
+# ----------------------------------------------------------------------------
+# Gaps between lanes
+# ----------------------------------------------------------------------------
+
+# Where two lanes meet, the bank pairs leave a gap of about 46 um between
+# their back edges. Filled with cells, it ran out of horizontal tracks at both
+# ends, and the global router then dropped the trunk rule on clock nets there.
+# A soft blockage keeps global placement out of the gap, so it stays a
+# routing channel. Repair and the tree may still put cells in it.
+foreach {lower upper} {lane0 lane1 lane2 lane3} {
+    set below [dict get $placed $lower,bank_b]
+    set above [dict get $placed $upper,bank_a]
+    set x0 [[$below getBBox] xMin]
+    set x1 [[$below getBBox] xMax]
+    set y0 [[$below getBBox] yMax]
+    set y1 [[$above getBBox] yMin]
+    set gap [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $gap setSoft
+    set gap_box($lower) [list [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
 }
 
 # ----------------------------------------------------------------------------
@@ -264,6 +275,9 @@ puts $report [format "%-28s %10.2f %%" "starting utilization" [expr {100.0 * ($s
 foreach stripe $::env(STRIPE_ORDER) {
     lassign $stripe_box($stripe) bottom top
     puts $report [format "%-28s %10.2f to %8.2f um" "stripe $stripe" $bottom $top]
+}
+foreach {lower upper} {lane0 lane1 lane2 lane3} {
+    puts $report [format "%-28s %s um" "gap $lower to $upper" [lmap value $gap_box($lower) {format %.2f $value}]]
 }
 foreach key [lsort [dict keys $placed]] {
     set inst [dict get $placed $key]

@@ -222,6 +222,9 @@ def main():
     rows = design["rows"]
     row_height = masters[cells[next(iter(cells))][0]]["size"][1]
     core = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + row_height]
+    frozen = [float(value) for value in settings["DIE_AREA"].split() + settings["CORE_AREA"].split()]
+    report.check("frozen outline", all(abs(a - b) <= TOLERANCE for a, b in zip(die + core, frozen)),
+                 "die " + " ".join(f"{v:.2f}" for v in die) + ", core " + " ".join(f"{v:.2f}" for v in core) + " um")
     ratio = (die[2] - die[0]) / (die[3] - die[1])
     target_ratio = float(settings["DIE_ASPECT_RATIO"])
     report.check("die ratio", abs(ratio - target_ratio) <= 0.005 * target_ratio,
@@ -318,6 +321,18 @@ def main():
         height = channel[3] - channel[1]
         report.check(f"bank channel lane{lane}", 70.0 <= height <= 90.0 and 13 <= len(open_rows) <= 17 and not blocked,
                      f"{height:.2f} um, {len(open_rows)} open rows, {len(blocked)} soft blockages")
+
+    # Routing channels where two lanes meet
+    for lower, upper in ((0, 1), (2, 3)):
+        if (lower, "bank_b") not in roles or (upper, "bank_a") not in roles:
+            continue
+        below = outline(macros[roles[(lower, "bank_b")]], masters)
+        above = outline(macros[roles[(upper, "bank_a")]], masters)
+        gap = [below[0], below[3], below[2], above[1]]
+        covered = any(b[0] <= gap[0] + TOLERANCE and b[2] >= gap[2] - TOLERANCE and b[1] <= gap[1] + TOLERANCE
+                      and b[3] >= gap[3] - TOLERANCE for b in soft)
+        report.check(f"lane gap lane{lower} to lane{upper}", covered,
+                     f"{gap[3] - gap[1]:.2f} um between the bank pairs, " + ("soft blockage over it" if covered else "no soft blockage"))
 
     # Read registers at the macros
     reach = float(settings["DOUT_REACH"])
