@@ -11,28 +11,6 @@ set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patter
 set fill  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ----------------------------------------------------------------------------
-# Via resistance
-# ----------------------------------------------------------------------------
-
-# The kit's wire estimates set every via to a tenth of the resistance that the
-# technology LEF gives, and estimates and extraction take the database's value.
-# The LEF's values are put back, or clock trunks come out 0.2 ns early.
-set file [open $::env(TECH_LEF)]
-set cut  0
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        set cut 0
-    } elseif {[regexp {^\s*(END|VIA)\s} $line]} {
-        set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
-        set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)} $line -> ohms]} {
-        [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
-    }
-}
-close $file
-
-# ----------------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------------
 
@@ -216,6 +194,141 @@ if {$pass eq "func"} {
         set hold  [worst_slack -min -corner fast]
         set rule  [electrical_count]
         puts [format "eco: round %d gives setup %.3f ns, hold %.3f ns, %d limit misses" $round $setup $hold $rule]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Port diodes
+# ----------------------------------------------------------------------------
+
+# The chip's wire to an input pin is charged against the gates inside the
+# block, which the chip's own antenna check may not see. Each gate on an
+# input port's own net gets a diode beside it. They go in after every
+# repair, so that no buffer or delay cell comes between a diode and its
+# port. Only cells within a few sites of a diode may move to make room, so
+# that the diode's branch stays short, and the nets of moved cells are
+# routed again.
+if {$pass eq "func"} {
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diode_count  0
+    set reach_x      [expr {round(6.0 * [$block getDbUnitsPerMicron])}]
+    set row_height   [[[lindex [$block getRows] 0] getSite] getHeight]
+    remove_fillers
+    global_route -start_incremental
+
+    set targets {}
+    foreach net [input_port_nets] {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set diode [odb::dbInst_create $block $diode_master port_diode_$diode_count]
+            lassign [[$iterm getInst] getLocation] x y
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            odb::dbITerm_connect [$diode findITerm A] $net
+            dict lappend targets [expr {$y / $row_height}] $x
+            incr diode_count
+        }
+    }
+
+    set locked {}
+    set free   {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [string match port_diode_* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set row  [expr {$y / $row_height}]
+        set near 0
+        foreach other [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            if {[dict exists $targets $other]} {
+                foreach target [dict get $targets $other] {
+                    if {abs($x - $target) <= $reach_x} {
+                        set near 1
+                        break
+                    }
+                }
+            }
+        }
+        if {$near} {
+            lappend free [list $inst $x $y]
+        } else {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_connect
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set moved 0
+    foreach entry $free {
+        lassign $entry inst x y
+        if {[$inst getLocation] eq [list $x $y]} {
+            continue
+        }
+        incr moved
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    filler_placement $fill
+    check_placement
+    puts "eco: $diode_count port diodes, $moved cells moved to make room"
+    set drc_count [route_until_clean $stage]
+
+    # A trunk wire that the router took down to the default width away from
+    # any pin is routed again, with the spot where it narrowed closed to it
+    # on that layer for the new route. At most three rounds.
+    set dbu [$block getDbUnitsPerMicron]
+    for {set round 1} {$round <= 3} {incr round} {
+        set closed {}
+        set stray  {}
+        foreach net [$block getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule eq "NULL" || [$rule getName] ne "clock_trunk" || [$net getWire] eq "NULL"} {
+                continue
+            }
+            foreach path [taper_paths $net] {
+                if {[lindex [taper_reach $net $path] 0]} {
+                    continue
+                }
+                lassign [dict get $path box] x0 y0 x1 y1
+                set margin [expr {round(0.6 * $dbu)}]
+                lappend closed [odb::dbObstruction_create $block [$tech findLayer [dict get $path layer]] \
+                    [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+                if {$net ni $stray} {
+                    lappend stray $net
+                }
+            }
+        }
+        if {![llength $stray]} {
+            break
+        }
+        puts "eco: round $round routes [llength $stray] trunk nets again ([join [lmap net $stray {$net getName}] {, }])"
+        remove_fillers
+        global_route -start_incremental
+        foreach net $stray {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        filler_placement $fill
+        set drc_count [route_until_clean $stage]
+        foreach obstruction $closed {
+            odb::dbObstruction_destroy $obstruction
+        }
+    }
+
+    set faults [port_diode_faults]
+    if {[llength $faults]} {
+        puts [join $faults \n]
+        error "eco: [llength $faults] port diode faults"
     }
 }
 

@@ -10,26 +10,14 @@ set dbu   [$block getDbUnitsPerMicron]
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # ----------------------------------------------------------------------------
-# Via resistance
+# Port diodes
 # ----------------------------------------------------------------------------
 
-# The kit's wire estimates set every via to a tenth of the resistance that the
-# technology LEF gives, and estimates and extraction take the database's value.
-# The LEF's values are put back, or clock trunks come out 0.2 ns early.
-set file [open $::env(TECH_LEF)]
-set cut  0
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        set cut 0
-    } elseif {[regexp {^\s*(END|VIA)\s} $line]} {
-        set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
-        set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)} $line -> ohms]} {
-        [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
-    }
+set faults [port_diode_faults]
+if {[llength $faults]} {
+    puts [join $faults \n]
+    error "finish: [llength $faults] port diode faults"
 }
-close $file
 
 # ----------------------------------------------------------------------------
 # Final database and netlist

@@ -8,28 +8,6 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Via resistance
-# ----------------------------------------------------------------------------
-
-# The kit's wire estimates set every via to a tenth of the resistance that the
-# technology LEF gives, and estimates and extraction take the database's value.
-# The LEF's values are put back, or clock trunks come out 0.2 ns early.
-set file [open $::env(TECH_LEF)]
-set cut  0
-foreach line [split [read $file] \n] {
-    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-        set cut 0
-    } elseif {[regexp {^\s*(END|VIA)\s} $line]} {
-        set cut 0
-    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
-        set cut 1
-    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)} $line -> ohms]} {
-        [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
-    }
-}
-close $file
-
-# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 
@@ -44,39 +22,6 @@ set_global_routing_layer_adjustment Metal2 0.05
 set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
-
-# ----------------------------------------------------------------------------
-# Port diodes
-# ----------------------------------------------------------------------------
-
-# The abstract of the block carries no antenna data for its pins, so the
-# chip's wire to an input pin is charged against the gate inside the block
-# without the chip's check seeing that gate. Every gate that an input pin
-# drives gets a diode of its own beside it, joined on the same net.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count  0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set sink  [$iterm getInst]
-        set diode [odb::dbInst_create $block $diode_master port_diode_$diode_count]
-        set location [$sink getLocation]
-        $diode setLocation [lindex $location 0] [lindex $location 1]
-        $diode setPlacementStatus PLACED
-        odb::dbITerm_connect [$diode findITerm A] $net
-        incr diode_count
-    }
-}
-puts "route: $diode_count port diodes"
-global_connect
-detailed_placement
-check_placement
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -128,23 +73,29 @@ check_placement
 
 # The router kept Metal1 wires 0.18 um from an SRAM edge, where the macro's
 # wide Metal1 needs 0.22 um (rule M1.e). A Metal1 band of 0.5 um round every
-# macro keeps them off.
-set dbu   [$block getDbUnitsPerMicron]
-set band  [expr {round(0.5 * $dbu)}]
-set metal [[[ord::get_db] getTech] findLayer Metal1]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
+# macro keeps them off. Trunk wires that came down from Metal5 beside a macro
+# landed on Metal4 close to its edge, where the rule's width and
+# spacing do not fit, so the router wrote them at the default width. A
+# Metal4 band of 1.0 um keeps those landings clear. The macros' signal pins
+# are all on Metal2.
+set dbu [$block getDbUnitsPerMicron]
+foreach {layer_name width} {Metal1 0.5 Metal4 1.0} {
+    set band  [expr {round($width * $dbu)}]
+    set metal [[[ord::get_db] getTech] findLayer $layer_name]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x0  [$box xMin]
+        set y0  [$box yMin]
+        set x1  [$box xMax]
+        set y1  [$box yMax]
+        odb::dbObstruction_create $block $metal [expr {$x0 - $band}] [expr {$y0 - $band}] $x0 [expr {$y1 + $band}]
+        odb::dbObstruction_create $block $metal $x1 [expr {$y0 - $band}] [expr {$x1 + $band}] [expr {$y1 + $band}]
+        odb::dbObstruction_create $block $metal $x0 [expr {$y0 - $band}] $x1 $y0
+        odb::dbObstruction_create $block $metal $x0 $y1 $x1 [expr {$y1 + $band}]
     }
-    set box [$inst getBBox]
-    set x0  [$box xMin]
-    set y0  [$box yMin]
-    set x1  [$box xMax]
-    set y1  [$box yMax]
-    odb::dbObstruction_create $block $metal [expr {$x0 - $band}] [expr {$y0 - $band}] $x0 [expr {$y1 + $band}]
-    odb::dbObstruction_create $block $metal $x1 [expr {$y0 - $band}] [expr {$x1 + $band}] [expr {$y1 + $band}]
-    odb::dbObstruction_create $block $metal $x0 [expr {$y0 - $band}] $x1 $y0
-    odb::dbObstruction_create $block $metal $x0 $y1 $x1 [expr {$y1 + $band}]
 }
 
 # ----------------------------------------------------------------------------
@@ -161,9 +112,20 @@ proc router_violations {path} {
     return $count
 }
 
+# The trunk nets are routed first, so that their double width and spacing
+# find room before the signal nets fill the pin edges.
+set trunk_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        lappend trunk_nets [$net getName]
+    }
+}
+
 set drc_count -1
 for {set call 1} {$call <= 4} {incr call} {
     detailed_route \
+        -first_nets $trunk_nets \
         -output_drc $stage/drc.rpt \
         -bottom_routing_layer Metal1 \
         -top_routing_layer $::env(MAX_ROUTING_LAYER) \

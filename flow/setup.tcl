@@ -58,6 +58,25 @@ if {[llength $sdc_faults]} {
 }
 
 source $platform/setRC.tcl
+
+# The kit's wire estimates set every via to a tenth of the resistance that the
+# technology LEF gives, and estimates and extraction take the database's value.
+# The LEF's values are put back, or clock trunks come out 0.2 ns early.
+set file [open $::env(TECH_LEF)]
+set cut  0
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set cut 0
+    } elseif {[regexp {^\s*(END|VIA)\s} $line]} {
+        set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT} $line]} {
+        set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([\d.]+)} $line -> ohms]} {
+        [[[ord::get_db] getTech] findLayer $layer] setResistance $ohms
+    }
+}
+close $file
+
 set_dont_use $::env(DONT_USE_CELLS)
 
 # ----------------------------------------------------------------------------
@@ -104,4 +123,120 @@ proc write_unit_area {path} {
     }
     puts $report [format "%-32s %8d %16d %12.1f" "all units" $total_cells $total_logic $total_area]
     close $report
+}
+
+# ----------------------------------------------------------------------------
+# Port diodes
+# ----------------------------------------------------------------------------
+
+# Nets of the input ports, supplies left out
+proc input_port_nets {} {
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
+# Every input port net has a diode for each gate that it drives, and every
+# port diode sits on an input port net. An input that drives no gate needs
+# none.
+proc port_diode_faults {} {
+    set faults {}
+    set port_nets [lmap net [input_port_nets] {$net getName}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match port_diode_* [$inst getName]]} {
+            continue
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [$net getName] ni $port_nets} {
+            lappend faults "diode [$inst getName] is not on an input port net"
+        }
+    }
+    foreach net [input_port_nets] {
+        set gates  0
+        set diodes 0
+        foreach iterm [$net getITerms] {
+            if {[string match port_diode_* [[$iterm getInst] getName]]} {
+                incr diodes
+            } elseif {[$iterm isInputSignal]} {
+                incr gates
+            }
+        }
+        if {$diodes < $gates} {
+            lappend faults "input port net [$net getName] drives $gates gates and has $diodes diodes"
+        }
+    }
+    return $faults
+}
+
+# ----------------------------------------------------------------------------
+# Trunk tapers
+# ----------------------------------------------------------------------------
+
+# The router writes a path of a rule net without the rule where the wire
+# enters a pin of default width, and such a taper carries no rule in the
+# wire's encoding. Each path without the rule is returned with its layer,
+# points, length and bounding box.
+proc taper_paths {net} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set paths   {}
+    set current {}
+    set starts  [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+    set points  [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE || $opcode in $starts} {
+            if {[dict size $current] && [dict get $current taper] && [llength [dict get $current points]] > 1} {
+                set xs [lmap point [dict get $current points] {lindex $point 0}]
+                set ys [lmap point [dict get $current points] {lindex $point 1}]
+                dict set current box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+                lappend paths $current
+            }
+            if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+                break
+            }
+            set current [dict create taper 1 layer [[$decoder getLayer] getName] points {} length 0]
+            if {$opcode != $odb::dbWireDecoder_PATH} {
+                dict set current points [list [lrange [$decoder getPoint] 0 1]]
+            }
+        } elseif {$opcode == $odb::dbWireDecoder_RULE} {
+            dict set current taper 0
+        } elseif {$opcode in $points} {
+            set point [lrange [$decoder getPoint] 0 1]
+            set known [dict get $current points]
+            if {[llength $known]} {
+                lassign [lindex $known end] x0 y0
+                lassign $point x1 y1
+                dict set current length [expr {[dict get $current length] + abs($x1 - $x0) + abs($y1 - $y0)}]
+            }
+            dict lappend current points $point
+        }
+    }
+    return $paths
+}
+
+# A taper may run over a pin's shape of its net and TRUNK_TAPER_TRACKS
+# routing tracks beyond it. Returns whether it does, and how far the taper
+# reaches beyond the nearest pin.
+proc taper_reach {net path} {
+    set layer [[[ord::get_db] getTech] findLayer [dict get $path layer]]
+    set grow  [expr {$::env(TRUNK_TAPER_TRACKS) * [$layer getPitch]}]
+    lassign [dict get $path box] x0 y0 x1 y1
+    set beyond 1e12
+    set within 0
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        set out [expr {max(0, [$box xMin] - $x0, $x1 - [$box xMax], [$box yMin] - $y0, $y1 - [$box yMax])}]
+        set beyond [expr {min($beyond, $out)}]
+        if {$out <= $grow && [dict get $path length] <= [$box dx] + [$box dy] + 4 * $grow} {
+            set within 1
+        }
+    }
+    return [list $within $beyond]
 }

@@ -138,15 +138,23 @@ report_line [expr {[llength $extra] == 0}] \
     "clk_core leaves: [llength $extra] of [llength $leaves] nets at registers or macros carry $rule_name"
 
 # ----------------------------------------------------------------------------
-# Trunk wire widths
+# Trunk wire widths and tapers
 # ----------------------------------------------------------------------------
 
-# Once routed, every segment of a trunk net is at least twice the default
-# width of its layer. Vias are left out.
+# A path that the router wrote without the rule is a taper, and it must lie
+# over a pin's shape and within the set number of tracks beyond it. Away
+# from the tapers, every segment of a trunk net is at least twice the
+# default width of its layer. Vias and patches are left out.
 if {$routed} {
-    set narrow  0
-    set checked 0
-    set unrouted {}
+    set narrow      0
+    set checked     0
+    set tapers      0
+    set taper_total 0
+    set longest     0
+    set farthest    0
+    set wide        {}
+    set long        {}
+    set unrouted    {}
     set shape [odb::dbShape]
     foreach net $trunk {
         set wire [$net getWire]
@@ -154,6 +162,34 @@ if {$routed} {
             lappend unrouted [$net getName]
             continue
         }
+        set pins {}
+        foreach term [$net getITerms] {
+            lappend pins [$term getBBox]
+        }
+        foreach term [$net getBTerms] {
+            lappend pins [$term getBBox]
+        }
+
+        # Only a net that carries the rule can have a taper.
+        set boxes {}
+        set paths {}
+        if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq $rule_name} {
+            set paths [taper_paths $net]
+        }
+        foreach path $paths {
+            incr tapers
+            lassign [taper_reach $net $path] within beyond
+            set length [dict get $path length]
+            set taper_total [expr {$taper_total + $length}]
+            set longest  [expr {max($longest, $length)}]
+            set farthest [expr {max($farthest, $beyond)}]
+            if {!$within} {
+                lappend long [format "%s on %s, %.2f um long, %.2f um beyond a pin" [$net getName] \
+                    [dict get $path layer] [expr {double($length) / $dbu}] [expr {double($beyond) / $dbu}]]
+            }
+            lappend boxes [list [dict get $path layer] {*}[dict get $path box]]
+        }
+
         set iterator [odb::dbWireShapeItr]
         $iterator begin $wire
         while {[$iterator next $shape]} {
@@ -163,7 +199,21 @@ if {$routed} {
             set layer [$shape getTechLayer]
             set width [expr {min([$shape getDX], [$shape getDY])}]
             incr checked
-            if {$width < 2 * [$layer getWidth]} {
+            if {$width >= 2 * [$layer getWidth]} {
+                lappend wide [list [$net getName] [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                continue
+            }
+            set half [expr {[$layer getWidth] / 2 + 1}]
+            set inside 0
+            foreach box $boxes {
+                lassign $box name x0 y0 x1 y1
+                if {$name eq [$layer getName] && [$shape xMin] >= $x0 - $half && [$shape xMax] <= $x1 + $half
+                        && [$shape yMin] >= $y0 - $half && [$shape yMax] <= $y1 + $half} {
+                    set inside 1
+                    break
+                }
+            }
+            if {!$inside} {
                 incr narrow
                 puts "narrow trunk segment: [$net getName] on [$layer getName], [expr {double($width) / $dbu}] um"
             }
@@ -171,7 +221,116 @@ if {$routed} {
     }
     report_line [expr {[llength $unrouted] == 0}] "clk_core trunk: [llength $unrouted] nets without routed wires"
     report_line [expr {$checked > 0 && $narrow == 0}] \
-        "clk_core trunk: $narrow of $checked routed segments narrower than twice the default width"
+        "clk_core trunk: $narrow of $checked routed segments outside tapers narrower than twice the default width"
+    report_line [expr {[llength $long] == 0}] \
+        [format "clk_core trunk: %d of %d tapers beyond %d tracks of a pin, longest %.2f um, farthest %.2f um beyond a pin, %.1f um in all%s" \
+            [llength $long] $tapers $::env(TRUNK_TAPER_TRACKS) [expr {double($longest) / $dbu}] \
+            [expr {double($farthest) / $dbu}] [expr {double($taper_total) / $dbu}] \
+            [expr {[llength $long] ? " ([join [lrange $long 0 2] {; }])" : {}}]]
+
+    # Spacing of the wide trunk wire to every other net's wires and vias,
+    # the supply wires and the macros' obstructions on the same layer. The
+    # trunk boxes go into buckets of 20 um, so each other shape is measured
+    # only against the trunk wire near it.
+    set rule    [$block findNonDefaultRule $rule_name]
+    set spacing {}
+    foreach layer_rule [$rule getLayerRules] {
+        dict set spacing [[$layer_rule getLayer] getName] [$layer_rule getSpacing]
+    }
+    set bucket [expr {20 * $dbu}]
+    array unset near
+    foreach item $wide {
+        lassign $item name layer x0 y0 x1 y1
+        set reach [dict get $spacing $layer]
+        for {set i [expr {($x0 - $reach) / $bucket}]} {$i <= ($x1 + $reach) / $bucket} {incr i} {
+            for {set j [expr {($y0 - $reach) / $bucket}]} {$j <= ($y1 + $reach) / $bucket} {incr j} {
+                lappend near($layer,$i,$j) $item
+            }
+        }
+    }
+
+    proc spacing_faults {owner layer x0 y0 x1 y1} {
+        upvar near near bucket bucket spacing spacing
+        set faults {}
+        set seen {}
+        for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+            for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+                if {![info exists near($layer,$i,$j)]} {
+                    continue
+                }
+                foreach item $near($layer,$i,$j) {
+                    lassign $item name - a0 b0 a1 b1
+                    if {$name eq $owner || [dict exists $seen $item]} {
+                        continue
+                    }
+                    dict set seen $item 1
+                    set dx [expr {max(0, $a0 - $x1, $x0 - $a1)}]
+                    set dy [expr {max(0, $b0 - $y1, $y0 - $b1)}]
+                    set gap [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+                    if {$gap < [dict get $spacing $layer] - 1} {
+                        lappend faults [list $name $owner $layer $gap]
+                    }
+                }
+            }
+        }
+        return $faults
+    }
+
+    set close {}
+    set other [odb::dbShape]
+    foreach net [$block getNets] {
+        set owner [$net getName]
+        set wire  [$net getWire]
+        if {$wire ne "NULL"} {
+            set iterator [odb::dbWireShapeItr]
+            $iterator begin $wire
+            while {[$iterator next $other]} {
+                if {[$other isVia]} {
+                    lassign [$other getViaXY] vx vy
+                    foreach box [[$other getTechVia] getBoxes] {
+                        set layer [[$box getTechLayer] getName]
+                        if {[dict exists $spacing $layer]} {
+                            lappend close {*}[spacing_faults $owner $layer [expr {$vx + [$box xMin]}] \
+                                [expr {$vy + [$box yMin]}] [expr {$vx + [$box xMax]}] [expr {$vy + [$box yMax]}]]
+                        }
+                    }
+                } else {
+                    set layer [[$other getTechLayer] getName]
+                    if {[dict exists $spacing $layer]} {
+                        lappend close {*}[spacing_faults $owner $layer [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+                    }
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [dict exists $spacing [[$box getTechLayer] getName]]} {
+                    lappend close {*}[spacing_faults $owner [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set transform [$inst getTransform]
+        foreach box [[$inst getMaster] getObstructions] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || ![dict exists $spacing [$layer getName]]} {
+                continue
+            }
+            set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            $transform apply $rect
+            lappend close {*}[spacing_faults [$inst getName] [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    foreach fault [lrange $close 0 9] {
+        lassign $fault name owner layer gap
+        puts [format "close to trunk: %s and %s on %s, %.3f um" $name $owner $layer [expr {$gap / $dbu}]]
+    }
+    report_line [expr {[llength $close] == 0}] \
+        "clk_core trunk: [llength $close] shapes of other nets or obstructions closer than the rule's spacing to the wide trunk wire"
 } else {
     puts "clk_core trunk: not routed yet, wire widths not checked"
 }
