@@ -143,11 +143,12 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 		$(foreach macro,$(MACROS),--gds $(SRAM_DIR)/gds/$(macro).gds) \
 		--picture runs/layout.png --layer-properties $(PLATFORM_DIR)/sg13g2.lyp
 
-# The abstract and constraints come first, then one session for each corner.
-$(VIEWS): $(VIEWS_DIR)/inputs.sha256
-	for corner in none slow typical fast; do \
-		STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) VIEW_CORNER=$$corner $(ROUTER) flow/views.tcl \
-			> $(VIEWS_DIR)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+# The abstract and the constraints of each mode come first, then one session
+# for the timing model of each corner.
+$(VIEWS): $(VIEWS_DIR)/inputs.sha256 $(FINAL_GDS)
+	for view in abstract func shift mbist slow typical fast; do \
+		STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) VIEW=$$view $(ROUTER) flow/views.tcl \
+			> $(VIEWS_DIR)/views_$$view.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$view.log; exit 1; }; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -179,7 +180,7 @@ CHECK_SIM       = --simulator "$(SIMULATOR)"
 .PHONY: checks check-scan check-xprop check-mbist check-clocks
 .PHONY: check-scan-bad check-xprop-bad check-mbist-bad check-clocks-bad
 
-checks: check-scan check-xprop check-mbist check-clocks check-em check-idle-power
+checks: check-scan check-xprop check-mbist check-clocks check-em check-idle-power check-views
 
 $(CHECK_NETLIST): $(CHECK_DB)
 	@mkdir -p $(@D)
@@ -199,6 +200,15 @@ check-clocks: $(CLOCK_CHECK_DB)
 	STAGE_DIR=$(CHECK_DIR)/clocks INPUT_DB=$(CLOCK_CHECK_DB) $(ROUTER) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|clock |clk_core|hclk|wrck|check_clocks)' $(CHECK_DIR)/clocks.log; \
 		if [ $$status -ne 0 ]; then tail -5 $(CHECK_DIR)/clocks.log; fi; exit $$status
+
+# The views as the chip reads them: the abstract in a chip floorplan, the GDS,
+# and each timing model against the final netlist at its corner.
+.PHONY: check-views check-views-bad
+
+VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --settings flow/cluster_timer.tcl --router "$(ROUTER)"
+
+check-views:
+	$(VIEWS_CHECK) --views $(VIEWS_DIR) --work $(CHECK_DIR)/views
 
 # ----------------------------------------------------------------------------
 # Each check seen to fail on a bad input
@@ -239,7 +249,14 @@ check-clocks-bad: $(CLOCK_CHECK_DB)
 		> $(CHECK_DIR)/bad/trunk_strip.log 2>&1 || { tail -20 $(CHECK_DIR)/bad/trunk_strip.log; exit 1; }
 	$(call expect_failure,env STAGE_DIR=$(CHECK_DIR)/bad/clocks INPUT_DB=$(CHECK_DIR)/bad/trunk_strip.odb \
 		$(ROUTER) scripts/check_clocks.tcl, \
-		$(CHECK_DIR)/bad/clocks.out,'^FAIL clk_core trunk: 1 nets without clock_trunk')
+		$(CHECK_DIR)/bad/clocks.out,'^FAIL clk_core trunk: [0-9]* of [0-9]* routed segments outside tapers narrower')
+
+# A fast model whose clu_valid leaves 50 ps early must break the bound.
+check-views-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 tests/cases/views_early_output.py --views $(VIEWS_DIR) --out $(CHECK_DIR)/bad/views_early_output
+	$(call expect_failure,$(VIEWS_CHECK) --views $(CHECK_DIR)/bad/views_early_output --work $(CHECK_DIR)/bad/views, \
+		$(CHECK_DIR)/bad/views.out,'^FAIL  model fast .*clock to output. late .* at clu_valid[^_a-z0-9]')
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -256,10 +273,25 @@ equiv: $(PLACE_DB)
 	RTL_FILES="$(RTL_FILES)" $(EQUIVALENCE) $(PLACE_DIR)/$(DESIGN).v $(SYNTH_DIR)/stages $(EQUIV_DIR)
 
 # ----------------------------------------------------------------------------
-# Supply current density
+# Sign-off
 # ----------------------------------------------------------------------------
 
 SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+
+.PHONY: signoff
+
+# The whole block from RTL to views, the sign-off command on it, and the
+# project's own checks. Both parts run, and either failing fails the target.
+signoff: gds views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_RUN) || status=1; \
+	$(MAKE) checks THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Supply current density
+# ----------------------------------------------------------------------------
+
 EM_DIR      := build/checks/em
 EM_INPUTS    = --def $(FINAL_DIR)/$(DESIGN).def --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
                --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
