@@ -16,20 +16,86 @@ The ports, handshakes and register map are given in *Cluster timer:
 interface*, sections 1 to 3, and the function in *Cluster timer: block
 implementation specification*.
 
-The outline is a 3:2 rectangle, sized at RTL freeze from the measured cell
-area. The hit ports sit on the west edge, one stripe per lane, and
-the cluster port on the east edge. AHB-Lite, the test ports, the clocks and
-the resets sit on the south edge, with the clocks and resets near its
-centre. Signals are routed on Metal1 to Metal5 inside the block, and
-Metal5, TopMetal1 and TopMetal2 carry its power grid.
+The outline is a 3:2 rectangle of 2075.04 x 1383.48 um, fixed at RTL freeze
+from 54% starting utilization. Signals are routed on Metal1 to Metal5 inside
+the block, and Metal5, TopMetal1 and TopMetal2 carry its power grid. Every
+figure in these notes comes from run R10, the block's current layout, from
+the whole sign-off run on it and from the project's checks on it, unless
+another run is named. That sign-off run passed every check that judges the
+design and failed only its record check, because three figures of R10
+differ from those recorded for the previous layout, so its verdict was
+``SIGNOFF FAIL`` and run R10 is not signed off by it.
 
-2. Clocks
+2. Pins
+=======
+
+The hit ports sit on the west edge, one group per lane in the lane's own
+stripe, and the cluster port on the east edge. AHB-Lite, the test ports,
+the clocks and the resets sit on the south edge, with the clocks and resets
+near its centre. The north edge carries only supply taps. The signal pins
+of the abstract of run R10 are given in the following table, with the span
+of their shapes along the edge. Coordinates are in um from the die's lower
+left corner.
+
+============================================ ====== ====== ===== ======================
+Ports                                        Edge   Layer  Pins  Span (um)
+============================================ ====== ====== ===== ======================
+``hit0_*``                                   west   Metal3 42    y 186.62 to 282.82
+``hit1_*``                                   west   Metal3 42    y 412.22 to 543.94
+``hit2_*``                                   west   Metal3 42    y 839.42 to 968.26
+``hit3_*``                                   west   Metal3 42    y 1100.54 to 1193.86
+``clu_*``                                    east   Metal3 66    y 696.38 to 808.90
+``ahb_*`` except ``ahb_htrans[0]``           south  Metal2 89    x 1346.84 to 1526.80
+``ahb_htrans[0]``                            south  Metal2 1     x 447.20 to 447.40
+``scan_in[7:0]``                             south  Metal2 8     x 448.04 to 454.12
+``rst_core_n``                               south  Metal2 1     x 1052.84 to 1053.04
+``test_mode``                                south  Metal2 1     x 1084.76 to 1084.96
+``clk_core``, ``wrck``, ``wrstn``,           south  Metal2 4     x 1133.48 to 1137.04
+``hresetn``, ``hclk``
+wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1146.92 to 1153.84
+``selectwir``, ``capturewr``, ``shiftwr``,
+``updatewr``)
+``scan_en``                                  south  Metal2 1     x 1213.28 to 1213.48
+``scan_out[7:0]``                            south  Metal2 8     x 1355.24 to 1377.28
+============================================ ====== ====== ===== ======================
+
+Every pin is 0.20 um wide and reaches 0.72 um into the die from its edge.
+The 354 signal pins are 242 inputs and 112 outputs. ``ahb_htrans[0]`` is
+not read, because the slave treats SEQ and NONSEQ alike. The placer put it
+and the scan inputs at the west end of the south pins, beside the region
+that lane 0's calibration SRAM closes to pins (x below 446.80 um).
+
+3. Supply taps
+==============
+
+The block has one supply, with the rails ``VDD`` and ``VSS`` at 1.2 V
+nominal. The SRAM array supply is joined to ``VDD`` inside the block. Each
+rail enters at six taps on TopMetal2, three on the north edge and three on
+the south, where the chip's TopMetal2 straps join the block. A tap is a
+stub 20 um wide from the die edge to the rail's own ring, and the pin
+covers the stub. The taps of run R10 are given in the following table.
+
+===== ========= ============================ ==================== ====================
+Rail  Layer     Centres (x, um)              South pin (y, um)    North pin (y, um)
+===== ========= ============================ ==================== ====================
+VDD   TopMetal2 325.84, 1017.52, 1709.20     0 to 11.18           1372.30 to 1383.48
+VSS   TopMetal2 365.84, 1057.52, 1749.20     0 to 18.18           1365.30 to 1383.48
+===== ========= ============================ ==================== ====================
+
+The ``VDD`` and ``VSS`` taps stand side by side, 40 um apart, and each one
+is open to the die edge, so a chip strap of 20 um on TopMetal2 reaches every
+tap from the edge without crossing the other rail. ``make check-views`` on
+run R10 routed such a strap from the nearer chip edge to each of the six
+taps of each rail with no router violation.
+
+4. Clocks
 =========
 
-The block has the three clocks listed in the following table. They are
-asynchronous to each other, and each crossing between them is synchronized
-inside the block, so the chip's constraints must treat them as asynchronous
-groups. Hold uncertainty is 50 ps on each clock.
+The block has the three clocks listed in the following table, each supplied
+by the chip through its own pin. They are asynchronous to each other, and
+each crossing between them is synchronized inside the block, so the chip's
+constraints must treat them as asynchronous groups. Hold uncertainty is
+50 ps on each clock.
 
 ========= ========= ======== ================= ====================================
 Clock     Frequency Period   Setup uncertainty Reaches
@@ -42,10 +108,11 @@ wrck      20 MHz    50 ns    1.5 ns            WIR, WBY, MBIST data register, an
                                                every scan flop in scan shift
 ========= ========= ======== ================= ====================================
 
-In scan shift, ``test_mode`` is 1 and ``wrck`` drives the core and fabric
-clock trees through the block's clock muxes. ``test_mode`` is static and
-must be 0 in the other modes. The clocks that each mode needs are given in
-the following table.
+``clk_core`` passes through the block's core clock mux and ``hclk`` through
+its fabric clock mux, where ``test_mode`` selects ``wrck`` in scan shift.
+``wrck`` also reaches the wrapper registers directly. ``test_mode`` is
+static and must be 0 in every mode but scan shift. The clocks that each
+mode needs are given in the following table.
 
 ======= ========= ============ ============ ==============================
 Mode    test_mode clk_core     hclk         wrck
@@ -56,15 +123,48 @@ shift   1         not used     not used     20 MHz, every scan flop
 ======= ========= ============ ============ ==============================
 
 In memory BIST the WIR holds the MBIST instruction, and the March runs on
-``clk_core`` at 133 MHz.
+``clk_core`` at 133 MHz. The mean arrival of each clock at its registers,
+from the pin, is given in the following table, from the sign-off run on
+R10. The chip's clock tree can balance the block against it.
 
-3. Resets
+=============== ========== ========== ==========
+Clock (mode)    Slow       Typical    Fast
+=============== ========== ========== ==========
+clk_core (func) 2.916 ns   1.860 ns   1.250 ns
+hclk (func)     0.884 ns   0.560 ns   0.380 ns
+wrck (func)     2.709 ns   1.698 ns   1.147 ns
+wrck (shift)    3.005 ns   1.913 ns   1.288 ns
+=============== ========== ========== ==========
+
+5. Resets
 =========
 
-Each reset is active low. It asserts asynchronously and is released through
-a synchronizer on the domain's clock, which ``test_mode`` bypasses, so the clock
-must run for the domain to leave reset. Each reset can be asserted alone,
-with the effect given in the following table.
+Each reset is active low and asserts asynchronously. They are released as
+given in the following table.
+
+=========== ========= =========================================================
+Reset       Clock     Release
+=========== ========= =========================================================
+rst_core_n  clk_core  Through a two-flop synchronizer on ``clk_core``, which
+                      ``test_mode`` bypasses. The registers that drive SRAM
+                      pins see the reset at ``clk_core`` edges only, so
+                      ``clk_core`` must run while the reset is low. The path
+                      from the pin is bounded by one core period.
+hresetn     hclk      Taken directly, as AHB-Lite releases it at a rising edge
+                      of ``hclk``. Its input budget is 9 ns after that edge,
+                      and the slave takes a transfer in the first cycle after
+                      the release.
+wrstn       wrck      Taken directly, between ``wrck`` edges, with the test
+                      ports' input budget of 20 ns.
+=========== ========= =========================================================
+
+The three resets can be released in any order. The bridge between the
+fabric and the core passes transfers only once both sides are out of
+reset, and for up to five ``hclk`` cycles after ``rst_core_n`` rises an
+AHB access to the core is answered with ERROR, which software can repeat.
+The testbench releases all three together, at an ``hclk`` edge with every
+clock running. Each reset can also be asserted alone, with the effect given
+in the following table.
 
 =========== ========= ========================================================
 Reset       Clock     Effect when asserted alone
@@ -85,7 +185,7 @@ wrstn       wrck      The WIR returns to bypass. A running memory BIST is
 
 No hit or cluster transfer takes place while ``rst_core_n`` is asserted.
 
-4. Port timing
+6. Port timing
 ==============
 
 At sign-off each port is driven by an ``sg13g2_buf_4`` and loaded with
@@ -94,7 +194,8 @@ the following table, from the rising edge of the port's clock, with the part
 of the period that is left to the block. The test group is the wrapper
 serial port and the scan ports. The budgets of the hit, cluster and AHB-Lite
 ports hold in the modes func and mbist, and those of the test group in all
-modes. The minimum external delay is 0 ns on all ports.
+modes. In scan shift the hit, cluster and AHB-Lite ports take the test
+group's budget on ``wrck``. The minimum external delay is 0 ns on all ports.
 
 ================ ========= ======== ======== =============
 Interface        Clock     Input    Output   Left to block
@@ -102,18 +203,21 @@ Interface        Clock     Input    Output   Left to block
 hit lanes        clk_core  3.0 ns   3.0 ns   4.518 ns
 cluster output   clk_core  4.0 ns   4.0 ns   3.518 ns
 AHB-Lite         hclk      9.0 ns   9.0 ns   11.0 ns
-test             wrck      20.0 ns  20.0 ns  30.0 ns
+hresetn          hclk      9.0 ns            11.0 ns
+test, wrstn      wrck      20.0 ns  20.0 ns  30.0 ns
 test_mode        static
-resets           async
+rst_core_n       async
 ================ ========= ======== ======== =============
 
 The cluster output has the larger budget because the trigger decision logic
-that takes it lies across the chip.
+that takes it lies across the chip. The port delays of the hand-off
+constraints refer to register clock pins inside the block, so they follow
+the block's own clock arrival (section 13).
 
-5. Software
+7. Software
 ===========
 
-5.1 Start
+7.1 Start
 ---------
 
 After reset, CTRL.RUN and CAL_VALID are clear and every hit ready is low.
@@ -142,10 +246,9 @@ Because the delay SRAM has no shadow set, a DELAY write takes effect for the
 next fit that reads the word, also while RUN is set.
 
 A track along one row puts its 32 hits into one lane, which takes them in no
-fewer than 64 cycles. A GRACE below that, such as the reset value of 16
-cycles, can split such a track at a swap.
+fewer than 64 cycles. A GRACE below that can split such a track at a swap.
 
-5.2 Calibration update
+7.2 Calibration update
 ----------------------
 
 While the block runs, new calibration words are written to the shadow set
@@ -158,16 +261,20 @@ free calibration cycle in two, so its copy of 128 reads and 128 writes can
 take 512 core cycles (3.85 us). This bound is derived from the specification
 and has not been measured.
 
-5.3 After a reset or BIST
+7.3 After a reset or BIST
 -------------------------
 
-Software recovers from each event in the following table as shown.
+After a core reset CAL_VALID is clear, and software must reload the
+calibration and delay SRAMs in full and then commit before the lanes take
+hits again. Software recovers from each event in the following table as
+shown.
 
 ====================== ======================================================
 Event                  Software
 ====================== ======================================================
-rst_core_n alone       Repeat steps 2 to 8, reloading both SRAMs in full.
-                       Configuration and counters are at their reset values.
+rst_core_n alone       Repeat steps 2 to 8, reloading both SRAMs in full and
+                       committing. Configuration and counters are at their
+                       reset values.
 BIST exit or abort     Clear RUN, then repeat steps 4 to 8 in full, because
                        BIST leaves test patterns in the macros.
                        Configuration and counters are kept.
@@ -179,23 +286,26 @@ hresetn alone          Repeat the transfer that was in progress when the
 While RUN is clear a commit takes effect at once. With RUN set it waits for
 the next window boundary, which is why RUN is cleared after BIST.
 
-6. Test access
+8. Test access
 ==============
 
-6.1 Wrapper serial port
+8.1 Wrapper serial port
 -----------------------
 
 The wrapper serial port (``wsi``, ``wso``, ``selectwir``, ``capturewr``,
 ``shiftwr``, ``updatewr``) reaches the wrapper instruction register (WIR),
 the bypass register (WBY) and the MBIST data register. All three are
 clocked by ``wrck``, are reset by ``wrstn`` and lie on no scan chain. After
-``wrstn`` the WIR holds the bypass instruction.
+``wrstn`` the WIR holds the bypass instruction. Every operation takes effect
+at a rising edge of ``wrck``, and capture wins over shift, which wins over
+update.
 
-6.2 Instructions and MBIST data register
+8.2 Instructions and MBIST data register
 ----------------------------------------
 
-The WIR is three bits long. Its instructions are given in the following
-table, from the block's RTL package, which defines no other codes.
+The WIR is three bits long and shifts in least significant bit first. Its
+instructions are given in the following table. Every other code selects the
+bypass register.
 
 ============ ====== ==========================================================
 Instruction  Code   Effect
@@ -207,7 +317,7 @@ MBIST        001    the core enters BIST mode, and the MBIST data register
 
 The MBIST data register is 33 bits long and shifts from ``wsi`` at bit 32
 toward ``wso`` at bit 0, so bit 0 leaves first. Its bits are given in the
-following table, where n is the macro number of section 6.3.
+following table, where n is the macro number of section 8.3.
 
 ========== ========================== ======================================
 Bits       Capture                    Update
@@ -224,18 +334,13 @@ Bits       Capture                    Update
            else 0
 ========== ========================== ======================================
 
-While the March runs, a capture returns only bit 0 set, so a test program
-polls bit 0 until it reads 0 and then reads done and fail in a second
-capture. The done and fail bits are stable from the end of the March until
-the next start.
-
-6.3 Memory BIST
+8.3 Memory BIST
 ---------------
 
 On entry to BIST every hit ready drops, the lanes finish the hits they
 hold, the engines stop, ``clu_valid`` is held low and AHB accesses to the
 SRAMs are answered with ERROR. Leaving BIST, or an abort by ``wrstn``,
-clears the datapath and leaves CAL_VALID clear (section 5.3). The macros are
+clears the datapath and leaves CAL_VALID clear (section 7.3). The macros are
 numbered 4L + k in lane L, with k as given in the following table.
 
 === ================================== ============================
@@ -247,82 +352,278 @@ k   Macro                              Use
 3   RM_IHPSG13_1P_256x32_c2_bm_bist    delay SRAM of lane L
 === ================================== ============================
 
-6.4 Scan
+A test program runs the March C- on all 16 macros at once with the steps in
+the following table. Every clock runs, ``test_mode`` is 0 and every reset
+is released. Controls change between ``wrck`` edges.
+
+==== ========================================= ===================================
+Step Wrapper operation                         Expected result
+==== ========================================= ===================================
+1    selectwir = 1, shift 001 in (bit 0        STATUS.BIST_ACTIVE reads 1 and
+     first), update                            every hit ready is low
+2    selectwir = 0, shift 33 bits with bit 0   the March starts on every macro
+     = 1 (shifted first), update
+3    capture, shift 33 bits out, repeated      bit 0 reads 1 and bits 32:1 read 0
+     while bit 0 reads 1                       while the March runs
+4    the first capture with bit 0 = 0          bits 16:1 read all ones (done on
+                                               all 16 macros) and bits 32:17
+                                               read 0 (no fail), the 33-bit
+                                               word 0x1FFFE
+5    update bit 0 = 0, then step 2 again       a further run, if wanted
+6    selectwir = 1, shift 000 in, update       the core leaves BIST. Software
+                                               then reloads the SRAMs (section
+                                               7.3)
+==== ========================================= ===================================
+
+A run takes 2,560 core cycles of March C- and about 80 cycles of lead and
+settle, about 20 us at 133 MHz. A macro with a fault sets its fail bit
+(bit n + 17). ``wrstn`` asserted during a run aborts it, returns the WIR to
+BYPASS and clears STATUS.BIST_ACTIVE.
+
+The procedure above, with an abort by ``wrstn`` in mid-March and a second
+full run, is what ``make check-mbist`` simulates on the final netlist.
+On the final netlist of run R10 it passed. Both full runs read done on all
+16 macros and no fail, each ended within 2,926 core cycles of the start
+update, polling included, and the abort left the WIR in BYPASS and
+STATUS.BIST_ACTIVE clear. The sign-off run on R10 also passed the
+testbench's memory BIST test on the final netlist.
+
+8.4 Scan
 --------
 
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and ``wrck`` shifts eight
 chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 20 MHz. The chains are
 stitched by location after placement, and their lengths must lie within 2%
-of each other. In run R9 the chains hold 767 or 768 flops (6,138 in all),
-a spread of 0.13%, and a shift simulation of the final netlist passes
-through every chain. Chain 7 passes from the core tree to the fabric tree
-through one lockup latch.
+of each other. The chains of run R10 are given in the following table.
 
-7. Power
+======= ============ ============ ==========================================
+Chain   Scan flops   Lockup       Clock trees
+======= ============ ============ ==========================================
+0, 1    768 each     none         core
+2 to 6  767 each     none         core
+7       767          one latch    core, then fabric
+======= ============ ============ ==========================================
+
+The chains hold 6,138 flops in all (6,034 on the core tree and 104 on the
+fabric tree), a spread of 0.13%. In scan shift the tester holds ``rst_core_n``,
+``hresetn`` and ``wrstn`` at 1, so that no chain is cleared while it loads,
+and the reset synchronizers are bypassed. ``make check-scan`` shifted a
+pattern through every chain of the final netlist of run R10 and compared
+511 or 512 bits of each, all with true polarity.
+
+9. Power
 ========
 
-The block has one supply, with the rails VDD and VSS at 1.2 V nominal. The
-SRAM array supply is joined to VDD inside the block. The grid has Metal1
-rails, Metal5 straps, TopMetal1 straps across them, and TopMetal2 straps
-that end in the taps given in the following table. The chip's TopMetal2
-straps must reach each tap.
-
-===== ================= ================= ============ ===================
-Rail  North edge (y)    South edge (y)    Layer        Centres (x)
-===== ================= ================= ============ ===================
-VDD   3 taps, 1374.80   3 taps, 8.68      TopMetal2    345.84, 1037.52,
-                                                       1729.20
-VSS   3 taps, 1367.80   3 taps, 15.68     TopMetal2    345.84, 1037.52,
-                                                       1729.20
-===== ================= ================= ============ ===================
-
-Each tap is 20 um along the edge and 5 um wide, and the coordinates are in
-um from the die's lower left corner.
-
 Peak power is the power of the testbench's sustained run at full hit rate in
-all four lanes, with the engine growing 16-pixel clusters. The static drop
-and current limits below hold at 1.25 times peak power, and idle power is
-taken with the block configured, clocks running and no hits. The drop limit
-applies to the block's own drop, from its taps to its cells, which is its
-share of the chip's drop. It corresponds to 1.6% at peak power, the figure
-that sign-off checks. The drop in the chip's straps up to the taps adds to
-it and must be budgeted at chip level. The limits and the figures of run R9
-are given in the following table, at the typical corner, from activity
-without cell delays.
+all four lanes, with the engine growing 16-pixel clusters. The sign-off run
+on R10 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
+over 150,040.5 to 180,112.5 ns of the workload run (4,000 core cycles).
+The activity comes from a simulation without cell delays, so glitch power
+is left out. The result is given in the following table.
 
-============================== ============================ ====================
-Quantity                       Limit                        Measured (R9)
-============================== ============================ ====================
-static drop at peak power      1.6% of the supply (19.2 mV) 0.177% (2.12 mV)
-strap and via current density  60% of the LEF's DC limits   0.610 of the
-                               at 1.25 times peak           derated limit
-peak power                                                  42.33 mW, 13.79 mW
-                                                            of it in the macros
-standard-cell idle power       15% of full load             3.19 mW, 11.2% of
-                                                            28.55 mW
-============================== ============================ ====================
+================================ ============
+Part                             Power (mW)
+================================ ============
+registers                        13.70
+combinational logic              4.83
+clock network                    10.16
+standard cells                   28.69
+SRAM macros                      13.79
+total                            42.48
+of it internal                   33.00
+of it switching                  9.47
+of it leakage                    0.01
+================================ ============
 
-8. Hand-off views
-=================
+Idle power is taken with the block configured, every clock running and no
+hits, and the standard-cell part of it must stay within 15% of that at full
+load. ``make check-idle-power`` simulates the testbench's idle and workload
+runs on the final netlist of run R10 and computes the power of each
+interval with the ECO stage's nominal parasitics, at the typical corner. Its
+figures are given in the following table.
+
+================================ ============ ============
+Group (mW)                       Idle         Full load
+================================ ============ ============
+registers                        1.561        13.509
+combinational logic              0.023        4.829
+clock network                    1.633        10.351
+standard cells                   3.217        28.688
+SRAM macros                      0.008        13.773
+total                            3.225        42.461
+================================ ============ ============
+
+The idle standard-cell power is 11.2% of that at full load, against the
+limit of 15%. The intervals are 8,596.8 to 38,668.8 ns of the idle run and
+150,040.5 to 180,112.5 ns of the workload run. The full-load total differs
+slightly from that of the sign-off run, because the check takes the ECO
+stage's parasitics.
+
+10. Static IR drop
+==================
+
+The static drop of each rail must stay within 2% of the supply at 1.25 times
+peak power. The limit applies to the block's own drop, from its taps to its
+cells, which is its share of the chip's drop. It corresponds to 1.6% at peak
+power, the figure that sign-off checks. The drop in the chip's straps up to
+the taps adds to it and must be budgeted at chip level. The sign-off run on
+R10 analysed each rail statically, with the supply held ideal at its six
+TopMetal2 taps, at the power of section 9. The drop scales with the current,
+so the column at 1.25 times is the analysed drop times 1.25. The worst drop
+of each rail is given in the following table.
+
+====== ================= ================= ================= ====================
+Rail   Peak power        1.25 times peak   Limit, 1.25 times Place (um)
+====== ================= ================= ================= ====================
+VDD    0.242% (2.90 mV)  0.302% (3.63 mV)  2% (24.0 mV)      (977.04, 562.71)
+VSS    0.174% (2.08 mV)  0.217% (2.61 mV)  2% (24.0 mV)      (1209.00, 528.82)
+====== ================= ================= ================= ====================
+
+Both worst places are clock buffers, on ``VDD`` at the south edge of the
+engine band and on ``VSS`` above the bank B of lane 1.
+
+11. Current density
+===================
+
+The supply current density in every strap, rail and via must stay under
+60% of the technology LEF's DC limits at 1.25 times peak current.
+``make check-em`` takes the currents of the sign-off run's grid analysis on
+R10, scales them by 1.25 and divides each by the width of the shape that
+carries it, or by the cuts of its via. The Metal1 rails are judged by a
+bound, the power of all the cells on a rail segment between two via stacks,
+because the analysis leaves out many short rail links. The worst place of
+each layer and via layer is given in the following table.
+
+=========== ========== ======== ======== ======= ======= ================================
+Layer       Shapes     Worst    Limit    Unit    Ratio   Place (um)
+=========== ========== ======== ======== ======= ======= ================================
+Metal1      rail bound 0.110    0.264    mA      0.418   ``VDD`` rail at y = 532.98,
+                                                         x = 1320.16 to 1370.16
+Metal1      rail links 0.153    0.600    mA/um   0.255   ``VDD`` at (1318.9, 1115.10)
+Metal1      cell pins  0.158    0.600    mA/um   0.263   ``VDD`` at (970.7, 563.5)
+Via1        stacks     0.0050   0.240    mA/cut  0.021   ``VDD`` at (1570.16, 419.58)
+Metal2      via pads   0.0039   1.200    mA/um   0.003   ``VDD`` at (5.1, 963.90)
+Via2        stacks     0.0050   0.240    mA/cut  0.021   ``VDD`` at (1570.16, 419.58)
+Metal3      via pads   0.0005   1.200    mA/um   0.000   ``VDD`` at (5.0, 963.90)
+Via3        stacks     0.0050   0.240    mA/cut  0.021   ``VDD`` at (1570.16, 419.58)
+Metal4      via pads   0.0003   1.200    mA/um   0.000   ``VDD`` at (5.1, 963.90)
+Metal4      SRAM pins  0.067    1.200    mA/um   0.056   ``VDD`` at (215.6, 79.9)
+Via4        vias       0.0050   0.240    mA/cut  0.021   ``VDD`` at (1570.16, 419.58)
+Metal5      straps     0.116    1.200    mA/um   0.097   ``VDD`` at (1022.3, 60.36)
+TopVia1     vias       0.098    0.840    mA/cut  0.117   ``VDD`` at (320.16, 37.68)
+TopMetal1   straps     0.604    9.000    mA/um   0.067   ``VDD`` at x = 320.16, y = 1354.84
+                                                         to 1374.80
+TopVia2     vias       0.604    6.000    mA/cut  0.101   ``VDD`` at (320.16, 1374.80)
+TopMetal2   ring       1.091    9.600    mA/um   0.114   ``VDD`` at y = 8.68, x = 992.84
+                                                         to 1007.52
+=========== ========== ======== ======== ======= ======= ================================
+
+The worst ratio is 0.418, on the Metal1 rail bound, so every layer and via
+stays under the derated limit. The limits are given per um of width on the
+metal layers and per cut on the via layers, and the rail bound is compared
+with the limit at the rail width of 0.44 um. The per-instance powers that
+the check read add up to the sign-off run's standard-cell power of
+28.69 mW. The worst place of every row lies on ``VDD``.
+
+12. Port diodes and keep-outs
+=============================
+
+Each gate that an input pin drives inside the block has an antenna diode
+(``sg13g2_antennanp``) of its own on the port's net, placed beside the gate
+after every repair, so no buffer or delay cell lies between a pin and its
+diodes. Run R10 has 247 port diodes. ``ahb_htrans[0]`` drives no gate and
+has none. The abstract states the antenna data of every signal pin for the
+chip's antenna check: ANTENNAGATEAREA and ANTENNADIFFAREA on each input,
+equal to the gate and diffusion areas of the cells on the port's net with
+the diodes included, and ANTENNADIFFAREA on each output. ``make check-views``
+held these figures to the cells on each port net of run R10.
+
+The abstract closes Metal1 to Metal5 over the whole die, so the chip routes
+no signal over the block below TopMetal1. On TopMetal1 and TopMetal2 it
+lists the block's own grid shape by shape (the straps and rings of both
+rails), with the supply taps left open. A chip wire on TopMetal1 or
+TopMetal2 over the block must keep clear of those shapes by the layer's
+spacing. The block has no signal pin on TopMetal1 or TopMetal2.
+
+13. Hand-off views
+==================
 
 ``make gds views`` builds the views handed to chip integration from the
-repository, in ``build/flow/final`` and ``build/flow/views``. Each timing
-view is written in a session of its own with one corner loaded. The views
-are listed in the following table.
+repository, in ``build/flow/views``. The abstract and the constraints of
+each mode are written first, then each timing model in a session of its own
+with one corner loaded. The views are listed in the following table.
 
-========= ============================================== ==========================
+========= ============================================== ==============================
 View      Content                                        File
-========= ============================================== ==========================
-GDS       layout of the block with the SRAM macros       final/cluster_timer.gds
+========= ============================================== ==============================
+GDS       layout of the block with the SRAM layouts      cluster_timer.gds
           merged
-LEF       outline, pins, supply taps and blockages       views/cluster_timer.lef
-Liberty   timing views at the slow, typical and fast     views/cluster_timer_*.lib
-          corners
-netlist   final Verilog netlist with scan                views/cluster_timer.v
-SPEF      extracted parasitics, one file per corner      views/cluster_timer.*.spef
-SDC       functional constraints of the block            views/cluster_timer.sdc
-========= ============================================== ==========================
+LEF       outline, pins, supply taps, obstructions and   cluster_timer.lef
+          antenna data
+Liberty   timing model at the slow corner, 1.08 V, 125 C cluster_timer_slow.lib
+Liberty   timing model at the typical corner, 1.20 V,    cluster_timer_typical.lib
+          25 C
+Liberty   timing model at the fast corner, 1.32 V, -40 C cluster_timer_fast.lib
+netlist   final Verilog netlist with scan, fill cells    cluster_timer.v
+          left out
+netlist   the same with supply pins                      cluster_timer_power.v
+SPEF      extracted parasitics, capacitance +12%         cluster_timer.slow.spef
+SPEF      extracted parasitics, nominal                  cluster_timer.typical.spef
+SPEF      extracted parasitics, capacitance -12%         cluster_timer.fast.spef
+SDC       functional constraints                         cluster_timer_func.sdc
+SDC       scan shift constraints                         cluster_timer_shift.sdc
+SDC       memory BIST constraints                        cluster_timer_mbist.sdc
+========= ============================================== ==============================
 
-The constraints of the three modes stand in ``constraints/``. The drop,
-current-density and idle-power results are those of section 7, from the
-sign-off run and the checks ``make check-em`` and ``make check-idle-power``.
+The constraints are written after the clock tree without the boundary
+drivers, so the chip's own drivers are not counted twice into the input
+arcs. Their port delays refer to register clock pins inside the block. The
+timing models take the functional constraints and leave out path exceptions
+with ``-through`` or ``-to``, so the crossing bounds of the functional
+constraints are not in them. The drop, current-density and power results
+are those of sections 9 to 11.
+
+``make check-views`` reads every view the way the chip will: the abstract
+in a chip die with every signal pin routed from a chip port and a strap to
+every supply tap, the GDS against the abstract, and each timing model
+against the final netlist with its parasitics at the same corner, within
+25 ps on every port arc of the functional mode. On run R10 it passed, and
+the largest differences, model slack less netlist slack over 332 ports and
+664 arcs, are given in the following table. Each model is slightly
+pessimistic.
+
+========= ============ =========== ================= =================
+Corner    Input setup  Input hold  Clock to output,  Clock to output,
+                                   late              early
+========= ============ =========== ================= =================
+slow      -1.8 ps      0.0 ps      -5.3 ps           -4.0 ps
+typical   -1.7 ps      0.0 ps      -1.7 ps           -2.2 ps
+fast      -1.6 ps      0.0 ps      -1.3 ps           -1.1 ps
+========= ============ =========== ================= =================
+
+14. Not checked
+===============
+
+The following were not checked for run R10.
+
+- The timing models were compared with the netlist in the functional mode
+  alone, at one operating point per corner, with ideal input transitions
+  and 20 fF loads. The ports under exceptions (``scan_in``, ``scan_out``,
+  ``rst_core_n``) or case analysis (``scan_en``, ``test_mode``), port paths
+  into other clocks, the models' minimum period, clock tree paths and pulse
+  widths were not compared.
+- No wire of a chip was routed over the block on TopMetal1 or TopMetal2.
+  The straps of ``make check-views`` run from the die edge to the taps only.
+- No chip-level antenna check has read the abstract's antenna data.
+- The drop at 1.25 times peak power is the analysed drop scaled, not a
+  second analysis. The analysis is static at the typical corner, with ideal
+  supplies at the taps, and leaves out the chip's straps. Dynamic drop was
+  not analysed.
+- Power rests on activity without cell delays, so glitch power is left out,
+  and it was computed at the typical corner alone.
+- Current density was judged for the DC limits of the supply grid alone.
+  The Metal1 rails are judged by a bound (section 11), and signal and clock
+  wires were not checked for current density.
+- The SRAM macros are the kit's black boxes in DRC and LVS, and density was
+  not checked, because no metal fill is placed.
+- The calibration copy time of section 7.2 is derived, not measured.

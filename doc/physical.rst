@@ -14,21 +14,21 @@ the engine band. The engines, crossbar, seed dispatcher, used bitmap and
 output FIFO fill the band, whose east edge carries the cluster pins.
 
 The block is built with ``NUM_ENGINES`` = 1. The figures in this document
-come from run R9, one ``make gds views`` with 8 threads on the RTL and flow
-of commit 2ededc7, and from the whole sign-off run on its final layout.
-Figures of earlier runs are kept only where a derivation or a comparison
-needs them, and each is marked with its run. The SRAM figures rest on the
-kit's Liberty views, which are characterized at the slow, typical and fast
-corners.
+come from run R10, one ``make gds views`` with 8 threads on the RTL frozen
+at commit 2ededc7 and the flow described here, and from the whole sign-off
+run on its final layout. Figures of earlier runs are kept only where a
+derivation or a comparison needs them, and each is marked with its run. The
+SRAM figures rest on the kit's Liberty views, which are characterized at the
+slow, typical and fast corners.
 
 1.1 Outline
 -----------
 
-The outline is sized from the measured area at 54% starting utilization.
-Every flop is counted at the area of its scan twin (``sg13g2_dfrbpq_1`` at
-48.99 um2 counts as ``sg13g2_sdfrbpq_1`` at 63.50 um2), so the scan step
-that follows does not crowd the rows. The area of run R9 at its floorplan
-stage is given in the following table.
+The outline was sized at RTL freeze from the measured area at 54% starting
+utilization. Every flop is counted at the area of its scan twin
+(``sg13g2_dfrbpq_1`` at 48.99 um2 counts as ``sg13g2_sdfrbpq_1`` at
+63.50 um2), so the scan step that follows does not crowd the rows. The area
+at the floorplan stage of run R10 is given in the following table.
 
 ==================================== ============
 Item                                 Area (um2)
@@ -46,18 +46,21 @@ area is (1.5 H - 40.32)(H - 45.36), and solving for 2,724,643 um2 and
 rounding the core to whole rows and sites gives the sizes in the following
 table.
 
-======= ================== ===============
-Item    Size (um)          Area (mm2)
-======= ================== ===============
-die     2075.04 x 1383.48  2.871
-core    2034.72 x 1338.12  2.723
-======= ================== ===============
+======= ================== ==================================== ===========
+Item    Size (um)          Box (um)                             Area (mm2)
+======= ================== ==================================== ===========
+die     2075.04 x 1383.48  (0, 0) to (2075.04, 1383.48)         2.871
+core    2034.72 x 1338.12  (20.16, 22.68) to (2054.88, 1360.80) 2.723
+======= ================== ==================================== ===========
 
-The die ratio is 1.4999 and the starting utilization is 54.04%. The outline
-was frozen with the RTL at commit 2ededc7. Run P1 at two engines gave a die
-of 2148.96 x 1432.62 um from 780,178 um2 of cells, so the second engine
-costs about 0.20 mm2 of core. The floorplan script computes the outline from
-the netlist, so a later change of the RTL would move it.
+The die ratio is 1.4999 and the starting utilization is 54.04% in run R10.
+The outline was frozen with the RTL at commit 2ededc7, and both boxes now
+stand as numbers in the block settings, so a change of the netlist no
+longer moves them. The floorplan stage still measures the area and reports
+the starting utilization, and the floorplan check holds the boxes to the
+ratio of 1.5, the 20 um margin and 54%. Run P1 at two engines gave a die of
+2148.96 x 1432.62 um from 780,178 um2 of cells, so the second engine costs
+about 0.20 mm2 of core.
 
 1.2 Stripes
 -----------
@@ -66,18 +69,19 @@ A lane stripe is 69 rows (260.82 um) high. That holds the bank pair
 (2 x 64.36 um with an 83.06 um channel, 211.78 um in all) with about 24 um of
 rows above and below it. Beside each 118.78 um calibration or delay SRAM it
 leaves 142 um, or 34 rows past the 10 um halo, for the lane's logic. The
-engine band takes the rest of the core height. The stripes of run R9 are
-listed in the following table, with the cell density that each reached at
-the place stage against the budget of 60% of its free rows.
+engine band takes the rest of the core height. The stripes are listed in the
+following table, with the cell density that each reached at the place stage
+of run R10 against the budget of 60% of its free rows, as measured by the
+floorplan check.
 
 ======= =================== ========= =========
 Stripe  y (um)              Height    Density
 ======= =================== ========= =========
-lane 0  22.68 to 283.50     260.82    25.5%
-lane 1  283.50 to 544.32    260.82    41.1%
-engine  544.32 to 839.16    294.84    53.0%
-lane 2  839.16 to 1099.98   260.82    41.0%
-lane 3  1099.98 to 1360.80  260.82    20.5%
+lane 0  22.68 to 283.50     260.82    24.3%
+lane 1  283.50 to 544.32    260.82    39.2%
+engine  544.32 to 839.16    294.84    55.5%
+lane 2  839.16 to 1099.98   260.82    39.5%
+lane 3  1099.98 to 1360.80  260.82    20.1%
 ======= =================== ========= =========
 
 Lanes 0 and 3 stay sparse because the placer pulls each lane's logic toward
@@ -89,7 +93,7 @@ the engine band, which reads every lane. With one engine the band is
 
 Every macro has all of its signal pins on its bottom edge in R0 (Metal2),
 and its supply pins run north on Metal4. MX therefore turns the pins to face
-north. The placement script finds the macros by master and assigns each to
+north. The floorplan script finds the macros by master and assigns each to
 its lane and role by instance path (``g_lane[L]``, ``g_bank[0]`` for bank A,
 ``g_bank[1]`` for bank B, ``u_cal_sram`` and ``u_delay_sram``). The rules
 that it applies are given in the following table.
@@ -118,14 +122,50 @@ bank B         645.12    192.78     R0       784.48 x 64.36
 delay          1638.24   162.54     MX       416.64 x 118.78
 ============== ========= ========== ======== ====================
 
-1.4 Bank channels and halos
----------------------------
+1.4 Channels, lane gaps and row gaps
+------------------------------------
 
 Bank A ends at y = 109.72 um in lane 0 and bank B starts at 192.78 um, so
 the channel is 83.06 um high. A hard placement blockage of 10 um covers the
 pin edge of every macro, which leaves 63.06 um, or 16 full rows, for the
 read registers, hold cells and BIST collars. The channel has no soft
-blockage. The other macro edges keep 2 um, by cutting the rows.
+blockage.
+
+Where two lanes meet, bank B of the lower lane and bank A of the upper lane
+leave a gap of 49.04 um between their back edges (y = 257.14 to 306.18 um
+between lanes 0 and 1, and 1073.62 to 1122.66 um between lanes 2 and 3). A
+soft blockage over each gap, as wide as the banks (x = 645.12 to
+1429.60 um), keeps global placement out of it, so the gap stays a routing
+channel. Repair and the clock tree can still put cells there. In run R9 the
+placer filled the gaps with lane logic at 50% to 80% density, and their
+ends ran short of horizontal tracks.
+
+The rows are cut 32 um beyond the east and west ends of every macro and 4 um
+above and below it. The end gap keeps cell pins out of the gcells where the
+lane and crossbar wiring turns round the bank ends. The cut of 4 um above
+and below keeps the N-well of the nearest row 1.8 um from the macro's own
+N-well (rule NW.b1), which a 2 um gap missed by 0.01 um in run R5. The end
+gap was chosen from the trials in the run record "Global-route overflow at
+the bank ends", section "Trials", whose first global routes are summarized
+in the following table.
+
+=============================================== ====================
+Floorplan                                       Overflow (tracks)
+=============================================== ====================
+run R9, no blockage, 2 um at the macro ends      245
+soft blockage over the lane gaps alone          120
+the same, 8, 12 or 16 um round every macro      65, 164, 8
+the same, 16 um at the macro ends               110
+the same, 24 um at the macro ends               21 to 31
+the same, 32 um at the macro ends (run R10)     11
+=============================================== ====================
+
+The gap of 16 um round every macro cut the bank channel to 12 rows, below
+the 15 that the read registers, hold cells and collars are planned for, so
+it was not kept. The figures scatter by tens of tracks between neighbouring
+settings, because each setting gives a new placement, so no single trial
+decides. The end gap lowered the overflow at each width tried, from 16 um to
+32 um, and 32 um was kept.
 
 1.5 Read registers
 ------------------
@@ -134,32 +174,36 @@ blockage. The other macro edges keep 2 um, by cutting the rows.
 registered beside the macro. After global placement the flow removes any
 buffer on an ``A_DOUT`` net and moves each read register to the row just
 past the halo at its pin, where legalization spreads them along the edge. In
-run R9 this removed 172 buffers and moved 768 registers, and after repair
-every ``A_DOUT`` pin had its register within 50 um.
+run R10 this removed 129 buffers and moved 768 registers, and the floorplan
+check found every ``A_DOUT`` pin of the placed design with its register
+within 50 um.
 
 2. Pins
 =======
 
 The signal pins are placed by edge and stripe as given in the following
-table. West and east pins are on Metal3 and south pins on Metal2.
+table. West and east pins are on Metal3 and south pins on Metal2. The north
+edge carries only supply pins.
 
-================================ ====== ===================================
-Ports                            Edge   Span in run R9 (um)
-================================ ====== ===================================
-``hit0_*``                       west   y 151.46 to 283.50
-``hit1_*``                       west   y 412.28 to 544.32
-``hit2_*``                       west   y 839.16 to 969.02
-``hit3_*``                       west   y 1099.98 to 1229.84
-``clu_*``                        east   y 544.32 to 839.16 (engine band)
-clocks and resets                south  x 937.52 to 1137.52 (centre)
-``ahb_*``, wrapper, scan,        south  x 446.80 to the east corner
-``test_mode``
-================================ ====== ===================================
+================================ ====== ===================== =====================
+Ports                            Edge   Region (um)           Pins in run R10 (um)
+================================ ====== ===================== =====================
+``hit0_*``                       west   y 151.46 to 283.50    y 186.62 to 282.82
+``hit1_*``                       west   y 412.28 to 544.32    y 412.22 to 543.94
+``hit2_*``                       west   y 839.16 to 969.02    y 839.42 to 968.26
+``hit3_*``                       west   y 1099.98 to 1229.84  y 1100.54 to 1193.86
+``clu_*``                        east   y 544.32 to 839.16    y 696.38 to 808.90
+clocks and resets                south  x 937.52 to 1137.52   x 1052.84 to 1137.04
+``ahb_*``, wrapper, scan,        south  x 446.80 to the east  x 447.20 to 1526.80
+``test_mode``                           corner
+================================ ====== ===================== =====================
 
-Each hit span is the part of its stripe that the calibration SRAM and its
+Each hit region is the part of its stripe that the calibration SRAM and its
 halo leave free, so the input registers sit between the pins and the SRAM.
 The south pins stay clear of lane 0's calibration SRAM, which stands on the
-south core edge from x = 20.16 um to 436.80 um.
+south core edge from x = 20.16 um to 436.80 um. The spans in run R10 are
+those of the pin shapes, so a pin centred at the end of its region reaches
+0.1 um past it.
 
 3. Power grid
 =============
@@ -169,8 +213,8 @@ south core edge from x = 20.16 um to 436.80 um.
 
 The grid uses Metal1 rails, TopMetal1 and TopMetal2 straps over the core and
 Metal5 straps over the SRAMs. The rails join TopMetal1 directly, so Metal2
-to Metal5 stay free for signals over the logic. The grid of run R9 is listed
-in the following table.
+to Metal5 stay free for signals over the logic. The grid of run R10 is
+listed in the following table.
 
 ============== ============ ========= ========= ================================
 Layer          Direction    Width     Pitch     Use
@@ -180,7 +224,10 @@ Metal5         horizontal   2.0 um    20 um     over the SRAMs, crossing their
                                                 Metal4 supply pins
 TopMetal1      vertical     4.0 um    50 um     core straps, 40 or 41 per net
 TopMetal2      horizontal   4.0 um    50 um     core straps, 26 or 27 per net
-TopMetal1/2    ring         5.0 um    2 um gap  4.5 um outside the core
+TopMetal1/2    ring         5.0 um    2 um gap  4.5 um outside the core,
+                                                ``VSS`` inside ``VDD``
+TopMetal2      vertical     20 um               supply taps, three per rail on
+                                                the north and south edges
 ============== ============ ========= ========= ================================
 
 ``VDD!`` and ``VDDARRAY!`` of every SRAM join ``VDD``, and ``VSS!`` joins
@@ -189,10 +236,30 @@ TopMetal1/2    ring         5.0 um    2 um gap  4.5 um outside the core
 3.2 Supply pins
 ---------------
 
-Each rail has six TopMetal2 pins, three on the north side of its ring and
-three on the south, centred at 1/6, 1/2 and 5/6 of the die width (x =
-345.84, 1037.52 and 1729.20 um in run R9) and 20 um long. The chip's
-TopMetal2 straps join the block there.
+Each rail has six taps on TopMetal2, three on the south edge and three on
+the north, at 1/6, 1/2 and 5/6 of the die width (x = 345.84, 1037.52 and
+1729.20 um). A tap is a stub 20 um wide that runs from the die edge to the
+rail's own ring, and the pin covers the stub. At each of the three places
+the ``VDD`` tap lies 20 um west of the place and the ``VSS`` tap 20 um east
+of it, so the two stand 40 um apart. The taps of run R10 are listed in the
+following table.
+
+====== ============================ ==================== ====================
+Rail   Centres (x, um)              South stub (y, um)   North stub (y, um)
+====== ============================ ==================== ====================
+VDD    325.84, 1017.52, 1709.20     0 to 11.18           1372.30 to 1383.48
+VSS    365.84, 1057.52, 1749.20     0 to 18.18           1365.30 to 1383.48
+====== ============================ ==================== ====================
+
+The ``VDD`` ring is the outer one, so each ``VSS`` stub crosses it. The
+``VDD`` ring is cut 2 um clear of either side of the stub, and the grid's
+vias under the cut are removed. The pieces of the ``VDD`` ring stay joined
+through the TopMetal1 and TopMetal2 straps, and the place stage's power-grid
+check and the sign-off grid analysis of run R10 find every shape of both
+nets connected. In run R9 each ``VSS`` pin lay on
+the inner ring behind a ``VDD`` pin at the same x, and a chip strap from the
+edge could not reach it without crossing ``VDD`` (the run record "Port
+diodes after the ECO, supply taps", section "Supply taps").
 
 3.3 Power and IR drop
 ---------------------
@@ -217,54 +284,70 @@ Metal1 rails                     25 um to the nearest strap       0.0003 I
 
 The sum is 0.066 ohm times I for ``VDD``, which has 40 TopMetal1 straps,
 leaving out the TopMetal2 straps, which only lower it. The budget of 19.2 mV
-then holds up to 0.29 A per rail, or 0.35 W at 1.2 V.
+then holds up to 0.29 A per rail, or 0.35 W at 1.2 V. The cuts in the
+``VDD`` ring beside the ``VSS`` taps leave some ring pieces fed from one end
+only, which the model does not cover. The sign-off analysis below includes
+them.
 
-The sign-off run on R9 measured 42.33 mW on the testbench's workload run
-(mode ``func``, typical corner), which is 35.3 mA per rail at 1.2 V. The
-activity comes from a simulation without cell delays, so glitch power is
-left out. The parts of that power are given in the following table.
+The sign-off run on R10 measured 42.48 mW on the testbench's workload run
+(mode ``func``, typical corner), which is 35.4 mA per rail at 1.2 V. The
+activity comes from a simulation without cell delays, so glitch
+power is left out. The parts of that power are given in the following
+table.
 
 ================================ ============
 Part                             Power (mW)
 ================================ ============
-internal                         32.79
-switching                        9.53
+internal                         33.00
+switching                        9.47
 leakage                          0.01
-clock network                    10.08
-registers                        13.73
-combinational logic              4.73
+clock network                    10.16
+registers                        13.70
+combinational logic              4.83
 SRAM macros                      13.79
 ================================ ============
 
-The model above gives 2.3 mV at that current. The sign-off analysis, static
-with the supply held ideal at the six TopMetal2 pins of each rail, read a
-worst drop of 0.177% (2.12 mV) on ``VDD`` at a clock buffer of lane 0 above
-bank B (1128.24, 268.89 um) and 0.176% (2.11 mV) on ``VSS`` beside it,
-against the limit of 1.6%.
+The model above gives 2.3 mV at that current. The sign-off analysis is
+static, with the supply held ideal at the six TopMetal2 pins of each rail.
+Its worst drop on each rail is given in the following table, at the
+workload's power and scaled by 1.25, which the linear analysis allows.
+
+====== ===================== ===================== ====================================
+Rail   Workload power        1.25 times            Place of the worst drop (um)
+====== ===================== ===================== ====================================
+VDD    0.242% (2.90 mV)      0.302% (3.63 mV)      clock buffer in the engine band
+                                                   at (977.04, 562.71)
+VSS    0.174% (2.08 mV)      0.217% (2.61 mV)      clock buffer of lane 1 above its
+                                                   bank B at (1209.00, 528.82)
+====== ===================== ===================== ====================================
+
+The limits are 1.6% (19.2 mV) at the workload's power and 2% (24.0 mV) at
+1.25 times. In run R9, before the taps were moved and the ``VDD`` ring was
+cut, the worst drops were 2.12 mV on ``VDD`` and 2.11 mV on ``VSS``.
 
 Standard-cell idle power must stay within 15% of the power at full load.
 ``make check-idle-power`` runs the testbench's idle run (no hits, the block
 configured, every clock running) and its workload run on the final netlist,
 and computes the power of each interval with the nominal parasitics of the
-ECO stage at the typical corner. Its figures for run R9 are given in the
+ECO stage at the typical corner. Its figures for run R10 are given in the
 following table.
 
 ================================ ============ ============
 Group (mW)                       Idle         Workload
 ================================ ============ ============
-registers                        1.561        13.552
-combinational logic              0.021        4.735
-clock network                    1.611        10.267
+registers                        1.561        13.509
+combinational logic              0.023        4.829
+clock network                    1.633        10.351
 SRAM macros                      0.008        13.773
-total                            3.200        42.324
-standard cells                   3.192        28.551
+total                            3.225        42.461
+standard cells                   3.217        28.688
 ================================ ============ ============
 
 The idle standard-cell power is 11.2% of that at full load, so the check
-passes. The intervals are 8,311 to 38,383 ns of the idle run and 150,041 to
-180,113 ns of the workload run. In run R8, before the unit gates were
-added, the share was 49.8%, because the free core tree and its flops kept
-switching.
+passes. The intervals are 8,596.8 to 38,668.8 ns of the idle run and
+150,040.5 to 180,112.5 ns of the workload run. In run R8, before the unit
+clock gates were added, the share was 49.8%, because the free core tree and
+its flops kept switching.
 
 3.4 Current density
 -------------------
@@ -288,9 +371,9 @@ via layers          The currents of the resistors of each via array of the grid
                     analysis, added up and shared evenly over its cuts.
 =================== =============================================================
 
-The current files of the grid analysis leave out about 8,000 short Metal1
-links of each net, mostly 0.3 to 0.4 um long where the pin stubs of the cells
-meet the rails, and the currents at the Metal1 nodes do not balance. The
+The current files of the grid analysis leave out many short Metal1 links of
+each net, mostly 0.3 to 0.4 um long where the pin stubs of the cells meet
+the rails, and the currents at the Metal1 nodes do not balance. The
 rails are therefore judged by a bound that does not rest on those links. A
 rail takes current only from the via stacks that join it to TopMetal1, so
 the cells on a rail segment between two adjacent stacks, or between a stack
@@ -311,46 +394,47 @@ whose supply pin touches no rail, more than one rail, or no segment of its
 rail.
 
 The figures below come from ``make check-em`` on the final layout of run
-R9 and the whole sign-off run on it. That run's per-instance powers add up
-to its standard-cell power of 28.54 mW over 135,123 standard cells. The
-worst segment or via of each row is given in the following table, with the
-current already scaled by 1.25. Coordinates are in um.
+R10 and the whole sign-off run on it. That run's per-instance powers add
+up to its standard-cell power of 28.69 mW over 131,098 instances. The worst
+segment or via of each row is given in the following table, with the
+current already scaled by 1.25.
 
 ========== ========== ======== ======== ======= ======= ===================================
-Layer      Shapes     Worst    Limit    Unit    Ratio   Place
+Layer      Shapes     Worst    Limit    Unit    Ratio   Place (um)
 ========== ========== ======== ======== ======= ======= ===================================
-Metal1     rail bound 0.161    0.264    mA      0.610   ``VDD`` rail at y = 268.38 between
-                                                        the stacks at x = 1120.16 and
-                                                        1170.16, 34 cells, 154.5 uW
-Metal1     rail links 0.194    0.600    mA/um   0.323   ``VSS`` rail at (595.4, 1164.24)
-Metal1     cell pins  0.171    0.600    mA/um   0.284   ``VSS`` pin of the lane 2 delay
-                                                        SRAM pin gate
-Via1       stacks     0.0086   0.240    mA/cut  0.036   ``VDD`` stack at (1120.16, 268.38)
-Metal2     via pads   0.0034   1.200    mA/um   0.003   ``VDD`` at (5.1, 963.90)
-Via2       stacks     0.0086   0.240    mA/cut  0.036   same stack as Via1
-Metal3     via pads   0.0004   1.200    mA/um   0.000   ``VDD`` at (5.0, 963.90)
-Via3       stacks     0.0086   0.240    mA/cut  0.036   same stack as Via1
-Metal4     via pads   0.0002   1.200    mA/um   0.000   ``VDD`` at (5.1, 963.90)
-Metal4     SRAM pins  0.052    1.200    mA/um   0.044   ``VSS`` pin of the lane 3
-                                                        calibration SRAM
-Via4       vias       0.0086   0.240    mA/cut  0.036   same stack as Via1
-Metal5     straps     0.065    1.200    mA/um   0.054   ``VDD`` SRAM strap at (1022.3, 60.36)
-TopVia1    vias       0.063    0.840    mA/cut  0.075   ``VSS`` SRAM strap to TopMetal1 at
-                                                        (345.16, 27.68)
-TopMetal1  straps     0.412    9.000    mA/um   0.046   ``VSS`` strap at x = 345.16 where
-                                                        it meets the south ring
-TopVia2    vias       0.412    6.000    mA/cut  0.069   ``VSS`` strap to ring at
-                                                        (345.16, 15.68)
-TopMetal2  ring       0.846    9.600    mA/um   0.088   ``VDD`` south ring near the pin
-                                                        at x = 345.84
+Metal1     rail bound 0.110    0.264    mA      0.418   ``VDD`` rail at y = 532.98 between
+                                                        the stacks at x = 1320.16 and
+                                                        1370.16, 21 cells, 105.9 uW
+Metal1     rail links 0.153    0.600    mA/um   0.255   ``VDD`` rail at (1318.9, 1115.10)
+Metal1     cell pins  0.158    0.600    mA/um   0.263   ``VDD`` pin of a lane 1 leaf clock
+                                                        buffer at (970.7, 563.5)
+Via1       stacks     0.0050   0.240    mA/cut  0.021   ``VDD`` stack at (1570.16, 419.58)
+Metal2     via pads   0.0039   1.200    mA/um   0.003   ``VDD`` at (5.1, 963.90)
+Via2       stacks     0.0050   0.240    mA/cut  0.021   same stack as Via1
+Metal3     via pads   0.0005   1.200    mA/um   0.000   ``VDD`` at (5.0, 963.90)
+Via3       stacks     0.0050   0.240    mA/cut  0.021   same stack as Via1
+Metal4     via pads   0.0003   1.200    mA/um   0.000   ``VDD`` at (5.1, 963.90)
+Metal4     SRAM pins  0.067    1.200    mA/um   0.056   ``VDD`` pin of the lane 0
+                                                        calibration SRAM at (215.6, 79.9)
+Via4       vias       0.0050   0.240    mA/cut  0.021   same stack as Via1
+Metal5     straps     0.116    1.200    mA/um   0.097   ``VDD`` SRAM strap at (1022.3, 60.36)
+TopVia1    vias       0.098    0.840    mA/cut  0.117   ``VDD`` SRAM strap to TopMetal1 at
+                                                        (320.16, 37.68)
+TopMetal1  straps     0.604    9.000    mA/um   0.067   ``VDD`` strap at x = 320.16 where
+                                                        it meets the north ring
+TopVia2    vias       0.604    6.000    mA/cut  0.101   ``VDD`` strap to ring at
+                                                        (320.16, 1374.80)
+TopMetal2  ring       1.091    9.600    mA/um   0.114   ``VDD`` south ring at y = 8.68,
+                                                        x = 992.84 to 1007.52, beside
+                                                        the tap at x = 1017.52
 ========== ========== ======== ======== ======= ======= ===================================
 
-The worst of all rows is the rail bound at 0.610, on a segment in the lane 0
-stripe. On
-the final layout of run R8, before the unit clock gates, the same check gave
-0.389 on the rail bound. With the current scaled by 6.25 instead of 1.25
-(``make check-em-bad``, run on R8) the check fails on the rail bound, and on
-the rail links and cell pins as well.
+The worst of all rows is the rail bound at 0.418, on a segment of lane 1
+near the engine band, so the check passes. The same check gave 0.610 on the
+rail bound of run R9, and 0.389 on the final layout of run R8, before the
+unit clock gates. With the current scaled by 6.25
+instead of 1.25 (``make check-em-bad``, run on R8) the check fails on the
+rail bound, and on the rail links and cell pins as well.
 
 The bound leaves out current that passes through a segment from one stack to
 the next, driven by the difference in voltage between the stacks. The listed
@@ -360,8 +444,9 @@ links with the bound of their segments, made on run R8 outside the check,
 found links that carry up to 27 uA more than the cells of their segment draw
 at the workload's power, which is 0.126 of the limit at 1.25 times. The
 cell pin row is not a bound either, because the listed links into cell pins
-do not follow the power of the cells around them (38.6 uA reaches the pin
-node of ``u_ahb_bridge._0928_``, whose neighbours each draw less than 1 uW).
+do not follow the power of the cells around them (38.6 uA reached the pin
+node of ``u_ahb_bridge._0928_`` in run R8, whose neighbours each drew less
+than 1 uW).
 
 The analysis joins a via to a node of each layer that can lie off the via,
 up to 4.4 um along a TopMetal1 strap in run R8, so a via resistor is
@@ -377,48 +462,51 @@ Each clock enters on the south edge near the centre. ``clk_core`` passes
 through ``u_core_clock_mux`` and ``hclk`` through ``u_fabric_clock_mux``,
 where ``test_mode`` selects ``wrck`` in scan shift. ``wrck`` also reaches the
 wrapper registers directly. The core tree feeds the clock gates of each
-unit and register group (``sg13g2_slgcp_1``, 110 in run R9), the SRAMs and
+unit and register group (``sg13g2_slgcp_1``, 110 in run R10), the SRAMs and
 the flops behind them.
 
 The kit's fanout limit of 8 holds on clock nets too, so leaf clusters have
 at most 8 sinks. The nets from the ``clk_core`` port through the mux and the
 tree down to the clock gates nearest the root take a rule of double width
 and spacing (``clock_trunk``). Nets that reach registers or macros keep the
-default rule.
+default rule. Section 7.2 gives the rule and the tapers where a trunk wire
+enters a pin.
 
 5. Results
 ==========
 
-The synthesis and placement of run R9 gave the figures in the following
+The synthesis and placement of run R10 gave the figures in the following
 table. Cells are counted without the 16 macros, and the count without
-buffers leaves out buffers, delay cells and tie cells.
+buffers leaves out buffers, delay cells and tie cells. Synthesis gave the
+same counts and area as in run R9.
 
 =========================================== ==================
-Figure                                      Run R9
+Figure                                      Run R10
 =========================================== ==================
 cells after synthesis                       36,094
 cells after synthesis, without buffers      33,371
 registers                                   6,179
-cells after placement and repair            41,831
-cells after placement, without buffers      35,509
-standard-cell area after placement          708,821 um2
-worst setup slack, slow corner, placed      -0.415 ns
-worst setup slack, slow corner, repaired    +0.535 ns
+cells after placement and repair            41,762
+cells after placement, without buffers      35,569
+standard-cell area after placement          708,191 um2
+worst setup slack, slow corner, placed      -2.429 ns
+total negative slack, placed                -15.220 ns
+worst setup slack, slow corner, repaired    +0.258 ns
 total negative slack after repair           0
-worst hold slack, fast corner, placed       -0.242 ns
-worst setup slack after the tree (slow)     +0.306 ns
-worst hold slack after the tree (fast)      +0.098 ns
+worst hold slack, fast corner, placed       -0.289 ns
+worst setup slack after the tree (slow)     +0.233 ns
+worst hold slack after the tree (fast)      +0.100 ns
 =========================================== ==================
 
 The placed slack is taken after global placement, design repair and
 legalization, and the repaired slack after ``repair_timing -setup``, both
 with ideal clocks, estimated wires, OCV derates and the clock uncertainty.
-The repair started on the bank write registers ``bank_din`` of the lanes
-and ended on the lanes' charge pipeline. The hold slack before the tree is
-left to the later stages. The figures after the tree come from the clock
-stage of the same run, with propagated clocks and placement wire estimates.
+The placed slack was worse than in run R9 (-0.415 ns), and the repair
+closed it. The hold slack before the tree is left to the later stages. The
+figures after the tree come from the clock stage of the same
+run, with propagated clocks and placement wire estimates.
 
-Area by unit after synthesis, as read at the floorplan stage of run R9, is
+Area by unit after synthesis, as read at the floorplan stage of run R10, is
 given in the following table. Synthesis optimizes across the module borders
 and then groups each cell into one unit, so small glue such as the
 crossbar's multiplexers lands in the units around it.
@@ -450,81 +538,82 @@ all units                        36,094    33,371            581,796
 The flow runs from the Makefile, and each stage saves its database as
 ``.odb`` and DEF under ``build/flow``. A stage runs again only when the
 content of its inputs changes, which a SHA-256 stamp of the inputs records.
-The stages are listed in the following table.
+Every stage reads the same setup, which loads the kit, the corners and the
+constraints and puts the technology LEF's via resistances back (section
+7.3). The stages are listed in the following table.
 
-=================== ============================ ==============================
-Target              Script                       Result
-=================== ============================ ==============================
-``synth``           synthesis script, tools      netlist, area and timing
-``floorplan``       ``flow/floorplan.tcl``,      outline, macros, pins, grid
-                    ``flow/power_grid.tcl``
-``place``           ``flow/place.tcl``           placed design and checks
-``clock``           ``flow/clock.tcl``           port buffers, trees, trunk
-                                                 rule, repair
-``route``           ``flow/route.tcl``           port diodes, global route,
-                                                 repair, fill, detailed route
-``eco``             ``flow/eco.tcl``             repair on extracted wires
-``final``           ``flow/finish.tcl``          final database, netlist, SPEF
-``gds``             ``scripts/merge_gds.py``     GDS and layout picture
-``views``           ``flow/views.tcl``           abstract, timing models, SDC
-``check_floorplan`` ``scripts/check_floorplan``  floorplan and scan rules
-=================== ============================ ==============================
+=================== ============================== ==============================
+Target              Script                         Result
+=================== ============================== ==============================
+``synth``           synthesis script, tools        netlist, area and timing
+``floorplan``       ``flow/floorplan.tcl``,        outline, macros, row gaps,
+                    ``flow/power_grid.tcl``        lane gap blockages, pins,
+                                                   grid, supply taps
+``place``           ``flow/place.tcl``             placed design and checks
+``clock``           ``flow/clock.tcl``             port buffers, trees, trunk
+                                                   rule, repair
+``route``           ``flow/route.tcl``             global route, repair, fill,
+                                                   detailed route
+``eco``             ``flow/eco.tcl``               repair on extracted wires,
+                                                   port diodes, trunk reroute
+``final``           ``flow/finish.tcl``            final database, netlist, SPEF
+``gds``             ``scripts/merge_gds.py``       GDS and layout picture
+``views``           ``flow/views.tcl``             abstract, timing models,
+                                                   constraints of each mode
+``check_floorplan`` ``scripts/check_floorplan.py`` floorplan and scan rules
+=================== ============================== ==============================
 
 Every stage stops on a constraint that matches nothing. The place stage
 also stops on an unconstrained endpoint, a macro that is not fixed, lies
 outside the core, overlaps another or is off the placement grid, and on a
 supply pin that is not connected or a supply net that ``check_power_grid``
 rejects. Each of these was seen to stop the stage once on a broken input.
-The floorplan check fails on a macro turned the wrong way, a missing halo
-and a pin on the wrong edge, as seen once on a broken DEF.
+The ECO and final stages stop on a port diode fault (section 9.1), which
+stopped the ECO stage in the first build of run R10a. The floorplan check
+fails on a macro turned the wrong way, a missing halo and a pin on the
+wrong edge, as seen once on a broken DEF.
 
 The flops are swapped for their scan twins after the macros are placed and
 before the grid is built, and the eight chains are stitched by location
-after global placement. In run R9 6,138 flops took their scan twins (6,034
+after global placement. In run R10 6,138 flops took their scan twins (6,034
 on the core tree and 104 on the fabric tree), and the chains hold 767 or 768
 flops. Chain 7 passes from the core tree to the fabric tree through one
 lockup latch.
 
 The floorplan check passed on the floorplan and placed databases of run
-R9.
+R10, with the outline, margins, utilization, stripe densities, macro
+orientations, halos, bank channels, lane gap blockages, read registers, pin
+sides, supply pins, layers and scan chains.
 
 7. Clock tree
 =============
 
-The figures of sections 7 to 10 come from run R9 and from the whole
+The figures of sections 7 to 10 come from run R10 and from the whole
 sign-off run on its final layout.
 
-7.1 Rows beside the macros
---------------------------
-
-The clock stage first cuts the rows within 4 um above and below every macro,
-and the cells on them move to the nearest free sites. With the 2 um halo of
-the floorplan, the N-well of a row above a calibration or delay SRAM stood
-1.79 um from the macro's own N-well in run R5, and rule NW.b1 asks for 1.8 um.
-
-7.2 Build
+7.1 Build
 ---------
 
-The stage then puts a buffer (``sg13g2_buf_1``) on every input and output
-port that switches, 233 inputs and 112 outputs in run R9, so that the
-boundary sees one known load. It builds the three trees from ``sg13g2_buf_4``,
-``sg13g2_buf_8`` and ``sg13g2_buf_16``, with ``sg13g2_buf_16`` at the root.
-Leaf clusters hold at most 8 sinks within 60 um, because the kit's fanout
-limit of 8 holds on clock nets too. The trees of run R9 are listed in the
-following table.
+The clock stage first puts a buffer (``sg13g2_buf_1``) on every input and
+output port that switches, 234 inputs and 112 outputs in run R10, so that
+the boundary sees one known load. It builds the three trees from
+``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with
+``sg13g2_buf_16`` at the root. Leaf clusters hold at most 8 sinks within
+60 um, because the kit's fanout limit of 8 holds on clock nets too. The
+trees of run R10 are listed in the following table.
 
 =========== ======= ======== =====================================
 Clock       Sinks   Buffers  Note
 =========== ======= ======== =====================================
-clk_core    6,067   1,866    through ``u_core_clock_mux``
-hclk        104     23       through ``u_fabric_clock_mux``
-wrck        43      48       wrapper registers, delayed to match
+clk_core    6,067   1,901    through ``u_core_clock_mux``
+hclk        104     18       through ``u_fabric_clock_mux``
+wrck        43      47       wrapper registers, delayed to match
                              the muxed trees in scan shift
 =========== ======= ======== =====================================
 
 The tree builder gives the SRAM clock pins a branch of their own, which
-reaches them earlier than the flops (from 0.77 ns against up to 2.81 ns in
-run R9, by the clock stage's latency report on estimated wires). The early
+reaches them earlier than the flops (from 0.80 ns against up to 3.04 ns in
+run R10, by the clock stage's latency report on estimated wires). The early
 SRAM clock adds to the time of the read path and to the hold margin at the
 macro inputs, and takes the same amount from the paths into the macro
 inputs.
@@ -533,66 +622,114 @@ Each lane, the seed dispatcher, the engine and the BIST sequence have a
 clock gate of their own, and the gates of their register groups sit below
 it. The unit gates are reached near the root of the core tree, and only the
 configuration, the AHB crossing, the window timer and the synchronizers
-stay on the free clock. A unit gate is clocked early (1.05 ns at the lane 0
-gate against up to 2.81 ns at the flops in run R9), so its enable has less
-of the period. Before repair at the clock stage the worst setup endpoint was
-the enable of the lane 0 gate, at -1.775 ns, and the repair closed it.
+stay on the free clock. A unit gate is clocked early, so its enable has
+less of the period. In the final stage's skew report of run R10 the lane 1
+gate is clocked at 1.27 ns against 3.18 ns at a flop of the window timer.
 
-7.3 Trunk rule
---------------
+7.2 Trunk rule and tapers
+-------------------------
 
 The nets from ``clk_core`` through the mux and the upper tree down to the
 clock gates nearest the root take the ``clock_trunk`` rule of double width
-and double spacing. The walk stops at a clock gate and at any net that
-reaches a register or a macro, so leaf nets keep the default rule. Because
-the unit gates sit near the root, the walk ends after a few levels, and
-run R9 gave 43 trunk nets against 174 in run R8, whose first gates were
-those of the register groups. The global router gave up the rule on 4 of
-them to relieve congestion, so those nets are routed at the default width
-and spacing. The detailed router wrote 168 um of trunk wire at the default
-width as a taper where it enters a pin. The project's clock check therefore
-fails on run R9, with 301 of 742 routed trunk segments narrower than twice
-the default width (39 on the 4 nets without the rule, the rest in the
-tapers). The sign-off routing check holds these nets to the LEF's spacing,
-not to the rule's, so the double spacing rests on the router alone.
+and double spacing (0.40 um and 0.42 um on Metal2 to Metal5). The walk stops
+at a clock gate and at any net that reaches a register or a macro, so leaf
+nets keep the default rule. Because the unit gates sit near the root, the
+walk ends after a few levels, and run R10 has 35 trunk nets.
 
-7.4 Via resistance
+The detailed router routes the trunk nets first, so that their width and
+spacing find room before the signal nets fill the pin edges. A Metal4
+obstruction of 1.0 um runs round every macro. Without it a trunk wire that
+came down from Metal5 over a bank could land on Metal4 just beyond the
+bank's edge, where the rule's width and spacing do not fit beside the
+macro's own Metal4, and the router then wrote the landing at the default
+width (runs R10a to R10d in the run record "Clock trunk rule and the taper
+check", section "Narrowing away from pins").
+
+The kit's cell pins are drawn for the default width, so the router narrows
+a trunk wire where it enters a pin and writes that stretch as a taper,
+without the rule. A taper must lie over a pin's shape of its own net and at
+most three routing tracks beyond it, which is 1.26 um on Metal3 and Metal5
+and 1.44 um on Metal2 and Metal4. The reach follows from the pin's access
+geometry, since the router reaches a cell pin at the default width from
+access points on the tracks over and beside its shape. The length of a
+taper is held to the half perimeter of the pin's box grown by those three
+tracks. On the widest pin of the trunk's cells, the 7.40 x 2.55 um output
+of ``sg13g2_buf_16``, the longest allowed taper on Metal2 is therefore
+15.71 um, and a straight one along the pin 10.28 um (the pin's extent plus
+six tracks of 0.48 um).
+
+The router cannot be kept from narrowing a trunk wire away from any pin.
+After the port diodes are in, the ECO stage therefore looks for such a
+stretch, closes the spot on its layer with an obstruction 0.6 um wider than
+the stretch, routes the net again and removes the obstruction, at most
+three times. In run R10 one round routed one net again
+(``clknet_10_2__f__3551_``, which had narrowed 1.4 um above lane 1's bank
+B).
+
+``make check-clocks`` holds the trunk to these rules. Every trunk net must
+carry the rule, every segment away from the tapers must be at least twice
+the default width, every taper must stay within three tracks of a pin of its
+net, and no wire, via or obstruction of another net, the supply wires
+included, may lie closer to the wide trunk wire than the rule's spacing.
+The check's figures are given in the following table, for run R9 as read by
+the same rules and for run R10.
+
+=========================================== ============ ============
+Figure                                      Run R9       Run R10
+=========================================== ============ ============
+trunk nets                                  43           35
+nets whose rule the global router dropped   4            0
+segments narrower than the rule, off tapers 0            0 of 645
+tapers                                      301          272
+tapers beyond three tracks of a pin         0            0
+longest taper                               5.67 um      4.41 um
+farthest reach beyond a pin                 1.23 um      1.26 um
+taper wire in all                           169.0 um     203.1 um
+spacing faults to the wide trunk wire       not checked  0
+=========================================== ============ ============
+
+The check passes on run R10. Its spacing part leaves out the vias of the
+supply grid, which the router keeps apart by its own rules. The sign-off
+routing check holds these nets to the LEF's spacing, not to the rule's, so
+the rule's spacing rests on the project's check.
+
+7.3 Via resistance
 ------------------
 
 The kit's file of wire estimates sets every via to 2 ohm a cut, which the
 session keeps in the database, while the technology LEF gives 20 ohm for
-Via1 to Via4, 4 for TopVia1 and 2.2 for TopVia2. The clock, route, ECO and
-final stages put the LEF's values back after the estimates are loaded. With
-the estimate's values in run R4, the extraction of a trunk net came to 335
-ohm against 1,218 at sign-off, and the core tree's latency to the crossing
+Via1 to Via4, 4 for TopVia1 and 2.2 for TopVia2. The setup that every stage
+reads puts the LEF's values back after the estimates are loaded. With the
+estimate's values in run R4, the extraction of a trunk net came to 335 ohm
+against 1,218 at sign-off, and the core tree's latency to the crossing
 registers came out 0.23 ns early.
 
-7.5 Results
+7.4 Results
 -----------
 
 After the tree the constraints are read again, so that port budgets count
 from the built tree, and the stage repairs slew, load, setup and hold with
-a hold margin of 0.1 ns. The sign-off figures of the clocks in run R9 are
+a hold margin of 0.1 ns. The sign-off figures of the clocks in run R10 are
 given in the following table.
 
 =============================== =========== ==============
-Figure                          Run R9      Limit
+Figure                          Run R10     Limit
 =============================== =========== ==============
-mean arrival, clk_core, slow    2.797 ns
-mean arrival, clk_core, typical 1.791 ns
-mean arrival, clk_core, fast    1.208 ns
-largest mean arrival            2.891 ns
-clock skew                      0.473 ns
-port register skew, clk_core    0.214 ns    0.500 ns
-port register skew, worst       0.253 ns    1.500 ns
-clock-pin slew, typical         53.2 ps     150 ps
+mean arrival, clk_core, slow    2.916 ns
+mean arrival, clk_core, typical 1.860 ns
+mean arrival, clk_core, fast    1.250 ns
+largest mean arrival            3.005 ns
+clock skew                      0.485 ns
+port register skew, clk_core    0.105 ns    0.500 ns
+port register skew, worst       0.365 ns    1.500 ns
+clock-pin slew, typical         64.3 ps     150 ps
 =============================== =========== ==============
 
 The port register skew is the largest distance of a register on a port path
 from the mean arrival of its clock. For ``clk_core`` it is found at the lane
-2 register ``bank_enable[1]`` at the slow corner. The worst of all clocks, and
-the largest mean arrival, are on ``wrck`` in scan shift, where the port
-register is ``hreadyout`` in ``u_ahb_slave``.
+3 register ``cal_write_enable`` at the slow corner. The worst of all clocks,
+and the largest mean arrival, are on ``wrck`` in scan shift, where the port
+register is ``hrdata[5]`` in ``u_ahb_slave``.
 
 8. Routing
 ==========
@@ -604,71 +741,72 @@ Signals and clocks route on Metal2 to Metal5. Metal1 carries only the ways
 into cell pins and short jogs, and Metal5, TopMetal1 and TopMetal2 carry the
 grid. A Metal1 obstruction of 0.5 um runs round every macro, because the
 router kept Metal1 wires 0.18 um from an SRAM edge, where the macro's wide
-Metal1 needs 0.22 um (rule M1.e). The global router keeps 0.05 of every
-layer in reserve. A larger reserve (0.65 on Metal2 and 0.5 on Metal3) left
-13,420 tracks of overflow in run R1, because the ends of the bank pairs are
-short of tracks whatever the reserve.
+Metal1 needs 0.22 um (rule M1.e). The Metal4 obstruction of 1.0 um of
+section 7.2 runs beside it. The macros' signal pins are all on Metal2, so
+neither band closes a pin. The global router keeps 0.05 of every layer in
+reserve. A larger reserve (0.65 on Metal2 and 0.5 on Metal3) left 13,420
+tracks of overflow in run R1, because the ends of the bank pairs are short
+of tracks whatever the reserve.
 
 8.2 Steps
 ---------
 
 The route stage runs the steps below in this order.
 
-1. Port diodes (below).
-2. Global route, with up to 100 rounds against congestion.
-3. Repair of slew and load, of setup up to 0.1 ns and of hold up to 0.1 ns,
+1. Global route, with up to 100 rounds against congestion.
+2. Repair of slew and load, of setup up to 0.1 ns and of hold up to 0.1 ns,
    on the global routes, which follow every edit.
-4. Antenna diodes (``sg13g2_antennanp``) on the global routes, with 10% of
+3. Antenna diodes (``sg13g2_antennanp``) on the global routes, with 10% of
    the allowed ratio in hand.
-5. Fill with ``sg13g2_fill_1`` to ``sg13g2_fill_8``. Decap cells are left
+4. Fill with ``sg13g2_fill_1`` to ``sg13g2_fill_8``. Decap cells are left
    out, because they break the Metal1 rule M1.b next to some cells.
-6. Detailed route on Metal1 to Metal5. One call stops once a round gains
-   little, and the stage calls the router again while the count of
-   violations falls, at most four times.
+5. The Metal1 and Metal4 obstructions round the macros.
+6. Detailed route on Metal1 to Metal5, with the trunk nets first. One call
+   stops once a round gains little, and the stage calls the router again
+   while the count of violations falls, at most four times.
 
-The block's abstract carries no antenna data for its pins, so the chip's
-antenna check cannot see the gates that a chip wire into an input pin
-charges. Every gate that an input pin drives therefore gets a diode
-(``sg13g2_antennanp``) of its own, placed beside it on the same net before
-the global route. Run R9 placed 246 port diodes. Later repairs do not keep
-them beside their gates. In the final layout of run R9, 73 input pins drive
-a hold delay cell that was inserted after the diodes, and 4 of the 8 diodes
-of ``test_mode`` sit on a net behind a repair inverter, so that inverter has
-no diode of its own.
+The port diodes are no longer placed here. They go in at the ECO stage,
+after every repair (section 9.1).
 
 8.3 Results
 -----------
 
-The routing figures of run R9 are given in the following table. The
-overflow, violations and run times are those of the route stage, and the
-wire lengths and vias are those of the final layout as read by the sign-off
-run.
+The routing figures of run R10 are given in the following table, beside
+those of run R9. The overflow and run times are those of the route stage,
+and the wire lengths and vias are those of the final layout as read by the
+sign-off run.
 
-=================================== =============
-Figure                              Run R9
-=================================== =============
-global-route overflow               245 tracks
-router violations, first call       0
-antenna violations                  0
-signal wire length                  3,963,081 um
-Metal1                              113,372 um
-Metal2                              759,548 um
-Metal3                              1,375,222 um
-Metal4                              731,996 um
-Metal5                              982,944 um
-vias                                387,660
-global route run time               74 s
-detailed route run time             69 s
-=================================== =============
+=================================== ============== ==============
+Figure                              Run R9         Run R10
+=================================== ============== ==============
+overflow, first global route        245 tracks     11 tracks
+overflow, end of global route       300 tracks     9 tracks
+edges over the raw track count      37             0
+trunk nets without the rule         4              0
+router violations, first call       0              0
+antenna violations                  0              0
+signal wire length                  3,963,081 um   3,863,696 um
+Metal1                              113,372 um     92,907 um
+Metal2                              759,548 um     788,183 um
+Metal3                              1,375,222 um   1,335,292 um
+Metal4                              731,996 um     736,319 um
+Metal5                              982,944 um     910,996 um
+vias                                387,660        382,198
+global route run time               73.8 s         5.3 s
+detailed route run time             68.8 s         25.9 s
+=================================== ============== ==============
 
-The overflow is that left at the end of the global route, on 240 gcell
-edges. It sits at the ends of the bank pairs, where the gap between bank B
-of one lane and bank A of the next meets the side columns (the tightest
-gcells at x = 1398.6 to 1423.8 um, y = 264.6 to 289.8 um, between lanes 0
-and 1, at 130% of what the detailed router can fill). The detailed router
-closes it, but detailed routing starts from a global route that is not
-free of overflow. A soft blockage or a lower density over those corners at
-placement has not been tried.
+The first figure is the overflow at the end of the first global route and
+the second at the end of the incremental global route after repair, in
+tracks against the capacity less the reserve. The detailed router closes
+the overflow with no violation, but the goal of a global route free of
+overflow is not met. The nine tracks of run R10 lie on single gcell edges at
+the west end of lane 2's bank channel and along the pin edge of its bank B,
+each one track over the capacity less the reserve and within the raw track
+count. Trials of the channel height, of the cell density at the channel
+ends, of the supply vias there and of the alignment of the bank edges to the
+routing grid did not reach zero (the run record "Global-route overflow at
+the bank ends", section "Trials").
 
 9. ECO stage
 ============
@@ -688,26 +826,51 @@ routes again after each round and goes round again while the functional mode
 fails, at most three times, because the repair judges the wires that it
 removes by estimate. The functional pass comes last, so that the hold cells
 of the shift pass cannot take the last setup slack. Each round places
-antenna diodes with a 10% margin and fills the rows before it routes. A
-new cell at which a router marker stays is moved by two sites, to the right
-in the first round and to the left in the next, and its nets are routed
-again with the antennas checked in the same round, at most three rounds.
-The ECO of run R9 is summarized in the following table.
+antenna diodes with a 10% margin and fills the rows before it routes. The
+functional pass then places the port diodes and routes again any trunk net
+that narrows away from a pin (section 7.2). A new cell at which a router
+marker stays is moved by two sites, to the right in the first round and to
+the left in the next, and its nets are routed again with the antennas
+checked in the same round, at most three rounds. The ECO of run R10 is
+summarized in the following table.
 
 ======================================= ========= =========
 Figure (stage's own extraction)         Routed    After ECO
 ======================================= ========= =========
-hold WNS, shift, fast                   -0.046 ns +0.092 ns
-hold WNS, shift, slow                   +0.053 ns +0.196 ns
-setup WNS, func, slow                   +0.045 ns +0.125 ns
-hold WNS, func, fast                    +0.092 ns +0.092 ns
-slew and load misses, func              1         0
+hold WNS, shift, fast                   -0.116 ns +0.073 ns
+hold WNS, shift, slow                   -0.218 ns +0.247 ns
+setup WNS, func, slow                   +0.102 ns +0.125 ns
+hold WNS, func, fast                    +0.087 ns +0.091 ns
+slew and load misses, func              0         0
 router violations                       0         0
 ======================================= ========= =========
 
-The shift pass added 209 hold buffers. The functional pass closed in one
-round. The stage fails if a router or
-antenna violation remains.
+The shift pass added 363 hold buffers. The functional mode met its margins
+on the routed layout, so the functional pass made no repair round, and its
+figures moved only with the port diodes and the new routes. The stage fails
+if a router or antenna violation remains.
+
+9.1 Port diodes
+---------------
+
+The chip's wire into an input pin charges the gates that the pin drives
+inside the block. Each gate on an input port's own net therefore gets a
+diode (``sg13g2_antennanp``) of its own, placed as the last placement step
+of the functional pass, after every repair, so that no buffer or delay cell
+comes between a diode and its port. A diode is placed at its gate and
+legalized with only the cells within 6 um and one row of it free to move,
+so that its branch stays short, and the nets of the cells that moved are
+routed again. The ECO and final stages stop if an input port net has fewer
+diodes than the gates that it drives, or if a port diode sits on another
+net. ``ahb_htrans[0]`` drives no gate and has none.
+
+Run R10 placed 247 port diodes and moved 154 cells to make room, and no
+input pin has a cell between its diode and the pin. In run R9 the diodes
+went in before the repairs, which later put delay cells or buffers behind
+73 input pins and left four diodes of ``test_mode`` on an internal net (the
+run record "Port diodes after the ECO, supply taps", section "Port
+diodes"). The abstract states the gate and diffusion areas on every input
+pin's net, diodes included (section 10.3).
 
 10. Final layout and hand-off
 =============================
@@ -715,7 +878,7 @@ antenna violation remains.
 10.1 Results
 ------------
 
-The sign-off figures of run R9 are given in the following table. Setup is
+The sign-off figures of run R10 are given in the following table. Setup is
 at the slow corner and hold at the fast corner, with 5% derates, the locked
 uncertainties and extracted parasitics. Mode ``mbist`` shares the functional
 constraints and gives the same figures as ``func``.
@@ -723,36 +886,51 @@ constraints and gives the same figures as ``func``.
 =================================== ============ ============ ============
 Figure                              func         shift        mbist
 =================================== ============ ============ ============
-setup WNS, slow                     +0.242 ns    +7.515 ns    +0.242 ns
-hold WNS, fast                      +0.087 ns    +0.087 ns    +0.087 ns
-hold WNS, slow                      +0.174 ns    +0.174 ns    +0.174 ns
+setup WNS, slow                     +0.224 ns    +7.361 ns    +0.224 ns
+hold WNS, fast                      +0.082 ns    +0.086 ns    +0.082 ns
+hold WNS, slow                      +0.224 ns    +0.224 ns    +0.224 ns
 =================================== ============ ============ ============
 
 No setup or hold endpoint fails in any mode, so every TNS is 0. The checks
 of slew, capacitance and fanout, port buffers, clocks, routing, antennas,
 placement, macros, the supply grid, power and IR drop passed. The final
-stage's own extraction read +0.125 ns of setup and +0.092 ns of hold. The
-size of the final layout of run R9 is given in the following table.
+stage's own extraction read +0.125 ns of setup and +0.091 ns of hold. The
+size of the final layout of run R10 is given in the
+following table.
 
 =================================== ==============
-Figure                              Run R9
+Figure                              Run R10
 =================================== ==============
-standard cells, fill excluded       45,914
-buffers, delay and tie cells        9,865
-standard-cell area                  762,661 um2
+standard cells, fill excluded       46,073
+buffers, delay and tie cells        9,988
+standard-cell area                  766,121 um2
 SRAM area                           799,821 um2
 core area                           2,722,700 um2
-utilization                         57.39%
-fill cells                          89,209
+utilization                         57.51%
+fill cells                          85,025
 =================================== ==============
 
-The same sign-off run gave ``SIGNOFF PASS``, with 29 checks passed and five
-that had nothing to judge (frozen, rebuilt, levels, faults and record). Of
-the project's own checks on run R9, the scan, four-state, memory BIST and
-idle-power checks passed, and the clock check failed on the trunk width
-(section 7.3). The final layout holds 376 delay cells
-(``sg13g2_dlygate4sd*``). How many of the buffers serve hold alone was not
-counted.
+The final layout holds 382 delay cells (``sg13g2_dlygate4sd*``) and 249
+``sg13g2_antennanp`` cells, 247 of them port diodes. How many of the
+buffers serve hold alone was not counted.
+
+The same sign-off run passed 29 checks and had nothing to judge in four
+(frozen, rebuilt, levels and faults). Its verdict was ``SIGNOFF FAIL``, on
+the record check alone, because three figures of run R10 differ from those
+recorded for run R9 by more than the record allows. They are given in the
+following table.
+
+=================================== ============== ==============
+Figure                              Recorded, R9   Run R10
+=================================== ============== ==============
+signal wire length                  3,963,081 um   3,863,696 um
+excepted endpoints                  2,072          2,076
+start of the idle interval          8,311.1 ns     8,596.8 ns
+=================================== ============== ==============
+
+Run R10 is therefore not signed off by this run. The project's own checks
+on run R10 passed: floorplan, scan shift, four-state, memory BIST, clock
+trunk, current density, idle power and views.
 
 10.2 GDS
 --------
@@ -768,38 +946,74 @@ another datatype. The same step draws ``runs/layout.png``.
 10.3 Views
 ----------
 
-The hand-off views are written to ``build/flow/views`` and listed in the
-following table. Each timing model is written in a session of its own with
-one corner loaded, because with several loaded the fast model takes the
-slow clock-to-output. The views take the functional constraints without the
-boundary drivers (``set_driving_cell``), so the chip's own drivers are not
-counted twice into the input arcs.
+``make views`` writes the hand-off views to ``build/flow/views``, listed in
+the following table. The abstract and the constraints of each mode are
+written first, and then each timing model in a session of its own with one
+corner loaded, because with several loaded the fast model took the slow
+clock-to-output. The constraints are written after the clock tree without
+the boundary drivers (``set_driving_cell``), so the chip's own drivers are
+not counted twice into the input arcs, and their port delays refer to
+register clock pins inside the block (``-reference_pin``).
 
 =================================== =======================================
 File                                Content
 =================================== =======================================
-``cluster_timer.lef``               abstract, pins and obstructions
+``cluster_timer.gds``               layout with the SRAM layouts merged
+``cluster_timer.lef``               abstract, pins, supply taps,
+                                    obstructions and antenna data
+``cluster_timer.v``                 final netlist, fill cells left out
+``cluster_timer_power.v``           the same with supply pins
 ``cluster_timer_slow.lib``          timing model, 1.08 V, 125 C
 ``cluster_timer_typical.lib``       timing model, 1.20 V, 25 C
 ``cluster_timer_fast.lib``          timing model, 1.32 V, -40 C
-``cluster_timer.v``                 final netlist, fill cells left out
 ``cluster_timer.slow.spef``         parasitics, capacitance +12%
 ``cluster_timer.typical.spef``      parasitics, nominal
 ``cluster_timer.fast.spef``         parasitics, capacitance -12%
-``cluster_timer.sdc``               functional constraints after the tree,
-                                    without boundary drivers
+``cluster_timer_func.sdc``          functional constraints
+``cluster_timer_shift.sdc``         scan shift constraints
+``cluster_timer_mbist.sdc``         memory BIST constraints
 =================================== =======================================
 
-The timing models leave out path exceptions with ``-through`` or ``-to``,
-so the crossing bounds of the functional constraints are not in them. The
-input and output delays of the SDC refer to register clock pins inside the
-block (``-reference_pin``). No run has yet read the models or the abstract.
+The abstract writer closes every layer in use over the whole die. The stage
+keeps its obstructions on Metal1 to Metal5 and lists TopMetal1 and
+TopMetal2 shape by shape from the grid, with the supply pins cut out, so
+that the chip's straps can reach the taps. Every signal pin carries antenna
+data, ANTENNAGATEAREA and ANTENNADIFFAREA on the inputs and ANTENNADIFFAREA
+on the outputs. The timing models leave out path exceptions with
+``-through`` or ``-to``, so the crossing bounds of the functional
+constraints are not in them.
+
+``make check-views`` reads every view the way the chip will. It reads the
+abstract into the router in a chip die, routes every signal pin from a chip
+port that faces it and a TopMetal2 strap from the nearer die edge to every
+supply tap, and holds the antenna figures to the areas of the cells on each
+port net. It reads the GDS for its top cell, outline and pin shapes, and
+compares each timing model with the final netlist and its parasitics at the
+same corner, within 25 ps on every port arc of the functional mode. On run
+R10 the check passed, with the largest difference between a model and the
+netlist at 5.3 ps (slow corner, clock to output). *Cluster timer:
+integration notes*, section 13, gives the figures of each corner.
 
 10.4 Decks
 ----------
 
-The kit's DRC deck, 862 rules, found no marker in the GDS of run R9, and
-LVS matched all 135,139 instances, 46,678 nets and 356 ports. The SRAMs are
+The kit's DRC deck, 862 rules, found no marker in the GDS of run R10, and
+LVS matched all 131,114 instances, 46,836 nets and 356 ports. The SRAMs are
 the kit's black boxes in both, and density was not checked, because no
-metal fill is placed. Power and IR drop are given in section 3.3 and current
-density in section 3.4.
+metal fill is placed. Power and IR drop are given in section 3.3 and
+current density in section 3.4.
+
+10.5 Open items
+---------------
+
+The following remain open on run R10.
+
+- The global route ends with an overflow of 9 tracks at the west end of
+  lane 2's bank channel (section 8.3). The goal of no overflow is not met,
+  although the detailed router closes it with no violation.
+- The sign-off run on R10 ended ``SIGNOFF FAIL`` on its record check alone
+  (section 10.1), so the layout is not signed off until a sign-off run
+  passes with the figures of this layout recorded.
+- The rule's double spacing of the clock trunk is checked by the project's
+  clock check alone, which leaves out the vias of the supply grid (section
+  7.2).
