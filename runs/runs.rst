@@ -9,8 +9,12 @@ Placement figures are with ideal clocks and estimated wires. Area is the
 standard-cell area of the stage's database. For R1 and R2 the slack is the
 flow's after repair on global routes. From R3 on it is the sign-off
 command's, with the hold column giving the worst mode. The DRC column gives
-the router's violations up to R4 and the kit's deck markers from R5 on, and
-the overflow is the first global route's.
+the router's violations up to R4 and the kit's deck markers from R5 on. The
+overflow is the first global route's, and from R9 on the figure after the
+slash is the overflow at the end of global routing, after the repair on
+global routes. Runs R10a to R10c were built while the floorplan and the
+trunk routing changed and had no sign-off run, so their slack is the flow's
+final report and their DRC count is not known.
 
 ===== ========== ============ ========= ========== ========= ======== ===== ============= ==========================
 Run   Date       Stage        WNS (ns)  TNS (ns)   Hold (ns) Overflow DRC   Area (um2)    Record
@@ -28,5 +32,9 @@ R5    2026-12-22 GDS          +0.116    0          +0.089    889      269   777,
 R6    2026-12-22 GDS          +0.091    0          +0.082    1,152    0     770,325       007_macro_edges.rst
 R7    2026-12-22 sign-off     +0.158    0          +0.085    1,152    0     766,482       008_whole_signoff.rst
 R8    2026-12-22 sign-off     +0.161    0          +0.083    381      0     761,408       008_whole_signoff.rst
-R9    2026-12-22 sign-off     +0.242    0          +0.087    245      0     762,661       009_clock_gates.rst
+R9    2026-12-22 sign-off     +0.242    0          +0.087    245/300  0     762,661       009_clock_gates.rst
+R10a  2026-12-22 GDS          +0.121    0          +0.094    120      n/a   766,397       012_route_overflow.rst
+R10b  2026-12-22 GDS          +0.197    0          +0.090    110/91   n/a   n/a           011_trunk_rule.rst
+R10c  2026-12-22 GDS          +0.094    0          +0.093    11/9     n/a   n/a           012_route_overflow.rst
+R10   2026-12-22 sign-off     +0.224    0          +0.082    11/9     0     766,121       015_signoff_r10.rst
 ===== ========== ============ ========= ========== ========= ======== ===== ============= ==========================
