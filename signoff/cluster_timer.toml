@@ -149,3 +149,29 @@ scheme = "qualified"
 from   = ["g_lane[*].u_hit_lane.g_bank[*].u_collar.done", "g_lane[*].u_hit_lane.g_bank[*].u_collar.fail", "g_lane[*].u_hit_lane.u_cal_collar.done", "g_lane[*].u_hit_lane.u_cal_collar.fail", "g_lane[*].u_hit_lane.u_delay_collar.done", "g_lane[*].u_hit_lane.u_delay_collar.fail"]
 to     = ["u_test_wrapper.mbist_shift"]
 reason = "done and fail are stable once the March has ended, and the wrapper captures them only while the synchronized running flag is low"
+
+# ------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------
+
+# One more cycle in every growth step: the bench's growth pace case
+# measures six cycles a step against the specification's five.
+[[fault]]
+patch = "tests/faults/growth_step_extra_stage.patch"
+fails = "bench"
+
+# Hit-to-bank latency is not seen at the ports, so the two hit path
+# faults are caught by the checks bound into the lanes, which only the
+# bench build of tb/bench.mk with BOUND_CHECKS has. One more stage puts
+# the bank write outside L5; five more break the nine-cycle bound.
+[[fault]]
+name    = "hit_path_extra_stage"
+patch   = "tests/faults/hit_path_extra_stage.patch"
+command = "make -f tb/bench.mk bench-checks"
+says    = "not in stage L5"
+
+[[fault]]
+name    = "hit_path_over_bound"
+patch   = "tests/faults/hit_path_over_bound.patch"
+command = "make -f tb/bench.mk bench-checks"
+says    = "over the bound of 9"

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 BENCH_DIR    ?= build/tb
-BENCH_BIN    := $(BENCH_DIR)/obj/Vcluster_timer_tb
+CHECKS_DIR   ?= build/tb_checks
 BENCH_PERIOD ?= 7.518
 BENCH_JOBS   ?= 4
 
@@ -22,27 +22,63 @@ BENCH_RUNS   := test=workload test=idle test=resets test=races test=swap \
                 test=calibration test=mbist test=wrap test=edges test=ahb \
                 test=random,seed=1 test=random,seed=2
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-checks bench-checks-build
 
-bench-build: $(BENCH_BIN)
+# ---------------------------------------------------------------------------
+# Builds
+# ---------------------------------------------------------------------------
 
-$(BENCH_BIN): $(BENCH_DEPS)
-	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j $(BENCH_JOBS) --top-module cluster_timer_tb \
-	  -Mdir $(BENCH_DIR)/obj -DFUNCTIONAL --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-	  $(BENCH_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1
+# $(1) build folder, $(2) extra options
+define bench_build
+	mkdir -p $(1)
+	verilator --cc --main --exe --timing --top-module cluster_timer_tb -o Vcluster_timer_tb \
+	  -Mdir $(1)/obj -DFUNCTIONAL $(2) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 \
+	  $(BENCH_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(1)/build.log 2>&1
+	$(MAKE) -s -C $(1)/obj -f Vcluster_timer_tb.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(1)/build.log 2>&1
+endef
 
-# every run from the project root; a run passes when its last line is BENCH PASS
-bench: $(BENCH_BIN)
+# The sign-off bench: ports only.
+$(BENCH_DIR)/obj/Vcluster_timer_tb: $(BENCH_DEPS)
+	$(call bench_build,$(BENCH_DIR),)
+
+# The same bench with the checks bound into the lanes, engines, clock gates
+# and macros.
+$(CHECKS_DIR)/obj/Vcluster_timer_tb: $(BENCH_DEPS)
+	$(call bench_build,$(CHECKS_DIR),-DBOUND_CHECKS)
+
+bench-build: $(BENCH_DIR)/obj/Vcluster_timer_tb
+
+bench-checks-build: $(CHECKS_DIR)/obj/Vcluster_timer_tb
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+# Every run from the project root. A run passes when its last verdict is
+# BENCH PASS and the simulator reports no error. The errors of a failed run
+# are printed.
+define bench_runs
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
 	  start=$$(date +%s.%N); \
-	  $(BENCH_BIN) $$args +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/$$run.log 2>&1; \
+	  $(1)/obj/Vcluster_timer_tb $$args +period_ns=$(BENCH_PERIOD) > $(1)/$$run.log 2>&1; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-	  last=$$(grep -v '^- ' $(BENCH_DIR)/$$run.log | grep -E 'BENCH (PASS|FAIL)' | tail -1); \
+	  last=$$(grep -v '^- ' $(1)/$$run.log | grep -E 'BENCH (PASS|FAIL)' | tail -1); \
 	  printf "%-22s %6.2f s  %s\n" $$run $$seconds "$${last:-no verdict}"; \
-	  [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	  grep -h '^latency:' $(1)/$$run.log | sed 's/^/    /'; \
+	  if [ "$$last" != "BENCH PASS" ] || grep -q '%Error' $(1)/$$run.log; then \
+	    failed=$$((failed + 1)); \
+	    grep -h -E '%Error|^ERROR' $(1)/$$run.log | head -5 | sed 's/^/    /'; \
+	  fi; \
 	done; \
 	echo "$$failed runs failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+bench: $(BENCH_DIR)/obj/Vcluster_timer_tb
+	$(call bench_runs,$(BENCH_DIR))
+
+bench-checks: $(CHECKS_DIR)/obj/Vcluster_timer_tb
+	$(call bench_runs,$(CHECKS_DIR))

@@ -37,7 +37,56 @@ package cluster_bench_pkg;
     longint           received_cycle[$];
     bit               closed;
     int               repeats;
+    int               spacing[$];
   endclass
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  // Macro number 4L + k from an instance path, in the RTL or a netlist
+  function automatic int macro_number(string path);
+    int lane;
+    int kind;
+    lane = -1;
+    kind = -1;
+    for (int l = 0; l < 4; l++)
+      if (contains(path, $sformatf("g_lane[%0d]", l)))
+        lane = l;
+    if (contains(path, "g_bank[0]"))
+      kind = 0;
+    else if (contains(path, "g_bank[1]"))
+      kind = 1;
+    else if (contains(path, "u_cal_sram"))
+      kind = 2;
+    else if (contains(path, "u_delay_sram"))
+      kind = 3;
+    return (lane < 0 || kind < 0) ? -1 : 4 * lane + kind;
+  endfunction
+
+  // Clock gates by what opens them with the block configured, running and
+  // given no hits: 1 nothing, 2 the swap and the seed search of an empty
+  // bank, 0 not watched.
+  function automatic int gate_kind(string path);
+    string shut[$];
+    string swapped[$];
+    shut = {"u_hit_count_gate", "u_event_count_gate", "u_pipeline_gate", "u_stage1_gate", "u_stage2_gate",
+            "u_stage3_gate", "u_stage4_gate", "u_stage5_gate", "u_newest_gate", "u_copy_gate", "u_ahb_gate",
+            "u_cal_pins_gate", "u_delay_pins_gate", "u_read_gate", "u_collar_gate", "u_engine_gate",
+            "u_grow_gate", "u_fit_gate", "u_state_gate", "u_entries_gate", "u_sequence_gate", "u_march_gate"};
+    swapped = {"u_lane_gate", "u_map_gate", "u_window_gate", "u_dispatcher_gate", "u_search_gate",
+               "u_used_gate", "u_slot_gate"};
+    foreach (shut[i])
+      if (contains(path, {shut[i], "."}))
+        return 1;
+    foreach (swapped[i])
+      if (contains(path, {swapped[i], "."}))
+        return 2;
+    return 0;
+  endfunction
 
 endpackage
 
@@ -193,6 +242,34 @@ module cluster_timer_tb;
   longint    pixel_busy_until[256];
   int        offset_span;
 
+  // ==========================================================================
+  // Bound checks
+  // ==========================================================================
+
+  // written by the checks bound into the design, in the build that has them
+  int     lane_checks;
+  int     engine_checks;
+  longint hits_seen;
+  longint records_seen;
+  longint hit_latency_count;
+  longint hit_latency_max;
+  longint step_count;
+  longint step_max;
+  longint growth_count;
+  longint growth_excess_max = -1000;
+  int     growth_largest_pixels;
+  longint growth_largest_cycles;
+  longint fit_count;
+  longint fit_max;
+
+  // clock gates watched in the idle run, by instance
+  bit     gate_watch_on;
+  int     gate_open[string];
+
+  // macros 4L + k with a stuck-at bit on their read data
+  int        fault_probes;
+  bit [15:0] fault_mask;
+
   // counters as the bench predicts them
   longint hits_model[4];
   longint clusters_received;
@@ -208,10 +285,12 @@ module cluster_timer_tb;
     bit [39:0] data;
     int        event_id;
     int        index;
+    int        spacing;
   } queued_hit_t;
 
   queued_hit_t lane_queue[4][$];
   bit          lane_transfer[4];
+  longint      lane_last_transfer[4];
   bit          check_ready_high;
   bit          hold_lanes;
   longint      lane_start_cycle[4];
@@ -272,11 +351,12 @@ module cluster_timer_tb;
       if (lane_transfer[lane]) begin
         hit_accepted(lane, lane_queue[lane].pop_front());
         hit_valid[lane] <= 1'b0;
+        lane_last_transfer[lane] = cycle;
       end
 
-      // next hit
+      // next hit, no sooner than its spacing after the last transfer
       if ((hit_valid[lane] !== 1'b1 || lane_transfer[lane]) && !hold_lanes && cycle >= lane_start_cycle[lane]) begin
-        if (lane_queue[lane].size() > 0) begin
+        if (lane_queue[lane].size() > 0 && cycle + 1 >= lane_last_transfer[lane] + lane_queue[lane][0].spacing) begin
           hit_valid[lane] <= 1'b1;
           hit_data[lane]  <= lane_queue[lane][0].data;
         end
@@ -287,6 +367,7 @@ module cluster_timer_tb;
   function automatic void hit_accepted(int lane, queued_hit_t entry);
     hit_event hit_group;
     hits_model[lane]++;
+    hits_seen++;
     if (measuring)
       hits_in_interval++;
     if (entry.event_id < 0)
@@ -628,6 +709,7 @@ module cluster_timer_tb;
     if (verbose)
       $display("record cycle %0d: %s", cycle, record_text(data));
     clusters_received++;
+    records_seen++;
     if (data[56])
       zero_weight_received++;
     if (^data === 1'bx) begin
@@ -820,6 +902,7 @@ module cluster_timer_tb;
       entry.data     = hit_group.data[i];
       entry.event_id = hit_group.id;
       entry.index    = i;
+      entry.spacing  = (i < hit_group.spacing.size()) ? hit_group.spacing[i] : 0;
       lane_queue[hit_group.lane[i]].push_back(entry);
     end
   endfunction
@@ -891,10 +974,16 @@ module cluster_timer_tb;
   bit [31:0]    ahb_result_data[int];
   bit           ahb_result_error[int];
 
+  // One event for every caller: a wait on each caller's own expression
+  // costs the simulator a trigger per call site in every evaluation.
+  event         ahb_queued;
+  event         ahb_answered;
+
   initial begin
     ahb_request_t request;
     forever begin
-      wait (ahb_requests.size() > 0);
+      while (ahb_requests.size() == 0)
+        @(ahb_queued);
       request = ahb_requests.pop_front();
       @(posedge hclk);
       ahb_hsel   <= 1'b1;
@@ -910,6 +999,7 @@ module cluster_timer_tb;
       ahb_result_data[ahb_completed + 1]  = ahb_hrdata;
       ahb_result_error[ahb_completed + 1] = (ahb_hresp === 1'b1) || ahb_abort;
       ahb_completed++;
+      -> ahb_answered;
     end
   end
 
@@ -923,7 +1013,9 @@ module cluster_timer_tb;
     request.size    = size;
     ahb_requests.push_back(request);
     ticket = ++ahb_issued;
-    wait (ahb_completed >= ticket);
+    -> ahb_queued;
+    while (ahb_completed < ticket)
+      @(ahb_answered);
     ahb_last_data  = ahb_result_data[ticket];
     ahb_last_error = ahb_result_error[ticket];
     ahb_result_data.delete(ticket);
@@ -1202,6 +1294,30 @@ module cluster_timer_tb;
   endtask
 
   // ==========================================================================
+  // Latency figures
+  // ==========================================================================
+
+  function automatic void report_latency();
+    if (lane_checks == 0 && engine_checks == 0)
+      return;
+    if (lane_checks != 4)
+      fail($sformatf("%0d lane latency checks bound, expected 4", lane_checks));
+    if (engine_checks != engine_count && engine_count != 0)
+      fail($sformatf("%0d engine latency checks bound, ID reports %0d engines", engine_checks, engine_count));
+    if (hits_seen > 0 && hit_latency_count == 0)
+      fail($sformatf("%0d hits accepted, but the lane checks saw no bank write", hits_seen));
+    if (records_seen > 0 && growth_count == 0)
+      fail($sformatf("%0d records received, but the engine checks saw no cluster grown", records_seen));
+    if (hit_latency_count > 0)
+      $display("latency: hit-to-bank max %0d cycles over %0d hits (bound 9)", hit_latency_max, hit_latency_count);
+    if (growth_count > 0)
+      $display("latency: growth step max %0d cycles over %0d steps (bound 5), growth at most %0d cycles over 5N in %0d clusters, largest %0d pixels in %0d cycles",
+               step_max, step_count, growth_excess_max, growth_count, growth_largest_pixels, growth_largest_cycles);
+    if (fit_count > 0)
+      $display("latency: fit max %0d cycles over %0d records (bound 24)", fit_max, fit_count);
+  endfunction
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -1256,6 +1372,7 @@ module cluster_timer_tb;
       "random":      test_random();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
+    report_latency();
 
     if (errors == 0) begin
       $display("BENCH PASS");
@@ -1277,3 +1394,318 @@ module cluster_timer_tb;
   end
 
 endmodule
+
+// ============================================================================
+// Checks bound into the design
+// ============================================================================
+
+// These reach inside the design, so only the build of tb/bench.mk with
+// BOUND_CHECKS defined takes them. The bench of the sign-off command, which
+// also runs on netlists, sees the ports alone.
+`ifdef BOUND_CHECKS
+
+// Hit transfer to bank write in one lane. Every accepted hit either writes
+// its bank word or is dropped as a repeated end, both in L5, in order.
+module lane_latency_check #(
+  parameter int LANE = 0
+) (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       datapath_clear,
+  input logic       hit_valid,
+  input logic       hit_ready,
+  input logic       repeat_end,
+  input logic [1:0] bank_write
+);
+
+  localparam int WRITE_STAGE = 5;
+  localparam int BOUND       = 9;
+
+  longint cycle;
+  longint accepted[$];
+  longint latency;
+
+  initial
+    cluster_timer_tb.lane_checks++;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n !== 1'b1) begin
+      accepted.delete();
+    end else begin
+
+      // write or drop of the oldest hit in flight
+      if (bank_write != 2'b00 || repeat_end === 1'b1) begin
+        if (accepted.size() == 0) begin
+          $error("lane %0d: bank write or repeated end with no hit in flight", LANE);
+        end else begin
+          latency = cycle - accepted.pop_front();
+          if (bank_write != 2'b00) begin
+            cluster_timer_tb.hit_latency_count++;
+            if (latency > cluster_timer_tb.hit_latency_max)
+              cluster_timer_tb.hit_latency_max = latency;
+            if (latency > BOUND)
+              $error("lane %0d: hit written to its bank %0d cycles after the transfer, over the bound of %0d",
+                     LANE, latency, BOUND);
+          end
+          if (latency != WRITE_STAGE)
+            $error("lane %0d: hit written or dropped %0d cycles after the transfer, not in stage L%0d",
+                   LANE, latency, WRITE_STAGE);
+        end
+      end
+
+      // a clear empties the pipeline, the transfer of its cycle included
+      if (datapath_clear === 1'b1)
+        accepted.delete();
+      else if (hit_valid === 1'b1 && hit_ready === 1'b1)
+        accepted.push_back(cycle);
+    end
+  end
+
+endmodule
+
+// Growth steps, growth and fit of one engine, seen at its ports. Cycles in
+// which the crossbar refuses a request, in which the fit waits for the
+// divider to finish the cluster before, and in which the finished record
+// waits for the output are contention and are not counted.
+module engine_latency_check #(
+  parameter int ENGINE = 0
+) (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       datapath_clear,
+  input logic       seed_valid,
+  input logic       seed_ready,
+  input logic       busy,
+  input logic       req,
+  input logic       grant,
+  input logic       dly_read,
+  input logic       rec_valid,
+  input logic       rec_ready,
+  input logic [4:0] rec_size
+);
+
+  localparam int STEP_BOUND = 5;
+  localparam int FIT_BOUND  = 24;
+
+  typedef struct {
+    longint taken;
+    longint last_step;
+    int     steps;
+    int     stalls;
+  } grown_t;
+
+  longint cycle;
+  bit     growing;
+  bit     after_step;
+  grown_t current;
+  longint step_start;
+  grown_t grown[$];
+  grown_t done;
+  bit     valid_last;
+  bit     ready_last;
+  longint record_last;
+  longint taken_last;
+  longint growth;
+  longint fit_start;
+  longint fit;
+
+  initial
+    cluster_timer_tb.engine_checks++;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n !== 1'b1 || datapath_clear === 1'b1) begin
+      growing     = 0;
+      after_step  = 0;
+      grown.delete();
+      valid_last  = 0;
+      ready_last  = 0;
+      record_last = -1000;
+      taken_last  = -1000;
+    end else begin
+
+      // a new record on the port
+      if (rec_valid === 1'b1 && (!valid_last || ready_last)) begin
+        if (grown.size() == 0) begin
+          $error("engine %0d: record with no cluster grown", ENGINE);
+        end else begin
+          done = grown.pop_front();
+          if (rec_size != 5'(done.steps))
+            $error("engine %0d: %0d-pixel cluster grown in %0d steps", ENGINE, rec_size, done.steps);
+          fit_start = (record_last > done.last_step) ? record_last : done.last_step + 1;
+          fit       = cycle - fit_start + 1;
+          if (taken_last < fit_start + FIT_BOUND - 2) begin
+            cluster_timer_tb.fit_count++;
+            if (fit > cluster_timer_tb.fit_max)
+              cluster_timer_tb.fit_max = fit;
+            if (fit > FIT_BOUND)
+              $error("engine %0d: fit of %0d cycles after the last growth step, over the bound of %0d",
+                     ENGINE, fit, FIT_BOUND);
+          end
+        end
+        record_last = cycle;
+      end
+      if (rec_valid === 1'b1 && rec_ready === 1'b1)
+        taken_last = cycle;
+      valid_last = rec_valid === 1'b1;
+      ready_last = rec_ready === 1'b1;
+
+      // growth steps, G1 granted to the delay read of G5
+      if (growing) begin
+        if (after_step && dly_read !== 1'b1) begin
+          after_step = 0;
+          if (busy !== 1'b1) begin
+            growing = 0;
+            growth  = current.last_step - current.taken - current.stalls;
+            cluster_timer_tb.growth_count++;
+            if (growth - STEP_BOUND * current.steps > cluster_timer_tb.growth_excess_max)
+              cluster_timer_tb.growth_excess_max = growth - STEP_BOUND * current.steps;
+            if (current.steps >= cluster_timer_tb.growth_largest_pixels) begin
+              cluster_timer_tb.growth_largest_pixels = current.steps;
+              cluster_timer_tb.growth_largest_cycles = growth;
+            end
+            if (growth > STEP_BOUND * current.steps)
+              $error("engine %0d: %0d-pixel cluster grown in %0d cycles, over the bound of %0d",
+                     ENGINE, current.steps, growth, STEP_BOUND * current.steps);
+            grown.push_back(current);
+          end
+        end
+        if (req === 1'b1 && grant !== 1'b1)
+          current.stalls++;
+        if (req === 1'b1 && grant === 1'b1)
+          step_start = cycle;
+        if (dly_read === 1'b1) begin
+          current.steps++;
+          current.last_step = cycle;
+          after_step = 1;
+          cluster_timer_tb.step_count++;
+          if (cycle - step_start + 1 > cluster_timer_tb.step_max)
+            cluster_timer_tb.step_max = cycle - step_start + 1;
+          if (cycle - step_start + 1 > STEP_BOUND)
+            $error("engine %0d: growth step of %0d cycles, over the bound of %0d",
+                   ENGINE, cycle - step_start + 1, STEP_BOUND);
+        end
+      end
+
+      // seed intake
+      if (seed_valid === 1'b1 && seed_ready === 1'b1) begin
+        if (growing)
+          $error("engine %0d: seed taken while a cluster grows", ENGINE);
+        growing        = 1;
+        after_step     = 0;
+        current.taken  = cycle;
+        current.steps  = 0;
+        current.stalls = 0;
+        step_start     = cycle;
+      end
+    end
+  end
+
+endmodule
+
+// Enable of one clock gate cell, counted in the idle run
+module gate_watch (
+  input wire enable
+);
+
+  string path;
+  int    open_cycles;
+
+  initial begin
+    path = $sformatf("%m");
+    cluster_timer_tb.gate_open[path] = 0;
+  end
+
+  always @(posedge cluster_timer_tb.clk_core)
+    if (cluster_timer_tb.gate_watch_on && enable !== 1'b0) begin
+      open_cycles++;
+      cluster_timer_tb.gate_open[path] = open_cycles;
+    end
+
+endmodule
+
+// Stuck-at bit on the read data of one macro, while its bit of fault_mask
+// is set. Even macros stick at 0, odd ones at 1.
+module macro_fault_64x64;
+
+  import cluster_bench_pkg::*;
+
+  int number;
+  bit stuck;
+
+  initial begin
+    number = macro_number($sformatf("%m"));
+    stuck  = number[0];
+    if (number >= 0)
+      cluster_timer_tb.fault_probes++;
+  end
+
+  always @(cluster_timer_tb.fault_mask)
+    if (number >= 0 && cluster_timer_tb.fault_mask[number])
+      force RM_IHPSG13_1P_64x64_c2_bm_bist.A_DOUT[37] = stuck;
+    else
+      release RM_IHPSG13_1P_64x64_c2_bm_bist.A_DOUT[37];
+
+endmodule
+
+module macro_fault_256x32;
+
+  import cluster_bench_pkg::*;
+
+  int number;
+  bit stuck;
+
+  initial begin
+    number = macro_number($sformatf("%m"));
+    stuck  = number[0];
+    if (number >= 0)
+      cluster_timer_tb.fault_probes++;
+  end
+
+  always @(cluster_timer_tb.fault_mask)
+    if (number >= 0 && cluster_timer_tb.fault_mask[number])
+      force RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[21] = stuck;
+    else
+      release RM_IHPSG13_1P_256x32_c2_bm_bist.A_DOUT[21];
+
+endmodule
+
+bind hit_lane lane_latency_check #(
+  .LANE (LANE)
+) u_latency_check (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .datapath_clear (datapath_clear),
+  .hit_valid      (hit_valid),
+  .hit_ready      (hit_ready),
+  .repeat_end     (repeat_end),
+  .bank_write     ({g_bank[1].wen, g_bank[0].wen})
+);
+
+bind cluster_engine engine_latency_check #(
+  .ENGINE (INDEX)
+) u_latency_check (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .datapath_clear (datapath_clear),
+  .seed_valid     (seed_valid),
+  .seed_ready     (seed_ready),
+  .busy           (busy),
+  .req            (req),
+  .grant          (grant),
+  .dly_read       (dly_read),
+  .rec_valid      (rec_valid),
+  .rec_ready      (rec_ready),
+  .rec_size       (rec_data[38:34])
+);
+
+bind sg13g2_slgcp_1 gate_watch u_gate_watch (
+  .enable (GATE)
+);
+
+bind RM_IHPSG13_1P_64x64_c2_bm_bist macro_fault_64x64 u_fault ();
+
+bind RM_IHPSG13_1P_256x32_c2_bm_bist macro_fault_256x32 u_fault ();
+
+`endif

@@ -180,17 +180,74 @@ endtask
 // idle: configured, running, no hits
 // ============================================================================
 
+
+// Every gate of a unit that only hits, clusters or register accesses move
+// stays shut. A swap opens the window control's gate for the swap and the
+// grace period, and the lanes' and dispatcher's gates for the swap and the
+// seed search of the empty bank, so no gate may be open for more than
+// GRACE + 2 cycles for each swap.
+task automatic check_idle_gates(longint swaps);
+  int shut;
+  int swapped;
+  int worst;
+  int expected;
+  string worst_gate;
+
+  if (gate_open.size() == 0) begin
+    $display("idle: clock gate enables are watched only in the build with the bound checks");
+    return;
+  end
+  shut    = 0;
+  swapped = 0;
+  worst   = 0;
+  foreach (gate_open[path]) begin
+    if (verbose)
+      $display("  gate %s open %0d cycles", path, gate_open[path]);
+    case (gate_kind(path))
+      1: begin
+        shut++;
+        if (gate_open[path] != 0)
+          fail($sformatf("clock gate %s enabled in %0d idle cycles with no hits", path, gate_open[path]));
+      end
+      2: begin
+        swapped++;
+        if (gate_open[path] > worst) begin
+          worst      = gate_open[path];
+          worst_gate = path;
+        end
+        if (gate_open[path] > (cfg_grace + 2) * (swaps + 1))
+          fail($sformatf("clock gate %s enabled in %0d idle cycles over %0d swaps", path, gate_open[path], swaps));
+      end
+      default: ;
+    endcase
+  end
+
+  // per lane 11 register groups and two gates at each of its four macros,
+  // per engine three gates, and two each in the output, counters and BIST
+  expected = 4 * 19 + 3 * engine_count + 6;
+  if (shut != expected || swapped != 17)
+    fail($sformatf("%0d gates that stay shut and %0d opened by swaps found, expected %0d and 17",
+                   shut, swapped, expected));
+  $display("idle: %0d clock gates shut, %0d opened by %0d swaps at most %0d cycles (%s)", shut, swapped, swaps,
+           worst, worst_gate);
+endtask
+
 task automatic test_idle();
   int        pixels[$];
   longint    windows;
+  longint    windows_before;
   bit [31:0] status;
 
   configure(1024, 4096, 64, 16, 0, 64, 1, pixels, 2);
   wait_cycles(200);
+  read_counter(REG_WINDOW_COUNT, windows_before);
+  wait_cycles(20);
   check_ready_high = 1;
+  gate_watch_on    = 1;
   $display("FIGURE idle_start_ns %0.1f", $realtime);
   wait_cycles(4000);
   $display("FIGURE idle_end_ns %0.1f", $realtime);
+  gate_watch_on    = 0;
   check_ready_high = 0;
 
   read_status(status);
@@ -199,6 +256,7 @@ task automatic test_idle();
   read_counter(REG_WINDOW_COUNT, windows);
   if (windows < 3 || windows > 5)
     fail($sformatf("WINDOW_COUNT %0d after about 4300 idle cycles of 1025-cycle windows", windows));
+  check_idle_gates(windows - windows_before);
   finish_traffic(0, 100, 1000);
 endtask
 
@@ -524,6 +582,28 @@ task automatic test_edges();
   add_end(hit_group, 16 * 5 + 5, 0, centre, 900, 0);
   run_event(hit_group);
 
+  // Ends of one word 2 to 6 cycles apart in every lane, so that the second
+  // meets the first in each of L3 to L5 and in the bitmaps: a pair, and a
+  // repeated end before its pair.
+  for (int spacing = 2; spacing <= 6; spacing++) begin
+    centre = next_time(event_spacing());
+    hit_group = new_event($sformatf("end_spacing%0d", spacing));
+    for (int lane = 0; lane < 4; lane++) begin
+      int pair_pixel;
+      int repeat_pixel;
+      pair_pixel   = 16 * (5 * lane) + 2;
+      repeat_pixel = pair_pixel + 4;
+      add_end(hit_group, pair_pixel, 0, centre - 6, 900, 0);
+      add_end(hit_group, pair_pixel, 1, centre + 6, 700, 1);
+      add_end(hit_group, repeat_pixel, 1, centre + 20, 800, 2);
+      add_end(hit_group, repeat_pixel, 1, centre + 30, 500, 4);
+      add_end(hit_group, repeat_pixel, 0, centre, 600, 0);
+    end
+    foreach (hit_group.data[i])
+      hit_group.spacing.push_back((i % 5 == 1 || i % 5 == 3) ? spacing : 0);
+    run_event(hit_group);
+  end
+
   // Stale record: (9,6) complete in one window, absent later. A wide time
   // window would join it to a later track if growth read old bank words.
   ahb_write(REG_TIME_WINDOW, 2000);
@@ -640,6 +720,68 @@ endtask
 // races: engines and the dispatcher on contested pixels
 // ============================================================================
 
+// Eight straight tracks alone in one bank, in rows 0, 2 to 14, each a
+// pass-1 seed, so the engines grow them back to back. The bank is filled
+// with no swap and then closed. Once with 16 pixels and once with 8, the
+// spans from first to last record differ by the extra steps alone, whatever
+// the seed handover costs.
+task automatic growth_pace();
+  int       lengths[2];
+  longint   span[2];
+  hit_event hit_group;
+  int       track[$];
+  int       centre;
+  int       rounds;
+  longint   start;
+  longint   extra_steps;
+
+  lengths = '{16, 8};
+  foreach (lengths[n]) begin
+    ahb_write(REG_WINDOW_LEN, 16'hffff);
+    ahb_write(REG_WINDOW_LIMIT, 16'hffff);
+    centre = next_time(event_spacing());
+    hit_group = new_event($sformatf("pace%0d", lengths[n]));
+    hit_group.exact = 1;
+    for (int k = 0; k < 8; k++) begin
+      track.delete();
+      for (int column = 0; column < lengths[n]; column++)
+        track.push_back(16 * (2 * k) + column);
+      add_track(hit_group, track, centre + 40 * k, 2);
+    end
+    send_event(hit_group);
+    while (lanes_pending() > 0)
+      wait_cycles(4);
+    wait_cycles(20);
+    ahb_write(REG_WINDOW_LEN, cfg_window_len);
+    start = cycle;
+    while (!hit_group.closed && cycle - start < 20000)
+      wait_cycles(8);
+    span[n] = 0;
+    if (hit_group.received.size() != 8) begin
+      fail($sformatf("%0d tracks of %0d pixels gave %0d records, expected 8", 8, lengths[n],
+                     hit_group.received.size()));
+    end else begin
+      foreach (hit_group.received[r])
+        if (hit_group.received[r][38:34] != lengths[n])
+          fail($sformatf("track of %0d pixels gave a %0d-pixel record", lengths[n], hit_group.received[r][38:34]));
+      span[n] = hit_group.received_cycle.max()[0] - hit_group.received_cycle.min()[0];
+    end
+  end
+  ahb_write(REG_WINDOW_LIMIT, cfg_window_limit);
+
+  // each engine grows its share of the eight in turn
+  rounds      = (8 + engine_count - 1) / engine_count;
+  extra_steps = (rounds - 1) * (lengths[0] - lengths[1]);
+  $display("growth pace: records of 8 clusters span %0d cycles at 16 pixels and %0d at 8, %0.2f cycles per step",
+           span[0], span[1], real'(span[0] - span[1]) / extra_steps);
+  if (span[0] - span[1] > 5 * extra_steps)
+    fail($sformatf("growth steps take %0.2f cycles each (spans %0d and %0d cycles), over the 5 of the specification",
+                   real'(span[0] - span[1]) / extra_steps, span[0], span[1]));
+  if (span[0] <= span[1])
+    fail($sformatf("16-pixel clusters spanned %0d cycles, 8-pixel ones %0d, so the pace was not measured",
+                   span[0], span[1]));
+endtask
+
 task automatic test_races();
   int       pixels[$];
   int       track[$];
@@ -718,6 +860,8 @@ task automatic test_races();
       fail($sformatf("two tracks from column %0d were grown one after the other (records %0d cycles apart)",
                      first_column, gap));
   end
+
+  growth_pace();
 
   // many tracks in one window
   for (int round = 0; round < 4; round++) begin
@@ -1546,6 +1690,28 @@ task automatic bist_exit_clear();
   finish_traffic(0, 1000, 20000);
 endtask
 
+// A March with one read data bit stuck on the given macros: those, and only
+// those, report fail, and all 16 report done.
+task automatic faulted_march(bit [15:0] faulty);
+  bit [63:0] captured;
+  if (fault_probes == 0) begin
+    $display("MBIST: stuck-at faults are planted only in the build with the bound checks");
+    return;
+  end
+  if (fault_probes != 16) begin
+    fail($sformatf("%0d macros found for the stuck-at fault, expected 16", fault_probes));
+    return;
+  end
+  fault_mask = faulty;
+  run_march(captured);
+  fault_mask = '0;
+  $display("MBIST register %h with stuck-at bits on macros %h", captured[MBIST_DR_W - 1:0], faulty);
+  if (captured[MBIST_DONE_LSB +: 16] != 16'hffff)
+    fail($sformatf("done %h with stuck-at bits on macros %h, expected ffff", captured[MBIST_DONE_LSB +: 16], faulty));
+  if (captured[MBIST_FAIL_LSB +: 16] != faulty)
+    fail($sformatf("fail %h with stuck-at bits on macros %h", captured[MBIST_FAIL_LSB +: 16], faulty));
+endtask
+
 task automatic test_mbist();
   int        pixels[$];
   bit [63:0] captured;
@@ -1572,6 +1738,10 @@ task automatic test_mbist();
     if (captured[MBIST_FAIL_LSB + macro])
       fail($sformatf("macro %0d reported a fail", macro));
   end
+
+  // the lane 2 calibration macro alone, then every other one
+  faulted_march(16'h0400);
+  faulted_march(16'hfbff);
   wir_write(WIR_BYPASS);
   check_bypass();
   recover_after_bist(pixels);
