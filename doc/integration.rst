@@ -21,10 +21,9 @@ from 54% starting utilization. Signals are routed on Metal1 to Metal5 inside
 the block, and Metal5, TopMetal1 and TopMetal2 carry its power grid. Every
 figure in these notes comes from run R10, the block's current layout, from
 the whole sign-off run on it and from the project's checks on it, unless
-another run is named. That sign-off run passed every check that judges the
-design and failed only its record check, because three figures of R10
-differ from those recorded for the previous layout, so its verdict was
-``SIGNOFF FAIL`` and run R10 is not signed off by it.
+another run is named. The release run of the sign-off command on R10
+(release 1.0) ended ``SIGNOFF PASS`` with 31 checks passed, and the
+project's checks passed on the same layout.
 
 2. Pins
 =======

@@ -1,6 +1,6 @@
-==========================================
-010: Hand-off views of run R9, read back
-==========================================
+=================================================
+010: Hand-off views of runs R9 and R10, read back
+=================================================
 
 The hand-off views were written again from the final database of run R9
 and then read the way the chip will read them. ``make views`` and
@@ -115,3 +115,29 @@ model leaves out exceptions with ``-through`` or ``-to``. The model's
 minimum period, clock tree paths and pulse widths were not compared. The
 GDS was not run through DRC or LVS here, and no wire of the chip was
 routed over the block on TopMetal1 or TopMetal2.
+
+Run R10
+=======
+
+``make views`` and ``make check-views`` ran again on run R10 in the main
+build folder, with the supply taps placed as the run record "Port diodes
+after the ECO, supply taps" describes. Every check passed, the VSS taps
+included::
+
+    PASS  supply straps VDD            6 straps, 0 violations
+    PASS  supply straps VSS            6 straps, 0 violations
+    check_views: 0 checks failed
+
+The largest differences on R10 are given in the following table.
+
+========= ============ =========== ================= =================
+Corner    Input setup  Input hold  Clock to output,  Clock to output,
+                                   late              early
+========= ============ =========== ================= =================
+slow      -1.8 ps      -0.0 ps     -5.3 ps           -4.0 ps
+typical   -1.7 ps      -0.0 ps     -1.7 ps           -2.2 ps
+fast      -1.6 ps      -0.0 ps     -1.3 ps           -1.1 ps
+========= ============ =========== ================= =================
+
+``make check-views-bad`` on the R10 views failed as expected on
+``clu_valid``.

@@ -40,7 +40,7 @@ Narrowing away from pins
 ========================
 
 Runs R10a to R10e were built in the main build folder with 8 threads while
-the floorplan changed (record 012), and the new check found tapers that no
+the floorplan changed (run record "Global-route overflow at the bank ends"), and the new check found tapers that no
 pin explains.
 
 ======= ============================================== ======================================

@@ -73,7 +73,7 @@ rule NW.b1.
 Result
 ======
 
-R10 (the layout signed off in record 015) keeps R10c's floorplan. Its
+R10 (the layout of the run record "Sign-off of run R10 and release 1.0") keeps R10c's floorplan. Its
 route stage reports::
 
     [INFO GRT-9010] 11 gcell edges exceed the adjusted capacity by 11 tracks; all have free tracks.

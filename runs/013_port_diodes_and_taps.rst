@@ -17,7 +17,7 @@ gets one diode, placed at the gate and legalized with only the cells within
 6 um and one row of it free to move, and the nets of cells that moved are
 routed again. In run R10b, with every other cell locked, the diode of
 ``clk_core`` landed 9 um from the port buffer and its branch of the trunk
-net came out as a 9.24 um taper (record 011). With nearby cells free, 154
+net came out as a 9.24 um taper (run record "Clock trunk rule and the taper check"). With nearby cells free, 154
 cells moved and every branch stayed within the taper limit. The ECO and the
 finish stage then check that every input port net has at least one diode
 for each gate that it drives and that every port diode sits on an input
@@ -48,7 +48,7 @@ Supply taps
 ===========
 
 Reading R9's abstract into a chip die showed that the ground taps could not
-be reached (record 010). Each VSS tap lay on the inner TopMetal2 ring,
+be reached (run record "Hand-off views of runs R9 and R10, read back"). Each VSS tap lay on the inner TopMetal2 ring,
 behind the VDD tap at the same x on the outer ring, so a chip strap from
 the edge had to cross VDD. In R10 each tap is a TopMetal2 stub from the die
 edge to its own ring, 20 um wide. The VDD and VSS taps stand 40 um apart at
