@@ -8,6 +8,12 @@ THREADS ?= 8
 
 include tools/tools.mk
 
+# The layout tools and the sign-off command's extraction need a writable
+# HOME. Where it is unset or not writable, the run takes a temporary one.
+ifneq ($(shell [ -n "$$HOME" ] && [ -w "$$HOME" ] && echo writable),writable)
+export HOME := $(shell mktemp -d)
+endif
+
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT  ?= /opt/pdk
 export THREADS
@@ -76,7 +82,7 @@ $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILES) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl tools/tools.mk)
 
 $(CLOCK_DIR)/inputs.sha256: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(SDC_FILES) $(SETTINGS) flow/clock.tcl tools/tools.mk)
+	$(call stamp,$(PLACE_DB) $(SDC_FILES) $(SETTINGS) flow/clock.tcl scripts/macro_clock_lib.py tools/tools.mk)
 
 $(ROUTE_DIR)/inputs.sha256: $(CLOCK_DB) FORCE
 	$(call stamp,$(CLOCK_DB) $(SDC_FILES) $(SETTINGS) flow/route.tcl tools/tools.mk)
@@ -111,7 +117,8 @@ $(PLACE_DB): $(PLACE_DIR)/inputs.sha256
 	cat $(PLACE_DIR)/timing.rpt
 
 $(CLOCK_DB): $(CLOCK_DIR)/inputs.sha256
-	STAGE_DIR=$(CLOCK_DIR) INPUT_DB=$(PLACE_DB) $(ROUTER) flow/clock.tcl > $(CLOCK_DIR)/clock.log 2>&1 \
+	STAGE_DIR=$(CLOCK_DIR) INPUT_DB=$(PLACE_DB) \
+		$(ROUTER) flow/clock.tcl > $(CLOCK_DIR)/clock.log 2>&1 \
 		|| { tail -40 $(CLOCK_DIR)/clock.log; exit 1; }
 	cat $(CLOCK_DIR)/timing.rpt
 

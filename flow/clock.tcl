@@ -2,6 +2,22 @@
 # clock.tcl : port buffers, clock trees, trunk rule and repair
 # ----------------------------------------------------------------------------
 
+# The SRAM data inputs need up to 0.4 ns of hold at the fast corner, so the
+# tree builder reads run-time copies of the macro views whose clock pins ask
+# for that much less latency than the registers around them.
+source flow/cluster_timer.tcl
+set liberty_dir $::env(STAGE_DIR)/liberty
+set arguments [list --out $liberty_dir]
+foreach {corner delay} $::env(MACRO_CLOCK_EARLY) {
+    lappend arguments --delay $corner=$delay
+}
+foreach macro $::env(MACRO_MASTERS) {
+    lappend arguments --lib slow=$::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
+    lappend arguments --lib fast=$::env(SRAM_DIR)/lib/${macro}_fast_1p32V_m55C.lib
+}
+puts [exec python3 scripts/macro_clock_lib.py {*}$arguments]
+set ::env(MACRO_LIB_DIR) $liberty_dir
+
 source flow/setup.tcl
 
 set block [ord::get_db_block]
@@ -21,13 +37,39 @@ detailed_placement
 # Trees
 # ----------------------------------------------------------------------------
 
+# Each clock gate moves to the centre of its registers, so that the tree
+# below it starts among them and not at its enable logic.
+foreach inst [$block getInsts] {
+    if {![regexp $::env(CLOCK_GATE_PATTERN) [[$inst getMaster] getName]]} {
+        continue
+    }
+    set x     0
+    set y     0
+    set sinks 0
+    foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            set box [[$term getInst] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr sinks
+        }
+    }
+    if {$sinks} {
+        $inst setLocation [expr {$x / $sinks}] [expr {$y / $sinks}]
+    }
+}
+detailed_placement
+
 # The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stay
-# within it.
+# within it. The tree is balanced to the skew limit and spends no skew on
+# data paths, so that every register sees about the same edge.
 clock_tree_synthesis \
     -buf_list $::env(CTS_BUF_LIST) \
     -root_buf $::env(CTS_ROOT_BUF) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -max_skew $::env(CTS_MAX_SKEW) \
+    -no_timing \
     -apply_ndr none
 
 # ----------------------------------------------------------------------------

@@ -103,6 +103,18 @@ set ::env(PLACE_DENSITY)      0.60
 set ::env(REGION_DENSITY_MAX) 0.60
 set ::env(DOUT_REACH)         50
 
+# Tie cells shared by nearby pins, span as half perimeter in microns
+set ::env(TIE_FANOUT)          8
+set ::env(TIE_SPAN)            60
+
+# Reset and scan enable trees, built after placement by fanout and location
+set ::env(RESET_SYNCHRONIZERS) {u_core_reset u_core_sync_reset}
+set ::env(RESET_PORTS)         {hresetn wrstn}
+set ::env(FANOUT_TREE_PORTS)   {hresetn wrstn scan_en}
+set ::env(RESET_FANOUT)        8
+set ::env(RESET_BUFFER_CELLS)  {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::env(RESET_BUFFER_RC)     0.2
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -116,7 +128,12 @@ set ::env(SCAN_CHAINS)        8
 set ::env(CTS_BUF_LIST)         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set ::env(CTS_ROOT_BUF)         sg13g2_buf_16
 set ::env(CTS_CLUSTER_SIZE)     8
-set ::env(CTS_CLUSTER_DIAMETER) 60
+set ::env(CTS_CLUSTER_DIAMETER) 200
+set ::env(CTS_MAX_SKEW)         0.10
+
+# The macros' clock pins are reached this much earlier than the registers,
+# in ns by corner, for hold at the SRAM inputs.
+set ::env(MACRO_CLOCK_EARLY)    {slow 0.45 fast 0.25}
 set ::env(CLOCK_TRUNK_PORTS)    {clk_core}
 set ::env(CLOCK_GATE_PATTERN)   {lgcp}
 
@@ -124,3 +141,8 @@ set ::env(CLOCK_GATE_PATTERN)   {lgcp}
 # over the pin's shape and this many routing tracks beyond it.
 set ::env(TRUNK_TAPER_TRACKS)   3
 set ::env(HOLD_SLACK_MARGIN)    0.1
+
+# Setup slack that the repairs on global routes and after routing aim for.
+# Extraction reads up to 0.27 ns below the global-route estimate here, and
+# the sign-off slack must stay at +0.224 ns or more.
+set ::env(SETUP_SLACK_MARGIN)   0.3

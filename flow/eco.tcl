@@ -111,11 +111,12 @@ set name [expr {$pass eq "shift" ? "${design}_shift" : $design}]
 write_db  $stage/$name.odb
 write_def $stage/$name.def
 
-# Setup is repaired up to 0.1 ns, to cover the difference to the sign-off
-# extraction. The route stage already padded hold by the full margin on
-# estimated wires, and here only ends within 0.05 ns are padded, so that the
-# edit stays small enough for the router to close around it.
-set setup_margin 0.1
+# Setup is repaired up to the flow's setup margin, which covers the
+# difference to the sign-off extraction. The route stage already padded hold
+# by the full margin on estimated wires, and here only ends within 0.05 ns
+# are padded, so that the edit stays small enough for the router to close
+# around it.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin  0.05
 set drc_count    0
 
@@ -285,10 +286,12 @@ if {$pass eq "func"} {
 
     # A trunk wire that the router took down to the default width away from
     # any pin is routed again, with the spot where it narrowed closed to it
-    # on that layer for the new route. At most three rounds.
-    set dbu [$block getDbUnitsPerMicron]
-    for {set round 1} {$round <= 3} {incr round} {
-        set closed {}
+    # on that layer for the new route. The closed spots add up over the
+    # rounds, because a net routed again can narrow at a spot of an earlier
+    # round. At most five rounds.
+    set dbu    [$block getDbUnitsPerMicron]
+    set closed {}
+    for {set round 1} {$round <= 5} {incr round} {
         set stray  {}
         foreach net [$block getNets] {
             set rule [$net getNonDefaultRule]
@@ -320,9 +323,9 @@ if {$pass eq "func"} {
         global_route -end_incremental
         filler_placement $fill
         set drc_count [route_until_clean $stage]
-        foreach obstruction $closed {
-            odb::dbObstruction_destroy $obstruction
-        }
+    }
+    foreach obstruction $closed {
+        odb::dbObstruction_destroy $obstruction
     }
 
     set faults [port_diode_faults]

@@ -92,6 +92,45 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock buffers: every buffer and inverter reached from a clock port through
+# buffers, the test clock muxes and the clock gates
+set clock_buffers 0
+set front {}
+foreach port {clk_core hclk wrck} {
+    lappend front [[$block findBTerm $port] getNet]
+}
+set seen {}
+while {[llength $front]} {
+    set net   [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getITerms] {
+        set master [[[$term getInst] getMaster] getName]
+        if {![$term isInputSignal] || ![regexp {^sg13g2_(buf|inv|mux2|slgcp)} $master]} {
+            continue
+        }
+        if {[regexp {^sg13g2_(buf|inv)} $master]} {
+            incr clock_buffers
+        }
+        foreach output [[$term getInst] getITerms] {
+            if {[$output isOutputSignal]} {
+                lappend front [$output getNet]
+            }
+        }
+    }
+}
+
+# Cells that the repairs put in, by the prefix of their names
+set repaired {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(rebuffer|hold|fanout|load_slew|max_cap|input|output|remap)\d} [$inst getName] -> kind]} {
+        dict incr repaired $kind
+    }
+}
+
 set report [open $stage/final.rpt w]
 puts $report [format "%-40s %12.3f ns" "setup WNS, slow" [worst_slack -max -corner slow]]
 puts $report [format "%-40s %12.3f ns" "setup TNS, slow" [total_negative_slack -max -corner slow]]
@@ -104,4 +143,32 @@ puts $report [format "%-40s %12.1f um2" "standard-cell area" $cell_area]
 puts $report [format "%-40s %12.1f um2" "macro area" $macro_area]
 puts $report [format "%-40s %12.1f um2" "core area" $core_area]
 puts $report [format "%-40s %12.2f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts $report [format "%-40s %12d" "clock buffers and inverters" $clock_buffers]
+set inserted 0
+foreach kind {rebuffer hold fanout load_slew max_cap input output} {
+    set count [expr {[dict exists $repaired $kind] ? [dict get $repaired $kind] : 0}]
+    puts $report [format "%-40s %12d" "repair cells, $kind" $count]
+    incr inserted $count
+}
+puts $report [format "%-40s %12d" "repair cells inserted" $inserted]
+puts $report [format "%-40s %12d" "cells rebuilt by repair (remap)" \
+    [expr {[dict exists $repaired remap] ? [dict get $repaired remap] : 0}]]
+
+# Recovery at the slow corner and removal at the fast corner of each reset
+foreach reset [concat $::env(RESET_SYNCHRONIZERS) $::env(RESET_PORTS)] {
+    set from [get_ports -quiet $reset]
+    if {![llength $from]} {
+        set from [get_cells -quiet "$reset.stages\[1\]*"]
+    }
+    if {![llength $from]} {
+        error "reset $reset matches no port or synchronizer"
+    }
+    foreach {check delay corner} {recovery max slow removal min fast} {
+        set path [find_timing_paths -from $from -path_group asynchronous -path_delay $delay -corner $corner]
+        if {![llength $path]} {
+            error "no $check path from $reset"
+        }
+        puts $report [format "%-40s %12.3f ns" "$check slack, $corner, $reset" [get_property $path slack]]
+    }
+}
 close $report

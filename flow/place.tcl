@@ -13,7 +13,79 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Placement
 # ----------------------------------------------------------------------------
 
+# Synthesis leaves one tie cell for every register reset pin that has no
+# reset, several thousand loads on one constant net, which the timed
+# placement would buffer like a signal. Every load gets its own tie first.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+# Loads of each tie kind are cut by location into groups of at most the
+# fanout limit within a small span, and each group shares one tie at its
+# centre. The repair would split these again to one tie for every pin or
+# two, 2,000 cells in all, so the tie nets are kept as built.
+proc tie_groups {points count span} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $points] <= $count && $width + $height <= $span} {
+        return [list $points]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half   [expr {[llength $sorted] / 2}]
+    return [concat [tie_groups [lrange $sorted 0 [expr {$half - 1}]] $count $span] \
+                   [tie_groups [lrange $sorted $half end] $count $span]]
+}
+
+set tie_span [expr {round($::env(TIE_SPAN) * $dbu)}]
+foreach {kind pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+    set master [[ord::get_db] findMaster $kind]
+    set points {}
+    set ties   {}
+    foreach inst [$block getInsts] {
+        if {[$inst getMaster] ne $master} {
+            continue
+        }
+        lappend ties $inst
+        foreach term [[[$inst findITerm $pin] getNet] getITerms] {
+            if {[$term isInputSignal]} {
+                set box [[$term getInst] getBBox]
+                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $term]
+            }
+        }
+    }
+    if {![llength $points]} {
+        continue
+    }
+    foreach inst $ties {
+        set net [[$inst findITerm $pin] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    set index 0
+    foreach group [tie_groups $points $::env(TIE_FANOUT) $tie_span] {
+        set tie [odb::dbInst_create $block $master "tie_${kind}_$index"]
+        set net [odb::dbNet_create $block "tie_${kind}_$index"]
+        [$tie findITerm $pin] connect $net
+        foreach point $group {
+            [lindex $point 2] connect $net
+        }
+        set xs [lmap point $group {lindex $point 0}]
+        set ys [lmap point $group {lindex $point 1}]
+        $tie setLocation [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+            [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+        $tie setPlacementStatus PLACED
+        incr index
+    }
+    puts "tie cells: [llength $ties] $kind replaced by $index for [llength $points] pins"
+}
+global_connect
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -75,6 +147,16 @@ foreach term $read_pins {
 }
 puts "read data buffers removed: [llength $buffers], registers moved to their pins: $moved"
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Reset trees
+# ----------------------------------------------------------------------------
+
+source flow/reset_tree.tcl
+
+# The scan chains have taken the scan outputs off their ties, and the tie
+# nets stay as built from here on.
+set_dont_touch [get_nets tie_sg13g2_*]
 
 estimate_parasitics -placement
 repair_design

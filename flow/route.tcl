@@ -41,7 +41,7 @@ report_checks -path_delay max -corner slow -group_path_count 5 > $stage/setup_gl
 # The routes follow every edit, so that repair judges the new wires.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 0.1
+repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage/congestion_repaired.rpt

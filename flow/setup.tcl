@@ -34,9 +34,16 @@ foreach lib $::env(SLOW_LIB_FILES) {
 foreach lib $::env(FAST_LIB_FILES) {
     read_liberty -corner fast $lib
 }
+# The clock stage reads run-time copies of the macro views that carry the
+# early clock of the macros for the tree builder. Timing reads the same
+# values from both, since the timer does not apply those arcs.
+set macro_lib_dir $::env(SRAM_DIR)/lib
+if {[info exists ::env(MACRO_LIB_DIR)]} {
+    set macro_lib_dir $::env(MACRO_LIB_DIR)
+}
 foreach macro $::env(MACRO_MASTERS) {
-    read_liberty -corner slow $::env(SRAM_DIR)/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $::env(SRAM_DIR)/lib/${macro}_fast_1p32V_m55C.lib
+    read_liberty -corner slow $macro_lib_dir/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $macro_lib_dir/${macro}_fast_1p32V_m55C.lib
 }
 
 if {![info exists ::env(INPUT_DB)]} {
