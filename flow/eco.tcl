@@ -10,6 +10,20 @@ set tech  [[ord::get_db] getTech]
 set rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set fill  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# The tie nets and the reset and scan enable trees were kept from the
+# repairs until routing. Extraction leaves out nets under dont_touch, so the
+# marks come off before the first extraction.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------------
@@ -45,10 +59,11 @@ proc router_violations {path} {
 
 # One call of the router stops once a round gains little, and a further call
 # goes on from its wires. It is called again while the count falls.
-proc route_until_clean {stage} {
+proc route_until_clean {stage {seed 0}} {
     set last -1
     for {set call 1} {$call <= 4} {incr call} {
         detailed_route \
+            -or_seed $seed \
             -output_drc $stage/drc.rpt \
             -bottom_routing_layer Metal1 \
             -top_routing_layer $::env(MAX_ROUTING_LAYER) \
@@ -286,9 +301,11 @@ if {$pass eq "func"} {
 
     # A trunk wire that the router took down to the default width away from
     # any pin is routed again, with the spot where it narrowed closed to it
-    # on that layer for the new route. The closed spots add up over the
-    # rounds, because a net routed again can narrow at a spot of an earlier
-    # round. At most five rounds.
+    # on that layer, 2 um round it, for the new route. Most such spots are
+    # short Metal4 jogs between two Metal3 tracks, and a smaller closure only
+    # moved the jog by a few tracks. The closed spots add up over the rounds,
+    # because a net routed again can narrow at a spot of an earlier round,
+    # and each round draws the router's choices anew. At most five rounds.
     set dbu    [$block getDbUnitsPerMicron]
     set closed {}
     for {set round 1} {$round <= 5} {incr round} {
@@ -303,7 +320,7 @@ if {$pass eq "func"} {
                     continue
                 }
                 lassign [dict get $path box] x0 y0 x1 y1
-                set margin [expr {round(0.6 * $dbu)}]
+                set margin [expr {round(2.0 * $dbu)}]
                 lappend closed [odb::dbObstruction_create $block [$tech findLayer [dict get $path layer]] \
                     [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
                 if {$net ni $stray} {
@@ -322,7 +339,7 @@ if {$pass eq "func"} {
         }
         global_route -end_incremental
         filler_placement $fill
-        set drc_count [route_until_clean $stage]
+        set drc_count [route_until_clean $stage $round]
     }
     foreach obstruction $closed {
         odb::dbObstruction_destroy $obstruction

@@ -44,7 +44,7 @@ proc tie_groups {points count span} {
 }
 
 set tie_span [expr {round($::env(TIE_SPAN) * $dbu)}]
-foreach {kind pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+foreach {kind pin level} {sg13g2_tiehi L_HI high sg13g2_tielo L_LO low} {
     set master [[ord::get_db] findMaster $kind]
     set points {}
     set ties   {}
@@ -71,7 +71,7 @@ foreach {kind pin} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     set index 0
     foreach group [tie_groups $points $::env(TIE_FANOUT) $tie_span] {
         set tie [odb::dbInst_create $block $master "tie_${kind}_$index"]
-        set net [odb::dbNet_create $block "tie_${kind}_$index"]
+        set net [odb::dbNet_create $block "tie_${level}_$index"]
         [$tie findITerm $pin] connect $net
         foreach point $group {
             [lindex $point 2] connect $net
@@ -156,7 +156,7 @@ source flow/reset_tree.tcl
 
 # The scan chains have taken the scan outputs off their ties, and the tie
 # nets stay as built from here on.
-set_dont_touch [get_nets tie_sg13g2_*]
+set_dont_touch [get_nets {tie_high_* tie_low_*}]
 
 estimate_parasitics -placement
 repair_design

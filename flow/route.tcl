@@ -76,10 +76,12 @@ check_placement
 # macro keeps them off. Trunk wires that came down from Metal5 beside a macro
 # landed on Metal4 close to its edge, where the rule's width and
 # spacing do not fit, so the router wrote them at the default width. A
-# Metal4 band of 1.0 um keeps those landings clear. The macros' signal pins
-# are all on Metal2.
+# Metal4 band of 1.0 um keeps those landings clear. A landing just beyond
+# the band still narrowed at its via, where the rule's spacing to the band
+# did not fit, so the cut layers on both sides of Metal4 are closed 0.7 um
+# further out. The macros' signal pins are all on Metal2.
 set dbu [$block getDbUnitsPerMicron]
-foreach {layer_name width} {Metal1 0.5 Metal4 1.0} {
+foreach {layer_name width} {Metal1 0.5 Metal4 1.0 Via3 1.7 Via4 1.7} {
     set band  [expr {round($width * $dbu)}]
     set metal [[[ord::get_db] getTech] findLayer $layer_name]
     foreach inst [$block getInsts] {
