@@ -154,7 +154,7 @@ module cluster_engine
   assign req         = grow_state == GROW_REQUEST;
   assign busy        = (grow_state != GROW_IDLE) && (grow_state != GROW_CLOSE);
 
-  // every register of the engine
+  // every register of the engine, the grow and fit gates included
   logic engine_request;
   logic engine_clk;
 
@@ -224,18 +224,16 @@ module cluster_engine
   assign fit_enable  = selecting || close_ready || (|read_pending) || term_valid ||
                        product_valid || (divide_state != DIVIDE_FREE);
 
-  // The grow and fit gates sit on clk beside the engine gate, with the engine
-  // request in their enables, to keep one gate level before every register.
   clock_gate u_grow_gate (
-    .clk         (clk),
-    .enable      (engine_request && grow_enable),
+    .clk         (engine_clk),
+    .enable      (grow_enable),
     .test_enable (scan_en),
     .gated_clk   (grow_clk)
   );
 
   clock_gate u_fit_gate (
-    .clk         (clk),
-    .enable      (engine_request && fit_enable),
+    .clk         (engine_clk),
+    .enable      (fit_enable),
     .test_enable (scan_en),
     .gated_clk   (fit_clk)
   );

@@ -86,7 +86,6 @@ module hit_lane
   // macro enables fall and the read registers take their last word.
   logic       lane_request;
   logic [1:0] request_delay;
-  logic       lane_enable;
   logic       lane_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,21 +96,12 @@ module hit_lane
     end
   end
 
-  assign lane_enable = lane_request || (|request_delay);
-
   clock_gate u_lane_gate (
     .clk         (clk),
-    .enable      (lane_enable),
+    .enable      (lane_request || (|request_delay)),
     .test_enable (scan_en),
     .gated_clk   (lane_clk)
   );
-
-  // The group gates below and those in the macro wrappers and collars take
-  // clk and the lane enable ANDed with their own, so that one gate level
-  // stands between the root tree and every register. They pass the same
-  // edges as group gates on lane_clk would: that latch is open whenever the
-  // lane latch is, so an edge passes when both enables, or scan_en, were
-  // high before it.
 
   // -------------------------------------------------------------------------
   // Hit port
@@ -143,9 +133,9 @@ module hit_lane
 
   // stage valid bits, pair events, newest flag and bank address
   clock_gate u_pipeline_gate (
-    .clk         (clk),
-    .enable      (lane_enable && (transfer || l1_valid || l2_valid || l3_valid || l4_valid ||
-                                  l5_valid || repeat_end || lost_pair || datapath_clear)),
+    .clk         (lane_clk),
+    .enable      (transfer || l1_valid || l2_valid || l3_valid || l4_valid || l5_valid ||
+                  repeat_end || lost_pair || datapath_clear),
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
   );
@@ -190,8 +180,8 @@ module hit_lane
   logic              l1_early;
 
   clock_gate u_stage1_gate (
-    .clk         (clk),
-    .enable      (lane_enable && transfer),
+    .clk         (lane_clk),
+    .enable      (transfer),
     .test_enable (scan_en),
     .gated_clk   (stage1_clk)
   );
@@ -295,8 +285,8 @@ module hit_lane
   logic              l2_repeat_new;
 
   clock_gate u_stage2_gate (
-    .clk         (clk),
-    .enable      (lane_enable && l1_valid),
+    .clk         (lane_clk),
+    .enable      (l1_valid),
     .test_enable (scan_en),
     .gated_clk   (stage2_clk)
   );
@@ -332,8 +322,8 @@ module hit_lane
   logic [TIME_W-1:0] l3_from_boundary;
 
   clock_gate u_stage3_gate (
-    .clk         (clk),
-    .enable      (lane_enable && l2_valid),
+    .clk         (lane_clk),
+    .enable      (l2_valid),
     .test_enable (scan_en),
     .gated_clk   (stage3_clk)
   );
@@ -392,8 +382,8 @@ module hit_lane
   logic [3:0]        l4_flags;
 
   clock_gate u_stage4_gate (
-    .clk         (clk),
-    .enable      (lane_enable && l3_valid),
+    .clk         (lane_clk),
+    .enable      (l3_valid),
     .test_enable (scan_en),
     .gated_clk   (stage4_clk)
   );
@@ -469,8 +459,8 @@ module hit_lane
   logic l5_seed;
 
   clock_gate u_stage5_gate (
-    .clk         (clk),
-    .enable      (lane_enable && l4_valid && !l4_repeat),
+    .clk         (lane_clk),
+    .enable      (l4_valid && !l4_repeat),
     .test_enable (scan_en),
     .gated_clk   (stage5_clk)
   );
@@ -497,8 +487,8 @@ module hit_lane
   assign newer       = !newest_valid || (!newest_step[TIME_W-1] && newest_step != '0);
 
   clock_gate u_newest_gate (
-    .clk         (clk),
-    .enable      (lane_enable && l1_valid && newer),
+    .clk         (lane_clk),
+    .enable      (l1_valid && newer),
     .test_enable (scan_en),
     .gated_clk   (newest_clk)
   );
@@ -530,8 +520,8 @@ module hit_lane
     assign map_clear = datapath_clear || (swap && write_bank != 1'(bank));
 
     clock_gate u_map_gate (
-      .clk         (clk),
-      .enable      (lane_enable && (map_write || map_clear)),
+      .clk         (lane_clk),
+      .enable      (map_write || map_clear),
       .test_enable (scan_en),
       .gated_clk   (map_clk)
     );
@@ -685,8 +675,8 @@ module hit_lane
   logic copy_clk;
 
   clock_gate u_copy_gate (
-    .clk         (clk),
-    .enable      (lane_enable && (commit_pending || copy_busy || datapath_clear)),
+    .clk         (lane_clk),
+    .enable      (commit_pending || copy_busy || datapath_clear),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
@@ -763,8 +753,8 @@ module hit_lane
   logic ahb_clk;
 
   clock_gate u_ahb_gate (
-    .clk         (clk),
-    .enable      (lane_enable && (sram_req || ahb_state != AHB_IDLE)),
+    .clk         (lane_clk),
+    .enable      (sram_req || ahb_state != AHB_IDLE),
     .test_enable (scan_en),
     .gated_clk   (ahb_clk)
   );
@@ -833,8 +823,8 @@ module hit_lane
   end
 
   clock_gate u_cal_pins_gate (
-    .clk         (clk),
-    .enable      (lane_enable && cal_load),
+    .clk         (lane_clk),
+    .enable      (cal_load),
     .test_enable (scan_en),
     .gated_clk   (cal_pins_clk)
   );
@@ -878,8 +868,8 @@ module hit_lane
   end
 
   clock_gate u_delay_pins_gate (
-    .clk         (clk),
-    .enable      (lane_enable && ahb_delay_load),
+    .clk         (lane_clk),
+    .enable      (ahb_delay_load),
     .test_enable (scan_en),
     .gated_clk   (delay_pins_clk)
   );
@@ -921,84 +911,78 @@ module hit_lane
     assign addr = bank_enable[bank] ? bank_addr : cl_addr;
 
     sram_64x64 u_sram (
-      .clk          (lane_clk),
-      .root_clk     (clk),
-      .clock_enable (lane_enable),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .men          (men),
-      .wen          (wen),
-      .ren          (!wen),
-      .addr         (addr),
-      .din          (bank_din),
-      .rdata        (bank_rdata[bank]),
-      .bist_en      (bist_en),
-      .bist_men     (collar_men[bank]),
-      .bist_wen     (collar_wen[bank]),
-      .bist_ren     (collar_ren[bank]),
-      .bist_addr    (bank_bist_addr[bank]),
-      .bist_din     (bank_bist_din[bank])
+      .clk       (lane_clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .men       (men),
+      .wen       (wen),
+      .ren       (!wen),
+      .addr      (addr),
+      .din       (bank_din),
+      .rdata     (bank_rdata[bank]),
+      .bist_en   (bist_en),
+      .bist_men  (collar_men[bank]),
+      .bist_wen  (collar_wen[bank]),
+      .bist_ren  (collar_ren[bank]),
+      .bist_addr (bank_bist_addr[bank]),
+      .bist_din  (bank_bist_din[bank])
     );
 
     mbist_collar #(
       .WORDS (64),
       .WIDTH (64)
     ) u_collar (
-      .clk          (clk),
-      .clock_enable (lane_enable),
-      .rst_n        (sync_rst_n),
-      .scan_en      (scan_en),
-      .bist_hold    (bist_hold),
-      .bist_cmd     (bist_cmd),
-      .rdata        (bank_rdata[bank]),
-      .mem_men      (collar_men[bank]),
-      .mem_wen      (collar_wen[bank]),
-      .mem_ren      (collar_ren[bank]),
-      .mem_addr     (bank_bist_addr[bank]),
-      .mem_din      (bank_bist_din[bank]),
-      .done         (bist_done[bank]),
-      .fail         (bist_fail[bank])
+      .clk       (lane_clk),
+      .rst_n     (sync_rst_n),
+      .scan_en   (scan_en),
+      .bist_hold (bist_hold),
+      .bist_cmd  (bist_cmd),
+      .rdata     (bank_rdata[bank]),
+      .mem_men   (collar_men[bank]),
+      .mem_wen   (collar_wen[bank]),
+      .mem_ren   (collar_ren[bank]),
+      .mem_addr  (bank_bist_addr[bank]),
+      .mem_din   (bank_bist_din[bank]),
+      .done      (bist_done[bank]),
+      .fail      (bist_fail[bank])
     );
   end
 
   sram_256x32 u_cal_sram (
-    .clk          (lane_clk),
-    .root_clk     (clk),
-    .clock_enable (lane_enable),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .men          (cal_enable),
-    .wen          (cal_write_enable),
-    .ren          (!cal_write_enable),
-    .addr         (cal_addr),
-    .din          (cal_din),
-    .rdata        (cal_rdata),
-    .bist_en      (bist_en),
-    .bist_men     (collar_men[CAL]),
-    .bist_wen     (collar_wen[CAL]),
-    .bist_ren     (collar_ren[CAL]),
-    .bist_addr    (cal_bist_addr),
-    .bist_din     (cal_bist_din)
+    .clk       (lane_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .men       (cal_enable),
+    .wen       (cal_write_enable),
+    .ren       (!cal_write_enable),
+    .addr      (cal_addr),
+    .din       (cal_din),
+    .rdata     (cal_rdata),
+    .bist_en   (bist_en),
+    .bist_men  (collar_men[CAL]),
+    .bist_wen  (collar_wen[CAL]),
+    .bist_ren  (collar_ren[CAL]),
+    .bist_addr (cal_bist_addr),
+    .bist_din  (cal_bist_din)
   );
 
   mbist_collar #(
     .WORDS (256),
     .WIDTH (32)
   ) u_cal_collar (
-    .clk          (clk),
-    .clock_enable (lane_enable),
-    .rst_n        (sync_rst_n),
-    .scan_en      (scan_en),
-    .bist_hold    (bist_hold),
-    .bist_cmd     (bist_cmd),
-    .rdata        (cal_rdata),
-    .mem_men      (collar_men[CAL]),
-    .mem_wen      (collar_wen[CAL]),
-    .mem_ren      (collar_ren[CAL]),
-    .mem_addr     (cal_bist_addr),
-    .mem_din      (cal_bist_din),
-    .done         (bist_done[CAL]),
-    .fail         (bist_fail[CAL])
+    .clk       (lane_clk),
+    .rst_n     (sync_rst_n),
+    .scan_en   (scan_en),
+    .bist_hold (bist_hold),
+    .bist_cmd  (bist_cmd),
+    .rdata     (cal_rdata),
+    .mem_men   (collar_men[CAL]),
+    .mem_wen   (collar_wen[CAL]),
+    .mem_ren   (collar_ren[CAL]),
+    .mem_addr  (cal_bist_addr),
+    .mem_din   (cal_bist_din),
+    .done      (bist_done[CAL]),
+    .fail      (bist_fail[CAL])
   );
 
   logic        delay_enable;
@@ -1010,54 +994,50 @@ module hit_lane
   assign delay_addr         = dly_read ? dly_addr : ahb_delay_addr;
 
   sram_256x32 u_delay_sram (
-    .clk          (lane_clk),
-    .root_clk     (clk),
-    .clock_enable (lane_enable),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .men          (delay_enable),
-    .wen          (delay_write_enable),
-    .ren          (!delay_write_enable),
-    .addr         (delay_addr),
-    .din          (ahb_delay_din),
-    .rdata        (dly_rdata),
-    .bist_en      (bist_en),
-    .bist_men     (collar_men[DELAY]),
-    .bist_wen     (collar_wen[DELAY]),
-    .bist_ren     (collar_ren[DELAY]),
-    .bist_addr    (delay_bist_addr),
-    .bist_din     (delay_bist_din)
+    .clk       (lane_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .men       (delay_enable),
+    .wen       (delay_write_enable),
+    .ren       (!delay_write_enable),
+    .addr      (delay_addr),
+    .din       (ahb_delay_din),
+    .rdata     (dly_rdata),
+    .bist_en   (bist_en),
+    .bist_men  (collar_men[DELAY]),
+    .bist_wen  (collar_wen[DELAY]),
+    .bist_ren  (collar_ren[DELAY]),
+    .bist_addr (delay_bist_addr),
+    .bist_din  (delay_bist_din)
   );
 
   mbist_collar #(
     .WORDS (256),
     .WIDTH (32)
   ) u_delay_collar (
-    .clk          (clk),
-    .clock_enable (lane_enable),
-    .rst_n        (sync_rst_n),
-    .scan_en      (scan_en),
-    .bist_hold    (bist_hold),
-    .bist_cmd     (bist_cmd),
-    .rdata        (dly_rdata),
-    .mem_men      (collar_men[DELAY]),
-    .mem_wen      (collar_wen[DELAY]),
-    .mem_ren      (collar_ren[DELAY]),
-    .mem_addr     (delay_bist_addr),
-    .mem_din      (delay_bist_din),
-    .done         (bist_done[DELAY]),
-    .fail         (bist_fail[DELAY])
+    .clk       (lane_clk),
+    .rst_n     (sync_rst_n),
+    .scan_en   (scan_en),
+    .bist_hold (bist_hold),
+    .bist_cmd  (bist_cmd),
+    .rdata     (dly_rdata),
+    .mem_men   (collar_men[DELAY]),
+    .mem_wen   (collar_wen[DELAY]),
+    .mem_ren   (collar_ren[DELAY]),
+    .mem_addr  (delay_bist_addr),
+    .mem_din   (delay_bist_din),
+    .done      (bist_done[DELAY]),
+    .fail      (bist_fail[DELAY])
   );
 
   // -------------------------------------------------------------------------
   // Lane clock request
   // -------------------------------------------------------------------------
 
-  // The macros and every lane register but request_delay take edges only
-  // while the lane enable is high, so the request covers each reason for one
-  // of them to change: a reset or clear, a swap, the ready flag, hits in
-  // flight, a calibration copy, an AHB access, clustering reads and the
-  // memory BIST.
+  // The macros and every lane register but request_delay run on the lane
+  // clock, so the request covers each reason for one of them to change: a
+  // reset or clear, a swap, the ready flag, hits in flight, a calibration
+  // copy, an AHB access, clustering reads and the memory BIST.
   assign lane_request = !sync_rst_n || datapath_clear || swap || (enable != hit_ready) || transfer ||
                         any_in_flight || repeat_end || lost_pair || commit_pending || copy_busy ||
                         sram_req || ahb_state != AHB_IDLE || cluster_active || bist_hold;

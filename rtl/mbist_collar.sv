@@ -11,7 +11,6 @@ module mbist_collar
   parameter int WIDTH = 64
 ) (
   input  logic                     clk,
-  input  logic                     clock_enable,
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic                     bist_hold,
@@ -52,14 +51,12 @@ module mbist_collar
 
   // The controller holds the datapath from before its first command until
   // after the last compare has settled, and the command is zero outside
-  // that time, so no collar register changes with the hold low. The gate
-  // runs on the root clock, so the enable of the macro's clock (clock_enable)
-  // is part of its own.
+  // that time, so no collar register changes with the hold low.
   logic collar_clk;
 
   clock_gate u_collar_gate (
     .clk         (clk),
-    .enable      (clock_enable && bist_hold),
+    .enable      (bist_hold),
     .test_enable (scan_en),
     .gated_clk   (collar_clk)
   );

@@ -157,14 +157,11 @@ module mbist_controller
 
   // The count runs on in OFF, where nothing reads it, so the sequence clock
   // stops there until the mode request is seen.
-  logic sequence_enable;
   logic sequence_clk;
-
-  assign sequence_enable = state != OFF || mode_seen || start_taken;
 
   clock_gate u_sequence_gate (
     .clk         (clk),
-    .enable      (sequence_enable),
+    .enable      (state != OFF || mode_seen || start_taken),
     .test_enable (scan_en),
     .gated_clk   (sequence_clk)
   );
@@ -218,12 +215,10 @@ module mbist_controller
   assign march_end    = (element == 3'd5) & last_address;
 
   // The March registers and the command are non-zero only in LEAD and MARCH
-  // and in the cycle after, and A_BIST_EN is high in all of those. The gate
-  // sits on clk beside the sequence gate, with that enable in its own, to
-  // keep one gate level before the March registers.
+  // and in the cycle after, and A_BIST_EN is high in all of those.
   clock_gate u_march_gate (
-    .clk         (clk),
-    .enable      (sequence_enable && bist_en),
+    .clk         (sequence_clk),
+    .enable      (bist_en),
     .test_enable (scan_en),
     .gated_clk   (march_clk)
   );

@@ -82,7 +82,6 @@ module seed_dispatcher
   // the search stages, the claim history and the drop flag settle.
   logic       dispatcher_request;
   logic [1:0] request_delay;
-  logic       dispatcher_enable;
   logic       dispatcher_clk;
 
   assign dispatcher_request = datapath_clear || cl_start || search_state != SEARCH_DONE || any_busy ||
@@ -96,13 +95,9 @@ module seed_dispatcher
     end
   end
 
-  assign dispatcher_enable = dispatcher_request || (|request_delay);
-
-  // The search, claim and slot gates sit on clk beside this gate, with its
-  // enable in theirs, to keep one gate level before every register.
   clock_gate u_dispatcher_gate (
     .clk         (clk),
-    .enable      (dispatcher_enable),
+    .enable      (dispatcher_request || (|request_delay)),
     .test_enable (scan_en),
     .gated_clk   (dispatcher_clk)
   );
@@ -166,8 +161,8 @@ module seed_dispatcher
   // values are read only behind stage_a_valid and stage_b_valid, which are
   // set from search_active in the same cycles.
   clock_gate u_search_gate (
-    .clk         (clk),
-    .enable      (dispatcher_enable && (search_active || datapath_clear)),
+    .clk         (dispatcher_clk),
+    .enable      (search_active || datapath_clear),
     .test_enable (scan_en),
     .gated_clk   (search_clk)
   );
@@ -342,9 +337,8 @@ module seed_dispatcher
 
   // Claims come only from a running search or a busy engine.
   clock_gate u_used_gate (
-    .clk         (clk),
-    .enable      (dispatcher_enable && (datapath_clear || cl_start || search_state != SEARCH_DONE ||
-                                        any_busy)),
+    .clk         (dispatcher_clk),
+    .enable      (datapath_clear || cl_start || search_state != SEARCH_DONE || any_busy),
     .test_enable (scan_en),
     .gated_clk   (used_clk)
   );
@@ -442,9 +436,8 @@ module seed_dispatcher
   logic slot_clk;
 
   clock_gate u_slot_gate (
-    .clk         (clk),
-    .enable      (dispatcher_enable && ((search_state == SEARCH_RUN && slot_state == SLOT_EMPTY) ||
-                                        slot_state == SLOT_CAPTURE)),
+    .clk         (dispatcher_clk),
+    .enable      ((search_state == SEARCH_RUN && slot_state == SLOT_EMPTY) || slot_state == SLOT_CAPTURE),
     .test_enable (scan_en),
     .gated_clk   (slot_clk)
   );

@@ -4,8 +4,6 @@
 
 module sram_256x32 (
   input  logic        clk,
-  input  logic        root_clk,
-  input  logic        clock_enable,
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
   // verilator lint_on SYNCASYNCNET
@@ -67,11 +65,9 @@ module sram_256x32 (
     end
   end
 
-  // clk is root_clk behind a gate opened by clock_enable. The read gate takes
-  // the root clock and both enables instead, to avoid a second gate level.
   clock_gate u_read_gate (
-    .clk         (root_clk),
-    .enable      (clock_enable && read_last),
+    .clk         (clk),
+    .enable      (read_last),
     .test_enable (scan_en),
     .gated_clk   (read_clk)
   );
