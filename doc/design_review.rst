@@ -213,3 +213,36 @@ The runs leave out the following cases:
   NUM_ENGINES.
 * R2-5 at the macro pins, since a zero-delay simulation cannot show a hold
   violation.
+
+5. Clock tree of release 1.1
+============================
+
+Release 1.1 reworked the clock tree, the reset distribution and the repairs
+(run record "Release 1.1: clock network, resets and repair"). The changes
+were worked through in the same way, with the cases in the following table.
+Unlike the plan's review, they were not read by anyone outside the work,
+and the cases come from the changes themselves and from the runs that built
+them.
+
+===== ============================== ====== ================================== ======================
+ID    Failing case                   Sev.   Fix                                Covered by
+===== ============================== ====== ================================== ======================
+G-1   With every group gate on the   high   The nested gates stay: each unit   ``make check-idle-
+      root clock (one gate level),          gate stops its group gates and     power`` (11.1% in the
+      the group gates and the tree          the tree below it                  trial of the nested
+      up to them run while the                                                 gates)
+      block idles: 15.5% idle power
+      against the limit of 15%
+      (run R12).
+G-2   With the registers and the     high   The tree builder reaches the       run record 016,
+      SRAMs balanced, the SRAM data         SRAM clock pins 0.45 ns (slow)     sign-off slack
+      inputs miss hold by up to             and 0.25 ns (fast) earlier than
+      0.34 ns at the fast corner            the registers
+      (717 ends on ``A_DIN``), and
+      hold repair puts 1,553 delay
+      cells there.
+G-3   A trunk wire that steps down   medium Via3 and Via4 are closed 1.7 um    ``make check-clocks``
+      just beyond an SRAM's Metal4          round every SRAM, so that trunk
+      band narrows at its via               wires step down clear of the
+      (two 0.22 um stubs, run R11).         macro's Metal4 band
+===== ============================== ====== ================================== ======================

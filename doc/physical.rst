@@ -580,6 +580,36 @@ on the core tree and 104 on the fabric tree), and the chains hold 767 or 768
 flops. Chain 7 passes from the core tree to the fabric tree through one
 lockup latch.
 
+Synthesis leaves one tie cell for all the reset pins of the registers
+without reset. Before global placement every such pin gets a tie of its
+own, and after placement the ties are shared again by up to eight pins
+within 60 um, at the centre of each group (1,063 ``sg13g2_tiehi`` and 25
+``sg13g2_tielo`` for 3,676 pins in run R13). The repairs would split them
+to one tie for every pin or two, so the tie nets are kept as built until
+routing.
+
+After the scan chains are stitched, the synchronized core resets, the
+fabric and wrapper resets and ``scan_en`` are rebuilt as buffer trees by
+location (``flow/reset_tree.tcl``). The buffers that placement put on them
+are removed by name, the loads are cut into groups of at most eight along
+the longer side of each box, each group gets the smallest buffer whose
+drive resistance times its load stays within 0.2 ns, and the top buffer
+stands beside the driver. Where synthesis drives part of a reset through an
+inverter, one inverter beside the driver keeps its own tree. The trees are
+kept from the repairs until routing, and the final report gives the
+recovery slack at the slow corner and the removal slack at the fast corner
+of each reset. The trees of run R13 are given in the following table.
+
+=============================== ======== ======== ========
+Net                             Pins     Buffers  Levels
+=============================== ======== ======== ========
+core reset                      R13CR
+synchronous core reset          R13SR
+``hresetn``                     R13HR
+``wrstn``                       R13WR
+``scan_en``                     R13SE
+=============================== ======== ======== ========
+
 The floorplan check passed on the floorplan and placed databases of run
 R10, with the outline, margins, utilization, stripe densities, macro
 orientations, halos, bank channels, lane gap blockages, read registers, pin
@@ -595,36 +625,55 @@ sign-off run on its final layout.
 ---------
 
 The clock stage first puts a buffer (``sg13g2_buf_1``) on every input and
-output port that switches, 234 inputs and 112 outputs in run R10, so that
-the boundary sees one known load. It builds the three trees from
-``sg13g2_buf_4``, ``sg13g2_buf_8`` and ``sg13g2_buf_16``, with
-``sg13g2_buf_16`` at the root. Leaf clusters hold at most 8 sinks within
-60 um, because the kit's fanout limit of 8 holds on clock nets too. The
-trees of run R10 are listed in the following table.
+output port that switches, 230 inputs and 112 outputs in run R11, so that
+the boundary sees one known load. The clock inputs keep no port buffer.
+
+Each lane, the seed dispatcher, the engine and the BIST sequence have a
+clock gate of their own, and the gates of their register groups sit below
+it, so that a unit at rest stops its whole tree. Only the configuration,
+the AHB crossing, the window timer and the synchronizers stay on the free
+clock. A trial with every group gate on the root clock, its unit's enable
+ANDed into its own, cut the gates from the clock paths but read 15.5% idle
+power against the limit of 15% (run R12), because the group gates and the
+tree up to them then run while the block idles.
+
+Before the tree is built, each gate is moved to the centre of its
+registers, so that its tree starts among them and not beside its enable
+logic. The tree builder then builds the three trees from ``sg13g2_buf_4``,
+``sg13g2_buf_8`` and ``sg13g2_buf_16``, with ``sg13g2_buf_16`` at the root,
+balanced to a skew limit of 0.10 ns and without skew spent on data paths.
+
+Leaf clusters hold at most 8 sinks, because the kit's fanout limit of 8
+holds on clock nets too. Their diameter of 200 um follows from the sink
+density. On the placed database of run R12 the median distance from a
+register to its seventh nearest register on the same gate is 39 um (75% of
+the registers within 55 um, 90% within 109 um), so a cluster of eight spans
+about twice that. With 200 um about nine registers in ten can share a full
+leaf, while the old 60 um left most leaves with four or five sinks (1,530
+leaf buffers for 6,067 sinks in run R10).
+
+The SRAM data inputs need a hold time of 0.17 to 0.41 ns at the fast
+corner, more than a register beside the pin gives. With the registers and
+the macros balanced, hold repair put 1,550 delay cells on the macro inputs
+at the clock stage of a trial (run record "Release 1.1: clock network,
+resets and repair", section "SRAM hold"). The tree builder therefore reads run-time
+copies of the macro views in which the clock pins ``A_CLK`` and
+``A_BIST_CLK`` carry an insertion delay of 0.45 ns at the slow and 0.25 ns
+at the fast corner (``scripts/macro_clock_lib.py``), and it reaches the
+macros that much earlier than the registers. The timer does not apply those
+arcs, so every stage and the sign-off command time the macros from the
+kit's own views.
+
+The trees of run R13 are listed in the following table.
 
 =========== ======= ======== =====================================
 Clock       Sinks   Buffers  Note
 =========== ======= ======== =====================================
-clk_core    6,067   1,901    through ``u_core_clock_mux``
-hclk        104     18       through ``u_fabric_clock_mux``
-wrck        43      47       wrapper registers, delayed to match
+clk_core    6,067   R13CORE  through ``u_core_clock_mux``
+hclk        104     R13HCLK  through ``u_fabric_clock_mux``
+wrck        43      R13WRCK  wrapper registers, delayed to match
                              the muxed trees in scan shift
 =========== ======= ======== =====================================
-
-The tree builder gives the SRAM clock pins a branch of their own, which
-reaches them earlier than the flops (from 0.80 ns against up to 3.04 ns in
-run R10, by the clock stage's latency report on estimated wires). The early
-SRAM clock adds to the time of the read path and to the hold margin at the
-macro inputs, and takes the same amount from the paths into the macro
-inputs.
-
-Each lane, the seed dispatcher, the engine and the BIST sequence have a
-clock gate of their own, and the gates of their register groups sit below
-it. The unit gates are reached near the root of the core tree, and only the
-configuration, the AHB crossing, the window timer and the synchronizers
-stay on the free clock. A unit gate is clocked early, so its enable has
-less of the period. In the final stage's skew report of run R10 the lane 1
-gate is clocked at 1.27 ns against 3.18 ns at a flop of the window timer.
 
 7.2 Trunk rule and tapers
 -------------------------
