@@ -190,6 +190,33 @@ if {$pass eq "shift"} {
 # functional mode fails, at most three times.
 if {$pass eq "func"} {
     extract_corners $stage $rules
+
+    # A reset port reaches registers whose clock comes late through the
+    # balanced test clock tree, and hold repair pads such paths only to the
+    # pass's margin. A port whose removal slack at the fast corner is under
+    # the flow's hold margin gets a delay cell behind it.
+    set padded {}
+    foreach port $::env(RESET_PORTS) {
+        set path [find_timing_paths -from [get_ports $port] -path_group asynchronous -path_delay min -corner fast]
+        if {[llength $path] && [get_property $path slack] < $::env(HOLD_SLACK_MARGIN)} {
+            lappend padded $port
+        }
+    }
+    if {[llength $padded]} {
+        remove_fillers
+        global_route -start_incremental
+        foreach port $padded {
+            insert_buffer -net [[$block findBTerm $port] getNet] -buffer_cell sg13g2_dlygate4sd3_1 \
+                -buffer_name ${port}_delay -net_name ${port}_delayed
+        }
+        detailed_placement
+        global_route -end_incremental
+        filler_placement $fill
+        set drc_count [route_until_clean $stage]
+        extract_corners $stage $rules
+        puts "eco: delay cells behind [join $padded {, }]"
+    }
+
     set setup [worst_slack -max -corner slow]
     set hold  [worst_slack -min -corner fast]
     set rule  [electrical_count]
