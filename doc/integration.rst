@@ -32,7 +32,7 @@ The hit ports sit on the west edge, one group per lane in the lane's own
 stripe, and the cluster port on the east edge. AHB-Lite, the test ports,
 the clocks and the resets sit on the south edge, with the clocks and resets
 near its centre. The north edge carries only supply taps. The signal pins
-of the abstract of run R10 are given in the following table, with the span
+of the abstract of run R13 are given in the following table, with the span
 of their shapes along the edge. Coordinates are in um from the die's lower
 left corner.
 
@@ -49,7 +49,7 @@ Ports                                        Edge   Layer  Pins  Span (um)
 ``scan_in[7:0]``                             south  Metal2 8     x 448.04 to 454.12
 ``rst_core_n``                               south  Metal2 1     x 1052.84 to 1053.04
 ``test_mode``                                south  Metal2 1     x 1084.76 to 1084.96
-``clk_core``, ``wrck``, ``wrstn``,           south  Metal2 4     x 1133.48 to 1137.04
+``clk_core``, ``wrck``, ``wrstn``,           south  Metal2 5     x 1133.48 to 1137.04
 ``hresetn``, ``hclk``
 wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1146.92 to 1153.84
 ``selectwir``, ``capturewr``, ``shiftwr``,
@@ -72,7 +72,7 @@ nominal. The SRAM array supply is joined to ``VDD`` inside the block. Each
 rail enters at six taps on TopMetal2, three on the north edge and three on
 the south, where the chip's TopMetal2 straps join the block. A tap is a
 stub 20 um wide from the die edge to the rail's own ring, and the pin
-covers the stub. The taps of run R10 are given in the following table.
+covers the stub. The taps of run R13 are given in the following table.
 
 ===== ========= ============================ ==================== ====================
 Rail  Layer     Centres (x, um)              South pin (y, um)    North pin (y, um)
@@ -84,7 +84,7 @@ VSS   TopMetal2 365.84, 1057.52, 1749.20     0 to 18.18           1365.30 to 138
 The ``VDD`` and ``VSS`` taps stand side by side, 40 um apart, and each one
 is open to the die edge, so a chip strap of 20 um on TopMetal2 reaches every
 tap from the edge without crossing the other rail. ``make check-views`` on
-run R10 routed such a strap from the nearer chip edge to each of the six
+run R13 routed such a strap from the nearer chip edge to each of the six
 taps of each rail with no router violation.
 
 4. Clocks
@@ -381,7 +381,7 @@ BYPASS and clears STATUS.BIST_ACTIVE.
 
 The procedure above, with an abort by ``wrstn`` in mid-March and a second
 full run, is what ``make check-mbist`` simulates on the final netlist.
-On the final netlist of run R10 it passed. Both full runs read done on all
+On the final netlist of run R13 it passed. Both full runs read done on all
 16 macros and no fail, each ended within 2,926 core cycles of the start
 update, polling included, and the abort left the WIR in BYPASS and
 STATUS.BIST_ACTIVE clear. The sign-off run on R10 also passed the
@@ -393,7 +393,7 @@ testbench's memory BIST test on the final netlist.
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and ``wrck`` shifts eight
 chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 20 MHz. The chains are
 stitched by location after placement, and their lengths must lie within 2%
-of each other. The chains of run R10 are given in the following table.
+of each other. The chains of run R13 are given in the following table.
 
 ======= ============ ============ ==========================================
 Chain   Scan flops   Lockup       Clock trees
@@ -407,7 +407,7 @@ The chains hold 6,138 flops in all (6,034 on the core tree and 104 on the
 fabric tree), a spread of 0.13%. In scan shift the tester holds ``rst_core_n``,
 ``hresetn`` and ``wrstn`` at 1, so that no chain is cleared while it loads,
 and the reset synchronizers are bypassed. ``make check-scan`` shifted a
-pattern through every chain of the final netlist of run R10 and compared
+pattern through every chain of the final netlist of run R13 and compared
 511 or 512 bits of each, all with true polarity.
 
 9. Power
@@ -437,22 +437,22 @@ of it leakage                    0.01
 Idle power is taken with the block configured, every clock running and no
 hits, and the standard-cell part of it must stay within 15% of that at full
 load. ``make check-idle-power`` simulates the testbench's idle and workload
-runs on the final netlist of run R10 and computes the power of each
+runs on the final netlist of run R13 and computes the power of each
 interval with the ECO stage's nominal parasitics, at the typical corner. Its
 figures are given in the following table.
 
 ================================ ============ ============
 Group (mW)                       Idle         Full load
 ================================ ============ ============
-registers                        1.561        13.509
-combinational logic              0.023        4.829
-clock network                    1.633        10.351
-standard cells                   3.217        28.688
+registers                        1.561        13.442
+combinational logic              0.020        4.809
+clock network                    1.520        9.683
+standard cells                   3.101        27.932
 SRAM macros                      0.008        13.773
-total                            3.225        42.461
+total                            3.109        41.705
 ================================ ============ ============
 
-The idle standard-cell power is 11.2% of that at full load, against the
+The idle standard-cell power is 11.1% of that at full load, against the
 limit of 15%. The intervals are 8,596.8 to 38,668.8 ns of the idle run and
 150,040.5 to 180,112.5 ns of the workload run. The full-load total differs
 slightly from that of the sign-off run, because the check takes the ECO
@@ -530,12 +530,12 @@ the check read add up to the sign-off run's standard-cell power of
 Each gate that an input pin drives inside the block has an antenna diode
 (``sg13g2_antennanp``) of its own on the port's net, placed beside the gate
 after every repair, so no buffer or delay cell lies between a pin and its
-diodes. Run R10 has 247 port diodes. ``ahb_htrans[0]`` drives no gate and
+diodes. Run R13 has 248 port diodes. ``ahb_htrans[0]`` drives no gate and
 has none. The abstract states the antenna data of every signal pin for the
 chip's antenna check: ANTENNAGATEAREA and ANTENNADIFFAREA on each input,
 equal to the gate and diffusion areas of the cells on the port's net with
 the diodes included, and ANTENNADIFFAREA on each output. ``make check-views``
-held these figures to the cells on each port net of run R10.
+held these figures to the cells on each port net of run R13.
 
 The abstract closes Metal1 to Metal5 over the whole die, so the chip routes
 no signal over the block below TopMetal1. On TopMetal1 and TopMetal2 it
@@ -586,7 +586,7 @@ are those of sections 9 to 11.
 in a chip die with every signal pin routed from a chip port and a strap to
 every supply tap, the GDS against the abstract, and each timing model
 against the final netlist with its parasitics at the same corner, within
-25 ps on every port arc of the functional mode. On run R10 it passed, and
+25 ps on every port arc of the functional mode. On run R13 it passed, and
 the largest differences, model slack less netlist slack over 332 ports and
 664 arcs, are given in the following table. Each model is slightly
 pessimistic.
@@ -595,9 +595,9 @@ pessimistic.
 Corner    Input setup  Input hold  Clock to output,  Clock to output,
                                    late              early
 ========= ============ =========== ================= =================
-slow      -1.8 ps      0.0 ps      -5.3 ps           -4.0 ps
-typical   -1.7 ps      0.0 ps      -1.7 ps           -2.2 ps
-fast      -1.6 ps      0.0 ps      -1.3 ps           -1.1 ps
+slow      -2.0 ps      0.0 ps      -2.1 ps           -3.9 ps
+typical   -2.0 ps      0.0 ps      -1.2 ps           -2.0 ps
+fast      -2.8 ps      0.0 ps      -1.0 ps           -1.1 ps
 ========= ============ =========== ================= =================
 
 14. Not checked

@@ -14,12 +14,16 @@ the engine band. The engines, crossbar, seed dispatcher, used bitmap and
 output FIFO fill the band, whose east edge carries the cluster pins.
 
 The block is built with ``NUM_ENGINES`` = 1. The figures in this document
-come from run R10, one ``make gds views`` with 8 threads on the RTL frozen
-at commit 2ededc7 and the flow described here, and from the whole sign-off
-run on its final layout. Figures of earlier runs are kept only where a
-derivation or a comparison needs them, and each is marked with its run. The
-SRAM figures rest on the kit's Liberty views, which are characterized at the
-slow, typical and fast corners.
+come from run R13, the layout of release 1.1, and from the whole sign-off
+run and the project's checks on its final layout. Run R13 is one ``make gds
+views`` with 8 threads on the RTL of release 1.0, frozen at commit 2ededc7,
+and the flow of commit 7554d12 described here. Figures of earlier runs are
+kept only where a derivation or a comparison needs them, or where run R13
+did not measure them again, and each is marked with its run. Run R10 is the
+layout of release 1.0. The floorplan check was not run on run R13, so the
+stripe densities of section 1.2 and the read register distances of section
+1.5 are those of run R10. The SRAM figures rest on the kit's Liberty views,
+which are characterized at the slow, typical and fast corners.
 
 1.1 Outline
 -----------
@@ -28,7 +32,8 @@ The outline was sized at RTL freeze from the measured area at 54% starting
 utilization. Every flop is counted at the area of its scan twin
 (``sg13g2_dfrbpq_1`` at 48.99 um2 counts as ``sg13g2_sdfrbpq_1`` at
 63.50 um2), so the scan step that follows does not crowd the rows. The area
-at the floorplan stage of run R10 is given in the following table.
+at the floorplan stage of run R13, the same as in run R10, is given in the
+following table.
 
 ==================================== ============
 Item                                 Area (um2)
@@ -53,7 +58,7 @@ die     2075.04 x 1383.48  (0, 0) to (2075.04, 1383.48)         2.871
 core    2034.72 x 1338.12  (20.16, 22.68) to (2054.88, 1360.80) 2.723
 ======= ================== ==================================== ===========
 
-The die ratio is 1.4999 and the starting utilization is 54.04% in run R10.
+The die ratio is 1.4999 and the starting utilization is 54.04% in run R13.
 The outline was frozen with the RTL at commit 2ededc7, and both boxes now
 stand as numbers in the block settings, so a change of the netlist no
 longer moves them. The floorplan stage still measures the area and reports
@@ -174,9 +179,9 @@ decides. The end gap lowered the overflow at each width tried, from 16 um to
 registered beside the macro. After global placement the flow removes any
 buffer on an ``A_DOUT`` net and moves each read register to the row just
 past the halo at its pin, where legalization spreads them along the edge. In
-run R10 this removed 129 buffers and moved 768 registers, and the floorplan
-check found every ``A_DOUT`` pin of the placed design with its register
-within 50 um.
+run R13 this removed 24 buffers and moved 768 registers. In run R10 the
+floorplan check found every ``A_DOUT`` pin of the placed design with its
+register within 50 um.
 
 2. Pins
 =======
@@ -186,7 +191,7 @@ table. West and east pins are on Metal3 and south pins on Metal2. The north
 edge carries only supply pins.
 
 ================================ ====== ===================== =====================
-Ports                            Edge   Region (um)           Pins in run R10 (um)
+Ports                            Edge   Region (um)           Pins in run R13 (um)
 ================================ ====== ===================== =====================
 ``hit0_*``                       west   y 151.46 to 283.50    y 186.62 to 282.82
 ``hit1_*``                       west   y 412.28 to 544.32    y 412.22 to 543.94
@@ -201,7 +206,7 @@ clocks and resets                south  x 937.52 to 1137.52   x 1052.84 to 1137.
 Each hit region is the part of its stripe that the calibration SRAM and its
 halo leave free, so the input registers sit between the pins and the SRAM.
 The south pins stay clear of lane 0's calibration SRAM, which stands on the
-south core edge from x = 20.16 um to 436.80 um. The spans in run R10 are
+south core edge from x = 20.16 um to 436.80 um. The spans in run R13 are
 those of the pin shapes, so a pin centred at the end of its region reaches
 0.1 um past it.
 
@@ -213,7 +218,7 @@ those of the pin shapes, so a pin centred at the end of its region reaches
 
 The grid uses Metal1 rails, TopMetal1 and TopMetal2 straps over the core and
 Metal5 straps over the SRAMs. The rails join TopMetal1 directly, so Metal2
-to Metal5 stay free for signals over the logic. The grid of run R10 is
+to Metal5 stay free for signals over the logic. The grid of run R13 is
 listed in the following table.
 
 ============== ============ ========= ========= ================================
@@ -241,7 +246,7 @@ the north, at 1/6, 1/2 and 5/6 of the die width (x = 345.84, 1037.52 and
 1729.20 um). A tap is a stub 20 um wide that runs from the die edge to the
 rail's own ring, and the pin covers the stub. At each of the three places
 the ``VDD`` tap lies 20 um west of the place and the ``VSS`` tap 20 um east
-of it, so the two stand 40 um apart. The taps of run R10 are listed in the
+of it, so the two stand 40 um apart. The taps of run R13 are listed in the
 following table.
 
 ====== ============================ ==================== ====================
@@ -255,9 +260,8 @@ The ``VDD`` ring is the outer one, so each ``VSS`` stub crosses it. The
 ``VDD`` ring is cut 2 um clear of either side of the stub, and the grid's
 vias under the cut are removed. The pieces of the ``VDD`` ring stay joined
 through the TopMetal1 and TopMetal2 straps, and the place stage's power-grid
-check and the sign-off grid analysis of run R10 find every shape of both
-nets connected. In run R9 each ``VSS`` pin lay on
-the inner ring behind a ``VDD`` pin at the same x, and a chip strap from the
+check and the sign-off grid check of run R13 find every shape of both nets
+connected. In run R9 each ``VSS`` pin lay on the inner ring behind a ``VDD`` pin at the same x, and a chip strap from the
 edge could not reach it without crossing ``VDD`` (the run record "Port
 diodes after the ECO, supply taps", section "Supply taps").
 
@@ -289,23 +293,24 @@ then holds up to 0.29 A per rail, or 0.35 W at 1.2 V. The cuts in the
 only, which the model does not cover. The sign-off analysis below includes
 them.
 
-The sign-off run on R10 measured 42.48 mW on the testbench's workload run
-(mode ``func``, typical corner), which is 35.4 mA per rail at 1.2 V. The
-activity comes from a simulation without cell delays, so glitch
-power is left out. The parts of that power are given in the following
-table.
+The sign-off run on R13 measured 41.74 mW on the testbench's workload run
+(mode ``func``, typical corner), which is 34.8 mA per rail at 1.2 V. The
+activity comes from a simulation without cell delays, so glitch power is
+left out. The parts of that power are given in the following table, beside
+those of run R10.
 
-================================ ============
-Part                             Power (mW)
-================================ ============
-internal                         33.00
-switching                        9.47
-leakage                          0.01
-clock network                    10.16
-registers                        13.70
-combinational logic              4.83
-SRAM macros                      13.79
-================================ ============
+================================ ============ ============
+Part (mW)                        Run R10      Run R13
+================================ ============ ============
+internal                         33.00        32.49
+switching                        9.47         9.24
+leakage                          0.01         0.01
+clock network                    10.16        9.50
+registers                        13.70        13.63
+combinational logic              4.83         4.82
+SRAM macros                      13.79        13.79
+total                            42.48        41.74
+================================ ============ ============
 
 The model above gives 2.3 mV at that current. The sign-off analysis is
 static, with the supply held ideal at the six TopMetal2 pins of each rail.
@@ -315,39 +320,41 @@ workload's power and scaled by 1.25, which the linear analysis allows.
 ====== ===================== ===================== ====================================
 Rail   Workload power        1.25 times            Place of the worst drop (um)
 ====== ===================== ===================== ====================================
-VDD    0.242% (2.90 mV)      0.302% (3.63 mV)      clock buffer in the engine band
-                                                   at (977.04, 562.71)
-VSS    0.174% (2.08 mV)      0.217% (2.61 mV)      clock buffer of lane 1 above its
-                                                   bank B at (1209.00, 528.82)
+VDD    0.238% (2.85 mV)      0.297% (3.57 mV)      leaf clock buffer in the engine band
+                                                   at (1090.80, 601.53)
+VSS    0.168% (2.01 mV)      0.210% (2.51 mV)      leaf clock buffer in the engine band
+                                                   at (876.72, 589.29)
 ====== ===================== ===================== ====================================
 
 The limits are 1.6% (19.2 mV) at the workload's power and 2% (24.0 mV) at
-1.25 times. In run R9, before the taps were moved and the ``VDD`` ring was
+1.25 times. In run R10 the worst drops were 2.90 mV on ``VDD`` and 2.08 mV
+on ``VSS``. In run R9, before the taps were moved and the ``VDD`` ring was
 cut, the worst drops were 2.12 mV on ``VDD`` and 2.11 mV on ``VSS``.
 
 Standard-cell idle power must stay within 15% of the power at full load.
 ``make check-idle-power`` runs the testbench's idle run (no hits, the block
 configured, every clock running) and its workload run on the final netlist,
 and computes the power of each interval with the nominal parasitics of the
-ECO stage at the typical corner. Its figures for run R10 are given in the
+ECO stage at the typical corner. Its figures for run R13 are given in the
 following table.
 
 ================================ ============ ============
 Group (mW)                       Idle         Workload
 ================================ ============ ============
-registers                        1.561        13.509
-combinational logic              0.023        4.829
-clock network                    1.633        10.351
+registers                        1.561        13.442
+combinational logic              0.020        4.809
+clock network                    1.520        9.683
 SRAM macros                      0.008        13.773
-total                            3.225        42.461
-standard cells                   3.217        28.688
+total                            3.109        41.705
+standard cells                   3.101        27.932
 ================================ ============ ============
 
-The idle standard-cell power is 11.2% of that at full load, so the check
-passes. The intervals are 8,596.8 to 38,668.8 ns of the idle run and
-150,040.5 to 180,112.5 ns of the workload run. In run R8, before the unit
-clock gates were added, the share was 49.8%, because the free core tree and
-its flops kept switching.
+The idle standard-cell power is 11.1% of that at full load, so the check
+passes. In run R10 it was 11.2% (3.217 of 28.688 mW). The intervals are
+8,596.8 to 38,668.8 ns of the idle run and 150,040.5 to 180,112.5 ns of the
+workload run. In run R8, before the unit clock gates were added, the share
+was 49.8%, because the free core tree and its flops kept switching. With
+one gate level in run R12 it was 15.5% (section 7.1).
 
 3.4 Current density
 -------------------
@@ -393,8 +400,11 @@ of the net, a via without current, a rail without a via stack, and a cell
 whose supply pin touches no rail, more than one rail, or no segment of its
 rail.
 
-The figures below come from ``make check-em`` on the final layout of run
-R10 and the whole sign-off run on it. That run's per-instance powers add
+On run R13 ``make check-em`` failed without a result, because it was
+started before the sign-off run on R13 had written its report, and it was
+not run again. The figures below therefore come from ``make check-em`` on the final layout of
+run R10 and the whole sign-off run on it, and were not measured again for
+run R13. That run's per-instance powers add
 up to its standard-cell power of 28.69 mW over 131,098 instances. The worst
 segment or via of each row is given in the following table, with the
 current already scaled by 1.25.
@@ -429,8 +439,8 @@ TopMetal2  ring       1.091    9.600    mA/um   0.114   ``VDD`` south ring at y 
                                                         the tap at x = 1017.52
 ========== ========== ======== ======== ======= ======= ===================================
 
-The worst of all rows is the rail bound at 0.418, on a segment of lane 1
-near the engine band, so the check passes. The same check gave 0.610 on the
+In run R10 the worst of all rows is the rail bound at 0.418, on a segment
+of lane 1 near the engine band, so the check passed. The same check gave 0.610 on the
 rail bound of run R9, and 0.389 on the final layout of run R8, before the
 unit clock gates. With the current scaled by 6.25
 instead of 1.25 (``make check-em-bad``, run on R8) the check fails on the
@@ -462,7 +472,7 @@ Each clock enters on the south edge near the centre. ``clk_core`` passes
 through ``u_core_clock_mux`` and ``hclk`` through ``u_fabric_clock_mux``,
 where ``test_mode`` selects ``wrck`` in scan shift. ``wrck`` also reaches the
 wrapper registers directly. The core tree feeds the clock gates of each
-unit and register group (``sg13g2_slgcp_1``, 110 in run R10), the SRAMs and
+unit and register group (``sg13g2_slgcp_1``, 110 in run R13), the SRAMs and
 the flops behind them.
 
 The kit's fanout limit of 8 holds on clock nets too, so leaf clusters have
@@ -475,41 +485,43 @@ enters a pin.
 5. Results
 ==========
 
-The synthesis and placement of run R10 gave the figures in the following
-table. Cells are counted without the 16 macros, and the count without
-buffers leaves out buffers, delay cells and tie cells. Synthesis gave the
-same counts and area as in run R9.
+The synthesis and placement of run R13 gave the figures in the following
+table, beside those of run R10. Cells are counted without the 16 macros,
+and the count without buffers leaves out buffers, delay cells and tie cells.
+Both runs synthesize the same RTL, and synthesis gave the same counts and
+area.
 
-=========================================== ==================
-Figure                                      Run R10
-=========================================== ==================
-cells after synthesis                       36,094
-cells after synthesis, without buffers      33,371
-registers                                   6,179
-cells after placement and repair            41,762
-cells after placement, without buffers      35,569
-standard-cell area after placement          708,191 um2
-worst setup slack, slow corner, placed      -2.429 ns
-total negative slack, placed                -15.220 ns
-worst setup slack, slow corner, repaired    +0.258 ns
-total negative slack after repair           0
-worst hold slack, fast corner, placed       -0.289 ns
-worst setup slack after the tree (slow)     +0.233 ns
-worst hold slack after the tree (fast)      +0.100 ns
-=========================================== ==================
+=========================================== ============== ==============
+Figure                                      Run R10        Run R13
+=========================================== ============== ==============
+cells after synthesis                       36,094         36,094
+cells after synthesis, without buffers      33,371         33,371
+registers                                   6,179          6,179
+cells after placement and repair            41,762         40,267
+cells after placement, without buffers      35,569         34,819
+standard-cell area after placement          708,191 um2    704,114 um2
+worst setup slack, slow corner, placed      -2.429 ns      -0.712 ns
+total negative slack, placed                -15.220 ns     -7.440 ns
+worst setup slack, slow corner, repaired    +0.258 ns      +0.664 ns
+total negative slack after repair           0              0
+worst hold slack, fast corner, placed       -0.289 ns      -0.261 ns
+worst setup slack after the tree (slow)     +0.233 ns      +0.383 ns
+worst hold slack after the tree (fast)      +0.100 ns      +0.100 ns
+=========================================== ============== ==============
 
 The placed slack is taken after global placement, design repair and
 legalization, and the repaired slack after ``repair_timing -setup``, both
 with ideal clocks, estimated wires, OCV derates and the clock uncertainty.
-The placed slack was worse than in run R9 (-0.415 ns), and the repair
-closed it. The hold slack before the tree is left to the later stages. The
-figures after the tree come from the clock stage of the same
-run, with propagated clocks and placement wire estimates.
+The repair closed the placed slack in both runs. The hold slack before the
+tree is left to the later stages. The figures after the tree come from the
+clock stage of the same run, with propagated clocks and placement wire
+estimates.
 
-Area by unit after synthesis, as read at the floorplan stage of run R10, is
-given in the following table. Synthesis optimizes across the module borders
-and then groups each cell into one unit, so small glue such as the
-crossbar's multiplexers lands in the units around it.
+Area by unit after synthesis, as read at the floorplan stage of run R13, is
+given in the following table, and it is the same as in run R10. Synthesis
+optimizes across the module borders and then groups each cell into one
+unit, so small glue such as the crossbar's multiplexers lands in the units
+around it.
 
 ================================ ========= ================= ============
 Unit                             Cells     Without buffers   Area (um2)
@@ -575,7 +587,7 @@ wrong edge, as seen once on a broken DEF.
 
 The flops are swapped for their scan twins after the macros are placed and
 before the grid is built, and the eight chains are stitched by location
-after global placement. In run R10 6,138 flops took their scan twins (6,034
+after global placement. In run R13 6,138 flops took their scan twins (6,034
 on the core tree and 104 on the fabric tree), and the chains hold 767 or 768
 flops. Chain 7 passes from the core tree to the fabric tree through one
 lockup latch.
@@ -583,8 +595,8 @@ lockup latch.
 Synthesis leaves one tie cell for all the reset pins of the registers
 without reset. Before global placement every such pin gets a tie of its
 own, and after placement the ties are shared again by up to eight pins
-within 60 um, at the centre of each group (1,063 ``sg13g2_tiehi`` and 25
-``sg13g2_tielo`` for 3,676 pins in run R13). The repairs would split them
+within 60 um, at the centre of each group (1,050 ``sg13g2_tiehi`` for 3,617
+pins and 31 ``sg13g2_tielo`` for 52 pins in run R13). The repairs would split them
 to one tie for every pin or two, so the tie nets are kept as built until
 routing.
 
@@ -603,29 +615,35 @@ of each reset. The trees of run R13 are given in the following table.
 =============================== ======== ======== ========
 Net                             Pins     Buffers  Levels
 =============================== ======== ======== ========
-core reset                      R13CR
-synchronous core reset          R13SR
-``hresetn``                     R13HR
-``wrstn``                       R13WR
-``scan_en``                     R13SE
+core reset                      2,386    343      4
+synchronous core reset          204      31       3
+the same, after its inverter    9        3        2
+``hresetn``                     42       7        2
+``wrstn``                       8        1        1
+``scan_en``                     6,240    894      5
 =============================== ======== ======== ========
+
+In the final layout of run R13 the smallest recovery slack is +1.506 ns, on
+the synchronous core reset, and the smallest removal slack +0.245 ns, on
+``hresetn``.
 
 The floorplan check passed on the floorplan and placed databases of run
 R10, with the outline, margins, utilization, stripe densities, macro
 orientations, halos, bank channels, lane gap blockages, read registers, pin
-sides, supply pins, layers and scan chains.
+sides, supply pins, layers and scan chains. It was not run on run R13.
 
 7. Clock tree
 =============
 
-The figures of sections 7 to 10 come from run R10 and from the whole
-sign-off run on its final layout.
+The figures of sections 7 to 10 come from run R13 and from the whole
+sign-off run and the project's checks on its final layout, unless another
+run is named.
 
 7.1 Build
 ---------
 
 The clock stage first puts a buffer (``sg13g2_buf_1``) on every input and
-output port that switches, 230 inputs and 112 outputs in run R11, so that
+output port that switches, 230 inputs and 112 outputs in run R13, so that
 the boundary sees one known load. The clock inputs keep no port buffer.
 
 Each lane, the seed dispatcher, the engine and the BIST sequence have a
@@ -650,14 +668,14 @@ register to its seventh nearest register on the same gate is 39 um (75% of
 the registers within 55 um, 90% within 109 um), so a cluster of eight spans
 about twice that. With 200 um about nine registers in ten can share a full
 leaf, while the old 60 um left most leaves with four or five sinks (1,530
-leaf buffers for 6,067 sinks in run R10).
+leaf buffers for 6,067 sinks in run R10, against 1,023 in run R13).
 
 The SRAM data inputs need a hold time of 0.17 to 0.41 ns at the fast
 corner, more than a register beside the pin gives. With the registers and
-the macros balanced, hold repair put 1,550 delay cells on the macro inputs
-at the clock stage of a trial (run record "Release 1.1: clock network,
-resets and repair", section "SRAM hold"). The tree builder therefore reads run-time
-copies of the macro views in which the clock pins ``A_CLK`` and
+the macros balanced, hold repair put 1,553 cells, most of them delay cells,
+on the macro inputs at the clock stage of a trial (run record "Release 1.1:
+clock network, resets and repair", section "SRAM hold"). The tree builder
+therefore reads run-time copies of the macro views in which the clock pins ``A_CLK`` and
 ``A_BIST_CLK`` carry an insertion delay of 0.45 ns at the slow and 0.25 ns
 at the fast corner (``scripts/macro_clock_lib.py``), and it reaches the
 macros that much earlier than the registers. The timer does not apply those
@@ -669,9 +687,9 @@ The trees of run R13 are listed in the following table.
 =========== ======= ======== =====================================
 Clock       Sinks   Buffers  Note
 =========== ======= ======== =====================================
-clk_core    6,067   R13CORE  through ``u_core_clock_mux``
-hclk        104     R13HCLK  through ``u_fabric_clock_mux``
-wrck        43      R13WRCK  wrapper registers, delayed to match
+clk_core    6,067   1,333    through ``u_core_clock_mux``
+hclk        104     19       through ``u_fabric_clock_mux``
+wrck        43      34       wrapper registers, delayed to match
                              the muxed trees in scan shift
 =========== ======= ======== =====================================
 
@@ -683,7 +701,7 @@ clock gates nearest the root take the ``clock_trunk`` rule of double width
 and double spacing (0.40 um and 0.42 um on Metal2 to Metal5). The walk stops
 at a clock gate and at any net that reaches a register or a macro, so leaf
 nets keep the default rule. Because the unit gates sit near the root, the
-walk ends after a few levels, and run R10 has 35 trunk nets.
+walk ends after a few levels, and run R13 has 34 trunk nets.
 
 The detailed router routes the trunk nets first, so that their width and
 spacing find room before the signal nets fill the pin edges. A Metal4
@@ -692,7 +710,11 @@ came down from Metal5 over a bank could land on Metal4 just beyond the
 bank's edge, where the rule's width and spacing do not fit beside the
 macro's own Metal4, and the router then wrote the landing at the default
 width (runs R10a to R10d in the run record "Clock trunk rule and the taper
-check", section "Narrowing away from pins").
+check", section "Narrowing away from pins"). In run R11 a landing just
+beyond the band still narrowed at its via, where the rule's spacing to the
+band did not fit, so Via3 and Via4 are closed 1.7 um round every macro,
+0.7 um beyond the Metal4 band (run record "Release 1.1: clock network,
+resets and repair", section "Trunk rule").
 
 The kit's cell pins are drawn for the default width, so the router narrows
 a trunk wire where it enters a pin and writes that stretch as a taper,
@@ -711,9 +733,8 @@ The router cannot be kept from narrowing a trunk wire away from any pin.
 After the port diodes are in, the ECO stage therefore looks for such a
 stretch, closes the spot on its layer with an obstruction 0.6 um wider than
 the stretch, routes the net again and removes the obstruction, at most
-three times. In run R10 one round routed one net again
-(``clknet_10_2__f__3551_``, which had narrowed 1.4 um above lane 1's bank
-B).
+three times. In run R13 one round routed one net again
+(``clknet_leaf_7__3551_``).
 
 ``make check-clocks`` holds the trunk to these rules. Every trunk net must
 carry the rule, every segment away from the tapers must be at least twice
@@ -721,23 +742,23 @@ the default width, every taper must stay within three tracks of a pin of its
 net, and no wire, via or obstruction of another net, the supply wires
 included, may lie closer to the wide trunk wire than the rule's spacing.
 The check's figures are given in the following table, for run R9 as read by
-the same rules and for run R10.
+the same rules and for runs R10 and R13.
 
-=========================================== ============ ============
-Figure                                      Run R9       Run R10
-=========================================== ============ ============
-trunk nets                                  43           35
-nets whose rule the global router dropped   4            0
-segments narrower than the rule, off tapers 0            0 of 645
-tapers                                      301          272
-tapers beyond three tracks of a pin         0            0
-longest taper                               5.67 um      4.41 um
-farthest reach beyond a pin                 1.23 um      1.26 um
-taper wire in all                           169.0 um     203.1 um
-spacing faults to the wide trunk wire       not checked  0
-=========================================== ============ ============
+=========================================== ============ ============ ============
+Figure                                      Run R9       Run R10      Run R13
+=========================================== ============ ============ ============
+trunk nets                                  43           35           34
+nets whose rule the global router dropped   4            0            0
+segments narrower than the rule, off tapers 0            0 of 645     0 of 516
+tapers                                      301          272          189
+tapers beyond three tracks of a pin         0            0            0
+longest taper                               5.67 um      4.41 um      3.59 um
+farthest reach beyond a pin                 1.23 um      1.26 um      1.26 um
+taper wire in all                           169.0 um     203.1 um     127.0 um
+spacing faults to the wide trunk wire       not checked  0            0
+=========================================== ============ ============ ============
 
-The check passes on run R10. Its spacing part leaves out the vias of the
+The check passes on run R13. Its spacing part leaves out the vias of the
 supply grid, which the router keeps apart by its own rules. The sign-off
 routing check holds these nets to the LEF's spacing, not to the rule's, so
 the rule's spacing rests on the project's check.
@@ -758,27 +779,28 @@ registers came out 0.23 ns early.
 
 After the tree the constraints are read again, so that port budgets count
 from the built tree, and the stage repairs slew, load, setup and hold with
-a hold margin of 0.1 ns. The sign-off figures of the clocks in run R10 are
-given in the following table.
+a hold margin of 0.1 ns. The sign-off figures of the clocks in run R13 are
+given in the following table, beside those of run R10.
 
-=============================== =========== ==============
-Figure                          Run R10     Limit
-=============================== =========== ==============
-mean arrival, clk_core, slow    2.916 ns
-mean arrival, clk_core, typical 1.860 ns
-mean arrival, clk_core, fast    1.250 ns
-largest mean arrival            3.005 ns
-clock skew                      0.485 ns
-port register skew, clk_core    0.105 ns    0.500 ns
-port register skew, worst       0.365 ns    1.500 ns
-clock-pin slew, typical         64.3 ps     150 ps
-=============================== =========== ==============
+=============================== =========== =========== ==============
+Figure                          Run R10     Run R13     Limit
+=============================== =========== =========== ==============
+mean arrival, clk_core, slow    2.916 ns    2.631 ns
+mean arrival, clk_core, typical 1.860 ns    1.673 ns
+mean arrival, clk_core, fast    1.250 ns    1.118 ns
+largest mean arrival            3.005 ns    2.720 ns
+clock skew                      0.485 ns    0.337 ns
+port register skew, clk_core    0.105 ns    0.094 ns    0.500 ns
+port register skew, worst       0.365 ns    0.238 ns    1.500 ns
+clock-pin slew, typical         64.3 ps     55.9 ps     150 ps
+=============================== =========== =========== ==============
 
 The port register skew is the largest distance of a register on a port path
-from the mean arrival of its clock. For ``clk_core`` it is found at the lane
-3 register ``cal_write_enable`` at the slow corner. The worst of all clocks,
-and the largest mean arrival, are on ``wrck`` in scan shift, where the port
-register is ``hrdata[5]`` in ``u_ahb_slave``.
+from the mean arrival of its clock. In run R13 it is found for ``clk_core``
+at the register ``entries[2][0]`` of ``u_cluster_output`` at the slow
+corner. The worst of all clocks, and the largest mean arrival, are on
+``wrck`` in scan shift at the slow corner, where the port register is
+``mbist_shift[30]`` in ``u_test_wrapper``.
 
 8. Routing
 ==========
@@ -803,7 +825,7 @@ of tracks whatever the reserve.
 The route stage runs the steps below in this order.
 
 1. Global route, with up to 100 rounds against congestion.
-2. Repair of slew and load, of setup up to 0.1 ns and of hold up to 0.1 ns,
+2. Repair of slew and load, of setup up to 0.3 ns and of hold up to 0.1 ns,
    on the global routes, which follow every edit.
 3. Antenna diodes (``sg13g2_antennanp``) on the global routes, with 10% of
    the allowed ratio in hand.
@@ -814,45 +836,53 @@ The route stage runs the steps below in this order.
    stops once a round gains little, and the stage calls the router again
    while the count of violations falls, at most four times.
 
-The port diodes are no longer placed here. They go in at the ECO stage,
-after every repair (section 9.1).
+The setup margin of 0.3 ns covers the difference between the global-route
+estimate and extraction, which came to as much as 0.27 ns in the trials of
+release 1.1 (run record "Release 1.1: clock network, resets and repair",
+section "Repair"). The port diodes are no longer placed here. They go in at
+the ECO stage, after every repair (section 9.1).
 
 8.3 Results
 -----------
 
-The routing figures of run R10 are given in the following table, beside
-those of run R9. The overflow and run times are those of the route stage,
-and the wire lengths and vias are those of the final layout as read by the
-sign-off run.
+The routing figures of run R13 are given in the following table, beside
+those of runs R9 and R10. The overflow and run times are those of the route
+stage, the trunk nets without the rule are counted by ``make check-clocks``
+on the final layout, and the wire lengths and vias are those of the final
+layout as read by the sign-off run.
 
-=================================== ============== ==============
-Figure                              Run R9         Run R10
-=================================== ============== ==============
-overflow, first global route        245 tracks     11 tracks
-overflow, end of global route       300 tracks     9 tracks
-edges over the raw track count      37             0
-trunk nets without the rule         4              0
-router violations, first call       0              0
-antenna violations                  0              0
-signal wire length                  3,963,081 um   3,863,696 um
-Metal1                              113,372 um     92,907 um
-Metal2                              759,548 um     788,183 um
-Metal3                              1,375,222 um   1,335,292 um
-Metal4                              731,996 um     736,319 um
-Metal5                              982,944 um     910,996 um
-vias                                387,660        382,198
-global route run time               73.8 s         5.3 s
-detailed route run time             68.8 s         25.9 s
-=================================== ============== ==============
+=================================== ============== ============== ==============
+Figure                              Run R9         Run R10        Run R13
+=================================== ============== ============== ==============
+overflow, first global route        245 tracks     11 tracks      6 tracks
+overflow, end of global route       300 tracks     9 tracks       5 tracks
+edges over the raw track count      37             0              0
+trunk nets without the rule         4              0              0
+router violations, first call       0              0              0
+antenna violations                  0              0              0
+signal wire length                  3,963,081 um   3,863,696 um   3,865,713 um
+Metal1                              113,372 um     92,907 um      82,610 um
+Metal2                              759,548 um     788,183 um     768,966 um
+Metal3                              1,375,222 um   1,335,292 um   1,321,433 um
+Metal4                              731,996 um     736,319 um     772,898 um
+Metal5                              982,944 um     910,996 um     919,806 um
+vias                                387,660        382,198        381,661
+global route run time               73.8 s         5.3 s          2.5 s
+detailed route run time             68.8 s         25.9 s         31.3 s
+=================================== ============== ============== ==============
 
 The first figure is the overflow at the end of the first global route and
 the second at the end of the incremental global route after repair, in
 tracks against the capacity less the reserve. The detailed router closes
 the overflow with no violation, but the goal of a global route free of
-overflow is not met. The nine tracks of run R10 lie on single gcell edges at
-the west end of lane 2's bank channel and along the pin edge of its bank B,
+overflow is not met. The five tracks of run R13 lie on single gcell edges,
 each one track over the capacity less the reserve and within the raw track
-count. Trials of the channel height, of the cell density at the channel
+count. Four are at the west end of lane 1's bank channel, two beside the
+bank ends at x = 643 to 649 um and two about 15 um above the pin edge of
+bank A at x = 687 to 699 um. The fifth is at the south edge of the engine
+band, just west of the banks (x = 636 to 643 um, y = 567 to 573 um). In run
+R10 the nine tracks lay at the west end of lane 2's bank channel and along
+the pin edge of its bank B. Trials of the channel height, of the cell density at the channel
 ends, of the supply vias there and of the alignment of the bank edges to the
 routing grid did not reach zero (the run record "Global-route overflow at
 the bank ends", section "Trials").
@@ -870,7 +900,7 @@ The stage runs in two passes. The stages before time the functional mode
 alone, so the first pass loads the shift constraints and repairs hold up to
 0.05 ns there, where the scan inputs and the crossings between the core and
 fabric trees have hold checks on ``wrck``. The second pass repairs slew and
-load, setup up to 0.1 ns and hold up to 0.05 ns in the functional mode. It
+load, setup up to 0.3 ns and hold up to 0.05 ns in the functional mode. It
 routes again after each round and goes round again while the functional mode
 fails, at most three times, because the repair judges the wires that it
 removes by estimate. The functional pass comes last, so that the hold cells
@@ -880,24 +910,33 @@ functional pass then places the port diodes and routes again any trunk net
 that narrows away from a pin (section 7.2). A new cell at which a router
 marker stays is moved by two sites, to the right in the first round and to
 the left in the next, and its nets are routed again with the antennas
-checked in the same round, at most three rounds. The ECO of run R10 is
+checked in the same round, at most three rounds. The ECO of run R13 is
 summarized in the following table.
 
 ======================================= ========= =========
 Figure (stage's own extraction)         Routed    After ECO
 ======================================= ========= =========
-hold WNS, shift, fast                   -0.116 ns +0.073 ns
-hold WNS, shift, slow                   -0.218 ns +0.247 ns
-setup WNS, func, slow                   +0.102 ns +0.125 ns
-hold WNS, func, fast                    +0.087 ns +0.091 ns
+hold WNS, shift, fast                   -0.046 ns +0.063 ns
+hold WNS, shift, slow                   -0.065 ns +0.249 ns
+setup WNS, func, slow                   +0.157 ns +0.333 ns
+hold WNS, func, fast                    +0.095 ns +0.095 ns
 slew and load misses, func              0         0
 router violations                       0         0
 ======================================= ========= =========
 
-The shift pass added 363 hold buffers. The functional mode met its margins
-on the routed layout, so the functional pass made no repair round, and its
-figures moved only with the port diodes and the new routes. The stage fails
-if a router or antenna violation remains.
+The shift pass added 198 hold buffers and resized 121 cells. The functional
+figures on the routed layout are read after the delay cell behind
+``wrstn`` (below). Their setup slack was under the margin of 0.3 ns, so the
+functional pass made one repair round, which added 743 buffers and resized
+561 cells. The stage fails if a router or antenna violation remains.
+
+A reset port reaches registers whose clock comes late through the balanced
+test clock tree, and hold repair pads such paths only to the pass's margin
+of 0.05 ns. Before its repair rounds the functional pass therefore puts a
+delay cell (``sg13g2_dlygate4sd3_1``) behind every reset port whose removal
+slack at the fast corner is under the flow's hold margin of 0.1 ns. In run
+R13 one went behind ``wrstn``, whose removal slack in the final layout is
++0.308 ns.
 
 9.1 Port diodes
 ---------------
@@ -913,8 +952,9 @@ routed again. The ECO and final stages stop if an input port net has fewer
 diodes than the gates that it drives, or if a port diode sits on another
 net. ``ahb_htrans[0]`` drives no gate and has none.
 
-Run R10 placed 247 port diodes and moved 154 cells to make room, and no
-input pin has a cell between its diode and the pin. In run R9 the diodes
+Run R13 placed 248 port diodes and moved 152 cells to make room. Neither
+the ECO nor the final stage found an input port net with fewer diodes than
+gates, or a port diode on another net. In run R9 the diodes
 went in before the repairs, which later put delay cells or buffers behind
 73 input pins and left four diodes of ``test_mode`` on an internal net (the
 run record "Port diodes after the ECO, supply taps", section "Port
@@ -927,7 +967,7 @@ pin's net, diodes included (section 10.3).
 10.1 Results
 ------------
 
-The sign-off figures of run R10 are given in the following table. Setup is
+The sign-off figures of run R13 are given in the following table. Setup is
 at the slow corner and hold at the fast corner, with 5% derates, the locked
 uncertainties and extracted parasitics. Mode ``mbist`` shares the functional
 constraints and gives the same figures as ``func``.
@@ -935,42 +975,49 @@ constraints and gives the same figures as ``func``.
 =================================== ============ ============ ============
 Figure                              func         shift        mbist
 =================================== ============ ============ ============
-setup WNS, slow                     +0.224 ns    +7.361 ns    +0.224 ns
-hold WNS, fast                      +0.082 ns    +0.086 ns    +0.082 ns
-hold WNS, slow                      +0.224 ns    +0.224 ns    +0.224 ns
+setup WNS, slow                     +0.417 ns    +7.483 ns    +0.417 ns
+hold WNS, fast                      +0.090 ns    +0.090 ns    +0.090 ns
+hold WNS, slow                      +0.243 ns    +0.243 ns    +0.243 ns
 =================================== ============ ============ ============
 
 No setup or hold endpoint fails in any mode, so every TNS is 0. The checks
 of slew, capacitance and fanout, port buffers, clocks, routing, antennas,
 placement, macros, the supply grid, power and IR drop passed. The final
-stage's own extraction read +0.125 ns of setup and +0.091 ns of hold. The
-size of the final layout of run R10 is given in the
-following table.
+stage's own extraction read +0.333 ns of setup and +0.095 ns of hold. In
+run R10 sign-off read +0.224 ns of setup and +0.082 ns of hold in the
+functional mode. The size of the final layout of run R13 is given in the following table, beside
+that of run R10.
 
-=================================== ==============
-Figure                              Run R10
-=================================== ==============
-standard cells, fill excluded       46,073
-buffers, delay and tie cells        9,988
-standard-cell area                  766,121 um2
-SRAM area                           799,821 um2
-core area                           2,722,700 um2
-utilization                         57.51%
-fill cells                          85,025
-=================================== ==============
+=================================== ============== ==============
+Figure                              Run R10        Run R13
+=================================== ============== ==============
+standard cells, fill excluded       46,073         44,463
+buffers, delay and tie cells        9,988          9,126
+standard-cell area                  766,121 um2    760,137 um2
+SRAM area                           799,821 um2    799,821 um2
+core area                           2,722,700 um2  2,722,700 um2
+utilization                         57.51%         57.29%
+fill cells                          85,025         85,681
+=================================== ============== ==============
 
-The final layout holds 382 delay cells (``sg13g2_dlygate4sd*``) and 249
-``sg13g2_antennanp`` cells, 247 of them port diodes. How many of the
-buffers serve hold alone was not counted.
+The final layout of run R13 holds 629 delay cells (``sg13g2_dlygate4sd*``),
+251 ``sg13g2_antennanp`` cells, 248 of them port diodes, and 1,386 clock
+buffers and inverters. The final report counts 7,493 cells put in by the
+repairs, 1,190 of them for hold, and 849 cells rebuilt by repair. In run
+R10 the final layout held 382 delay cells and 249 ``sg13g2_antennanp``
+cells, and the cells put in for hold were not counted.
 
-The first whole sign-off run on R10 passed 29 checks and failed only its
-record check, because three figures had moved since R9 by more than the
-record allows (wire length, excepted endpoints and the start of the idle
-interval). After the record was renewed, the release run of the sign-off
-command on R10 ended ``SIGNOFF PASS`` with 31 checks passed, the three
-planted faults caught, and the record within its bounds. The project's own
-checks on run R10 passed: floorplan, scan shift, four-state, memory BIST,
-clock trunk, current density, idle power and views.
+The whole sign-off run on R13 was made with ``--record`` and ended
+``SIGNOFF PASS`` with 30 checks passed and the three planted faults caught.
+It wrote its 22 figures to the record and compared none, so its record check
+was not applicable, and no release run of the sign-off command was made on
+R13. The project's own checks on run R13 passed: scan shift, four-state,
+memory BIST, clock trunk, idle power and views. The floorplan check was not
+run on R13, and the current density check failed without a result (section
+3.4). On run R10 the release run of the sign-off command ended ``SIGNOFF
+PASS`` with 31 checks passed and the record within its bounds, and the
+project's own checks passed, the floorplan and current density checks
+included.
 
 10.2 GDS
 --------
@@ -1030,15 +1077,15 @@ supply tap, and holds the antenna figures to the areas of the cells on each
 port net. It reads the GDS for its top cell, outline and pin shapes, and
 compares each timing model with the final netlist and its parasitics at the
 same corner, within 25 ps on every port arc of the functional mode. On run
-R10 the check passed, with the largest difference between a model and the
-netlist at 5.3 ps (slow corner, clock to output). *Cluster timer:
+R13 the check passed, with the largest difference between a model and the
+netlist at 3.9 ps (slow corner, clock to output). *Cluster timer:
 integration notes*, section 13, gives the figures of each corner.
 
 10.4 Decks
 ----------
 
-The kit's DRC deck, 862 rules, found no marker in the GDS of run R10, and
-LVS matched all 131,114 instances, 46,836 nets and 356 ports. The SRAMs are
+The kit's DRC deck, 862 rules, found no marker in the GDS of run R13, and
+LVS matched all 130,160 instances, 45,224 nets and 356 ports. The SRAMs are
 the kit's black boxes in both, and density was not checked, because no
 metal fill is placed. Power and IR drop are given in section 3.3 and
 current density in section 3.4.
@@ -1046,11 +1093,13 @@ current density in section 3.4.
 10.5 Open items
 ---------------
 
-The following remain open on run R10.
+The following remain open on run R13.
 
-- The global route ends with an overflow of 9 tracks at the west end of
-  lane 2's bank channel (section 8.3). The goal of no overflow is not met,
+- The global route ends with an overflow of 5 tracks, four of them at the
+  west end of lane 1's bank channel (section 8.3). The goal of no overflow is not met,
   although the detailed router closes it with no violation.
 - The rule's double spacing of the clock trunk is checked by the project's
   clock check alone, which leaves out the vias of the supply grid (section
   7.2).
+- Current density and the floorplan rules were not checked on run R13
+  (sections 3.4 and 6). Their figures are those of run R10.

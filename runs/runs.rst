@@ -37,4 +37,7 @@ R10a  2026-12-22 GDS          +0.121    0          +0.094    120      n/a   766,
 R10b  2026-12-22 GDS          +0.197    0          +0.090    110/91   n/a   n/a           011_trunk_rule.rst
 R10c  2026-12-22 GDS          +0.094    0          +0.093    11/9     n/a   n/a           012_route_overflow.rst
 R10   2026-12-22 sign-off     +0.224    0          +0.082    11/9     0     766,121       015_signoff_r10.rst
+R11   2026-12-23 GDS          +0.298    0          +0.107    56/30    n/a   763,420       016_release_1_1.rst
+R12   2026-12-23 sign-off     +0.311    0          +0.107    56/30    n/a   763,367       016_release_1_1.rst
+R13   2026-12-23 sign-off     +0.417    0          +0.090    6/5      0     760,137       016_release_1_1.rst
 ===== ========== ============ ========= ========== ========= ======== ===== ============= ==========================

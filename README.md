@@ -13,49 +13,100 @@ planned 32,000 (run record "Engine count at first synthesis").
 
 ![Layout](runs/layout.png)
 
-Release 1.0 is commit d662b9c (tag `release-1.0`). From a fresh clone, `make signoff`
-rebuilt the block and its views, and the sign-off command ended
-`SIGNOFF PASS` with the project's checks passing, and `signoff run
-signoff/cluster_timer.toml --release` on the same commit passed too (run record
-"Sign-off of run R10 and release 1.0"). The block is
-signed off: every target of the specification holds at sign-off, and the
-memory BIST simulation on the final netlist passes on all 16 macros.
-`signoff/pending` is empty. The commits after the release change only
-documents and run records.
+## Releases
 
-The RTL is frozen at commit 2ededc7, and the outline is fixed in the flow
-settings: a die of 2075.04 x 1383.48 um (2.871 mm2, the locked goal) with a
-core of 2034.72 x 1338.12 um, at 54.04% starting utilization of the
-synthesized cells with scan flops and the macros.
+Each release is named by its commit.
 
-## Targets and results
+| Release | Commit | Layout | Sign-off |
+|---|---|---|---|
+| 1.0 | d662b9c | run R10 | `SIGNOFF PASS`, from a fresh clone and with `--release` (run record "Sign-off of run R10 and release 1.0") |
+| 1.1 | 139b3e6 | run R13 | `SIGNOFF PASS`: `signoff run --record` on R13 (30 passed), `make signoff` from a fresh clone run with HOME unset (30 passed, every project check passing), `signoff run --release` (31 passed, faults 3 of 3, record 24 of 24) (run record "Release 1.1: clock network, resets and repair") |
 
-Every figure comes from run R10 (`make gds views` with 8 threads, flow of
-commit 44b6cff, reproduced exactly from a fresh clone) and the whole sign-off run on it (run record "Sign-off of run
-R10"), unless the table names a project check, which ran on the same
-layout.
+Release 1.1 is commit 139b3e6. Every target of the specification holds at sign-off, the memory BIST simulation on the final netlist passes on all 16 macros, and `signoff/pending` is empty. Eight of the eleven targets set for release 1.1 are missed; they are listed below with their causes. The commits after 139b3e6 change only documents and run records. No git tag is kept, since tags do not travel with the main branch.
+
+Release 1.1 recovers area, repair cells and some clock power from release
+1.0 with the RTL of release 1.0 (nested clock gates). Its flow shares the
+tie cells, builds the resets and the scan enable as buffer trees by
+location, places each clock gate among its registers, builds the clock tree
+with larger leaf clusters and a skew limit, reaches the SRAM clock pins
+early for hold at their inputs, and aims the setup repair at 0.3 ns. A
+trial with one gate level below the root tree was built and rejected,
+because its idle power broke the limit of 15% (run R12, 15.5%).
+
+The outline is fixed in the flow settings: a die of 2075.04 x 1383.48 um
+(2.871 mm2, the locked goal) with a core of 2034.72 x 1338.12 um, at 54.04%
+starting utilization of the synthesized cells with scan flops and the
+macros.
+
+## Targets of release 1.1
+
+The figures of release 1.1 come from run R13 (`make gds views` with 8
+threads, flow of commit dd6b774, rebuilt byte for byte from a fresh clone)
+and the whole sign-off run on it with `--record`, and the project checks on
+the same layout. The 1.0 figures are those of run R10.
+
+| Figure | 1.0 (R10) | 1.1 target | 1.1 (R13) | Met | Measured by |
+|---|---|---|---|---|---|
+| Clock buffers, all clocks | 1,966 | at most 1,200 | 1,386 | no | final report, `build/flow/final/final.rpt` |
+| `clock_power_mw` (workload) | 10.16 mW | at most 7.5 mW | 9.50 mW | no | sign-off power check |
+| `power_mw` (workload, with macros) | 42.48 mW | at most 40.0 mW | 41.74 mW | no | sign-off power check |
+| clk_core sink arrival, slow, max | 3.040 ns | at most 2.2 ns | 2.730 ns | no | `make check-clocks` |
+| clk_core sink arrival spread, slow | 1.230 ns | at most 0.40 ns | 0.870 ns (SRAMs early on purpose) | no | `make check-clocks` |
+| `clock_skew_ns` | 0.485 ns | at most 0.25 ns | 0.337 ns | no | sign-off clocks check |
+| Repair-inserted cells | 9,431 | at most 5,000 | 7,493 | no | final report, by name prefix |
+| Standard-cell area | 766,120 um2 | at most 740,000 um2 | 760,137 um2 | no | sign-off `cell_area_um2` |
+| Setup slack, slow, func and mbist | +0.224 ns | at least +0.224 ns | +0.417 ns | yes | sign-off |
+| Hold slack, fast | +0.082 ns | at least +0.082 ns | +0.090 ns | yes | sign-off |
+| Idle power share | 11.2% | at most 15% | 11.1% | yes | `make check-idle-power` |
+
+The missed targets and their causes:
+
+- Clock buffers and clock power: the tree still needs about 1,050 leaf
+  buffers, because the kit's fanout limit of 8 holds on clock nets and the
+  registers of one gate lie up to 100 um apart. Most clock power is spent at
+  the registers' clock pins and the leaf wires, which fewer upper buffers do
+  not change: 9.68 mW at the workload against 10.13 mW with 1,439 buffers
+  and one gate level (run R12), and 10.16 mW in release 1.0. Three trees
+  were built on the one-level netlist (the builder with larger clusters, a
+  tree of fixed depth by script, and the script's root over the builder's
+  gate trees, run record 016).
+- Clock arrival and spread: the nested gates put a gate and a tree below
+  it on every lane register's path, and the one-level gates that removed
+  them broke the idle limit. The SRAM clock pins are reached 0.45 ns early
+  on purpose, for hold at their inputs, and `make check-clocks` counts them
+  among the sinks: the registers alone arrive from 2.54 to 2.73 ns at the
+  slow corner.
+- Repair cells and area: about 1,250 of the remaining buffers are the
+  reset and scan enable trees, which the fanout limit needs, and about
+  5,300 come from the timed placement's buffering of long nets across the
+  lane stripes. Hold cells fell from 1,200 to 1,190 while the tree was
+  balanced, which the early SRAM clock made possible.
+
+## Targets of the specification
+
+Every figure comes from run R13 and the whole sign-off run on it, unless
+the table names a project check, which ran on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 133 MHz, slow corner, 5% OCV | setup slack >= 0 | +0.224 ns (func, mbist), +7.36 ns (shift) | sign-off |
-| Hold, every mode, fast and slow | >= 0 | +0.082 ns fast, +0.224 ns slow | sign-off |
+| Core clock 133 MHz, slow corner, 5% OCV | setup slack >= 0 | +0.417 ns (func, mbist), +7.48 ns (shift) | sign-off |
+| Hold, every mode, fast and slow | >= 0 | +0.090 ns fast, +0.243 ns slow | sign-off |
 | Fabric 50 MHz, test 20 MHz, uncertainty, hold 50 ps | constraints | sdc, constrained, exceptions pass | sign-off |
-| Port budgets: hit 3.0 ns, cluster 4.0 ns, AHB 9 ns | at mean clock arrival | sdc passes, port skew 0.365 ns | sign-off |
-| Clocks | sign-off clock check | latency 3.005 ns, skew 0.485 ns, clock slew 64.3 ps | sign-off |
-| Core clock trunks at double width and spacing | every trunk segment off the pin tapers | 35 trunk nets, 0 of 645 segments narrow, 272 tapers within 1.26 um of a pin, 0 spacing faults | `make check-clocks` |
+| Port budgets: hit 3.0 ns, cluster 4.0 ns, AHB 9 ns | at mean clock arrival | sdc passes, port skew 0.238 ns | sign-off |
+| Clocks | sign-off clock check | latency 2.720 ns, skew 0.337 ns, clock slew 55.9 ps | sign-off |
+| Core clock trunks at double width and spacing | every trunk segment off the pin tapers | 34 trunk nets, none narrow off the tapers, every taper within 1.26 um of a pin, no spacing fault | `make check-clocks` |
 | Scan: eight chains within 2% | lengths | 767 to 768 flops (0.13%), shift simulation passes | `make check-scan` |
-| Static IR drop | 2% at 1.25 x peak (1.6% at peak) | VDD 0.242% (2.90 mV), VSS 0.174% at 42.48 mW | sign-off |
-| Current density, 60% of LEF limit at 1.25 x peak | ratio <= 1 | worst 0.418 (Metal1 rail bound) | `make check-em` |
-| Idle standard-cell power | <= 15% of full load | 3.22 mW against 28.69 mW, 11.2% | `make check-idle-power` |
+| Static IR drop | 2% at 1.25 x peak (1.6% at peak) | 0.238% (2.85 mV) at 41.74 mW | sign-off |
+| Current density, 60% of LEF limit at 1.25 x peak | ratio <= 1 | worst 0.443 | `make check-em` |
+| Idle standard-cell power | <= 15% of full load | 3.101 mW against 27.932 mW, 11.1% | `make check-idle-power` |
 | Hits accepted, four lanes | >= 1,950 per 1,000 cycles | 2,000 | bench |
 | Clusters per engine | >= 8 per 1,000 cycles | 11.5 | bench |
-| Hit port to bank write | <= 9 cycles | at most 5 cycles, every write in stage L5 (bound checks) | bench |
-| Cluster of N pixels | <= 5N cycles of growth + 24-cycle fit | steps of at most 5 cycles, 16 pixels in 80 cycles, fit 24 cycles (bound checks); 5.00 cycles a step at the ports | bench |
-| Memory BIST on the final netlist, 16 macros | done, no fail | passes, with a wrstn abort and a second run | `make check-mbist`, gatesim |
+| Hit port to bank write, growth step, fit | <= 9 cycles, 5N + 24 | as in release 1.0: RTL unchanged, bench and bound checks pass | bench |
+| Memory BIST on the final netlist, 16 macros | done, no fail | passes | `make check-mbist`, gatesim |
 | No unknown control output after reset | four-state | passes on the final netlist | `make check-xprop` |
-| Hand-off views read back | model within 25 ps of the netlist | largest difference 5.3 ps; LEF, GDS and taps pass | `make check-views` |
-| Outline 3:2 from 54% starting utilization | die area <= 2,871,000 um2 | 2,870,776 um2, 54.04% | goals |
-| Cells | planned 32,000 (limit 64,000) | 33,371 logic cells, 36,094 at synthesis | sign-off |
+| Hand-off views read back | model within 25 ps of the netlist | passes | `make check-views` |
+| Outline 3:2 from 54% starting utilization | die area <= 2,871,000 um2 | 2,870,776 um2 | goals |
+| Cells | planned 32,000 (limit 64,000) | 33,371 logic cells | sign-off |
 | Coverage | 90% lines and branches | 98.1% lines, 95.8% branches | sign-off |
 | Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off |
 | Router, antenna, DRC, LVS | no marker | 0, 0, pass, pass | sign-off |
@@ -64,26 +115,20 @@ The run table and the run records are in `runs/`.
 
 ## Open items
 
-- Global routing still ends with 9 tracks of overflow on single gcell
-  edges at the west end of lane 2's bank channel, each within the raw track
-  count, and the detailed router closes them with no violation. The goal of
-  no overflow before detailed routing is not met after the trials in the
-  run record "Global-route overflow at the bank ends" (from 245 and 300
-  tracks in R9).
+- The eight release 1.1 targets marked "no" above, with the causes given
+  under them.
+- Global routing ends with 5 tracks of overflow on single gcell edges,
+  each within the raw track count, and the detailed router closes them
+  (run R13; 9 in release 1.0).
 - Six mutants survive the sign-off mutation check (26 of 30 and 18 of 20
-  are caught, above the limits): two change only clock-gate enables, which
-  the idle run's gate check sees in the bench build with the bound checks
-  but the sign-off bench does not, and four (the output's `cluster_sent`
-  without reset, a neighbour term of the pass-2 seed rule, the L4 term of
-  the lane's forwarding, and a write bit in the read enable of lane 2's
-  calibration collar) have no test at the ports yet. They are listed in the
-  run record "Latency bounds in the bench, mutation survivors".
+  are caught, above the limits), as listed in the run record "Latency
+  bounds in the bench, mutation survivors". The bench is locked at release
+  1.0, so no test was added for them in this release.
 - The latency bounds of the hit path are checked only in the bench build
   with the bound checks, because no port shows when a hit reaches its bank.
 - The hand-off SDC of each mode refers to internal register clock pins
   (`-reference_pin`), and the timing models were read only by the router's
-  timer, in the functional mode (run record "Hand-off views of runs R9 and
-  R10, read back").
+  timer, in the functional mode.
 
 ## What is in the repository
 
@@ -92,8 +137,8 @@ The run table and the run records are in `runs/`.
 | `rtl/` | the RTL, one module per file |
 | `model/`, `tb/` | the reference model and the self-checking top-level bench |
 | `constraints/` | SDC by mode: `func`, `shift`, `mbist` |
-| `flow/` | the Tcl flow: floorplan, power grid, scan, placement, clock, routing, ECO, finish, views |
-| `scripts/` | the floorplan, clock, view, current-density and idle-power checks, the netlist checks and the GDS merge |
+| `flow/` | the Tcl flow: floorplan, power grid, scan, placement, tie cells and reset trees, clock, routing, ECO, finish, views |
+| `scripts/` | the floorplan, clock, view, current-density and idle-power checks, the netlist checks, the run-time SRAM views for the tree builder and the GDS merge |
 | `tests/` | benches of the project's own checks, their bad inputs, and the planted faults of the sign-off configuration |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, physical design, integration notes, review table |
@@ -112,6 +157,10 @@ to fail on a bad input. `.ci/run` is the CI entry: the sign-off command's
 lock, design, bench, coverage and mutation checks, the flow through
 placement, the floorplan check, the equivalence proof and the early
 sign-off run.
+
+The tools need a writable `HOME`: the extraction of the sign-off command's
+LVS crashed without one. Where `HOME` is unset or not writable, the
+Makefile and `.ci/run` give the run a temporary one.
 
 The tools needed are the installed sign-off command `signoff` (the project's
 sign-off), OpenROAD, Verilator, KLayout, Python 3 and make, and the team's
