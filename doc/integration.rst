@@ -19,11 +19,13 @@ implementation specification*.
 The outline is a 3:2 rectangle of 2075.04 x 1383.48 um, fixed at RTL freeze
 from 54% starting utilization. Signals are routed on Metal1 to Metal5 inside
 the block, and Metal5, TopMetal1 and TopMetal2 carry its power grid. Every
-figure in these notes comes from run R10, the block's current layout, from
-the whole sign-off run on it and from the project's checks on it, unless
-another run is named. The release run of the sign-off command on R10
-(release 1.0) ended ``SIGNOFF PASS`` with 31 checks passed, and the
-project's checks passed on the same layout.
+figure in these notes comes from run R13, the block's current layout
+(release 1.1), from the whole sign-off run on it and from the project's
+checks on it, unless another run is named. Run R10 is the layout of release
+1.0, and both releases share the RTL. The sign-off run on R13 ended
+``SIGNOFF PASS`` with 30 checks passed. It was made with ``--record``, not
+as a release run. The project's checks passed on R13, and the floorplan
+check was not run on it.
 
 2. Pins
 =======
@@ -124,16 +126,20 @@ shift   1         not used     not used     20 MHz, every scan flop
 In memory BIST the WIR holds the MBIST instruction, and the March runs on
 ``clk_core`` at 133 MHz. The mean arrival of each clock at its registers,
 from the pin, is given in the following table, from the sign-off run on
-R10. The chip's clock tree can balance the block against it.
+R13. The chip's clock tree can balance the block against it.
 
 =============== ========== ========== ==========
 Clock (mode)    Slow       Typical    Fast
 =============== ========== ========== ==========
-clk_core (func) 2.916 ns   1.860 ns   1.250 ns
-hclk (func)     0.884 ns   0.560 ns   0.380 ns
-wrck (func)     2.709 ns   1.698 ns   1.147 ns
-wrck (shift)    3.005 ns   1.913 ns   1.288 ns
+clk_core (func) 2.631 ns   1.673 ns   1.118 ns
+hclk (func)     0.942 ns   0.593 ns   0.397 ns
+wrck (func)     2.493 ns   1.563 ns   1.055 ns
+wrck (shift)    2.720 ns   1.725 ns   1.155 ns
 =============== ========== ========== ==========
+
+The ``clk_core`` arrivals of run R10 were 0.285 ns (slow) to 0.132 ns (fast)
+later, so a chip that was balanced against release 1.0 must be balanced
+again.
 
 5. Resets
 =========
@@ -384,7 +390,7 @@ full run, is what ``make check-mbist`` simulates on the final netlist.
 On the final netlist of run R13 it passed. Both full runs read done on all
 16 macros and no fail, each ended within 2,926 core cycles of the start
 update, polling included, and the abort left the WIR in BYPASS and
-STATUS.BIST_ACTIVE clear. The sign-off run on R10 also passed the
+STATUS.BIST_ACTIVE clear. The sign-off run on R13 also passed the
 testbench's memory BIST test on the final netlist.
 
 8.4 Scan
@@ -415,7 +421,7 @@ pattern through every chain of the final netlist of run R13 and compared
 
 Peak power is the power of the testbench's sustained run at full hit rate in
 all four lanes, with the engine growing 16-pixel clusters. The sign-off run
-on R10 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
+on R13 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
 over 150,040.5 to 180,112.5 ns of the workload run (4,000 core cycles).
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The result is given in the following table.
@@ -423,14 +429,14 @@ is left out. The result is given in the following table.
 ================================ ============
 Part                             Power (mW)
 ================================ ============
-registers                        13.70
-combinational logic              4.83
-clock network                    10.16
-standard cells                   28.69
+registers                        13.63
+combinational logic              4.82
+clock network                    9.50
+standard cells                   27.95
 SRAM macros                      13.79
-total                            42.48
-of it internal                   33.00
-of it switching                  9.47
+total                            41.74
+of it internal                   32.49
+of it switching                  9.24
 of it leakage                    0.01
 ================================ ============
 
@@ -466,7 +472,7 @@ peak power. The limit applies to the block's own drop, from its taps to its
 cells, which is its share of the chip's drop. It corresponds to 1.6% at peak
 power, the figure that sign-off checks. The drop in the chip's straps up to
 the taps adds to it and must be budgeted at chip level. The sign-off run on
-R10 analysed each rail statically, with the supply held ideal at its six
+R13 analysed each rail statically, with the supply held ideal at its six
 TopMetal2 taps, at the power of section 9. The drop scales with the current,
 so the column at 1.25 times is the analysed drop times 1.25. The worst drop
 of each rail is given in the following table.
@@ -474,55 +480,57 @@ of each rail is given in the following table.
 ====== ================= ================= ================= ====================
 Rail   Peak power        1.25 times peak   Limit, 1.25 times Place (um)
 ====== ================= ================= ================= ====================
-VDD    0.242% (2.90 mV)  0.302% (3.63 mV)  2% (24.0 mV)      (977.04, 562.71)
-VSS    0.174% (2.08 mV)  0.217% (2.61 mV)  2% (24.0 mV)      (1209.00, 528.82)
+VDD    0.238% (2.85 mV)  0.297% (3.57 mV)  2% (24.0 mV)      (1090.80, 601.53)
+VSS    0.168% (2.01 mV)  0.210% (2.51 mV)  2% (24.0 mV)      (876.72, 589.29)
 ====== ================= ================= ================= ====================
 
-Both worst places are clock buffers, on ``VDD`` at the south edge of the
-engine band and on ``VSS`` above the bank B of lane 1.
+Both worst places are leaf clock buffers near the south edge of the engine
+band.
 
 11. Current density
 ===================
 
 The supply current density in every strap, rail and via must stay under
 60% of the technology LEF's DC limits at 1.25 times peak current.
-``make check-em`` takes the currents of the sign-off run's grid analysis on
-R10, scales them by 1.25 and divides each by the width of the shape that
+``make check-em`` takes the currents of a sign-off run's grid analysis,
+scales them by 1.25 and divides each by the width of the shape that
 carries it, or by the cuts of its via. The Metal1 rails are judged by a
 bound, the power of all the cells on a rail segment between two via stacks,
-because the analysis leaves out many short rail links. The worst place of
+because the analysis leaves out many short rail links. The check ran on
+the final layout of run R13 and the sign-off run on it. The worst place of
 each layer and via layer is given in the following table.
 
 =========== ========== ======== ======== ======= ======= ================================
 Layer       Shapes     Worst    Limit    Unit    Ratio   Place (um)
 =========== ========== ======== ======== ======= ======= ================================
-Metal1      rail bound 0.110    0.264    mA      0.418   ``VDD`` rail at y = 532.98,
-                                                         x = 1320.16 to 1370.16
-Metal1      rail links 0.153    0.600    mA/um   0.255   ``VDD`` at (1318.9, 1115.10)
-Metal1      cell pins  0.158    0.600    mA/um   0.263   ``VDD`` at (970.7, 563.5)
-Via1        stacks     0.0050   0.240    mA/cut  0.021   ``VDD`` at (1570.16, 419.58)
-Metal2      via pads   0.0039   1.200    mA/um   0.003   ``VDD`` at (5.1, 963.90)
-Via2        stacks     0.0050   0.240    mA/cut  0.021   ``VDD`` at (1570.16, 419.58)
-Metal3      via pads   0.0005   1.200    mA/um   0.000   ``VDD`` at (5.0, 963.90)
-Via3        stacks     0.0050   0.240    mA/cut  0.021   ``VDD`` at (1570.16, 419.58)
-Metal4      via pads   0.0003   1.200    mA/um   0.000   ``VDD`` at (5.1, 963.90)
-Metal4      SRAM pins  0.067    1.200    mA/um   0.056   ``VDD`` at (215.6, 79.9)
-Via4        vias       0.0050   0.240    mA/cut  0.021   ``VDD`` at (1570.16, 419.58)
-Metal5      straps     0.116    1.200    mA/um   0.097   ``VDD`` at (1022.3, 60.36)
-TopVia1     vias       0.098    0.840    mA/cut  0.117   ``VDD`` at (320.16, 37.68)
-TopMetal1   straps     0.604    9.000    mA/um   0.067   ``VDD`` at x = 320.16, y = 1354.84
+Metal1      rail bound 0.117    0.264    mA      0.443   ``VSS`` rail at y = 619.92,
+                                                         x = 1445.16 to 1495.16
+Metal1      rail links 0.133    0.600    mA/um   0.222   ``VDD`` at (759.4, 434.70)
+Metal1      cell pins  0.226    0.600    mA/um   0.376   ``VDD`` at (759.6, 434.3)
+Via1        stacks     0.0048   0.240    mA/cut  0.020   ``VDD`` at (720.16, 434.70)
+Metal2      via pads   0.0032   1.200    mA/um   0.003   ``VDD`` at (5.1, 419.58)
+Via2        stacks     0.0048   0.240    mA/cut  0.020   ``VDD`` at (720.16, 434.70)
+Metal3      via pads   0.0004   1.200    mA/um   0.000   ``VDD`` at (5.0, 419.58)
+Via3        stacks     0.0048   0.240    mA/cut  0.020   ``VDD`` at (720.16, 434.70)
+Metal4      via pads   0.0002   1.200    mA/um   0.000   ``VDD`` at (5.1, 419.58)
+Metal4      SRAM pins  0.066    1.200    mA/um   0.055   ``VDD`` at (215.6, 79.9)
+Via4        vias       0.0049   0.240    mA/cut  0.020   ``VDD`` at (318.74, 37.68)
+Metal5      straps     0.114    1.200    mA/um   0.095   ``VDD`` at (1022.3, 60.36)
+TopVia1     vias       0.097    0.840    mA/cut  0.115   ``VDD`` at (320.16, 37.68)
+TopMetal1   straps     0.598    9.000    mA/um   0.066   ``VDD`` at x = 320.16, y = 1354.84
                                                          to 1374.80
-TopVia2     vias       0.604    6.000    mA/cut  0.101   ``VDD`` at (320.16, 1374.80)
-TopMetal2   ring       1.091    9.600    mA/um   0.114   ``VDD`` at y = 8.68, x = 992.84
+TopVia2     vias       0.598    6.000    mA/cut  0.100   ``VDD`` at (320.16, 1374.80)
+TopMetal2   ring       1.065    9.600    mA/um   0.111   ``VDD`` at y = 8.68, x = 992.84
                                                          to 1007.52
 =========== ========== ======== ======== ======= ======= ================================
 
-The worst ratio is 0.418, on the Metal1 rail bound, so every layer and via
-stays under the derated limit. The limits are given per um of width on the
-metal layers and per cut on the via layers, and the rail bound is compared
-with the limit at the rail width of 0.44 um. The per-instance powers that
-the check read add up to the sign-off run's standard-cell power of
-28.69 mW. The worst place of every row lies on ``VDD``.
+The worst ratio is 0.443, on the Metal1 rail bound, so every layer and via
+stays under the derated limit (0.418 in run R10). The limits are given per
+um of width on the metal layers and per cut on the via layers, and the rail
+bound is compared with the limit at the rail width of 0.44 um. The
+per-instance powers that the check read add up to the sign-off run's
+standard-cell power of 27.95 mW. The worst place of every row but the rail
+bound lies on ``VDD``.
 
 12. Port diodes and keep-outs
 =============================
@@ -603,7 +611,7 @@ fast      -2.8 ps      0.0 ps      -1.0 ps           -1.1 ps
 14. Not checked
 ===============
 
-The following were not checked for run R10.
+The following were not checked for run R13.
 
 - The timing models were compared with the netlist in the functional mode
   alone, at one operating point per corner, with ideal input transitions
@@ -626,3 +634,4 @@ The following were not checked for run R10.
 - The SRAM macros are the kit's black boxes in DRC and LVS, and density was
   not checked, because no metal fill is placed.
 - The calibration copy time of section 7.2 is derived, not measured.
+- The floorplan check was not run on run R13.

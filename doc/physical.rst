@@ -17,10 +17,10 @@ The block is built with ``NUM_ENGINES`` = 1. The figures in this document
 come from run R13, the layout of release 1.1, and from the whole sign-off
 run and the project's checks on its final layout. Run R13 is one ``make gds
 views`` with 8 threads on the RTL of release 1.0, frozen at commit 2ededc7,
-and the flow of commit 7554d12 described here. Figures of earlier runs are
+and the flow described here. Figures of earlier runs are
 kept only where a derivation or a comparison needs them, or where run R13
 did not measure them again, and each is marked with its run. Run R10 is the
-layout of release 1.0. The floorplan check was not run on run R13, so the
+layout of release 1.0. The floorplan check was not run on R13, so the
 stripe densities of section 1.2 and the read register distances of section
 1.5 are those of run R10. The SRAM figures rest on the kit's Liberty views,
 which are characterized at the slow, typical and fast corners.
@@ -261,9 +261,10 @@ The ``VDD`` ring is the outer one, so each ``VSS`` stub crosses it. The
 vias under the cut are removed. The pieces of the ``VDD`` ring stay joined
 through the TopMetal1 and TopMetal2 straps, and the place stage's power-grid
 check and the sign-off grid check of run R13 find every shape of both nets
-connected. In run R9 each ``VSS`` pin lay on the inner ring behind a ``VDD`` pin at the same x, and a chip strap from the
-edge could not reach it without crossing ``VDD`` (the run record "Port
-diodes after the ECO, supply taps", section "Supply taps").
+connected. In run R9 each ``VSS`` pin lay on the inner ring behind a ``VDD``
+pin at the same x, and a chip strap from the edge could not reach it without
+crossing ``VDD`` (the run record "Port diodes after the ECO, supply taps",
+section "Supply taps").
 
 3.3 Power and IR drop
 ---------------------
@@ -400,51 +401,49 @@ of the net, a via without current, a rail without a via stack, and a cell
 whose supply pin touches no rail, more than one rail, or no segment of its
 rail.
 
-On run R13 ``make check-em`` failed without a result, because it was
-started before the sign-off run on R13 had written its report, and it was
-not run again. The figures below therefore come from ``make check-em`` on the final layout of
-run R10 and the whole sign-off run on it, and were not measured again for
-run R13. That run's per-instance powers add
-up to its standard-cell power of 28.69 mW over 131,098 instances. The worst
+The figures below come from ``make check-em`` on the final layout of run
+R13 and the whole sign-off run on it. That run's per-instance powers add up
+to its standard-cell power of 27.95 mW over 130,144 instances. The worst
 segment or via of each row is given in the following table, with the
 current already scaled by 1.25.
 
 ========== ========== ======== ======== ======= ======= ===================================
 Layer      Shapes     Worst    Limit    Unit    Ratio   Place (um)
 ========== ========== ======== ======== ======= ======= ===================================
-Metal1     rail bound 0.110    0.264    mA      0.418   ``VDD`` rail at y = 532.98 between
-                                                        the stacks at x = 1320.16 and
-                                                        1370.16, 21 cells, 105.9 uW
-Metal1     rail links 0.153    0.600    mA/um   0.255   ``VDD`` rail at (1318.9, 1115.10)
-Metal1     cell pins  0.158    0.600    mA/um   0.263   ``VDD`` pin of a lane 1 leaf clock
-                                                        buffer at (970.7, 563.5)
-Via1       stacks     0.0050   0.240    mA/cut  0.021   ``VDD`` stack at (1570.16, 419.58)
-Metal2     via pads   0.0039   1.200    mA/um   0.003   ``VDD`` at (5.1, 963.90)
-Via2       stacks     0.0050   0.240    mA/cut  0.021   same stack as Via1
-Metal3     via pads   0.0005   1.200    mA/um   0.000   ``VDD`` at (5.0, 963.90)
-Via3       stacks     0.0050   0.240    mA/cut  0.021   same stack as Via1
-Metal4     via pads   0.0003   1.200    mA/um   0.000   ``VDD`` at (5.1, 963.90)
-Metal4     SRAM pins  0.067    1.200    mA/um   0.056   ``VDD`` pin of the lane 0
+Metal1     rail bound 0.117    0.264    mA      0.443   ``VSS`` rail at y = 619.92 between
+                                                        the stacks at x = 1445.16 and
+                                                        1495.16, 26 cells, 112.3 uW
+Metal1     rail links 0.133    0.600    mA/um   0.222   ``VDD`` rail at (759.4, 434.70)
+Metal1     cell pins  0.226    0.600    mA/um   0.376   ``VDD`` pin of a lane 1 leaf clock
+                                                        buffer at (759.6, 434.3)
+Via1       stacks     0.0048   0.240    mA/cut  0.020   ``VDD`` stack at (720.16, 434.70)
+Metal2     via pads   0.0032   1.200    mA/um   0.003   ``VDD`` at (5.1, 419.58)
+Via2       stacks     0.0048   0.240    mA/cut  0.020   same stack as Via1
+Metal3     via pads   0.0004   1.200    mA/um   0.000   ``VDD`` at (5.0, 419.58)
+Via3       stacks     0.0048   0.240    mA/cut  0.020   same stack as Via1
+Metal4     via pads   0.0002   1.200    mA/um   0.000   ``VDD`` at (5.1, 419.58)
+Metal4     SRAM pins  0.066    1.200    mA/um   0.055   ``VDD`` pin of the lane 0
                                                         calibration SRAM at (215.6, 79.9)
-Via4       vias       0.0050   0.240    mA/cut  0.021   same stack as Via1
-Metal5     straps     0.116    1.200    mA/um   0.097   ``VDD`` SRAM strap at (1022.3, 60.36)
-TopVia1    vias       0.098    0.840    mA/cut  0.117   ``VDD`` SRAM strap to TopMetal1 at
+Via4       vias       0.0049   0.240    mA/cut  0.020   ``VDD`` SRAM strap at
+                                                        (318.74, 37.68)
+Metal5     straps     0.114    1.200    mA/um   0.095   ``VDD`` SRAM strap at (1022.3, 60.36)
+TopVia1    vias       0.097    0.840    mA/cut  0.115   ``VDD`` SRAM strap to TopMetal1 at
                                                         (320.16, 37.68)
-TopMetal1  straps     0.604    9.000    mA/um   0.067   ``VDD`` strap at x = 320.16 where
+TopMetal1  straps     0.598    9.000    mA/um   0.066   ``VDD`` strap at x = 320.16 where
                                                         it meets the north ring
-TopVia2    vias       0.604    6.000    mA/cut  0.101   ``VDD`` strap to ring at
+TopVia2    vias       0.598    6.000    mA/cut  0.100   ``VDD`` strap to ring at
                                                         (320.16, 1374.80)
-TopMetal2  ring       1.091    9.600    mA/um   0.114   ``VDD`` south ring at y = 8.68,
+TopMetal2  ring       1.065    9.600    mA/um   0.111   ``VDD`` south ring at y = 8.68,
                                                         x = 992.84 to 1007.52, beside
                                                         the tap at x = 1017.52
 ========== ========== ======== ======== ======= ======= ===================================
 
-In run R10 the worst of all rows is the rail bound at 0.418, on a segment
-of lane 1 near the engine band, so the check passed. The same check gave 0.610 on the
-rail bound of run R9, and 0.389 on the final layout of run R8, before the
-unit clock gates. With the current scaled by 6.25
-instead of 1.25 (``make check-em-bad``, run on R8) the check fails on the
-rail bound, and on the rail links and cell pins as well.
+The worst of all rows is the rail bound at 0.443, on a segment in the engine
+band east of the banks, so the check passes. The same check gave 0.418 on
+run R10, 0.610 on the rail bound of run R9, and 0.389 on the final layout of
+run R8, before the unit clock gates. With the current scaled by 6.25 instead
+of 1.25 (``make check-em-bad``, run on R8) the check fails on the rail
+bound, and on the rail links and cell pins as well.
 
 The bound leaves out current that passes through a segment from one stack to
 the next, driven by the difference in voltage between the stacks. The listed
@@ -593,11 +592,11 @@ flops. Chain 7 passes from the core tree to the fabric tree through one
 lockup latch.
 
 Synthesis leaves one tie cell for all the reset pins of the registers
-without reset. Before global placement every such pin gets a tie of its
-own, and after placement the ties are shared again by up to eight pins
-within 60 um, at the centre of each group (1,050 ``sg13g2_tiehi`` for 3,617
-pins and 31 ``sg13g2_tielo`` for 52 pins in run R13). The repairs would split them
-to one tie for every pin or two, so the tie nets are kept as built until
+without reset. Before global placement every such pin gets a tie of its own,
+and after placement the ties are shared again by up to eight pins within
+60 um, at the centre of each group (1,050 ``sg13g2_tiehi`` for 3,617 pins and
+31 ``sg13g2_tielo`` for 52 pins in run R13). The repairs would split them to
+one tie for every pin or two, so the tie nets are kept as built until
 routing.
 
 After the scan chains are stitched, the synchronized core resets, the
@@ -630,7 +629,7 @@ the synchronous core reset, and the smallest removal slack +0.245 ns, on
 The floorplan check passed on the floorplan and placed databases of run
 R10, with the outline, margins, utilization, stripe densities, macro
 orientations, halos, bank channels, lane gap blockages, read registers, pin
-sides, supply pins, layers and scan chains. It was not run on run R13.
+sides, supply pins, layers and scan chains. It was not run on R13.
 
 7. Clock tree
 =============
@@ -670,17 +669,17 @@ about twice that. With 200 um about nine registers in ten can share a full
 leaf, while the old 60 um left most leaves with four or five sinks (1,530
 leaf buffers for 6,067 sinks in run R10, against 1,023 in run R13).
 
-The SRAM data inputs need a hold time of 0.17 to 0.41 ns at the fast
-corner, more than a register beside the pin gives. With the registers and
-the macros balanced, hold repair put 1,553 cells, most of them delay cells,
-on the macro inputs at the clock stage of a trial (run record "Release 1.1:
-clock network, resets and repair", section "SRAM hold"). The tree builder
-therefore reads run-time copies of the macro views in which the clock pins ``A_CLK`` and
-``A_BIST_CLK`` carry an insertion delay of 0.45 ns at the slow and 0.25 ns
-at the fast corner (``scripts/macro_clock_lib.py``), and it reaches the
-macros that much earlier than the registers. The timer does not apply those
-arcs, so every stage and the sign-off command time the macros from the
-kit's own views.
+The SRAM data inputs need a hold time of 0.17 to 0.41 ns at the fast corner,
+more than a register beside the pin gives. With the registers and the macros
+balanced, hold repair put 1,553 cells, most of them delay cells, on the
+macro inputs at the clock stage of a trial (run record "Release 1.1: clock
+network, resets and repair", section "SRAM hold"). The tree builder
+therefore reads run-time copies of the macro views in which the clock pins
+``A_CLK`` and ``A_BIST_CLK`` carry an insertion delay of 0.45 ns at the slow
+and 0.25 ns at the fast corner (``scripts/macro_clock_lib.py``), and it
+reaches the macros that much earlier than the registers. The timer does not
+apply those arcs, so every stage and the sign-off command time the macros
+from the kit's own views.
 
 The trees of run R13 are listed in the following table.
 
@@ -873,19 +872,19 @@ detailed route run time             68.8 s         25.9 s         31.3 s
 
 The first figure is the overflow at the end of the first global route and
 the second at the end of the incremental global route after repair, in
-tracks against the capacity less the reserve. The detailed router closes
-the overflow with no violation, but the goal of a global route free of
-overflow is not met. The five tracks of run R13 lie on single gcell edges,
-each one track over the capacity less the reserve and within the raw track
-count. Four are at the west end of lane 1's bank channel, two beside the
-bank ends at x = 643 to 649 um and two about 15 um above the pin edge of
-bank A at x = 687 to 699 um. The fifth is at the south edge of the engine
-band, just west of the banks (x = 636 to 643 um, y = 567 to 573 um). In run
-R10 the nine tracks lay at the west end of lane 2's bank channel and along
-the pin edge of its bank B. Trials of the channel height, of the cell density at the channel
-ends, of the supply vias there and of the alignment of the bank edges to the
-routing grid did not reach zero (the run record "Global-route overflow at
-the bank ends", section "Trials").
+tracks against the capacity less the reserve. The detailed router closes the
+overflow with no violation, but the goal of a global route free of overflow
+is not met. The five tracks of run R13 lie on single gcell edges, each one
+track over the capacity less the reserve and within the raw track count.
+Four are at the west end of lane 1's bank channel, two beside the bank ends
+at x = 643 to 649 um and two about 15 um above the pin edge of bank A at x =
+687 to 699 um. The fifth is at the south edge of the engine band, just west
+of the banks (x = 636 to 643 um, y = 567 to 573 um). In run R10 the nine
+tracks lay at the west end of lane 2's bank channel and along the pin edge
+of its bank B. Trials of the channel height, of the cell density at the
+channel ends, of the supply vias there and of the alignment of the bank
+edges to the routing grid did not reach zero (the run record "Global-route
+overflow at the bank ends", section "Trials").
 
 9. ECO stage
 ============
@@ -983,10 +982,10 @@ hold WNS, slow                      +0.243 ns    +0.243 ns    +0.243 ns
 No setup or hold endpoint fails in any mode, so every TNS is 0. The checks
 of slew, capacitance and fanout, port buffers, clocks, routing, antennas,
 placement, macros, the supply grid, power and IR drop passed. The final
-stage's own extraction read +0.333 ns of setup and +0.095 ns of hold. In
-run R10 sign-off read +0.224 ns of setup and +0.082 ns of hold in the
-functional mode. The size of the final layout of run R13 is given in the following table, beside
-that of run R10.
+stage's own extraction read +0.333 ns of setup and +0.095 ns of hold. In run
+R10 sign-off read +0.224 ns of setup and +0.082 ns of hold in the functional
+mode. The size of the final layout of run R13 is given in the following
+table, beside that of run R10.
 
 =================================== ============== ==============
 Figure                              Run R10        Run R13
@@ -1007,17 +1006,15 @@ repairs, 1,190 of them for hold, and 849 cells rebuilt by repair. In run
 R10 the final layout held 382 delay cells and 249 ``sg13g2_antennanp``
 cells, and the cells put in for hold were not counted.
 
-The whole sign-off run on R13 was made with ``--record`` and ended
-``SIGNOFF PASS`` with 30 checks passed and the three planted faults caught.
-It wrote its 22 figures to the record and compared none, so its record check
-was not applicable, and no release run of the sign-off command was made on
-R13. The project's own checks on run R13 passed: scan shift, four-state,
-memory BIST, clock trunk, idle power and views. The floorplan check was not
-run on R13, and the current density check failed without a result (section
-3.4). On run R10 the release run of the sign-off command ended ``SIGNOFF
-PASS`` with 31 checks passed and the record within its bounds, and the
-project's own checks passed, the floorplan and current density checks
-included.
+The whole sign-off run on R13 was made with ``--record`` and ended ``SIGNOFF
+PASS`` with 30 checks passed and the three planted faults caught. It wrote
+its 22 figures to the record and compared none, so its record check was not
+applicable, and it was not a release run. The project's own checks on run
+R13 passed: scan shift, four-state, memory BIST, clock trunk, current
+density, idle power and views. The floorplan check was not run on R13. On
+run R10 the release run of the sign-off command ended ``SIGNOFF PASS`` with
+31 checks passed and the record within its bounds, and the project's own
+checks passed, the floorplan and current density checks included.
 
 10.2 GDS
 --------
@@ -1096,10 +1093,10 @@ current density in section 3.4.
 The following remain open on run R13.
 
 - The global route ends with an overflow of 5 tracks, four of them at the
-  west end of lane 1's bank channel (section 8.3). The goal of no overflow is not met,
-  although the detailed router closes it with no violation.
+  west end of lane 1's bank channel (section 8.3). The goal of no overflow
+  is not met, although the detailed router closes it with no violation.
 - The rule's double spacing of the clock trunk is checked by the project's
   clock check alone, which leaves out the vias of the supply grid (section
   7.2).
-- Current density and the floorplan rules were not checked on run R13
-  (sections 3.4 and 6). Their figures are those of run R10.
+- The floorplan rules were not checked on run R13 (section 6). The stripe
+  densities and read register distances are those of run R10.

@@ -7,7 +7,7 @@ the clock network and on repair cells. Its sign-off reports gave
 ``clock_power_mw`` 10.16 of 42.48 mW, 1,966 clock buffers for 6,196 sinks,
 core sink arrivals from 1.810 to 3.040 ns at the slow corner, and 9,431
 cells put in by repair. This record follows the changes that led to run
-R12, the layout of release 1.1, and lists what they did not reach.
+R13, the layout of release 1.1, and lists what they did not reach.
 
 Latency and gating
 ==================
