@@ -181,4 +181,32 @@ for all ends after routing took 1,170 hold cells in the functional mode and
 Results
 =======
 
-To be completed from run R12.
+Run R13 is the layout of release 1.1 (``make gds views``, 8 threads, commit
+dd6b774), and a fresh clone rebuilt its final DEF byte for byte.
+``signoff run --record`` on it ended ``SIGNOFF PASS cluster_timer: 30
+passed``. On commit 139b3e6, ``make signoff`` in a fresh clone with HOME
+unset ended ``SIGNOFF PASS`` (30 passed) with every project check passing,
+and ``signoff run --release`` ended ``SIGNOFF PASS cluster_timer: 31
+passed`` with faults 3 of 3 and record 24 of 24. The figures of release 1.0
+(R10) and 1.1 (R13) are given in the following table.
+
+=================================== ============ ============ ==========
+Figure                              1.0 (R10)    1.1 (R13)    1.1 target
+=================================== ============ ============ ==========
+clock buffers, all clocks           1,966        1,386        1,200
+``clock_power_mw``                  10.16        9.50         7.5
+``power_mw``                        42.48        41.74        40.0
+clk_core arrival, slow, max (ns)    3.040        2.730        2.2
+clk_core arrival spread, slow (ns)  1.230        0.870        0.40
+``clock_skew_ns``                   0.485        0.337        0.25
+repair-inserted cells               9,431        7,493        5,000
+standard-cell area (um2)            766,121      760,137      740,000
+setup slack, slow (ns)              +0.224       +0.417       +0.224
+hold slack, fast (ns)               +0.082       +0.090       +0.082
+idle power share                    11.2%        11.1%        15%
+=================================== ============ ============ ==========
+
+The last three are met and the first eight are missed, with the causes
+given in the sections above and in the README. The global-route overflow
+fell from 9 to 5 tracks, the current density ratio is 0.443 and the IR drop
+0.238%.
