@@ -19,6 +19,8 @@
     "rtl/cluster_output.sv",
     "rtl/ahb_slave.sv",
     "rtl/ahb_bridge.sv",
+    "rtl/revision_bit.sv",
+    "rtl/revision_field.sv",
     "rtl/control_registers.sv",
     "rtl/cluster_timer.sv"
   ],

@@ -88,7 +88,7 @@ WINDOW_COUNT, which numbers the windows and only a core reset clears.
 ======== ================== ==== ======== =====================================
 Offset   Name               Type Reset    Fields
 ======== ================== ==== ======== =====================================
-0x000    ID                 RO   see text [31:16] 0x5443, [15:8] 0x01,
+0x000    ID                 RO   see text [31:16] 0x5443, [15:8] REVISION,
                                           [7:0] NUM_ENGINES
 0x004    CTRL               RW   0        [0] RUN, [1] DIR (0: d = +1,
                                           1: d = -1)
@@ -122,6 +122,10 @@ Offset   Name               Type Reset    Fields
 
 A read of a write-only register returns 0. A read of CAL returns the shadow
 set.
+
+The revision field ID[15:8] is set in metal by eight tie-cell pairs, one for
+each bit, and reads 0x01 in this release. With one cluster engine, ID
+therefore reads 0x5443_0101.
 
 4. Meeting requests
 ===================

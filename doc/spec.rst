@@ -601,6 +601,16 @@ the core domain under a four-phase request and acknowledge. On the core side
 one-cycle ``reg_done`` with ``reg_error`` and ``reg_rdata``, at once for a
 register and after ``sram_ack`` for an SRAM word.
 
+The revision field of the ID register (ID[15:8]) is set in metal and reads
+0x01 in this release. It comes from ``revision_field`` (instance
+``u_revision`` of ``control_registers``), which holds one ``revision_bit``
+for each bit (``g_bit[N].u_bit``). Every bit contains one high tie cell
+(``u_tie_high``) and one low tie cell (``u_tie_low``) of the kit, and its
+output is wired to exactly one of them, while the other drives nothing. The
+read logic takes the eight bit nets, and both cells of every pair must
+survive synthesis and layout, so that a later revision can change the value
+by moving the bit net from one tie to the other in metal alone.
+
 9.6 Memory BIST
 ---------------
 

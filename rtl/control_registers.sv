@@ -224,11 +224,19 @@ module control_registers
   // Register read
   // -------------------------------------------------------------------------
 
+  logic [7:0] revision;
+
+  revision_field #(
+    .REVISION (8'h01)
+  ) u_revision (
+    .revision (revision)
+  );
+
   always_comb begin
     register_mapped = 1'b1;
     register_value  = '0;
     case (word)
-      ID_WORD:             register_value = {16'h5443, 8'h01, 8'(NUM_ENGINES)};
+      ID_WORD:             register_value = {16'h5443, revision, 8'(NUM_ENGINES)};
       CTRL_WORD:           register_value = {30'd0, dir, run};
       STATUS_WORD:         register_value = {16'd0, window_count_in[7:0], 3'd0, bist_hold,
                                              cal_active_set, copy_busy, commit_pending, cal_valid};

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// kit_cells.sv : functional models of two kit cells
+// kit_cells.sv : functional models of the kit cells in the RTL
 // ---------------------------------------------------------------------------
 
 // Only the bench build of tb/bench.mk reads this file. The sign-off bench
@@ -30,5 +30,21 @@ module sg13g2_mux2_1 (
 );
 
   assign X = S ? A1 : A0;
+
+endmodule
+
+module sg13g2_tiehi (
+  output logic L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
+
+module sg13g2_tielo (
+  output logic L_LO
+);
+
+  assign L_LO = 1'b0;
 
 endmodule
