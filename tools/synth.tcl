@@ -56,6 +56,15 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
+# Both ties of every revision bit stay, the unused one too, and the bit nets
+# stay apart from other constants, so that the revision can later be changed
+# in metal alone.
+for {set index 0} {$index < 8} {incr index} {
+    set bit "u_control_registers/u_revision/g_bit\[$index\].u_bit"
+    set_dont_touch [get_cells [list $bit/u_tie_high $bit/u_tie_low]]
+}
+set_dont_touch [get_nets u_control_registers/revision[*]]
+
 synthesize -stages $output/stages
 
 # ----------------------------------------------------------------------------
