@@ -29,6 +29,12 @@ if {$bit_net eq "NULL"} {
     error "[$high getName] drives no net"
 }
 
+# The layout keeps the pair from every repair. This copy takes the marks off
+# so that the bit can be moved.
+$high setDoNotTouch 0
+$low setDoNotTouch 0
+$bit_net setDoNotTouch 0
+
 # The low tie's own net must have no loads, and goes with it.
 set spare [$low_pin getNet]
 if {$spare ne "NULL"} {
