@@ -143,6 +143,26 @@ set ::env(TRUNK_TAPER_TRACKS)   3
 set ::env(HOLD_SLACK_MARGIN)    0.1
 
 # Setup slack that the repairs on global routes and after routing aim for.
-# Extraction reads up to 0.27 ns below the global-route estimate here, and
-# the sign-off slack must stay at +0.224 ns or more.
-set ::env(SETUP_SLACK_MARGIN)   0.3
+# At 0.3 ns the routed layout kept +0.52 ns and 7,000 um2 more repair cells
+# than at 0.15 ns, which left +0.35 ns against the +0.30 ns that sign-off
+# needs.
+set ::env(SETUP_SLACK_MARGIN)   0.15
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One of each gate that a metal-only fix is likely to need, a strong buffer
+# and a reset scan flop. Groups of twelve keep 63 groups under 800 cells.
+set ::env(SPARE_CELLS) {
+    sg13g2_sdfrbp_1 sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand3_1
+    sg13g2_nor3_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1 sg13g2_xnor2_1
+    sg13g2_mux2_1 sg13g2_buf_4
+}
+set ::env(SPARE_GROUP_WIDTH) 20.16
+set ::env(SPARE_GROUP_ROWS)  3
+set ::env(SPARE_PITCH)       166
+set ::env(SPARE_RADIUS)      200
+set ::env(SPARE_MIN_GROUPS)  45
+set ::env(SPARE_MIN_CELLS)   550
+set ::env(SPARE_MAX_CELLS)   800

@@ -12,14 +12,15 @@ set fill  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # The tie nets and the reset and scan enable trees were kept from the
 # repairs until routing. Extraction leaves out nets under dont_touch, so the
-# marks come off before the first extraction.
+# marks come off before the first extraction. The fixed spare cells and
+# revision ties keep theirs.
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
         $net setDoNotTouch 0
     }
 }
 foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
+    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] ne "FIRM"} {
         $inst setDoNotTouch 0
     }
 }

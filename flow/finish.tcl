@@ -171,4 +171,59 @@ foreach reset [concat $::env(RESET_SYNCHRONIZERS) $::env(RESET_PORTS)] {
         puts $report [format "%-40s %12.3f ns" "$check slack, $corner, $reset" [get_property $path slack]]
     }
 }
+
+# Spare cells as inserted after global placement against the final database:
+# same names, cells, places and orientations, and still fixed
+set file [open $::env(SPARE_LIST)]
+set lines [lrange [split [string trim [read $file]] \n] 1 end]
+close $file
+set inserted_kinds {}
+set final_kinds    {}
+set touched        {}
+set spare_list [open $stage/${design}_spares.csv w]
+puts $spare_list "instance,cell,x_um,y_um,orient"
+foreach line $lines {
+    lassign [split $line ,] name cell x y orient
+    dict incr inserted_kinds $cell
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        lappend touched "$name removed"
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    dict incr final_kinds $master
+    lassign [$inst getLocation] final_x final_y
+    set final_x [format %.3f [expr {$final_x / double($dbu)}]]
+    set final_y [format %.3f [expr {$final_y / double($dbu)}]]
+    if {$master ne $cell} {
+        lappend touched "$name resized to $master"
+    }
+    if {$final_x ne $x || $final_y ne $y || [$inst getOrient] ne $orient} {
+        lappend touched "$name moved to $final_x $final_y [$inst getOrient]"
+    }
+    if {[$inst getPlacementStatus] ne "FIRM"} {
+        lappend touched "$name is [$inst getPlacementStatus]"
+    }
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend touched "$name output [[$term getMTerm] getName] is connected"
+        }
+    }
+    puts $spare_list [join [list $name $master $final_x $final_y [$inst getOrient]] ,]
+}
+close $spare_list
+foreach cell [lsort [dict keys $inserted_kinds]] {
+    set count [expr {[dict exists $final_kinds $cell] ? [dict get $final_kinds $cell] : 0}]
+    puts $report [format "%-40s %5d inserted %5d final" "spare cells, $cell" [dict get $inserted_kinds $cell] $count]
+}
+puts $report [format "%-40s %5d inserted %5d final" "spare cells" [llength $lines] \
+    [tcl::mathop::+ 0 {*}[dict values $final_kinds]]]
+puts $report [format "%-40s %12d" "spare cells touched after placement" [llength $touched]]
 close $report
+if {![llength $lines]} {
+    error "finish: no spare cells in $::env(SPARE_LIST)"
+}
+if {[llength $touched]} {
+    puts [join [lrange $touched 0 49] \n]
+    error "finish: [llength $touched] spare cells touched after placement"
+}

@@ -16,6 +16,20 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Synthesis leaves one tie cell for every register reset pin that has no
 # reset, several thousand loads on one constant net, which the timed
 # placement would buffer like a signal. Every load gets its own tie first.
+# The revision field's tie pairs stay as the netlist has them, one pair for
+# each bit, so that a later revision can move a bit from one tie to the other
+# in metal alone.
+set revision_ties {}
+foreach inst [$block getInsts] {
+    if {[string match "*u_revision.*u_tie_*" [$inst getName]]} {
+        lappend revision_ties $inst
+        $inst setDoNotTouch 1
+    }
+}
+if {[llength $revision_ties] != 16} {
+    error "[llength $revision_ties] revision tie cells found, 16 expected"
+}
+
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
@@ -49,7 +63,7 @@ foreach {kind pin level} {sg13g2_tiehi L_HI high sg13g2_tielo L_LO low} {
     set points {}
     set ties   {}
     foreach inst [$block getInsts] {
-        if {[$inst getMaster] ne $master} {
+        if {[$inst getMaster] ne $master || [$inst isDoNotTouch]} {
             continue
         }
         lappend ties $inst
@@ -92,6 +106,107 @@ global_connect
 # ----------------------------------------------------------------------------
 
 source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source flow/spare_cells.tcl
+
+# ----------------------------------------------------------------------------
+# Revision ties
+# ----------------------------------------------------------------------------
+
+# The eight pairs stand in a column of rows beside the gates that read the
+# bits, high tie on the left, and are fixed there like the spares.
+set readers {}
+foreach inst $revision_ties {
+    foreach term [$inst getITerms] {
+        if {[$term getNet] ne "NULL" && [$term isOutputSignal]} {
+            foreach sink [[$term getNet] getITerms] {
+                if {[$sink isInputSignal]} {
+                    lappend readers [$sink getInst]
+                }
+            }
+        }
+    }
+}
+if {[llength $readers] != 8} {
+    error "[llength $readers] gates read the revision bits, 8 expected"
+}
+set xs [lmap inst $readers {lindex [$inst getLocation] 0}]
+set ys [lmap inst $readers {lindex [$inst getLocation] 1}]
+set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}} {
+        lappend fixed [$inst getBBox]
+    }
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        lappend fixed [$blockage getBBox]
+    }
+}
+proc pair_fits {block fixed x y width height} {
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && $x + $width <= [$box xMax]} {
+            foreach other $fixed {
+                if {$x < [$other xMax] && [$other xMin] < $x + $width && $y < [$other yMax] && [$other yMin] < $y + $height} {
+                    return 0
+                }
+            }
+            return [list [$box xMin] [$row getOrient]]
+        }
+    }
+    return 0
+}
+set site        [[lindex [$block getRows] 0] getSite]
+set pair_width  [expr {2 * [[[ord::get_db] findMaster sg13g2_tiehi] getWidth]}]
+set pair_height [$site getHeight]
+set core        [$block getCoreArea]
+set base_y [expr {[$core yMin] + (($centre_y - [$core yMin]) / $pair_height) * $pair_height - 4 * $pair_height}]
+set placed_pairs 0
+for {set step 0} {$step < 400 && !$placed_pairs} {incr step} {
+    foreach x [list [expr {$centre_x + $step * [$site getWidth]}] [expr {$centre_x - $step * [$site getWidth]}]] {
+        set places {}
+        for {set bit 0} {$bit < 8} {incr bit} {
+            set y [expr {$base_y + $bit * $pair_height}]
+            set fit [pair_fits $block $fixed $x $y $pair_width $pair_height]
+            if {$fit eq 0} {
+                break
+            }
+            lassign $fit row_x orient
+            set grid_x [expr {$row_x + (($x - $row_x) / [$site getWidth]) * [$site getWidth]}]
+            lappend places [list $grid_x $y $orient]
+        }
+        if {[llength $places] == 8} {
+            set placed_pairs 1
+            break
+        }
+    }
+}
+if {!$placed_pairs} {
+    error "no free column of eight rows for the revision ties"
+}
+for {set bit 0} {$bit < 8} {incr bit} {
+    lassign [lindex $places $bit] x y orient
+    set high [$block findInst "u_control_registers.u_revision.g_bit\\\[$bit\\\].u_bit.u_tie_high"]
+    set low  [$block findInst "u_control_registers.u_revision.g_bit\\\[$bit\\\].u_bit.u_tie_low"]
+    if {$high eq "NULL" || $low eq "NULL"} {
+        error "revision bit $bit has no tie pair"
+    }
+    foreach inst [list $high $low] offset [list 0 [expr {$pair_width / 2}]] {
+        $inst setOrient $orient
+        $inst setLocation [expr {$x + $offset}] $y
+        $inst setPlacementStatus FIRM
+    }
+}
+puts "revision ties: 8 pairs at [format %.1f [expr {[lindex $places 0 0] / double($dbu)}]] um, [format %.1f [expr {$base_y / double($dbu)}]] um"
+global_connect
 
 # ----------------------------------------------------------------------------
 # Read registers
@@ -157,6 +272,13 @@ source flow/reset_tree.tcl
 # The scan chains have taken the scan outputs off their ties, and the tie
 # nets stay as built from here on.
 set_dont_touch [get_nets {tie_high_* tie_low_*}]
+foreach inst $revision_ties {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            [$term getNet] setDoNotTouch 1
+        }
+    }
+}
 
 estimate_parasitics -placement
 repair_design
@@ -201,7 +323,12 @@ set faults {}
 tee -quiet -variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
 foreach line [split $setup_messages \n] {
     set line [string trim $line]
-    if {$line eq "" || [regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.$} $line]} {
+    if {$line eq "" || [regexp {^Warning: There (is|are) \d+ (unconstrained endpoints?|unclocked register/latch pins?)\.$} $line]} {
+        continue
+    }
+
+    # Spare flops rest with their clock tied low until an ECO clocks one.
+    if {[regexp {^spare_\d+_sdfrbp_1/CLK$} $line]} {
         continue
     }
     set endpoint [get_pins -quiet $line]

@@ -396,7 +396,9 @@ def main():
 
     # Scan chains
     scan_masters = set(twins[1::2])
-    scan_flops = {name for name, c in cells.items() if c[0] in scan_masters}
+    # Spare flops rest outside the chains and are counted apart.
+    spare_flops = {name for name, c in cells.items() if c[0] in scan_masters and name.startswith("spare_")}
+    scan_flops = {name for name, c in cells.items() if c[0] in scan_masters} - spare_flops
     readers = {}
     for net, connections in design["nets"].items():
         for inst, pin in connections:
@@ -427,7 +429,8 @@ def main():
     stitched = [length for length in chains if length]
     balanced = stitched and (max(stitched) - min(stitched)) <= 0.02 * max(stitched)
     report.check("scan chains", len(stitched) == len(chains) and balanced and sum(stitched) == len(scan_flops),
-                 f"{len(stitched)} of {len(chains)} chains stitched, lengths {chains}, {len(scan_flops)} scan flops")
+                 f"{len(stitched)} of {len(chains)} chains stitched, lengths {chains}, {len(scan_flops)} scan flops, "
+                 f"{len(spare_flops)} spare flops apart")
 
     print(f"{report.failed} checks failed")
     return 1 if report.failed else 0

@@ -13,8 +13,18 @@ from netlist_sim import kit_models, simulate, write_filelist
 
 CHAINS = 8
 BALANCE = 0.02
-SCAN_FLOP = re.compile(r"^\s*(sg13g2_sdf\w+)\s+(\\\S+|\S+)\s*\(", re.M)
 MINIMUM_COMPARE = 128
+
+SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+SPARE_PREFIX = "spare_"
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_]\S*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[^\s()]+)?\s*\)")
+OUTPUT_PORT = re.compile(r"^\s*output\s+(?:\[\d+:\d+\]\s+)?(\S+)\s*;", re.M)
+OUTPUT_PINS = {"Q", "Q_N", "X", "Y"}
+
+# A chain passes through buffers, inverters, delay cells and lockup latches.
+PASSING = re.compile(r"sg13g2_(buf|inv|dlygate|dllrq)")
+PASSING_INPUTS = {"A", "D"}
 
 
 # ----------------------------------------------------------------------------
@@ -52,6 +62,51 @@ def chain_length(applied, observed):
 
 
 # ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+def read_netlist(path):
+    text = open(path).read()
+    instances = {}
+    readers = {}
+    for master, name, body in INSTANCE.findall(text):
+        if master == "module":
+            continue
+        pins = {pin: net for pin, net in CONNECTION.findall(body) if net}
+        instances[name] = (master, pins)
+        for pin, net in pins.items():
+            readers.setdefault(net, []).append((name, pin))
+    ports = set(OUTPUT_PORT.findall(text))
+    return instances, readers, ports
+
+
+def spare_fanout(flop, instances, readers, ports):
+    """What the outputs of a spare flop reach: 'chain', 'logic' or None."""
+    reached = None
+    nets = [net for pin, net in instances[flop][1].items() if pin in OUTPUT_PINS]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net.split("[")[0] in ports:
+            if net.startswith("scan_out"):
+                return "chain"
+            reached = "logic"
+        for name, pin in readers.get(net, []):
+            master = instances[name][0]
+            if name == flop or master.startswith("sg13g2_antenna") or pin in OUTPUT_PINS:
+                continue
+            if pin == "SCD" and SCAN_FLOP.match(master):
+                return "chain"
+            reached = "logic"
+            if pin in PASSING_INPUTS and PASSING.match(master):
+                nets += [out for out_pin, out in instances[name][1].items() if out_pin in OUTPUT_PINS]
+    return reached
+
+
+# ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 
@@ -74,11 +129,24 @@ def main():
 
     try:
         os.makedirs(arguments.work, exist_ok=True)
-        netlist = open(arguments.netlist).read()
-        flops = len(SCAN_FLOP.findall(netlist))
+        instances, readers, ports = read_netlist(arguments.netlist)
+        scan_flops = [name for name, (master, _) in instances.items() if SCAN_FLOP.match(master)]
+        spares = sorted(name for name in scan_flops if name.startswith(SPARE_PREFIX))
+        flops = len(scan_flops) - len(spares)
         if flops == 0:
-            raise RuntimeError(f"{arguments.netlist} holds no scan flop")
-        print(f"netlist {arguments.netlist}: {flops} scan flops")
+            raise RuntimeError(f"{arguments.netlist} holds no scan flop outside the spare cells")
+        print(f"netlist {arguments.netlist}: {len(scan_flops)} scan flops, "
+              f"{flops} for the chains and {len(spares)} spare flops")
+
+        # A spare flop leaves its outputs open. One whose output reaches a
+        # scan input or scan_out sits on a chain.
+        fanout = {flop: spare_fanout(flop, instances, readers, ports) for flop in spares}
+        chained = [flop for flop in spares if fanout[flop] == "chain"]
+        driving = [flop for flop in spares if fanout[flop] == "logic"]
+        report(not chained, f"spare flops on a chain {len(chained)} of {len(spares)}"
+                            + (f", such as {chained[0]}" if chained else ""))
+        report(not driving, f"spare flops driving other cells {len(driving)} of {len(spares)}"
+                            + (f", such as {driving[0]}" if driving else ""))
 
         # Room for chains up to 1.5 times the mean length
         cycles = math.ceil(1.5 * flops / CHAINS) + MINIMUM_COMPARE
@@ -108,7 +176,8 @@ def main():
                      f"{cycles - length} bits compared")
 
     report(len(lengths) == CHAINS, f"chain count {len(lengths)} of {CHAINS}")
-    report(sum(lengths) == flops, f"flops on the chains {sum(lengths)} of {flops} scan flops in the netlist")
+    report(sum(lengths) == flops, f"flops on the chains {sum(lengths)} of {flops} chained scan flops "
+                                  f"in the netlist, {len(spares)} spare flops apart")
     if lengths:
         spread = (max(lengths) - min(lengths)) / min(lengths)
         report(spread <= BALANCE, f"chain lengths {min(lengths)} to {max(lengths)}, "
