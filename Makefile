@@ -39,14 +39,15 @@ ROUTE_DB        := $(ROUTE_DIR)/$(DESIGN).odb
 ECO_DB          := $(ECO_DIR)/$(DESIGN).odb
 FINAL_DB        := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS       := $(FINAL_DIR)/$(DESIGN).gds
-VIEWS           := $(VIEWS_DIR)/$(DESIGN)_fast.lib
+VIEW_MODELS     := func_slow func_typical func_fast shift_slow shift_fast mbist_slow mbist_fast
+VIEWS           := $(VIEWS_DIR)/$(DESIGN)_$(lastword $(VIEW_MODELS)).lib
 
 PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS          := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 PYTHON_EXE      ?= python3
 
-.PHONY: synth floorplan place clock route eco final gds views check_floorplan versions clean FORCE
+.PHONY: synth floorplan place clock route eco final gds views check-floorplan check_floorplan versions clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(NETLIST)
@@ -79,7 +80,7 @@ $(FLOORPLAN_DIR)/inputs.sha256: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(SDC_FILES) $(SETTINGS) flow/floorplan.tcl flow/power_grid.tcl flow/scan_swap.tcl tools/tools.mk)
 
 $(PLACE_DIR)/inputs.sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILES) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl tools/tools.mk)
+	$(call stamp,$(FLOORPLAN_DB) $(SDC_FILES) $(SETTINGS) flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl scripts/spare_sites.py tools/tools.mk)
 
 $(CLOCK_DIR)/inputs.sha256: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(SDC_FILES) $(SETTINGS) flow/clock.tcl scripts/macro_clock_lib.py tools/tools.mk)
@@ -91,7 +92,7 @@ $(ECO_DIR)/inputs.sha256: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) $(SDC_FILES) $(SETTINGS) flow/eco.tcl tools/tools.mk)
 
 $(FINAL_DIR)/inputs.sha256: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) $(SDC_FILES) $(SETTINGS) flow/finish.tcl tools/tools.mk)
+	$(call stamp,$(ECO_DB) $(PLACE_DIR)/spares.csv $(SDC_FILES) $(SETTINGS) flow/finish.tcl tools/tools.mk)
 
 $(FINAL_DIR)/gds.sha256: $(FINAL_DB) FORCE
 	$(call stamp,$(FINAL_DIR)/$(DESIGN).def scripts/merge_gds.py)
@@ -136,7 +137,7 @@ $(ECO_DB): $(ECO_DIR)/inputs.sha256
 	cat $(ECO_DIR)/timing_shift.rpt $(ECO_DIR)/timing_func.rpt
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha256
-	STAGE_DIR=$(FINAL_DIR) INPUT_DB=$(ECO_DB) $(ROUTER) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
+	STAGE_DIR=$(FINAL_DIR) INPUT_DB=$(ECO_DB) SPARE_LIST=$(PLACE_DIR)/spares.csv $(ROUTER) flow/finish.tcl > $(FINAL_DIR)/finish.log 2>&1 \
 		|| { tail -40 $(FINAL_DIR)/finish.log; exit 1; }
 	cat $(FINAL_DIR)/final.rpt
 
@@ -151,9 +152,12 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 		--picture runs/layout.png --layer-properties $(PLATFORM_DIR)/sg13g2.lyp
 
 # The abstract and the constraints of each mode come first, then one session
-# for the timing model of each corner.
+# for the timing model of each mode and corner. The models and logs of an
+# earlier run are removed first, so that no model of an older name is left.
 $(VIEWS): $(VIEWS_DIR)/inputs.sha256 $(FINAL_GDS)
-	for view in abstract func shift mbist slow typical fast; do \
+	rm -f $(VIEWS_DIR)/$(DESIGN)_*.lib $(VIEWS_DIR)/views_*.log
+	cp $(FINAL_DIR)/$(DESIGN)_spares.csv $(VIEWS_DIR)/$(DESIGN)_spares.csv
+	for view in abstract func shift mbist $(VIEW_MODELS); do \
 		STAGE_DIR=$(VIEWS_DIR) FINAL_DIR=$(FINAL_DIR) VIEW=$$view $(ROUTER) flow/views.tcl \
 			> $(VIEWS_DIR)/views_$$view.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_$$view.log; exit 1; }; \
 	done
@@ -162,9 +166,12 @@ $(VIEWS): $(VIEWS_DIR)/inputs.sha256 $(FINAL_GDS)
 # Checks and housekeeping
 # ----------------------------------------------------------------------------
 
-check_floorplan: $(PLACE_DB)
+check-floorplan: $(PLACE_DB)
 	python3 scripts/check_floorplan.py --settings flow/cluster_timer.tcl \
 		--floorplan $(FLOORPLAN_DIR)/$(DESIGN).def --placed $(PLACE_DIR)/$(DESIGN).def
+
+# CI calls the check by its older name.
+check_floorplan: check-floorplan
 
 versions:
 	$(TOOL_VERSIONS)
@@ -187,7 +194,7 @@ CHECK_SIM       = --simulator "$(SIMULATOR)"
 .PHONY: checks check-scan check-xprop check-mbist check-clocks
 .PHONY: check-scan-bad check-xprop-bad check-mbist-bad check-clocks-bad
 
-checks: check-scan check-xprop check-mbist check-clocks check-em check-idle-power check-views
+checks: check-floorplan check-scan check-xprop check-mbist check-clocks check-em check-idle-power check-views check-spares check-revision
 
 $(CHECK_NETLIST): $(CHECK_DB)
 	@mkdir -p $(@D)
@@ -209,7 +216,7 @@ check-clocks: $(CLOCK_CHECK_DB)
 		if [ $$status -ne 0 ]; then tail -5 $(CHECK_DIR)/clocks.log; fi; exit $$status
 
 # The views as the chip reads them: the abstract in a chip floorplan, the GDS,
-# and each timing model against the final netlist at its corner.
+# and each timing model against the final netlist in its mode at its corner.
 .PHONY: check-views check-views-bad
 
 VIEWS_CHECK = $(PYTHON_EXE) scripts/check_views.py --settings flow/cluster_timer.tcl --router "$(ROUTER)"
@@ -258,12 +265,24 @@ check-clocks-bad: $(CLOCK_CHECK_DB)
 		$(ROUTER) scripts/check_clocks.tcl, \
 		$(CHECK_DIR)/bad/clocks.out,'^FAIL clk_core trunk: [0-9]* of [0-9]* routed segments outside tapers narrower')
 
-# A fast model whose clu_valid leaves 50 ps early must break the bound.
+# A missing model must stop the check. Fast models of the functional and
+# shift modes whose clu_valid leaves 50 ps early must break the bound, and a
+# memory BIST model cut short must fail to read.
 check-views-bad:
 	@mkdir -p $(CHECK_DIR)/bad
-	python3 tests/cases/views_early_output.py --views $(VIEWS_DIR) --out $(CHECK_DIR)/bad/views_early_output
+	rm -rf $(CHECK_DIR)/bad/views_missing_model
+	cp -rs $(abspath $(VIEWS_DIR)) $(CHECK_DIR)/bad/views_missing_model
+	rm $(CHECK_DIR)/bad/views_missing_model/$(DESIGN)_shift_slow.lib
+	$(call expect_failure,$(VIEWS_CHECK) --views $(CHECK_DIR)/bad/views_missing_model --work $(CHECK_DIR)/bad/views_missing, \
+		$(CHECK_DIR)/bad/views_missing.out,'^FAIL  views present .*missing $(DESIGN)_shift_slow.lib')
+	python3 tests/cases/views_early_output.py --views $(VIEWS_DIR) --out $(CHECK_DIR)/bad/views_early_output \
+		--model func_fast --model shift_fast --cut mbist_slow
 	$(call expect_failure,$(VIEWS_CHECK) --views $(CHECK_DIR)/bad/views_early_output --work $(CHECK_DIR)/bad/views, \
-		$(CHECK_DIR)/bad/views.out,'^FAIL  model fast .*clock to output. late .* at clu_valid[^_a-z0-9]')
+		$(CHECK_DIR)/bad/views.out,'^FAIL  model func fast .*clock to output. late .* at clu_valid[^_a-z0-9]')
+	grep -q -- '^FAIL  model shift fast .*clock to output. late .* at clu_valid[^_a-z0-9]' $(CHECK_DIR)/bad/views.out \
+		&& echo "shift model failed as expected"
+	grep -q -- '^FAIL  model mbist slow .*the router ended' $(CHECK_DIR)/bad/views.out \
+		&& echo "cut model failed as expected"
 
 # ----------------------------------------------------------------------------
 # Equivalence
@@ -283,15 +302,17 @@ equiv: $(PLACE_DB)
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_RUN ?= build/signoff/$(DESIGN)
+SIGNOFF_RUN   ?= build/signoff/$(DESIGN)
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
 # The whole block from RTL to views, the sign-off command on it, and the
 # project's own checks. Both parts run, and either failing fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same run.
 signoff: gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_RUN) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
@@ -343,3 +364,44 @@ check-idle-power-bad: $(CHECK_NETLIST)
 	$(call expect_failure,python3 scripts/check_idle_power.py $(IDLE_INPUTS) --work $(CHECK_DIR)/bad/idle_power \
 		--idle-run test=workload --idle-from workload_start_ns --idle-to workload_end_ns, \
 		$(CHECK_DIR)/bad/idle_power.out,'^FAIL idle standard-cell power .* is 100.0% of')
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SPARE_DEF      ?= $(FINAL_DIR)/$(DESIGN).def
+SPARE_SETTINGS ?= flow/cluster_timer.tcl
+SPARE_CHECK     = python3 scripts/check_spares.py --settings $(SPARE_SETTINGS)
+
+.PHONY: check-spares check-spares-bad
+
+check-spares:
+	$(SPARE_CHECK) --def $(SPARE_DEF)
+
+# Without the group nearest the middle of the die, rows there must lie beyond
+# the radius of every other group.
+check-spares-bad:
+	@mkdir -p $(CHECK_DIR)/bad
+	python3 tests/cases/spares_missing_group.py --def $(SPARE_DEF) --out $(CHECK_DIR)/bad/spares_missing_group.def
+	$(call expect_failure,$(SPARE_CHECK) --def $(CHECK_DIR)/bad/spares_missing_group.def, \
+		$(CHECK_DIR)/bad/spares.out,'^FAIL  coverage ')
+
+# ----------------------------------------------------------------------------
+# Revision field
+# ----------------------------------------------------------------------------
+
+.PHONY: check-revision check-revision-bad
+
+
+# The ID register read at the AHB port of the netlist
+check-revision: $(CHECK_NETLIST)
+	python3 scripts/check_revision.py --netlist $< --bench tests/revision_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/revision
+
+# Revision bit 0 moved to its low tie must read revision 0x00.
+check-revision-bad: $(CHECK_DB)
+	@mkdir -p $(CHECK_DIR)/bad
+	INPUT_DB=$(CHECK_DB) OUTPUT_NETLIST=$(CHECK_DIR)/bad/revision_swap.v $(ROUTER) tests/cases/revision_swap.tcl \
+		> $(CHECK_DIR)/bad/revision_swap.log 2>&1 || { tail -20 $(CHECK_DIR)/bad/revision_swap.log; exit 1; }
+	$(call expect_failure,python3 scripts/check_revision.py --netlist $(CHECK_DIR)/bad/revision_swap.v \
+		--bench tests/revision_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/bad/revision, \
+		$(CHECK_DIR)/bad/revision.out,'^FAIL ID read 0x54430001. expected 0x54430101 (revision 0x0. expected 0x1)')
