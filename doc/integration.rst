@@ -557,66 +557,123 @@ spacing. The block has no signal pin on TopMetal1 or TopMetal2.
 
 ``make gds views`` builds the views handed to chip integration from the
 repository, in ``build/flow/views``. The abstract and the constraints of
-each mode are written first, then each timing model in a session of its own
-with one corner loaded. The views are listed in the following table.
+each mode are written first. Each timing model is then written in a
+session of its own, with the libraries of one corner loaded and the
+constraints of its mode as written beside it. With several corners loaded,
+a fast model takes the slow corner's clock-to-output and hides hold misses
+at the chip. The corners are given in the following table.
 
-========= ============================================== ==============================
-View      Content                                        File
-========= ============================================== ==============================
-GDS       layout of the block with the SRAM layouts      cluster_timer.gds
-          merged
-LEF       outline, pins, supply taps, obstructions and   cluster_timer.lef
-          antenna data
-Liberty   timing model at the slow corner, 1.08 V, 125 C cluster_timer_slow.lib
-Liberty   timing model at the typical corner, 1.20 V,    cluster_timer_typical.lib
-          25 C
-Liberty   timing model at the fast corner, 1.32 V, -40 C cluster_timer_fast.lib
-netlist   final Verilog netlist with scan, fill cells    cluster_timer.v
-          left out
-netlist   the same with supply pins                      cluster_timer_power.v
-SPEF      extracted parasitics, capacitance +12%         cluster_timer.slow.spef
-SPEF      extracted parasitics, nominal                  cluster_timer.typical.spef
-SPEF      extracted parasitics, capacitance -12%         cluster_timer.fast.spef
-SDC       functional constraints                         cluster_timer_func.sdc
-SDC       scan shift constraints                         cluster_timer_shift.sdc
-SDC       memory BIST constraints                        cluster_timer_mbist.sdc
-========= ============================================== ==============================
+========= ======== ============ ==================== ===================
+Corner    Supply   Temperature  Cell library         SRAM library
+========= ======== ============ ==================== ===================
+slow      1.08 V   125 C        ``slow_1p08V_125C``  ``slow_1p08V_125C``
+typical   1.20 V   25 C         ``typ_1p20V_25C``    ``typ_1p20V_25C``
+fast      1.32 V   -40 C        ``fast_1p32V_m40C``  ``fast_1p32V_m55C``
+========= ======== ============ ==================== ===================
+
+The views are listed in the following table. A Liberty model is named
+after its mode and corner, and its library name is the file name without
+the extension. A view that serves every mode or every corner is marked
+"any".
+
+========= ========================================= ===== ======= ==============================
+View      Content                                   Mode  Corner  File
+========= ========================================= ===== ======= ==============================
+GDS       layout with the SRAM layouts merged       any   any     cluster_timer.gds
+LEF       outline, pins, supply taps, obstructions  any   any     cluster_timer.lef
+          and antenna data
+Liberty   timing model                              func  slow    cluster_timer_func_slow.lib
+Liberty   timing model                              func  typical cluster_timer_func_typical.lib
+Liberty   timing model                              func  fast    cluster_timer_func_fast.lib
+Liberty   timing model                              shift slow    cluster_timer_shift_slow.lib
+Liberty   timing model                              shift fast    cluster_timer_shift_fast.lib
+Liberty   timing model                              mbist slow    cluster_timer_mbist_slow.lib
+Liberty   timing model                              mbist fast    cluster_timer_mbist_fast.lib
+netlist   final Verilog netlist with scan, fill     any   any     cluster_timer.v
+          cells left out
+netlist   the same with supply pins                 any   any     cluster_timer_power.v
+SPEF      extracted parasitics, capacitance +12%    any   slow    cluster_timer.slow.spef
+SPEF      extracted parasitics, nominal             any   typical cluster_timer.typical.spef
+SPEF      extracted parasitics, capacitance -12%    any   fast    cluster_timer.fast.spef
+SDC       functional constraints                    func  any     cluster_timer_func.sdc
+SDC       scan shift constraints                    shift any     cluster_timer_shift.sdc
+SDC       memory BIST constraints                   mbist any     cluster_timer_mbist.sdc
+spares    spare cell list                           any   any     cluster_timer_spares.csv
+========= ========================================= ===== ======= ==============================
+
+The spare cell list has one line for each spare cell, with its instance
+name, its cell, the lower left corner of its place in um and its
+orientation. The names read ``spare_<group>_<cell>``, and the tie cells
+that hold a group's inputs low are ``spare_<group>_tie_<n>`` on the nets
+``spare_<group>_low_<n>``. The final stage writes the list from the final
+database after it has checked every spare against its place at insertion,
+and ``make check-spares`` checks the groups and their reach on the final
+DEF. Physical design, section 6, gives the mix, the pattern and how a
+spare flop is clocked in a metal-only change.
+
+Releases 1.0 and 1.1 handed off the functional models alone, as
+``cluster_timer_slow.lib``, ``cluster_timer_typical.lib`` and
+``cluster_timer_fast.lib``. The view stage removes the models of an earlier
+run before it writes its own, so no model of the older names is left
+beside the new ones.
 
 The constraints are written after the clock tree without the boundary
-drivers, so the chip's own drivers are not counted twice into the input
-arcs. Their port delays refer to register clock pins inside the block. The
-timing models take the functional constraints and leave out path exceptions
-with ``-through`` or ``-to``, so the crossing bounds of the functional
-constraints are not in them. The drop, current-density and power results
-are those of sections 9 to 11.
+drivers (``set_driving_cell``), so the chip's own drivers are not counted
+twice into the input arcs and no model reads a driver from the slow
+library. Their port delays refer to register clock pins inside the block.
+The models leave out path exceptions with ``-through`` or ``-to``, so the
+crossing bounds of the functional constraints are not in them. The memory
+BIST constraints are the functional ones unchanged, so each mbist model
+equals the functional model of its corner in every arc and differs only in
+its library name. In the shift models ``wrck`` clocks every register, and
+``clk_core``, ``hclk``, the three resets, ``scan_en`` and ``test_mode``
+have no arc, because the shift constraints hold them by case analysis or
+the clock muxes pass ``wrck`` in their place. ``ahb_htrans[0]`` has no arc
+in any model, because it is not read. The drop, current-density and power
+results are those of sections 9 to 11.
 
 ``make check-views`` reads every view the way the chip will: the abstract
 in a chip die with every signal pin routed from a chip port and a strap to
 every supply tap, the GDS against the abstract, and each timing model
-against the final netlist with its parasitics at the same corner, within
-25 ps on every port arc of the functional mode. On run R13 it passed, and
-the largest differences, model slack less netlist slack over 332 ports and
-664 arcs, are given in the following table. Each model is slightly
-pessimistic.
+against the final netlist with its parasitics, in the model's own mode and
+at its corner. Each model must be present, read without error and carry its
+own library name and its corner's supply and temperature, and each port arc
+must lie within 25 ps of the netlist. On run R13, with the views written
+again by the present view stage, the check passed. Its largest differences,
+model slack less netlist slack, are given in the following table. The ports
+are those with a delay on one clock and no exception or case analysis of
+their own, and the arcs are their setup and hold arcs that have a path in
+both analyses. Every model is slightly pessimistic or exact.
 
-========= ============ =========== ================= =================
-Corner    Input setup  Input hold  Clock to output,  Clock to output,
-                                   late              early
-========= ============ =========== ================= =================
-slow      -2.0 ps      0.0 ps      -2.1 ps           -3.9 ps
-typical   -2.0 ps      0.0 ps      -1.2 ps           -2.0 ps
-fast      -2.8 ps      0.0 ps      -1.0 ps           -1.1 ps
-========= ============ =========== ================= =================
+============== ====== ===== ============ =========== ================= =================
+Model          Ports  Arcs  Input setup  Input hold  Clock to output,  Clock to output,
+                                                     late              early
+============== ====== ===== ============ =========== ================= =================
+func slow      332    662   -2.0 ps      0.0 ps      -2.1 ps           -3.9 ps
+func typical   332    662   -2.0 ps      0.0 ps      -1.2 ps           -2.0 ps
+func fast      332    662   -2.8 ps      0.0 ps      -1.0 ps           -1.1 ps
+shift slow     346    690   -2.0 ps      -0.1 ps     -3.4 ps           -3.9 ps
+shift fast     346    690   -2.8 ps      -0.1 ps     -1.6 ps           -1.5 ps
+mbist slow     332    662   -2.0 ps      0.0 ps      -2.1 ps           -3.9 ps
+mbist fast     332    662   -2.8 ps      0.0 ps      -1.0 ps           -1.1 ps
+============== ====== ===== ============ =========== ================= =================
+
+The arcs of ``scan_en`` are compared in no mode, and those of
+``scan_in[7:0]`` and ``scan_out[7:0]`` in the shift mode alone.
+``make check-views-bad`` showed the check failing on a folder without
+``cluster_timer_shift_slow.lib``, on fast models of the func and shift
+modes in which ``clu_valid`` leaves 50 ps early (52.2 and 52.4 ps over the
+netlist), and on an mbist model cut short, which the timer refused to read.
 
 14. Not checked
 ===============
 
 The following were not checked for run R13.
 
-- The timing models were compared with the netlist in the functional mode
-  alone, at one operating point per corner, with ideal input transitions
-  and 20 fF loads. The ports under exceptions (``scan_in``, ``scan_out``,
-  ``rst_core_n``) or case analysis (``scan_en``, ``test_mode``), port paths
+- The timing models were compared with the netlist at one operating point
+  per corner, with ideal input transitions and 20 fF loads. No shift or
+  mbist model was written or compared at the typical corner. The ports
+  under exceptions or case analysis in a mode (section 13), port paths
   into other clocks, the models' minimum period, clock tree paths and pulse
   widths were not compared.
 - No wire of a chip was routed over the block on TopMetal1 or TopMetal2.

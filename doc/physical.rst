@@ -571,7 +571,7 @@ Target              Script                         Result
 ``gds``             ``scripts/merge_gds.py``       GDS and layout picture
 ``views``           ``flow/views.tcl``             abstract, timing models,
                                                    constraints of each mode
-``check_floorplan`` ``scripts/check_floorplan.py`` floorplan and scan rules
+``check-floorplan`` ``scripts/check_floorplan.py`` floorplan and scan rules
 =================== ============================== ==============================
 
 Every stage stops on a constraint that matches nothing. The place stage
@@ -625,6 +625,51 @@ the same, after its inverter    9        3        2
 In the final layout of run R13 the smallest recovery slack is +1.506 ns, on
 the synchronous core reset, and the smallest removal slack +0.245 ns, on
 ``hresetn``.
+
+Spare cells are placed for metal-only changes. Each group holds one
+inverter (``sg13g2_inv_2``), ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+``sg13g2_nand3_1``, ``sg13g2_nor3_1``, ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``,
+``sg13g2_mux2_1``, a buffer of drive 4 (``sg13g2_buf_4``) and a scan flop
+with reset (``sg13g2_sdfrbp_1``). The gates cover the usual repairs of a
+decode, an enable or a compare, the multiplexer a changed select, the
+buffer a long repair wire, and the flop an added state bit of the same kind
+as the block's registers. One cell of each kind keeps the groups small
+enough that 63 of them stay under 800 cells, and the count of groups, not
+their size, sets how far a repair must reach.
+
+The groups stand on a diamond lattice of 166 um pitch over the core: rows
+of lattice points 166 um apart, the points of a row 332 um apart, and every
+other row shifted by 166 um. The diamonds of such a lattice tile the plane,
+so that every point lies within 166 um (Manhattan) of a lattice point.
+Each lattice point moves to the nearest free site, three rows high and
+20.16 um wide, clear of macros, halos and hard blockages
+(``scripts/spare_sites.py``), and a group that the others already cover is
+dropped. The farthest cell of a group lies 13 um from its centre, so every
+row point must lie within 185 um of a group centre. The groups are placed
+after global placement and scan stitching and before legalization
+(``flow/spare_cells.tcl``), on legal sites and fixed, so legalization moves
+the other cells round them.
+
+Every input of a spare is held low by a ``sg13g2_tielo`` of its own group
+(four ties for the 30 inputs of a group, at most eight pins each), and every
+output is left open. The spare flop therefore rests in reset with its
+clock, data, scan data and scan enable low, and it is on no scan chain. To
+use it, a metal change takes its clock pin off the tie and joins it to the
+nearest leaf net of the clock tree of the logic that it serves, takes
+``RESET_B`` to the nearest buffer of that logic's reset tree, and wires
+``D`` and ``Q``. The spares are kept from every repair by ``dont_touch``, and
+the final stage compares each spare's cell, place, orientation and fixed
+status with the list written when it was placed, and stops on any
+difference.
+
+The eight bits of the revision field in the ID register each hold one
+``sg13g2_tiehi`` and one ``sg13g2_tielo``, and the bit net is joined to one
+of them. The tie repair and the sharing of ties leave these 16 cells alone.
+After global placement the eight pairs are placed in a column of eight
+rows, high tie on the left, beside the gates that read the bits, and are
+fixed there, so that a later revision can move a bit from one tie to the
+other in Metal1 to Metal5 and vias alone.
 
 The floorplan check passed on the floorplan and placed databases of run
 R10, with the outline, margins, utilization, stripe densities, macro

@@ -131,7 +131,11 @@ set corner_names {
     typical {typ_1p20V_25C   typ_1p20V_25C}
     fast    {fast_1p32V_m40C fast_1p32V_m55C}
 }
-set corner [expr {[dict exists $corner_names $view] ? $view : "slow"}]
+if {$view in {func shift mbist}} {
+    set corner slow
+} elseif {![regexp {^(func|shift|mbist)_(slow|typical|fast)$} $view -> mode corner]} {
+    error "views.tcl: no view named $view"
+}
 lassign [dict get $corner_names $corner] cell_corner macro_corner
 
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_${cell_corner}.lib
@@ -145,7 +149,8 @@ read_spef $final/$corner.spef
 # ----------------------------------------------------------------------------
 
 # The views take the constraints without the boundary drivers, so the chip's
-# own drivers are not counted twice into every input arc.
+# own drivers are not counted twice into every input arc, and no model reads
+# a driver from the slow library.
 if {$view in {func shift mbist}} {
     rename set_driving_cell boundary_driving_cell
     proc set_driving_cell {args} {}
@@ -156,8 +161,8 @@ if {$view in {func shift mbist}} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing model of one corner
+# Timing model of one mode at one corner
 # ----------------------------------------------------------------------------
 
-read_sdc $stage/${design}_func.sdc
-write_timing_model -library_name ${design}_$corner $stage/${design}_$corner.lib
+read_sdc $stage/${design}_$mode.sdc
+write_timing_model -library_name ${design}_${mode}_$corner $stage/${design}_${mode}_$corner.lib

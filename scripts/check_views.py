@@ -20,6 +20,14 @@ CORNERS = {
     "typical": ("typ_1p20V_25C",   "typ_1p20V_25C"),
     "fast":    ("fast_1p32V_m40C", "fast_1p32V_m55C"),
 }
+OPERATING_POINTS = {
+    "slow":    (1.08, 125.0),
+    "typical": (1.20, 25.0),
+    "fast":    (1.32, -40.0),
+}
+MODELS = [("func", "slow"), ("func", "typical"), ("func", "fast"),
+          ("shift", "slow"), ("shift", "fast"),
+          ("mbist", "slow"), ("mbist", "fast")]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal2"
 ARC_KINDS = {
@@ -162,7 +170,11 @@ def read_liberty(path):
         if match:
             pin["arcs"].add((match.group(1), related))
             related = None
-    return {"library": library.group(1) if library else None, "cells": cells, "pins": pins}
+    voltage = re.search(r"^\s*nom_voltage\s*:\s*(\S+?)\s*;", text, re.M)
+    temperature = re.search(r"^\s*nom_temperature\s*:\s*(\S+?)\s*;", text, re.M)
+    return {"library": library.group(1) if library else None, "cells": cells, "pins": pins,
+            "voltage": float(voltage.group(1)) if voltage else None,
+            "temperature": float(temperature.group(1)) if temperature else None}
 
 
 def read_sdc(path):
@@ -321,15 +333,18 @@ def compared_ports(commands):
 def check_files(arguments, report):
     files = {f"{DESIGN}.gds": "GDS", f"{DESIGN}.lef": "LEF", f"{DESIGN}.v": "netlist",
              f"{DESIGN}_power.v": "netlist with supply pins"}
+    for mode, corner in MODELS:
+        files[f"{DESIGN}_{mode}_{corner}.lib"] = f"Liberty, {mode} at {corner}"
     for corner in CORNERS:
-        files[f"{DESIGN}_{corner}.lib"] = f"Liberty, {corner}"
         files[f"{DESIGN}.{corner}.spef"] = f"SPEF, {corner}"
     for mode in MODES:
         files[f"{DESIGN}_{mode}.sdc"] = f"SDC, {mode}"
     missing = [f"{name} ({kind})" for name, kind in files.items()
                if not os.path.isfile(os.path.join(arguments.views, name)) or os.path.getsize(os.path.join(arguments.views, name)) == 0]
-    report.check("views present", not missing, f"{len(files) - len(missing)} of {len(files)} files"
-                 + (", missing " + ", ".join(missing) if missing else ""))
+    others = sorted(name for name in os.listdir(arguments.views) if name.endswith(".lib") and name not in files)
+    report.check("views present", not missing and not others, f"{len(files) - len(missing)} of {len(files)} files"
+                 + (", missing " + ", ".join(missing) if missing else "")
+                 + (", other Liberty files " + " ".join(others) if others else ""))
     return not missing
 
 
@@ -445,17 +460,32 @@ def check_netlists(arguments, report, netlist):
 
 def check_liberty(arguments, report, signal):
     directions = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
-    for corner in CORNERS:
-        liberty = read_liberty(os.path.join(arguments.views, f"{DESIGN}_{corner}.lib"))
+    for mode, corner in MODELS:
+        liberty = read_liberty(os.path.join(arguments.views, f"{DESIGN}_{mode}_{corner}.lib"))
         pins = liberty["pins"]
         extra = sorted(set(pins) - set(signal))
         absent = sorted(set(signal) - set(pins))
         wrong = sorted(name for name in set(pins) & set(signal) if pins[name]["direction"] != directions[signal[name]["direction"]])
         timed = sum(1 for pin in pins.values() if pin["arcs"])
-        report.check(f"liberty {corner}", liberty["cells"] == [DESIGN] and not extra and not absent and not wrong,
-                     f"library {liberty['library']}, cell {' '.join(liberty['cells'])}, {len(pins)} pins, {timed} with arcs, "
+        voltage, temperature = OPERATING_POINTS[corner]
+        point = liberty["voltage"] == voltage and liberty["temperature"] == temperature
+        report.check(f"liberty {mode} {corner}",
+                     liberty["library"] == f"{DESIGN}_{mode}_{corner}" and liberty["cells"] == [DESIGN] and point
+                     and not extra and not absent and not wrong,
+                     f"library {liberty['library']}, cell {' '.join(liberty['cells'])}, "
+                     f"{liberty['voltage']} V, {liberty['temperature']} C, {len(pins)} pins, {timed} with arcs, "
                      f"{len(extra)} extra, {len(absent)} absent, {len(wrong)} of another direction"
                      + (f", such as {(extra + absent + wrong)[0]}" if extra or absent or wrong else ""))
+
+
+def check_constraints(arguments, report):
+    for mode in MODES:
+        commands = read_sdc(os.path.join(arguments.views, f"{DESIGN}_{mode}.sdc"))
+        drivers = sum(1 for command in commands if command.startswith("set_driving_cell"))
+        delays = sum(1 for command in commands if re.match(r"set_(input|output)_delay", command))
+        clocks = [name for command in commands for name in re.findall(r"^create_clock -name (\S+)", command)]
+        report.check(f"sdc {mode}", drivers == 0 and delays > 0 and bool(clocks),
+                     f"clocks {' '.join(clocks)}, {delays} port delays, {drivers} boundary drivers")
 
 
 def check_layout(arguments, settings, report, macro):
@@ -514,42 +544,37 @@ def check_top(arguments, settings, report, work):
         report.check(name, passed == "PASS", detail)
 
 
-def check_timing(arguments, settings, report, work, clocks):
-    commands = read_sdc(os.path.join(arguments.views, f"{DESIGN}_func.sdc"))
-    references = sorted({match for command in commands for match in re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", command)})
+def check_timing(arguments, settings, report, work):
     netlist = os.path.join(arguments.views, f"{DESIGN}.v")
     wrapper = os.path.join(work, "wrapper.v")
-
-    ports_file = os.path.join(work, "ports.txt")
-    with open(ports_file, "w") as out:
-        for port, (clock, direction) in clocks.items():
-            out.write(f"{{{port}}} {clock} {direction}\n")
-
-    # The other modes' constraints are read once on the flat netlist.
-    for mode in MODES[1:]:
-        lines = run_router(arguments, settings, work, f"flat_{mode}", {
-            "CHECK_TASK": "flat", "LIBERTY": liberty_files(settings, "slow"), "NETLIST": netlist,
-            "SPEF": os.path.join(arguments.views, f"{DESIGN}.slow.spef"),
-            "SDC": os.path.join(arguments.views, f"{DESIGN}_{mode}.sdc")})
-        for line in lines:
-            passed, text = line.split(" ", 1)
-            report.check(f"{mode} slow", passed == "PASS", text)
-
     table = {}
-    for corner in CORNERS:
+    for mode, corner in MODELS:
+        name = f"{mode} {corner}"
+        label = f"{mode}_{corner}"
+        sdc = os.path.join(arguments.views, f"{DESIGN}_{mode}.sdc")
+        commands = read_sdc(sdc)
+        references = sorted({match for command in commands for match in re.findall(r"-reference_pin \[get_pins \{([^}]*)\}\]", command)})
+        clocks, skipped = compared_ports(commands)
+        print(f"INFO  {name}: compared ports {len(clocks)}, left out for exceptions or case analysis: {' '.join(skipped)}")
+        if not clocks:
+            report.check(f"ports {name}", False, f"no port with a delay on one clock in {os.path.basename(sdc)}")
+            continue
+        ports_file = os.path.join(work, f"ports_{mode}.txt")
+        with open(ports_file, "w") as out:
+            for port, (clock, direction) in clocks.items():
+                out.write(f"{{{port}}} {clock} {direction}\n")
         spef = os.path.join(arguments.views, f"{DESIGN}.{corner}.spef")
         liberty = liberty_files(settings, corner)
 
         # Clock arrivals at the reference pins, and the block's own port slacks
-        arrivals_file = os.path.join(work, f"arrivals_{corner}.txt")
-        block_slacks = os.path.join(work, f"slacks_block_{corner}.txt")
-        lines = run_router(arguments, settings, work, f"block_{corner}", {
-            "CHECK_TASK": "flat", "LIBERTY": liberty, "NETLIST": netlist, "SPEF": spef,
-            "SDC": os.path.join(arguments.views, f"{DESIGN}_func.sdc"),
+        arrivals_file = os.path.join(work, f"arrivals_{label}.txt")
+        block_slacks = os.path.join(work, f"slacks_block_{label}.txt")
+        lines = run_router(arguments, settings, work, f"block_{label}", {
+            "CHECK_TASK": "flat", "LIBERTY": liberty, "NETLIST": netlist, "SPEF": spef, "SDC": sdc,
             "REFERENCE_PINS": " ".join("{" + pin + "}" for pin in references), "ARRIVALS": arrivals_file,
             "PORTS": ports_file, "SLACKS": block_slacks})
         failures = [line for line in lines if line.startswith("FAIL")]
-        report.check(f"block {corner}", not failures, failures[0][5:] if failures else "final netlist, SPEF and func SDC read")
+        report.check(f"block {name}", not failures, failures[0][5:] if failures else f"final netlist, SPEF and {mode} SDC read")
         if failures:
             continue
 
@@ -561,25 +586,26 @@ def check_timing(arguments, settings, report, work, clocks):
         try:
             numeric = numeric_constraints(commands, arrivals)
         except ValueError as error:
-            report.check(f"constraints {corner}", False, str(error))
+            report.check(f"constraints {name}", False, str(error))
             continue
-        numeric_file = os.path.join(work, f"{DESIGN}_func_{corner}.sdc")
+        numeric_file = os.path.join(work, f"{DESIGN}_{label}.sdc")
         with open(numeric_file, "w") as out:
             out.write(numeric)
 
         # The same constraints on the flat netlist and on the model
+        model_file = os.path.join(arguments.views, f"{DESIGN}_{label}.lib")
         slacks = {}
-        for name, environment in (
+        for kind, environment in (
                 ("flat", {"CHECK_TASK": "flat", "LIBERTY": liberty, "NETLIST": netlist, "SPEF": spef}),
-                ("model", {"CHECK_TASK": "model", "LIBERTY": os.path.join(arguments.views, f"{DESIGN}_{corner}.lib"),
-                           "WRAPPER": wrapper})):
-            result = os.path.join(work, f"slacks_{name}_{corner}.txt")
-            lines = run_router(arguments, settings, work, f"{name}_{corner}",
+                ("model", {"CHECK_TASK": "model", "LIBERTY": model_file, "WRAPPER": wrapper})):
+            result = os.path.join(work, f"slacks_{kind}_{label}.txt")
+            lines = run_router(arguments, settings, work, f"{kind}_{label}",
                                dict(environment, SDC=numeric_file, PORTS=ports_file, SLACKS=result))
             failures = [line for line in lines if line.startswith("FAIL")]
-            report.check(f"{name} {corner}", not failures, failures[0][5:] if failures else f"read with the port delays of {corner} in numbers")
+            report.check(f"{kind} {name}", not failures,
+                         failures[0][5:] if failures else f"read with the port delays of {corner} in numbers")
             if not failures:
-                slacks[name] = read_slacks(result)
+                slacks[kind] = read_slacks(result)
         if len(slacks) < 2:
             continue
 
@@ -587,7 +613,7 @@ def check_timing(arguments, settings, report, work, clocks):
         block = read_slacks(block_slacks)
         drift = max((abs(block[key] - slacks["flat"][key]) for key in block
                      if clocks[key[0]][1] == "input" and block[key] is not None and slacks["flat"].get(key) is not None), default=None)
-        report.check(f"port delays {corner}", drift is not None and drift <= TOLERANCE,
+        report.check(f"port delays {name}", drift is not None and drift <= TOLERANCE,
                      f"input slacks with reference pins and with their arrivals in numbers differ by at most "
                      f"{drift if drift is None else f'{1000 * drift:.1f} ps'}")
 
@@ -605,15 +631,16 @@ def check_timing(arguments, settings, report, work, clocks):
             difference = model - flat
             if kind not in worst or abs(difference) > abs(worst[kind][0]):
                 worst[kind] = (difference, port)
-        table[corner] = worst
-        report.check(f"model arcs {corner}", not missing, f"{len(slacks['flat'])} port arcs, {len(missing)} in one analysis only"
-                     + (f", such as {missing[0]}" if missing else ""))
+        compared = sum(1 for key, flat in slacks["flat"].items() if flat is not None and slacks["model"].get(key) is not None)
+        table[name] = (worst, len(clocks), compared)
+        report.check(f"model arcs {name}", not missing, f"{len(slacks['flat'])} port arcs, {compared} compared, "
+                     f"{len(missing)} in one analysis only" + (f", such as {missing[0]}" if missing else ""))
         for kind in ARC_KINDS.values():
             if kind not in worst:
-                report.check(f"model {corner}", False, f"{kind}: no arc compared")
+                report.check(f"model {name}", False, f"{kind}: no arc compared")
                 continue
             difference, port = worst[kind]
-            report.check(f"model {corner}", abs(difference) <= BOUND,
+            report.check(f"model {name}", abs(difference) <= BOUND,
                          f"{kind:24s} largest difference {1000 * difference:+7.1f} ps at {port}, bound {1000 * BOUND:.0f} ps")
     return table
 
@@ -654,10 +681,8 @@ def main():
     check_netlists(arguments, report, netlist)
     check_layout(arguments, settings, report, macro)
 
-    commands = read_sdc(os.path.join(arguments.views, f"{DESIGN}_func.sdc"))
-    clocks, skipped = compared_ports(commands)
     check_liberty(arguments, report, signal)
-    print(f"INFO  compared ports: {len(clocks)}, left out for exceptions or case analysis: {' '.join(skipped)}")
+    check_constraints(arguments, report)
 
     with open(os.path.join(arguments.work, "wrapper.v"), "w") as out:
         names = netlist["declared"]
@@ -668,12 +693,13 @@ def main():
         out.write(f"\n {DESIGN} u_block (" + ",\n    ".join(f".{name}({name})" for name in names) + ");\nendmodule\n")
 
     check_top(arguments, settings, report, arguments.work)
-    table = check_timing(arguments, settings, report, arguments.work, clocks)
+    table = check_timing(arguments, settings, report, arguments.work)
 
     print()
-    print(f"{'corner':8s} " + " ".join(f"{kind:>24s}" for kind in ARC_KINDS.values()))
-    for corner, worst in table.items():
-        print(f"{corner:8s} " + " ".join(f"{1000 * worst[kind][0]:+21.1f} ps" if kind in worst else f"{'-':>24s}" for kind in ARC_KINDS.values()))
+    print(f"{'model':14s} {'ports':>5s} {'arcs':>5s} " + " ".join(f"{kind:>24s}" for kind in ARC_KINDS.values()))
+    for name, (worst, ports, compared) in table.items():
+        print(f"{name:14s} {ports:5d} {compared:5d} "
+              + " ".join(f"{1000 * worst[kind][0]:+21.1f} ps" if kind in worst else f"{'-':>24s}" for kind in ARC_KINDS.values()))
     print()
     print(f"check_views: {report.failed} checks failed")
     sys.exit(1 if report.failed else 0)
