@@ -75,7 +75,11 @@ def main():
     if pins == 0:
         sys.exit("merge_gds: the top cell has no pin shapes")
 
-    layout.write(args.out)
+    # No time stamps, so that the same layout gives the same file.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"merge_gds: {args.out} with {len(used) - 1} cells below {args.top}, {pins} pin shapes")
 
     if args.picture:
