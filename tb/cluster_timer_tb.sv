@@ -139,6 +139,7 @@ module cluster_timer_tb;
   logic rst_core_n = 1;
   logic hresetn    = 1;
   logic wrstn      = 1;
+  logic test_mode  = 0;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -210,7 +211,7 @@ module cluster_timer_tb;
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .hclk          (hclk),
@@ -295,6 +296,7 @@ module cluster_timer_tb;
   bit          hold_lanes;
   longint      lane_start_cycle[4];
   bit          quiet_output;
+  bit          manual_output;
   int          ready_percent;
   longint      last_record_cycle;
   longint      records_in_interval;
@@ -395,10 +397,15 @@ module cluster_timer_tb;
   bit        output_stalled;
   bit [63:0] stalled_data;
 
+  // While manual_output is set, a test drives clu_ready and no record is
+  // scored here. The test-mode case needs this, as the core then runs on wrck.
   always @(posedge clk_core) begin
+    bit ready_draw;
     if (rst_core_n === 1'b0) begin
       if (clu_valid !== 1'b0 && cycle >= 4)
         fail("clu_valid not low in core reset");
+      output_stalled = 0;
+    end else if (manual_output) begin
       output_stalled = 0;
     end else begin
       if (output_stalled && !quiet_output && (clu_valid !== 1'b1 || clu_data !== stalled_data))
@@ -416,7 +423,9 @@ module cluster_timer_tb;
         output_stalled = 0;
       end
     end
-    clu_ready <= (random_range(0, 99) < ready_percent);
+    ready_draw = random_range(0, 99) < ready_percent;
+    if (!manual_output)
+      clu_ready <= ready_draw;
   end
 
   // ==========================================================================

@@ -504,6 +504,55 @@ endtask
 // edges: grid edges, the cap, seed rules, one-ended and stale pixels
 // ============================================================================
 
+// Ends of one word spacing cycles apart in every lane, once in each bank:
+// a pair with end 0 first, a pair with end 1 first, and a repeated end of
+// each kind before its pair. The banks take the windows in turn, so a case
+// is sent when WINDOW_COUNT has the parity not yet reached, and sent again
+// when a swap took it elsewhere.
+task automatic end_order_case(int spacing);
+  hit_event hit_group;
+  longint   windows;
+  int       centre;
+  int       parity;
+  bit       reached[2];
+  int       ends[4][$];
+
+  // {end, time offset, charge, flags}, three entries for a repeat
+  ends[0] = {0, -6, 900, 0, 1, 6, 700, 1};
+  ends[1] = {1, 6, 700, 1, 0, -6, 900, 0};
+  ends[2] = {1, 20, 800, 2, 1, 30, 500, 4, 0, 0, 600, 0};
+  ends[3] = {0, 20, 800, 2, 0, 30, 500, 4, 1, 0, 600, 0};
+  reached = '{0, 0};
+  for (int attempt = 0; attempt < 8 && !(reached[0] && reached[1]); attempt++) begin
+    // the window being written is WINDOW_COUNT + 1
+    do
+      read_counter(REG_WINDOW_COUNT, windows);
+    while (reached[1 - windows[0]]);
+    centre = next_time(event_spacing());
+    hit_group = new_event($sformatf("end_order%0d", spacing));
+    for (int lane = 0; lane < 4; lane++)
+      for (int kind = 0; kind < 4; kind++)
+        for (int e = 0; e < ends[kind].size(); e += 4) begin
+          add_end(hit_group, 16 * (4 * kind + lane) + 9, ends[kind][e], centre + ends[kind][e + 1],
+                  ends[kind][e + 2], ends[kind][e + 3]);
+          hit_group.spacing.push_back((e == 4) ? spacing : 0);
+        end
+    run_event(hit_group);
+
+    // every record in one window, else the case met a swap
+    parity = -1;
+    foreach (hit_group.received_window[r])
+      if (parity < 0)
+        parity = hit_group.received_window[r][0];
+      else if (parity != hit_group.received_window[r][0])
+        parity = 2;
+    if (parity == 0 || parity == 1)
+      reached[parity] = 1;
+  end
+  if (!(reached[0] && reached[1]))
+    fail($sformatf("ends %0d cycles apart were not met in both banks", spacing));
+endtask
+
 task automatic test_edges();
   int        pixels[$];
   hit_event  hit_group;
@@ -511,9 +560,12 @@ task automatic test_edges();
   hit_event  second[2];
   int        centre;
   bit        same_bank;
+  int        step_pixels[$];
+  int        step_rows[2];
 
   all_pixels(pixels);
   configure(200, 4000, 64, 16, 300, 64, 1, pixels, 4);
+  step_rows = '{10, 8};
 
   // row 0 to column 15, with close pixels past each edge
   centre = next_time(event_spacing());
@@ -575,6 +627,23 @@ task automatic test_edges();
   add_pixel(hit_group, 16 * 5 + 3, centre + 100, 20, 900, 900, 0);
   run_event(hit_group);
 
+  // Tracks along row 9 that step to row 10 or row 8 at column 10. The first
+  // pixel after the step has the complete predecessor (9,9), so it is no
+  // first-pass seed, and each track gives one cluster.
+  foreach (step_rows[k]) begin
+    step_pixels = {16 * 9 + 6, 16 * 9 + 7, 16 * 9 + 8, 16 * 9 + 9};
+    for (int column = 10; column <= 12; column++)
+      step_pixels.push_back(16 * step_rows[k] + column);
+    centre = next_time(event_spacing());
+    hit_group = new_event($sformatf("seed_step_row%0d", step_rows[k]));
+    hit_group.exact = 1;
+    foreach (step_pixels[i])
+      add_pixel(hit_group, step_pixels[i], centre + 2 * i, 20, 900, 900, 0);
+    run_event(hit_group);
+    if (hit_group.received.size() != 1 || hit_group.received[0][38:34] != step_pixels.size())
+      fail($sformatf("track stepping from (9,9) to (%0d,10) did not give one cluster", step_rows[k]));
+  end
+
   // one-ended pixel (5,5) inside a track
   centre = next_time(event_spacing());
   hit_group = straight_track("one_ended_a", 5, 3, 2, centre, 4);
@@ -603,6 +672,9 @@ task automatic test_edges();
       hit_group.spacing.push_back((i % 5 == 1 || i % 5 == 3) ? spacing : 0);
     run_event(hit_group);
   end
+
+  for (int spacing = 2; spacing <= 6; spacing++)
+    end_order_case(spacing);
 
   // Stale record: (9,6) complete in one window, absent later. A wide time
   // window would join it to a later track if growth read old bank words.
@@ -643,6 +715,16 @@ task automatic test_edges();
   hit_group = straight_track("seed_weak_reverse", 10, 12, 6, centre, 4);
   add_pixel(hit_group, 16 * 10 + 13, centre, 20, 40, 40, 0);
   run_event(hit_group);
+
+  centre = next_time(event_spacing());
+  hit_group = new_event("seed_step_reverse");
+  hit_group.exact = 1;
+  step_pixels = {16 * 5 + 9, 16 * 5 + 8, 16 * 5 + 7, 16 * 6 + 6, 16 * 6 + 5};
+  foreach (step_pixels[i])
+    add_pixel(hit_group, step_pixels[i], centre + 2 * i, 20, 900, 900, 0);
+  run_event(hit_group);
+  if (hit_group.received.size() != 1 || hit_group.received[0][38:34] != step_pixels.size())
+    fail("track stepping from (5,7) to (6,6) with d = -1 did not give one cluster");
 
   // Every row from column 15 down, alone in its bank. Each pixel after the
   // first has a complete predecessor, so none of them may seed in pass 1.
@@ -1435,6 +1517,96 @@ task automatic test_resets();
 
   // wrapper reset alone during memory BIST
   mbist_abort_case();
+
+  // core reset in test mode, released between two wrck edges
+  test_mode_reset_case();
+endtask
+
+// test_mode changes only while clk_core, hclk and wrck are all low, so that
+// neither clock mux gives the core or the fabric a short pulse.
+task automatic set_test_mode(bit value);
+  do
+    @(negedge clk_core);
+  while (hclk !== 1'b0 || wrck !== 1'b0);
+  test_mode = value;
+endtask
+
+// Test mode bypasses the reset synchronizer, so rst_core_n acts and releases
+// between two edges of wrck, which clocks the core. A record taken at the
+// edge before the reset has left the block, and the reset clears every
+// counter, so CLUSTER_COUNT reads 0 afterwards.
+task automatic test_mode_reset_case();
+  int        pixels[$];
+  hit_event  hit_group;
+  longint    start;
+  longint    value;
+  bit [31:0] status;
+
+  pixels = {16 * 2 + 5};
+  fresh_tables();
+  configure(200, 4000, 64, 16, 0, 64, 1, pixels, 2);
+  ready_percent = 0;
+  hit_group = new_event("test_mode_reset");
+  add_pixel(hit_group, pixels[0], next_time(event_spacing()), 20, 800, 800, 0);
+  send_event(hit_group);
+  start = cycle;
+  while (clu_valid !== 1'b1 && cycle - start < 3000)
+    wait_cycles(4);
+  if (clu_valid !== 1'b1)
+    fail("no record waiting before the switch to test mode");
+
+  manual_output = 1;
+  clu_ready     = 0;
+  set_test_mode(1);
+  @(negedge wrck);
+  clu_ready = 1;
+  @(posedge wrck);
+  #1;
+  if (clu_valid !== 1'b0)
+    fail("the waiting record was not taken at a wrck edge in test mode");
+  @(negedge wrck);
+  clu_ready = 0;
+  #5;
+  rst_core_n = 0;
+  abandon_events();
+  #5;
+  rst_core_n = 1;
+  repeat (4) @(posedge wrck);
+  #1;
+  if (clu_valid !== 1'b0)
+    fail("clu_valid high after a core reset in test mode");
+  for (int lane = 0; lane < 4; lane++)
+    if (hit_ready[lane] !== 1'b0)
+      fail($sformatf("hit%0d_ready high after a core reset in test mode", lane));
+  set_test_mode(0);
+
+  for (int lane = 0; lane < 4; lane++)
+    hits_model[lane] = 0;
+  clusters_received    = 0;
+  zero_weight_received = 0;
+  repeats_expected     = 0;
+  lost_expected        = 0;
+  manual_output        = 0;
+  ready_percent        = 100;
+  repeat (10) @(posedge hclk);
+
+  read_counter(REG_CLUSTER_COUNT, value);
+  if (value != 0)
+    fail($sformatf("CLUSTER_COUNT %0d after a core reset in test mode, expected 0", value));
+  for (bit [15:0] address = REG_HIT_COUNT; address <= REG_WINDOW_COUNT; address += 4)
+    ahb_check(address, 0);
+  read_status(status);
+  if (status[STATUS_CAL_VALID])
+    fail("CAL_VALID still set after a core reset in test mode");
+
+  // the block works again once configured
+  pixels.delete();
+  for (int p = 0; p < 128; p++)
+    pixels.push_back(p);
+  fresh_tables();
+  configure(200, 4000, 64, 16, 0, 64, 1, pixels, 2);
+  steady_traffic(6, 40, 7);
+  finish_traffic(0, 1500, 20000);
 endtask
 
 // ============================================================================
