@@ -405,3 +405,14 @@ check-revision-bad: $(CHECK_DB)
 	$(call expect_failure,python3 scripts/check_revision.py --netlist $(CHECK_DIR)/bad/revision_swap.v \
 		--bench tests/revision_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/bad/revision, \
 		$(CHECK_DIR)/bad/revision.out,'^FAIL ID read 0x54430001. expected 0x54430101 (revision 0x0. expected 0x1)')
+
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+
+.PHONY: proofs
+
+# Mutants that only open a clock gate more often, proved equal to the RTL at
+# the module's outputs, with a copy that must fail
+proofs:
+	tclsh tests/proofs/prove.tcl build/proofs
