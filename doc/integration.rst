@@ -19,13 +19,17 @@ implementation specification*.
 The outline is a 3:2 rectangle of 2075.04 x 1383.48 um, fixed at RTL freeze
 from 54% starting utilization. Signals are routed on Metal1 to Metal5 inside
 the block, and Metal5, TopMetal1 and TopMetal2 carry its power grid. Every
-figure in these notes comes from run R13, the block's current layout
-(release 1.1), from the whole sign-off run on it and from the project's
-checks on it, unless another run is named. Run R10 is the layout of release
-1.0, and both releases share the RTL. The sign-off run on R13 ended
-``SIGNOFF PASS`` with 30 checks passed. It was made with ``--record``, not
-as a release run. The project's checks passed on R13, and the floorplan
-check was not run on it.
+figure in these notes comes from run R13, the layout of release 1.1, from
+the whole sign-off run on it and from the project's checks on it, unless
+another run is named. Run R10 is the layout of release 1.0. Run R14, the
+block's current layout (release 1.2), is R13's flow with 63 spare cell
+groups, a revision field set in metal by tie-cell pairs, timing models in
+every mode and a setup repair margin of 0.15 ns. Its sign-off figures are
+in the README and in the run record "Release 1.2: spare cells, revision
+field and views in every mode", and section 13 gives its views and spare
+list. The sign-off run on R13 ended ``SIGNOFF PASS`` with 30 checks
+passed. It was made with ``--record``, not as a release run. The project's
+checks passed on R13, and the floorplan check was not run on it.
 
 2. Pins
 =======
@@ -691,4 +695,4 @@ The following were not checked for run R13.
 - The SRAM macros are the kit's black boxes in DRC and LVS, and density was
   not checked, because no metal fill is placed.
 - The calibration copy time of section 7.2 is derived, not measured.
-- The floorplan check was not run on run R13.
+- The floorplan check was not run on run R13. It passed on run R14.

@@ -20,9 +20,11 @@ views`` with 8 threads on the RTL of release 1.0, frozen at commit 2ededc7,
 and the flow described here. Figures of earlier runs are
 kept only where a derivation or a comparison needs them, or where run R13
 did not measure them again, and each is marked with its run. Run R10 is the
-layout of release 1.0. The floorplan check was not run on R13, so the
+layout of release 1.0. Run R14, the layout of release 1.2, adds the spare
+cells and revision ties of section 6 and the models of every mode of
+section 10.3 to R13's flow, with a setup repair margin of 0.15 ns. The
 stripe densities of section 1.2 and the read register distances of section
-1.5 are those of run R10. The SRAM figures rest on the kit's Liberty views,
+1.5 are those of run R10, and ``make check-floorplan`` passed again on R14. The SRAM figures rest on the kit's Liberty views,
 which are characterized at the slow, typical and fast corners.
 
 1.1 Outline
@@ -674,7 +676,11 @@ other in Metal1 to Metal5 and vias alone.
 The floorplan check passed on the floorplan and placed databases of run
 R10, with the outline, margins, utilization, stripe densities, macro
 orientations, halos, bank channels, lane gap blockages, read registers, pin
-sides, supply pins, layers and scan chains. It was not run on R13.
+sides, supply pins, layers and scan chains. It was not run on R13. On run
+R14 it passed again, with stripe densities from 23.6% (lane3) to 54.2%
+(engine) of the free rows, bank channels of 83.06 um, and eight chains of
+767 or 768 flops with the 63 spare flops apart. It runs in ``make checks``
+as ``check-floorplan``.
 
 7. Clock tree
 =============

@@ -7,17 +7,17 @@ cluster_timer,bench_idle_start_ns,8596.8
 cluster_timer,bench_lane_hits_per_kcycle,2000
 cluster_timer,bench_workload_end_ns,180112
 cluster_timer,bench_workload_start_ns,150040
-cluster_timer,cell_area_um2,760137
+cluster_timer,cell_area_um2,765561
 cluster_timer,clusters_per_kcycle_per_engine,11.5
 cluster_timer,core_area_um2,2.7227e+06
 cluster_timer,die_area_um2,2.87078e+06
-cluster_timer,excepted_endpoints,2088
+cluster_timer,excepted_endpoints,2084
 cluster_timer,exceptions,21
-cluster_timer,hold_slack_ns,0.090304
+cluster_timer,hold_slack_ns,0.085502
 cluster_timer,max_delays_ns,77.518
 cluster_timer,period_ns,7.518
-cluster_timer,power_mw,41.7394
-cluster_timer,setup_slack_ns,0.416883
-cluster_timer,synth_cells,36094
-cluster_timer,timed_endpoints,48364
-cluster_timer,wire_length_um,3.86571e+06
+cluster_timer,power_mw,41.7226
+cluster_timer,setup_slack_ns,0.467502
+cluster_timer,synth_cells,35878
+cluster_timer,timed_endpoints,48362
+cluster_timer,wire_length_um,3.83183e+06
