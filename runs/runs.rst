@@ -40,4 +40,5 @@ R10   2026-12-22 sign-off     +0.224    0          +0.082    11/9     0     766,
 R11   2026-12-23 GDS          +0.298    0          +0.107    56/30    n/a   763,420       016_release_1_1.rst
 R12   2026-12-23 sign-off     +0.311    0          +0.107    56/30    n/a   763,367       016_release_1_1.rst
 R13   2026-12-23 sign-off     +0.417    0          +0.090    6/5      0     760,137       016_release_1_1.rst
+R14   2026-12-23 sign-off     +0.468    0          +0.086    19       0     765,561       017_release_1_2.rst
 ===== ========== ============ ========= ========== ========= ======== ===== ============= ==========================

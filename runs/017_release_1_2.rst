@@ -1,0 +1,183 @@
+=====================================================================
+017: Release 1.2: spare cells, revision field and views in every mode
+=====================================================================
+
+Release 1.1 (run R13) had no spare cells, and the revision field of the ID
+register came from a synthesis constant, so no functional change could be
+made in metal alone. Release 1.2 adds spare cell groups and a revision
+field of tie-cell pairs, tests for three of the six mutation survivors,
+timing models for every mode and the floorplan check in ``make signoff``.
+The function is that of release 1.1. Run R14 is its layout.
+
+Revision field
+==============
+
+``revision_field`` holds eight ``revision_bit`` instances, each with one
+``sg13g2_tiehi`` and one ``sg13g2_tielo`` and the bit net on one of them.
+Synthesis keeps both ties of every bit and the bit nets (``dont_touch``),
+so the read logic takes the eight nets. In the first placement of the new
+netlist the tie repair and the tie sharing removed all 16 cells and moved
+the bits onto shared ties (bit 0 on ``tie_high_397``, bits 1 to 7 on one
+``tie_low``). The place stage now marks the 16 cells before the repair,
+leaves them out of the sharing, and places the eight pairs in a column of
+rows beside the gates that read the bits, fixed. In R14 the column stands
+at x = 1499.0 um from y = 491.4 um.
+
+``make check-revision`` reads the ID register at the AHB-Lite port of the
+final netlist in the simulator, and ``make check-revision-bad`` moves bit 0
+from its high tie to its low tie in a copy of the database::
+
+    PASS ID read 0x54430101 with OKAY after 5 hclk cycles
+    FAIL ID read 0x54430001, expected 0x54430101 (revision 0x0, expected 0x1)
+
+The bad case first stopped on the layout's own ``dont_touch`` mark
+(ODB-0370), and now takes the marks off its copy.
+
+Spare cells
+===========
+
+Each group holds one cell of each of 12 kinds (physical design, section
+6). A diamond lattice of 166 um pitch gave 69 points, each moved to the
+nearest free site of three rows by 20.16 um, and 6 groups that the others
+covered were dropped::
+
+    spare sites: 63 groups (69 from the lattice, 0 added, 6 dropped), worst row point 184.2 um from a group centre, limit 185.1 um
+    spare cells: 63 groups of 12 cells and 4 tie cells
+
+Coverage was tried first in a model of the floorplan's rows. With 13 cells
+a group (two inverters), 63 to 70 groups were needed at every pitch from
+160 to 200 um, which is more than 800 cells allow, so a group holds one
+inverter. The final report compares every spare with its place at
+insertion, and ``make check-spares`` reads the final DEF:
+
+============================ ================== ==================
+Figure                       Inserted           Final database
+============================ ================== ==================
+spare cells                  756                756
+each of the 12 kinds         63                 63
+spares touched after place   none               0
+complete groups              63                 63
+row points beyond 200 um     n/a                0 of 945,109
+worst row point              n/a                196.6 um (group 43)
+============================ ================== ==================
+
+The place stage's own constraint check listed the 63 spare flop clock pins
+as unclocked, and stopped. These pins are tied low on purpose, so the
+check now passes them by name and still fails on any other unclocked pin.
+The sign-off command's structure, crossings, constrained and clocks checks
+passed on a trial DEF with a tied spare flop, and its equiv and gatesim
+checks passed on R14. ``make check-spares-bad`` removes the group nearest
+the centre and fails on 19,778 row points beyond 200 um.
+
+Repair margin
+=============
+
+With the spares and the setup repair margin of 0.3 ns, the first layout
+read +0.520 ns of setup slack and 772,677 um2, over the release's limit of
+770,000 um2. A margin of 0.15 ns gave +0.351 ns and 765,561 um2 in the
+flow's final report, and +0.468 ns and +0.086 ns of hold in the sign-off
+timing check (``--only slack,electrical,power``, 41.72 mW).
+
+========================== =============== ===============
+Figure                     margin 0.3 ns   margin 0.15 ns
+========================== =============== ===============
+setup WNS, flow, slow      +0.520 ns       +0.351 ns
+hold WNS, flow, fast       +0.094 ns       +0.090 ns
+standard-cell area         772,677 um2     765,561 um2
+rebuffer cells             4,320           4,192
+cells rebuilt by repair    1,865           924
+========================== =============== ===============
+
+Views in every mode
+===================
+
+The timing models are now written for the functional, scan shift and
+memory BIST modes at the slow and fast corner, and the functional mode at
+the typical corner, each in a session of its own. ``make check-views``
+compares each with the flat netlist in its own mode. The worst arc
+differences on R14 lie between -8.5 ps (shift slow, clock to output) and
++0.0 ps, against the bound of 25 ps.
+
+Mutation survivors
+==================
+
+The bench gained cases that kill three of the six survivors of release
+1.1. The sign-off check on the bench (``--only bench,coverage,mutants``,
+on the RTL of release 1.1) caught mutants 2, 20 and 30 and left 0, 90 and
+108:
+
+========= ============================================= =====================
+Mutant    Change                                        Result
+========= ============================================= =====================
+2         ``cluster_sent`` of the output without reset  caught
+20        ``complete[153]`` inverted in the pass-2 rule caught
+30        L4 forwarding term of lane 3 stuck at 0       caught
+0         event-counter gate enable term stuck at 1     survives
+90        ``cl_done`` term of ``cluster_active`` at 0   survives
+108       lane 2 calibration collar read on a write     survives
+========= ============================================= =====================
+
+Mutant 0 holds the event counters' clock gate open. ``make proofs``
+compares every output of ``control_registers`` with the mutant from a
+start of zeros, for all inputs, and passes in about 170 s; a copy whose
+gate enable loses ``cluster_sent`` fails in 12 s. The sign-off command's
+own proof does not decide it within its time, so it stays a survivor
+there. Mutant 90 holds the lanes' gates open. A comparison of the hit lane
+with its mutant found a real difference: a core reset pulse shorter than
+one clock asserts the lane's asynchronous reset but not its synchronous
+one, and a pending SRAM operation then runs at once in the mutant and one
+lane clock later in the original. Whether the ports can show it was not
+settled. Mutant 108 stops the BIST compare on macro 10, which a bench can
+only see by injecting an SRAM fault. The bound build catches all three.
+
+The lane comparison also showed a weakness, by reasoning and not by a
+top-level simulation: after such a short core reset during an AHB access
+of a delay SRAM, ``ahb_delay_enable`` (synchronous reset only) stays set
+until the next access, so the SRAM's enable stays high on every lane
+clock. The RTL is unchanged and the weakness is listed as open.
+
+Results
+=======
+
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone at commit abbf041
+(HOME unset) rebuilt R14 with the same final DEF, database and GDS as the
+main build and ended::
+
+    PASS  faults       3 of 3 items passed, 2643 s
+    N/A   record       22 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cluster_timer: 29 passed; not applicable: lock, frozen, rebuilt, levels, record
+
+and every project check of the same make passed (floorplan, scan, four
+state, memory BIST, clocks, current density 0.436, idle power, views,
+spares, revision). The table compares R13 and R14.
+
+============================== =============== ===============
+Figure                         R13 (1.1)       R14 (1.2)
+============================== =============== ===============
+setup slack, slow              +0.417 ns       +0.468 ns
+hold slack, fast               +0.090 ns       +0.086 ns
+``power_mw``                   41.74 mW        41.72 mW
+``clock_power_mw``             9.50 mW         9.61 mW
+standard-cell area             760,137 um2     765,561 um2
+idle power share               11.1%           11.1%
+clock latency (sign-off)       2.720 ns        3.219 ns
+clock skew (sign-off)          0.337 ns        0.511 ns
+port skew                      0.238 ns        0.388 ns
+clock buffers                  1,386           1,449
+repair cells                   7,493           6,654
+static IR drop                 0.238%          0.239%
+current density, worst         0.443           0.436
+spare cells                    none            756 in 63 groups
+mutants caught, all            26 of 30        29 of 30
+mutants caught, control        18 of 20        18 of 20
+coverage, lines and branches   98.1%, 95.8%    98.1%, 96.0%
+global route overflow, end     5               19
+============================== =============== ===============
+
+The core clock arrives about 0.45 ns later at every sink than in R13
+(``make check-clocks``, slow corner: 2.27 to 3.17 ns against 1.86 to
+2.73 ns). The tree was built with the fixed spare groups in the rows and
+has 63 more buffers, but the cause was not studied. Every clock and port
+check passes. The global route overflow of 19 tracks lies on single
+edges, each within the raw track count, and the detailed router and the
+sign-off routing check found no violation.

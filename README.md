@@ -21,22 +21,48 @@ Each release is named by its commit.
 |---|---|---|---|
 | 1.0 | d662b9c | run R10 | `SIGNOFF PASS`, from a fresh clone and with `--release` (run record "Sign-off of run R10 and release 1.0") |
 | 1.1 | 139b3e6 | run R13 | `SIGNOFF PASS`: `signoff run --record` on R13 (30 passed), `make signoff` from a fresh clone run with HOME unset (30 passed, every project check passing), `signoff run --release` (31 passed, faults 3 of 3, record 24 of 24) (run record "Release 1.1: clock network, resets and repair") |
+| 1.2 | RELEASE_COMMIT | run R14 | `SIGNOFF PASS`: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone run with HOME unset (RECORD_PASSED passed, every project check passing), `signoff run --release` (RELEASE_PASSED) (run record "Release 1.2: spare cells, revision field and views in every mode") |
 
-Release 1.1 is commit 139b3e6. Every target of the specification holds at sign-off, the memory BIST simulation on the final netlist passes on all 16 macros, and `signoff/pending` is empty. Eight of the eleven targets set for release 1.1 are missed; they are listed below with their causes. The commits after 139b3e6 change only documents and run records. No git tag is kept, since tags do not travel with the main branch.
+Release 1.2 is commit RELEASE_COMMIT, on run R14. Every target of the specification holds at sign-off, the memory BIST simulation on the final netlist passes on all 16 macros, and `signoff/pending` is empty. The function is that of release 1.1. Release 1.2 adds 63 spare cell groups for metal-only changes, a revision field of the ID register set in metal by tie-cell pairs (reading 0x01), timing models in every mode, the floorplan, spare and revision checks in `make signoff`, and bench cases that kill three of the six mutation survivors of release 1.1. Of its targets, the mutation survivors are missed (two survive, one is proved equivalent by the project's own proof); the others are met. No git tag is kept, since tags do not travel with the main branch.
 
-Release 1.1 recovers area, repair cells and some clock power from release
-1.0 with the RTL of release 1.0 (nested clock gates). Its flow shares the
-tie cells, builds the resets and the scan enable as buffer trees by
-location, places each clock gate among its registers, builds the clock tree
-with larger leaf clusters and a skew limit, reaches the SRAM clock pins
-early for hold at their inputs, and aims the setup repair at 0.3 ns. A
-trial with one gate level below the root tree was built and rejected,
-because its idle power broke the limit of 15% (run R12, 15.5%).
+Release 1.1 (commit 139b3e6, run R13) recovered area, repair cells and some clock power from release 1.0. Its flow shares the tie cells, builds the resets and the scan enable as buffer trees by location, places each clock gate among its registers, builds the clock tree with larger leaf clusters and a skew limit, and reaches the SRAM clock pins early for hold at their inputs. Eight of its eleven targets were missed (run record "Release 1.1: clock network, resets and repair").
 
 The outline is fixed in the flow settings: a die of 2075.04 x 1383.48 um
 (2.871 mm2, the locked goal) with a core of 2034.72 x 1338.12 um, at 54.04%
 starting utilization of the synthesized cells with scan flops and the
 macros.
+
+## Targets of release 1.2
+
+The figures of release 1.2 come from run R14 (`make gds views` with 8
+threads at commit abbf041, rebuilt byte for byte in a second fresh clone
+and in the main build: the same final DEF, database and GDS), the whole
+sign-off run on it with `--record` made by `make signoff` in a fresh clone,
+and the project checks of the same `make signoff`. The 1.1 figures are
+those of run R13.
+
+| Figure | 1.1 (R13) | 1.2 target | 1.2 (R14) | Met | Measured by |
+|---|---|---|---|---|---|
+| Spare cells in the final database | none | 550 to 800, at least 45 complete groups, every row point within 200 um | 756 in 63 complete groups, worst row point 196.6 um | yes | `make check-spares` |
+| Spares touched after placement | none | none | none of 756 | yes | final report, `build/flow/final/final.rpt` |
+| Revision field | synthesis constants | eight metal-programmable bits, 0x01 on the final netlist | eight tie pairs, ID reads 0x5443_0101 | yes | `make check-revision` |
+| Mutation survivors | 6 (26 of 30, 18 of 20) | none, or each proved equivalent | 3 (29 of 30, 18 of 20); mutant 0 proved equivalent by `make proofs`, 90 and 108 survive | no | sign-off mutants, `make proofs` |
+| Liberty views read back | functional mode | every mode, slow and fast | func, shift, mbist at slow and fast, func at typical, worst arc 8.5 ps | yes | `make check-views` |
+| Setup slack, slow, func and mbist | +0.417 ns | at least +0.30 ns | +0.468 ns | yes | sign-off |
+| Hold slack, fast | +0.090 ns | at least +0.08 ns | +0.086 ns | yes | sign-off |
+| `power_mw` | 41.74 mW | at most 42.2 mW | 41.72 mW | yes | sign-off power check |
+| Standard-cell area | 760,137 um2 | at most 770,000 um2 | 765,561 um2 | yes | sign-off `cell_area_um2` |
+| Idle power share | 11.1% | at most 15% | 11.1% (3.098 of 27.929 mW) | yes | `make check-idle-power` |
+
+Mutant 0 holds the event counters' clock gate open. The project's proof
+shows that no output of `control_registers` changes (and fails on a copy
+whose gate loses a term), but the sign-off command's own proof does not
+decide it within its time, so it still counts as a survivor there. Mutant
+90 holds the lanes' clock gates open, and a lane-level comparison found it
+not equivalent after a core reset pulse shorter than one clock. Mutant 108
+stops the BIST compare on one calibration SRAM, which only a bench that
+injects SRAM faults can see. The bench build with the bound checks catches
+all three.
 
 ## Targets of release 1.1
 
@@ -84,21 +110,21 @@ The missed targets and their causes:
 
 ## Targets of the specification
 
-Every figure comes from run R13 and the whole sign-off run on it, unless
+Every figure comes from run R14 and the whole sign-off run on it, unless
 the table names a project check, which ran on the same layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 133 MHz, slow corner, 5% OCV | setup slack >= 0 | +0.417 ns (func, mbist), +7.48 ns (shift) | sign-off |
-| Hold, every mode, fast and slow | >= 0 | +0.090 ns fast, +0.243 ns slow | sign-off |
+| Core clock 133 MHz, slow corner, 5% OCV | setup slack >= 0 | +0.468 ns (func, mbist), +7.56 ns (shift) | sign-off |
+| Hold, every mode, fast and slow | >= 0 | +0.086 ns fast, +0.217 ns slow | sign-off |
 | Fabric 50 MHz, test 20 MHz, uncertainty, hold 50 ps | constraints | sdc, constrained, exceptions pass | sign-off |
-| Port budgets: hit 3.0 ns, cluster 4.0 ns, AHB 9 ns | at mean clock arrival | sdc passes, port skew 0.238 ns | sign-off |
-| Clocks | sign-off clock check | latency 2.720 ns, skew 0.337 ns, clock slew 55.9 ps | sign-off |
-| Core clock trunks at double width and spacing | every trunk segment off the pin tapers | 34 trunk nets, none narrow off the tapers, every taper within 1.26 um of a pin, no spacing fault | `make check-clocks` |
+| Port budgets: hit 3.0 ns, cluster 4.0 ns, AHB 9 ns | at mean clock arrival | sdc passes, port skew 0.388 ns | sign-off |
+| Clocks | sign-off clock check | latency 3.219 ns, skew 0.511 ns, clock slew 56.5 ps | sign-off |
+| Core clock trunks at double width and spacing | every trunk segment off the pin tapers | 37 trunk nets, none narrow off the tapers, every taper within 1.23 um of a pin, no spacing fault | `make check-clocks` |
 | Scan: eight chains within 2% | lengths | 767 to 768 flops (0.13%), shift simulation passes | `make check-scan` |
-| Static IR drop | 2% at 1.25 x peak (1.6% at peak) | 0.238% (2.85 mV) at 41.74 mW | sign-off |
-| Current density, 60% of LEF limit at 1.25 x peak | ratio <= 1 | worst 0.443 | `make check-em` |
-| Idle standard-cell power | <= 15% of full load | 3.101 mW against 27.932 mW, 11.1% | `make check-idle-power` |
+| Static IR drop | 2% at 1.25 x peak (1.6% at peak) | 0.239% (2.87 mV) at 41.72 mW | sign-off |
+| Current density, 60% of LEF limit at 1.25 x peak | ratio <= 1 | worst 0.436 | `make check-em` |
+| Idle standard-cell power | <= 15% of full load | 3.098 mW against 27.929 mW, 11.1% | `make check-idle-power` |
 | Hits accepted, four lanes | >= 1,950 per 1,000 cycles | 2,000 | bench |
 | Clusters per engine | >= 8 per 1,000 cycles | 11.5 | bench |
 | Hit port to bank write, growth step, fit | <= 9 cycles, 5N + 24 | as in release 1.0: RTL unchanged, bench and bound checks pass | bench |
@@ -106,29 +132,45 @@ the table names a project check, which ran on the same layout.
 | No unknown control output after reset | four-state | passes on the final netlist | `make check-xprop` |
 | Hand-off views read back | model within 25 ps of the netlist | passes | `make check-views` |
 | Outline 3:2 from 54% starting utilization | die area <= 2,871,000 um2 | 2,870,776 um2 | goals |
-| Cells | planned 32,000 (limit 64,000) | 33,371 logic cells | sign-off |
-| Coverage | 90% lines and branches | 98.1% lines, 95.8% branches | sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 18 of 20 | sign-off |
+| Cells | planned 32,000 (limit 64,000) | 33,051 logic cells | sign-off |
+| Coverage | 90% lines and branches | 98.1% lines, 96.0% branches | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | sign-off |
 | Router, antenna, DRC, LVS | no marker | 0, 0, pass, pass | sign-off |
 
 The run table and the run records are in `runs/`.
 
 ## Open items
 
-- The eight release 1.1 targets marked "no" above, with the causes given
-  under them.
-- Global routing ends with 5 tracks of overflow on single gcell edges,
-  each within the raw track count, and the detailed router closes them
-  (run R13; 9 in release 1.0).
-- Six mutants survive the sign-off mutation check (26 of 30 and 18 of 20
-  are caught, above the limits), as listed in the run record "Latency
-  bounds in the bench, mutation survivors". The bench is locked at release
-  1.0, so no test was added for them in this release.
+- Mutants 90 and 108 survive the sign-off mutation check, and mutant 0
+  survives there too although the project's proof shows it equivalent
+  (see the targets of release 1.2). The target of no survivor is missed.
+- A weakness found by reasoning on a lane-level counterexample, and not
+  simulated at the top: after a core reset pulse shorter than one clock
+  during an AHB access of a delay SRAM, the lane's access state returns to
+  idle but `ahb_delay_enable`, which has only the synchronous reset, stays
+  set until the next such access, so that SRAM's enable stays high on every
+  lane clock. That would break the rule of the specification that every
+  memory enable is low around a change of `A_BIST_EN`. The RTL is unchanged.
+- The new test-mode reset case of the bench was run on the RTL and, by the
+  sign-off gate-level check, on the netlists; it was not run in the
+  project's own netlist simulations.
+- The core clock arrives later in R14 than in R13: sign-off latency 3.219
+  against 2.720 ns, skew 0.511 against 0.337 ns, port skew 0.388 against
+  0.238 ns, and `make check-clocks` 2.27 to 3.17 ns at the slow corner
+  against 1.86 to 2.73 ns. Every check passes, and the cause, a change of the
+  tree with the fixed spares in the rows (1,449 clock buffers against
+  1,386), was not studied.
+- Global routing ends with 19 tracks of overflow on single gcell edges
+  (5 in R13), each within the raw track count, and the detailed router
+  closes them.
+- The eight release 1.1 targets that were missed stay as listed below.
 - The latency bounds of the hit path are checked only in the bench build
   with the bound checks, because no port shows when a hit reaches its bank.
 - The hand-off SDC of each mode refers to internal register clock pins
-  (`-reference_pin`), and the timing models were read only by the router's
-  timer, in the functional mode.
+  (`-reference_pin`).
+- Sections 9 to 12 of the integration notes (power, IR drop, current
+  density, port diodes) give the figures of R13; R14's sign-off power, drop
+  and current density are in the tables above.
 
 ## What is in the repository
 
@@ -138,8 +180,8 @@ The run table and the run records are in `runs/`.
 | `model/`, `tb/` | the reference model and the self-checking top-level bench |
 | `constraints/` | SDC by mode: `func`, `shift`, `mbist` |
 | `flow/` | the Tcl flow: floorplan, power grid, scan, placement, tie cells and reset trees, clock, routing, ECO, finish, views |
-| `scripts/` | the floorplan, clock, view, current-density and idle-power checks, the netlist checks, the run-time SRAM views for the tree builder and the GDS merge |
-| `tests/` | benches of the project's own checks, their bad inputs, and the planted faults of the sign-off configuration |
+| `scripts/` | the floorplan, clock, view, spare-cell, current-density and idle-power checks, the netlist checks, the spare site placement, the run-time SRAM views for the tree builder and the GDS merge |
+| `tests/` | benches of the project's own checks, their bad inputs, the mutant proofs, and the planted faults of the sign-off configuration |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface, physical design, integration notes, review table |
 | `runs/` | run table, run records, sign-off record and the layout picture |
@@ -148,12 +190,12 @@ The run table and the run records are in `runs/`.
 ## Building
 
 `make signoff` builds the block from the RTL to GDS and the hand-off views
-(LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode) in
+(LEF, Liberty per mode and corner, netlists, SPEF per corner, SDC per mode, spare list) in
 `build/flow/`, runs the sign-off command on it and then the project's own
 checks (`make checks`), and fails if either fails. `make place` runs
 synthesis, floorplan and placement with scan, `make gds views` stops after
 the views, and each `make check-...` target has a `-bad` twin that is seen
-to fail on a bad input. `.ci/run` is the CI entry: the sign-off command's
+to fail on a bad input. `make proofs` runs the equivalence proof of mutant 0 and its failing copy (SBY, outside CI). `.ci/run` is the CI entry: the sign-off command's
 lock, design, bench, coverage and mutation checks, the flow through
 placement, the floorplan check, the equivalence proof and the early
 sign-off run.
