@@ -181,3 +181,22 @@ has 63 more buffers, but the cause was not studied. Every clock and port
 check passes. The global route overflow of 19 tracks lies on single
 edges, each within the raw track count, and the detailed router and the
 sign-off routing check found no violation.
+
+Release run
+===========
+
+``signoff run signoff/cluster_timer.toml --release`` ran in a fresh clone
+at b35f53b after ``make gds views``, which rebuilt the same final DEF,
+database and GDS. It was started with HOME unset, and ended::
+
+    ERROR lvs          5 of 6 items passed, 651 s
+            error run: magic exited with -11: Switching to BOX tool.
+    PASS  faults       3 of 3 items passed, 2359 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF FAIL cluster_timer (not signed off): 30 passed; failed: lvs; not applicable: frozen, rebuilt, levels
+
+The extractor needs a writable HOME (README, Building). ``make signoff``
+gives it one, and the recording run passed LVS that way. LVS run alone in
+the same clone with HOME set passed (``--only lvs``: 11 of 11, 815 s). The
+release run is not repeated here, so release 1.2 has no passing release
+run yet.

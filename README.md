@@ -21,9 +21,9 @@ Each release is named by its commit.
 |---|---|---|---|
 | 1.0 | d662b9c | run R10 | `SIGNOFF PASS`, from a fresh clone and with `--release` (run record "Sign-off of run R10 and release 1.0") |
 | 1.1 | 139b3e6 | run R13 | `SIGNOFF PASS`: `signoff run --record` on R13 (30 passed), `make signoff` from a fresh clone run with HOME unset (30 passed, every project check passing), `signoff run --release` (31 passed, faults 3 of 3, record 24 of 24) (run record "Release 1.1: clock network, resets and repair") |
-| 1.2 | b35f53b | run R14 | `SIGNOFF PASS`: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone run with HOME unset (29 passed, every project check passing), `signoff run --release` on b35f53b (running when this line was written; its result is in run record 017) (run record "Release 1.2: spare cells, revision field and views in every mode") |
+| 1.2 | b35f53b | run R14 | `SIGNOFF PASS`: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone run with HOME unset (29 passed, every project check passing), `signoff run --release` on b35f53b ended `SIGNOFF FAIL` with 30 passed (faults 3 of 3, record 24 of 24, lock passed) and LVS failed, because it was started with HOME unset and the extractor crashed; LVS alone with HOME set then passed (11 of 11). The release run is to be repeated (run record "Release 1.2: spare cells, revision field and views in every mode") |
 
-Release 1.2 is commit b35f53b, on run R14. Every target of the specification holds at sign-off, the memory BIST simulation on the final netlist passes on all 16 macros, and `signoff/pending` is empty. The function is that of release 1.1. Release 1.2 adds 63 spare cell groups for metal-only changes, a revision field of the ID register set in metal by tie-cell pairs (reading 0x01), timing models in every mode, the floorplan, spare and revision checks in `make signoff`, and bench cases that kill three of the six mutation survivors of release 1.1. Of its targets, the mutation survivors are missed (two survive, one is proved equivalent by the project's own proof); the others are met. No git tag is kept, since tags do not travel with the main branch.
+Release 1.2 is commit b35f53b, on run R14. Its release run is still to be repeated (see the table). Every target of the specification holds at sign-off, the memory BIST simulation on the final netlist passes on all 16 macros, and `signoff/pending` is empty. The function is that of release 1.1. Release 1.2 adds 63 spare cell groups for metal-only changes, a revision field of the ID register set in metal by tie-cell pairs (reading 0x01), timing models in every mode, the floorplan, spare and revision checks in `make signoff`, and bench cases that kill three of the six mutation survivors of release 1.1. Of its targets, the mutation survivors are missed (two survive, one is proved equivalent by the project's own proof); the others are met. No git tag is kept, since tags do not travel with the main branch.
 
 Release 1.1 (commit 139b3e6, run R13) recovered area, repair cells and some clock power from release 1.0. Its flow shares the tie cells, builds the resets and the scan enable as buffer trees by location, places each clock gate among its registers, builds the clock tree with larger leaf clusters and a skew limit, and reaches the SRAM clock pins early for hold at their inputs. Eight of its eleven targets were missed (run record "Release 1.1: clock network, resets and repair").
 
@@ -141,6 +141,11 @@ The run table and the run records are in `runs/`.
 
 ## Open items
 
+- The release run of 1.2 (`signoff run --release` on b35f53b) failed on
+  LVS alone: it was started with HOME unset, and the layout extractor
+  exited with signal 11, as this README warns. LVS run alone with HOME set
+  passed on the same build, and the recording `make signoff` passed every
+  check. A whole release run with HOME set is still to be made.
 - Mutants 90 and 108 survive the sign-off mutation check, and mutant 0
   survives there too although the project's proof shows it equivalent
   (see the targets of release 1.2). The target of no survivor is missed.
