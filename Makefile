@@ -47,7 +47,7 @@ SRAM_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS          := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 PYTHON_EXE      ?= python3
 
-.PHONY: synth floorplan place clock route eco final gds views check-floorplan check_floorplan versions clean FORCE
+.PHONY: synth floorplan place clock route eco final gds views check-floorplan versions clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(NETLIST)
@@ -169,9 +169,6 @@ $(VIEWS): $(VIEWS_DIR)/inputs.sha256 $(FINAL_GDS)
 check-floorplan: $(PLACE_DB)
 	python3 scripts/check_floorplan.py --settings flow/cluster_timer.tcl \
 		--floorplan $(FLOORPLAN_DIR)/$(DESIGN).def --placed $(PLACE_DIR)/$(DESIGN).def
-
-# CI calls the check by its older name.
-check_floorplan: check-floorplan
 
 versions:
 	$(TOOL_VERSIONS)
