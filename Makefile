@@ -208,6 +208,7 @@ check-mbist: $(CHECK_NETLIST)
 	python3 scripts/check_mbist.py --netlist $< --bench tests/mbist_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/mbist
 
 check-clocks: $(CLOCK_CHECK_DB)
+	@mkdir -p $(CHECK_DIR)
 	STAGE_DIR=$(CHECK_DIR)/clocks INPUT_DB=$(CLOCK_CHECK_DB) $(ROUTER) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks.log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|clock |clk_core|hclk|wrck|check_clocks)' $(CHECK_DIR)/clocks.log; \
 		if [ $$status -ne 0 ]; then tail -5 $(CHECK_DIR)/clocks.log; fi; exit $$status
