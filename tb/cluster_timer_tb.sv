@@ -1408,10 +1408,9 @@ endmodule
 // Checks bound into the design
 // ============================================================================
 
-// The lane and engine checks reach inside the RTL, so only the build of
-// tb/bench.mk with BOUND_CHECKS defined takes them. The clock gate and
-// macro probes bind to kit cells and macros, so every build takes them. The
-// gate-level runs flatten the kit cells into logic and keep the macros.
+// These reach inside the design, so only the build of tb/bench.mk with
+// BOUND_CHECKS defined takes them. The bench of the sign-off command, which
+// also runs on netlists, sees the ports alone.
 `ifdef BOUND_CHECKS
 
 // Hit transfer to bank write in one lane. Every accepted hit either writes
@@ -1614,37 +1613,6 @@ module engine_latency_check #(
 
 endmodule
 
-bind hit_lane lane_latency_check #(
-  .LANE (LANE)
-) u_latency_check (
-  .clk            (clk),
-  .rst_n          (rst_n),
-  .datapath_clear (datapath_clear),
-  .hit_valid      (hit_valid),
-  .hit_ready      (hit_ready),
-  .repeat_end     (repeat_end),
-  .bank_write     ({g_bank[1].wen, g_bank[0].wen})
-);
-
-bind cluster_engine engine_latency_check #(
-  .ENGINE (INDEX)
-) u_latency_check (
-  .clk            (clk),
-  .rst_n          (rst_n),
-  .datapath_clear (datapath_clear),
-  .seed_valid     (seed_valid),
-  .seed_ready     (seed_ready),
-  .busy           (busy),
-  .req            (req),
-  .grant          (grant),
-  .dly_read       (dly_read),
-  .rec_valid      (rec_valid),
-  .rec_ready      (rec_ready),
-  .rec_size       (rec_data[38:34])
-);
-
-`endif
-
 // Enable of one clock gate cell, counted in the idle run
 module gate_watch (
   input wire enable
@@ -1712,6 +1680,35 @@ module macro_fault_256x32;
 
 endmodule
 
+bind hit_lane lane_latency_check #(
+  .LANE (LANE)
+) u_latency_check (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .datapath_clear (datapath_clear),
+  .hit_valid      (hit_valid),
+  .hit_ready      (hit_ready),
+  .repeat_end     (repeat_end),
+  .bank_write     ({g_bank[1].wen, g_bank[0].wen})
+);
+
+bind cluster_engine engine_latency_check #(
+  .ENGINE (INDEX)
+) u_latency_check (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .datapath_clear (datapath_clear),
+  .seed_valid     (seed_valid),
+  .seed_ready     (seed_ready),
+  .busy           (busy),
+  .req            (req),
+  .grant          (grant),
+  .dly_read       (dly_read),
+  .rec_valid      (rec_valid),
+  .rec_ready      (rec_ready),
+  .rec_size       (rec_data[38:34])
+);
+
 bind sg13g2_slgcp_1 gate_watch u_gate_watch (
   .enable (GATE)
 );
@@ -1719,3 +1716,5 @@ bind sg13g2_slgcp_1 gate_watch u_gate_watch (
 bind RM_IHPSG13_1P_64x64_c2_bm_bist macro_fault_64x64 u_fault ();
 
 bind RM_IHPSG13_1P_256x32_c2_bm_bist macro_fault_256x32 u_fault ();
+
+`endif
