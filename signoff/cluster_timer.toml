@@ -175,3 +175,18 @@ name    = "hit_path_over_bound"
 patch   = "tests/faults/hit_path_over_bound.patch"
 command = "make -f tb/bench.mk bench-checks"
 says    = "over the bound of 9"
+
+# ------------------------------------------------------------------
+# Bench with the bound checks
+# ------------------------------------------------------------------
+
+# The same bench with the checks bound into the clock gate cells and the
+# macros. Its idle run fails on any clock gate that opens without a reason,
+# and its memory BIST run plants a stuck-at bit on chosen macros and must
+# read fail on exactly those. The port bench sees neither.
+[[extra_bench]]
+top       = "cluster_timer_tb"
+files     = ["tb/cluster_timer_tb.sv"]
+defines   = ["BOUND_CHECKS"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=idle", "+test=mbist"]
