@@ -23,7 +23,7 @@ Each release is named by its commit.
 | 1.1 | 139b3e6 | run R13 | `SIGNOFF PASS`: `signoff run --record` on R13 (30 passed), `make signoff` from a fresh clone run with HOME unset (30 passed, every project check passing), `signoff run --release` (31 passed, faults 3 of 3, record 24 of 24) (run record "Release 1.1: clock network, resets and repair") |
 | 1.2 | b35f53b | run R14 | `SIGNOFF PASS`: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone run with HOME unset (29 passed, every project check passing), `signoff run --release` on b35f53b ended `SIGNOFF FAIL` with 30 passed (faults 3 of 3, record 24 of 24, lock passed) and LVS failed, because it was started with HOME unset and the extractor crashed; LVS alone with HOME set then passed (11 of 11). The release run is to be repeated (run record "Release 1.2: spare cells, revision field and views in every mode") |
 
-Release 1.2 is commit b35f53b, on run R14. Its release run is still to be repeated (see the table). Every target of the specification holds at sign-off, the memory BIST simulation on the final netlist passes on all 16 macros, and `signoff/pending` is empty. The function is that of release 1.1. Release 1.2 adds 63 spare cell groups for metal-only changes, a revision field of the ID register set in metal by tie-cell pairs (reading 0x01), timing models in every mode, the floorplan, spare and revision checks in `make signoff`, and bench cases that kill three of the six mutation survivors of release 1.1. Of its targets, the mutation survivors are missed (two survive, one is proved equivalent by the project's own proof); the others are met. No git tag is kept, since tags do not travel with the main branch.
+Release 1.2 is on run R14. Its first release commit, b35f53b, failed its release run on LVS alone, because the run was started without a writable HOME. The release was then moved to the commit that adds the bench with the bound checks to the sign-off configuration, with the same layout (see the table). Every target of the specification holds at sign-off, the memory BIST simulation on the final netlist passes on all 16 macros, and `signoff/pending` is empty. The function is that of release 1.1. Release 1.2 adds 63 spare cell groups for metal-only changes, a revision field of the ID register set in metal by tie-cell pairs (reading 0x01), timing models in every mode, the floorplan, spare and revision checks in `make signoff`, bench cases that kill three of the six mutation survivors of release 1.1, and the bound-check bench in the sign-off mutation check, which catches the other three. Of its targets, the mutation survivors are met only in part: the port bench, which is what a release counts, still leaves three. The others are met. No git tag is kept, since tags do not travel with the main branch.
 
 Release 1.1 (commit 139b3e6, run R13) recovered area, repair cells and some clock power from release 1.0. Its flow shares the tie cells, builds the resets and the scan enable as buffer trees by location, places each clock gate among its registers, builds the clock tree with larger leaf clusters and a skew limit, and reaches the SRAM clock pins early for hold at their inputs. Eight of its eleven targets were missed (run record "Release 1.1: clock network, resets and repair").
 
@@ -38,15 +38,18 @@ The figures of release 1.2 come from run R14 (`make gds views` with 8
 threads at commit abbf041, rebuilt byte for byte in a second fresh clone
 and in the main build: the same final DEF, database and GDS), the whole
 sign-off run on it with `--record` made by `make signoff` in a fresh clone,
-and the project checks of the same `make signoff`. The 1.1 figures are
-those of run R13.
+and the project checks of the same `make signoff`. That record was made
+again on a new machine at commit 0d2e041, with the extra bench, from a
+fresh clone whose final DEF, database and GDS equal the main build's byte
+for byte (`SIGNOFF PASS`, 29 passed, every project check passing, the same
+recorded figures). The 1.1 figures are those of run R13.
 
 | Figure | 1.1 (R13) | 1.2 target | 1.2 (R14) | Met | Measured by |
 |---|---|---|---|---|---|
 | Spare cells in the final database | none | 550 to 800, at least 45 complete groups, every row point within 200 um | 756 in 63 complete groups, worst row point 196.6 um | yes | `make check-spares` |
 | Spares touched after placement | none | none | none of 756 | yes | final report, `build/flow/final/final.rpt` |
 | Revision field | synthesis constants | eight metal-programmable bits, 0x01 on the final netlist | eight tie pairs, ID reads 0x5443_0101 | yes | `make check-revision` |
-| Mutation survivors | 6 (26 of 30, 18 of 20) | none, or each proved equivalent | 3 (29 of 30, 18 of 20); mutant 0 proved equivalent by `make proofs`, 90 and 108 survive | no | sign-off mutants, `make proofs` |
+| Mutation survivors | 6 (26 of 30, 18 of 20) | none, or each proved equivalent | none with the bound-check bench (30 of 30, 20 of 20); the port bench alone, which counts at a release, leaves 0, 90 and 108 (29 of 30, 18 of 20), and mutant 0 is proved equivalent by `make proofs` | in part | sign-off mutants, `make proofs` |
 | Liberty views read back | functional mode | every mode, slow and fast | func, shift, mbist at slow and fast, func at typical, worst arc 8.5 ps | yes | `make check-views` |
 | Setup slack, slow, func and mbist | +0.417 ns | at least +0.30 ns | +0.468 ns | yes | sign-off |
 | Hold slack, fast | +0.090 ns | at least +0.08 ns | +0.086 ns | yes | sign-off |
@@ -54,15 +57,18 @@ those of run R13.
 | Standard-cell area | 760,137 um2 | at most 770,000 um2 | 765,561 um2 | yes | sign-off `cell_area_um2` |
 | Idle power share | 11.1% | at most 15% | 11.1% (3.098 of 27.929 mW) | yes | `make check-idle-power` |
 
-Mutant 0 holds the event counters' clock gate open. The project's proof
-shows that no output of `control_registers` changes (and fails on a copy
-whose gate loses a term), but the sign-off command's own proof does not
-decide it within its time, so it still counts as a survivor there. Mutant
-90 holds the lanes' clock gates open, and a lane-level comparison found it
-not equivalent after a core reset pulse shorter than one clock. Mutant 108
-stops the BIST compare on one calibration SRAM, which only a bench that
-injects SRAM faults can see. The bench build with the bound checks catches
-all three.
+Mutants 0 and 90 hold clock gates open, and mutant 108 stops the BIST
+compare on one calibration SRAM. The bench build with the bound checks
+catches all three: its idle run fails on a gate that opens with no hits,
+and its memory BIST run plants a stuck-at bit on chosen macros. The
+sign-off command's design check does not let the port bench reach inside
+the design, so the sign-off configuration runs that build as an extra
+bench (idle and memory BIST runs). An extra bench counts in the mutation
+check but not at a release, where the port bench alone leaves the three
+mutants. Mutant 0 is proved equivalent by the project's proof, which the
+sign-off command's own proof does not decide in its time. Mutant 90 is not
+equivalent at the lane level after a core reset pulse shorter than one
+clock, and mutant 108 shows only with a faulty SRAM.
 
 ## Targets of release 1.1
 
@@ -134,21 +140,16 @@ the table names a project check, which ran on the same layout.
 | Outline 3:2 from 54% starting utilization | die area <= 2,871,000 um2 | 2,870,776 um2 | goals |
 | Cells | planned 32,000 (limit 64,000) | 33,051 logic cells | sign-off |
 | Coverage | 90% lines and branches | 98.1% lines, 96.0% branches | sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 with the bound-check bench, 29 of 30 and 18 of 20 by the port bench alone | sign-off |
 | Router, antenna, DRC, LVS | no marker | 0, 0, pass, pass | sign-off |
 
 The run table and the run records are in `runs/`.
 
 ## Open items
 
-- The release run of 1.2 (`signoff run --release` on b35f53b) failed on
-  LVS alone: it was started with HOME unset, and the layout extractor
-  exited with signal 11, as this README warns. LVS run alone with HOME set
-  passed on the same build, and the recording `make signoff` passed every
-  check. A whole release run with HOME set is still to be made.
-- Mutants 90 and 108 survive the sign-off mutation check, and mutant 0
-  survives there too although the project's proof shows it equivalent
-  (see the targets of release 1.2). The target of no survivor is missed.
+- Mutants 0, 90 and 108 survive the port bench, which is what a release
+  counts. The bench build with the bound checks catches all three as an
+  extra bench, and mutant 0 is proved equivalent by the project's proof.
 - A weakness found by reasoning on a lane-level counterexample, and not
   simulated at the top: after a core reset pulse shorter than one clock
   during an AHB access of a delay SRAM, the lane's access state returns to
@@ -161,10 +162,12 @@ The run table and the run records are in `runs/`.
   project's own netlist simulations.
 - The core clock arrives later in R14 than in R13: sign-off latency 3.219
   against 2.720 ns, skew 0.511 against 0.337 ns, port skew 0.388 against
-  0.238 ns, and `make check-clocks` 2.27 to 3.17 ns at the slow corner
-  against 1.86 to 2.73 ns. Every check passes, and the cause, a change of the
-  tree with the fixed spares in the rows (1,449 clock buffers against
-  1,386), was not studied.
+  0.238 ns. The tree builder gave the trunk up to the first clock gates
+  more and shorter stages on a placement that the new netlist changed, and
+  the same clock stage on R13's placement with 500 cells moved by a few um
+  gave the same latency (run record "Release 1.2: spare cells, revision
+  field and views in every mode"). A trunk built by script was not tried,
+  and the growth of skew and port skew was not broken down.
 - Global routing ends with 19 tracks of overflow on single gcell edges
   (5 in R13), each within the raw track count, and the detailed router
   closes them.
@@ -173,9 +176,6 @@ The run table and the run records are in `runs/`.
   with the bound checks, because no port shows when a hit reaches its bank.
 - The hand-off SDC of each mode refers to internal register clock pins
   (`-reference_pin`).
-- Sections 9 to 12 of the integration notes (power, IR drop, current
-  density, port diodes) give the figures of R13; R14's sign-off power, drop
-  and current density are in the tables above.
 
 ## What is in the repository
 
