@@ -19,17 +19,21 @@ implementation specification*.
 The outline is a 3:2 rectangle of 2075.04 x 1383.48 um, fixed at RTL freeze
 from 54% starting utilization. Signals are routed on Metal1 to Metal5 inside
 the block, and Metal5, TopMetal1 and TopMetal2 carry its power grid. Every
-figure in these notes comes from run R13, the layout of release 1.1, from
-the whole sign-off run on it and from the project's checks on it, unless
-another run is named. Run R10 is the layout of release 1.0. Run R14, the
-block's current layout (release 1.2), is R13's flow with 63 spare cell
-groups, a revision field set in metal by tie-cell pairs, timing models in
-every mode and a setup repair margin of 0.15 ns. Its sign-off figures are
-in the README and in the run record "Release 1.2: spare cells, revision
-field and views in every mode", and section 13 gives its views and spare
-list. The sign-off run on R13 ended ``SIGNOFF PASS`` with 30 checks
-passed. It was made with ``--record``, not as a release run. The project's
-checks passed on R13, and the floorplan check was not run on it.
+figure in these notes comes from run R14, the block's current layout
+(release 1.2), from the whole sign-off run on it and from the project's
+checks on it, unless another run is named. R14 is the flow of run R13, the
+layout of release 1.1, with 63 spare cell groups, a revision field set in
+metal by tie-cell pairs, timing models in every mode and a setup repair
+margin of 0.15 ns. Run R10 is the layout of release 1.0. R14 was built by
+``make gds views`` in a fresh clone at commit eae15eb, which gave the same
+final DEF, database and GDS as the main build. ``make signoff
+SIGNOFF_FLAGS=--record`` then ran the whole sign-off command and every
+project check on it in that clone at commit 0d2e041, which changes only the
+sign-off configuration (run record "Release 1.2: spare cells, revision
+field and views in every mode"). The sign-off run ended ``SIGNOFF PASS``
+with 29 checks passed, and the lock check was not applicable outside the
+project folder. It was made with ``--record``, not as a release run. Every
+project check passed on R14, the floorplan check among them.
 
 2. Pins
 =======
@@ -38,30 +42,30 @@ The hit ports sit on the west edge, one group per lane in the lane's own
 stripe, and the cluster port on the east edge. AHB-Lite, the test ports,
 the clocks and the resets sit on the south edge, with the clocks and resets
 near its centre. The north edge carries only supply taps. The signal pins
-of the abstract of run R13 are given in the following table, with the span
+of the abstract of run R14 are given in the following table, with the span
 of their shapes along the edge. Coordinates are in um from the die's lower
 left corner.
 
 ============================================ ====== ====== ===== ======================
 Ports                                        Edge   Layer  Pins  Span (um)
 ============================================ ====== ====== ===== ======================
-``hit0_*``                                   west   Metal3 42    y 186.62 to 282.82
+``hit0_*``                                   west   Metal3 42    y 188.54 to 282.82
 ``hit1_*``                                   west   Metal3 42    y 412.22 to 543.94
 ``hit2_*``                                   west   Metal3 42    y 839.42 to 968.26
-``hit3_*``                                   west   Metal3 42    y 1100.54 to 1193.86
-``clu_*``                                    east   Metal3 66    y 696.38 to 808.90
-``ahb_*`` except ``ahb_htrans[0]``           south  Metal2 89    x 1346.84 to 1526.80
+``hit3_*``                                   west   Metal3 42    y 1100.54 to 1229.38
+``clu_*``                                    east   Metal3 66    y 621.50 to 765.70
+``ahb_*`` except ``ahb_htrans[0]``           south  Metal2 89    x 1329.20 to 1510.00
 ``ahb_htrans[0]``                            south  Metal2 1     x 447.20 to 447.40
 ``scan_in[7:0]``                             south  Metal2 8     x 448.04 to 454.12
-``rst_core_n``                               south  Metal2 1     x 1052.84 to 1053.04
-``test_mode``                                south  Metal2 1     x 1084.76 to 1084.96
+``rst_core_n``                               south  Metal2 1     x 937.76 to 937.96
+``test_mode``                                south  Metal2 1     x 1078.88 to 1079.08
+``scan_en``                                  south  Metal2 1     x 1105.76 to 1105.96
 ``clk_core``, ``wrck``, ``wrstn``,           south  Metal2 5     x 1133.48 to 1137.04
 ``hresetn``, ``hclk``
-wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1146.92 to 1153.84
+wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1272.92 to 1279.84
 ``selectwir``, ``capturewr``, ``shiftwr``,
 ``updatewr``)
-``scan_en``                                  south  Metal2 1     x 1213.28 to 1213.48
-``scan_out[7:0]``                            south  Metal2 8     x 1355.24 to 1377.28
+``scan_out[7:0]``                            south  Metal2 8     x 1335.92 to 1380.64
 ============================================ ====== ====== ===== ======================
 
 Every pin is 0.20 um wide and reaches 0.72 um into the die from its edge.
@@ -78,7 +82,7 @@ nominal. The SRAM array supply is joined to ``VDD`` inside the block. Each
 rail enters at six taps on TopMetal2, three on the north edge and three on
 the south, where the chip's TopMetal2 straps join the block. A tap is a
 stub 20 um wide from the die edge to the rail's own ring, and the pin
-covers the stub. The taps of run R13 are given in the following table.
+covers the stub. The taps of run R14 are given in the following table.
 
 ===== ========= ============================ ==================== ====================
 Rail  Layer     Centres (x, um)              South pin (y, um)    North pin (y, um)
@@ -90,7 +94,7 @@ VSS   TopMetal2 365.84, 1057.52, 1749.20     0 to 18.18           1365.30 to 138
 The ``VDD`` and ``VSS`` taps stand side by side, 40 um apart, and each one
 is open to the die edge, so a chip strap of 20 um on TopMetal2 reaches every
 tap from the edge without crossing the other rail. ``make check-views`` on
-run R13 routed such a strap from the nearer chip edge to each of the six
+run R14 routed such a strap from the nearer chip edge to each of the six
 taps of each rail with no router violation.
 
 4. Clocks
@@ -130,20 +134,24 @@ shift   1         not used     not used     20 MHz, every scan flop
 In memory BIST the WIR holds the MBIST instruction, and the March runs on
 ``clk_core`` at 133 MHz. The mean arrival of each clock at its registers,
 from the pin, is given in the following table, from the sign-off run on
-R13. The chip's clock tree can balance the block against it.
+R14. The chip's clock tree can balance the block against it.
 
 =============== ========== ========== ==========
 Clock (mode)    Slow       Typical    Fast
 =============== ========== ========== ==========
-clk_core (func) 2.631 ns   1.673 ns   1.118 ns
-hclk (func)     0.942 ns   0.593 ns   0.397 ns
-wrck (func)     2.493 ns   1.563 ns   1.055 ns
-wrck (shift)    2.720 ns   1.725 ns   1.155 ns
+clk_core (func) 3.131 ns   1.986 ns   1.321 ns
+hclk (func)     0.887 ns   0.564 ns   0.383 ns
+wrck (func)     2.916 ns   1.837 ns   1.244 ns
+wrck (shift)    3.219 ns   2.039 ns   1.360 ns
 =============== ========== ========== ==========
 
-The ``clk_core`` arrivals of run R10 were 0.285 ns (slow) to 0.132 ns (fast)
-later, so a chip that was balanced against release 1.0 must be balanced
-again.
+The mbist mode has the arrivals of the func mode. The ``clk_core``
+arrivals are 0.500 ns (slow) to 0.203 ns (fast) later than those of run R13
+(release 1.1), and 0.215 to 0.071 ns later than those of run R10 (release
+1.0), so a chip that was balanced against an earlier release must be
+balanced again. The cause, a longer trunk that the tree builder made on
+the changed placement, is given in the run record "Release 1.2: spare
+cells, revision field and views in every mode".
 
 5. Resets
 =========
@@ -391,10 +399,10 @@ BYPASS and clears STATUS.BIST_ACTIVE.
 
 The procedure above, with an abort by ``wrstn`` in mid-March and a second
 full run, is what ``make check-mbist`` simulates on the final netlist.
-On the final netlist of run R13 it passed. Both full runs read done on all
+On the final netlist of run R14 it passed. Both full runs read done on all
 16 macros and no fail, each ended within 2,926 core cycles of the start
 update, polling included, and the abort left the WIR in BYPASS and
-STATUS.BIST_ACTIVE clear. The sign-off run on R13 also passed the
+STATUS.BIST_ACTIVE clear. The sign-off run on R14 also passed the
 testbench's memory BIST test on the final netlist.
 
 8.4 Scan
@@ -403,7 +411,7 @@ testbench's memory BIST test on the final netlist.
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and ``wrck`` shifts eight
 chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 20 MHz. The chains are
 stitched by location after placement, and their lengths must lie within 2%
-of each other. The chains of run R13 are given in the following table.
+of each other. The chains of run R14 are given in the following table.
 
 ======= ============ ============ ==========================================
 Chain   Scan flops   Lockup       Clock trees
@@ -417,15 +425,16 @@ The chains hold 6,138 flops in all (6,034 on the core tree and 104 on the
 fabric tree), a spread of 0.13%. In scan shift the tester holds ``rst_core_n``,
 ``hresetn`` and ``wrstn`` at 1, so that no chain is cleared while it loads,
 and the reset synchronizers are bypassed. ``make check-scan`` shifted a
-pattern through every chain of the final netlist of run R13 and compared
-511 or 512 bits of each, all with true polarity.
+pattern through every chain of the final netlist of run R14 and compared
+511 or 512 bits of each, all with true polarity. The 63 spare flops
+(section 13) lie on no chain and drive no cell.
 
 9. Power
 ========
 
 Peak power is the power of the testbench's sustained run at full hit rate in
 all four lanes, with the engine growing 16-pixel clusters. The sign-off run
-on R13 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
+on R14 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
 over 150,040.5 to 180,112.5 ns of the workload run (4,000 core cycles).
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The result is given in the following table.
@@ -433,33 +442,33 @@ is left out. The result is given in the following table.
 ================================ ============
 Part                             Power (mW)
 ================================ ============
-registers                        13.63
-combinational logic              4.82
-clock network                    9.50
-standard cells                   27.95
+registers                        13.77
+combinational logic              4.55
+clock network                    9.61
+standard cells                   27.93
 SRAM macros                      13.79
-total                            41.74
-of it internal                   32.49
-of it switching                  9.24
+total                            41.72
+of it internal                   32.51
+of it switching                  9.20
 of it leakage                    0.01
 ================================ ============
 
 Idle power is taken with the block configured, every clock running and no
 hits, and the standard-cell part of it must stay within 15% of that at full
 load. ``make check-idle-power`` simulates the testbench's idle and workload
-runs on the final netlist of run R13 and computes the power of each
+runs on the final netlist of run R14 and computes the power of each
 interval with the ECO stage's nominal parasitics, at the typical corner. Its
 figures are given in the following table.
 
 ================================ ============ ============
 Group (mW)                       Idle         Full load
 ================================ ============ ============
-registers                        1.561        13.442
-combinational logic              0.020        4.809
-clock network                    1.520        9.683
-standard cells                   3.101        27.932
+registers                        1.558        13.583
+combinational logic              0.022        4.545
+clock network                    1.517        9.803
+standard cells                   3.098        27.929
 SRAM macros                      0.008        13.773
-total                            3.109        41.705
+total                            3.105        41.702
 ================================ ============ ============
 
 The idle standard-cell power is 11.1% of that at full load, against the
@@ -476,7 +485,7 @@ peak power. The limit applies to the block's own drop, from its taps to its
 cells, which is its share of the chip's drop. It corresponds to 1.6% at peak
 power, the figure that sign-off checks. The drop in the chip's straps up to
 the taps adds to it and must be budgeted at chip level. The sign-off run on
-R13 analysed each rail statically, with the supply held ideal at its six
+R14 analysed each rail statically, with the supply held ideal at its six
 TopMetal2 taps, at the power of section 9. The drop scales with the current,
 so the column at 1.25 times is the analysed drop times 1.25. The worst drop
 of each rail is given in the following table.
@@ -484,12 +493,13 @@ of each rail is given in the following table.
 ====== ================= ================= ================= ====================
 Rail   Peak power        1.25 times peak   Limit, 1.25 times Place (um)
 ====== ================= ================= ================= ====================
-VDD    0.238% (2.85 mV)  0.297% (3.57 mV)  2% (24.0 mV)      (1090.80, 601.53)
-VSS    0.168% (2.01 mV)  0.210% (2.51 mV)  2% (24.0 mV)      (876.72, 589.29)
+VDD    0.239% (2.87 mV)  0.298% (3.58 mV)  2% (24.0 mV)      (1126.32, 851.01)
+VSS    0.182% (2.18 mV)  0.227% (2.72 mV)  2% (24.0 mV)      (702.00, 528.81)
 ====== ================= ================= ================= ====================
 
-Both worst places are leaf clock buffers near the south edge of the engine
-band.
+Both worst places are clock buffers of the lane trees. That of ``VDD`` is a
+leaf buffer of lane 2 near the south edge of its stripe, and that of
+``VSS`` a buffer of lane 1's tree near the north edge of its stripe.
 
 11. Current density
 ===================
@@ -501,40 +511,42 @@ scales them by 1.25 and divides each by the width of the shape that
 carries it, or by the cuts of its via. The Metal1 rails are judged by a
 bound, the power of all the cells on a rail segment between two via stacks,
 because the analysis leaves out many short rail links. The check ran on
-the final layout of run R13 and the sign-off run on it. The worst place of
+the final layout of run R14 and the sign-off run on it. The worst place of
 each layer and via layer is given in the following table.
 
 =========== ========== ======== ======== ======= ======= ================================
 Layer       Shapes     Worst    Limit    Unit    Ratio   Place (um)
 =========== ========== ======== ======== ======= ======= ================================
-Metal1      rail bound 0.117    0.264    mA      0.443   ``VSS`` rail at y = 619.92,
-                                                         x = 1445.16 to 1495.16
-Metal1      rail links 0.133    0.600    mA/um   0.222   ``VDD`` at (759.4, 434.70)
-Metal1      cell pins  0.226    0.600    mA/um   0.376   ``VDD`` at (759.6, 434.3)
-Via1        stacks     0.0048   0.240    mA/cut  0.020   ``VDD`` at (720.16, 434.70)
-Metal2      via pads   0.0032   1.200    mA/um   0.003   ``VDD`` at (5.1, 419.58)
-Via2        stacks     0.0048   0.240    mA/cut  0.020   ``VDD`` at (720.16, 434.70)
+Metal1      rail bound 0.115    0.264    mA      0.436   ``VDD`` rail at y = 525.42,
+                                                         x = 1170.16 to 1220.16
+Metal1      rail links 0.126    0.600    mA/um   0.210   ``VSS`` at (645.3, 529.20)
+Metal1      cell pins  0.217    0.600    mA/um   0.362   ``VSS`` at (696.3, 529.2)
+Via1        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
+Metal2      via pads   0.0033   1.200    mA/um   0.003   ``VDD`` at (5.1, 419.58)
+Via2        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
 Metal3      via pads   0.0004   1.200    mA/um   0.000   ``VDD`` at (5.0, 419.58)
-Via3        stacks     0.0048   0.240    mA/cut  0.020   ``VDD`` at (720.16, 434.70)
+Via3        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
 Metal4      via pads   0.0002   1.200    mA/um   0.000   ``VDD`` at (5.1, 419.58)
 Metal4      SRAM pins  0.066    1.200    mA/um   0.055   ``VDD`` at (215.6, 79.9)
-Via4        vias       0.0049   0.240    mA/cut  0.020   ``VDD`` at (318.74, 37.68)
+Via4        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
 Metal5      straps     0.114    1.200    mA/um   0.095   ``VDD`` at (1022.3, 60.36)
 TopVia1     vias       0.097    0.840    mA/cut  0.115   ``VDD`` at (320.16, 37.68)
-TopMetal1   straps     0.598    9.000    mA/um   0.066   ``VDD`` at x = 320.16, y = 1354.84
+TopMetal1   straps     0.595    9.000    mA/um   0.066   ``VDD`` at x = 320.16, y = 1354.84
                                                          to 1374.80
-TopVia2     vias       0.598    6.000    mA/cut  0.100   ``VDD`` at (320.16, 1374.80)
-TopMetal2   ring       1.065    9.600    mA/um   0.111   ``VDD`` at y = 8.68, x = 992.84
+TopVia2     vias       0.595    6.000    mA/cut  0.099   ``VDD`` at (320.16, 1374.80)
+TopMetal2   ring       1.067    9.600    mA/um   0.111   ``VDD`` at y = 8.68, x = 992.84
                                                          to 1007.52
 =========== ========== ======== ======== ======= ======= ================================
 
-The worst ratio is 0.443, on the Metal1 rail bound, so every layer and via
-stays under the derated limit (0.418 in run R10). The limits are given per
-um of width on the metal layers and per cut on the via layers, and the rail
-bound is compared with the limit at the rail width of 0.44 um. The
-per-instance powers that the check read add up to the sign-off run's
-standard-cell power of 27.95 mW. The worst place of every row but the rail
-bound lies on ``VDD``.
+The worst ratio is 0.436, on the Metal1 rail bound, so every layer and via
+stays under the derated limit (0.443 in run R13 and 0.418 in run R10). The
+limits are given per um of width on the metal layers and per cut on the via
+layers, and the rail bound is compared with the limit at the rail width of
+0.44 um. The per-instance powers that the check read add up to the sign-off
+run's standard-cell power of 27.93 mW. The worst places of the Metal1 rail
+links and cell pins lie on the ``VSS`` rail at y = 529.20 um, and the cell
+pin belongs to the clock buffer with the worst ``VSS`` drop (section 10).
+The worst place of every other row lies on ``VDD``.
 
 12. Port diodes and keep-outs
 =============================
@@ -542,12 +554,15 @@ bound lies on ``VDD``.
 Each gate that an input pin drives inside the block has an antenna diode
 (``sg13g2_antennanp``) of its own on the port's net, placed beside the gate
 after every repair, so no buffer or delay cell lies between a pin and its
-diodes. Run R13 has 248 port diodes. ``ahb_htrans[0]`` drives no gate and
-has none. The abstract states the antenna data of every signal pin for the
-chip's antenna check: ANTENNAGATEAREA and ANTENNADIFFAREA on each input,
-equal to the gate and diffusion areas of the cells on the port's net with
-the diodes included, and ANTENNADIFFAREA on each output. ``make check-views``
-held these figures to the cells on each port net of run R13.
+diodes. Run R14 has 244 port diodes on 243 gates. ``scan_in[7]`` has two
+for its one gate, because the ECO stage also took the router's antenna
+diode on that net (``ANTENNA_1``) for a gate. ``ahb_htrans[0]`` drives no
+gate and has none. The abstract states the antenna data of every signal pin
+for the chip's antenna check: ANTENNAGATEAREA and ANTENNADIFFAREA on each
+input, equal to the gate and diffusion areas of the cells on the port's net
+with the diodes included, and ANTENNADIFFAREA on each output.
+``make check-views`` held these figures to the cells on each port net of
+run R14.
 
 The abstract closes Metal1 to Metal5 over the whole die, so the chip routes
 no signal over the block below TopMetal1. On TopMetal1 and TopMetal2 it
@@ -642,37 +657,38 @@ every supply tap, the GDS against the abstract, and each timing model
 against the final netlist with its parasitics, in the model's own mode and
 at its corner. Each model must be present, read without error and carry its
 own library name and its corner's supply and temperature, and each port arc
-must lie within 25 ps of the netlist. On run R13, with the views written
-again by the present view stage, the check passed. Its largest differences,
-model slack less netlist slack, are given in the following table. The ports
-are those with a delay on one clock and no exception or case analysis of
-their own, and the arcs are their setup and hold arcs that have a path in
-both analyses. Every model is slightly pessimistic or exact.
+must lie within 25 ps of the netlist. On run R14 the check passed. Its
+largest differences, model slack less netlist slack, are given in the
+following table. The ports are those with a delay on one clock and no
+exception or case analysis of their own, and the arcs are their setup and
+hold arcs that have a path in both analyses. Every model is slightly
+pessimistic or exact.
 
 ============== ====== ===== ============ =========== ================= =================
 Model          Ports  Arcs  Input setup  Input hold  Clock to output,  Clock to output,
                                                      late              early
 ============== ====== ===== ============ =========== ================= =================
-func slow      332    662   -2.0 ps      0.0 ps      -2.1 ps           -3.9 ps
-func typical   332    662   -2.0 ps      0.0 ps      -1.2 ps           -2.0 ps
-func fast      332    662   -2.8 ps      0.0 ps      -1.0 ps           -1.1 ps
-shift slow     346    690   -2.0 ps      -0.1 ps     -3.4 ps           -3.9 ps
-shift fast     346    690   -2.8 ps      -0.1 ps     -1.6 ps           -1.5 ps
-mbist slow     332    662   -2.0 ps      0.0 ps      -2.1 ps           -3.9 ps
-mbist fast     332    662   -2.8 ps      0.0 ps      -1.0 ps           -1.1 ps
+func slow      332    662   -1.2 ps      0.0 ps      -5.4 ps           -3.9 ps
+func typical   332    662   -1.6 ps      0.0 ps      -1.9 ps           -2.7 ps
+func fast      332    662   -1.7 ps      0.0 ps      -1.6 ps           -1.7 ps
+shift slow     346    690   -1.2 ps      0.0 ps      -8.5 ps           -4.4 ps
+shift fast     346    690   -1.7 ps      0.0 ps      -1.9 ps           -1.9 ps
+mbist slow     332    662   -1.2 ps      0.0 ps      -5.4 ps           -3.9 ps
+mbist fast     332    662   -1.7 ps      0.0 ps      -1.6 ps           -1.7 ps
 ============== ====== ===== ============ =========== ================= =================
 
 The arcs of ``scan_en`` are compared in no mode, and those of
-``scan_in[7:0]`` and ``scan_out[7:0]`` in the shift mode alone.
-``make check-views-bad`` showed the check failing on a folder without
-``cluster_timer_shift_slow.lib``, on fast models of the func and shift
-modes in which ``clu_valid`` leaves 50 ps early (52.2 and 52.4 ps over the
-netlist), and on an mbist model cut short, which the timer refused to read.
+``scan_in[7:0]`` and ``scan_out[7:0]`` in the shift mode alone. The bad
+cases of ``make check-views-bad``, run on the views of R14, made the check
+fail on a folder without ``cluster_timer_shift_slow.lib``, on fast models
+of the func and shift modes in which ``clu_valid`` leaves 50 ps early (52.3
+and 52.4 ps over the netlist), and on an mbist model cut short, which the
+timer refused to read.
 
 14. Not checked
 ===============
 
-The following were not checked for run R13.
+The following were not checked for run R14.
 
 - The timing models were compared with the netlist at one operating point
   per corner, with ideal input transitions and 20 fF loads. No shift or
@@ -695,4 +711,4 @@ The following were not checked for run R13.
 - The SRAM macros are the kit's black boxes in DRC and LVS, and density was
   not checked, because no metal fill is placed.
 - The calibration copy time of section 7.2 is derived, not measured.
-- The floorplan check was not run on run R13. It passed on run R14.
+- No metal-only change was made with the spare cells.

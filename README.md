@@ -176,6 +176,10 @@ The run table and the run records are in `runs/`.
   with the bound checks, because no port shows when a hit reaches its bank.
 - The hand-off SDC of each mode refers to internal register clock pins
   (`-reference_pin`).
+- The ECO stage's port diode step counts the router's antenna diode on
+  `scan_in[7]` as a gate, so that port has two diodes for one gate
+  (integration notes, section 12). Every antenna and port check passes,
+  and the flow is unchanged.
 
 ## What is in the repository
 
