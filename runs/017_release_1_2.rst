@@ -267,6 +267,23 @@ database and GDS. It was started with HOME unset, and ended::
 The extractor needs a writable HOME (README, Building). ``make signoff``
 gives it one, and the recording run passed LVS that way. LVS run alone in
 the same clone with HOME set passed (``--only lvs``: 11 of 11, 815 s).
-Release 1.2 was then moved to the commit that carries the extra bench and
-this record, with the same layout, and its release run was made again with
-HOME set.
+Release 1.2 was then moved to commit e1da8ad, which carries the extra
+bench and this record, with the same layout. In a fresh clone at e1da8ad
+beside the project folder, ``make gds views`` with 8 threads rebuilt the
+final DEF, database and GDS byte for byte (the SHA-256 sums given under
+Results), and ``signoff run signoff/cluster_timer.toml --release`` with
+HOME set ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 995 s
+    PASS  lvs          11 of 11 items passed, 1056 s
+    PASS  drc          3 of 3 items passed, 1095 s
+    PASS  faults       3 of 3 items passed, 2339 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS cluster_timer: 31 passed; not applicable: frozen, rebuilt, levels
+
+At a release the extra bench does not count, and the mutation check read
+29 of 30 and 18 of 20 (96.7% and 90%, against bars of 85% and 70%), with
+mutants 0, 90 and 108 left. The DRC check noted that the kit's extra rules
+were not run, as for every release of over 10,000 cells. The release run
+took 65 minutes, the layout build included.

@@ -21,9 +21,9 @@ Each release is named by its commit.
 |---|---|---|---|
 | 1.0 | d662b9c | run R10 | `SIGNOFF PASS`, from a fresh clone and with `--release` (run record "Sign-off of run R10 and release 1.0") |
 | 1.1 | 139b3e6 | run R13 | `SIGNOFF PASS`: `signoff run --record` on R13 (30 passed), `make signoff` from a fresh clone run with HOME unset (30 passed, every project check passing), `signoff run --release` (31 passed, faults 3 of 3, record 24 of 24) (run record "Release 1.1: clock network, resets and repair") |
-| 1.2 | b35f53b | run R14 | `SIGNOFF PASS`: `make signoff SIGNOFF_FLAGS=--record` from a fresh clone run with HOME unset (29 passed, every project check passing), `signoff run --release` on b35f53b ended `SIGNOFF FAIL` with 30 passed (faults 3 of 3, record 24 of 24, lock passed) and LVS failed, because it was started with HOME unset and the extractor crashed; LVS alone with HOME set then passed (11 of 11). The release run is to be repeated (run record "Release 1.2: spare cells, revision field and views in every mode") |
+| 1.2 | e1da8ad | run R14 | `SIGNOFF PASS`: `signoff run --release` on e1da8ad in a fresh clone, layout rebuilt byte for byte (31 passed, lock, faults 3 of 3 and record 24 of 24 passing, mutants 29 of 30 and 18 of 20 by the port bench); `make signoff SIGNOFF_FLAGS=--record` from a fresh clone at 0d2e041 (29 passed, every project check passing). The first release commit, b35f53b, failed its release run on LVS alone, started without a writable HOME (run record "Release 1.2: spare cells, revision field and views in every mode") |
 
-Release 1.2 is on run R14. Its first release commit, b35f53b, failed its release run on LVS alone, because the run was started without a writable HOME. The release was then moved to the commit that adds the bench with the bound checks to the sign-off configuration, with the same layout (see the table). Every target of the specification holds at sign-off, the memory BIST simulation on the final netlist passes on all 16 macros, and `signoff/pending` is empty. The function is that of release 1.1. Release 1.2 adds 63 spare cell groups for metal-only changes, a revision field of the ID register set in metal by tie-cell pairs (reading 0x01), timing models in every mode, the floorplan, spare and revision checks in `make signoff`, bench cases that kill three of the six mutation survivors of release 1.1, and the bound-check bench in the sign-off mutation check, which catches the other three. Of its targets, the mutation survivors are met only in part: the port bench, which is what a release counts, still leaves three. The others are met. No git tag is kept, since tags do not travel with the main branch.
+Release 1.2 is commit e1da8ad, on run R14, and its release run passed. Its first release commit, b35f53b, failed its release run on LVS alone, because the run was started without a writable HOME. The release was then moved to the commit that adds the bench with the bound checks to the sign-off configuration, with the same layout. Every target of the specification holds at sign-off, the memory BIST simulation on the final netlist passes on all 16 macros, and `signoff/pending` is empty. The function is that of release 1.1. Release 1.2 adds 63 spare cell groups for metal-only changes, a revision field of the ID register set in metal by tie-cell pairs (reading 0x01), timing models in every mode, the floorplan, spare and revision checks in `make signoff`, bench cases that kill three of the six mutation survivors of release 1.1, and the bound-check bench in the sign-off mutation check, which catches the other three. Of its targets, the mutation survivors are met only in part: the port bench, which is what a release counts, still leaves three. The others are met. No git tag is kept, since tags do not travel with the main branch.
 
 Release 1.1 (commit 139b3e6, run R13) recovered area, repair cells and some clock power from release 1.0. Its flow shares the tie cells, builds the resets and the scan enable as buffer trees by location, places each clock gate among its registers, builds the clock tree with larger leaf clusters and a skew limit, and reaches the SRAM clock pins early for hold at their inputs. Eight of its eleven targets were missed (run record "Release 1.1: clock network, resets and repair").
 
