@@ -97,11 +97,14 @@ module cluster_timer
 
   // Registers that drive SRAM pins see the reset only at clock edges, so a
   // reset that falls during a write cannot disturb the macro's hold window.
+  // This synchronizer samples the core reset tree, not the port: the tree
+  // stays low for two edges after any pulse that the asynchronous registers
+  // take, so a pulse shorter than a clock period still reaches it.
   reset_sync #(
     .SYNC_ASSERT (1)
   ) u_core_sync_reset (
     .clk       (core_clk),
-    .rst_in_n  (rst_core_n),
+    .rst_in_n  (core_rst_n),
     .test_mode (test_mode),
     .rst_out_n (core_sync_rst_n)
   );
