@@ -155,14 +155,6 @@ module control_registers
 
   assign clear = register_write & (word == CLEAR_WORD);
 
-  // The 16-bit event counters stop at all ones, also where a step of up to
-  // four would carry out of bit 15.
-  function automatic logic [15:0] saturating_sum(input logic [15:0] count, input logic [2:0] step);
-    logic [16:0] sum;
-    sum = {1'b0, count} + 17'(step);
-    return sum[16] ? 16'hFFFF : sum[15:0];
-  endfunction
-
   always_comb begin
     repeat_step      = '0;
     lost_step        = '0;
@@ -220,11 +212,11 @@ module control_registers
       cluster_count     <= '0;
       zero_weight_count <= '0;
     end else begin
-      repeat_count      <= saturating_sum(repeat_count, 3'(repeat_step));
-      lost_count        <= saturating_sum(lost_count, 3'(lost_step));
-      drop_count        <= saturating_sum(drop_count, 3'(seed_dropped));
+      repeat_count      <= repeat_count + 16'(repeat_step);
+      lost_count        <= lost_count + 16'(lost_step);
+      drop_count        <= drop_count + 16'(seed_dropped);
       cluster_count     <= cluster_count + 32'(cluster_sent);
-      zero_weight_count <= saturating_sum(zero_weight_count, 3'(zero_weight_step));
+      zero_weight_count <= zero_weight_count + 16'(zero_weight_step);
     end
   end
 
