@@ -913,6 +913,7 @@ module hit_lane
     sram_64x64 u_sram (
       .clk       (lane_clk),
       .rst_n     (rst_n),
+      .sync_rst_n (sync_rst_n),
       .scan_en   (scan_en),
       .men       (men),
       .wen       (wen),
@@ -951,6 +952,7 @@ module hit_lane
   sram_256x32 u_cal_sram (
     .clk       (lane_clk),
     .rst_n     (rst_n),
+    .sync_rst_n (sync_rst_n),
     .scan_en   (scan_en),
     .men       (cal_enable),
     .wen       (cal_write_enable),
@@ -996,6 +998,7 @@ module hit_lane
   sram_256x32 u_delay_sram (
     .clk       (lane_clk),
     .rst_n     (rst_n),
+    .sync_rst_n (sync_rst_n),
     .scan_en   (scan_en),
     .men       (delay_enable),
     .wen       (delay_write_enable),

@@ -7,6 +7,7 @@ module sram_256x32 (
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic        sync_rst_n,
   input  logic        scan_en,
 
   input  logic        men,
@@ -84,8 +85,10 @@ module sram_256x32 (
 
   assign enable_any = men | bist_men;
 
+  // A core reset drops A_BIST_EN and the enables at the same edge, which
+  // the specification allows, so the check rests while either reset is low.
   bist_change_quiet : assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !sync_rst_n)
     bist_en == $past(bist_en) || (!enable_any && !$past(enable_any))
   ) else $error("memory enabled next to a change of A_BIST_EN");
 
