@@ -177,14 +177,46 @@ foreach reset [concat $::env(RESET_SYNCHRONIZERS) $::env(RESET_PORTS)] {
 set file [open $::env(SPARE_LIST)]
 set lines [lrange [split [string trim [read $file]] \n] 1 end]
 close $file
+
+# Spares that a metal-only change uses, one line for each signal pin. The
+# database keeps the escapes of some names, so nets are compared without them.
+set used {}
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+    set file [open $::env(USED_SPARES)]
+    set used_lines [split [string trim [read $file]] \n]
+    close $file
+    if {[string trim [lindex $used_lines 0]] ne "instance,pin,net"} {
+        error "finish: $::env(USED_SPARES) does not start with instance,pin,net"
+    }
+    foreach line [lrange $used_lines 1 end] {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        set fields [lmap field [split $line ,] {string trim $field}]
+        lassign $fields name pin net
+        if {[llength $fields] != 3 || $name eq "" || $pin eq ""} {
+            error "finish: unparsed line '$line' in $::env(USED_SPARES)"
+        }
+        if {[dict exists $used $name $pin]} {
+            error "finish: $name/$pin is listed twice in $::env(USED_SPARES)"
+        }
+        dict set used $name $pin [string map {\\ {}} $net]
+    }
+}
+
 set inserted_kinds {}
 set final_kinds    {}
+set used_kinds     {}
+set used_groups    {}
+set spare_names    {}
 set touched        {}
+set miswired       {}
 set spare_list [open $stage/${design}_spares.csv w]
-puts $spare_list "instance,cell,x_um,y_um,orient"
+puts $spare_list "instance,cell,x_um,y_um,orient,use"
 foreach line $lines {
     lassign [split $line ,] name cell x y orient
     dict incr inserted_kinds $cell
+    dict set spare_names $name 1
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         lappend touched "$name removed"
@@ -204,26 +236,102 @@ foreach line $lines {
     if {[$inst getPlacementStatus] ne "FIRM"} {
         lappend touched "$name is [$inst getPlacementStatus]"
     }
+    regexp {^spare_\d+} $name group
+
+    # Used spare: every signal pin on its listed net, and an output that is
+    # not listed left open
+    if {[dict exists $used $name]} {
+        dict incr used_kinds $master
+        dict set used_groups $group 1
+        set pins   [dict get $used $name]
+        set driven 0
+        foreach term [$inst getITerms] {
+            set mterm [$term getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin    [$mterm getName]
+            set input  [expr {[$mterm getIoType] eq "INPUT"}]
+            set net    [expr {[$term getNet] eq "NULL" ? "" : [string map {\\ {}} [[$term getNet] getName]]}]
+            set listed [expr {[dict exists $pins $pin] ? [dict get $pins $pin] : ""}]
+            if {$input && $listed eq ""} {
+                lappend miswired "$name input $pin is not listed with a net"
+            } elseif {$net ne $listed} {
+                lappend miswired "$name/$pin is on [expr {$net eq {} ? {no net} : $net}],\
+                    listed on [expr {$listed eq {} ? {no net} : $listed}]"
+            }
+            if {!$input && $listed ne ""} {
+                set driven 1
+            }
+            set pins [dict remove $pins $pin]
+        }
+        foreach pin [dict keys $pins] {
+            lappend miswired "$name has no signal pin $pin"
+        }
+        if {!$driven} {
+            lappend miswired "$name is listed with no output net"
+        }
+        puts $spare_list [join [list $name $master $final_x $final_y [$inst getOrient] used] ,]
+        continue
+    }
+
+    # Free spare: output open, inputs on its own group's tie cells
     foreach term [$inst getITerms] {
-        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-            lappend touched "$name output [[$term getMTerm] getName] is connected"
+        set mterm [$term getMTerm]
+        set net   [$term getNet]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$mterm getIoType] ne "INPUT"} {
+            if {$net ne "NULL"} {
+                lappend touched "$name output [$mterm getName] is connected"
+            }
+            continue
+        }
+        if {$net eq "NULL"} {
+            lappend touched "$name input [$mterm getName] is unconnected"
+            continue
+        }
+        set sources [llength [$net getBTerms]]
+        set ties    0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                incr sources
+                if {[regexp "^${group}_tie_\\d+\$" [[$other getInst] getName]]} {
+                    incr ties
+                }
+            }
+        }
+        if {$sources == 0 || $ties != $sources} {
+            lappend touched "$name input [$mterm getName] is on [$net getName], not on a tie cell of its group"
         }
     }
-    puts $spare_list [join [list $name $master $final_x $final_y [$inst getOrient]] ,]
+    puts $spare_list [join [list $name $master $final_x $final_y [$inst getOrient] free] ,]
 }
 close $spare_list
+foreach name [dict keys $used] {
+    if {![dict exists $spare_names $name]} {
+        lappend miswired "$name is listed as used and is not a spare cell"
+    }
+}
+
 foreach cell [lsort [dict keys $inserted_kinds]] {
     set count [expr {[dict exists $final_kinds $cell] ? [dict get $final_kinds $cell] : 0}]
-    puts $report [format "%-40s %5d inserted %5d final" "spare cells, $cell" [dict get $inserted_kinds $cell] $count]
+    set taken [expr {[dict exists $used_kinds $cell] ? [dict get $used_kinds $cell] : 0}]
+    puts $report [format "%-40s %5d inserted %5d final %5d used" "spare cells, $cell" \
+        [dict get $inserted_kinds $cell] $count $taken]
 }
-puts $report [format "%-40s %5d inserted %5d final" "spare cells" [llength $lines] \
-    [tcl::mathop::+ 0 {*}[dict values $final_kinds]]]
+puts $report [format "%-40s %5d inserted %5d final %5d used" "spare cells" [llength $lines] \
+    [tcl::mathop::+ 0 {*}[dict values $final_kinds]] [tcl::mathop::+ 0 {*}[dict values $used_kinds]]]
+puts $report [format "%-40s %12d" "spare groups with a used cell" [dict size $used_groups]]
 puts $report [format "%-40s %12d" "spare cells touched after placement" [llength $touched]]
+puts $report [format "%-40s %12d" "used spare faults against the list" [llength $miswired]]
 close $report
 if {![llength $lines]} {
     error "finish: no spare cells in $::env(SPARE_LIST)"
 }
-if {[llength $touched]} {
-    puts [join [lrange $touched 0 49] \n]
-    error "finish: [llength $touched] spare cells touched after placement"
+if {[llength $touched] || [llength $miswired]} {
+    puts [join [lrange [concat $touched $miswired] 0 49] \n]
+    error "finish: [llength $touched] spare cells touched after placement,\
+        [llength $miswired] used spare faults against the list"
 }

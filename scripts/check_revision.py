@@ -10,8 +10,8 @@ import sys
 
 from netlist_sim import kit_models, simulate, write_filelist
 
-# Signature 0x5443, revision 0x01 from the tie cells, one cluster engine
-EXPECTED_ID = 0x5443_0101
+# Signature 0x5443, revision 0x02 from the tie cells, one cluster engine
+EXPECTED_ID = 0x5443_0201
 
 FIELDS = [
     ("signature", 31, 16),

@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import csv
 import math
 import re
 import subprocess
@@ -14,7 +15,6 @@ import numpy
 
 SPARE_NAME = re.compile(r"spare_(\d{2,})_(\S+)$")
 TIE_ROLE = re.compile(r"tie_\d+$")
-TIE_MASTER = re.compile(r"sg13g2_tie(hi|lo)$")
 KIT_PREFIX = "sg13g2_"
 SPARE_SETTINGS = ["SPARE_CELLS", "SPARE_RADIUS", "SPARE_MIN_GROUPS", "SPARE_MIN_CELLS", "SPARE_MAX_CELLS",
                   "TECH_LEF", "SC_LEF"]
@@ -90,6 +90,31 @@ def read_lef(paths):
                     elif words[1] == site:
                         site = None
     return sites, masters
+
+
+def plain(name):
+    """Net name with the escapes of DEF and the database taken out."""
+    return name.replace("\\", "")
+
+
+def read_used(path):
+    """Listed net of each signal pin of the used spares, and the list's own faults."""
+    used = collections.defaultdict(dict)
+    faults = []
+    with open(path, newline="") as stream:
+        rows = list(csv.reader(stream))
+    if not rows or [field.strip() for field in rows[0]] != ["instance", "pin", "net"]:
+        raise CheckError(f"{path} does not start with the header instance,pin,net")
+    for number, row in enumerate(rows[1:], 2):
+        if not any(field.strip() for field in row):
+            continue
+        if len(row) != 3 or not row[0].strip() or not row[1].strip():
+            raise CheckError(f"{path}:{number}: unparsed line '{','.join(row)}'")
+        name, pin, net = (field.strip() for field in row)
+        if pin in used[name]:
+            faults.append(f"{name}/{pin} listed twice")
+        used[name][pin] = net
+    return used, faults
 
 
 # ----------------------------------------------------------------------------
@@ -279,6 +304,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True, help="DEF of the final layout")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--used", help="spare pins that a metal-only change uses (instance,pin,net)")
     arguments = parser.parse_args()
     report = Report()
 
@@ -293,9 +319,10 @@ def main():
         unknown = sorted(master for master in mix if master not in masters)
         if not mix or unknown:
             raise CheckError("SPARE_CELLS is empty or names masters that are not in the LEF: " + " ".join(unknown))
+        used, list_faults = read_used(arguments.used) if arguments.used else ({}, [])
         design = read_def(arguments.layout)
         lines = row_lines(design["rows"], sites, design["scale"])
-    except (OSError, ValueError, CheckError) as error:
+    except (OSError, ValueError, csv.Error, CheckError) as error:
         report.check("inputs", False, str(error))
         return 1
     scale = design["scale"]
@@ -317,10 +344,13 @@ def main():
         return 1
 
     by_master = collections.Counter(spare[2] for spare in spares.values())
-    print(f"spare cells in {arguments.layout}")
+    used_by_master = collections.Counter(spare[2] for name, spare in spares.items() if name in used)
+    print(f"spare cells in {arguments.layout}, used as {arguments.used or 'no list gives'}")
+    print(f"  {'cell':24s} {'placed':>6s} {'used':>5s}   mix")
     for master in sorted(set(by_master) | set(mix)):
-        print(f"  {master:24s} {by_master[master]:5d}   {mix[master]} a group")
-    print(f"  {'all':24s} {len(spares):5d}   {sum(mix.values())} a group, and {len(ties)} tie cells")
+        print(f"  {master:24s} {by_master[master]:6d} {used_by_master[master]:5d}   {mix[master]} a group")
+    print(f"  {'all':24s} {len(spares):6d} {sum(used_by_master.values()):5d}   "
+          f"{sum(mix.values())} a group, and {len(ties)} tie cells")
 
     # Masters and names
     foreign = [f"{name} ({spare[2]})" for name, spare in sorted(spares.items()) if spare[2] not in mix]
@@ -334,22 +364,27 @@ def main():
     report.check("cell count", least_cells <= len(spares) <= most_cells,
                  f"{len(spares)} spare cells, bounds {least_cells} to {most_cells}")
 
-    # Groups
+    # Groups, where a group with a used cell no longer counts as complete
     members = collections.defaultdict(list)
     for name, spare in spares.items():
         members[spare[0]].append(name)
     complete = []
     short = []
     for group, names in sorted(members.items()):
-        held = collections.Counter(spares[name][2] for name in names)
-        missing = [master for master, count in mix.items() if held[master] < count]
+        placed = collections.Counter(spares[name][2] for name in names)
+        free = collections.Counter(spares[name][2] for name in names if name not in used)
+        missing = [master for master, count in mix.items() if placed[master] < count]
+        taken = [master for master, count in mix.items() if placed[master] >= count > free[master]]
         if missing:
             short.append(f"group {group} lacks {' '.join(missing)}")
+        elif taken:
+            short.append(f"group {group} has used {' '.join(taken)}")
         else:
             complete.append(group)
+    used_groups = sorted({spares[name][0] for name in used if name in spares})
     report.check("complete groups", len(complete) >= least_groups,
-                 f"{len(complete)} of {len(members)} groups hold the whole mix, at least {least_groups}"
-                 + such_as(short))
+                 f"{len(complete)} of {len(members)} groups hold the whole mix unused, at least {least_groups}, "
+                 f"{len(used_groups)} with a used cell ({' '.join(used_groups) or 'none'})" + such_as(short))
 
     # Placement
     status = collections.Counter(spare[3] for spare in spares.values())
@@ -377,16 +412,16 @@ def main():
     driven = []
     floating = []
     untied = []
-    shared_ties = 0
     input_count = 0
     for name, spare in sorted(spares.items()):
         master = masters.get(spare[2])
-        if master is None:
+        if master is None or name in used:
             continue
         for pin in sorted(master["outputs"]):
             for net in pins_on.get((name, pin), []):
                 if len(design["nets"][net]) > 1:
                     driven.append(f"{name}/{pin} on {net}")
+        own_tie = re.compile(rf"spare_{spare[0]}_tie_\d+$")
         for pin in sorted(master["inputs"]):
             input_count += 1
             nets = pins_on.get((name, pin), [])
@@ -399,16 +434,53 @@ def main():
                     other_master = masters.get(design["masters"].get(inst))
                     if inst == "PIN" or other_master is None or other in other_master["outputs"]:
                         sources.append(inst)
-                tie_sources = [inst for inst in sources if TIE_MASTER.match(design["masters"].get(inst, ""))]
-                if not sources or tie_sources != sources:
+                if not sources or not all(inst in ties and own_tie.match(inst) for inst in sources):
                     untied.append(f"{name}/{pin} on {net}")
-                elif any(inst not in ties for inst in tie_sources):
-                    shared_ties += 1
-    report.check("outputs open", not driven, f"{len(driven)} spare outputs on a net with other pins" + such_as(driven))
+    unused = len(spares) - sum(name in spares for name in used)
+    report.check("outputs open", not driven, f"{len(driven)} outputs of {unused} unused spares on a net with other pins"
+                 + such_as(driven))
     report.check("inputs tied", not floating and not untied,
-                 f"{input_count} spare inputs, {len(floating)} unconnected, {len(untied)} on nets with a source "
-                 f"other than tie cells, {shared_ties} on tie cells outside the spare groups"
-                 + such_as(floating + untied))
+                 f"{input_count} inputs of unused spares, {len(floating)} unconnected, {len(untied)} on nets with "
+                 "a source other than their group's tie cells" + such_as(floating + untied))
+
+    # Used spares against their list
+    if arguments.used:
+        for name, pins in sorted(used.items()):
+            master = masters.get(spares[name][2]) if name in spares else None
+            if master is None:
+                list_faults.append(f"{name} is not a spare cell of the layout")
+                continue
+            for pin in sorted(set(pins) - master["inputs"] - master["outputs"]):
+                list_faults.append(f"{name} ({spares[name][2]}) has no signal pin {pin}")
+            for pin in sorted(master["inputs"] - set(pins)):
+                list_faults.append(f"{name}/{pin} is not listed")
+            for pin in sorted(master["inputs"] & set(pins)):
+                if not pins[pin]:
+                    list_faults.append(f"{name}/{pin} is listed without a net")
+            if not any(pins.get(pin) for pin in master["outputs"]):
+                list_faults.append(f"{name} is listed with no output net")
+        listed = sum(len(pins) for pins in used.values())
+        report.check("used list", not list_faults,
+                     f"{listed} pins of {len(used)} spare cells in {arguments.used}, {len(list_faults)} faults"
+                     + such_as(list_faults))
+
+        # An output that is not listed, or listed without a net, stays open.
+        miswired = []
+        checked = 0
+        for name, pins in sorted(used.items()):
+            master = masters.get(spares[name][2]) if name in spares else None
+            if master is None:
+                continue
+            for pin in sorted(master["inputs"] | master["outputs"]):
+                checked += 1
+                expected = plain(pins.get(pin, ""))
+                actual = [plain(net) for net in pins_on.get((name, pin), [])]
+                if actual != ([expected] if expected else []):
+                    miswired.append(f"{name}/{pin} on {' and '.join(actual) or 'no net'}, "
+                                    f"listed on {expected or 'no net'}")
+        report.check("used connections", not miswired,
+                     f"{len(miswired)} of {checked} signal pins of used spares off their listed nets"
+                     + such_as(miswired))
 
     # Coverage of the rows by complete groups
     points_x, points_y = row_points(lines)
