@@ -165,8 +165,9 @@ Reset       Clock     Release
 rst_core_n  clk_core  Through a two-flop synchronizer on ``clk_core``, which
                       ``test_mode`` bypasses. The registers that drive SRAM
                       pins see the reset at ``clk_core`` edges only, so
-                      ``clk_core`` must run while the reset is low. The path
-                      from the pin is bounded by one core period.
+                      ``clk_core`` must run while the reset is low and until
+                      the fourth rising edge after it rises. The path from
+                      the pin is bounded by one core period.
 hresetn     hclk      Taken directly, as AHB-Lite releases it at a rising edge
                       of ``hclk``. Its input budget is 9 ns after that edge,
                       and the slave takes a transfer in the first cycle after
@@ -712,3 +713,43 @@ The following were not checked for run R14.
   not checked, because no metal fill is placed.
 - The calibration copy time of section 7.2 is derived, not measured.
 - No metal-only change was made with the spare cells.
+
+15. Changes in release 1.3
+==========================
+
+Release 1.3 is a change in metal on the layout of release 1.2. The ports,
+pins, clocks and port budgets stay as given above. The changes that are seen
+at the ports and registers are given in the following table.
+
+=============== ===============================================================
+Item            Change
+=============== ===============================================================
+ID              the revision field reads 0x02, so ID reads 0x5443_0201 with
+                one cluster engine
+``rst_core_n``  every pulse of the width below resets the whole core, the
+                SRAM enables, the BIST collars and the BIST controller
+                included. A running memory BIST stops, and its results are
+                cleared
+=============== ===============================================================
+
+In release 1.2 a ``rst_core_n`` pulse that spanned no rising edge of
+``clk_core`` cleared the asynchronous registers but left the SRAM enables
+and the memory BIST as they were. The shortest low pulse that each reset port
+must see is given in the following table, as derived in *Cluster timer: block
+implementation specification*, section 7.2.
+
+=========== ==============
+Reset       Shortest pulse
+=========== ==============
+rst_core_n  1 ns
+hresetn     1 ns
+wrstn       2 ns
+=========== ==============
+
+The registers on SRAM pins now take the core reset up to the fourth rising
+edge of ``clk_core`` after ``rst_core_n`` rises, two edges later than in
+release 1.2, and ``clk_core`` must run until then (section 5). A core reset
+during memory BIST leaves the WIR at MBIST, and the core then enters BIST
+again. A start bit still at 1 begins a new run, so a test program that does
+not want one updates the start bit to 0 before the reset. The figures of the
+other sections are still those of run R14, the layout of release 1.2.

@@ -50,6 +50,10 @@ Hit ports sit on the west edge, lane L in its own stripe. The cluster port
 sits on the east edge. AHB-Lite, the wrapper serial port, scan, clocks and
 resets sit on the south edge.
 
+What each reset does alone, and the shortest low pulse that each reset port
+must see, are given in *Cluster timer: block implementation
+specification*, section 7.2.
+
 2. Handshakes
 =============
 
@@ -82,8 +86,7 @@ release has reached the fabric side, for up to five ``hclk`` cycles.
 ----------------
 
 The registers are listed in the following table. Reset values are those
-after ``rst_core_n``. Counters wrap. CLEAR sets every counter to zero except
-WINDOW_COUNT, which numbers the windows and only a core reset clears.
+after ``rst_core_n``. The counters are specified in section 3.2.
 
 ======== ================== ==== ======== =====================================
 Offset   Name               Type Reset    Fields
@@ -124,8 +127,32 @@ A read of a write-only register returns 0. A read of CAL returns the shadow
 set.
 
 The revision field ID[15:8] is set in metal by eight tie-cell pairs, one for
-each bit, and reads 0x01 in this release. With one cluster engine, ID
-therefore reads 0x5443_0101.
+each bit, and reads 0x02 in this revision. With one cluster engine, ID
+therefore reads 0x5443_0201. The revisions are listed in *Cluster timer:
+block implementation specification*, section 11.
+
+3.2 Counters
+------------
+
+Each counter steps by the number of its events in one core cycle and wraps
+modulo 2 to the power of its width. The counters are listed in the following
+table, with the largest step in one cycle.
+
+================== ===== ============
+Counter            Bits  Largest step
+================== ===== ============
+HIT_COUNT0 to 3    32    1
+CLUSTER_COUNT      32    1
+WINDOW_COUNT       32    1
+REPEAT_COUNT       16    4
+LOST_COUNT         16    4
+DROP_COUNT         16    1
+ZERO_WEIGHT_COUNT  16    NUM_ENGINES
+================== ===== ============
+
+A write to CLEAR sets every counter except WINDOW_COUNT to zero, and an event
+in the cycle of that write is not counted in them. WINDOW_COUNT numbers the
+windows, and only a core reset clears it.
 
 4. Meeting requests
 ===================
@@ -151,6 +178,10 @@ A hit and a swap                       the hit takes the bank of the rules in
 A reset during an AHB transfer         rst_core_n: ERROR. hresetn: the core
                                        does not execute the held transfer
 BIST entry and an AHB SRAM access      ERROR
+A core reset and a running memory      the March stops and its results are
+BIST                                   cleared. With the WIR still at MBIST
+                                       the core enters BIST again, and a
+                                       start bit still at 1 begins a new run
 Two engine records in one cycle        round robin. Both are sent, one after
                                        the other
 ====================================== ========================================
@@ -184,4 +215,6 @@ Bits     Field        Meaning
 ======== ============ ========================================================
 
 A run takes 2,560 core cycles of March C- plus about 80 cycles of lead and
-settle. The results of a run stay until the next start or a core reset.
+settle. The results of a run stay until the next start or a core reset,
+and a core reset clears them on the shortest pulse that *Cluster timer:
+block implementation specification*, section 7.2, allows.

@@ -1,6 +1,6 @@
-===============================================
+=================================================
 Cluster timer: block implementation specification
-===============================================
+=================================================
 
 1. Function
 ===========
@@ -336,8 +336,8 @@ G5     the next pixel is selected, its used bit is set, the delay word of
        registered
 ====== =====================================================================
 
-A candidate is within the time window when |signed(t_cand - t_cur)| <=
-TIME_WINDOW, with the difference taken modulo 2^18 as a signed 18-bit
+A candidate is within the time window when ``|signed(t_cand - t_cur)| <=
+TIME_WINDOW``, with the difference taken modulo 2^18 as a signed 18-bit
 number. The next pixel is the accepted candidate with the smallest such
 difference, and the lowest row wins a tie. Its time becomes the current time.
 Growth ends when no candidate is accepted, or when the cluster holds 16
@@ -416,26 +416,55 @@ wrck        50 ns    wrck         WIR, WBY, MBIST data register
 7.2 Resets
 ----------
 
-Each reset asserts asynchronously and is released through a reset
-synchronizer, which ``test_mode`` bypasses. The registers that drive SRAM
-pins take a reset that is synchronous at both edges, so that a reset arriving
-during a write cannot change the macro's inputs inside its hold window. A
-reset of one domain alone has the effect given in the following table.
+Each reset is active low and asserts asynchronously. ``rst_core_n`` is
+released through a two-flop synchronizer on ``clk_core``, whose output is
+the core reset tree. ``hresetn`` and ``wrstn`` are taken directly, because
+the AHB system releases ``hresetn`` at a rising edge of ``hclk`` and the
+test access releases ``wrstn`` between ``wrck`` edges. ``test_mode``
+bypasses the synchronizers.
 
-=========== ===================================================================
-Reset alone Effect
-=========== ===================================================================
-rst_core_n  all core state returns to reset, configuration and counters too.
-            Every hit ready and ``clu_valid`` are low. CAL_VALID is clear, so
-            hit ready stays low until the next commit. The bridge ends a
-            pending core-side transfer with ERROR, and answers core-side
-            accesses with ERROR until the core is out of reset. Software must
-            reload the calibration and delay SRAMs before that commit
-hresetn     the core's configuration and traffic are untouched. The bridge's
-            core half drops its handshake without executing the held word
-wrstn       the WIR returns to bypass. A running memory BIST is aborted, and
-            the datapath is cleared as after BIST (section 7.4)
-=========== ===================================================================
+The registers that drive SRAM pins, the BIST collars and the BIST controller
+take a core reset that is synchronous at both edges, so that a reset arriving
+during a write cannot change the macro's inputs inside its hold window. It
+comes from a second synchronizer, which samples the core reset tree rather
+than the port. The tree falls on every pulse that the asynchronous registers
+take and stays low until the second rising edge of ``clk_core`` after the
+pulse, so a pulse shorter than a clock period still reaches the synchronous
+reset. That reset is asserted from the second rising edge of ``clk_core``
+after ``rst_core_n`` falls to the fourth after it rises, and ``clk_core``
+must run until then.
+
+A reset of one domain alone has the effect given in the following table. Each
+reset port must see a low pulse of at least the width in the column Pulse,
+and every such pulse gives the whole effect. The widths are the kit's minimum
+pulse width for the reset pin of the flops (``sg13g2_sdfrbpq_1`` for
+``rst_core_n`` and ``hresetn``, ``sg13g2_dfrbpq_1`` for ``wrstn``) at the
+slow corner, at the transitions that the reset trees of run R14 deliver, plus
+the narrowing of the pulse in those trees with 5% OCV, rounded up with at
+least 0.5 ns to spare.
+
+=========== ======== ==========================================================
+Reset alone Pulse    Effect
+=========== ======== ==========================================================
+rst_core_n  1 ns     all core state returns to reset, configuration and
+                     counters too, WINDOW_COUNT included. The SRAM enables,
+                     those of AHB accesses included, the BIST collars and the
+                     BIST controller return to reset at the clock edges given
+                     above. A running memory BIST stops, and its results are
+                     cleared (section 7.4). Every hit ready and ``clu_valid``
+                     are low. CAL_VALID is clear, so hit ready stays low until
+                     the next commit. The bridge ends a pending core-side
+                     transfer with ERROR, and answers core-side accesses with
+                     ERROR until the core is out of reset. Software must reload
+                     the calibration and delay SRAMs before that commit
+hresetn     1 ns     the AHB slave and the bridge's fabric half return to
+                     reset. The core's configuration and traffic are
+                     untouched. The bridge's core half drops its handshake
+                     without executing the held word
+wrstn       2 ns     the WIR returns to bypass and the MBIST start bit is
+                     cleared. A running memory BIST is aborted, and the
+                     datapath is cleared as after BIST (section 7.4)
+=========== ======== ==========================================================
 
 7.3 Lane enable
 ---------------
@@ -459,6 +488,13 @@ a core reset, except that configuration, counters, WINDOW_COUNT and the
 active set bit are kept. CAL_VALID and COMMIT_PENDING are clear, the lanes
 write bank A next, and hit ready stays low until software has reloaded the
 SRAMs and committed a calibration set.
+
+A core reset stops a running March at the second rising edge of ``clk_core``
+after ``rst_core_n`` falls. The controller and the collars return to reset,
+so done and fail read 0, and ``A_BIST_EN`` falls at the same edge as the
+memory enables, not a cycle after them. If the WIR still holds MBIST when the
+reset ends, the core enters BIST again, and a start bit still at 1 begins a
+new run.
 
 The macros are numbered 4L + k in lane L, with k = 0 for bank A, 1 for bank
 B, 2 for the calibration SRAM and 3 for the delay SRAM.
@@ -497,9 +533,12 @@ A functional read always wins an SRAM cycle over an AHB access, which waits.
 The RTL has one module per file. The top, ``cluster_timer``, holds the clock
 muxes, the reset synchronizers and the wiring between the units below. All
 core units run on the muxed core clock and take ``rst_n`` (asynchronous
-assertion, synchronous release). ``datapath_clear`` is a one-cycle or longer
-synchronous clear of all datapath state, configuration and counters aside,
-raised by the BIST controller on exit or abort.
+assertion, synchronous release). The lanes also take ``sync_rst_n``, the core
+reset of section 7.2 that is synchronous at both edges, for their registers
+on SRAM pins and their collars, and the BIST controller takes that reset
+alone. ``datapath_clear`` is a one-cycle or longer synchronous clear of all
+datapath state, configuration and counters aside, raised by the BIST
+controller on exit or abort.
 
 9.1 Lane and window control
 ---------------------------
@@ -602,14 +641,14 @@ one-cycle ``reg_done`` with ``reg_error`` and ``reg_rdata``, at once for a
 register and after ``sram_ack`` for an SRAM word.
 
 The revision field of the ID register (ID[15:8]) is set in metal and reads
-0x01 in this release. It comes from ``revision_field`` (instance
-``u_revision`` of ``control_registers``), which holds one ``revision_bit``
-for each bit (``g_bit[N].u_bit``). Every bit contains one high tie cell
-(``u_tie_high``) and one low tie cell (``u_tie_low``) of the kit, and its
-output is wired to exactly one of them, while the other drives nothing. The
-read logic takes the eight bit nets, and both cells of every pair must
-survive synthesis and layout, so that a later revision can change the value
-by moving the bit net from one tie to the other in metal alone.
+0x02 in this revision (section 11). It comes from ``revision_field``
+(instance ``u_revision`` of ``control_registers``), which holds one
+``revision_bit`` for each bit (``g_bit[N].u_bit``). Every bit contains one
+high tie cell (``u_tie_high``) and one low tie cell (``u_tie_low``) of the
+kit, and its output is wired to exactly one of them, while the other drives
+nothing. The read logic takes the eight bit nets, and both cells of every
+pair must survive synthesis and layout, so that a later revision can change
+the value by moving the bit net from one tie to the other in metal alone.
 
 9.6 Memory BIST
 ---------------
@@ -674,3 +713,23 @@ starting utilization           54.04%
 die                            2075.04 x 1383.48 um, 2.871 mm2
 core                           2034.72 x 1338.12 um, 2.723 mm2
 ============================== =====================================
+
+11. Revision history
+====================
+
+The revision field of the ID register (section 9.5) names the function. The
+revisions are given in the following table, with the ID that a block with
+one cluster engine reads.
+
+======== =========== ==========================================================
+Revision ID          Change
+======== =========== ==========================================================
+0x01     0x5443_0101 function of releases 1.0 to 1.2. A ``rst_core_n``
+                     pulse that spans no rising edge of ``clk_core`` does not
+                     reach the synchronous core reset
+0x02     0x5443_0201 release 1.3, a change in metal on the layout of release
+                     1.2. The synchronous core reset is taken from the core
+                     reset tree, so every ``rst_core_n`` pulse that the
+                     asynchronous registers take resets the whole core
+                     (section 7.2)
+======== =========== ==========================================================

@@ -75,6 +75,17 @@ package cluster_model_pkg;
   endfunction
 
   // ==========================================================================
+  // Register values
+  // ==========================================================================
+
+  localparam bit [15:0] ID_UPPER    = 16'h5443;
+  localparam bit [7:0]  ID_REVISION = 8'h02;
+
+  function automatic bit [31:0] id_word(bit [7:0] engines);
+    return {ID_UPPER, ID_REVISION, engines};
+  endfunction
+
+  // ==========================================================================
   // Calibration table, one complete set for the four lanes
   // ==========================================================================
 
