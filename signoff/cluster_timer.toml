@@ -6,10 +6,24 @@ include = "signoff/cluster_timer.limits.toml"
 design  = "design.json"
 patience = 3
 
+# The netlist is synthesized from this tree's RTL. The layout is the metal
+# patch on the base layers of release 1.2, which are built from that
+# release's own commit.
 [files]
 synth = "build/flow/synth/cluster_timer.v"
-def   = "build/flow/final/cluster_timer.def"
-gds   = "build/flow/final/cluster_timer.gds"
+def   = "build/patch/final/cluster_timer.def"
+gds   = "build/patch/final/cluster_timer.gds"
+
+# ------------------------------------------------------------------
+# Base layers
+# ------------------------------------------------------------------
+
+# Every cell of release 1.2 stays where it is: only wires, vias and the
+# connections of existing pins change.
+[frozen]
+start  = "build/base/build/flow/final/cluster_timer.def"
+keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # ------------------------------------------------------------------
 # Macros
@@ -117,8 +131,8 @@ reason = "bridge request and acknowledge, BIST start, mode and running flag, eac
 scheme = "reset"
 modes  = ["func", "mbist"]
 from   = ["rst_core_n"]
-to     = ["u_core_reset.stages", "u_core_sync_reset.stages"]
-reason = "the core reset into its two reset synchronizers"
+to     = ["u_core_reset.stages"]
+reason = "the core reset into its reset synchronizer, whose output the synchronously asserted reset samples on clk_core"
 
 [[crossing]]
 scheme = "reset"
