@@ -504,7 +504,7 @@ check-spares-used-bad: $(CHECK_DB)
 		|| { tail -20 $(CHECK_DIR)/bad/spares_wire.log; exit 1; }
 	$(call expect_failure,python3 scripts/check_spares.py --settings $(SPARE_SETTINGS) \
 		--def $(CHECK_DIR)/bad/spares_used.def --used tests/cases/spares_used_wrong.csv, \
-		$(CHECK_DIR)/bad/spares_used.out,'^FAIL  used connections .* spare_36_nand2_1/B on spare_36_low_0, listed on spare_36_low_1')
+		$(CHECK_DIR)/bad/spares_used.out,'^FAIL  used connections .* spare_36_nand2_1/B on spare_36_low_0. listed on spare_36_low_1')
 
 # ----------------------------------------------------------------------------
 # Revision field

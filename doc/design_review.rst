@@ -246,3 +246,49 @@ G-3   A trunk wire that steps down   medium Via3 and Via4 are closed 1.7 um    `
       band narrows at its via               wires step down clear of the
       (two 0.22 um stubs, run R11).         macro's Metal4 band
 ===== ============================== ====== ================================== ======================
+
+6. Metal change of release 1.3
+==============================
+
+The plan for release 1.3, a metal-only change on the base layers of release
+1.2 (saturating event counters, the core reset and revision 0x02), was read
+against the released RTL, flow, spare cell layout, sign-off configuration
+and run record before the change was made. The findings are listed in the
+following table, and run record "Release 1.3: metal change on the base
+layers of release 1.2" gives the figures.
+
+===== ============================== ====== ================================== ======================
+ID    Failing case                   Sev.   Fix                                Covered by
+===== ============================== ====== ================================== ======================
+ECO-1 The counter patch needs about  high   The patch was mapped onto the      ``eco/saturation.txt``,
+      48 gates, with one NAND3,             spares first and timed at global   run record 018.
+      one NOR3 and one mux2 in a            route. It took 54 gates in 9       Saturation moves to
+      group, and only one group lies        groups, read between -0.05 and     the next base-layer
+      within 200 um of the counters.        -1.6 ns of setup slack against     revision
+                                            +0.30 ns, and left 180,869 row
+                                            points beyond 200 um of a
+                                            complete group. Release 1.3
+                                            carries the reset fix and the
+                                            revision alone
+ECO-2 65,535 events cannot be        high   Moves with the saturation. The     none in 1.3
+      reached at the ports within           counters wrap as in 1.2
+      the bench
+ECO-3 A configuration that changes   high   The tree's RTL, design list,       ``make base``,
+      only files.synth proves the           specification, model and bench     sign-off ``frozen``,
+      patch against the old RTL             are those of 1.3. The base is      ``equiv`` and ``rtl``
+                                            built from release 1.2's commit
+                                            and checked against the sums of
+                                            run record 017
+ECO-4 The revision check, its bad    high   0x54430201 expected. The bad case  ``make check-revision``,
+      case and the spare checks             moves bit 1 off its high tie. The  ``check-revision-bad``,
+      fail on a correct 1.3                 final stage and the spare check    ``check-spares``,
+                                            take the patch's list of used      ``check-spares-used-
+                                            spares                             bad``
+ECO-5 A ``rst_core_n`` pulse that    high   The synchronously asserted         bench run ``resets``,
+      spans no rising ``clk_core``          synchronizer samples the core      sign-off ``equiv`` and
+      edge never reaches the                reset tree (a wire move), and the  ``rtl``
+      synchronous reset: SRAM               specification states the
+      enables, ``ahb_delay_enable``,        shortest pulse of each reset port
+      the collars and the BIST              (7.2)
+      controller stay set
+===== ============================== ====== ================================== ======================
