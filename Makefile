@@ -301,7 +301,7 @@ CHECK_SIM       = --simulator "$(SIMULATOR)"
 .PHONY: check-scan-bad check-xprop-bad check-mbist-bad check-clocks-bad
 
 checks: check-floorplan-base check-scan check-xprop check-mbist check-clocks check-em check-idle-power check-views \
-	check-spares check-revision check-masks check-lef
+	check-spares check-revision check-masks check-lef check-counter-top
 
 $(CHECK_NETLIST): $(CHECK_DB)
 	@mkdir -p $(@D)
@@ -526,6 +526,28 @@ check-revision-bad: $(CHECK_DB)
 	$(call expect_failure,python3 scripts/check_revision.py --netlist $(CHECK_DIR)/bad/revision_bit1_low.v \
 		--bench tests/revision_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/bad/revision, \
 		$(CHECK_DIR)/bad/revision.out,'^FAIL ID read 0x54430001. expected 0x54430201 (revision 0x0. expected 0x2)')
+
+# ----------------------------------------------------------------------------
+# Event counters at 0xFFFF
+# ----------------------------------------------------------------------------
+
+.PHONY: check-counter-top check-counter-top-bad
+
+# The specification's rule for the 16-bit event counters: they wrap in this
+# release. The counters are loaded near 0xFFFF through the scan chains and
+# driven past it at the ports.
+COUNTER_RULE ?= wrap
+
+check-counter-top: $(CHECK_NETLIST)
+	python3 scripts/check_counter_top.py --rule $(COUNTER_RULE) --netlist $< --bench tests/counter_top_tb.sv \
+		$(CHECK_SIM) --work $(CHECK_DIR)/counter_top
+
+# The same netlist judged by the saturating rule must fail.
+check-counter-top-bad: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)/bad
+	$(call expect_failure,python3 scripts/check_counter_top.py --rule saturate --netlist $< \
+		--bench tests/counter_top_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/bad/counter_top, \
+		$(CHECK_DIR)/bad/counter_top.out,'^FAIL REPEAT_COUNT steps of one up to and past 0xFFFF: 1 of 3 reads wrong (REPEAT_COUNT 0xFFFF + 1: read 00000000. expected 0000ffff)')
 
 # ----------------------------------------------------------------------------
 # Masks and abstract against release 1.2
