@@ -197,10 +197,13 @@ says    = "over the bound of 9"
 # The same bench with the checks bound into the clock gate cells and the
 # macros. Its idle run fails on any clock gate that opens without a reason,
 # and its memory BIST run plants a stuck-at bit on chosen macros and must
-# read fail on exactly those. The port bench sees neither.
+# read fail on exactly those. Its counters run forces the four 16-bit event
+# counters near 0xFFFF and steps them across it with events at the ports.
+# Of these the port bench sees only REPEAT_COUNT pass 0xFFFF, after 65,534
+# repeated ends.
 [[extra_bench]]
 top       = "cluster_timer_tb"
 files     = ["tb/cluster_timer_tb.sv"]
 defines   = ["BOUND_CHECKS"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=idle", "+test=mbist"]
+plusargs  = ["+test=idle", "+test=mbist", "+test=counters"]

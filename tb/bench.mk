@@ -22,6 +22,10 @@ BENCH_RUNS   := test=workload test=idle test=resets test=races test=swap \
                 test=calibration test=mbist test=wrap test=edges test=ahb \
                 test=random,seed=1 test=random,seed=2
 
+# the counters run presets counters inside the design, so only the build
+# with the bound checks has it
+CHECKS_RUNS  := $(BENCH_RUNS) test=counters
+
 .PHONY: bench bench-build bench-checks bench-checks-build
 
 # ---------------------------------------------------------------------------
@@ -57,10 +61,10 @@ bench-checks-build: $(CHECKS_DIR)/obj/Vcluster_timer_tb
 
 # Every run from the project root. A run passes when its last verdict is
 # BENCH PASS and the simulator reports no error. The errors of a failed run
-# are printed.
+# are printed. $(1) build folder, $(2) runs
 define bench_runs
 	@failed=0; \
-	for run in $(BENCH_RUNS); do \
+	for run in $(2); do \
 	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
 	  start=$$(date +%s.%N); \
 	  $(1)/obj/Vcluster_timer_tb $$args +period_ns=$(BENCH_PERIOD) > $(1)/$$run.log 2>&1; \
@@ -78,7 +82,7 @@ define bench_runs
 endef
 
 bench: $(BENCH_DIR)/obj/Vcluster_timer_tb
-	$(call bench_runs,$(BENCH_DIR))
+	$(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS))
 
 bench-checks: $(CHECKS_DIR)/obj/Vcluster_timer_tb
-	$(call bench_runs,$(CHECKS_DIR))
+	$(call bench_runs,$(CHECKS_DIR),$(CHECKS_RUNS))

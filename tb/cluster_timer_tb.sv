@@ -47,6 +47,11 @@ package cluster_bench_pkg;
     return 0;
   endfunction
 
+  // A 16-bit event counter after a step of the given size. It wraps.
+  function automatic bit [15:0] counter_after(bit [15:0] value, int step);
+    return value + 16'(step);
+  endfunction
+
   // Macro number 4L + k from an instance path, in the RTL or a netlist
   function automatic int macro_number(string path);
     int lane;
@@ -126,6 +131,12 @@ module cluster_timer_tb;
   localparam int STATUS_COPY_BUSY   = 2;
   localparam int STATUS_ACTIVE_SET  = 3;
   localparam int STATUS_BIST_ACTIVE = 4;
+
+  localparam bit [15:0] ID_UPPER    = 16'h5443;
+  localparam bit [7:0]  ID_REVISION = 8'h02;
+
+  // shortest low pulse on rst_core_n that gives the whole core reset
+  localparam real CORE_PULSE_NS = 1.0;
 
   // ==========================================================================
   // Clocks, resets and ports
@@ -271,6 +282,16 @@ module cluster_timer_tb;
   int        fault_probes;
   bit [15:0] fault_mask;
 
+  // REPEAT_COUNT, LOST_COUNT, DROP_COUNT and ZERO_WEIGHT_COUNT: a preset to
+  // force into them, and what the watch on their event inputs expects
+  int        counter_watches;
+  event      counter_load;
+  bit [15:0] counter_preset[4];
+  bit [15:0] counter_expected[4];
+  longint    counter_events[4];
+  longint    counter_clear_events[4];
+  int        counter_largest_step[4];
+
   // counters as the bench predicts them
   longint hits_model[4];
   longint clusters_received;
@@ -293,6 +314,7 @@ module cluster_timer_tb;
   bit          lane_transfer[4];
   longint      lane_last_transfer[4];
   bit          check_ready_high;
+  bit          held_by_reset;
   bit          hold_lanes;
   longint      lane_start_cycle[4];
   bit          quiet_output;
@@ -343,6 +365,8 @@ module cluster_timer_tb;
         continue;
       if (rst_core_n === 1'b0 && hit_ready[lane] !== 1'b0)
         fail($sformatf("hit%0d_ready not low in core reset", lane));
+      if (held_by_reset && hit_ready[lane] !== 1'b0)
+        fail($sformatf("hit%0d_ready high after a core reset, before the next commit", lane));
       if (lane_transfer[lane] && hit_ready[lane] !== 1'b0)
         fail($sformatf("hit%0d_ready high in the cycle after a transfer", lane));
       if (check_ready_high && !lane_transfer[lane] && hit_ready[lane] !== 1'b1)
@@ -405,6 +429,8 @@ module cluster_timer_tb;
       if (clu_valid !== 1'b0 && cycle >= 4)
         fail("clu_valid not low in core reset");
       output_stalled = 0;
+    end else if (held_by_reset && clu_valid !== 1'b0) begin
+      fail("clu_valid high after a core reset, before the next commit");
     end else if (manual_output) begin
       output_stalled = 0;
     end else begin
@@ -427,6 +453,10 @@ module cluster_timer_tb;
     if (!manual_output)
       clu_ready <= ready_draw;
   end
+
+  // A reset pulse between two clock edges ends a stalled record too.
+  always @(negedge rst_core_n)
+    output_stalled = 0;
 
   // ==========================================================================
   // Scoreboard
@@ -1143,6 +1173,7 @@ module cluster_timer_tb;
 
   // COMMIT, then wait for the set change and the end of the copy
   task automatic commit_and_wait(int limit_cycles = 20000);
+    held_by_reset = 0;
     ahb_write(REG_COMMIT, 1);
     wait_status(STATUS_PENDING, 0, limit_cycles, "the commit to take effect");
     active_table = shadow_table.copy();
@@ -1378,6 +1409,7 @@ module cluster_timer_tb;
       "wrap":        test_wrap();
       "edges":       test_edges();
       "ahb":         test_ahb();
+      "counters":    test_counters();
       "random":      test_random();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
@@ -1414,12 +1446,16 @@ endmodule
 `ifdef BOUND_CHECKS
 
 // Hit transfer to bank write in one lane. Every accepted hit either writes
-// its bank word or is dropped as a repeated end, both in L5, in order.
+// its bank word or is dropped as a repeated end, both in L5, in order. The
+// check rests while either core reset is low: after a pulse between two
+// clock edges the lane clock gate stays shut until the synchronous reset
+// opens it, so a write that was in L5 at the pulse reaches the macro then.
 module lane_latency_check #(
   parameter int LANE = 0
 ) (
   input logic       clk,
   input logic       rst_n,
+  input logic       sync_rst_n,
   input logic       datapath_clear,
   input logic       hit_valid,
   input logic       hit_ready,
@@ -1439,7 +1475,7 @@ module lane_latency_check #(
 
   always @(posedge clk) begin
     cycle++;
-    if (rst_n !== 1'b1) begin
+    if (rst_n !== 1'b1 || sync_rst_n !== 1'b1) begin
       accepted.delete();
     end else begin
 
@@ -1680,11 +1716,84 @@ module macro_fault_256x32;
 
 endmodule
 
+// Event counters of control_registers. A preset is forced into the four
+// 16-bit counters between clock edges, and the value that the counting rule
+// gives from the counters' own event inputs is kept beside them.
+module counter_watch #(
+  parameter int ENGINES = 1
+) (
+  input logic               clk,
+  input logic               rst_n,
+  input logic               clear,
+  input logic [3:0]         repeat_end,
+  input logic [3:0]         lost_pair,
+  input logic               seed_dropped,
+  input logic [ENGINES-1:0] zero_weight
+);
+
+  import cluster_bench_pkg::*;
+
+  int step[4];
+
+  initial
+    cluster_timer_tb.counter_watches++;
+
+  always @(cluster_timer_tb.counter_load) begin
+    force control_registers.repeat_count      = cluster_timer_tb.counter_preset[0];
+    force control_registers.lost_count        = cluster_timer_tb.counter_preset[1];
+    force control_registers.drop_count        = cluster_timer_tb.counter_preset[2];
+    force control_registers.zero_weight_count = cluster_timer_tb.counter_preset[3];
+    cluster_timer_tb.counter_expected = cluster_timer_tb.counter_preset;
+    #1;
+    release control_registers.repeat_count;
+    release control_registers.lost_count;
+    release control_registers.drop_count;
+    release control_registers.zero_weight_count;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 4; i++)
+        cluster_timer_tb.counter_expected[i] = '0;
+    end else begin
+      step[0] = $countones(repeat_end);
+      step[1] = $countones(lost_pair);
+      step[2] = int'(seed_dropped);
+      step[3] = $countones(zero_weight);
+      for (int i = 0; i < 4; i++) begin
+        cluster_timer_tb.counter_events[i] += step[i];
+        if (step[i] > cluster_timer_tb.counter_largest_step[i])
+          cluster_timer_tb.counter_largest_step[i] = step[i];
+        if (clear) begin
+          cluster_timer_tb.counter_clear_events[i] += step[i];
+          cluster_timer_tb.counter_expected[i] = '0;
+        end else begin
+          cluster_timer_tb.counter_expected[i] = counter_after(cluster_timer_tb.counter_expected[i], step[i]);
+        end
+      end
+    end
+  end
+
+endmodule
+
+bind control_registers counter_watch #(
+  .ENGINES (NUM_ENGINES)
+) u_counter_watch (
+  .clk          (clk),
+  .rst_n        (rst_n),
+  .clear        (clear),
+  .repeat_end   (repeat_end),
+  .lost_pair    (lost_pair),
+  .seed_dropped (seed_dropped),
+  .zero_weight  (zero_weight)
+);
+
 bind hit_lane lane_latency_check #(
   .LANE (LANE)
 ) u_latency_check (
   .clk            (clk),
   .rst_n          (rst_n),
+  .sync_rst_n     (sync_rst_n),
   .datapath_clear (datapath_clear),
   .hit_valid      (hit_valid),
   .hit_ready      (hit_ready),

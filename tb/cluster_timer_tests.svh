@@ -277,7 +277,7 @@ task automatic test_ahb();
 
   // reset values
   ahb_read(REG_ID, value);
-  if (value[31:16] != 16'h5443 || value[15:8] != 8'h01 || value[7:0] < 1 || value[7:0] > 3)
+  if (value[31:16] != ID_UPPER || value[15:8] != ID_REVISION || value[7:0] < 1 || value[7:0] > 3)
     fail($sformatf("ID reads %h", value));
   ahb_check(REG_CTRL, 0);
   ahb_check(REG_STATUS, 0);
@@ -436,6 +436,96 @@ task automatic test_ahb();
   if (value < written[0] || value == 0)
     fail($sformatf("WINDOW_COUNT %0d after CLEAR, %0d before", value, written[0]));
   ahb_check(REG_COMMIT, 0);
+
+  repeat_count_wrap(pixels);
+endtask
+
+// REPEAT_COUNT over its 16 bits at the ports. One end per lane is written,
+// and the same end then comes back 65,534 times in one window, about 33,000
+// cycles at two hits a cycle. One more repeat takes the count to 0xFFFF, and
+// then a repeat in all four lanes in one cycle makes a step of four across
+// it. LOST_COUNT, DROP_COUNT and ZERO_WEIGHT_COUNT would need far more
+// cycles, so the bench with the bound checks presets them.
+task automatic repeat_count_wrap(int pixels[$]);
+  int          chosen[4];
+  int          copies[4];
+  longint      windows;
+  longint      windows_after;
+  longint      value;
+  bit [15:0]   expected;
+  queued_hit_t entry;
+
+  foreach (chosen[lane])
+    chosen[lane] = -1;
+  foreach (pixels[i])
+    if (chosen[pixel_lane(pixels[i])] < 0)
+      chosen[pixel_lane(pixels[i])] = pixels[i];
+  ahb_write(REG_WINDOW_LEN, 16'hffff);
+  ahb_write(REG_WINDOW_LIMIT, 16'hffff);
+  clear_counters();
+  read_counter(REG_WINDOW_COUNT, windows);
+
+  // the first end of each lane, then 16,384 or 16,383 repeats
+  copies = '{16385, 16385, 16384, 16384};
+  expected = 0;
+  entry.event_id = -1;
+  entry.index    = 0;
+  entry.spacing  = 0;
+  foreach (chosen[lane]) begin
+    entry.data = make_hit(2 * pixel_word(chosen[lane]), next_time(4), 700, 0);
+    for (int n = 0; n < copies[lane]; n++)
+      lane_queue[lane].push_back(entry);
+    expected = counter_after(expected, copies[lane] - 1);
+  end
+  while (lanes_pending() > 0)
+    wait_cycles(64);
+  wait_cycles(20);
+  read_counter(REG_REPEAT_COUNT, value);
+  if (value != expected || expected != 16'hfffe)
+    fail($sformatf("REPEAT_COUNT %h after 65534 repeated ends, expected %h", value[15:0], expected));
+
+  // one step to the top
+  entry.data = make_hit(2 * pixel_word(chosen[1]), next_time(4), 700, 0);
+  lane_queue[1].push_back(entry);
+  while (lanes_pending() > 0)
+    wait_cycles(4);
+  wait_cycles(20);
+  expected = counter_after(expected, 1);
+  read_counter(REG_REPEAT_COUNT, value);
+  if (value != expected)
+    fail($sformatf("REPEAT_COUNT %h after one more repeated end, expected %h", value[15:0], expected));
+
+  // a step of four across the top
+  hold_lanes = 1;
+  foreach (chosen[lane]) begin
+    entry.data = make_hit(2 * pixel_word(chosen[lane]), next_time(4), 700, 0);
+    lane_queue[lane].push_back(entry);
+  end
+  @(posedge clk_core);
+  hold_lanes = 0;
+  while (lanes_pending() > 0)
+    wait_cycles(4);
+  wait_cycles(20);
+  if (lane_last_transfer[0] != lane_last_transfer[1] || lane_last_transfer[0] != lane_last_transfer[2] ||
+      lane_last_transfer[0] != lane_last_transfer[3])
+    fail("the four repeated ends were not taken in one cycle, so the step of four was not made");
+  expected = counter_after(expected, 4);
+  read_counter(REG_REPEAT_COUNT, value);
+  if (value != expected)
+    fail($sformatf("REPEAT_COUNT %h after four repeated ends in one cycle at ffff, expected %h", value[15:0], expected));
+
+  read_counter(REG_WINDOW_COUNT, windows_after);
+  if (windows_after != windows)
+    fail($sformatf("%0d swaps during the repeated ends, so they did not all meet their first end",
+                   windows_after - windows));
+  for (int lane = 0; lane < 4; lane++) begin
+    read_counter(REG_HIT_COUNT + 4 * lane, value);
+    if (value != hits_model[lane])
+      fail($sformatf("HIT_COUNT%0d %0d, expected %0d", lane, value, hits_model[lane]));
+  end
+  $display("REPEAT_COUNT reached %h after %0d hits", expected, hits_model[0] + hits_model[1] + hits_model[2] + hits_model[3]);
+  ahb_write(REG_WINDOW_LEN, cfg_window_len);
+  ahb_write(REG_WINDOW_LIMIT, cfg_window_limit);
 endtask
 
 // ============================================================================
@@ -1374,20 +1464,148 @@ endtask
 // resets: each domain alone
 // ============================================================================
 
-// Assert the core reset for some cycles, at a time off the clock edges.
-task automatic core_reset(int length);
-  #(core_period * 0.37);
-  rst_core_n = 0;
-  abandon_events();
-  wait_cycles(length);
-  #(core_period * 0.21);
-  rst_core_n = 1;
+// counts that a core reset returns to zero
+function automatic void forget_counts();
   for (int lane = 0; lane < 4; lane++)
     hits_model[lane] = 0;
   clusters_received    = 0;
   zero_weight_received = 0;
   repeats_expected     = 0;
   lost_expected        = 0;
+endfunction
+
+// Assert the core reset for some cycles, at a time off the clock edges.
+task automatic core_reset(int length);
+  #(core_period * 0.37);
+  rst_core_n    = 0;
+  held_by_reset = 1;
+  abandon_events();
+  wait_cycles(length);
+  #(core_period * 0.21);
+  rst_core_n = 1;
+  forget_counts();
+endtask
+
+// A low pulse on rst_core_n that spans no rising edge of clk_core. It starts
+// the given fraction of a period after an edge. Hit ready and clu_valid
+// fall at once, since the reset asserts asynchronously.
+longint pulse_cycle;
+
+task automatic core_pulse(real width, real start = 0.25);
+  if ((start + 0.05) * core_period + width > core_period)
+    fail($sformatf("a %0.2f ns pulse from %0.2f of the period reaches the next clk_core edge", width, start));
+  @(posedge clk_core);
+  #(start * core_period);
+  pulse_cycle   = cycle;
+  rst_core_n    = 0;
+  held_by_reset = 1;
+  abandon_events();
+  #(width / 2.0);
+  for (int lane = 0; lane < 4; lane++)
+    if (hit_ready[lane] !== 1'b0)
+      fail($sformatf("hit%0d_ready not low during a %0.2f ns core reset pulse", lane, width));
+  if (clu_valid !== 1'b0)
+    fail($sformatf("clu_valid not low during a %0.2f ns core reset pulse", width));
+  #(width / 2.0);
+  rst_core_n = 1;
+  forget_counts();
+endtask
+
+// Accesses from the first free cycle after a core reset. The bridge answers
+// ERROR until the release has reached the fabric side, so the first write
+// either lands or is refused whole. Then every register reads its reset
+// value, the counters and WINDOW_COUNT too, and an SRAM access during BIST
+// is refused.
+task automatic check_after_reset(bit in_bist = 0, bit every_register = 1);
+  bit        refused;
+  bit [31:0] value;
+
+  ahb_transfer(1, REG_GRACE, 61);
+  refused = ahb_last_error;
+  ahb_transfer(0, REG_GRACE, 0);
+  if (!ahb_last_error && ahb_last_data != (refused ? 64 : 61))
+    fail($sformatf("GRACE reads %0d after a write that was %s in the first cycle after a core reset",
+                   ahb_last_data, refused ? "refused" : "accepted"));
+  repeat (5) @(posedge hclk);
+
+  ahb_check(REG_CTRL, 0);
+  ahb_check(REG_WINDOW_LEN, 1024);
+  read_status(value);
+  if (value[STATUS_CAL_VALID] || value[STATUS_PENDING] || value[STATUS_COPY_BUSY] ||
+      value[STATUS_BIST_ACTIVE] != in_bist)
+    fail($sformatf("STATUS %h after a core reset%s", value, in_bist ? " with the WIR at MBIST" : ""));
+  if (in_bist)
+    ahb_read(DELAY_BASE + 16'h404, value, 1);
+  if (!every_register)
+    return;
+  ahb_check(REG_WINDOW_LIMIT, 4096);
+  ahb_check(REG_TIME_WINDOW, 16);
+  ahb_check(REG_SEED_THRESHOLD, 0);
+  ahb_check(REG_POS_THRESHOLD, 64);
+  for (bit [15:0] address = REG_HIT_COUNT; address <= REG_WINDOW_COUNT; address += 4)
+    ahb_check(address, 0);
+endtask
+
+// columns 0 to 7 of rows 0 to 3, a quarter of every lane
+function automatic void block_pixels(output int pixels[$]);
+  pixels.delete();
+  for (int row = 0; row < 4; row++)
+    for (int column = 0; column < 8; column++)
+      pixels.push_back(16 * row + column);
+endfunction
+
+// Configure again after a core reset with one pixel of each lane already
+// offered, so that every lane takes a hit in the first cycle in which it
+// may, then short tracks in the given rows. Every record is checked.
+task automatic resume_after_reset(int pixels[$], int rows);
+  hit_event waiting[4];
+  hit_event hit_group;
+  int       track[$];
+  int       used[$];
+
+  foreach (waiting[lane])
+    waiting[lane] = null;
+  used.delete();
+  fresh_tables();
+  set_registers(200, 4000, 64, 16, 0, 64, 1);
+  set_run(0);
+  foreach (waiting[lane]) begin
+    foreach (pixels[i])
+      if (waiting[lane] == null && pixel_lane(pixels[i]) == lane && pixels_free({pixels[i]})) begin
+        waiting[lane] = new_event($sformatf("first_after_reset_lane%0d", lane));
+        waiting[lane].exact = 1;
+        add_pixel(waiting[lane], pixels[i], next_time(event_spacing()), 20, 800, 800, 0);
+        send_event(waiting[lane]);
+        used.push_back(pixels[i]);
+      end
+    if (waiting[lane] == null)
+      fail($sformatf("no free pixel of lane %0d to offer after the core reset", lane));
+  end
+  load_pixels(pixels, 2);
+  foreach (waiting[lane])
+    if (waiting[lane] != null && waiting[lane].accepted_count != 0)
+      fail($sformatf("lane %0d took a hit before the commit after a core reset", lane));
+  commit_and_wait();
+  foreach (waiting[lane])
+    if (waiting[lane] != null)
+      waiting[lane].table_before = active_table;
+  clear_counters();
+  set_run(1);
+  while (lanes_pending() > 0)
+    wait_cycles(4);
+
+  for (int row = 0; row < rows; row++) begin
+    track.delete();
+    for (int column = 2; column < 8; column++)
+      if (!((16 * row + column) inside {used}))
+        track.push_back(16 * row + column);
+    if (!pixels_free(track))
+      continue;
+    hit_group = new_event("after_reset");
+    add_track(hit_group, track, next_time(event_spacing()), 2);
+    send_event(hit_group);
+  end
+  finish_traffic(0, 1000, 20000);
 endtask
 
 task automatic steady_traffic(int count, int gap, int last_row = 15);
@@ -1472,7 +1690,7 @@ task automatic test_resets();
       end
     join
     ahb_transfer(0, REG_ID, 0);
-    if (!ahb_last_error && ahb_last_data[31:8] != 24'h5443_01)
+    if (!ahb_last_error && ahb_last_data[31:8] != {ID_UPPER, ID_REVISION})
       fail($sformatf("ID reads %h in the first access after a core reset", ahb_last_data));
     repeat (4) @(posedge hclk);
     ahb_check(REG_GRACE, 64);
@@ -1514,6 +1732,11 @@ task automatic test_resets();
   configure(200, 4000, 64, 16, 0, 64, 1, pixels, 2);
   steady_traffic(12, 40, 7);
   finish_traffic(0, 1500, 20000);
+
+  // short core reset pulses, each followed by accesses in the first cycles after it
+  delay_access_pulses();
+  traffic_pulses();
+  bist_pulses();
 
   // wrapper reset alone during memory BIST
   mbist_abort_case();
@@ -1920,4 +2143,516 @@ task automatic test_mbist();
 
   // abort with wrstn in the middle of a March
   mbist_abort_case();
+endtask
+
+// ============================================================================
+// Short core reset pulses
+// ============================================================================
+
+// AHB accesses to the delay SRAMs, with a short core reset pulse in each
+// core cycle of the access in turn. A round gives each lane one access to
+// one word, writes on two lanes and reads on the other two, then enters and
+// leaves memory BIST, around which every memory enable must be low. An
+// access enable that a pulse left set would still be there, since no other
+// access to that macro comes between. No March runs, so the words are read
+// back after it.
+task automatic delay_access_pulses();
+  int        pixels[$];
+  int        span;
+  longint    start;
+  bit [15:0] location[4];
+  bit [31:0] old_word[4];
+  bit [31:0] new_word[4];
+  bit        written[4];
+  bit        refused[4];
+  bit [31:0] value;
+  int        refusals;
+  int        address;
+
+  block_pixels(pixels);
+  fresh_tables();
+  configure(200, 4000, 64, 16, 0, 64, 1, pixels, 2);
+  address = 201;
+  for (int lane = 0; lane < 4; lane++) begin
+    location[lane] = DELAY_BASE + 16'h400 * lane + 16'(4 * address);
+    old_word[lane] = 32'h5a5a_0c0c ^ lane;
+    write_delay(lane, address, old_word[lane]);
+  end
+
+  // core cycles from the address phase of a delay access to its end
+  fork
+    ahb_transfer(0, location[0], 0);
+    begin
+      wait (ahb_hsel === 1'b1);
+      start = cycle;
+    end
+  join
+  span = int'(cycle - start) + 1;
+  refusals = 0;
+
+  for (int k = 0; k <= span; k++) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      written[lane]  = (lane + k) % 2 == 0;
+      new_word[lane] = ~old_word[lane];
+      ahb_write(REG_WINDOW_LEN, 300);
+      fork
+        ahb_transfer(written[lane], location[lane], new_word[lane]);
+        begin
+          wait (ahb_hsel === 1'b1);
+          repeat (k) @(posedge clk_core);
+          core_pulse((lane < 2) ? CORE_PULSE_NS : 0.6 * core_period, 0.1 + 0.05 * lane);
+        end
+      join
+      refused[lane] = ahb_last_error;
+      if (refused[lane])
+        refusals++;
+      if (!written[lane] && !refused[lane] && ahb_last_data !== old_word[lane])
+        fail($sformatf("delay word %0d of lane %0d read as %h across a core reset pulse, holds %h",
+                       address, lane, ahb_last_data, old_word[lane]));
+      check_after_reset(0, lane == 0);
+    end
+
+    wir_write(WIR_MBIST);
+    wait_cycles(30);
+    read_status(value);
+    if (!value[STATUS_BIST_ACTIVE])
+      fail("STATUS.BIST_ACTIVE clear after the MBIST instruction");
+    wir_write(WIR_BYPASS);
+    wait_cycles(30);
+
+    // A refused write may or may not have reached the macro.
+    for (int lane = 0; lane < 4; lane++) begin
+      ahb_read(location[lane], value);
+      if (written[lane] && !refused[lane] && value !== new_word[lane])
+        fail($sformatf("delay word %0d of lane %0d reads %h after a write answered OKAY, expected %h",
+                       address, lane, value, new_word[lane]));
+      if ((!written[lane] || refused[lane]) && value !== old_word[lane] && !(written[lane] && value === new_word[lane]))
+        fail($sformatf("delay word %0d of lane %0d reads %h after a core reset pulse, expected %h",
+                       address, lane, value, old_word[lane]));
+      old_word[lane] = {16'(k + 1), 16'(lane)};
+      write_delay(lane, address, old_word[lane]);
+    end
+  end
+  for (int lane = 0; lane < 4; lane++)
+    ahb_check(location[lane], old_word[lane]);
+  if (refusals == 0)
+    fail("no delay access was still pending at its pulse, so the case was not reached");
+  $display("short core reset pulses in %0d delay accesses over %0d core cycles: %0d answered ERROR",
+           4 * (span + 1), span + 1, refusals);
+  resume_after_reset(pixels, 4);
+endtask
+
+// Short core reset pulses in mid-traffic, at three widths and phases, with
+// records waiting at the output.
+task automatic traffic_pulses();
+  int       pixels[$];
+  int       track[$];
+  hit_event hit_group;
+  real      width[3];
+  real      start[3];
+
+  block_pixels(pixels);
+  width = '{CORE_PULSE_NS, 0.45 * core_period, 0.8 * core_period};
+  start = '{0.7, 0.4, 0.1};
+  for (int k = 0; k < 3; k++) begin
+    ready_percent = 30;
+    fork
+      for (int n = 0; n < 12; n++) begin
+        track_pixels(random_range(0, 3), random_range(0, 5), random_range(2, 6), 0, track);
+        track = track.find(p) with (pixel_column(p) < 8);
+        if (pixels_free(track)) begin
+          hit_group = new_event("pulse_traffic");
+          add_track(hit_group, track, next_time(event_spacing()), 2);
+          send_event(hit_group);
+        end
+        wait_cycles(20);
+      end
+      begin
+        wait_cycles(90 + 37 * k);
+        core_pulse(width[k], start[k]);
+        check_after_reset(0, k == 0);
+      end
+    join
+    abandon_events();
+    ready_percent = 100;
+    resume_after_reset(pixels, 4);
+  end
+endtask
+
+// Short core reset pulses during memory BIST. The March stops at once and
+// its results are cleared. The WIR still holds MBIST, so the core enters
+// BIST again, and a start bit still at 1 begins a new run.
+task automatic bist_pulses();
+  int        pixels[$];
+  bit [63:0] start;
+  bit [63:0] captured;
+  longint    start_cycle;
+  longint    pulsed;
+  longint    begin_ns;
+
+  block_pixels(pixels);
+  start = 64'h1 << MBIST_START_BIT;
+  fresh_tables();
+  configure(200, 4000, 64, 16, 0, 64, 1, pixels, 2);
+  enter_bist();
+
+  // a pulse in a run with the start bit at 1: a new run takes a full March
+  start_march(start_cycle);
+  wait_cycles(1000);
+  core_pulse(0.6 * core_period, 0.3);
+  pulsed = pulse_cycle;
+  check_after_reset(1);
+  begin_ns = longint'($realtime);
+  do
+    dr_scan(start, MBIST_DR_W, captured);
+  while ((captured[MBIST_START_BIT] || captured[MBIST_DONE_LSB +: 16] != 16'hffff) &&
+         longint'($realtime) - begin_ns < 100000);
+  if (capture_cycle - pulsed < MARCH_CYCLES)
+    fail($sformatf("run over %0d core cycles after a short core reset in a March, so the reset did not stop it",
+                   capture_cycle - pulsed));
+  if (captured[MBIST_DONE_LSB +: 16] != 16'hffff || captured[MBIST_FAIL_LSB +: 16] != 0)
+    fail($sformatf("MBIST register %h after the run that the start bit began after a core reset",
+                   captured[MBIST_DR_W - 1:0]));
+
+  // the results of that run, the start bit back at 0, then a pulse
+  dr_scan(0, MBIST_DR_W, captured);
+  core_pulse(CORE_PULSE_NS, 0.5);
+  check_after_reset(1, 0);
+  dr_scan(0, MBIST_DR_W, captured);
+  if (captured[MBIST_DR_W - 1:0] != 0)
+    fail($sformatf("MBIST register %h after a short core reset, expected the results cleared",
+                   captured[MBIST_DR_W - 1:0]));
+
+  // a pulse in a run with the start bit back at 0: no run follows
+  start_march(start_cycle);
+  wait_cycles(1000);
+  dr_scan(0, MBIST_DR_W, captured);
+  core_pulse(CORE_PULSE_NS, 0.8);
+  check_after_reset(1, 0);
+  wait_cycles(LEAD_CYCLES + CROSSING_CYCLES);
+  dr_scan(0, MBIST_DR_W, captured);
+  if (captured[MBIST_DR_W - 1:0] != 0)
+    fail($sformatf("MBIST register %h after a short core reset in a March with the start bit at 0, expected it stopped and cleared",
+                   captured[MBIST_DR_W - 1:0]));
+
+  wir_write(WIR_BYPASS);
+  bist_hold = 0;
+  wait_cycles(50);
+  quiet_output = 0;
+  resume_after_reset(pixels, 4);
+endtask
+
+// ============================================================================
+// counters: the 16-bit event counters across 0xFFFF
+// ============================================================================
+
+// Where the counters keep their names (the build with the bound checks on
+// the RTL), each case forces them near 0xFFFF and checks them against the
+// watch on their event inputs too. Where they do not, as in the flat design
+// of the mutation check, each case starts from a CLEAR at 0 instead, and no
+// count passes 0xFFFF.
+bit counters_forced;
+
+function automatic bit [15:0] counter_address(int index);
+  case (index)
+    0:       return REG_REPEAT_COUNT;
+    1:       return REG_LOST_COUNT;
+    2:       return REG_DROP_COUNT;
+    default: return REG_ZERO_COUNT;
+  endcase
+endfunction
+
+function automatic string counter_name(int index);
+  case (index)
+    0:       return "REPEAT_COUNT";
+    1:       return "LOST_COUNT";
+    2:       return "DROP_COUNT";
+    default: return "ZERO_WEIGHT_COUNT";
+  endcase
+endfunction
+
+// Force one value into the four counters between two clock edges, with no
+// event in flight, or clear them, and read back the value they start from.
+task automatic preset_counters(bit [15:0] value, output bit [15:0] base);
+  longint read_value;
+  while (lanes_pending() > 0)
+    wait_cycles(4);
+  wait_cycles(20);
+  if (counters_forced) begin
+    @(negedge clk_core);
+    for (int i = 0; i < 4; i++)
+      counter_preset[i] = value;
+    -> counter_load;
+    #2;
+    base = value;
+  end else begin
+    clear_counters();
+    base = 0;
+  end
+  for (int i = 0; i < 4; i++) begin
+    read_counter(counter_address(i), read_value);
+    if (read_value != base)
+      fail($sformatf("%s reads %h after a preset of %h", counter_name(i), read_value[15:0], base));
+  end
+endtask
+
+// One counter against the value that the case expects and against the watch
+task automatic expect_counter(int index, bit [15:0] expected, string what);
+  longint value;
+  while (lanes_pending() > 0)
+    wait_cycles(4);
+  wait_cycles(20);
+  read_counter(counter_address(index), value);
+  if (value != expected || (counters_forced && counter_expected[index] != expected))
+    fail($sformatf("%s reads %h %s, expected %h (%h from its events)", counter_name(index), value[15:0], what,
+                   expected, counter_expected[index]));
+endtask
+
+// One hit on each lane of the mask, all taken in one cycle
+task automatic hits_in_one_cycle(bit [39:0] data[4], bit [3:0] lanes);
+  queued_hit_t entry;
+  longint      taken;
+  while (lanes_pending() > 0)
+    wait_cycles(2);
+  wait_cycles(2);
+  entry.event_id = -1;
+  entry.index    = 0;
+  entry.spacing  = 0;
+  hold_lanes = 1;
+  for (int lane = 0; lane < 4; lane++)
+    if (lanes[lane]) begin
+      entry.data = data[lane];
+      lane_queue[lane].push_back(entry);
+    end
+  @(posedge clk_core);
+  hold_lanes = 0;
+  while (lanes_pending() > 0)
+    wait_cycles(1);
+  taken = -1;
+  for (int lane = 0; lane < 4; lane++)
+    if (lanes[lane]) begin
+      if (taken < 0)
+        taken = lane_last_transfer[lane];
+      else if (lane_last_transfer[lane] != taken)
+        fail($sformatf("hits on lanes %b were not taken in one cycle", lanes));
+    end
+endtask
+
+task automatic wait_swap(inout longint windows);
+  longint value;
+  longint start;
+  start = cycle;
+  do
+    read_counter(REG_WINDOW_COUNT, value);
+  while (value == windows && cycle - start < 2000);
+  if (value == windows)
+    fail("no swap within 2000 cycles");
+  windows = value;
+endtask
+
+// Pairs split by a swap. The first end of one pixel in each lane of the
+// mask is written after the grace period of a swap, and the second ends
+// come after the grace period of the next swap, all in one cycle.
+task automatic lost_pairs(bit [3:0] lanes, int column);
+  bit [39:0] first[4];
+  bit [39:0] second[4];
+  longint    windows;
+  longint    value;
+  longint    events;
+  bit        done;
+
+  done = 0;
+  events = counter_events[1];
+  ahb_write(REG_WINDOW_LEN, 150);
+  read_counter(REG_WINDOW_COUNT, windows);
+  for (int attempt = 0; attempt < 3 && !done; attempt++) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      first[lane]  = make_hit(2 * pixel_word(16 * lane + column + 4 * attempt), next_time(4), 700, 0);
+      second[lane] = make_hit(2 * pixel_word(16 * lane + column + 4 * attempt) + 1, next_time(4), 700, 0);
+    end
+    wait_swap(windows);
+    wait_cycles(cfg_grace + 10);
+    hits_in_one_cycle(first, lanes);
+    read_counter(REG_WINDOW_COUNT, value);
+    if (value != windows)
+      continue;
+    wait_swap(windows);
+    wait_cycles(cfg_grace + 10);
+    hits_in_one_cycle(second, lanes);
+    read_counter(REG_WINDOW_COUNT, value);
+    done = value == windows;
+  end
+  if (!done)
+    fail("the first and second ends of the split pairs did not each fall between two swaps");
+  if (counters_forced && counter_events[1] - events != $countones(lanes))
+    fail($sformatf("%0d pairs split by a swap stepped LOST_COUNT %0d times", $countones(lanes),
+                   counter_events[1] - events));
+  ahb_write(REG_WINDOW_LEN, 16'hffff);
+endtask
+
+// Isolated pixels while the output is held, so that the engine stops and
+// the seeds left at WINDOW_LIMIT are dropped. Gives the drops that the
+// watch counted and the records that never came.
+task automatic dropped_seeds(output longint drops, output int missing);
+  hit_event hit_group;
+  longint   events;
+
+  events = counter_events[2];
+  ahb_write(REG_WINDOW_LEN, 100);
+  ahb_write(REG_WINDOW_LIMIT, 300);
+  ready_percent = 0;
+  for (int row = 8; row < 16; row++)
+    for (int column = 2; column < 16; column += 4) begin
+      hit_group = new_event("drop_seed");
+      hit_group.exact = 1;
+      add_pixel(hit_group, 16 * row + column, next_time(event_spacing()), 20, 800, 800, 0);
+      send_event(hit_group);
+    end
+  while (lanes_pending() > 0)
+    wait_cycles(8);
+  wait_cycles(1200);
+  ready_percent = 100;
+  drain(500, 10000);
+  missing = missing_records(1);
+  foreach (open_events[e])
+    open_events[e].abandoned = 1;
+  compact_events();
+  drops = counter_events[2] - events;
+  if (counters_forced && drops < missing)
+    fail($sformatf("%0d seeds dropped but %0d records never came", drops, missing));
+  ahb_write(REG_WINDOW_LEN, 16'hffff);
+  ahb_write(REG_WINDOW_LIMIT, 16'hffff);
+endtask
+
+// Real events at the ports step the counters: steps of one, a step of four
+// in REPEAT_COUNT and LOST_COUNT, a CLEAR with repeated ends in its cycle,
+// and a short core reset with a counter read in the first cycle after it.
+task automatic test_counters();
+  int          pixels[$];
+  bit [39:0]   data[4];
+  hit_event    hit_group;
+  int          zero_pixel;
+  longint      drops;
+  int          missing;
+  longint      value;
+  int          lane;
+  bit [15:0]   base;
+  queued_hit_t entry;
+
+  counters_forced = counter_watches == 1;
+  if (!counters_forced)
+    $display("counters: the counters cannot be forced in this build, so every case starts from a CLEAR at 0");
+
+  for (int row = 0; row < 4; row++)
+    for (int column = 0; column < 16; column++)
+      pixels.push_back(16 * row + column);
+  for (int row = 8; row < 16; row++)
+    for (int column = 2; column < 16; column += 4)
+      pixels.push_back(16 * row + column);
+  zero_pixel = 16 * 5 + 9;
+  pixels.push_back(zero_pixel);
+  configure(16'hffff, 16'hffff, 4, 16, 0, 64, 1, pixels, 2);
+  write_delay(pixel_lane(zero_pixel), 4 * pixel_word(zero_pixel) + 2, 32'h0000_0003);
+
+  // steps of one
+  preset_counters(16'hfffe, base);
+  data[0] = make_hit(2 * pixel_word(0), next_time(4), 700, 0);
+  hits_in_one_cycle(data, 4'b0001);
+  expect_counter(0, base, "after a first end");
+  hits_in_one_cycle(data, 4'b0001);
+  expect_counter(0, counter_after(base, 1), "after one repeated end");
+  hits_in_one_cycle(data, 4'b0001);
+  expect_counter(0, counter_after(base, 2), "after two repeated ends");
+
+  lost_pairs(4'b0001, 4);
+  expect_counter(1, counter_after(base, 1), "after one pair split by a swap");
+  lost_pairs(4'b0001, 5);
+  expect_counter(1, counter_after(base, 2), "after two pairs split by a swap");
+
+  // a bank is clustered after the swap that ends its window
+  ahb_write(REG_WINDOW_LEN, 150);
+  for (int k = 0; k < 2; k++) begin
+    hit_group = new_event("zero_weight");
+    hit_group.exact = 1;
+    add_pixel(hit_group, zero_pixel, next_time(event_spacing()), 20, 800, 800, 0);
+    run_event(hit_group);
+    if (hit_group.received.size() != 1 || !hit_group.received[0][56])
+      fail("a pixel with weight 0 gave no zero-weight record");
+    expect_counter(3, counter_after(base, k + 1), "after zero-weight fits");
+  end
+  ahb_write(REG_WINDOW_LEN, 16'hffff);
+
+  dropped_seeds(drops, missing);
+  if (counters_forced) begin
+    if (drops < 2)
+      fail($sformatf("%0d seeds dropped from %h, so DROP_COUNT did not pass ffff", drops, base));
+    expect_counter(2, counter_after(base, int'(drops)), $sformatf("after %0d dropped seeds", drops));
+  end else begin
+    read_counter(REG_DROP_COUNT, value);
+    if (missing < 2 || value < missing)
+      fail($sformatf("DROP_COUNT %0d with %0d records that never came", value, missing));
+  end
+
+  // a step of four
+  preset_counters(16'hfffd, base);
+  for (lane = 0; lane < 4; lane++)
+    data[lane] = make_hit(2 * pixel_word(16 * lane + 1), next_time(4), 700, 0);
+  hits_in_one_cycle(data, 4'b1111);
+  expect_counter(0, base, "after four first ends");
+  hits_in_one_cycle(data, 4'b1111);
+  expect_counter(0, counter_after(base, 4), "after four repeated ends in one cycle");
+  lost_pairs(4'b1111, 6);
+  expect_counter(1, counter_after(base, 4), "after four pairs split in one cycle");
+  if (counters_forced && (counter_largest_step[0] != 4 || counter_largest_step[1] != 4))
+    fail($sformatf("largest steps %0d and %0d of REPEAT_COUNT and LOST_COUNT, expected 4",
+                   counter_largest_step[0], counter_largest_step[1]));
+
+  // CLEAR during repeated ends in every cycle
+  preset_counters(16'hffff, base);
+  entry.event_id = -1;
+  entry.index    = 0;
+  entry.spacing  = 0;
+  hold_lanes = 1;
+  for (lane = 0; lane < 4; lane++) begin
+    entry.data = make_hit(2 * pixel_word(16 * lane + 12), next_time(4), 700, 0);
+    for (int n = 0; n < 300; n++)
+      lane_queue[lane].push_back(entry);
+  end
+  @(posedge clk_core);
+  lane_start_cycle[0] = cycle + 2;
+  lane_start_cycle[1] = cycle + 2;
+  lane_start_cycle[2] = cycle + 3;
+  lane_start_cycle[3] = cycle + 3;
+  hold_lanes = 0;
+  wait_cycles(200);
+  ahb_write(REG_CLEAR, 1);
+  while (lanes_pending() > 0)
+    wait_cycles(8);
+  for (lane = 0; lane < 4; lane++)
+    lane_start_cycle[lane] = 0;
+  if (counters_forced) begin
+    if (counter_clear_events[0] == 0)
+      fail("no repeated end fell in the cycle of the CLEAR write, so the case was not reached");
+    expect_counter(0, counter_expected[0], "after a CLEAR among repeated ends");
+    $display("counters: CLEAR from ffff met %0d repeated ends in its cycle, %0d counted after it",
+             counter_clear_events[0], counter_expected[0]);
+  end else begin
+    // each lane has made at least 95 repeated ends before the CLEAR write starts
+    read_counter(REG_REPEAT_COUNT, value);
+    if (value == 0 || value > 4 * (299 - 95))
+      fail($sformatf("REPEAT_COUNT %0d after a CLEAR 200 cycles into %0d repeated ends", value, 4 * 299));
+  end
+  for (int i = 1; i < 4; i++)
+    expect_counter(i, 16'h0000, "after a CLEAR");
+  clear_counters();
+
+  // a short core reset, and a read in the first cycle after it
+  preset_counters(16'hffff, base);
+  core_pulse(CORE_PULSE_NS);
+  ahb_transfer(0, REG_REPEAT_COUNT, 0);
+  if (!ahb_last_error && ahb_last_data != 0)
+    fail($sformatf("REPEAT_COUNT reads %h in the first access after a core reset from %h", ahb_last_data, base));
+  repeat (5) @(posedge hclk);
+  for (int i = 0; i < 4; i++)
+    expect_counter(i, 16'h0000, "after a short core reset");
 endtask
