@@ -11,13 +11,13 @@ cluster_timer,cell_area_um2,765561
 cluster_timer,clusters_per_kcycle_per_engine,11.5
 cluster_timer,core_area_um2,2.7227e+06
 cluster_timer,die_area_um2,2.87078e+06
-cluster_timer,excepted_endpoints,2084
+cluster_timer,excepted_endpoints,2080
 cluster_timer,exceptions,21
 cluster_timer,hold_slack_ns,0.085502
 cluster_timer,max_delays_ns,77.518
 cluster_timer,period_ns,7.518
-cluster_timer,power_mw,41.7226
+cluster_timer,power_mw,41.7244
 cluster_timer,setup_slack_ns,0.467502
-cluster_timer,synth_cells,35878
+cluster_timer,synth_cells,36354
 cluster_timer,timed_endpoints,48362
-cluster_timer,wire_length_um,3.83183e+06
+cluster_timer,wire_length_um,3.8323e+06
