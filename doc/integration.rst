@@ -19,30 +19,40 @@ implementation specification*.
 The outline is a 3:2 rectangle of 2075.04 x 1383.48 um, fixed at RTL freeze
 from 54% starting utilization. Signals are routed on Metal1 to Metal5 inside
 the block, and Metal5, TopMetal1 and TopMetal2 carry its power grid. Every
-figure in these notes comes from run R14, the block's current layout
-(release 1.2), from the whole sign-off run on it and from the project's
-checks on it, unless another run is named. R14 is the flow of run R13, the
-layout of release 1.1, with 63 spare cell groups, a revision field set in
-metal by tie-cell pairs, timing models in every mode and a setup repair
-margin of 0.15 ns. Run R10 is the layout of release 1.0. R14 was built by
-``make gds views`` in a fresh clone at commit eae15eb, which gave the same
-final DEF, database and GDS as the main build. ``make signoff
-SIGNOFF_FLAGS=--record`` then ran the whole sign-off command and every
-project check on it in that clone at commit 0d2e041, which changes only the
-sign-off configuration (run record "Release 1.2: spare cells, revision
-field and views in every mode"). The sign-off run ended ``SIGNOFF PASS``
-with 29 checks passed, and the lock check was not applicable outside the
-project folder. It was made with ``--record``, not as a release run. Every
-project check passed on R14, the floorplan check among them.
+figure in these notes comes from run R15, the block's current layout
+(release 1.3), from the whole sign-off run on it and from the project's
+checks on it, unless another run is named. R15 holds the cells and base
+layers of run R14, the layout of release 1.2, with the metal patch of
+release 1.3 (section 15). R14 is the flow of run R13, the layout of release
+1.1, with 63 spare cell groups, a revision field set in metal by tie-cell
+pairs, timing models in every mode and a setup repair margin of 0.15 ns.
+Run R10 is the layout of release 1.0.
+
+``make signoff`` builds the base from release 1.2's own commit, e1da8ad,
+requires its final DEF, database and GDS to carry the SHA-256 sums of R14
+given in the run record "Release 1.2: spare cells, revision field and views
+in every mode", and then applies the patch and writes the final layout, the
+GDS and the views of R15. ``make signoff SIGNOFF_FLAGS=--record`` ran in the
+project folder at commit 57b8e55. Make found the base and the patch already
+built, and the three sums of the base matched. The whole sign-off command
+then ran on R15 with ``--record``, not as a release run, and ended::
+
+    SIGNOFF PASS cluster_timer: 31 passed; not applicable: rebuilt, levels, record
+
+Every project check of the same make passed on R15, and the make ended with
+status 0. The floorplan check reads the floorplan and placement of the base,
+which R15 keeps. The sign-off check of the base layers found no cell added,
+removed, resized or moved against R14.
 
 2. Pins
 =======
 
 The hit ports sit on the west edge, one group per lane in the lane's own
-stripe, and the cluster port on the east edge. AHB-Lite, the test ports,
-the clocks and the resets sit on the south edge, with the clocks and resets
-near its centre. The north edge carries only supply taps. The signal pins
-of the abstract of run R14 are given in the following table, with the span
+stripe, and the cluster port on the east edge. AHB-Lite, the test ports, the
+clocks and the resets sit on the south edge, with the clocks and resets near
+its centre. The north edge carries only supply taps. The abstract of run R15
+is identical to that of R14 (``make check-lef``), so the pins are those of
+release 1.2. Its signal pins are given in the following table, with the span
 of their shapes along the edge. Coordinates are in um from the die's lower
 left corner.
 
@@ -82,7 +92,8 @@ nominal. The SRAM array supply is joined to ``VDD`` inside the block. Each
 rail enters at six taps on TopMetal2, three on the north edge and three on
 the south, where the chip's TopMetal2 straps join the block. A tap is a
 stub 20 um wide from the die edge to the rail's own ring, and the pin
-covers the stub. The taps of run R14 are given in the following table.
+covers the stub. The taps of run R15, the same as in R14, are given in the
+following table.
 
 ===== ========= ============================ ==================== ====================
 Rail  Layer     Centres (x, um)              South pin (y, um)    North pin (y, um)
@@ -94,7 +105,7 @@ VSS   TopMetal2 365.84, 1057.52, 1749.20     0 to 18.18           1365.30 to 138
 The ``VDD`` and ``VSS`` taps stand side by side, 40 um apart, and each one
 is open to the die edge, so a chip strap of 20 um on TopMetal2 reaches every
 tap from the edge without crossing the other rail. ``make check-views`` on
-run R14 routed such a strap from the nearer chip edge to each of the six
+run R15 routed such a strap from the nearer chip edge to each of the six
 taps of each rail with no router violation.
 
 4. Clocks
@@ -134,7 +145,7 @@ shift   1         not used     not used     20 MHz, every scan flop
 In memory BIST the WIR holds the MBIST instruction, and the March runs on
 ``clk_core`` at 133 MHz. The mean arrival of each clock at its registers,
 from the pin, is given in the following table, from the sign-off run on
-R14. The chip's clock tree can balance the block against it.
+R15. The chip's clock tree can balance the block against it.
 
 =============== ========== ========== ==========
 Clock (mode)    Slow       Typical    Fast
@@ -142,16 +153,19 @@ Clock (mode)    Slow       Typical    Fast
 clk_core (func) 3.131 ns   1.986 ns   1.321 ns
 hclk (func)     0.887 ns   0.564 ns   0.383 ns
 wrck (func)     2.916 ns   1.837 ns   1.244 ns
-wrck (shift)    3.219 ns   2.039 ns   1.360 ns
+wrck (shift)    3.220 ns   2.039 ns   1.360 ns
 =============== ========== ========== ==========
 
-The mbist mode has the arrivals of the func mode. The ``clk_core``
-arrivals are 0.500 ns (slow) to 0.203 ns (fast) later than those of run R13
-(release 1.1), and 0.215 to 0.071 ns later than those of run R10 (release
-1.0), so a chip that was balanced against an earlier release must be
-balanced again. The cause, a longer trunk that the tree builder made on
-the changed placement, is given in the run record "Release 1.2: spare
-cells, revision field and views in every mode".
+The mbist mode has the arrivals of the func mode. The patch leaves the clock
+tree as it was, and every arrival equals that of run R14 to the digits
+given, except that of ``wrck`` in shift at the slow corner, which was given
+as 3.219 ns for R14. The ``clk_core`` arrivals are 0.500 ns (slow) to
+0.203 ns (fast) later than those of run R13 (release 1.1), and 0.215 to
+0.071 ns later than those of run R10 (release 1.0), so a chip that was balanced
+against release 1.0 or 1.1 must be balanced again. The cause, a longer trunk
+that the tree builder made on the changed placement of release 1.2, is given
+in the run record "Release 1.2: spare cells, revision field and views in
+every mode".
 
 5. Resets
 =========
@@ -400,10 +414,10 @@ BYPASS and clears STATUS.BIST_ACTIVE.
 
 The procedure above, with an abort by ``wrstn`` in mid-March and a second
 full run, is what ``make check-mbist`` simulates on the final netlist.
-On the final netlist of run R14 it passed. Both full runs read done on all
+On the final netlist of run R15 it passed. Both full runs read done on all
 16 macros and no fail, each ended within 2,926 core cycles of the start
 update, polling included, and the abort left the WIR in BYPASS and
-STATUS.BIST_ACTIVE clear. The sign-off run on R14 also passed the
+STATUS.BIST_ACTIVE clear. The sign-off run on R15 also passed the
 testbench's memory BIST test on the final netlist.
 
 8.4 Scan
@@ -412,7 +426,8 @@ testbench's memory BIST test on the final netlist.
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and ``wrck`` shifts eight
 chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 20 MHz. The chains are
 stitched by location after placement, and their lengths must lie within 2%
-of each other. The chains of run R14 are given in the following table.
+of each other. The chains of run R15, those of R14, are given in the
+following table.
 
 ======= ============ ============ ==========================================
 Chain   Scan flops   Lockup       Clock trees
@@ -426,7 +441,7 @@ The chains hold 6,138 flops in all (6,034 on the core tree and 104 on the
 fabric tree), a spread of 0.13%. In scan shift the tester holds ``rst_core_n``,
 ``hresetn`` and ``wrstn`` at 1, so that no chain is cleared while it loads,
 and the reset synchronizers are bypassed. ``make check-scan`` shifted a
-pattern through every chain of the final netlist of run R14 and compared
+pattern through every chain of the final netlist of run R15 and compared
 511 or 512 bits of each, all with true polarity. The 63 spare flops
 (section 13) lie on no chain and drive no cell.
 
@@ -435,7 +450,7 @@ pattern through every chain of the final netlist of run R14 and compared
 
 Peak power is the power of the testbench's sustained run at full hit rate in
 all four lanes, with the engine growing 16-pixel clusters. The sign-off run
-on R14 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
+on R15 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
 over 150,040.5 to 180,112.5 ns of the workload run (4,000 core cycles).
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The result is given in the following table.
@@ -445,7 +460,7 @@ Part                             Power (mW)
 ================================ ============
 registers                        13.77
 combinational logic              4.55
-clock network                    9.61
+clock network                    9.62
 standard cells                   27.93
 SRAM macros                      13.79
 total                            41.72
@@ -457,26 +472,27 @@ of it leakage                    0.01
 Idle power is taken with the block configured, every clock running and no
 hits, and the standard-cell part of it must stay within 15% of that at full
 load. ``make check-idle-power`` simulates the testbench's idle and workload
-runs on the final netlist of run R14 and computes the power of each
-interval with the ECO stage's nominal parasitics, at the typical corner. Its
-figures are given in the following table.
+runs on the final netlist of run R15 and computes the power of each
+interval with the typical parasitics that the patch's final stage
+extracted, at the typical corner. Its figures are given in the following
+table.
 
 ================================ ============ ============
 Group (mW)                       Idle         Full load
 ================================ ============ ============
 registers                        1.558        13.583
 combinational logic              0.022        4.545
-clock network                    1.517        9.803
-standard cells                   3.098        27.929
+clock network                    1.517        9.804
+standard cells                   3.098        27.931
 SRAM macros                      0.008        13.773
-total                            3.105        41.702
+total                            3.105        41.704
 ================================ ============ ============
 
 The idle standard-cell power is 11.1% of that at full load, against the
 limit of 15%. The intervals are 8,596.8 to 38,668.8 ns of the idle run and
 150,040.5 to 180,112.5 ns of the workload run. The full-load total differs
-slightly from that of the sign-off run, because the check takes the ECO
-stage's parasitics.
+slightly from that of the sign-off run, because the check takes the final
+stage's parasitics and the sign-off run extracts its own.
 
 10. Static IR drop
 ==================
@@ -486,7 +502,7 @@ peak power. The limit applies to the block's own drop, from its taps to its
 cells, which is its share of the chip's drop. It corresponds to 1.6% at peak
 power, the figure that sign-off checks. The drop in the chip's straps up to
 the taps adds to it and must be budgeted at chip level. The sign-off run on
-R14 analysed each rail statically, with the supply held ideal at its six
+R15 analysed each rail statically, with the supply held ideal at its six
 TopMetal2 taps, at the power of section 9. The drop scales with the current,
 so the column at 1.25 times is the analysed drop times 1.25. The worst drop
 of each rail is given in the following table.
@@ -494,8 +510,8 @@ of each rail is given in the following table.
 ====== ================= ================= ================= ====================
 Rail   Peak power        1.25 times peak   Limit, 1.25 times Place (um)
 ====== ================= ================= ================= ====================
-VDD    0.239% (2.87 mV)  0.298% (3.58 mV)  2% (24.0 mV)      (1126.32, 851.01)
-VSS    0.182% (2.18 mV)  0.227% (2.72 mV)  2% (24.0 mV)      (702.00, 528.81)
+VDD    0.239% (2.86 mV)  0.298% (3.58 mV)  2% (24.0 mV)      (1126.32, 851.01)
+VSS    0.182% (2.18 mV)  0.227% (2.73 mV)  2% (24.0 mV)      (702.00, 528.81)
 ====== ================= ================= ================= ====================
 
 Both worst places are clock buffers of the lane trees. That of ``VDD`` is a
@@ -512,7 +528,7 @@ scales them by 1.25 and divides each by the width of the shape that
 carries it, or by the cuts of its via. The Metal1 rails are judged by a
 bound, the power of all the cells on a rail segment between two via stacks,
 because the analysis leaves out many short rail links. The check ran on
-the final layout of run R14 and the sign-off run on it. The worst place of
+the final layout of run R15 and the sign-off run on it. The worst place of
 each layer and via layer is given in the following table.
 
 =========== ========== ======== ======== ======= ======= ================================
@@ -520,8 +536,8 @@ Layer       Shapes     Worst    Limit    Unit    Ratio   Place (um)
 =========== ========== ======== ======== ======= ======= ================================
 Metal1      rail bound 0.115    0.264    mA      0.436   ``VDD`` rail at y = 525.42,
                                                          x = 1170.16 to 1220.16
-Metal1      rail links 0.126    0.600    mA/um   0.210   ``VSS`` at (645.3, 529.20)
-Metal1      cell pins  0.217    0.600    mA/um   0.362   ``VSS`` at (696.3, 529.2)
+Metal1      rail links 0.127    0.600    mA/um   0.211   ``VSS`` at (645.3, 529.20)
+Metal1      cell pins  0.219    0.600    mA/um   0.365   ``VSS`` at (696.3, 529.2)
 Via1        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
 Metal2      via pads   0.0033   1.200    mA/um   0.003   ``VDD`` at (5.1, 419.58)
 Via2        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
@@ -540,14 +556,14 @@ TopMetal2   ring       1.067    9.600    mA/um   0.111   ``VDD`` at y = 8.68, x 
 =========== ========== ======== ======== ======= ======= ================================
 
 The worst ratio is 0.436, on the Metal1 rail bound, so every layer and via
-stays under the derated limit (0.443 in run R13 and 0.418 in run R10). The
-limits are given per um of width on the metal layers and per cut on the via
-layers, and the rail bound is compared with the limit at the rail width of
-0.44 um. The per-instance powers that the check read add up to the sign-off
-run's standard-cell power of 27.93 mW. The worst places of the Metal1 rail
-links and cell pins lie on the ``VSS`` rail at y = 529.20 um, and the cell
-pin belongs to the clock buffer with the worst ``VSS`` drop (section 10).
-The worst place of every other row lies on ``VDD``.
+stays under the derated limit (0.436 in run R14, 0.443 in run R13 and 0.418
+in run R10). The limits are given per um of width on the metal layers and
+per cut on the via layers, and the rail bound is compared with the limit at
+the rail width of 0.44 um. The per-instance powers that the check read add
+up to the sign-off run's standard-cell power of 27.93 mW. The worst places
+of the Metal1 rail links and cell pins lie on the ``VSS`` rail at y = 529.20
+um, and the cell pin belongs to the clock buffer with the worst ``VSS`` drop
+(section 10). The worst place of every other row lies on ``VDD``.
 
 12. Port diodes and keep-outs
 =============================
@@ -555,15 +571,15 @@ The worst place of every other row lies on ``VDD``.
 Each gate that an input pin drives inside the block has an antenna diode
 (``sg13g2_antennanp``) of its own on the port's net, placed beside the gate
 after every repair, so no buffer or delay cell lies between a pin and its
-diodes. Run R14 has 244 port diodes on 243 gates. ``scan_in[7]`` has two
-for its one gate, because the ECO stage also took the router's antenna
-diode on that net (``ANTENNA_1``) for a gate. ``ahb_htrans[0]`` drives no
-gate and has none. The abstract states the antenna data of every signal pin
-for the chip's antenna check: ANTENNAGATEAREA and ANTENNADIFFAREA on each
-input, equal to the gate and diffusion areas of the cells on the port's net
-with the diodes included, and ANTENNADIFFAREA on each output.
-``make check-views`` held these figures to the cells on each port net of
-run R14.
+diodes. Run R15 has 244 port diodes on 243 gates, those of R14.
+``scan_in[7]`` has two for its one gate, because the ECO stage also took the
+router's antenna diode on that net (``ANTENNA_1``) for a gate.
+``ahb_htrans[0]`` drives no gate and has none. The abstract states the
+antenna data of every signal pin for the chip's antenna check:
+ANTENNAGATEAREA and ANTENNADIFFAREA on each input, equal to the gate and
+diffusion areas of the cells on the port's net with the diodes included, and
+ANTENNADIFFAREA on each output. ``make check-views`` held these figures to
+the cells on each port net of run R15.
 
 The abstract closes Metal1 to Metal5 over the whole die, so the chip routes
 no signal over the block below TopMetal1. On TopMetal1 and TopMetal2 it
@@ -575,13 +591,19 @@ spacing. The block has no signal pin on TopMetal1 or TopMetal2.
 13. Hand-off views
 ==================
 
-``make gds views`` builds the views handed to chip integration from the
-repository, in ``build/flow/views``. The abstract and the constraints of
-each mode are written first. Each timing model is then written in a
-session of its own, with the libraries of one corner loaded and the
-constraints of its mode as written beside it. With several corners loaded,
-a fast model takes the slow corner's clock-to-output and hides hold misses
-at the chip. The corners are given in the following table.
+The views of release 1.3 were written again from the patched layout of run
+R15 by ``make patch-views``, in ``build/patch/views``. They are the
+netlists, the SPEF of each corner, the Liberty model of each mode and
+corner, the abstract (LEF), the GDS, the constraints of each mode and the
+spare cell list. The abstract is identical to that of release 1.2 (``make
+check-lef``). ``make gds views`` writes the same set in ``build/flow/views``
+for a full layout of this tree's flow, which is not the layout of release
+1.3. The abstract and the constraints of each mode are written first. Each
+timing model is then written in a session of its own, with the libraries of
+one corner loaded and the constraints of its mode as written beside it. With
+several corners loaded, a fast model takes the slow corner's clock-to-output
+and hides hold misses at the chip. The corners are given in the following
+table.
 
 ========= ======== ============ ==================== ===================
 Corner    Supply   Temperature  Cell library         SRAM library
@@ -658,8 +680,9 @@ every supply tap, the GDS against the abstract, and each timing model
 against the final netlist with its parasitics, in the model's own mode and
 at its corner. Each model must be present, read without error and carry its
 own library name and its corner's supply and temperature, and each port arc
-must lie within 25 ps of the netlist. On run R14 the check passed. Its
-largest differences, model slack less netlist slack, are given in the
+must lie within 25 ps of the netlist. On the views of run R15 the check
+passed, with the same largest differences as on R14 to the digits given.
+These differences, model slack less netlist slack, are given in the
 following table. The ports are those with a delay on one clock and no
 exception or case analysis of their own, and the arcs are their setup and
 hold arcs that have a path in both analyses. Every model is slightly
@@ -680,16 +703,16 @@ mbist fast     332    662   -1.7 ps      0.0 ps      -1.6 ps           -1.7 ps
 
 The arcs of ``scan_en`` are compared in no mode, and those of
 ``scan_in[7:0]`` and ``scan_out[7:0]`` in the shift mode alone. The bad
-cases of ``make check-views-bad``, run on the views of R14, made the check
-fail on a folder without ``cluster_timer_shift_slow.lib``, on fast models
-of the func and shift modes in which ``clu_valid`` leaves 50 ps early (52.3
-and 52.4 ps over the netlist), and on an mbist model cut short, which the
-timer refused to read.
+cases of ``make check-views-bad`` were run on the views of R14 and not again
+on those of R15. They made the check fail on a folder without
+``cluster_timer_shift_slow.lib``, on fast models of the func and shift modes
+in which ``clu_valid`` leaves 50 ps early (52.3 and 52.4 ps over the
+netlist), and on an mbist model cut short, which the timer refused to read.
 
 14. Not checked
 ===============
 
-The following were not checked for run R14.
+The following were not checked for run R15.
 
 - The timing models were compared with the netlist at one operating point
   per corner, with ideal input transitions and 20 fF loads. No shift or
@@ -712,7 +735,9 @@ The following were not checked for run R14.
 - The SRAM macros are the kit's black boxes in DRC and LVS, and density was
   not checked, because no metal fill is placed.
 - The calibration copy time of section 7.2 is derived, not measured.
-- No metal-only change was made with the spare cells.
+- No metal-only change has used the spare cells. The patch of release 1.3
+  uses none.
+- ``make check-views-bad`` was not run on the views of R15 (section 13).
 
 15. Changes in release 1.3
 ==========================
@@ -751,5 +776,16 @@ edge of ``clk_core`` after ``rst_core_n`` rises, two edges later than in
 release 1.2, and ``clk_core`` must run until then (section 5). A core reset
 during memory BIST leaves the WIR at MBIST, and the core then enters BIST
 again. A start bit still at 1 begins a new run, so a test program that does
-not want one updates the start bit to 0 before the reset. The figures of the
-other sections are still those of run R14, the layout of release 1.2.
+not want one updates the start bit to 0 before the reset.
+
+``make check-revision`` read ID as 0x5443_0201 at the AHB-Lite port of the
+final netlist of run R15. The hand-off views of release 1.3 (netlist, SPEF
+of each corner, Liberty model of each mode and corner, LEF, GDS and SDC)
+were written again from the patched layout by ``make patch-views`` (section
+13). The LEF is equal to that of release 1.2. The figures of the other
+sections are those of run R15, the layout of release 1.3, where a section
+names no other run. The clock network power, three full-load figures of the
+idle power, two of the drops in mV, two Metal1 current densities and the
+shift arrival of ``wrck`` at the slow corner differ from those given for run
+R14 in the last digit. The bad cases of ``make check-views-bad`` were run on
+R14 alone.

@@ -21,7 +21,10 @@ Each release is named by its commit.
 |---|---|---|---|
 | 1.0 | d662b9c | run R10 | `SIGNOFF PASS`, from a fresh clone and with `--release` (run record "Sign-off of run R10 and release 1.0") |
 | 1.1 | 139b3e6 | run R13 | `SIGNOFF PASS`: `signoff run --record` on R13 (30 passed), `make signoff` from a fresh clone run with HOME unset (30 passed, every project check passing), `signoff run --release` (31 passed, faults 3 of 3, record 24 of 24) (run record "Release 1.1: clock network, resets and repair") |
+| 1.3 | not yet | run R15 | `SIGNOFF PASS` with `--record` on R15 at 57b8e55 (31 passed, every project check passing); the release run in a fresh clone at 57b8e55, which rebuilt the base and the patch byte for byte, failed on the record check alone, because it compared R15 with release 1.2's recorded figures (excepted endpoints 2080 against 2084). It must be made again on the commit that carries R15's record (run record "Release 1.3: metal change on the base layers of release 1.2") |
 | 1.2 | e1da8ad | run R14 | `SIGNOFF PASS`: `signoff run --release` on e1da8ad in a fresh clone, layout rebuilt byte for byte (31 passed, lock, faults 3 of 3 and record 24 of 24 passing, mutants 29 of 30 and 18 of 20 by the port bench); `make signoff SIGNOFF_FLAGS=--record` from a fresh clone at 0d2e041 (29 passed, every project check passing). The first release commit, b35f53b, failed its release run on LVS alone, started without a writable HOME (run record "Release 1.2: spare cells, revision field and views in every mode") |
+
+Release 1.3 is a change in metal alone on the base layers of release 1.2 (run R15): revision bits 0 and 1 move between their tie cells, so that the ID register reads 0x5443_0201, and the synchronously asserted core reset takes the core reset tree in place of the port, so that any `rst_core_n` pulse that the asynchronous registers take resets the whole core, the SRAM enables and the memory BIST included. Every cell of release 1.2 stays where it is, and only Metal1 to Metal5 and Via1 to Via4 change. The saturating event counters that were planned for this release did not fit the spare cells within the timing and spare-coverage limits (54 gates in 9 groups, setup slack between -0.05 and -1.6 ns at global route against +0.30 ns), so they move to the next base-layer revision and the counters wrap as before (run record "Release 1.3: metal change on the base layers of release 1.2").
 
 Release 1.2 is commit e1da8ad, on run R14, and its release run passed. Its first release commit, b35f53b, failed its release run on LVS alone, because the run was started without a writable HOME. The release was then moved to the commit that adds the bench with the bound checks to the sign-off configuration, with the same layout. Every target of the specification holds at sign-off, the memory BIST simulation on the final netlist passes on all 16 macros, and `signoff/pending` is empty. The function is that of release 1.1. Release 1.2 adds 63 spare cell groups for metal-only changes, a revision field of the ID register set in metal by tie-cell pairs (reading 0x01), timing models in every mode, the floorplan, spare and revision checks in `make signoff`, bench cases that kill three of the six mutation survivors of release 1.1, and the bound-check bench in the sign-off mutation check, which catches the other three. Of its targets, the mutation survivors are met only in part: the port bench, which is what a release counts, still leaves three. The others are met. No git tag is kept, since tags do not travel with the main branch.
 
@@ -31,6 +34,30 @@ The outline is fixed in the flow settings: a die of 2075.04 x 1383.48 um
 (2.871 mm2, the locked goal) with a core of 2034.72 x 1338.12 um, at 54.04%
 starting utilization of the synthesized cells with scan flops and the
 macros.
+
+## Targets of release 1.3
+
+The figures of release 1.3 come from run R15, the patch on release 1.2's
+final database made by `make signoff` (the base rebuilt from commit
+e1da8ad with the SHA-256 sums of run record 017, the patch, the final stage,
+GDS and views, all with 8 threads), the whole sign-off run on it with
+`--record` and the project checks of the same make. A fresh clone rebuilt
+the base and the patched layout byte for byte. The 1.2 figures are those of
+run R14.
+
+| Figure | 1.2 (R14) | 1.3 target | 1.3 (R15) | Met | Measured by |
+|---|---|---|---|---|---|
+| Counter function | wraps | saturates at 0xFFFF | wraps: the saturating logic took 54 spare gates in 9 groups and read -0.053 ns of setup slack at global route at best, so it moves to the next base-layer revision | no | `eco/saturation.txt`, run record 018 |
+| Core reset | a sub-cycle pulse misses the synchronous reset | full reset on any pulse, by the port bench | full reset on pulses between two clock edges, in the bench's reset run and on the final netlist | yes | bench run `resets`, `make check-counter-top` |
+| Revision | 0x01 | 0x02 on the final netlist | ID reads 0x5443_0201 | yes | `make check-revision` |
+| Base layers | n/a | sign-off `frozen` PASS; cells added, removed, moved, resized: 0 | `frozen` 10 of 10; 0, 0, 0, 0 | yes | sign-off `frozen` |
+| Masks changed | n/a | metal and via layers only, listed; TopMetal1 and TopMetal2 unchanged | Metal1 to Metal5 and Via1 to Via4; TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer unchanged | yes | `make check-masks` |
+| Release run | n/a | `SIGNOFF PASS` with `--release` | `SIGNOFF FAIL` on the record check alone (see the releases table) | no | sign-off `--release` |
+| Spares used | 0 of 756 | by kind, with the longest patch net and its slew and delay | 0 of 756; the longest patch net, the core reset net to the synchronizer, is 2,183 um with 0.18 ns slew and 0.04 ns wire delay (slow) | yes | final report, run record 018 |
+| Setup slack, slow, func and mbist | +0.468 ns | at least +0.30 ns | +0.468 ns | yes | sign-off |
+| Hold slack, fast | +0.086 ns | at least +0.06 ns | +0.086 ns | yes | sign-off |
+| `power_mw` | 41.72 mW | at most 42.2 mW | 41.72 mW | yes | sign-off power check |
+| Idle power share | 11.1% | at most 15% | 11.1% (3.098 of 27.931 mW) | yes | `make check-idle-power` |
 
 ## Targets of release 1.2
 
@@ -116,8 +143,9 @@ The missed targets and their causes:
 
 ## Targets of the specification
 
-Every figure comes from run R14 and the whole sign-off run on it, unless
-the table names a project check, which ran on the same layout.
+Every figure comes from run R15 and the whole sign-off run on it with
+`--record`, unless the table names a project check, which ran on the same
+layout in the same `make signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -133,30 +161,49 @@ the table names a project check, which ran on the same layout.
 | Idle standard-cell power | <= 15% of full load | 3.098 mW against 27.929 mW, 11.1% | `make check-idle-power` |
 | Hits accepted, four lanes | >= 1,950 per 1,000 cycles | 2,000 | bench |
 | Clusters per engine | >= 8 per 1,000 cycles | 11.5 | bench |
-| Hit port to bank write, growth step, fit | <= 9 cycles, 5N + 24 | as in release 1.0: RTL unchanged, bench and bound checks pass | bench |
+| Hit port to bank write, growth step, fit | <= 9 cycles, 5N + 24 | as in release 1.0: datapath RTL unchanged, bench and bound checks pass | bench |
 | Memory BIST on the final netlist, 16 macros | done, no fail | passes | `make check-mbist`, gatesim |
 | No unknown control output after reset | four-state | passes on the final netlist | `make check-xprop` |
 | Hand-off views read back | model within 25 ps of the netlist | passes | `make check-views` |
 | Outline 3:2 from 54% starting utilization | die area <= 2,871,000 um2 | 2,870,776 um2 | goals |
-| Cells | planned 32,000 (limit 64,000) | 33,051 logic cells | sign-off |
-| Coverage | 90% lines and branches | 98.1% lines, 96.0% branches | sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 with the bound-check bench, 29 of 30 and 18 of 20 by the port bench alone | sign-off |
+| Cells | planned 32,000 (limit 64,000) | 33,728 logic cells in the synthesized netlist of this tree's RTL | sign-off |
+| Coverage | 90% lines and branches | 98.1% lines, 96.2% branches | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 with the bound-check bench (mutant 95 undecided), 29 of 30 and 17 of 20 by the port bench alone in the release run | sign-off |
 | Router, antenna, DRC, LVS | no marker | 0, 0, pass, pass | sign-off |
 
 The run table and the run records are in `runs/`.
 
 ## Open items
 
+- Release 1.3 is not yet released: its release run must be made again
+  on the commit that carries R15's record.
 - Mutants 0, 90 and 108 survive the port bench, which is what a release
-  counts. The bench build with the bound checks catches all three as an
+  counts, and in the release run of R15 mutant 95 survived as well, whose
+  proof did not end in its time on a loaded machine (17 of 20 control
+  mutants, against a bar of 14). The bench build with the bound checks catches all three as an
   extra bench, and mutant 0 is proved equivalent by the project's proof.
-- A weakness found by reasoning on a lane-level counterexample, and not
-  simulated at the top: after a core reset pulse shorter than one clock
-  during an AHB access of a delay SRAM, the lane's access state returns to
-  idle but `ahb_delay_enable`, which has only the synchronous reset, stays
-  set until the next such access, so that SRAM's enable stays high on every
-  lane clock. That would break the rule of the specification that every
-  memory enable is low around a change of `A_BIST_EN`. The RTL is unchanged.
+- The saturating event counters planned for release 1.3 move to the next
+  base-layer revision: mapped onto the spare cells they took 54 gates in
+  9 groups, the best mapping read -0.053 ns of setup slack at global route
+  against the target of +0.30 ns, and the used groups left 180,869 row
+  points beyond 200 um of a complete group (run record "Release 1.3: metal
+  change on the base layers of release 1.2"). The counters wrap.
+- A weakness seen in the bench build with the bound checks, with the RTL
+  unchanged: after a `rst_core_n` pulse between two clock edges, the lane
+  clock gate stays shut until the synchronous reset reaches it, so a bank
+  write that was in stage L5 at the pulse reaches the macro at the third
+  clock edge, and the registers on the SRAM pins hold their old value until
+  then. The written word is stale and nothing at the ports shows it. The
+  bound hit-path check rests while either core reset is low, which is a
+  loosening of that check.
+- `hresetn` and `wrstn` are tested only with pulses of several clock
+  periods, not at the shortest widths that the specification states (1 ns
+  and 2 ns). The `rst_core_n` pulses of 1 ns are tested on the RTL in the
+  reset run and on the final netlist by `make check-counter-top`.
+- Only REPEAT_COUNT passes 0xFFFF at the ports within the bench's time. The
+  other three counters cross it only in the bound-check bench, where they
+  are forced near 0xFFFF, and in `make check-counter-top`, where they are
+  loaded through the scan chains.
 - The new test-mode reset case of the bench was run on the RTL and, by the
   sign-off gate-level check, on the netlists; it was not run in the
   project's own netlist simulations.
@@ -188,7 +235,8 @@ The run table and the run records are in `runs/`.
 | `rtl/` | the RTL, one module per file |
 | `model/`, `tb/` | the reference model and the self-checking top-level bench |
 | `constraints/` | SDC by mode: `func`, `shift`, `mbist` |
-| `flow/` | the Tcl flow: floorplan, power grid, scan, placement, tie cells and reset trees, clock, routing, ECO, finish, views |
+| `flow/` | the Tcl flow: floorplan, power grid, scan, placement, tie cells and reset trees, clock, routing, ECO, finish, views, and the metal patch |
+| `eco/` | the metal patch of release 1.3 (moved pins, used spares) and the trial of the saturating counters on the spares |
 | `scripts/` | the floorplan, clock, view, spare-cell, current-density and idle-power checks, the netlist checks, the spare site placement, the run-time SRAM views for the tree builder and the GDS merge |
 | `tests/` | benches of the project's own checks, their bad inputs, the mutant proofs, and the planted faults of the sign-off configuration |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
@@ -198,10 +246,17 @@ The run table and the run records are in `runs/`.
 
 ## Building
 
-`make signoff` builds the block from the RTL to GDS and the hand-off views
-(LEF, Liberty per mode and corner, netlists, SPEF per corner, SDC per mode, spare list) in
-`build/flow/`, runs the sign-off command on it and then the project's own
-checks (`make checks`), and fails if either fails. `make place` runs
+`make signoff` builds the signed-off layout of release 1.3 and judges it.
+It synthesizes this tree's RTL (the sign-off command's `files.synth`),
+builds release 1.2 from its own commit in `build/base/` and checks its
+final DEF, database and GDS against the SHA-256 sums of run record 017,
+applies the metal patch of `eco/` (`make patch patch-final patch-gds
+patch-views`) and writes the hand-off views (LEF, Liberty per mode and
+corner, netlists, SPEF per corner, SDC per mode, spare list) in
+`build/patch/`. It then runs the sign-off command and the project's own
+checks (`make checks`) on that layout, and fails if either fails. `make gds
+views` still builds the full flow from this tree's RTL in `build/flow/`, for
+the next base-layer revision. `make place` runs
 synthesis, floorplan and placement with scan, `make gds views` stops after
 the views, and each `make check-...` target has a `-bad` twin that is seen
 to fail on a bad input. `make proofs` runs the equivalence proof of mutant 0 and its failing copy (SBY, outside CI). `.ci/run` is the CI entry: the sign-off command's
