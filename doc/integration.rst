@@ -44,6 +44,14 @@ status 0. The floorplan check reads the floorplan and placement of the base,
 which R15 keeps. The sign-off check of the base layers found no cell added,
 removed, resized or moved against R14.
 
+The release run was made on commit 118c77d in a fresh clone with HOME set,
+by ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt the base to the same
+sums and the patch byte for byte, and ended::
+
+    SIGNOFF PASS cluster_timer: 32 passed; not applicable: rebuilt, levels
+
+Every project check of that make passed as well.
+
 2. Pins
 =======
 

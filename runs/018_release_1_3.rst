@@ -159,22 +159,39 @@ coverage, lines and branches   98.1%, 96.0%    98.1%, 96.2%
 Release run
 ===========
 
-In the same fresh clone, ``make signoff SIGNOFF_FLAGS=--release`` with
-HOME set ran the sign-off command with the release bars against the record
-that the commit carried, which was still release 1.2's::
+The first release run was made in a fresh clone at 57b8e55, before R15's
+record was committed, so its record check compared R15 with release 1.2's
+figures and failed on that alone::
 
-    PASS  faults       3 of 3 items passed, 4093 s
     FAIL  record       23 of 24 items passed, 0 s
             fail excepted_endpoints: 2080, recorded as 2084 (within 0.02)
-    SIGNOFF FAIL cluster_timer (not signed off): 31 passed; failed: record; not applicable: rebuilt, levels
 
-Every other check passed, and so did every project check of the same make.
-The run was started beside the recording run to save time, before the new
-record was committed, so the record check compared R15 with R14's figures.
 Why four fewer endpoints are excepted on R15 than on R14 was not traced.
-The release run must be made again on the
-commit that carries R15's record. At the release bars the port bench
-caught 29 of 30 and 17 of 20 mutants. Mutants 0, 90 and 108 survive as in
-release 1.2, and mutant 95 (``rtl/seed_dispatcher.sv``, line 276, in
-unchanged logic) survived because its proof did not end in its time on the
-loaded machine, where earlier runs proved it equivalent.
+
+The release run was made again on 118c77d, the commit that carries R15's
+record, in a fresh clone with HOME set and 8 threads, by
+``make signoff SIGNOFF_FLAGS=--release``. The base rebuilt from release
+1.2's commit and matched run record 017's sums, and the patch rebuilt byte
+for byte (DEF 8491aa11...315a, ODB 800f417c...915b, GDS 4b4ae24d...2e73, as
+listed above)::
+
+    PASS  frozen       10 of 10 items passed, 420 s
+    PASS  equiv        6 of 6 items passed, 428 s
+    PASS  mutants      2 of 2 items passed, 1088 s
+    PASS  faults       3 of 3 items passed, 3940 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS cluster_timer: 32 passed; not applicable: rebuilt, levels
+
+Every project check of the same make passed, among them the spare check
+(0 of 756 used, worst row point 196.56 um), the revision check (ID
+0x54430201), the mask list (Metal1 to Metal5 and Via1 to Via4 only), the
+abstract's comparison with release 1.2 and the counter check at 0xFFFF. The
+release figures equal R15's: setup +0.468 ns, hold +0.086 ns at the fast
+corner, 41.72 mW, idle share 11.1%, coverage 98.1% of lines and 96.2% of
+branches.
+
+At the release bars the port bench caught 29 of 30 mutants and 17 of 20
+control mutants (bars 26 and 14). Mutants 0, 90 and 108 survive as in
+release 1.2, and mutant 95 (``rtl/seed_dispatcher.sv``, line 276, in logic
+that 1.3 does not change) survived because the sign-off command's proof did
+not decide it in its time, as in the recording run.

@@ -21,10 +21,10 @@ Each release is named by its commit.
 |---|---|---|---|
 | 1.0 | d662b9c | run R10 | `SIGNOFF PASS`, from a fresh clone and with `--release` (run record "Sign-off of run R10 and release 1.0") |
 | 1.1 | 139b3e6 | run R13 | `SIGNOFF PASS`: `signoff run --record` on R13 (30 passed), `make signoff` from a fresh clone run with HOME unset (30 passed, every project check passing), `signoff run --release` (31 passed, faults 3 of 3, record 24 of 24) (run record "Release 1.1: clock network, resets and repair") |
-| 1.3 | not yet | run R15 | `SIGNOFF PASS` with `--record` on R15 at 57b8e55 (31 passed, every project check passing); the release run in a fresh clone at 57b8e55, which rebuilt the base and the patch byte for byte, failed on the record check alone, because it compared R15 with release 1.2's recorded figures (excepted endpoints 2080 against 2084). It must be made again on the commit that carries R15's record (run record "Release 1.3: metal change on the base layers of release 1.2") |
 | 1.2 | e1da8ad | run R14 | `SIGNOFF PASS`: `signoff run --release` on e1da8ad in a fresh clone, layout rebuilt byte for byte (31 passed, lock, faults 3 of 3 and record 24 of 24 passing, mutants 29 of 30 and 18 of 20 by the port bench); `make signoff SIGNOFF_FLAGS=--record` from a fresh clone at 0d2e041 (29 passed, every project check passing). The first release commit, b35f53b, failed its release run on LVS alone, started without a writable HOME (run record "Release 1.2: spare cells, revision field and views in every mode") |
+| 1.3 | 118c77d | run R15 | `SIGNOFF PASS`: `make signoff SIGNOFF_FLAGS=--release` on 118c77d in a fresh clone with HOME set, base rebuilt to release 1.2's sums and patch rebuilt byte for byte (32 passed, frozen 10 of 10, faults 3 of 3, record 24 of 24, mutants 29 of 30 and 17 of 20 by the port bench, every project check passing); `--record` on R15 at 57b8e55 (31 passed). A first release run at 57b8e55 failed on the record check alone, made before R15's record was committed (run record "Release 1.3: metal change on the base layers of release 1.2") |
 
-Release 1.3 is a change in metal alone on the base layers of release 1.2 (run R15): revision bits 0 and 1 move between their tie cells, so that the ID register reads 0x5443_0201, and the synchronously asserted core reset takes the core reset tree in place of the port, so that any `rst_core_n` pulse that the asynchronous registers take resets the whole core, the SRAM enables and the memory BIST included. Every cell of release 1.2 stays where it is, and only Metal1 to Metal5 and Via1 to Via4 change. The saturating event counters that were planned for this release did not fit the spare cells within the timing and spare-coverage limits (54 gates in 9 groups, setup slack between -0.05 and -1.6 ns at global route against +0.30 ns), so they move to the next base-layer revision and the counters wrap as before (run record "Release 1.3: metal change on the base layers of release 1.2").
+Release 1.3 is commit 118c77d, on run R15, and its release run passed. It is a change in metal alone on the base layers of release 1.2: revision bits 0 and 1 move between their tie cells, so that the ID register reads 0x5443_0201, and the synchronously asserted core reset takes the core reset tree in place of the port, so that any `rst_core_n` pulse that the asynchronous registers take resets the whole core, the SRAM enables and the memory BIST included. Every cell of release 1.2 stays where it is, and only Metal1 to Metal5 and Via1 to Via4 change. The saturating event counters that were planned for this release did not fit the spare cells within the timing and spare-coverage limits (54 gates in 9 groups, setup slack between -0.05 and -1.6 ns at global route against +0.30 ns), so they move to the next base-layer revision and the counters wrap as before (run record "Release 1.3: metal change on the base layers of release 1.2").
 
 Release 1.2 is commit e1da8ad, on run R14, and its release run passed. Its first release commit, b35f53b, failed its release run on LVS alone, because the run was started without a writable HOME. The release was then moved to the commit that adds the bench with the bound checks to the sign-off configuration, with the same layout. Every target of the specification holds at sign-off, the memory BIST simulation on the final netlist passes on all 16 macros, and `signoff/pending` is empty. The function is that of release 1.1. Release 1.2 adds 63 spare cell groups for metal-only changes, a revision field of the ID register set in metal by tie-cell pairs (reading 0x01), timing models in every mode, the floorplan, spare and revision checks in `make signoff`, bench cases that kill three of the six mutation survivors of release 1.1, and the bound-check bench in the sign-off mutation check, which catches the other three. Of its targets, the mutation survivors are met only in part: the port bench, which is what a release counts, still leaves three. The others are met. No git tag is kept, since tags do not travel with the main branch.
 
@@ -52,7 +52,7 @@ run R14.
 | Revision | 0x01 | 0x02 on the final netlist | ID reads 0x5443_0201 | yes | `make check-revision` |
 | Base layers | n/a | sign-off `frozen` PASS; cells added, removed, moved, resized: 0 | `frozen` 10 of 10; 0, 0, 0, 0 | yes | sign-off `frozen` |
 | Masks changed | n/a | metal and via layers only, listed; TopMetal1 and TopMetal2 unchanged | Metal1 to Metal5 and Via1 to Via4; TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer unchanged | yes | `make check-masks` |
-| Release run | n/a | `SIGNOFF PASS` with `--release` | `SIGNOFF FAIL` on the record check alone (see the releases table) | no | sign-off `--release` |
+| Release run | n/a | `SIGNOFF PASS` with `--release` | `SIGNOFF PASS` on 118c77d, 32 passed, in a fresh clone (see the releases table) | yes | sign-off `--release` |
 | Spares used | 0 of 756 | by kind, with the longest patch net and its slew and delay | 0 of 756; the longest patch net, the core reset net to the synchronizer, is 2,183 um with 0.18 ns slew and 0.04 ns wire delay (slow) | yes | final report, run record 018 |
 | Setup slack, slow, func and mbist | +0.468 ns | at least +0.30 ns | +0.468 ns | yes | sign-off |
 | Hold slack, fast | +0.086 ns | at least +0.06 ns | +0.086 ns | yes | sign-off |
@@ -175,13 +175,12 @@ The run table and the run records are in `runs/`.
 
 ## Open items
 
-- Release 1.3 is not yet released: its release run must be made again
-  on the commit that carries R15's record.
-- Mutants 0, 90 and 108 survive the port bench, which is what a release
-  counts, and in the release run of R15 mutant 95 survived as well, whose
-  proof did not end in its time on a loaded machine (17 of 20 control
-  mutants, against a bar of 14). The bench build with the bound checks catches all three as an
-  extra bench, and mutant 0 is proved equivalent by the project's proof.
+- Mutants 0, 90, 95 and 108 survive the port bench, which is what a
+  release counts (29 of 30 and 17 of 20 in the release run of 1.3, against
+  bars of 26 and 14). The sign-off command's proof did not decide mutant 95
+  in its time. The bench build with the bound checks catches 0, 90 and 108
+  as an extra bench, and mutant 0 is proved equivalent by the project's
+  proof.
 - The saturating event counters planned for release 1.3 move to the next
   base-layer revision: mapped onto the spare cells they took 54 gates in
   9 groups, the best mapping read -0.053 ns of setup slack at global route
