@@ -109,6 +109,42 @@ mutate $rtl/control_registers.sv control_registers {seed_dropped || cluster_sent
 expect event_count_gate_short FAIL [prove event_count_gate_short $event_files $event_script]
 
 # ===========================================================================
+# Seed slot drop
+# ===========================================================================
+
+# Mutant: '!cl_start' stuck at 1 in slot_drop of u_seed_dispatcher. The two
+# differ only in a cycle with cl_start, cl_stop, a full slot and the search
+# in SEARCH_RUN. The search leaves SEARCH_DONE only at cl_start, which the
+# window control raises once per swap, and a swap waits until cl_done has
+# ended the clustering of the previous bank, so the search is in SEARCH_DONE
+# in every cycle with cl_start. That holds only with the window control in
+# the loop, so the proof takes both units wired as in the block, with every
+# other input free.
+set cluster_files [list $rtl/ct_pkg.sv $proofs/cells.sv $rtl/clock_gate.sv $rtl/window_control.sv \
+                        $rtl/seed_dispatcher.sv $proofs/clustering_control.sv \
+                        $work/seed_dispatcher_mutant.sv $work/clustering_control_mutant.sv]
+set cluster_script {
+read_slang --top clustering_control --top clustering_control_mutant ct_pkg.sv cells.sv clock_gate.sv window_control.sv seed_dispatcher.sv clustering_control.sv seed_dispatcher_mutant.sv clustering_control_mutant.sv
+proc
+chformal -remove
+miter -equiv -flatten -make_assert clustering_control clustering_control_mutant miter
+hierarchy -top miter
+setundef -init -zero
+}
+
+mutate $proofs/clustering_control.sv clustering_control {seed_dispatcher #(} {seed_dispatcher_mutant #(} \
+  $work/clustering_control_mutant.sv
+mutate $rtl/seed_dispatcher.sv seed_dispatcher {cl_stop && !cl_start && (slot_state} {cl_stop && 1'b1 && (slot_state} \
+  $work/seed_dispatcher_mutant.sv
+expect seed_slot_drop PASS [prove seed_slot_drop $cluster_files $cluster_script]
+
+# The same proof must fail on a drop that ignores the slot, which counts a
+# seed at the limit that the dispatcher never held.
+mutate $rtl/seed_dispatcher.sv seed_dispatcher {cl_stop && !cl_start && (slot_state != SLOT_EMPTY)} {cl_stop && !cl_start} \
+  $work/seed_dispatcher_mutant.sv
+expect seed_slot_drop_empty FAIL [prove seed_slot_drop_empty $cluster_files $cluster_script]
+
+# ===========================================================================
 # Verdict
 # ===========================================================================
 
