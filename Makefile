@@ -578,7 +578,8 @@ check-lef: $(BASE_CHECKED)
 
 .PHONY: proofs
 
-# Mutants that only open a clock gate more often, proved equal to the RTL at
-# the module's outputs, with a copy that must fail
+# Mutants hidden from the ports (a clock gate opened more often, a seed drop
+# that the window control never allows), proved equal to the RTL at the
+# outputs, each with a copy that must fail
 proofs:
 	tclsh tests/proofs/prove.tcl build/proofs

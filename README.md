@@ -177,10 +177,14 @@ The run table and the run records are in `runs/`.
 
 - Mutants 0, 90, 95 and 108 survive the port bench, which is what a
   release counts (29 of 30 and 17 of 20 in the release run of 1.3, against
-  bars of 26 and 14). The sign-off command's proof did not decide mutant 95
-  in its time. The bench build with the bound checks catches 0, 90 and 108
-  as an extra bench, and mutant 0 is proved equivalent by the project's
-  proof.
+  bars of 26 and 14). The sign-off command's proof did not decide mutants 0
+  and 95 in its time, and `make proofs` proves both equivalent. Mutant 95
+  drops a held seed in a cycle with `cl_start`, and the proof takes the
+  window control and the seed dispatcher wired as in the block, because
+  only the window control keeps the search idle whenever `cl_start` rises;
+  a copy that drops an empty slot must fail, and does. The bench build with
+  the bound checks catches 0, 90 and 108 as an extra bench. A proof of
+  mutant 90 was not completed.
 - The saturating event counters planned for release 1.3 move to the next
   base-layer revision: mapped onto the spare cells they took 54 gates in
   9 groups, the best mapping read -0.053 ns of setup slack at global route
@@ -197,7 +201,13 @@ The run table and the run records are in `runs/`.
   loosening of that check.
 - `hresetn` and `wrstn` are tested only with pulses of several clock
   periods, not at the shortest widths that the specification states (1 ns
-  and 2 ns). The `rst_core_n` pulses of 1 ns are tested on the RTL in the
+  and 2 ns). A draft of the reset run with 1 ns `hresetn` pulses, not in
+  the bench, found held core-side writes to WINDOW_LEN executed after a
+  pulse 5.5 to 14.5 ns after the write data, before the core could take
+  the word (10 of 18 such positions),
+  and WINDOW_LEN and the hit counters off after pulses in mid-traffic. The
+  specification says the held word is not executed. Whether the draft's
+  timing or the bridge is wrong was not analysed. The `rst_core_n` pulses of 1 ns are tested on the RTL in the
   reset run and on the final netlist by `make check-counter-top`.
 - Only REPEAT_COUNT passes 0xFFFF at the ports within the bench's time. The
   other three counters cross it only in the bound-check bench, where they
