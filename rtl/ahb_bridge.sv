@@ -120,6 +120,7 @@ module ahb_bridge (
   logic        fabric_reset_seen_n;
   logic        fabric_alive;
   logic        request_seen;
+  logic        request_held;
   logic        abandoned;
   logic        accept;
   logic        answered;
@@ -151,13 +152,26 @@ module ahb_bridge (
     .q     (fabric_alive)
   );
 
-  assign accept   = (core_state == READY) & request_seen & fabric_alive;
+  // A fabric reset clears the request and reaches fabric_alive through
+  // synchronizers of equal length, so the request must be seen for a second
+  // cycle before the word is taken. A reset that falls before the request
+  // is first seen has then cleared fabric_alive, and the held word is never
+  // executed.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      request_held <= 1'b0;
+    end else begin
+      request_held <= request_seen;
+    end
+  end
+
+  assign accept   = (core_state == READY) & request_seen & request_held & fabric_alive;
   assign answered = (accept | (core_state == BUSY)) & reg_done;
 
   // After a core reset the request must be seen low before one is taken,
   // because a request still high then belongs to a transfer that the fabric
-  // ends with ERROR. A fabric reset needs no such wait, because its catch
-  // stays low for longer than the request synchronizer takes to clear. A
+  // ends with ERROR. A fabric reset needs no such wait, because fabric_alive
+  // returns only after the cleared request has left both stages. A
   // request that falls while the registers are busy was cut off by a fabric
   // reset, so its answer is dropped.
   always_comb begin

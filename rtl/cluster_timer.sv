@@ -166,6 +166,7 @@ module cluster_timer
   logic                    grace_active;
   logic [TIME_W-1:0]       boundary_time;
   logic                    swap;
+  logic                    window_start;
 
   logic [LANES*TIME_W-1:0] newest_time;
   logic [LANES-1:0]        newest_valid;
@@ -237,6 +238,7 @@ module cluster_timer
       .grace           (grace_active),
       .boundary_time   (boundary_time),
       .swap            (swap),
+      .window_start    (window_start),
       .cal_active_set  (cal_active_set),
       .commit_pending  (commit_pending),
       .cal_copy_start  (cal_copy_start),
@@ -302,18 +304,21 @@ module cluster_timer
   logic       cl_stop;
   logic       cl_done;
   logic [1:0] cl_window;
+  logic       cl_dir;
 
   window_control u_window_control (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .datapath_clear (datapath_clear),
+    .bist_hold      (bist_hold),
 
     .run            (cfg_run),
     .window_len     (cfg_window_len),
     .window_limit   (cfg_window_limit),
     .grace_cycles   (cfg_grace),
     .time_window    (cfg_time_window),
+    .dir            (cfg_dir),
 
     .commit_request (commit_request),
     .commit_pending (commit_pending),
@@ -329,11 +334,13 @@ module cluster_timer
     .grace          (grace_active),
     .boundary_time  (boundary_time),
     .swap           (swap),
+    .window_start   (window_start),
 
     .cl_start       (cl_start),
     .cl_stop        (cl_stop),
     .cl_done        (cl_done),
     .cl_window      (cl_window),
+    .cl_dir         (cl_dir),
 
     .window_count   (window_count)
   );
@@ -387,7 +394,7 @@ module cluster_timer
     .scan_en          (scan_en),
     .datapath_clear   (datapath_clear),
     .hold             (bist_hold),
-    .dir              (cfg_dir),
+    .dir              (cl_dir),
 
     .cl_start         (cl_start),
     .cl_stop          (cl_stop),
@@ -453,7 +460,7 @@ module cluster_timer
       .rst_n            (core_rst_n),
       .scan_en          (scan_en),
       .datapath_clear   (datapath_clear),
-      .dir              (cfg_dir),
+      .dir              (cl_dir),
       .time_window      (cfg_time_window),
       .window           (cl_window),
 

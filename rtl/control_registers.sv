@@ -132,7 +132,7 @@ module control_registers
     if (!rst_n) begin
       commit_request <= 1'b0;
     end else begin
-      commit_request <= register_write & (word == COMMIT_WORD) & req_wdata[0];
+      commit_request <= register_write & (word == COMMIT_WORD) & req_wdata[0] & ~bist_hold;
     end
   end
 
@@ -227,7 +227,7 @@ module control_registers
   logic [7:0] revision;
 
   revision_field #(
-    .REVISION (8'h02)
+    .REVISION (8'h03)
   ) u_revision (
     .revision (revision)
   );

@@ -28,6 +28,7 @@ module hit_lane
   input  logic                  grace,
   input  logic [TIME_W-1:0]     boundary_time,
   input  logic                  swap,
+  input  logic                  window_start,
   input  logic                  cal_active_set,
   input  logic                  commit_pending,
   input  logic                  cal_copy_start,
@@ -135,7 +136,7 @@ module hit_lane
   clock_gate u_pipeline_gate (
     .clk         (lane_clk),
     .enable      (transfer || l1_valid || l2_valid || l3_valid || l4_valid || l5_valid ||
-                  repeat_end || lost_pair || datapath_clear),
+                  repeat_end || lost_pair || datapath_clear || window_start),
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
   );
@@ -254,7 +255,7 @@ module hit_lane
 
   // rule 3 waits for the calibrated time in L3
   assign l1_undecided = grace && !pair_in_new && !pair_in_old;
-  assign l1_bank      = pair_in_old ? !write_bank : write_bank;
+  assign l1_bank      = (pair_in_old && !pair_in_new) ? !write_bank : write_bank;
   assign l1_merge     = pair_in_new || pair_in_old;
   assign l1_repeat    = !l1_merge && new_this;
   assign l1_lost      = !grace && !new_this && !new_other && old_other && !old_this;
@@ -478,13 +479,15 @@ module hit_lane
   // -------------------------------------------------------------------------
 
   // Taken in L1, so that every hit accepted before a swap counts in its
-  // boundary.
+  // boundary. The window control takes the boundary in the cycle after the
+  // swap, and the newest time starts again with the hit in L1 then, so that
+  // a lane that has been idle for a window never sets the boundary.
   logic              newest_clk;
   logic [TIME_W-1:0] newest_step;
   logic              newer;
 
   assign newest_step = l1_time - newest_time;
-  assign newer       = !newest_valid || (!newest_step[TIME_W-1] && newest_step != '0);
+  assign newer       = !newest_valid || window_start || (!newest_step[TIME_W-1] && newest_step != '0);
 
   clock_gate u_newest_gate (
     .clk         (lane_clk),
@@ -502,6 +505,8 @@ module hit_lane
       newest_valid <= 1'b0;
     end else if (datapath_clear) begin
       newest_valid <= 1'b0;
+    end else if (window_start) begin
+      newest_valid <= l1_valid;
     end else if (l1_valid) begin
       newest_valid <= 1'b1;
     end

@@ -73,8 +73,10 @@ module test_wrapper
   // done and bits 32:17 capture fail. Done and fail are taken only while
   // the synchronized running is low, since they move during a run.
   logic                  running_seen;
+  logic                  start_pending;
   logic [MBIST_DR_W-1:0] mbist_shift;
   logic                  mbist_access;
+  logic                  mbist_update;
 
   sync_bit #(
     .RESET_VALUE (1'b0)
@@ -86,12 +88,29 @@ module test_wrapper
   );
 
   assign mbist_access = ~selectwir & mbist_selected;
+  assign mbist_update = mbist_access & ~capturewr & ~shiftwr & updatewr;
+
+  // The running flag comes back through the core and two synchronizers,
+  // many test clocks after the start, so a start counts as running from its
+  // update until the flag is seen. Until then a capture would read the
+  // previous run's results.
+  always_ff @(posedge wrck or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b0;
+    end else if (~mbist_selected | running_seen) begin
+      start_pending <= 1'b0;
+    end else if (mbist_update & ~mbist_shift[0]) begin
+      start_pending <= 1'b0;
+    end else if (mbist_update & ~bist_start) begin
+      start_pending <= 1'b1;
+    end
+  end
 
   always_ff @(posedge wrck) begin
     if (mbist_access) begin
       if (capturewr) begin
-        mbist_shift <= running_seen ? {{(MBIST_DR_W-1){1'b0}}, 1'b1}
-                                    : {bist_fail, bist_done, 1'b0};
+        mbist_shift <= (running_seen | start_pending) ? {{(MBIST_DR_W-1){1'b0}}, 1'b1}
+                                                      : {bist_fail, bist_done, 1'b0};
       end else if (shiftwr) begin
         mbist_shift <= {wsi, mbist_shift[MBIST_DR_W-1:1]};
       end
@@ -101,7 +120,7 @@ module test_wrapper
   always_ff @(posedge wrck or negedge rst_n) begin
     if (!rst_n) begin
       bist_start <= 1'b0;
-    end else if (mbist_access & ~capturewr & ~shiftwr & updatewr) begin
+    end else if (mbist_update) begin
       bist_start <= mbist_shift[0];
     end
   end

@@ -9,6 +9,7 @@ module window_control
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic                     datapath_clear,
+  input  logic                     bist_hold,
 
   // configuration
   input  logic                     run,
@@ -16,6 +17,7 @@ module window_control
   input  logic [15:0]              window_limit,
   input  logic [7:0]               grace_cycles,
   input  logic [15:0]              time_window,
+  input  logic                     dir,
 
   // calibration set
   input  logic                     commit_request,
@@ -33,12 +35,14 @@ module window_control
   output logic                     grace,
   output logic [TIME_W-1:0]        boundary_time,
   output logic                     swap,
+  output logic                     window_start,
 
   // clustering side
   output logic                     cl_start,
   output logic                     cl_stop,
   input  logic                     cl_done,
   output logic [1:0]               cl_window,
+  output logic                     cl_dir,
 
   output logic [31:0]              window_count
 );
@@ -70,7 +74,9 @@ module window_control
 
   // The old bank is owned by the lanes from the swap until cl_start, and by
   // the clustering side from cl_start until cl_done. cl_done still shows the
-  // previous bank in the cycle of cl_start, so it is ignored there.
+  // previous bank in the cycle of cl_start, so it is ignored there. The
+  // direction is held for the whole bank, because the dispatcher's scan and
+  // the engines' claims both rest on one order.
   logic cluster_pending;
   logic cluster_running;
   logic cluster_finished;
@@ -85,6 +91,7 @@ module window_control
       cluster_running <= 1'b0;
       cl_start        <= 1'b0;
       cl_window       <= '0;
+      cl_dir          <= 1'b0;
     end else if (datapath_clear) begin
       cluster_pending <= 1'b0;
       cluster_running <= 1'b0;
@@ -97,6 +104,7 @@ module window_control
         cluster_pending <= 1'b0;
         cluster_running <= 1'b1;
         cl_window       <= window_count[1:0];
+        cl_dir          <= dir;
       end else if (cluster_running && cl_done && !cl_start) begin
         cluster_running <= 1'b0;
       end
@@ -181,7 +189,9 @@ module window_control
     end
   end
 
-  // with no hit since the last clear the previous boundary is kept
+  assign window_start = swap_last;
+
+  // after a window with no hit the previous boundary is kept
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       boundary_time <= '0;
@@ -217,8 +227,10 @@ module window_control
   // -------------------------------------------------------------------------
 
   // A commit that meets a running copy stays pending, so a set never becomes
-  // active before its copy into the shadow set has ended.
-  assign cal_copy_start = commit_pending && !copy_busy && (swap || !run) && !datapath_clear;
+  // active before its copy into the shadow set has ended. The memory BIST
+  // owns the calibration macros from its drain on, so a commit still pending
+  // then starts no copy and is cleared at the exit.
+  assign cal_copy_start = commit_pending && !copy_busy && (swap || !run) && !datapath_clear && !bist_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

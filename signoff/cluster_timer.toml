@@ -150,7 +150,7 @@ reason = "the synchronized core reset clears the fabric side's catch, which rele
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb_bridge.held_addr", "u_ahb_bridge.held_wdata", "u_ahb_bridge.held_write"]
-reason = "the held transfer is stable while the request is high, and the core takes it after the synchronized request"
+reason = "the held transfer is stable from its launch until the next one, which waits for the acknowledge; the core takes it only once the synchronized request has been high for two core cycles, by which time a fabric reset that cleared the request first has cleared fabric_alive"
 
 [[crossing]]
 scheme = "qualified"
