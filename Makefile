@@ -47,7 +47,7 @@ SRAM_DIR        := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS          := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 PYTHON_EXE      ?= python3
 
-.PHONY: synth floorplan place clock route eco final gds views check-floorplan check-floorplan-base versions clean FORCE
+.PHONY: synth floorplan place clock route eco final gds views check-floorplan versions clean FORCE
 .DELETE_ON_ERROR:
 
 synth:     $(NETLIST)
@@ -163,116 +163,12 @@ $(VIEWS): $(VIEWS_DIR)/inputs.sha256 $(FINAL_GDS)
 	done
 
 # ----------------------------------------------------------------------------
-# Base layers of release 1.2 and the metal patch of release 1.3
-# ----------------------------------------------------------------------------
-
-# The base is release 1.2's own tree, read from the repository's history and
-# built in a folder of its own at the thread count of its release run. Its
-# final DEF, database and GDS must match the sums in the run record of
-# release 1.2, so the patch always starts from the released layout.
-BASE_COMMIT  := e1da8adadefcc0abb056cd133b59255b69814945
-BASE_RECORD  := runs/017_release_1_2.rst
-BASE_TREE    := build/base
-BASE_FINAL   := $(BASE_TREE)/build/flow/final
-BASE_VIEWS   := $(BASE_TREE)/build/flow/views
-BASE_CHECKED := build/base_checked.sha256
-
-PATCH_DIR    := build/patch
-PATCH_ROUTE  := $(PATCH_DIR)/route
-PATCH_FINAL  := $(PATCH_DIR)/final
-PATCH_VIEWS  := $(PATCH_DIR)/views
-PATCH_MOVES  := eco/base_pins.csv
-PATCH_SPARES := eco/spares_used.csv
-
-.PHONY: base patch patch-final patch-gds patch-views
-
-base:        $(BASE_CHECKED)
-patch:       $(PATCH_ROUTE)/$(DESIGN).odb
-patch-final: $(PATCH_FINAL)/$(DESIGN).odb
-patch-gds:   $(PATCH_FINAL)/$(DESIGN).gds
-patch-views: $(PATCH_VIEWS)/$(DESIGN)_$(lastword $(VIEW_MODELS)).lib
-
-$(BASE_TREE)/commit: FORCE
-	@mkdir -p $(@D)
-	@if [ "$$(cat $@ 2>/dev/null)" != "$(BASE_COMMIT)" ]; then \
-		git cat-file -e $(BASE_COMMIT)^{commit} || { echo "base: commit $(BASE_COMMIT) cannot be read"; exit 1; }; \
-		find $(BASE_TREE) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +; \
-		git archive --format=tar $(BASE_COMMIT) | tar -x -C $(BASE_TREE) || exit 1; \
-		echo $(BASE_COMMIT) > $@; \
-	fi
-
-$(BASE_CHECKED): $(BASE_TREE)/commit FORCE
-	$(MAKE) -C $(BASE_TREE) gds views THREADS=8
-	grep -E '^ +[0-9a-f]{64}  $(DESIGN)\.(def|odb|gds)$$' $(BASE_RECORD) | sed 's/^ *//' > $@.expected
-	test $$(wc -l < $@.expected) -eq 3 || { echo "base: $(BASE_RECORD) does not give three sums"; exit 1; }
-	cd $(BASE_FINAL) && sha256sum --check --strict $(abspath $@.expected)
-	$(call stamp,$(BASE_FINAL)/$(DESIGN).def $(BASE_FINAL)/$(DESIGN).odb $(BASE_FINAL)/$(DESIGN).gds)
-
-$(PATCH_ROUTE)/inputs.sha256: $(BASE_CHECKED) FORCE
-	$(call stamp,$(BASE_CHECKED) $(PATCH_MOVES) $(PATCH_SPARES) $(SDC_FILES) $(SETTINGS) flow/patch.tcl tools/tools.mk)
-
-$(PATCH_FINAL)/inputs.sha256: $(PATCH_ROUTE)/$(DESIGN).odb FORCE
-	$(call stamp,$(PATCH_ROUTE)/$(DESIGN).odb $(PATCH_SPARES) $(SDC_FILES) $(SETTINGS) flow/finish.tcl tools/tools.mk)
-
-$(PATCH_FINAL)/gds.sha256: $(PATCH_FINAL)/$(DESIGN).odb FORCE
-	$(call stamp,$(PATCH_FINAL)/$(DESIGN).def scripts/merge_gds.py)
-
-$(PATCH_VIEWS)/inputs.sha256: $(PATCH_FINAL)/$(DESIGN).odb FORCE
-	$(call stamp,$(PATCH_FINAL)/$(DESIGN).odb $(SDC_FILES) $(SETTINGS) flow/views.tcl tools/tools.mk)
-
-$(PATCH_ROUTE)/$(DESIGN).odb: $(PATCH_ROUTE)/inputs.sha256
-	STAGE_DIR=$(PATCH_ROUTE) INPUT_DB=$(BASE_FINAL)/$(DESIGN).odb PATCH_MOVES=$(PATCH_MOVES) PATCH_SPARES=$(PATCH_SPARES) \
-		$(ROUTER) flow/patch.tcl > $(PATCH_ROUTE)/patch.log 2>&1 || { tail -40 $(PATCH_ROUTE)/patch.log; exit 1; }
-	cat $(PATCH_ROUTE)/patch.rpt
-
-$(PATCH_FINAL)/$(DESIGN).odb: $(PATCH_FINAL)/inputs.sha256
-	STAGE_DIR=$(PATCH_FINAL) INPUT_DB=$(PATCH_ROUTE)/$(DESIGN).odb SPARE_LIST=$(BASE_TREE)/build/flow/place/spares.csv \
-		USED_SPARES=$(PATCH_SPARES) $(ROUTER) flow/finish.tcl > $(PATCH_FINAL)/finish.log 2>&1 \
-		|| { tail -40 $(PATCH_FINAL)/finish.log; exit 1; }
-	cat $(PATCH_FINAL)/final.rpt
-
-$(PATCH_FINAL)/$(DESIGN).gds: $(PATCH_FINAL)/gds.sha256
-	$(PYTHON_EXE) scripts/merge_gds.py --def $(PATCH_FINAL)/$(DESIGN).def --top $(DESIGN) --out $@ \
-		--map $(PLATFORM_DIR)/sg13g2.map \
-		--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-		$(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
-		--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
-		$(foreach macro,$(MACROS),--gds $(SRAM_DIR)/gds/$(macro).gds) \
-		--picture runs/layout.png --layer-properties $(PLATFORM_DIR)/sg13g2.lyp
-
-$(PATCH_VIEWS)/$(DESIGN)_$(lastword $(VIEW_MODELS)).lib: $(PATCH_VIEWS)/inputs.sha256 $(PATCH_FINAL)/$(DESIGN).gds
-	rm -f $(PATCH_VIEWS)/$(DESIGN)_*.lib $(PATCH_VIEWS)/views_*.log
-	cp $(PATCH_FINAL)/$(DESIGN)_spares.csv $(PATCH_VIEWS)/$(DESIGN)_spares.csv
-	for view in abstract func shift mbist $(VIEW_MODELS); do \
-		STAGE_DIR=$(PATCH_VIEWS) FINAL_DIR=$(PATCH_FINAL) VIEW=$$view $(ROUTER) flow/views.tcl \
-			> $(PATCH_VIEWS)/views_$$view.log 2>&1 || { tail -20 $(PATCH_VIEWS)/views_$$view.log; exit 1; }; \
-	done
-
-# The wire moves are written from the base's final netlist and layout. The
-# committed lists are those that the patch applies; this target writes them
-# again for a comparison.
-.PHONY: patch-lists
-
-patch-lists: $(BASE_CHECKED)
-	@mkdir -p build/patch_lists
-	python3 scripts/metal_patch.py patch --netlist $(BASE_FINAL)/$(DESIGN).v --def $(BASE_FINAL)/$(DESIGN).def \
-		--spares $(BASE_FINAL)/$(DESIGN)_spares.csv --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-		--moves build/patch_lists/base_pins.csv --used build/patch_lists/spares_used.csv
-	diff build/patch_lists/base_pins.csv $(PATCH_MOVES)
-	diff build/patch_lists/spares_used.csv $(PATCH_SPARES)
-
-# ----------------------------------------------------------------------------
 # Checks and housekeeping
 # ----------------------------------------------------------------------------
 
 check-floorplan: $(PLACE_DB)
 	python3 scripts/check_floorplan.py --settings flow/cluster_timer.tcl \
 		--floorplan $(FLOORPLAN_DIR)/$(DESIGN).def --placed $(PLACE_DIR)/$(DESIGN).def
-
-# The patched layout keeps the base's floorplan and placement.
-check-floorplan-base: $(BASE_CHECKED)
-	python3 scripts/check_floorplan.py --settings $(BASE_TREE)/flow/cluster_timer.tcl \
-		--floorplan $(BASE_TREE)/build/flow/floorplan/$(DESIGN).def --placed $(BASE_TREE)/build/flow/place/$(DESIGN).def
 
 versions:
 	$(TOOL_VERSIONS)
@@ -286,11 +182,9 @@ clean:
 
 include tools/checks.mk
 
-# The checks judge the signed-off layout, the patch on the base layers. With
-# LAYOUT_FINAL=build/flow/final and LAYOUT_VIEWS=build/flow/views they judge
-# the full flow from this tree's RTL instead.
-LAYOUT_FINAL   ?= $(PATCH_FINAL)
-LAYOUT_VIEWS   ?= $(PATCH_VIEWS)
+# The checks judge the signed-off layout, the full flow from this tree's RTL.
+LAYOUT_FINAL   ?= $(FINAL_DIR)
+LAYOUT_VIEWS   ?= $(VIEWS_DIR)
 CHECK_DIR      := build/checks
 CHECK_DB       ?= $(LAYOUT_FINAL)/$(DESIGN).odb
 CLOCK_CHECK_DB ?= $(LAYOUT_FINAL)/$(DESIGN).odb
@@ -300,8 +194,8 @@ CHECK_SIM       = --simulator "$(SIMULATOR)"
 .PHONY: checks check-scan check-xprop check-mbist check-clocks
 .PHONY: check-scan-bad check-xprop-bad check-mbist-bad check-clocks-bad
 
-checks: check-floorplan-base check-scan check-xprop check-mbist check-clocks check-em check-idle-power check-views \
-	check-spares check-revision check-masks check-lef check-counter-top
+checks: check-floorplan check-scan check-xprop check-mbist check-clocks check-em check-idle-power check-views \
+	check-spares check-revision check-counter-top
 
 $(CHECK_NETLIST): $(CHECK_DB)
 	@mkdir -p $(@D)
@@ -418,7 +312,7 @@ SIGNOFF_FLAGS ?=
 # The whole block from RTL to views, the sign-off command on it, and the
 # project's own checks. Both parts run, and either failing fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the same run.
-signoff: $(NETLIST) patch-gds patch-views
+signoff: $(NETLIST) gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks THREADS=$(THREADS) || status=1; \
@@ -479,7 +373,7 @@ check-idle-power-bad: $(CHECK_NETLIST)
 
 SPARE_DEF      ?= $(LAYOUT_FINAL)/$(DESIGN).def
 SPARE_SETTINGS ?= flow/cluster_timer.tcl
-SPARE_USED     ?= $(if $(filter $(PATCH_FINAL),$(LAYOUT_FINAL)),$(PATCH_SPARES))
+SPARE_USED     ?=
 SPARE_CHECK     = python3 scripts/check_spares.py --settings $(SPARE_SETTINGS) $(if $(SPARE_USED),--used $(SPARE_USED))
 
 .PHONY: check-spares check-spares-bad check-spares-used-bad
@@ -517,15 +411,15 @@ check-spares-used-bad: $(CHECK_DB)
 check-revision: $(CHECK_NETLIST)
 	python3 scripts/check_revision.py --netlist $< --bench tests/revision_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/revision
 
-# Revision bit 1, on its high tie at revision 0x02, moved to its low tie
-# must read revision 0x00.
+# Revision bit 1, on its high tie at revision 0x03, moved to its low tie
+# must read revision 0x01.
 check-revision-bad: $(CHECK_DB)
 	@mkdir -p $(CHECK_DIR)/bad
 	INPUT_DB=$(CHECK_DB) OUTPUT_NETLIST=$(CHECK_DIR)/bad/revision_bit1_low.v $(ROUTER) tests/cases/revision_bit1_low.tcl \
 		> $(CHECK_DIR)/bad/revision_bit1_low.log 2>&1 || { tail -20 $(CHECK_DIR)/bad/revision_bit1_low.log; exit 1; }
 	$(call expect_failure,python3 scripts/check_revision.py --netlist $(CHECK_DIR)/bad/revision_bit1_low.v \
 		--bench tests/revision_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/bad/revision, \
-		$(CHECK_DIR)/bad/revision.out,'^FAIL ID read 0x54430001. expected 0x54430201 (revision 0x0. expected 0x2)')
+		$(CHECK_DIR)/bad/revision.out,'^FAIL ID read 0x54430101. expected 0x54430301 (revision 0x1. expected 0x3)')
 
 # ----------------------------------------------------------------------------
 # Event counters at 0xFFFF
@@ -548,29 +442,6 @@ check-counter-top-bad: $(CHECK_NETLIST)
 	$(call expect_failure,python3 scripts/check_counter_top.py --rule saturate --netlist $< \
 		--bench tests/counter_top_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/bad/counter_top, \
 		$(CHECK_DIR)/bad/counter_top.out,'^FAIL REPEAT_COUNT steps of one up to and past 0xFFFF: 1 of 3 reads wrong (REPEAT_COUNT 0xFFFF + 1: read 00000000. expected 0000ffff)')
-
-# ----------------------------------------------------------------------------
-# Masks and abstract against release 1.2
-# ----------------------------------------------------------------------------
-
-.PHONY: check-masks check-masks-bad check-lef
-
-MASK_CHECK = $(PYTHON_EXE) scripts/compare_masks.py --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-
-# The masks that changed from release 1.2: metal and via layers alone
-check-masks: $(BASE_CHECKED)
-	$(MASK_CHECK) --old $(BASE_FINAL)/$(DESIGN).gds --new $(LAYOUT_FINAL)/$(DESIGN).gds
-
-# A copy with one more shape on Activ must fail.
-check-masks-bad:
-	@mkdir -p $(CHECK_DIR)/bad
-	$(PYTHON_EXE) tests/cases/gds_activ_shape.py --gds $(LAYOUT_FINAL)/$(DESIGN).gds --out $(CHECK_DIR)/bad/activ_shape.gds
-	$(call expect_failure,$(MASK_CHECK) --old $(LAYOUT_FINAL)/$(DESIGN).gds --new $(CHECK_DIR)/bad/activ_shape.gds, \
-		$(CHECK_DIR)/bad/masks.out,'^FAIL  Activ 1/0 drawing differs outside Metal1 to Metal5 and Via1 to Via4')
-
-# The abstract that the chip reads is that of release 1.2.
-check-lef: $(BASE_CHECKED)
-	diff $(BASE_VIEWS)/$(DESIGN).lef $(LAYOUT_VIEWS)/$(DESIGN).lef && echo "PASS abstract equal to release 1.2's"
 
 # ----------------------------------------------------------------------------
 # Mutant proofs

@@ -6,24 +6,12 @@ include = "signoff/cluster_timer.limits.toml"
 design  = "design.json"
 patience = 3
 
-# The netlist is synthesized from this tree's RTL. The layout is the metal
-# patch on the base layers of release 1.2, which are built from that
-# release's own commit.
+# The netlist is synthesized from this tree's RTL, and the layout is the
+# full flow from it.
 [files]
 synth = "build/flow/synth/cluster_timer.v"
-def   = "build/patch/final/cluster_timer.def"
-gds   = "build/patch/final/cluster_timer.gds"
-
-# ------------------------------------------------------------------
-# Base layers
-# ------------------------------------------------------------------
-
-# Every cell of release 1.2 stays where it is: only wires, vias and the
-# connections of existing pins change.
-[frozen]
-start  = "build/base/build/flow/final/cluster_timer.def"
-keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+def   = "build/flow/final/cluster_timer.def"
+gds   = "build/flow/final/cluster_timer.gds"
 
 # ------------------------------------------------------------------
 # Macros
