@@ -33,6 +33,7 @@ module clustering_control
   output logic                         grace,
   output logic [TIME_W-1:0]            boundary_time,
   output logic                         swap,
+  output logic                         window_start,
   output logic                         cl_start,
   output logic                         cl_stop,
   output logic                         cl_done,
@@ -60,16 +61,20 @@ module clustering_control
   output logic                         seed_dropped
 );
 
+  logic cl_dir;
+
   window_control u_window_control (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .datapath_clear (datapath_clear),
+    .bist_hold      (hold),
     .run            (run),
     .window_len     (window_len),
     .window_limit   (window_limit),
     .grace_cycles   (grace_cycles),
     .time_window    (time_window),
+    .dir            (dir),
     .commit_request (commit_request),
     .commit_pending (commit_pending),
     .cal_valid      (cal_valid),
@@ -83,10 +88,12 @@ module clustering_control
     .grace          (grace),
     .boundary_time  (boundary_time),
     .swap           (swap),
+    .window_start   (window_start),
     .cl_start       (cl_start),
     .cl_stop        (cl_stop),
     .cl_done        (cl_done),
     .cl_window      (cl_window),
+    .cl_dir         (cl_dir),
     .window_count   (window_count)
   );
 
@@ -98,7 +105,7 @@ module clustering_control
     .scan_en          (scan_en),
     .datapath_clear   (datapath_clear),
     .hold             (hold),
-    .dir              (dir),
+    .dir              (cl_dir),
     .cl_start         (cl_start),
     .cl_stop          (cl_stop),
     .cl_done          (cl_done),
