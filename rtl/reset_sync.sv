@@ -27,7 +27,14 @@ module reset_sync #(
     end
   end
 
-  // scan shift drives the reset straight from the port
-  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+  // Scan shift drives the reset straight from the port. The bypass is a
+  // cell of its own, so that synthesis cannot fold the port into the logic
+  // behind the reset, where test_mode = 0 would no longer cut it off.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[1]),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
