@@ -57,33 +57,80 @@ proc tie_groups {points count span} {
                    [tie_groups [lrange $sorted $half end] $count $span]]
 }
 
+# The timed placement may hang a chain of buffers or inverter pairs on a tie
+# net, which the router can then stretch round a macro with no slew seen by
+# the timer, since the net is constant. Such chains are taken out, and each
+# load they reached goes to a tie of the value that it carried. A buffer
+# that drives a port stays, since its net holds the port.
+proc constant_loads {net value} {
+    upvar chain chain
+    set loads {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set inst   [$term getInst]
+        set master [[$inst getMaster] getName]
+        set output ""
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                set output [$pin getNet]
+            }
+        }
+        if {![$inst isDoNotTouch] && [regexp {^sg13g2_(buf|inv)_\d+$} $master - kind]
+                && $output ne "" && ![llength [$output getBTerms]]} {
+            lappend chain $inst
+            lappend loads {*}[constant_loads $output [expr {$kind eq "inv" ? !$value : $value}]]
+        } else {
+            lappend loads [list $term $value]
+        }
+    }
+    return $loads
+}
+
 set tie_span [expr {round($::env(TIE_SPAN) * $dbu)}]
-foreach {kind pin level} {sg13g2_tiehi L_HI high sg13g2_tielo L_LO low} {
+set chain    {}
+set ties     {}
+set points   [dict create 0 {} 1 {}]
+foreach {kind pin value} {sg13g2_tiehi L_HI 1 sg13g2_tielo L_LO 0} {
     set master [[ord::get_db] findMaster $kind]
-    set points {}
-    set ties   {}
     foreach inst [$block getInsts] {
         if {[$inst getMaster] ne $master || [$inst isDoNotTouch]} {
             continue
         }
-        lappend ties $inst
-        foreach term [[[$inst findITerm $pin] getNet] getITerms] {
-            if {[$term isInputSignal]} {
-                set box [[$term getInst] getBBox]
-                lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $term]
-            }
+        lappend ties [list $inst $pin]
+        foreach load [constant_loads [[$inst findITerm $pin] getNet] $value] {
+            lassign $load term level
+            set box [[$term getInst] getBBox]
+            dict lappend points $level [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+                [expr {([$box yMin] + [$box yMax]) / 2}] $term]
         }
     }
-    if {![llength $points]} {
+}
+foreach inst $chain {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            odb::dbNet_destroy [$term getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+foreach tie $ties {
+    lassign $tie inst pin
+    set net [[$inst findITerm $pin] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "tie nets: [llength $chain] buffers and inverters removed"
+
+foreach {kind pin level value} {sg13g2_tiehi L_HI high 1 sg13g2_tielo L_LO low 0} {
+    set master [[ord::get_db] findMaster $kind]
+    set loads  [dict get $points $value]
+    if {![llength $loads]} {
         continue
     }
-    foreach inst $ties {
-        set net [[$inst findITerm $pin] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
     set index 0
-    foreach group [tie_groups $points $::env(TIE_FANOUT) $tie_span] {
+    foreach group [tie_groups $loads $::env(TIE_FANOUT) $tie_span] {
         set tie [odb::dbInst_create $block $master "tie_${kind}_$index"]
         set net [odb::dbNet_create $block "tie_${level}_$index"]
         [$tie findITerm $pin] connect $net
@@ -97,7 +144,7 @@ foreach {kind pin level} {sg13g2_tiehi L_HI high sg13g2_tielo L_LO low} {
         $tie setPlacementStatus PLACED
         incr index
     }
-    puts "tie cells: [llength $ties] $kind replaced by $index for [llength $points] pins"
+    puts "tie cells: $index $kind for [llength $loads] pins"
 }
 global_connect
 
