@@ -131,7 +131,8 @@ Bits    Field     Meaning
 ======= ========= ==========================================================
 17:0    time      fitted cluster time, modulo 2^18
 25:18   seed      pixel identifier {r, c} of the seed
-33:26   last      pixel identifier of the last pixel accepted
+33:26   last      pixel identifier of the last pixel accepted, the seed
+                  in a one-pixel cluster
 38:34   size      number of pixels, 1 to 16
 55:39   charge    sum of the pixel charges (17 bits, never saturates)
 56      zero_wt   the weight sum was zero, and time is the seed's time
@@ -338,13 +339,13 @@ G5     the next pixel is selected, its used bit is set, the delay word of
 
 A candidate is within the time window when ``|signed(t_cand - t_cur)| <=
 TIME_WINDOW``, with the difference taken modulo 2^18 as a signed 18-bit
-number. The next pixel is the accepted candidate with the smallest such
-difference, and the lowest row wins a tie. Its time becomes the current time.
-Growth ends when no candidate is accepted, or when the cluster holds 16
-pixels (the seed and 15 accepted pixels, with ``capped`` set). Each step
-reads the delay word of its current pixel in G5, the seed's in the first
-step and the last pixel's in the step that ends growth, so an N-pixel
-cluster takes exactly N steps. A step whose candidates all lie outside the
+number. The next pixel is the accepted candidate with the smallest
+``|signed(t_cand - t_cur)|``, and the lowest row wins a tie. Its time
+becomes the current time. Growth ends when no candidate is accepted, or
+when the cluster holds 16 pixels (the seed and 15 accepted pixels, with
+``capped`` set). Each step reads the delay word of its current pixel in G5,
+the seed's in the first step and the last pixel's in the step that ends
+growth, so an N-pixel cluster takes exactly N steps. A step whose candidates all lie outside the
 grid, or that follows the 16th pixel, still takes its three-lane grant
 without reading, which keeps its G5 free for the delay read.
 
@@ -380,10 +381,11 @@ after the last growth step. When S_w is zero the fitted time is t_seed,
 The clustering side has finished its bank when pass 2 finds no seed and no
 engine is growing. At WINDOW_LIMIT the dispatcher drops the seed that it
 holds or is fetching, waits for growth to end, and then counts the seeds
-left one by one, marking each used. After WINDOW_LIMIT, the seeds left are the pixels that
-are seedable and unused when the dispatcher stops, whichever pass it was
-in. Fits still running and records in the output FIFO do not
-hold the swap, since they no longer read the bank.
+left one by one, marking each used. The dropped seed counts in DROP_COUNT
+too. The seeds left are the pixels that are seedable and unused when the
+dispatcher stops, whichever pass it was in. Fits still running and records
+in the output FIFO do not hold the swap, since they no longer read the
+bank.
 
 6.6 Output
 ----------
@@ -559,8 +561,9 @@ swap             window    one cycle. write_bank changes at the same edge,
 cal_active_set   window    active calibration set
 cal_copy_start   window    one cycle, at the edge at which cal_active_set
                            changes
-newest_time      lane      latest calibrated time accepted, valid when
-                           newest_valid is set (cleared by datapath_clear)
+newest_time      lane      latest time stamp accepted, before calibration,
+                           valid when newest_valid is set (cleared by
+                           datapath_clear)
 old_bank_busy    lane      a hit for the bank that is not write_bank is in
                            L1 to L5
 copy_busy        lane      the lane is copying the active set
