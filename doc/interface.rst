@@ -103,7 +103,8 @@ Offset   Name               Type Reset    Fields
 0x010    WINDOW_LEN         RW   1024     [15:0] cycles
 0x014    WINDOW_LIMIT       RW   4096     [15:0] cycles
 0x018    GRACE              RW   64       [7:0] cycles
-0x01C    TIME_WINDOW        RW   16       [15:0] time units
+0x01C    TIME_WINDOW        RW   16       [15:0] time units, below 8192
+                                          (spec 5.2)
 0x020    SEED_THRESHOLD     RW   0        [12:0] pixel charge
 0x024    POS_THRESHOLD      RW   64       [15:0] time units
 0x03C    CLEAR              WO   0        any write clears the counters

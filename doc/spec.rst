@@ -211,6 +211,7 @@ holds:
   output do not hold the swap, so a receiver that holds ``clu_ready`` low
   cannot stop the windows.
 
+The banks change at the clock edge that ends that cycle, the swap edge.
 Until a swap, the lanes go on writing the current bank, so hit ready never
 depends on the clustering side. Each swap steps WINDOW_COUNT, which only a
 core reset clears. The window number of a bank is WINDOW_COUNT after the step
@@ -225,20 +226,27 @@ cycles, but their time stamps lie within the track's own duration. At each
 swap the window control takes the boundary time T_b = t_last + 16 x
 TIME_WINDOW + 1, where t_last is the latest time stamp (before calibration)
 of any hit accepted before the swap, the latest by signed modular difference.
-T_b is taken one cycle after the swap, so that the hit in L1 in the cycle of
-the swap, which takes the old bank by arrival, counts in it. A track that
-started before the swap ends within 15 x TIME_WINDOW of its seed, so all its
-hits fall before T_b. A hit belongs to the old window when its time stamp t
-satisfies signed(t - T_b) < 0. If no lane has accepted a hit since the last
-clear, T_b is 0.
+A track that started before the swap ends within 15 x TIME_WINDOW of its
+seed, so all its hits fall before T_b. A hit belongs to the old window when
+its time stamp t satisfies signed(t - T_b) < 0. If no lane has accepted a
+hit since the last clear, T_b is 0.
+
+A hit transferred one edge before the swap edge takes the old bank by
+arrival and counts in t_last. A hit transferred at the swap edge is the
+first hit of the grace period. It does not count in t_last, and section 5.4
+gives the calibration set that it uses.
+
+TIME_WINDOW must be below 8192. From 8192 on, 16 x TIME_WINDOW + 1 reaches
+2^17, so T_b falls behind t_last, and rule 3 of section 5.3 sends the old
+window's own late ends to the new bank.
 
 5.3 Grace period and bank choice
 --------------------------------
 
-The swap takes place at a clock edge. The grace period is the GRACE cycles
-that follow that edge, and both banks stay open to the lanes during it. A hit
-chooses its bank by these rules, in this order, with grace taken in the cycle
-in which the hit is in L1:
+The grace period is the GRACE cycles that follow the swap edge, and both
+banks stay open to the lanes during it. A hit chooses its bank by these
+rules, in this order, with grace taken in the cycle in which the hit is in
+L1:
 
 1. if the new bank holds only the other end of its pixel, the new bank;
 2. during the grace period, if the old bank holds only the other end of its
@@ -282,10 +290,11 @@ held, and takes effect at the first boundary after all copies have ended, so
 a set is never made active half-copied. AHB reads of the calibration SRAM
 return the shadow set.
 
-The set is chosen for each hit at its transfer, by arrival. Hits accepted from the
-change on use the new set, also those that the grace rules place in the old
-bank. Every hit is calibrated from one set, never from a mix of words of
-both.
+The set is chosen for each hit at its transfer. A hit transferred at the
+edge at which the active set changes, the swap edge when the change takes a
+window boundary, still uses the old set. Every later hit uses the new set,
+also one that the grace rules place in the old bank. Every hit is calibrated
+from one set, never from a mix of words of both.
 
 6. Clustering
 =============
