@@ -75,7 +75,9 @@ zero-wait OKAY. A transfer to the core domain holds HREADYOUT low until the
 core has answered, about six ``hclk`` cycles for a register and longer for an
 SRAM word, which waits for a free SRAM cycle and for the calibration copy.
 Addresses 0x028 to 0x038, above 0x064 in the register page, 0x1800 to 0x1FFF
-and from 0x3000 on are unmapped. HRDATA keeps the last read value.
+and from 0x3000 on are unmapped. HRDATA holds the data of the last read
+answered with OKAY. Writes and ERROR responses leave it unchanged, and
+``hresetn`` clears it to 0.
 
 ``hresetn`` is released synchronously to ``hclk``, as the AHB-Lite protocol
 requires, and the slave takes a transfer in the first cycle after it. After
@@ -124,8 +126,8 @@ Offset   Name               Type Reset    Fields
                                           0x2000 + 0x400 L + 4 (4 w + b)
 ======== ================== ==== ======== =====================================
 
-A read of a write-only register returns 0. A read of CAL returns the shadow
-set.
+Bits outside the fields read as 0 and ignore writes. A read of a write-only
+register returns 0. A read of CAL returns the shadow set.
 
 The revision field ID[15:8] is set in metal by eight tie-cell pairs, one for
 each bit, and reads 0x02 in this revision. With one cluster engine, ID
