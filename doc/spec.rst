@@ -483,6 +483,14 @@ wrstn       2 ns     the WIR returns to bypass and the MBIST start bit is
 A lane raises ``hitL_ready`` only when CTRL.RUN and CAL_VALID are set, no
 memory BIST is active, and the core is out of reset.
 
+The window timer and the hit ready registers of every lane take a new value
+of CTRL.RUN at the same rising edge of ``clk_core``, the first after the edge
+at which the write sets the register. When RUN is set, the timer takes its
+first step at that edge and hit ready rises at it, so the first hit can be
+transferred at the next edge. When RUN is cleared, the timer holds from that
+edge on and hit ready falls at it, so a hit can still be transferred at that
+edge.
+
 7.4 Memory BIST
 ---------------
 
