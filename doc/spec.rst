@@ -224,17 +224,22 @@ Tracks cross the boundary in the hits' own time base, not in the order in
 which hits arrive. A lane takes the 32 hits of a track along one row over 64
 cycles, but their time stamps lie within the track's own duration. At each
 swap the window control takes the boundary time T_b = t_last + 16 x
-TIME_WINDOW + 1, where t_last is the latest time stamp (before calibration)
-of any hit accepted before the swap, the latest by signed modular difference.
-A track that started before the swap ends within 15 x TIME_WINDOW of its
+TIME_WINDOW + 1. Here t_last is the latest time stamp (before calibration)
+of the hits accepted in the window that the swap ends, in all four lanes,
+the latest by signed modular difference. Those hits are the ones
+transferred from the previous swap edge up to the edge before this one. A
+track that started before the swap ends within 15 x TIME_WINDOW of its
 seed, so all its hits fall before T_b. A hit belongs to the old window when
-its time stamp t satisfies signed(t - T_b) < 0. If no lane has accepted a
-hit since the last clear, T_b is 0.
+its time stamp t satisfies signed(t - T_b) < 0. After a window with no hit
+in any lane, T_b keeps its previous value, which is 0 after a core reset or
+a BIST exit.
 
 A hit transferred one edge before the swap edge takes the old bank by
 arrival and counts in t_last. A hit transferred at the swap edge is the
-first hit of the grace period. It does not count in t_last, and section 5.4
-gives the calibration set that it uses.
+first hit of the grace period and of the new window. It does not count in
+the t_last of this swap, and section 5.4 gives the calibration set that it
+uses. The time stamps of one window are expected to span less than 2^17.
+Where they span more, t_last is one of them, but which one is left open.
 
 TIME_WINDOW must be below 8192. From 8192 on, 16 x TIME_WINDOW + 1 reaches
 2^17, so T_b falls behind t_last, and rule 3 of section 5.3 sends the old
@@ -306,6 +311,10 @@ The seed dispatcher looks for seeds in the bank being clustered. The search
 runs in two passes, each over the columns in direction d (column 0 first for
 d = +1, column 15 first for d = -1) and over the rows from 0 up within a
 column.
+
+A bank is clustered with the CTRL.DIR in force when its clustering starts,
+which the window control takes in the cycle before ``cl_start``. A DIR
+written during clustering applies from the next bank on.
 
 * Pass 1: a pixel is a seed if it is seedable, unused, and none of its three
   predecessors (r-1, c-d), (r, c-d), (r+1, c-d) is complete. Seeds are handed
@@ -502,6 +511,12 @@ each side of a change of ``A_BIST_EN``. A start bit in the MBIST data
 register then runs March C- on all 16 macros at once, at 133 MHz. Each
 macro's collar compares its read data locally and reports done and fail.
 
+A COMMIT written while BIST_ACTIVE reads 1 is ignored. It does not set
+COMMIT_PENDING, and no copy starts. A commit that is pending when BIST is
+entered starts no copy during BIST and is cleared at the exit, so the active
+set does not change. A copy that started before BIST_ACTIVE rose ends
+during the drain, before the March.
+
 On exit from BIST, or on an abort by ``wrstn``, the datapath is cleared as by
 a core reset, except that configuration, counters, WINDOW_COUNT and the
 active set bit are kept. CAL_VALID and COMMIT_PENDING are clear, the lanes
@@ -578,9 +593,11 @@ swap             window    one cycle. write_bank changes at the same edge,
 cal_active_set   window    active calibration set
 cal_copy_start   window    one cycle, at the edge at which cal_active_set
                            changes
-newest_time      lane      latest time stamp accepted, before calibration,
-                           valid when newest_valid is set (cleared by
-                           datapath_clear)
+window_start     window    one cycle, the cycle after swap
+newest_time      lane      latest time stamp before calibration of the hits
+                           in L1 since the window_start cycle, that one
+                           included, valid when newest_valid is set
+                           (cleared by datapath_clear)
 old_bank_busy    lane      a hit for the bank that is not write_bank is in
                            L1 to L5
 copy_busy        lane      the lane is copying the active set
@@ -631,6 +648,8 @@ cl_done          dispatcher   level, the bank is finished (section 6.5) or,
                               after cl_stop, the remaining seeds are counted;
                               falls at the next cl_start
 cl_window        window       window number modulo 4 of the clustered bank
+cl_dir           window       CTRL.DIR taken for the clustered bank, one
+                              cycle before cl_start
 seed_valid       dispatcher   a seed for that engine, with seed_pixel and
                               seed_word, taken when seed_ready is high
 seed_ready       engine       the engine is idle and takes a seed
