@@ -198,32 +198,13 @@ wrstn       wrck      Taken directly, between ``wrck`` edges, with the test
                       ports' input budget of 20 ns.
 =========== ========= =========================================================
 
-The three resets can be released in any order. The bridge between the
-fabric and the core passes transfers only once both sides are out of
-reset, and for up to five ``hclk`` cycles after ``rst_core_n`` rises an
-AHB access to the core is answered with ERROR, which software can repeat.
+The three resets can be released in any order, and the bridge between the
+fabric and the core passes transfers only once both sides are out of reset.
 The testbench releases all three together, at an ``hclk`` edge with every
-clock running. Each reset can also be asserted alone, with the effect given
-in the following table.
-
-=========== ========= ========================================================
-Reset       Clock     Effect when asserted alone
-=========== ========= ========================================================
-rst_core_n  clk_core  All core state returns to reset, configuration and
-                      counters too. Every hit ready and clu_valid are low.
-                      CAL_VALID is clear, so hit ready stays low until the
-                      next commit. A pending AHB transfer to the core ends
-                      with ERROR, and AHB accesses to the core get ERROR until
-                      the core is out of reset.
-hresetn     hclk      The core's configuration and traffic are untouched. The
-                      bridge drops its handshake, and a transfer still held in
-                      it is not executed.
-wrstn       wrck      The WIR returns to bypass. A running memory BIST is
-                      aborted, and the datapath is cleared as after a BIST
-                      exit.
-=========== ========= ========================================================
-
-No hit or cluster transfer takes place while ``rst_core_n`` is asserted.
+clock running. Each reset can also be asserted alone. Its effect, with what
+it does to an AHB transfer in progress, is given in *Cluster timer: block
+implementation specification*, section 7.2, and how software recovers in
+section 7.3 below.
 
 6. Port timing
 ==============
@@ -307,20 +288,25 @@ and has not been measured.
 After a core reset CAL_VALID is clear, and software must reload the
 calibration and delay SRAMs in full and then commit before the lanes take
 hits again. Software recovers from each event in the following table as
-shown.
+shown. The effects of the resets are those of *Cluster timer: block
+implementation specification*, section 7.2.
 
 ====================== ======================================================
 Event                  Software
 ====================== ======================================================
-rst_core_n alone       Repeat steps 2 to 8, reloading both SRAMs in full and
-                       committing. Configuration and counters are at their
-                       reset values.
+rst_core_n alone       Repeat steps 2 to 8, writing every register of step 3
+                       and reloading both SRAMs in full. A write answered
+                       with ERROR around the reset may have been executed,
+                       so the configuration is not known to hold its reset
+                       values.
 BIST exit or abort     Clear RUN, then repeat steps 4 to 8 in full, because
                        BIST leaves test patterns in the macros.
                        Configuration and counters are kept.
-hresetn alone          Repeat the transfer that was in progress when the
-                       reset fell, because it may not have been executed. The
-                       core keeps running.
+hresetn alone          The transfer that was in progress when the reset fell
+                       was executed only if the core had taken it. Repeat
+                       it, except a COMMIT, which is repeated only if STATUS shows neither
+                       COMMIT_PENDING nor a change of ACTIVE_SET. The core
+                       keeps running.
 ====================== ======================================================
 
 While RUN is clear a commit takes effect at once. With RUN set it waits for

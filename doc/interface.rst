@@ -71,18 +71,38 @@ word-aligned addresses are accepted. Every other transfer, an address outside
 the map, any access while the core is in reset, and an SRAM access during
 memory BIST, is answered with the two-cycle ERROR response. Writes to
 read-only registers are ignored with OKAY. IDLE and BUSY transfers get a
-zero-wait OKAY. A transfer to the core domain holds HREADYOUT low until the
-core has answered, about six ``hclk`` cycles for a register and longer for an
-SRAM word, which waits for a free SRAM cycle and for the calibration copy.
-Addresses 0x028 to 0x038, above 0x064 in the register page, 0x1800 to 0x1FFF
-and from 0x3000 on are unmapped. HRDATA holds the data of the last read
-answered with OKAY. Writes and ERROR responses leave it unchanged, and
-``hresetn`` clears it to 0.
+zero-wait OKAY. Addresses 0x028 to 0x038, above 0x064 in the register page,
+0x1800 to 0x1FFF and from 0x3000 on are unmapped. HRDATA holds the data of
+the last read answered with OKAY. Writes and ERROR responses leave it
+unchanged, and ``hresetn`` clears it to 0.
+
+A transfer to the core domain holds HREADYOUT low until the core has
+answered. At the rated clocks (``hclk`` 50 MHz, ``clk_core`` 133 MHz) a
+register access has the wait cycles given in the following table, which
+depend on where its address phase falls. The previous end is the ``hclk``
+edge at which the data phase of the previous transfer to the core domain
+ends.
+
+============================================ ===========
+Address phase of the register access         Wait cycles
+============================================ ===========
+two or more cycles after the previous end    5
+one cycle after the previous end             5 or 6
+at the previous end (pipelined)              6 or 7
+first cycle after ``hresetn`` is released    6
+============================================ ===========
+
+These counts are derived from the synchronizers of the slave and the bridge
+in the RTL. A monitor on the port during the testbench's ahb run saw five
+wait cycles on each of its 159 register accesses, all of the first row. An
+SRAM word waits longer, for a free SRAM cycle and for the calibration copy
+(*Cluster timer: integration notes*, section 7.2). A transfer that follows
+a fabric reset can also wait for one that the core had taken, and core-side
+transfers around a core reset end with ERROR, as given in *Cluster timer:
+block implementation specification*, section 7.2.
 
 ``hresetn`` is released synchronously to ``hclk``, as the AHB-Lite protocol
-requires, and the slave takes a transfer in the first cycle after it. After
-``rst_core_n`` rises, core-side accesses are answered with ERROR until the
-release has reached the fabric side, for up to five ``hclk`` cycles.
+requires, and the slave takes a transfer in the first cycle after it.
 
 3.1 Register map
 ----------------
@@ -178,8 +198,9 @@ Engine and dispatcher on one pixel     cannot meet in one cycle (spec 6.3).
                                        A claim from an earlier cycle wins
 A hit and a swap                       the hit takes the bank of the rules in
                                        spec section 5.3
-A reset during an AHB transfer         rst_core_n: ERROR. hresetn: the core
-                                       does not execute the held transfer
+A reset during an AHB transfer         as given in *Cluster timer: block
+                                       implementation specification*,
+                                       section 7.2
 BIST entry and an AHB SRAM access      ERROR
 A core reset and a running memory      the March stops and its results are
 BIST                                   cleared. With the WIR still at MBIST

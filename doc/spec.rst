@@ -473,18 +473,38 @@ rst_core_n  1 ns     all core state returns to reset, configuration and
                      above. A running memory BIST stops, and its results are
                      cleared (section 7.4). Every hit ready and ``clu_valid``
                      are low. CAL_VALID is clear, so hit ready stays low until
-                     the next commit. The bridge ends a pending core-side
-                     transfer with ERROR, and answers core-side accesses with
-                     ERROR until the core is out of reset. Software must reload
-                     the calibration and delay SRAMs before that commit
+                     the next commit. Core-side AHB transfers end as given
+                     below. Software must reload the calibration and delay
+                     SRAMs before that commit
 hresetn     1 ns     the AHB slave and the bridge's fabric half return to
                      reset. The core's configuration and traffic are
-                     untouched. The bridge's core half drops its handshake
-                     without executing the held word
+                     untouched, and a core-side AHB transfer ends as given
+                     below
 wrstn       2 ns     the WIR returns to bypass and the MBIST start bit is
                      cleared. A running memory BIST is aborted, and the
                      datapath is cleared as after BIST (section 7.4)
 =========== ======== ==========================================================
+
+The core takes a core-side AHB transfer if ``hresetn`` is still high at the
+second rising edge of ``clk_core`` after the ``hclk`` edge that raises the
+bridge's request (section 9.5). That edge ends the transfer's first
+data-phase cycle, or a later one where the transfer waits for the previous
+one (*Cluster timer: interface*, section 3). A reset meets such a transfer
+as follows.
+
+* ``rst_core_n``: the bridge ends a pending core-side transfer with ERROR,
+  and answers core-side accesses with ERROR until the release has reached
+  the fabric side, up to five ``hclk`` cycles after ``rst_core_n`` rises. A
+  write answered with ERROR in this way, its data phase overlapping the
+  pulse or following the release, may still be executed once the core is
+  out of reset.
+* ``hresetn``: a transfer that the core has not taken when ``hresetn`` falls
+  is not executed. One that it has taken completes, and the first
+  core-side transfer after the release waits for it. For a calibration
+  access that waits for the copy, that is up to the rest of the copy
+  (*Cluster timer: integration notes*, section 7.2). A fall of ``hresetn``
+  inside the setup window of the edge that takes the transfer can give
+  either outcome.
 
 7.3 Lane enable
 ---------------
@@ -674,7 +694,14 @@ seed_dropped     dispatcher   one cycle per seed dropped at the limit
 The AHB slave presents one transfer at a time to the bridge as a level
 ``req`` with ``req_write``, ``req_addr`` and ``req_wdata``, held until the
 one-cycle ``done`` with ``error`` and ``rdata``. The bridge carries it into
-the core domain under a four-phase request and acknowledge. On the core side
+the core domain under a four-phase request and acknowledge. The core half
+passes the held word to the registers at the fourth rising edge of
+``clk_core`` after the ``hclk`` edge that raises the request, once the
+synchronized request has been high for two cycles. A fabric reset clears
+the request and reaches the core half through a synchronizer of the same
+length, so a reset that falls before the second of those edges stops the
+word, and one that falls after it finds the word taken (section 7.2). On
+the core side
 ``reg_req`` is one cycle, and ``control_registers`` answers with the
 one-cycle ``reg_done`` with ``reg_error`` and ``reg_rdata``, at once for a
 register and after ``sram_ack`` for an SRAM word.
