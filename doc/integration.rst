@@ -274,13 +274,31 @@ fewer than 64 cycles. A GRACE below that can split such a track at a swap.
 
 While the block runs, new calibration words are written to the shadow set
 and COMMIT is written once they are all in. STATUS.COMMIT_PENDING stays set
-until the active set changes at a window boundary. After the change each
-lane copies the new active set into the shadow set in free SRAM cycles,
-while STATUS.COPY_BUSY is set. An AHB access to CAL waits until every copy
-has ended and holds HREADYOUT low meanwhile. At full hit rate a lane has one
-free calibration cycle in two, so its copy of 128 reads and 128 writes can
-take 512 core cycles (3.85 us). This bound is derived from the specification
-and has not been measured.
+until the active set changes at a window boundary. Each lane then copies the
+new active set into the shadow set while STATUS.COPY_BUSY is set, and an AHB
+access to CAL waits with HREADYOUT low until every copy has ended (*Cluster
+timer: block implementation specification*, section 5.4).
+
+A lane copies one word in five core cycles: the read, three cycles to the
+write, and the write. A hit transferred in the cycle of a copy read or write
+delays that access by one cycle, and no hit can follow in the next cycle. A
+copy of 128 words therefore takes the times given in the following table,
+which are derived from the lane's copy sequence in the RTL.
+
+================================== =========== =======
+Hits in the lane during the copy   Core cycles Time
+================================== =========== =======
+none                               640         4.81 us
+one every two cycles (full rate)   768         5.77 us
+any pattern, longest               896         6.74 us
+================================== =========== =======
+
+A monitor on the lanes measured 640 cycles for each of the 18 copies with
+no hit in the testbench's calibration run, and 643 to 708 cycles for its
+six copies with hits below full rate. The figures at full rate and for the
+longest pattern were not measured in the testbench. An AHB access to CAL
+that arrives during a copy waits for the rest of it, at most 896 core cycles
+(6.74 us), and then for its own SRAM cycle.
 
 7.3 After a reset or BIST
 -------------------------
@@ -400,6 +418,16 @@ Step Wrapper operation                         Expected result
                                                then reloads the SRAMs (section
                                                7.3)
 ==== ========================================= ===================================
+
+STATUS.BIST_ACTIVE is set at the third or fourth rising edge of ``clk_core``
+after the update edge of step 1, and every hit ready falls at the next edge,
+which can still transfer a hit. After the update of step 6, BIST_ACTIVE
+clears by the ninth rising edge of ``clk_core``, and hit ready stays low
+until a calibration set is committed again. These edges are derived from
+the mode synchronizer and the BIST sequence in the RTL. A monitor in the
+testbench's mbist run saw BIST_ACTIVE rise at the third edge and hit ready
+fall at the fourth on each of its three entries, and BIST_ACTIVE clear at
+the eighth on each of its two exits.
 
 A run takes 2,560 core cycles of March C- and about 80 cycles of lead and
 settle, about 20 us at 133 MHz. A macro with a fault sets its fail bit
@@ -728,7 +756,8 @@ The following were not checked for run R15.
   wires were not checked for current density.
 - The SRAM macros are the kit's black boxes in DRC and LVS, and density was
   not checked, because no metal fill is placed.
-- The calibration copy time of section 7.2 is derived, not measured.
+- The calibration copy times of section 7.2 at full hit rate and for the
+  longest hit pattern are derived and were not measured in the testbench.
 - No metal-only change has used the spare cells. The patch of release 1.3
   uses none.
 - ``make check-views-bad`` was not run on the views of R15 (section 13).
