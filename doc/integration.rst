@@ -360,23 +360,8 @@ MBIST        001    the core enters BIST mode, and the MBIST data register
 ============ ====== ==========================================================
 
 The MBIST data register is 33 bits long and shifts from ``wsi`` at bit 32
-toward ``wso`` at bit 0, so bit 0 leaves first. Its bits are given in the
-following table, where n is the macro number of section 8.3.
-
-========== ========================== ======================================
-Bits       Capture                    Update
-========== ========================== ======================================
-0          1 while BIST runs, else 0  start: a change to 1 starts the March
-                                      on every macro once, and a 0 must be
-                                      updated before the next start
-16:1       done of macro n at bit     none
-           n + 1, while BIST is not
-           running, else 0
-32:17      fail of macro n at bit     none
-           n + 17, sticky, while
-           BIST is not running,
-           else 0
-========== ========================== ======================================
+toward ``wso`` at bit 0, so bit 0 leaves first. Its bits are given in
+*Cluster timer: interface*, section 5.
 
 8.3 Memory BIST
 ---------------
@@ -408,7 +393,8 @@ Step Wrapper operation                         Expected result
 2    selectwir = 0, shift 33 bits with bit 0   the March starts on every macro
      = 1 (shifted first), update
 3    capture, shift 33 bits out, repeated      bit 0 reads 1 and bits 32:1 read 0
-     while bit 0 reads 1                       while the March runs
+     while bit 0 reads 1                       from the update of step 2 until
+                                               the run has ended
 4    the first capture with bit 0 = 0          bits 16:1 read all ones (done on
                                                all 16 macros) and bits 32:17
                                                read 0 (no fail), the 33-bit

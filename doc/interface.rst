@@ -232,10 +232,13 @@ are given in the following table.
 ======== ============ ========================================================
 Bits     Field        Meaning
 ======== ============ ========================================================
-0        running      captures 1 while the March runs. Update: start, a run
-                      begins at each change from 0 to 1
-16:1     done         macro 4L + k done, read as 0 while running
-32:17    fail         macro 4L + k failed, read as 0 while running
+0        running      captures 1 from the update that starts a run until the
+                      run has ended, else 0. Update: start, a run begins at
+                      each change from 0 to 1
+16:1     done         bit n + 1 is done of macro n = 4L + k, captured as 0
+                      while bit 0 captures 1
+32:17    fail         bit n + 17 is the sticky fail of macro n, captured as 0
+                      while bit 0 captures 1
 ======== ============ ========================================================
 
 A run takes 2,560 core cycles of March C- plus about 80 cycles of lead and

@@ -701,10 +701,9 @@ synchronized request has been high for two cycles. A fabric reset clears
 the request and reaches the core half through a synchronizer of the same
 length, so a reset that falls before the second of those edges stops the
 word, and one that falls after it finds the word taken (section 7.2). On
-the core side
-``reg_req`` is one cycle, and ``control_registers`` answers with the
-one-cycle ``reg_done`` with ``reg_error`` and ``reg_rdata``, at once for a
-register and after ``sram_ack`` for an SRAM word.
+the core side ``reg_req`` is one cycle, and ``control_registers`` answers
+with the one-cycle ``reg_done`` with ``reg_error`` and ``reg_rdata``, at once
+for a register and after ``sram_ack`` for an SRAM word.
 
 The revision field of the ID register (ID[15:8]) is set in metal and reads
 0x02 in this revision (section 11). It comes from ``revision_field``
