@@ -150,8 +150,8 @@ Bits outside the fields read as 0 and ignore writes. A read of a write-only
 register returns 0. A read of CAL returns the shadow set.
 
 The revision field ID[15:8] is set in metal by eight tie-cell pairs, one for
-each bit, and reads 0x02 in this revision. With one cluster engine, ID
-therefore reads 0x5443_0201. The revisions are listed in *Cluster timer:
+each bit, and reads 0x03 in this revision. With one cluster engine, ID
+therefore reads 0x5443_0301. The revisions are listed in *Cluster timer:
 block implementation specification*, section 11.
 
 3.2 Counters
@@ -202,6 +202,9 @@ A reset during an AHB transfer         as given in *Cluster timer: block
                                        implementation specification*,
                                        section 7.2
 BIST entry and an AHB SRAM access      ERROR
+COMMIT and memory BIST                 the commit is ignored, as given in
+                                       *Cluster timer: block implementation
+                                       specification*, section 7.4
 A core reset and a running memory      the March stops and its results are
 BIST                                   cleared. With the WIR still at MBIST
                                        the core enters BIST again, and a

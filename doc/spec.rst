@@ -489,22 +489,20 @@ The core takes a core-side AHB transfer if ``hresetn`` is still high at the
 second rising edge of ``clk_core`` after the ``hclk`` edge that raises the
 bridge's request (section 9.5). That edge ends the transfer's first
 data-phase cycle, or a later one where the transfer waits for the previous
-one (*Cluster timer: interface*, section 3). A reset meets such a transfer
-as follows.
+one (*Cluster timer: interface*, section 3).
 
-* ``rst_core_n``: the bridge ends a pending core-side transfer with ERROR,
-  and answers core-side accesses with ERROR until the release has reached
-  the fabric side, up to five ``hclk`` cycles after ``rst_core_n`` rises. A
-  write answered with ERROR in this way, its data phase overlapping the
-  pulse or following the release, may still be executed once the core is
-  out of reset.
-* ``hresetn``: a transfer that the core has not taken when ``hresetn`` falls
-  is not executed. One that it has taken completes, and the first
-  core-side transfer after the release waits for it. For a calibration
-  access that waits for the copy, that is up to the rest of the copy
-  (*Cluster timer: integration notes*, section 7.2). A fall of ``hresetn``
-  inside the setup window of the edge that takes the transfer can give
-  either outcome.
+A core reset makes the bridge end a pending core-side transfer with ERROR
+and answer core-side accesses with ERROR until the release has reached the
+fabric side, up to five ``hclk`` cycles after ``rst_core_n`` rises. A write
+answered with ERROR in this way, its data phase overlapping the pulse or
+following the release, may still be executed once the core is out of reset.
+
+A transfer that the core has not taken when ``hresetn`` falls is not
+executed. One that it has taken completes, and the first core-side transfer
+after the release waits for it. For a calibration access that waits for the
+copy, that is up to the rest of the copy (*Cluster timer: integration
+notes*, section 7.2). A fall of ``hresetn`` inside the setup window of the
+edge that takes the transfer can give either outcome.
 
 7.3 Lane enable
 ---------------
@@ -706,7 +704,7 @@ with the one-cycle ``reg_done`` with ``reg_error`` and ``reg_rdata``, at once
 for a register and after ``sram_ack`` for an SRAM word.
 
 The revision field of the ID register (ID[15:8]) is set in metal and reads
-0x02 in this revision (section 11). It comes from ``revision_field``
+0x03 in this revision (section 11). It comes from ``revision_field``
 (instance ``u_revision`` of ``control_registers``), which holds one
 ``revision_bit`` for each bit (``g_bit[N].u_bit``). Every bit contains one
 high tie cell (``u_tie_high``) and one low tie cell (``u_tie_low``) of the
@@ -797,4 +795,12 @@ Revision ID          Change
                      reset tree, so every ``rst_core_n`` pulse that the
                      asynchronous registers take resets the whole core
                      (section 7.2)
+0x03     0x5443_0301 a new base-layer revision. Rule 1 of section 5.3 is
+                     taken before rule 2, t_last covers the window that the
+                     swap ends (section 5.2), a bank keeps the DIR taken when
+                     its clustering starts (section 6.1), a fabric reset
+                     stops a core-side transfer that the core has not taken
+                     (section 7.2), a COMMIT during BIST is ignored (section
+                     7.4), and the MBIST data register reads a run as
+                     running from its start update
 ======== =========== ==========================================================
