@@ -322,9 +322,9 @@ BIST exit or abort     Clear RUN, then repeat steps 4 to 8 in full, because
                        Configuration and counters are kept.
 hresetn alone          The transfer that was in progress when the reset fell
                        was executed only if the core had taken it. Repeat
-                       it, except a COMMIT, which is repeated only if STATUS shows neither
-                       COMMIT_PENDING nor a change of ACTIVE_SET. The core
-                       keeps running.
+                       it, except a COMMIT, which is repeated only if STATUS
+                       shows neither COMMIT_PENDING nor a change of
+                       ACTIVE_SET. The core keeps running.
 ====================== ======================================================
 
 While RUN is clear a commit takes effect at once. With RUN set it waits for

@@ -363,9 +363,10 @@ becomes the current time. Growth ends when no candidate is accepted, or
 when the cluster holds 16 pixels (the seed and 15 accepted pixels, with
 ``capped`` set). Each step reads the delay word of its current pixel in G5,
 the seed's in the first step and the last pixel's in the step that ends
-growth, so an N-pixel cluster takes exactly N steps. A step whose candidates all lie outside the
-grid, or that follows the 16th pixel, still takes its three-lane grant
-without reading, which keeps its G5 free for the delay read.
+growth, so an N-pixel cluster takes exactly N steps. A step whose
+candidates all lie outside the grid, or that follows the 16th pixel, still
+takes its three-lane grant without reading, which keeps its G5 free for the
+delay read.
 
 6.3 Claims between engines
 --------------------------
