@@ -836,6 +836,19 @@ endtask
 // wrap: pairs and clusters across the 18-bit time wrap
 // ============================================================================
 
+// The pairs, the cluster and the first track of this run are older than the
+// boundary time of the window before them, so in a grace period their first
+// ends take the old bank. Each event is sent once a swap and its grace period
+// have passed, because a pixel with one end on each side of the grace end
+// would be split.
+task automatic run_after_grace(hit_event hit_group);
+  longint windows;
+  read_counter(REG_WINDOW_COUNT, windows);
+  wait_swap(windows);
+  wait_cycles(cfg_grace + 8);
+  run_event(hit_group);
+endtask
+
 task automatic test_wrap();
   int       pixels[$];
   hit_event hit_group;
@@ -852,11 +865,11 @@ task automatic test_wrap();
   hit_group = new_event("wrap_pair");
   add_end(hit_group, 16 * 5 + 2, 0, 262141, 700, 0);
   add_end(hit_group, 16 * 5 + 2, 1, 4, 700, 0);
-  run_event(hit_group);
+  run_after_grace(hit_group);
   hit_group = new_event("wrap_pair_reverse");
   add_end(hit_group, 16 * 5 + 2, 0, 5, 700, 0);
   add_end(hit_group, 16 * 5 + 2, 1, 262140, 700, 0);
-  run_event(hit_group);
+  run_after_grace(hit_group);
 
   // a calibration offset that takes a time below zero
   write_calibration(2, 2 * pixel_word(16 * 6 + 1), 32'h0100_fff0);
@@ -864,7 +877,7 @@ task automatic test_wrap();
   hit_group = new_event("wrap_offset");
   add_end(hit_group, 16 * 6 + 1, 0, 6, 700, 0);
   add_end(hit_group, 16 * 6 + 1, 1, 20, 700, 0);
-  run_event(hit_group);
+  run_after_grace(hit_group);
 
   // a four-pixel cluster whose times cross the wrap
   hit_group = new_event("wrap_cluster");
@@ -872,7 +885,7 @@ task automatic test_wrap();
   add_pixel(hit_group, 16 * 6 + 3, 262143, -12, 800, 800, 0);
   add_pixel(hit_group, 16 * 7 + 4, 1, 30, 800, 800, 0);
   add_pixel(hit_group, 16 * 7 + 5, 3, -30, 800, 800, 2);
-  run_event(hit_group);
+  run_after_grace(hit_group);
 
   // tracks whose times run through the wrap
   time_base = 262144 - 1500;
@@ -883,7 +896,7 @@ task automatic test_wrap();
       continue;
     hit_group = new_event("wrap_track");
     add_track(hit_group, pixels, next_time(event_spacing()), 4);
-    run_event(hit_group);
+    run_after_grace(hit_group);
   end
   finish_traffic(0, 1000, 20000);
 endtask
