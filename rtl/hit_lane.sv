@@ -136,7 +136,7 @@ module hit_lane
   clock_gate u_pipeline_gate (
     .clk         (lane_clk),
     .enable      (transfer || l1_valid || l2_valid || l3_valid || l4_valid || l5_valid ||
-                  repeat_end || lost_pair || datapath_clear || window_start),
+                  repeat_end || lost_pair || datapath_clear || (window_start && newest_valid)),
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
   );
