@@ -2643,6 +2643,10 @@ task automatic test_counters();
     wait_cycles(8);
   for (lane = 0; lane < 4; lane++)
     lane_start_cycle[lane] = 0;
+
+  // the last hits are still in the lanes when the queues empty, and the
+  // watch's count is taken as the expected value below
+  wait_cycles(20);
   if (counters_forced) begin
     if (counter_clear_events[0] == 0)
       fail("no repeated end fell in the cycle of the CLEAR write, so the case was not reached");
