@@ -759,14 +759,19 @@ gates in all.
 10. Outline and RTL freeze
 ==========================
 
-The RTL is frozen at commit 2ededc7. From then on an RTL change needs a
-reason from a report, a review or a failing test, given in its commit.
+The RTL was frozen at commit 2ededc7. From then on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit. The
+RTL has changed since then for releases 1.2 and 1.3 and for revision 0x03
+(section 11), and the current layout, run R16, is built from the RTL of
+revision 0x03 at commit 3f03860.
 
-The outline is computed at freeze from the synthesized netlist of that
-commit, with every flop counted at the area of its scan twin, and the 16
+The outline was computed at freeze from the synthesized netlist of commit
+2ededc7, with every flop counted at the area of its scan twin, and the 16
 macros, at 54% starting utilization, with the die at 3:2 and the core inside
 it. The derivation is given in *Cluster timer: physical design*, section
-1.1. The figures are given in the following table.
+1.1. The outline stands as numbers in the block settings, so a change of
+the RTL does not move it. The figures at freeze are given in the following
+table.
 
 ============================== =====================================
 Item                           Value
@@ -777,6 +782,10 @@ starting utilization           54.04%
 die                            2075.04 x 1383.48 um, 2.871 mm2
 core                           2034.72 x 1338.12 um, 2.723 mm2
 ============================== =====================================
+
+The synthesized netlist of revision 0x03 fills the same core at 53.95%
+starting utilization in run R16, with 668,980 um2 of standard cells counted
+as scan flops.
 
 11. Revision history
 ====================
