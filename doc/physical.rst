@@ -13,19 +13,27 @@ shared channel, and the delay SRAM sits at the east end with its pins toward
 the engine band. The engines, crossbar, seed dispatcher, used bitmap and
 output FIFO fill the band, whose east edge carries the cluster pins.
 
-The block is built with ``NUM_ENGINES`` = 1. The figures in this document
+The block is built with ``NUM_ENGINES`` = 1. Run R16 is its current
+layout: one ``make gds views`` with 8 threads at commit 3f03860, a full run
+of the flow described here on the RTL of revision 0x03, so its base layers
+are new. The sizes of its synthesized netlist, placement and final layout
+(sections 1.1, 5, 6 and 10.1), its stripe densities and read registers
+(sections 1.2 and 1.5) and its pins (section 2) come from the flow's
+reports and the floorplan check of R16. The other figures in this document
 come from run R13, the layout of release 1.1, and from the whole sign-off
-run and the project's checks on its final layout. Run R13 is one ``make gds
-views`` with 8 threads on the RTL of release 1.0, frozen at commit 2ededc7,
-and the flow described here. Figures of earlier runs are
-kept only where a derivation or a comparison needs them, or where run R13
-did not measure them again, and each is marked with its run. Run R10 is the
-layout of release 1.0. Run R14, the layout of release 1.2, adds the spare
-cells and revision ties of section 6 and the models of every mode of
-section 10.3 to R13's flow, with a setup repair margin of 0.15 ns. The
-stripe densities of section 1.2 and the read register distances of section
-1.5 are those of run R10, and ``make check-floorplan`` passed again on R14. The SRAM figures rest on the kit's Liberty views,
-which are characterized at the slow, typical and fast corners.
+run and the project's checks on its final layout. Run R13 is one ``make gds views`` with 8 threads on the RTL of
+release 1.0, frozen at commit 2ededc7. Figures of runs other than R16 and
+R13 are kept only where a derivation or a comparison needs them, or where
+neither run measured them again, and each is marked with its run. Run R10
+is the layout of release 1.0. Run R14, the layout of release 1.2, adds the
+spare cells and revision ties of section 6 and the models of every mode of
+section 10.3 to R13's flow, with a setup repair margin of 0.15 ns. Run R15,
+the layout of release 1.3, is R14 with a metal patch. R16 differs from R14
+in two steps: placement takes out buffer chains on tie nets, and the test
+bypass of each reset synchronizer is a cell of its own in the RTL (section
+6). The sign-off figures of R16 are given in *Cluster timer: integration
+notes*. The SRAM figures rest on the kit's Liberty views, which are
+characterized at the slow, typical and fast corners.
 
 1.1 Outline
 -----------
@@ -63,9 +71,12 @@ core    2034.72 x 1338.12  (20.16, 22.68) to (2054.88, 1360.80) 2.723
 The die ratio is 1.4999 and the starting utilization is 54.04% in run R13.
 The outline was frozen with the RTL at commit 2ededc7, and both boxes now
 stand as numbers in the block settings, so a change of the netlist no
-longer moves them. The floorplan stage still measures the area and reports
-the starting utilization, and the floorplan check holds the boxes to the
-ratio of 1.5, the 20 um margin and 54%. Run P1 at two engines gave a die of
+longer moves them. On the RTL of revision 0x03 the floorplan stage of run
+R16 measured 579,247 um2 of standard cells as synthesized and 668,980 um2
+with flops as scan flops, a starting utilization of 53.95% in the same
+core. The floorplan stage still measures the area and reports the starting
+utilization, and the floorplan check holds the boxes to the ratio of 1.5,
+the 20 um margin and 54%. Run P1 at two engines gave a die of
 2148.96 x 1432.62 um from 780,178 um2 of cells, so the second engine costs
 about 0.20 mm2 of core.
 
@@ -78,17 +89,17 @@ rows above and below it. Beside each 118.78 um calibration or delay SRAM it
 leaves 142 um, or 34 rows past the 10 um halo, for the lane's logic. The
 engine band takes the rest of the core height. The stripes are listed in the
 following table, with the cell density that each reached at the place stage
-of run R10 against the budget of 60% of its free rows, as measured by the
+of run R16 against the budget of 60% of its free rows, as measured by the
 floorplan check.
 
 ======= =================== ========= =========
 Stripe  y (um)              Height    Density
 ======= =================== ========= =========
-lane 0  22.68 to 283.50     260.82    24.3%
-lane 1  283.50 to 544.32    260.82    39.2%
-engine  544.32 to 839.16    294.84    55.5%
-lane 2  839.16 to 1099.98   260.82    39.5%
-lane 3  1099.98 to 1360.80  260.82    20.1%
+lane 0  22.68 to 283.50     260.82    25.4%
+lane 1  283.50 to 544.32    260.82    41.3%
+engine  544.32 to 839.16    294.84    53.6%
+lane 2  839.16 to 1099.98   260.82    40.4%
+lane 3  1099.98 to 1360.80  260.82    21.7%
 ======= =================== ========= =========
 
 Lanes 0 and 3 stay sparse because the placer pulls each lane's logic toward
@@ -181,9 +192,9 @@ decides. The end gap lowered the overflow at each width tried, from 16 um to
 registered beside the macro. After global placement the flow removes any
 buffer on an ``A_DOUT`` net and moves each read register to the row just
 past the halo at its pin, where legalization spreads them along the edge. In
-run R13 this removed 24 buffers and moved 768 registers. In run R10 the
-floorplan check found every ``A_DOUT`` pin of the placed design with its
-register within 50 um.
+run R16 this removed 54 buffers and moved 768 registers, and the floorplan
+check found every ``A_DOUT`` pin of the placed design with its register
+within 50 um.
 
 2. Pins
 =======
@@ -193,22 +204,22 @@ table. West and east pins are on Metal3 and south pins on Metal2. The north
 edge carries only supply pins.
 
 ================================ ====== ===================== =====================
-Ports                            Edge   Region (um)           Pins in run R13 (um)
+Ports                            Edge   Region (um)           Pins in run R16 (um)
 ================================ ====== ===================== =====================
-``hit0_*``                       west   y 151.46 to 283.50    y 186.62 to 282.82
-``hit1_*``                       west   y 412.28 to 544.32    y 412.22 to 543.94
-``hit2_*``                       west   y 839.16 to 969.02    y 839.42 to 968.26
-``hit3_*``                       west   y 1099.98 to 1229.84  y 1100.54 to 1193.86
-``clu_*``                        east   y 544.32 to 839.16    y 696.38 to 808.90
-clocks and resets                south  x 937.52 to 1137.52   x 1052.84 to 1137.04
-``ahb_*``, wrapper, scan,        south  x 446.80 to the east  x 447.20 to 1526.80
+``hit0_*``                       west   y 151.46 to 283.50    y 152.06 to 282.82
+``hit1_*``                       west   y 412.28 to 544.32    y 413.18 to 543.94
+``hit2_*``                       west   y 839.16 to 969.02    y 839.42 to 952.90
+``hit3_*``                       west   y 1099.98 to 1229.84  y 1100.54 to 1223.62
+``clu_*``                        east   y 544.32 to 839.16    y 692.54 to 806.98
+clocks and resets                south  x 937.52 to 1137.52   x 1129.28 to 1137.04
+``ahb_*``, wrapper, scan,        south  x 446.80 to the east  x 447.20 to 1508.32
 ``test_mode``                           corner
 ================================ ====== ===================== =====================
 
 Each hit region is the part of its stripe that the calibration SRAM and its
 halo leave free, so the input registers sit between the pins and the SRAM.
 The south pins stay clear of lane 0's calibration SRAM, which stands on the
-south core edge from x = 20.16 um to 436.80 um. The spans in run R13 are
+south core edge from x = 20.16 um to 436.80 um. The spans in run R16 are
 those of the pin shapes, so a pin centred at the end of its region reaches
 0.1 um past it.
 
@@ -486,63 +497,66 @@ enters a pin.
 5. Results
 ==========
 
-The synthesis and placement of run R13 gave the figures in the following
-table, beside those of run R10. Cells are counted without the 16 macros,
-and the count without buffers leaves out buffers, delay cells and tie cells.
-Both runs synthesize the same RTL, and synthesis gave the same counts and
-area.
+The synthesis and placement of run R16 gave the figures in the following
+table, beside those of runs R10 and R13. Cells are counted without the 16
+macros, and the count without buffers leaves out buffers, delay cells and
+tie cells. Runs R10 and R13 synthesize the RTL frozen at commit 2ededc7,
+and synthesis gave the same counts and area. Run R16 synthesizes the RTL of
+revision 0x03, and its placement also holds the 756 spare cells and 16
+revision ties of section 6.
 
-=========================================== ============== ==============
-Figure                                      Run R10        Run R13
-=========================================== ============== ==============
-cells after synthesis                       36,094         36,094
-cells after synthesis, without buffers      33,371         33,371
-registers                                   6,179          6,179
-cells after placement and repair            41,762         40,267
-cells after placement, without buffers      35,569         34,819
-standard-cell area after placement          708,191 um2    704,114 um2
-worst setup slack, slow corner, placed      -2.429 ns      -0.712 ns
-total negative slack, placed                -15.220 ns     -7.440 ns
-worst setup slack, slow corner, repaired    +0.258 ns      +0.664 ns
-total negative slack after repair           0              0
-worst hold slack, fast corner, placed       -0.289 ns      -0.261 ns
-worst setup slack after the tree (slow)     +0.233 ns      +0.383 ns
-worst hold slack after the tree (fast)      +0.100 ns      +0.100 ns
-=========================================== ============== ==============
+=========================================== ============ ============ ============
+Figure                                      Run R10      Run R13      Run R16
+=========================================== ============ ============ ============
+cells after synthesis                       36,094       36,094       36,048
+cells after synthesis, without buffers      33,371       33,371       33,534
+registers                                   6,179        6,179        6,182
+cells after placement and repair            41,762       40,267       41,218
+cells after placement, without buffers      35,569       34,819       35,442
+standard-cell area after placement          708,191 um2  704,114 um2  713,923 um2
+worst setup slack, slow corner, placed      -2.429 ns    -0.712 ns    -2.907 ns
+total negative slack, placed                -15.220 ns   -7.440 ns    -46.887 ns
+worst setup slack, slow corner, repaired    +0.258 ns    +0.664 ns    +0.764 ns
+total negative slack after repair           0            0            0
+worst hold slack, fast corner, placed       -0.289 ns    -0.261 ns    -0.282 ns
+worst setup slack after the tree (slow)     +0.233 ns    +0.383 ns    +0.596 ns
+worst hold slack after the tree (fast)      +0.100 ns    +0.100 ns    +0.100 ns
+=========================================== ============ ============ ============
 
 The placed slack is taken after global placement, design repair and
 legalization, and the repaired slack after ``repair_timing -setup``, both
 with ideal clocks, estimated wires, OCV derates and the clock uncertainty.
-The repair closed the placed slack in both runs. The hold slack before the
+The repair closed the placed slack in every run. The hold slack before the
 tree is left to the later stages. The figures after the tree come from the
 clock stage of the same run, with propagated clocks and placement wire
 estimates.
 
-Area by unit after synthesis, as read at the floorplan stage of run R13, is
-given in the following table, and it is the same as in run R10. Synthesis
-optimizes across the module borders and then groups each cell into one
-unit, so small glue such as the crossbar's multiplexers lands in the units
-around it.
+Area by unit after synthesis, as read at the floorplan stage of run R16, is
+given in the following table. Synthesis optimizes across the module borders
+and then groups each cell into one unit, so small glue such as the
+crossbar's multiplexers lands in the units around it. The clock muxes and
+reset synchronizers include the bypass cell of each synchronizer (section
+6). In run R13 the units held 36,094 cells and 581,796 um2.
 
 ================================ ========= ================= ============
 Unit                             Cells     Without buffers   Area (um2)
 ================================ ========= ================= ============
-``g_engine[0].u_cluster_engine`` 6,507     6,102             87,808
-``g_lane[0].u_hit_lane``         4,631     4,359             84,330
-``g_lane[1].u_hit_lane``         4,666     4,384             84,606
-``g_lane[2].u_hit_lane``         4,686     4,423             84,909
-``g_lane[3].u_hit_lane``         4,602     4,363             84,359
-``u_seed_dispatcher``            3,977     3,553             54,935
-``u_control_registers``          1,382     1,310             26,862
-``u_cluster_output``             916       822               18,578
-``u_ahb_bridge``                 918       826               12,672
-``u_window_control``             782       774               10,848
-top level                        2,432     1,883             20,750
-``u_mbist_controller``           259       259               4,248
-``u_ahb_slave``                  184       171               3,605
-``u_test_wrapper``               146       136               3,057
-clock muxes and reset sync       6         6                 232
-all units                        36,094    33,371            581,796
+``g_engine[0].u_cluster_engine`` 6,453     6,053             87,180
+``g_lane[0].u_hit_lane``         4,616     4,410             83,916
+``g_lane[1].u_hit_lane``         4,618     4,355             83,967
+``g_lane[2].u_hit_lane``         4,613     4,377             83,814
+``g_lane[3].u_hit_lane``         4,676     4,415             84,538
+``u_seed_dispatcher``            4,007     3,570             55,105
+``u_control_registers``          1,388     1,302             26,957
+``u_cluster_output``             908       845               18,532
+``u_ahb_bridge``                 910       811               12,732
+``u_window_control``             764       759               10,522
+top level                        2,501     2,067             20,818
+``u_mbist_controller``           252       251               4,200
+``u_ahb_slave``                  184       170               3,565
+``u_test_wrapper``               150       141               3,132
+clock muxes and reset sync       8         8                 268
+all units                        36,048    33,534            579,247
 ================================ ========= ================= ============
 
 6. Flow
@@ -588,18 +602,32 @@ wrong edge, as seen once on a broken DEF.
 
 The flops are swapped for their scan twins after the macros are placed and
 before the grid is built, and the eight chains are stitched by location
-after global placement. In run R13 6,138 flops took their scan twins (6,034
+after global placement. In run R16 6,140 flops took their scan twins (6,036
 on the core tree and 104 on the fabric tree), and the chains hold 767 or 768
 flops. Chain 7 passes from the core tree to the fabric tree through one
 lockup latch.
 
 Synthesis leaves one tie cell for all the reset pins of the registers
-without reset. Before global placement every such pin gets a tie of its own,
-and after placement the ties are shared again by up to eight pins within
-60 um, at the centre of each group (1,050 ``sg13g2_tiehi`` for 3,617 pins and
-31 ``sg13g2_tielo`` for 52 pins in run R13). The repairs would split them to
-one tie for every pin or two, so the tie nets are kept as built until
-routing.
+without reset. Before global placement every such pin gets a tie of its own.
+The timed placement can hang a chain of buffers or inverters on a tie net,
+and the router can then stretch such a chain round a macro with a slew that
+the flow's timer never sees, because the net is constant. After placement
+every such chain is therefore taken out, and each load that it reached goes
+to a tie of the value that it carried. A buffer that drives a port stays.
+The ties are then shared again by up to eight pins within 60 um, at the
+centre of each group. In run R16 this took out 304 buffers and inverters
+and left 1,381 ``sg13g2_tiehi`` for 5,104 pins and 27 ``sg13g2_tielo`` for
+52 pins (1,050 for 3,617 pins and 31 for 52 pins in run R13, before chains
+were taken out). The repairs would split the ties to one for every pin or
+two, so the tie nets are kept as built until routing.
+
+Each of the two reset synchronizers, ``u_core_reset`` and
+``u_core_sync_reset``, drives its reset through a multiplexer cell of its
+own (``sg13g2_mux2_1``), which the RTL instantiates and ``test_mode``
+switches to the synchronizer's input in scan shift. As a cell, the bypass
+cannot be folded by synthesis into the logic behind the reset, where
+``test_mode`` = 0 would no longer cut the asynchronous ``rst_core_n`` off
+in the functional and memory BIST modes.
 
 After the scan chains are stitched, the synchronized core resets, the
 fabric and wrapper resets and ``scan_en`` are rebuilt as buffer trees by
@@ -607,26 +635,28 @@ location (``flow/reset_tree.tcl``). The buffers that placement put on them
 are removed by name, the loads are cut into groups of at most eight along
 the longer side of each box, each group gets the smallest buffer whose
 drive resistance times its load stays within 0.2 ns, and the top buffer
-stands beside the driver. Where synthesis drives part of a reset through an
+stands beside the driver. The driver of a synchronized reset is the output
+of its bypass cell. Where synthesis drives part of a reset through an
 inverter, one inverter beside the driver keeps its own tree. The trees are
 kept from the repairs until routing, and the final report gives the
 recovery slack at the slow corner and the removal slack at the fast corner
-of each reset. The trees of run R13 are given in the following table.
+of each reset. The trees of run R16 are given in the following table.
 
 =============================== ======== ======== ========
 Net                             Pins     Buffers  Levels
 =============================== ======== ======== ========
-core reset                      2,386    343      4
-synchronous core reset          204      31       3
-the same, after its inverter    9        3        2
+core reset                      2,390    343      4
+synchronous core reset          196      30       3
+the same, after its inverter    3        1        1
 ``hresetn``                     42       7        2
-``wrstn``                       8        1        1
-``scan_en``                     6,240    894      5
+``wrstn``                       9        3        2
+``scan_en``                     6,242    895      5
 =============================== ======== ======== ========
 
-In the final layout of run R13 the smallest recovery slack is +1.506 ns, on
-the synchronous core reset, and the smallest removal slack +0.245 ns, on
-``hresetn``.
+In the final layout of run R16 the smallest recovery slack is +4.012 ns, on
+the core reset, and the smallest removal slack +0.236 ns, on ``hresetn``,
+as the final stage's own extraction gives them. In run R13 they were
++1.506 ns, on the synchronous core reset, and +0.245 ns.
 
 Spare cells are placed for metal-only changes. Each group holds one
 inverter (``sg13g2_inv_2``), ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
@@ -674,13 +704,13 @@ fixed there, so that a later revision can move a bit from one tie to the
 other in Metal1 to Metal5 and vias alone.
 
 The floorplan check passed on the floorplan and placed databases of run
-R10, with the outline, margins, utilization, stripe densities, macro
+R16, with the outline, margins, utilization, stripe densities, macro
 orientations, halos, bank channels, lane gap blockages, read registers, pin
-sides, supply pins, layers and scan chains. It was not run on R13. On run
-R14 it passed again, with stripe densities from 23.6% (lane3) to 54.2%
-(engine) of the free rows, bank channels of 83.06 um, and eight chains of
-767 or 768 flops with the 63 spare flops apart. It runs in ``make checks``
-as ``check-floorplan``.
+sides, supply pins, layers and scan chains. The stripe densities ran from
+21.7% (lane 3) to 53.6% (engine) of the free rows, the bank channels are
+83.06 um, and the eight chains hold 767 or 768 flops with the 63 spare
+flops apart. The check was not run on R13, and it passed on R10 and R14.
+It runs in ``make checks`` as ``check-floorplan``.
 
 7. Clock tree
 =============
@@ -1035,26 +1065,31 @@ of slew, capacitance and fanout, port buffers, clocks, routing, antennas,
 placement, macros, the supply grid, power and IR drop passed. The final
 stage's own extraction read +0.333 ns of setup and +0.095 ns of hold. In run
 R10 sign-off read +0.224 ns of setup and +0.082 ns of hold in the functional
-mode. The size of the final layout of run R13 is given in the following
-table, beside that of run R10.
+mode. The size of the final layout of run R16, from its final report, is
+given in the following table, beside those of runs R10 and R13.
 
-=================================== ============== ==============
-Figure                              Run R10        Run R13
-=================================== ============== ==============
-standard cells, fill excluded       46,073         44,463
-buffers, delay and tie cells        9,988          9,126
-standard-cell area                  766,121 um2    760,137 um2
-SRAM area                           799,821 um2    799,821 um2
-core area                           2,722,700 um2  2,722,700 um2
-utilization                         57.51%         57.29%
-fill cells                          85,025         85,681
-=================================== ============== ==============
+=================================== ============== ============== ==============
+Figure                              Run R10        Run R13        Run R16
+=================================== ============== ============== ==============
+standard cells, fill excluded       46,073         44,463         45,184
+buffers, delay and tie cells        9,988          9,126          9,564
+standard-cell area                  766,121 um2    760,137 um2    771,610 um2
+SRAM area                           799,821 um2    799,821 um2    799,821 um2
+core area                           2,722,700 um2  2,722,700 um2  2,722,700 um2
+utilization                         57.51%         57.29%         57.72%
+fill cells                          85,025         85,681         83,761
+=================================== ============== ============== ==============
 
-The final layout of run R13 holds 629 delay cells (``sg13g2_dlygate4sd*``),
-251 ``sg13g2_antennanp`` cells, 248 of them port diodes, and 1,386 clock
-buffers and inverters. The final report counts 7,493 cells put in by the
-repairs, 1,190 of them for hold, and 849 cells rebuilt by repair. In run
-R10 the final layout held 382 delay cells and 249 ``sg13g2_antennanp``
+The final layout of run R16 holds 803 delay cells (``sg13g2_dlygate4sd*``),
+250 ``sg13g2_antennanp`` cells, 246 of them port diodes, 1,536 clock buffers
+and inverters, and the 756 spare cells and 16 revision ties of section 6,
+which runs R10 and R13 did not have. The final report counts 6,625 cells
+put in by the repairs, 1,573 of them for hold, and 10 cells rebuilt by
+repair. The final layout of run R13 held 629 delay cells, 251
+``sg13g2_antennanp`` cells, 248 of them port diodes, and 1,386 clock
+buffers and inverters, and its final report counted 7,493 cells put in by
+the repairs, 1,190 of them for hold, and 849 cells rebuilt by repair. In
+run R10 the final layout held 382 delay cells and 249 ``sg13g2_antennanp``
 cells, and the cells put in for hold were not counted.
 
 The whole sign-off run on R13 was made with ``--record`` and ended ``SIGNOFF
