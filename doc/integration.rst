@@ -19,38 +19,36 @@ implementation specification*.
 The outline is a 3:2 rectangle of 2075.04 x 1383.48 um, fixed at RTL freeze
 from 54% starting utilization. Signals are routed on Metal1 to Metal5 inside
 the block, and Metal5, TopMetal1 and TopMetal2 carry its power grid. Every
-figure in these notes comes from run R15, the block's current layout
-(release 1.3), from the whole sign-off run on it and from the project's
-checks on it, unless another run is named. R15 holds the cells and base
-layers of run R14, the layout of release 1.2, with the metal patch of
-release 1.3 (section 15). R14 is the flow of run R13, the layout of release
-1.1, with 63 spare cell groups, a revision field set in metal by tie-cell
-pairs, timing models in every mode and a setup repair margin of 0.15 ns.
-Run R10 is the layout of release 1.0.
+figure in these notes comes from run R16, the block's current layout, from
+the whole sign-off run on it and from the project's checks on it, unless
+another run is named. Run R16 is one ``make gds views`` with 8 threads at
+commit 3f03860, a full run of the flow from the RTL of revision 0x03, so its
+base layers are new (section 15). Run R15 is the layout of release 1.3, the
+base layers of release 1.2 (run R14) with a metal patch. Runs R13 and R10
+are the layouts of releases 1.1 and 1.0.
 
-``make signoff`` builds the base from release 1.2's own commit, e1da8ad,
-requires its final DEF, database and GDS to carry the SHA-256 sums of R14
-given in the run record "Release 1.2: spare cells, revision field and views
-in every mode", and then applies the patch and writes the final layout, the
-GDS and the views of R15. ``make signoff SIGNOFF_FLAGS=--record`` ran in the
-project folder at commit 57b8e55. Make found the base and the patch already
-built, and the three sums of the base matched. The whole sign-off command
-then ran on R15 with ``--record``, not as a release run, and ended::
+``make signoff`` builds the layout and views from this tree's RTL, then runs
+the whole sign-off command and the project's checks on them. It ran in the
+project folder at commit 3f03860, where make found R16 already built. The
+sign-off command ran on R16 without ``--record``, not as a release run, and
+ended::
 
-    SIGNOFF PASS cluster_timer: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF FAIL cluster_timer (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, faults, record; not applicable: frozen, rebuilt, levels
 
-Every project check of the same make passed on R15, and the make ended with
-status 0. The floorplan check reads the floorplan and placement of the base,
-which R15 keeps. The sign-off check of the base layers found no cell added,
-removed, resized or moved against R14.
+.. R16 bench figures
 
-The release run was made on commit 118c77d in a fresh clone with HOME set,
-by ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt the base to the same
-sums and the patch byte for byte, and ended::
-
-    SIGNOFF PASS cluster_timer: 32 passed; not applicable: rebuilt, levels
-
-Every project check of that make passed as well.
+The checks that run the testbench (bench, coverage, mutants, gatesim and
+faults) failed, each on the testbench's wrap run, and faults also on the
+idle and counters runs of its bound-check build. Their figures for R16 are
+to be given. The record check failed on seven of its 24 items, because
+``runs/signoff.csv`` still holds the figures of run R14: the power, setup
+slack, wire length and excepted endpoints of the new layout, and three
+interval bounds of the testbench. Every other check passed, those of the
+layout, timing, crossings, power, IR drop, DRC and LVS included. Every
+project check of the same make passed on R16: floorplan, scan shift,
+four-state, memory BIST, clock trunk, current density, idle power, views,
+spare cells, revision and event counters. No release run has been made on
+R16.
 
 2. Pins
 =======
@@ -58,32 +56,31 @@ Every project check of that make passed as well.
 The hit ports sit on the west edge, one group per lane in the lane's own
 stripe, and the cluster port on the east edge. AHB-Lite, the test ports, the
 clocks and the resets sit on the south edge, with the clocks and resets near
-its centre. The north edge carries only supply taps. The abstract of run R15
-is identical to that of R14 (``make check-lef``), so the pins are those of
-release 1.2. Its signal pins are given in the following table, with the span
-of their shapes along the edge. Coordinates are in um from the die's lower
-left corner.
+its centre. The north edge carries only supply taps. The abstract of run
+R16 is written from its new layout, and its signal pins are given in the
+following table, with the span of their shapes along the edge. Coordinates
+are in um from the die's lower left corner.
 
 ============================================ ====== ====== ===== ======================
 Ports                                        Edge   Layer  Pins  Span (um)
 ============================================ ====== ====== ===== ======================
-``hit0_*``                                   west   Metal3 42    y 188.54 to 282.82
-``hit1_*``                                   west   Metal3 42    y 412.22 to 543.94
-``hit2_*``                                   west   Metal3 42    y 839.42 to 968.26
-``hit3_*``                                   west   Metal3 42    y 1100.54 to 1229.38
-``clu_*``                                    east   Metal3 66    y 621.50 to 765.70
-``ahb_*`` except ``ahb_htrans[0]``           south  Metal2 89    x 1329.20 to 1510.00
+``hit0_*``                                   west   Metal3 42    y 152.06 to 282.82
+``hit1_*``                                   west   Metal3 42    y 413.18 to 543.94
+``hit2_*``                                   west   Metal3 42    y 839.42 to 952.90
+``hit3_*``                                   west   Metal3 42    y 1100.54 to 1223.62
+``clu_*``                                    east   Metal3 66    y 692.54 to 806.98
+``ahb_*`` except ``ahb_htrans[0]``           south  Metal2 89    x 1300.64 to 1508.32
 ``ahb_htrans[0]``                            south  Metal2 1     x 447.20 to 447.40
 ``scan_in[7:0]``                             south  Metal2 8     x 448.04 to 454.12
-``rst_core_n``                               south  Metal2 1     x 937.76 to 937.96
-``test_mode``                                south  Metal2 1     x 1078.88 to 1079.08
-``scan_en``                                  south  Metal2 1     x 1105.76 to 1105.96
+``scan_en``                                  south  Metal2 1     x 1052.00 to 1052.20
+``rst_core_n``                               south  Metal2 1     x 1129.28 to 1129.48
+``test_mode``                                south  Metal2 1     x 1132.64 to 1132.84
 ``clk_core``, ``wrck``, ``wrstn``,           south  Metal2 5     x 1133.48 to 1137.04
 ``hresetn``, ``hclk``
-wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1272.92 to 1279.84
+wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1154.48 to 1159.72
 ``selectwir``, ``capturewr``, ``shiftwr``,
 ``updatewr``)
-``scan_out[7:0]``                            south  Metal2 8     x 1335.92 to 1380.64
+``scan_out[7:0]``                            south  Metal2 8     x 1334.24 to 1381.48
 ============================================ ====== ====== ===== ======================
 
 Every pin is 0.20 um wide and reaches 0.72 um into the die from its edge.
@@ -100,8 +97,8 @@ nominal. The SRAM array supply is joined to ``VDD`` inside the block. Each
 rail enters at six taps on TopMetal2, three on the north edge and three on
 the south, where the chip's TopMetal2 straps join the block. A tap is a
 stub 20 um wide from the die edge to the rail's own ring, and the pin
-covers the stub. The taps of run R15, the same as in R14, are given in the
-following table.
+covers the stub. The taps of run R16, the same as in release 1.3, are given
+in the following table.
 
 ===== ========= ============================ ==================== ====================
 Rail  Layer     Centres (x, um)              South pin (y, um)    North pin (y, um)
@@ -113,7 +110,7 @@ VSS   TopMetal2 365.84, 1057.52, 1749.20     0 to 18.18           1365.30 to 138
 The ``VDD`` and ``VSS`` taps stand side by side, 40 um apart, and each one
 is open to the die edge, so a chip strap of 20 um on TopMetal2 reaches every
 tap from the edge without crossing the other rail. ``make check-views`` on
-run R15 routed such a strap from the nearer chip edge to each of the six
+run R16 routed such a strap from the nearer chip edge to each of the six
 taps of each rail with no router violation.
 
 4. Clocks
@@ -153,27 +150,23 @@ shift   1         not used     not used     20 MHz, every scan flop
 In memory BIST the WIR holds the MBIST instruction, and the March runs on
 ``clk_core`` at 133 MHz. The mean arrival of each clock at its registers,
 from the pin, is given in the following table, from the sign-off run on
-R15. The chip's clock tree can balance the block against it.
+R16. The chip's clock tree can balance the block against it.
 
 =============== ========== ========== ==========
 Clock (mode)    Slow       Typical    Fast
 =============== ========== ========== ==========
-clk_core (func) 3.131 ns   1.986 ns   1.321 ns
-hclk (func)     0.887 ns   0.564 ns   0.383 ns
-wrck (func)     2.916 ns   1.837 ns   1.244 ns
-wrck (shift)    3.220 ns   2.039 ns   1.360 ns
+clk_core (func) 3.060 ns   1.956 ns   1.311 ns
+hclk (func)     0.930 ns   0.587 ns   0.397 ns
+wrck (func)     2.852 ns   1.788 ns   1.202 ns
+wrck (shift)    3.148 ns   2.009 ns   1.349 ns
 =============== ========== ========== ==========
 
-The mbist mode has the arrivals of the func mode. The patch leaves the clock
-tree as it was, and every arrival equals that of run R14 to the digits
-given, except that of ``wrck`` in shift at the slow corner, which was given
-as 3.219 ns for R14. The ``clk_core`` arrivals are 0.500 ns (slow) to
-0.203 ns (fast) later than those of run R13 (release 1.1), and 0.215 to
-0.071 ns later than those of run R10 (release 1.0), so a chip that was balanced
-against release 1.0 or 1.1 must be balanced again. The cause, a longer trunk
-that the tree builder made on the changed placement of release 1.2, is given
-in the run record "Release 1.2: spare cells, revision field and views in
-every mode".
+The mbist mode has the arrivals of the func mode. R16 has a clock tree of
+its own, so every arrival differs from release 1.3 (run R15). The
+``clk_core`` arrivals are 0.071 ns (slow) to 0.010 ns (fast) earlier, those
+of ``hclk`` 0.043 to 0.014 ns later, and those of ``wrck`` 0.072 to
+0.011 ns earlier, so a chip that was balanced against release 1.3 must be
+balanced again.
 
 5. Resets
 =========
@@ -422,11 +415,16 @@ BYPASS and clears STATUS.BIST_ACTIVE.
 
 The procedure above, with an abort by ``wrstn`` in mid-March and a second
 full run, is what ``make check-mbist`` simulates on the final netlist.
-On the final netlist of run R15 it passed. Both full runs read done on all
-16 macros and no fail, each ended within 2,926 core cycles of the start
-update, polling included, and the abort left the WIR in BYPASS and
-STATUS.BIST_ACTIVE clear. The sign-off run on R15 also passed the
-testbench's memory BIST test on the final netlist.
+On the final netlist of run R16 it passed. In both full runs the captures
+read bit 0 as 1, with done and fail at 0, up to the first capture with bit
+0 = 0, which read done on all 16 macros and no fail. Each run ended within
+2,926 core cycles of the start update, polling included, and the abort left
+the WIR in BYPASS and STATUS.BIST_ACTIVE clear.
+
+.. R16 bench figures
+
+The result of the testbench's memory BIST test on the final netlist in the
+sign-off run on R16 is to be given.
 
 8.4 Scan
 --------
@@ -434,23 +432,22 @@ testbench's memory BIST test on the final netlist.
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and ``wrck`` shifts eight
 chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 20 MHz. The chains are
 stitched by location after placement, and their lengths must lie within 2%
-of each other. The chains of run R15, those of R14, are given in the
-following table.
+of each other. The chains of run R16 are given in the following table.
 
 ======= ============ ============ ==========================================
 Chain   Scan flops   Lockup       Clock trees
 ======= ============ ============ ==========================================
-0, 1    768 each     none         core
-2 to 6  767 each     none         core
+0 to 3  768 each     none         core
+4 to 6  767 each     none         core
 7       767          one latch    core, then fabric
 ======= ============ ============ ==========================================
 
-The chains hold 6,138 flops in all (6,034 on the core tree and 104 on the
+The chains hold 6,140 flops in all (6,036 on the core tree and 104 on the
 fabric tree), a spread of 0.13%. In scan shift the tester holds ``rst_core_n``,
 ``hresetn`` and ``wrstn`` at 1, so that no chain is cleared while it loads,
 and the reset synchronizers are bypassed. ``make check-scan`` shifted a
-pattern through every chain of the final netlist of run R15 and compared
-511 or 512 bits of each, all with true polarity. The 63 spare flops
+pattern through every chain of the final netlist of run R16 and compared
+512 or 513 bits of each, all with true polarity. The 63 spare flops
 (section 13) lie on no chain and drive no cell.
 
 9. Power
