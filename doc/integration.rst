@@ -455,47 +455,49 @@ pattern through every chain of the final netlist of run R16 and compared
 
 Peak power is the power of the testbench's sustained run at full hit rate in
 all four lanes, with the engine growing 16-pixel clusters. The sign-off run
-on R15 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
-over 150,040.5 to 180,112.5 ns of the workload run (4,000 core cycles).
+on R16 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
+over 165,339.6 to 195,411.6 ns of the workload run (4,000 core cycles).
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The result is given in the following table.
 
 ================================ ============
 Part                             Power (mW)
 ================================ ============
-registers                        13.77
-combinational logic              4.55
-clock network                    9.62
-standard cells                   27.93
-SRAM macros                      13.79
-total                            41.72
-of it internal                   32.51
-of it switching                  9.20
+registers                        13.80
+combinational logic              4.94
+clock network                    10.69
+standard cells                   29.43
+SRAM macros                      14.07
+total                            43.50
+of it internal                   33.46
+of it switching                  10.03
 of it leakage                    0.01
 ================================ ============
+
+The sign-off run on R15 gave 41.72 mW in all, 27.93 mW of it in the
+standard cells.
 
 Idle power is taken with the block configured, every clock running and no
 hits, and the standard-cell part of it must stay within 15% of that at full
 load. ``make check-idle-power`` simulates the testbench's idle and workload
-runs on the final netlist of run R15 and computes the power of each
-interval with the typical parasitics that the patch's final stage
-extracted, at the typical corner. Its figures are given in the following
-table.
+runs on the final netlist of run R16 and computes the power of each
+interval with the typical parasitics that the final stage extracted, at the
+typical corner. Its figures are given in the following table.
 
 ================================ ============ ============
 Group (mW)                       Idle         Full load
 ================================ ============ ============
-registers                        1.558        13.583
-combinational logic              0.022        4.545
-clock network                    1.517        9.804
-standard cells                   3.098        27.931
-SRAM macros                      0.008        13.773
-total                            3.105        41.704
+registers                        1.572        13.642
+combinational logic              0.019        4.885
+clock network                    1.751        10.880
+standard cells                   3.342        29.404
+SRAM macros                      0.008        14.056
+total                            3.350        43.460
 ================================ ============ ============
 
-The idle standard-cell power is 11.1% of that at full load, against the
-limit of 15%. The intervals are 8,596.8 to 38,668.8 ns of the idle run and
-150,040.5 to 180,112.5 ns of the workload run. The full-load total differs
+The idle standard-cell power is 11.4% of that at full load, against the
+limit of 15%. The intervals are 8,860.0 to 38,932.0 ns of the idle run and
+165,339.6 to 195,411.6 ns of the workload run. The full-load total differs
 slightly from that of the sign-off run, because the check takes the final
 stage's parasitics and the sign-off run extracts its own.
 
@@ -507,7 +509,7 @@ peak power. The limit applies to the block's own drop, from its taps to its
 cells, which is its share of the chip's drop. It corresponds to 1.6% at peak
 power, the figure that sign-off checks. The drop in the chip's straps up to
 the taps adds to it and must be budgeted at chip level. The sign-off run on
-R15 analysed each rail statically, with the supply held ideal at its six
+R16 analysed each rail statically, with the supply held ideal at its six
 TopMetal2 taps, at the power of section 9. The drop scales with the current,
 so the column at 1.25 times is the analysed drop times 1.25. The worst drop
 of each rail is given in the following table.
@@ -515,13 +517,14 @@ of each rail is given in the following table.
 ====== ================= ================= ================= ====================
 Rail   Peak power        1.25 times peak   Limit, 1.25 times Place (um)
 ====== ================= ================= ================= ====================
-VDD    0.239% (2.86 mV)  0.298% (3.58 mV)  2% (24.0 mV)      (1126.32, 851.01)
-VSS    0.182% (2.18 mV)  0.227% (2.73 mV)  2% (24.0 mV)      (702.00, 528.81)
+VDD    0.244% (2.93 mV)  0.305% (3.66 mV)  2% (24.0 mV)      (979.65, 850.67)
+VSS    0.180% (2.16 mV)  0.225% (2.70 mV)  2% (24.0 mV)      (972.72, 853.89)
 ====== ================= ================= ================= ====================
 
-Both worst places are clock buffers of the lane trees. That of ``VDD`` is a
-leaf buffer of lane 2 near the south edge of its stripe, and that of
-``VSS`` a buffer of lane 1's tree near the north edge of its stripe.
+Both worst places lie near the south edge of lane 2's stripe, 8 um apart.
+That of ``VDD`` is a buffer put in by the timing repair, and that of
+``VSS`` a leaf buffer of lane 2's clock tree. In run R15 the worst drops
+were 2.86 mV on ``VDD`` and 2.18 mV on ``VSS``.
 
 11. Current density
 ===================
@@ -533,42 +536,44 @@ scales them by 1.25 and divides each by the width of the shape that
 carries it, or by the cuts of its via. The Metal1 rails are judged by a
 bound, the power of all the cells on a rail segment between two via stacks,
 because the analysis leaves out many short rail links. The check ran on
-the final layout of run R15 and the sign-off run on it. The worst place of
+the final layout of run R16 and the sign-off run on it. The worst place of
 each layer and via layer is given in the following table.
 
 =========== ========== ======== ======== ======= ======= ================================
 Layer       Shapes     Worst    Limit    Unit    Ratio   Place (um)
 =========== ========== ======== ======== ======= ======= ================================
-Metal1      rail bound 0.115    0.264    mA      0.436   ``VDD`` rail at y = 525.42,
-                                                         x = 1170.16 to 1220.16
-Metal1      rail links 0.127    0.600    mA/um   0.211   ``VSS`` at (645.3, 529.20)
-Metal1      cell pins  0.219    0.600    mA/um   0.365   ``VSS`` at (696.3, 529.2)
-Via1        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
-Metal2      via pads   0.0033   1.200    mA/um   0.003   ``VDD`` at (5.1, 419.58)
-Via2        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
-Metal3      via pads   0.0004   1.200    mA/um   0.000   ``VDD`` at (5.0, 419.58)
-Via3        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
-Metal4      via pads   0.0002   1.200    mA/um   0.000   ``VDD`` at (5.1, 419.58)
-Metal4      SRAM pins  0.066    1.200    mA/um   0.055   ``VDD`` at (215.6, 79.9)
-Via4        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
-Metal5      straps     0.114    1.200    mA/um   0.095   ``VDD`` at (1022.3, 60.36)
-TopVia1     vias       0.097    0.840    mA/cut  0.115   ``VDD`` at (320.16, 37.68)
-TopMetal1   straps     0.595    9.000    mA/um   0.066   ``VDD`` at x = 320.16, y = 1354.84
+Metal1      rail bound 0.131    0.264    mA      0.495   ``VDD`` rail at y = 850.50,
+                                                         x = 970.16 to 1020.16
+Metal1      rail links 0.173    0.600    mA/um   0.288   ``VDD`` at (831.7, 563.22)
+Metal1      cell pins  0.217    0.600    mA/um   0.361   ``VSS`` at (895.1, 431.2)
+Via1        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
+Metal2      via pads   0.0034   1.200    mA/um   0.003   ``VDD`` at (5.1, 963.90)
+Via2        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
+Metal3      via pads   0.0004   1.200    mA/um   0.000   ``VDD`` at (5.0, 963.90)
+Via3        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
+Metal4      via pads   0.0002   1.200    mA/um   0.000   ``VDD`` at (5.1, 963.90)
+Metal4      SRAM pins  0.068    1.200    mA/um   0.057   ``VDD`` at (215.6, 79.9)
+Via4        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
+Metal5      straps     0.119    1.200    mA/um   0.099   ``VDD`` at (1022.3, 60.36)
+TopVia1     vias       0.100    0.840    mA/cut  0.119   ``VDD`` at (320.16, 37.68)
+TopMetal1   straps     0.617    9.000    mA/um   0.069   ``VDD`` at x = 320.16, y = 1354.84
                                                          to 1374.80
-TopVia2     vias       0.595    6.000    mA/cut  0.099   ``VDD`` at (320.16, 1374.80)
-TopMetal2   ring       1.067    9.600    mA/um   0.111   ``VDD`` at y = 8.68, x = 992.84
+TopVia2     vias       0.617    6.000    mA/cut  0.103   ``VDD`` at (320.16, 1374.80)
+TopMetal2   ring       1.110    9.600    mA/um   0.116   ``VDD`` at y = 8.68, x = 992.84
                                                          to 1007.52
 =========== ========== ======== ======== ======= ======= ================================
 
-The worst ratio is 0.436, on the Metal1 rail bound, so every layer and via
-stays under the derated limit (0.436 in run R14, 0.443 in run R13 and 0.418
-in run R10). The limits are given per um of width on the metal layers and
-per cut on the via layers, and the rail bound is compared with the limit at
-the rail width of 0.44 um. The per-instance powers that the check read add
-up to the sign-off run's standard-cell power of 27.93 mW. The worst places
-of the Metal1 rail links and cell pins lie on the ``VSS`` rail at y = 529.20
-um, and the cell pin belongs to the clock buffer with the worst ``VSS`` drop
-(section 10). The worst place of every other row lies on ``VDD``.
+The worst ratio is 0.495, on the Metal1 rail bound, so every layer and via
+stays under the derated limit (0.436 in runs R15 and R14, 0.443 in run R13
+and 0.418 in run R10). The limits are given per um of width on the metal
+layers and per cut on the via layers, and the rail bound is compared with
+the limit at the rail width of 0.44 um. The per-instance powers that the
+check read add up to the sign-off run's standard-cell power of 29.43 mW.
+The worst rail bound is the segment that feeds the buffer with the worst
+``VDD`` drop (section 10), and its via stack is the worst of Via1 to Via4.
+The worst rail link lies in the engine band, and the worst cell pin is the
+``VSS`` pin of a clock buffer of lane 1. The worst place of every other row
+lies on ``VDD``.
 
 12. Port diodes and keep-outs
 =============================
@@ -576,15 +581,15 @@ um, and the cell pin belongs to the clock buffer with the worst ``VSS`` drop
 Each gate that an input pin drives inside the block has an antenna diode
 (``sg13g2_antennanp``) of its own on the port's net, placed beside the gate
 after every repair, so no buffer or delay cell lies between a pin and its
-diodes. Run R15 has 244 port diodes on 243 gates, those of R14.
-``scan_in[7]`` has two for its one gate, because the ECO stage also took the
-router's antenna diode on that net (``ANTENNA_1``) for a gate.
-``ahb_htrans[0]`` drives no gate and has none. The abstract states the
+diodes. Run R16 has 246 port diodes on 244 gates. ``scan_in[3]`` has two
+for its one gate and ``test_mode`` five for its four, because the ECO stage
+also took the router's antenna diode on each of these nets (``ANTENNA_4``
+and ``ANTENNA_1``) for a gate. ``ahb_htrans[0]`` drives no gate and has none. The abstract states the
 antenna data of every signal pin for the chip's antenna check:
 ANTENNAGATEAREA and ANTENNADIFFAREA on each input, equal to the gate and
 diffusion areas of the cells on the port's net with the diodes included, and
 ANTENNADIFFAREA on each output. ``make check-views`` held these figures to
-the cells on each port net of run R15.
+the cells on each port net of run R16.
 
 The abstract closes Metal1 to Metal5 over the whole die, so the chip routes
 no signal over the block below TopMetal1. On TopMetal1 and TopMetal2 it
@@ -596,19 +601,15 @@ spacing. The block has no signal pin on TopMetal1 or TopMetal2.
 13. Hand-off views
 ==================
 
-The views of release 1.3 were written again from the patched layout of run
-R15 by ``make patch-views``, in ``build/patch/views``. They are the
-netlists, the SPEF of each corner, the Liberty model of each mode and
-corner, the abstract (LEF), the GDS, the constraints of each mode and the
-spare cell list. The abstract is identical to that of release 1.2 (``make
-check-lef``). ``make gds views`` writes the same set in ``build/flow/views``
-for a full layout of this tree's flow, which is not the layout of release
-1.3. The abstract and the constraints of each mode are written first. Each
-timing model is then written in a session of its own, with the libraries of
-one corner loaded and the constraints of its mode as written beside it. With
-several corners loaded, a fast model takes the slow corner's clock-to-output
-and hides hold misses at the chip. The corners are given in the following
-table.
+``make gds views`` wrote the views of run R16 from its final layout, in
+``build/flow/views``. They are the netlists, the SPEF of each corner, the
+Liberty model of each mode and corner, the abstract (LEF), the GDS, the
+constraints of each mode and the spare cell list. The abstract and the
+constraints of each mode are written first. Each timing model is then
+written in a session of its own, with the libraries of one corner loaded
+and the constraints of its mode as written beside it. With several corners
+loaded, a fast model takes the slow corner's clock-to-output and hides hold
+misses at the chip. The corners are given in the following table.
 
 ========= ======== ============ ==================== ===================
 Corner    Supply   Temperature  Cell library         SRAM library
@@ -685,34 +686,35 @@ every supply tap, the GDS against the abstract, and each timing model
 against the final netlist with its parasitics, in the model's own mode and
 at its corner. Each model must be present, read without error and carry its
 own library name and its corner's supply and temperature, and each port arc
-must lie within 25 ps of the netlist. On the views of run R15 the check
-passed, with the same largest differences as on R14 to the digits given.
-These differences, model slack less netlist slack, are given in the
-following table. The ports are those with a delay on one clock and no
-exception or case analysis of their own, and the arcs are their setup and
-hold arcs that have a path in both analyses. Every model is slightly
+must lie within 25 ps of the netlist. On the views of run R16 the check
+passed. The largest differences, model slack less netlist slack, are given
+in the following table. The ports are those with a delay on one clock and
+no exception or case analysis of their own, and the arcs are their setup
+and hold arcs that have a path in both analyses. Every model is slightly
 pessimistic or exact.
 
 ============== ====== ===== ============ =========== ================= =================
 Model          Ports  Arcs  Input setup  Input hold  Clock to output,  Clock to output,
                                                      late              early
 ============== ====== ===== ============ =========== ================= =================
-func slow      332    662   -1.2 ps      0.0 ps      -5.4 ps           -3.9 ps
-func typical   332    662   -1.6 ps      0.0 ps      -1.9 ps           -2.7 ps
-func fast      332    662   -1.7 ps      0.0 ps      -1.6 ps           -1.7 ps
-shift slow     346    690   -1.2 ps      0.0 ps      -8.5 ps           -4.4 ps
-shift fast     346    690   -1.7 ps      0.0 ps      -1.9 ps           -1.9 ps
-mbist slow     332    662   -1.2 ps      0.0 ps      -5.4 ps           -3.9 ps
-mbist fast     332    662   -1.7 ps      0.0 ps      -1.6 ps           -1.7 ps
+func slow      332    662   -1.8 ps      0.0 ps      -5.2 ps           -3.8 ps
+func typical   332    662   -2.5 ps      0.0 ps      -1.4 ps           -2.6 ps
+func fast      332    662   -1.9 ps      0.0 ps      -1.0 ps           -1.7 ps
+shift slow     346    690   -1.8 ps      0.0 ps      -8.7 ps           -4.4 ps
+shift fast     346    690   -1.9 ps      0.0 ps      -1.4 ps           -1.7 ps
+mbist slow     332    662   -1.8 ps      0.0 ps      -5.2 ps           -3.8 ps
+mbist fast     332    662   -1.9 ps      0.0 ps      -1.0 ps           -1.7 ps
 ============== ====== ===== ============ =========== ================= =================
 
 The arcs of ``scan_en`` are compared in no mode, and those of
 ``scan_in[7:0]`` and ``scan_out[7:0]`` in the shift mode alone. The bad
-cases of ``make check-views-bad`` were run on the views of R14 and not again
-on those of R15. They made the check fail on a folder without
+cases of ``make check-views-bad`` were run on the views of R16 as built
+again at commit 3f03860 in a folder of its own, whose synthesized netlist,
+final DEF and GDS carry the SHA-256 sums that the sign-off run on R16 read.
+They made the check fail on a folder without
 ``cluster_timer_shift_slow.lib``, on fast models of the func and shift modes
-in which ``clu_valid`` leaves 50 ps early (52.3 and 52.4 ps over the
-netlist), and on an mbist model cut short, which the timer refused to read.
+in which ``clu_valid`` leaves 50 ps early (52.2 ps over the netlist in
+both), and on an mbist model cut short, which the timer refused to read.
 
 14. Not checked
 ===============
