@@ -719,7 +719,7 @@ both), and on an mbist model cut short, which the timer refused to read.
 14. Not checked
 ===============
 
-The following were not checked for run R15.
+The following were not checked for run R16.
 
 - The timing models were compared with the netlist at one operating point
   per corner, with ideal input transitions and 20 fF loads. No shift or
@@ -743,57 +743,70 @@ The following were not checked for run R15.
   not checked, because no metal fill is placed.
 - The calibration copy times of section 7.2 at full hit rate and for the
   longest hit pattern are derived and were not measured in the testbench.
-- No metal-only change has used the spare cells. The patch of release 1.3
-  uses none.
-- ``make check-views-bad`` was not run on the views of R15 (section 13).
+- No metal-only change has used the spare cells of R16.
+- The shortest reset pulses of *Cluster timer: block implementation
+  specification*, section 7.2, rest on the reset trees of run R14 and were
+  not derived again for the trees of R16.
 
-15. Changes in release 1.3
-==========================
+.. R16 bench figures
 
-Release 1.3 is a change in metal on the layout of release 1.2. The ports,
-pins, clocks and port budgets stay as given above. The changes that are seen
-at the ports and registers are given in the following table.
+- The testbench's results in the sign-off run on R16 (bench, coverage,
+  mutants, gate-level simulation and planted faults) are to be given
+  (section 1).
 
-=============== ===============================================================
-Item            Change
-=============== ===============================================================
-ID              the revision field reads 0x02, so ID reads 0x5443_0201 with
-                one cluster engine
-``rst_core_n``  every pulse of the width below resets the whole core, the
-                SRAM enables, the BIST collars and the BIST controller
-                included. A running memory BIST stops, and its results are
-                cleared
-=============== ===============================================================
+15. Changes since release 1.3
+=============================
 
-In release 1.2 a ``rst_core_n`` pulse that spanned no rising edge of
-``clk_core`` cleared the asynchronous registers but left the SRAM enables
-and the memory BIST as they were. The shortest low pulse that each reset port
-must see is given in the following table, as derived in *Cluster timer: block
-implementation specification*, section 7.2.
+Run R16 is a new layout of every layer from the RTL of revision 0x03, not a
+change in metal on release 1.3. The changes that are seen at the ports and
+registers are given in the following table, each as the specification or
+the interface now states it.
 
-=========== ==============
-Reset       Shortest pulse
-=========== ==============
-rst_core_n  1 ns
-hresetn     1 ns
-wrstn       2 ns
-=========== ==============
+=================== ===========================================================
+Item                Change
+=================== ===========================================================
+ID                  the revision field reads 0x03, so ID reads 0x5443_0301 with
+                    one cluster engine
+bank choice         in the grace period, a hit whose other end is alone in the
+                    new bank pairs there (rule 1) even when the old bank also
+                    holds only the other end of its pixel (specification,
+                    section 5.3)
+boundary time       t_last covers only the hits of the window that the swap
+                    ends, and after a window with no hit in any lane T_b keeps
+                    its value, 0 after a core reset or a BIST exit
+                    (specification, section 5.2)
+CTRL.DIR            a bank is clustered with the DIR in force when its
+                    clustering starts, and a DIR written during clustering
+                    applies from the next bank on (specification, section 6.1)
+COMMIT during BIST  a COMMIT written while BIST_ACTIVE reads 1 is ignored, and
+                    a commit pending at entry starts no copy and is cleared at
+                    the exit (specification, section 7.4)
+``hresetn``         a core-side transfer that the core has not taken when
+                    ``hresetn`` falls is not executed (specification, section
+                    7.2). The core takes a transfer one ``clk_core`` cycle
+                    later than in release 1.3, with the wait cycles of
+                    *Cluster timer: interface*, section 3
+MBIST data register bit 0 captures 1 and bits 32:1 capture 0 from the update
+                    that starts a run until the run has ended (*Cluster timer:
+                    interface*, section 5)
+=================== ===========================================================
 
-The registers on SRAM pins now take the core reset up to the fourth rising
-edge of ``clk_core`` after ``rst_core_n`` rises, two edges later than in
-release 1.2, and ``clk_core`` must run until then (section 5). A core reset
-during memory BIST leaves the WIR at MBIST, and the core then enters BIST
-again. A start bit still at 1 begins a new run, so a test program that does
-not want one updates the start bit to 0 before the reset.
+``make check-revision`` read ID as 0x5443_0301 at the AHB-Lite port of the
+final netlist of run R16.
 
-``make check-revision`` read ID as 0x5443_0201 at the AHB-Lite port of the
-final netlist of run R15. The hand-off views of release 1.3 (netlist, SPEF
-of each corner, Liberty model of each mode and corner, LEF, GDS and SDC)
-were written again from the patched layout by ``make patch-views`` (section
-13). The LEF is equal to that of release 1.2. The figures of the other
-sections are those of run R15, the layout of release 1.3, where a section
-names no other run. The clock network power, three full-load figures of the
-idle power, two of the drops in mV, two Metal1 current densities and the
-shift arrival of ``wrck`` at the slow corner differ from those given for run
-R14 in the last digit. The bad cases of ``make check-views-bad`` were run on
-R14 alone.
+The base layers are new, so the chip must take every hand-off view of R16
+(section 13). The abstract of release 1.3, which is also that of release
+1.2, was built again at commit 118c77d by ``make patch-views``. That build
+gave the SHA-256 sums of R15's final DEF, database and GDS that the run
+record "Release 1.3: metal change on the base layers of release 1.2",
+section "Results", gives. Compared with it, the abstract of R16 has the
+same outline, obstructions and supply taps, and the same 356 pins with the
+same names, directions, edges and layers. Of the 354 signal pins, 301 lie
+elsewhere along their edge (section 2), and the antenna data of 350 differ.
+The clock arrivals (section 4), the timing models, the power, the drop and
+the current density are those of R16. The 756 spare cells stand where they
+stood in release 1.3.
+
+The port names and directions, the outline, the supply taps, the clocks,
+the port budgets, the register map apart from ID, and the effects of
+``rst_core_n`` and ``wrstn`` stay as in release 1.3.
