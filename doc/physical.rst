@@ -13,27 +13,28 @@ shared channel, and the delay SRAM sits at the east end with its pins toward
 the engine band. The engines, crossbar, seed dispatcher, used bitmap and
 output FIFO fill the band, whose east edge carries the cluster pins.
 
-The block is built with ``NUM_ENGINES`` = 1. Run R16 is its current
-layout: one ``make gds views`` with 8 threads at commit 3f03860, a full run
-of the flow described here on the RTL of revision 0x03, so its base layers
-are new. The sizes of its synthesized netlist, placement and final layout
-(sections 1.1, 5, 6 and 10.1), its stripe densities and read registers
-(sections 1.2 and 1.5) and its pins (section 2) come from the flow's
-reports and the floorplan check of R16. The other figures in this document
-come from run R13, the layout of release 1.1, and from the whole sign-off
-run and the project's checks on its final layout. Run R13 is one ``make gds views`` with 8 threads on the RTL of
-release 1.0, frozen at commit 2ededc7. Figures of runs other than R16 and
-R13 are kept only where a derivation or a comparison needs them, or where
-neither run measured them again, and each is marked with its run. Run R10
-is the layout of release 1.0. Run R14, the layout of release 1.2, adds the
-spare cells and revision ties of section 6 and the models of every mode of
-section 10.3 to R13's flow, with a setup repair margin of 0.15 ns. Run R15,
-the layout of release 1.3, is R14 with a metal patch. R16 differs from R14
-in two steps: placement takes out buffer chains on tie nets, and the test
-bypass of each reset synchronizer is a cell of its own in the RTL (section
-6). The sign-off figures of R16 are given in *Cluster timer: integration
-notes*. The SRAM figures rest on the kit's Liberty views, which are
-characterized at the slow, typical and fast corners.
+The block is built with ``NUM_ENGINES`` = 1. Run R16 is its current layout:
+one ``make gds views`` with 8 threads at commit 3f03860, a full run of the
+flow described here on the RTL of revision 0x03, so its base layers are new.
+The sizes of its synthesized netlist, placement and final layout (sections
+1.1, 5, 6 and 10.1), its stripe densities and read registers (sections 1.2
+and 1.5) and its pins (section 2) come from the flow's reports, the
+abstract and the floorplan check of R16. The other figures in this document come from run
+R13, the layout of release 1.1, and from the whole sign-off run and the
+project's checks on its final layout. Run R13 is one ``make gds views`` with
+8 threads on the RTL of release 1.0, frozen at commit 2ededc7. Figures of
+runs other than R16 and R13 are kept only where a derivation or a comparison
+needs them, or where neither run measured them again, and each is marked
+with its run. Run R10 is the layout of release 1.0. Run R14, the layout of
+release 1.2, adds the spare cells and revision ties of section 6 and the
+models of every mode of section 10.3 to R13's flow, with a setup repair
+margin of 0.15 ns. Run R15, the layout of release 1.3, is R14 with a metal
+patch. R16 differs from R14 in two steps: placement takes out buffer chains
+on tie nets, and the test bypass of each reset synchronizer is a cell of its
+own in the RTL (section 6). The sign-off figures of R16 are given in
+*Cluster timer: integration notes*. The SRAM figures rest on the kit's
+Liberty views, which are characterized at the slow, typical and fast
+corners.
 
 1.1 Outline
 -----------
@@ -1184,5 +1185,5 @@ The following remain open on run R13.
 - The rule's double spacing of the clock trunk is checked by the project's
   clock check alone, which leaves out the vias of the supply grid (section
   7.2).
-- The floorplan rules were not checked on run R13 (section 6). The stripe
-  densities and read register distances are those of run R10.
+- The floorplan rules were not checked on run R13 (section 6). The
+  floorplan check passed on run R16.
