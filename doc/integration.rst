@@ -581,15 +581,15 @@ lies on ``VDD``.
 Each gate that an input pin drives inside the block has an antenna diode
 (``sg13g2_antennanp``) of its own on the port's net, placed beside the gate
 after every repair, so no buffer or delay cell lies between a pin and its
-diodes. Run R16 has 246 port diodes on 244 gates. ``scan_in[3]`` has two
-for its one gate and ``test_mode`` five for its four, because the ECO stage
-also took the router's antenna diode on each of these nets (``ANTENNA_4``
-and ``ANTENNA_1``) for a gate. ``ahb_htrans[0]`` drives no gate and has none. The abstract states the
-antenna data of every signal pin for the chip's antenna check:
-ANTENNAGATEAREA and ANTENNADIFFAREA on each input, equal to the gate and
-diffusion areas of the cells on the port's net with the diodes included, and
-ANTENNADIFFAREA on each output. ``make check-views`` held these figures to
-the cells on each port net of run R16.
+diodes. Run R16 has 246 port diodes on 244 gates. ``scan_in[3]`` has two for
+its one gate and ``test_mode`` five for its four, because the ECO stage also
+took the router's antenna diode on each of these nets (``ANTENNA_4`` and
+``ANTENNA_1``) for a gate. ``ahb_htrans[0]`` drives no gate and has none.
+The abstract states the antenna data of every signal pin for the chip's
+antenna check: ANTENNAGATEAREA and ANTENNADIFFAREA on each input, equal to
+the gate and diffusion areas of the cells on the port's net with the diodes
+included, and ANTENNADIFFAREA on each output. ``make check-views`` held
+these figures to the cells on each port net of run R16.
 
 The abstract closes Metal1 to Metal5 over the whole die, so the chip routes
 no signal over the block below TopMetal1. On TopMetal1 and TopMetal2 it
