@@ -19,38 +19,36 @@ implementation specification*.
 The outline is a 3:2 rectangle of 2075.04 x 1383.48 um, fixed at RTL freeze
 from 54% starting utilization. Signals are routed on Metal1 to Metal5 inside
 the block, and Metal5, TopMetal1 and TopMetal2 carry its power grid. Every
-figure in these notes comes from run R15, the block's current layout
-(release 1.3), from the whole sign-off run on it and from the project's
-checks on it, unless another run is named. R15 holds the cells and base
-layers of run R14, the layout of release 1.2, with the metal patch of
-release 1.3 (section 15). R14 is the flow of run R13, the layout of release
-1.1, with 63 spare cell groups, a revision field set in metal by tie-cell
-pairs, timing models in every mode and a setup repair margin of 0.15 ns.
-Run R10 is the layout of release 1.0.
+figure in these notes comes from run R16, the block's current layout, from
+the whole sign-off run on it and from the project's checks on it, unless
+another run is named. Run R16 is one ``make gds views`` with 8 threads at
+commit 3f03860, a full run of the flow from the RTL of revision 0x03, so its
+base layers are new (section 15). Run R15 is the layout of release 1.3, the
+base layers of release 1.2 (run R14) with a metal patch. Runs R13 and R10
+are the layouts of releases 1.1 and 1.0.
 
-``make signoff`` builds the base from release 1.2's own commit, e1da8ad,
-requires its final DEF, database and GDS to carry the SHA-256 sums of R14
-given in the run record "Release 1.2: spare cells, revision field and views
-in every mode", and then applies the patch and writes the final layout, the
-GDS and the views of R15. ``make signoff SIGNOFF_FLAGS=--record`` ran in the
-project folder at commit 57b8e55. Make found the base and the patch already
-built, and the three sums of the base matched. The whole sign-off command
-then ran on R15 with ``--record``, not as a release run, and ended::
+``make signoff`` builds the layout and views from this tree's RTL, then runs
+the whole sign-off command and the project's checks on them. It ran in the
+project folder at commit 3f03860, where make found R16 already built. The
+sign-off command ran on R16 without ``--record``, not as a release run, and
+ended::
 
-    SIGNOFF PASS cluster_timer: 31 passed; not applicable: rebuilt, levels, record
+    SIGNOFF FAIL cluster_timer (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, faults, record; not applicable: frozen, rebuilt, levels
 
-Every project check of the same make passed on R15, and the make ended with
-status 0. The floorplan check reads the floorplan and placement of the base,
-which R15 keeps. The sign-off check of the base layers found no cell added,
-removed, resized or moved against R14.
+.. R16 bench figures
 
-The release run was made on commit 118c77d in a fresh clone with HOME set,
-by ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt the base to the same
-sums and the patch byte for byte, and ended::
-
-    SIGNOFF PASS cluster_timer: 32 passed; not applicable: rebuilt, levels
-
-Every project check of that make passed as well.
+The checks that run the testbench (bench, coverage, mutants, gatesim and
+faults) failed, each on the testbench's wrap run, and faults also on the
+idle and counters runs of its bound-check build. Their figures for R16 are
+to be given. The record check failed on seven of its 24 items, because
+``runs/signoff.csv`` still holds the figures of run R14: the power, setup
+slack, wire length and excepted endpoints of the new layout, and three
+interval bounds of the testbench. Every other check passed, those of the
+layout, timing, crossings, power, IR drop, DRC and LVS included. Every
+project check of the same make passed on R16: floorplan, scan shift,
+four-state, memory BIST, clock trunk, current density, idle power, views,
+spare cells, revision and event counters. No release run has been made on
+R16.
 
 2. Pins
 =======
@@ -58,32 +56,31 @@ Every project check of that make passed as well.
 The hit ports sit on the west edge, one group per lane in the lane's own
 stripe, and the cluster port on the east edge. AHB-Lite, the test ports, the
 clocks and the resets sit on the south edge, with the clocks and resets near
-its centre. The north edge carries only supply taps. The abstract of run R15
-is identical to that of R14 (``make check-lef``), so the pins are those of
-release 1.2. Its signal pins are given in the following table, with the span
-of their shapes along the edge. Coordinates are in um from the die's lower
-left corner.
+its centre. The north edge carries only supply taps. The abstract of run
+R16 is written from its new layout, and its signal pins are given in the
+following table, with the span of their shapes along the edge. Coordinates
+are in um from the die's lower left corner.
 
 ============================================ ====== ====== ===== ======================
 Ports                                        Edge   Layer  Pins  Span (um)
 ============================================ ====== ====== ===== ======================
-``hit0_*``                                   west   Metal3 42    y 188.54 to 282.82
-``hit1_*``                                   west   Metal3 42    y 412.22 to 543.94
-``hit2_*``                                   west   Metal3 42    y 839.42 to 968.26
-``hit3_*``                                   west   Metal3 42    y 1100.54 to 1229.38
-``clu_*``                                    east   Metal3 66    y 621.50 to 765.70
-``ahb_*`` except ``ahb_htrans[0]``           south  Metal2 89    x 1329.20 to 1510.00
+``hit0_*``                                   west   Metal3 42    y 152.06 to 282.82
+``hit1_*``                                   west   Metal3 42    y 413.18 to 543.94
+``hit2_*``                                   west   Metal3 42    y 839.42 to 952.90
+``hit3_*``                                   west   Metal3 42    y 1100.54 to 1223.62
+``clu_*``                                    east   Metal3 66    y 692.54 to 806.98
+``ahb_*`` except ``ahb_htrans[0]``           south  Metal2 89    x 1300.64 to 1508.32
 ``ahb_htrans[0]``                            south  Metal2 1     x 447.20 to 447.40
 ``scan_in[7:0]``                             south  Metal2 8     x 448.04 to 454.12
-``rst_core_n``                               south  Metal2 1     x 937.76 to 937.96
-``test_mode``                                south  Metal2 1     x 1078.88 to 1079.08
-``scan_en``                                  south  Metal2 1     x 1105.76 to 1105.96
+``scan_en``                                  south  Metal2 1     x 1052.00 to 1052.20
+``rst_core_n``                               south  Metal2 1     x 1129.28 to 1129.48
+``test_mode``                                south  Metal2 1     x 1132.64 to 1132.84
 ``clk_core``, ``wrck``, ``wrstn``,           south  Metal2 5     x 1133.48 to 1137.04
 ``hresetn``, ``hclk``
-wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1272.92 to 1279.84
+wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1154.48 to 1159.72
 ``selectwir``, ``capturewr``, ``shiftwr``,
 ``updatewr``)
-``scan_out[7:0]``                            south  Metal2 8     x 1335.92 to 1380.64
+``scan_out[7:0]``                            south  Metal2 8     x 1334.24 to 1381.48
 ============================================ ====== ====== ===== ======================
 
 Every pin is 0.20 um wide and reaches 0.72 um into the die from its edge.
@@ -100,8 +97,8 @@ nominal. The SRAM array supply is joined to ``VDD`` inside the block. Each
 rail enters at six taps on TopMetal2, three on the north edge and three on
 the south, where the chip's TopMetal2 straps join the block. A tap is a
 stub 20 um wide from the die edge to the rail's own ring, and the pin
-covers the stub. The taps of run R15, the same as in R14, are given in the
-following table.
+covers the stub. The taps of run R16, the same as in release 1.3, are given
+in the following table.
 
 ===== ========= ============================ ==================== ====================
 Rail  Layer     Centres (x, um)              South pin (y, um)    North pin (y, um)
@@ -113,7 +110,7 @@ VSS   TopMetal2 365.84, 1057.52, 1749.20     0 to 18.18           1365.30 to 138
 The ``VDD`` and ``VSS`` taps stand side by side, 40 um apart, and each one
 is open to the die edge, so a chip strap of 20 um on TopMetal2 reaches every
 tap from the edge without crossing the other rail. ``make check-views`` on
-run R15 routed such a strap from the nearer chip edge to each of the six
+run R16 routed such a strap from the nearer chip edge to each of the six
 taps of each rail with no router violation.
 
 4. Clocks
@@ -153,27 +150,23 @@ shift   1         not used     not used     20 MHz, every scan flop
 In memory BIST the WIR holds the MBIST instruction, and the March runs on
 ``clk_core`` at 133 MHz. The mean arrival of each clock at its registers,
 from the pin, is given in the following table, from the sign-off run on
-R15. The chip's clock tree can balance the block against it.
+R16. The chip's clock tree can balance the block against it.
 
 =============== ========== ========== ==========
 Clock (mode)    Slow       Typical    Fast
 =============== ========== ========== ==========
-clk_core (func) 3.131 ns   1.986 ns   1.321 ns
-hclk (func)     0.887 ns   0.564 ns   0.383 ns
-wrck (func)     2.916 ns   1.837 ns   1.244 ns
-wrck (shift)    3.220 ns   2.039 ns   1.360 ns
+clk_core (func) 3.060 ns   1.956 ns   1.311 ns
+hclk (func)     0.930 ns   0.587 ns   0.397 ns
+wrck (func)     2.852 ns   1.788 ns   1.202 ns
+wrck (shift)    3.148 ns   2.009 ns   1.349 ns
 =============== ========== ========== ==========
 
-The mbist mode has the arrivals of the func mode. The patch leaves the clock
-tree as it was, and every arrival equals that of run R14 to the digits
-given, except that of ``wrck`` in shift at the slow corner, which was given
-as 3.219 ns for R14. The ``clk_core`` arrivals are 0.500 ns (slow) to
-0.203 ns (fast) later than those of run R13 (release 1.1), and 0.215 to
-0.071 ns later than those of run R10 (release 1.0), so a chip that was balanced
-against release 1.0 or 1.1 must be balanced again. The cause, a longer trunk
-that the tree builder made on the changed placement of release 1.2, is given
-in the run record "Release 1.2: spare cells, revision field and views in
-every mode".
+The mbist mode has the arrivals of the func mode. R16 has a clock tree of
+its own, so every arrival differs from release 1.3 (run R15). The
+``clk_core`` arrivals are 0.071 ns (slow) to 0.010 ns (fast) earlier, those
+of ``hclk`` 0.043 to 0.014 ns later, and those of ``wrck`` 0.072 to
+0.011 ns earlier, so a chip that was balanced against release 1.3 must be
+balanced again.
 
 5. Resets
 =========
@@ -422,11 +415,16 @@ BYPASS and clears STATUS.BIST_ACTIVE.
 
 The procedure above, with an abort by ``wrstn`` in mid-March and a second
 full run, is what ``make check-mbist`` simulates on the final netlist.
-On the final netlist of run R15 it passed. Both full runs read done on all
-16 macros and no fail, each ended within 2,926 core cycles of the start
-update, polling included, and the abort left the WIR in BYPASS and
-STATUS.BIST_ACTIVE clear. The sign-off run on R15 also passed the
-testbench's memory BIST test on the final netlist.
+On the final netlist of run R16 it passed. In both full runs the captures
+read bit 0 as 1, with done and fail at 0, up to the first capture with bit
+0 = 0, which read done on all 16 macros and no fail. Each run ended within
+2,926 core cycles of the start update, polling included, and the abort left
+the WIR in BYPASS and STATUS.BIST_ACTIVE clear.
+
+.. R16 bench figures
+
+The result of the testbench's memory BIST test on the final netlist in the
+sign-off run on R16 is to be given.
 
 8.4 Scan
 --------
@@ -434,23 +432,22 @@ testbench's memory BIST test on the final netlist.
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and ``wrck`` shifts eight
 chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 20 MHz. The chains are
 stitched by location after placement, and their lengths must lie within 2%
-of each other. The chains of run R15, those of R14, are given in the
-following table.
+of each other. The chains of run R16 are given in the following table.
 
 ======= ============ ============ ==========================================
 Chain   Scan flops   Lockup       Clock trees
 ======= ============ ============ ==========================================
-0, 1    768 each     none         core
-2 to 6  767 each     none         core
+0 to 3  768 each     none         core
+4 to 6  767 each     none         core
 7       767          one latch    core, then fabric
 ======= ============ ============ ==========================================
 
-The chains hold 6,138 flops in all (6,034 on the core tree and 104 on the
+The chains hold 6,140 flops in all (6,036 on the core tree and 104 on the
 fabric tree), a spread of 0.13%. In scan shift the tester holds ``rst_core_n``,
 ``hresetn`` and ``wrstn`` at 1, so that no chain is cleared while it loads,
 and the reset synchronizers are bypassed. ``make check-scan`` shifted a
-pattern through every chain of the final netlist of run R15 and compared
-511 or 512 bits of each, all with true polarity. The 63 spare flops
+pattern through every chain of the final netlist of run R16 and compared
+512 or 513 bits of each, all with true polarity. The 63 spare flops
 (section 13) lie on no chain and drive no cell.
 
 9. Power
@@ -458,47 +455,49 @@ pattern through every chain of the final netlist of run R15 and compared
 
 Peak power is the power of the testbench's sustained run at full hit rate in
 all four lanes, with the engine growing 16-pixel clusters. The sign-off run
-on R15 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
-over 150,040.5 to 180,112.5 ns of the workload run (4,000 core cycles).
+on R16 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
+over 165,339.6 to 195,411.6 ns of the workload run (4,000 core cycles).
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The result is given in the following table.
 
 ================================ ============
 Part                             Power (mW)
 ================================ ============
-registers                        13.77
-combinational logic              4.55
-clock network                    9.62
-standard cells                   27.93
-SRAM macros                      13.79
-total                            41.72
-of it internal                   32.51
-of it switching                  9.20
+registers                        13.80
+combinational logic              4.94
+clock network                    10.69
+standard cells                   29.43
+SRAM macros                      14.07
+total                            43.50
+of it internal                   33.46
+of it switching                  10.03
 of it leakage                    0.01
 ================================ ============
+
+The sign-off run on R15 gave 41.72 mW in all, 27.93 mW of it in the
+standard cells.
 
 Idle power is taken with the block configured, every clock running and no
 hits, and the standard-cell part of it must stay within 15% of that at full
 load. ``make check-idle-power`` simulates the testbench's idle and workload
-runs on the final netlist of run R15 and computes the power of each
-interval with the typical parasitics that the patch's final stage
-extracted, at the typical corner. Its figures are given in the following
-table.
+runs on the final netlist of run R16 and computes the power of each
+interval with the typical parasitics that the final stage extracted, at the
+typical corner. Its figures are given in the following table.
 
 ================================ ============ ============
 Group (mW)                       Idle         Full load
 ================================ ============ ============
-registers                        1.558        13.583
-combinational logic              0.022        4.545
-clock network                    1.517        9.804
-standard cells                   3.098        27.931
-SRAM macros                      0.008        13.773
-total                            3.105        41.704
+registers                        1.572        13.642
+combinational logic              0.019        4.885
+clock network                    1.751        10.880
+standard cells                   3.342        29.404
+SRAM macros                      0.008        14.056
+total                            3.350        43.460
 ================================ ============ ============
 
-The idle standard-cell power is 11.1% of that at full load, against the
-limit of 15%. The intervals are 8,596.8 to 38,668.8 ns of the idle run and
-150,040.5 to 180,112.5 ns of the workload run. The full-load total differs
+The idle standard-cell power is 11.4% of that at full load, against the
+limit of 15%. The intervals are 8,860.0 to 38,932.0 ns of the idle run and
+165,339.6 to 195,411.6 ns of the workload run. The full-load total differs
 slightly from that of the sign-off run, because the check takes the final
 stage's parasitics and the sign-off run extracts its own.
 
@@ -510,7 +509,7 @@ peak power. The limit applies to the block's own drop, from its taps to its
 cells, which is its share of the chip's drop. It corresponds to 1.6% at peak
 power, the figure that sign-off checks. The drop in the chip's straps up to
 the taps adds to it and must be budgeted at chip level. The sign-off run on
-R15 analysed each rail statically, with the supply held ideal at its six
+R16 analysed each rail statically, with the supply held ideal at its six
 TopMetal2 taps, at the power of section 9. The drop scales with the current,
 so the column at 1.25 times is the analysed drop times 1.25. The worst drop
 of each rail is given in the following table.
@@ -518,13 +517,14 @@ of each rail is given in the following table.
 ====== ================= ================= ================= ====================
 Rail   Peak power        1.25 times peak   Limit, 1.25 times Place (um)
 ====== ================= ================= ================= ====================
-VDD    0.239% (2.86 mV)  0.298% (3.58 mV)  2% (24.0 mV)      (1126.32, 851.01)
-VSS    0.182% (2.18 mV)  0.227% (2.73 mV)  2% (24.0 mV)      (702.00, 528.81)
+VDD    0.244% (2.93 mV)  0.305% (3.66 mV)  2% (24.0 mV)      (979.65, 850.67)
+VSS    0.180% (2.16 mV)  0.225% (2.70 mV)  2% (24.0 mV)      (972.72, 853.89)
 ====== ================= ================= ================= ====================
 
-Both worst places are clock buffers of the lane trees. That of ``VDD`` is a
-leaf buffer of lane 2 near the south edge of its stripe, and that of
-``VSS`` a buffer of lane 1's tree near the north edge of its stripe.
+Both worst places lie near the south edge of lane 2's stripe, 8 um apart.
+That of ``VDD`` is a buffer put in by the timing repair, and that of
+``VSS`` a leaf buffer of lane 2's clock tree. In run R15 the worst drops
+were 2.86 mV on ``VDD`` and 2.18 mV on ``VSS``.
 
 11. Current density
 ===================
@@ -536,42 +536,44 @@ scales them by 1.25 and divides each by the width of the shape that
 carries it, or by the cuts of its via. The Metal1 rails are judged by a
 bound, the power of all the cells on a rail segment between two via stacks,
 because the analysis leaves out many short rail links. The check ran on
-the final layout of run R15 and the sign-off run on it. The worst place of
+the final layout of run R16 and the sign-off run on it. The worst place of
 each layer and via layer is given in the following table.
 
 =========== ========== ======== ======== ======= ======= ================================
 Layer       Shapes     Worst    Limit    Unit    Ratio   Place (um)
 =========== ========== ======== ======== ======= ======= ================================
-Metal1      rail bound 0.115    0.264    mA      0.436   ``VDD`` rail at y = 525.42,
-                                                         x = 1170.16 to 1220.16
-Metal1      rail links 0.127    0.600    mA/um   0.211   ``VSS`` at (645.3, 529.20)
-Metal1      cell pins  0.219    0.600    mA/um   0.365   ``VSS`` at (696.3, 529.2)
-Via1        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
-Metal2      via pads   0.0033   1.200    mA/um   0.003   ``VDD`` at (5.1, 419.58)
-Via2        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
-Metal3      via pads   0.0004   1.200    mA/um   0.000   ``VDD`` at (5.0, 419.58)
-Via3        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
-Metal4      via pads   0.0002   1.200    mA/um   0.000   ``VDD`` at (5.1, 419.58)
-Metal4      SRAM pins  0.066    1.200    mA/um   0.055   ``VDD`` at (215.6, 79.9)
-Via4        stacks     0.0056   0.240    mA/cut  0.023   ``VDD`` at (1120.16, 850.50)
-Metal5      straps     0.114    1.200    mA/um   0.095   ``VDD`` at (1022.3, 60.36)
-TopVia1     vias       0.097    0.840    mA/cut  0.115   ``VDD`` at (320.16, 37.68)
-TopMetal1   straps     0.595    9.000    mA/um   0.066   ``VDD`` at x = 320.16, y = 1354.84
+Metal1      rail bound 0.131    0.264    mA      0.495   ``VDD`` rail at y = 850.50,
+                                                         x = 970.16 to 1020.16
+Metal1      rail links 0.173    0.600    mA/um   0.288   ``VDD`` at (831.7, 563.22)
+Metal1      cell pins  0.217    0.600    mA/um   0.361   ``VSS`` at (895.1, 431.2)
+Via1        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
+Metal2      via pads   0.0034   1.200    mA/um   0.003   ``VDD`` at (5.1, 963.90)
+Via2        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
+Metal3      via pads   0.0004   1.200    mA/um   0.000   ``VDD`` at (5.0, 963.90)
+Via3        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
+Metal4      via pads   0.0002   1.200    mA/um   0.000   ``VDD`` at (5.1, 963.90)
+Metal4      SRAM pins  0.068    1.200    mA/um   0.057   ``VDD`` at (215.6, 79.9)
+Via4        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
+Metal5      straps     0.119    1.200    mA/um   0.099   ``VDD`` at (1022.3, 60.36)
+TopVia1     vias       0.100    0.840    mA/cut  0.119   ``VDD`` at (320.16, 37.68)
+TopMetal1   straps     0.617    9.000    mA/um   0.069   ``VDD`` at x = 320.16, y = 1354.84
                                                          to 1374.80
-TopVia2     vias       0.595    6.000    mA/cut  0.099   ``VDD`` at (320.16, 1374.80)
-TopMetal2   ring       1.067    9.600    mA/um   0.111   ``VDD`` at y = 8.68, x = 992.84
+TopVia2     vias       0.617    6.000    mA/cut  0.103   ``VDD`` at (320.16, 1374.80)
+TopMetal2   ring       1.110    9.600    mA/um   0.116   ``VDD`` at y = 8.68, x = 992.84
                                                          to 1007.52
 =========== ========== ======== ======== ======= ======= ================================
 
-The worst ratio is 0.436, on the Metal1 rail bound, so every layer and via
-stays under the derated limit (0.436 in run R14, 0.443 in run R13 and 0.418
-in run R10). The limits are given per um of width on the metal layers and
-per cut on the via layers, and the rail bound is compared with the limit at
-the rail width of 0.44 um. The per-instance powers that the check read add
-up to the sign-off run's standard-cell power of 27.93 mW. The worst places
-of the Metal1 rail links and cell pins lie on the ``VSS`` rail at y = 529.20
-um, and the cell pin belongs to the clock buffer with the worst ``VSS`` drop
-(section 10). The worst place of every other row lies on ``VDD``.
+The worst ratio is 0.495, on the Metal1 rail bound, so every layer and via
+stays under the derated limit (0.436 in runs R15 and R14, 0.443 in run R13
+and 0.418 in run R10). The limits are given per um of width on the metal
+layers and per cut on the via layers, and the rail bound is compared with
+the limit at the rail width of 0.44 um. The per-instance powers that the
+check read add up to the sign-off run's standard-cell power of 29.43 mW.
+The worst rail bound is the segment that feeds the buffer with the worst
+``VDD`` drop (section 10), and its via stack is the worst of Via1 to Via4.
+The worst rail link lies in the engine band, and the worst cell pin is the
+``VSS`` pin of a clock buffer of lane 1. The worst place of every other row
+lies on ``VDD``.
 
 12. Port diodes and keep-outs
 =============================
@@ -579,15 +581,15 @@ um, and the cell pin belongs to the clock buffer with the worst ``VSS`` drop
 Each gate that an input pin drives inside the block has an antenna diode
 (``sg13g2_antennanp``) of its own on the port's net, placed beside the gate
 after every repair, so no buffer or delay cell lies between a pin and its
-diodes. Run R15 has 244 port diodes on 243 gates, those of R14.
-``scan_in[7]`` has two for its one gate, because the ECO stage also took the
-router's antenna diode on that net (``ANTENNA_1``) for a gate.
-``ahb_htrans[0]`` drives no gate and has none. The abstract states the
-antenna data of every signal pin for the chip's antenna check:
-ANTENNAGATEAREA and ANTENNADIFFAREA on each input, equal to the gate and
-diffusion areas of the cells on the port's net with the diodes included, and
-ANTENNADIFFAREA on each output. ``make check-views`` held these figures to
-the cells on each port net of run R15.
+diodes. Run R16 has 246 port diodes on 244 gates. ``scan_in[3]`` has two for
+its one gate and ``test_mode`` five for its four, because the ECO stage also
+took the router's antenna diode on each of these nets (``ANTENNA_4`` and
+``ANTENNA_1``) for a gate. ``ahb_htrans[0]`` drives no gate and has none.
+The abstract states the antenna data of every signal pin for the chip's
+antenna check: ANTENNAGATEAREA and ANTENNADIFFAREA on each input, equal to
+the gate and diffusion areas of the cells on the port's net with the diodes
+included, and ANTENNADIFFAREA on each output. ``make check-views`` held
+these figures to the cells on each port net of run R16.
 
 The abstract closes Metal1 to Metal5 over the whole die, so the chip routes
 no signal over the block below TopMetal1. On TopMetal1 and TopMetal2 it
@@ -599,19 +601,15 @@ spacing. The block has no signal pin on TopMetal1 or TopMetal2.
 13. Hand-off views
 ==================
 
-The views of release 1.3 were written again from the patched layout of run
-R15 by ``make patch-views``, in ``build/patch/views``. They are the
-netlists, the SPEF of each corner, the Liberty model of each mode and
-corner, the abstract (LEF), the GDS, the constraints of each mode and the
-spare cell list. The abstract is identical to that of release 1.2 (``make
-check-lef``). ``make gds views`` writes the same set in ``build/flow/views``
-for a full layout of this tree's flow, which is not the layout of release
-1.3. The abstract and the constraints of each mode are written first. Each
-timing model is then written in a session of its own, with the libraries of
-one corner loaded and the constraints of its mode as written beside it. With
-several corners loaded, a fast model takes the slow corner's clock-to-output
-and hides hold misses at the chip. The corners are given in the following
-table.
+``make gds views`` wrote the views of run R16 from its final layout, in
+``build/flow/views``. They are the netlists, the SPEF of each corner, the
+Liberty model of each mode and corner, the abstract (LEF), the GDS, the
+constraints of each mode and the spare cell list. The abstract and the
+constraints of each mode are written first. Each timing model is then
+written in a session of its own, with the libraries of one corner loaded
+and the constraints of its mode as written beside it. With several corners
+loaded, a fast model takes the slow corner's clock-to-output and hides hold
+misses at the chip. The corners are given in the following table.
 
 ========= ======== ============ ==================== ===================
 Corner    Supply   Temperature  Cell library         SRAM library
@@ -688,39 +686,40 @@ every supply tap, the GDS against the abstract, and each timing model
 against the final netlist with its parasitics, in the model's own mode and
 at its corner. Each model must be present, read without error and carry its
 own library name and its corner's supply and temperature, and each port arc
-must lie within 25 ps of the netlist. On the views of run R15 the check
-passed, with the same largest differences as on R14 to the digits given.
-These differences, model slack less netlist slack, are given in the
-following table. The ports are those with a delay on one clock and no
-exception or case analysis of their own, and the arcs are their setup and
-hold arcs that have a path in both analyses. Every model is slightly
+must lie within 25 ps of the netlist. On the views of run R16 the check
+passed. The largest differences, model slack less netlist slack, are given
+in the following table. The ports are those with a delay on one clock and
+no exception or case analysis of their own, and the arcs are their setup
+and hold arcs that have a path in both analyses. Every model is slightly
 pessimistic or exact.
 
 ============== ====== ===== ============ =========== ================= =================
 Model          Ports  Arcs  Input setup  Input hold  Clock to output,  Clock to output,
                                                      late              early
 ============== ====== ===== ============ =========== ================= =================
-func slow      332    662   -1.2 ps      0.0 ps      -5.4 ps           -3.9 ps
-func typical   332    662   -1.6 ps      0.0 ps      -1.9 ps           -2.7 ps
-func fast      332    662   -1.7 ps      0.0 ps      -1.6 ps           -1.7 ps
-shift slow     346    690   -1.2 ps      0.0 ps      -8.5 ps           -4.4 ps
-shift fast     346    690   -1.7 ps      0.0 ps      -1.9 ps           -1.9 ps
-mbist slow     332    662   -1.2 ps      0.0 ps      -5.4 ps           -3.9 ps
-mbist fast     332    662   -1.7 ps      0.0 ps      -1.6 ps           -1.7 ps
+func slow      332    662   -1.8 ps      0.0 ps      -5.2 ps           -3.8 ps
+func typical   332    662   -2.5 ps      0.0 ps      -1.4 ps           -2.6 ps
+func fast      332    662   -1.9 ps      0.0 ps      -1.0 ps           -1.7 ps
+shift slow     346    690   -1.8 ps      0.0 ps      -8.7 ps           -4.4 ps
+shift fast     346    690   -1.9 ps      0.0 ps      -1.4 ps           -1.7 ps
+mbist slow     332    662   -1.8 ps      0.0 ps      -5.2 ps           -3.8 ps
+mbist fast     332    662   -1.9 ps      0.0 ps      -1.0 ps           -1.7 ps
 ============== ====== ===== ============ =========== ================= =================
 
 The arcs of ``scan_en`` are compared in no mode, and those of
 ``scan_in[7:0]`` and ``scan_out[7:0]`` in the shift mode alone. The bad
-cases of ``make check-views-bad`` were run on the views of R14 and not again
-on those of R15. They made the check fail on a folder without
+cases of ``make check-views-bad`` were run on the views of R16 as built
+again at commit 3f03860 in a folder of its own, whose synthesized netlist,
+final DEF and GDS carry the SHA-256 sums that the sign-off run on R16 read.
+They made the check fail on a folder without
 ``cluster_timer_shift_slow.lib``, on fast models of the func and shift modes
-in which ``clu_valid`` leaves 50 ps early (52.3 and 52.4 ps over the
-netlist), and on an mbist model cut short, which the timer refused to read.
+in which ``clu_valid`` leaves 50 ps early (52.2 ps over the netlist in
+both), and on an mbist model cut short, which the timer refused to read.
 
 14. Not checked
 ===============
 
-The following were not checked for run R15.
+The following were not checked for run R16.
 
 - The timing models were compared with the netlist at one operating point
   per corner, with ideal input transitions and 20 fF loads. No shift or
@@ -744,57 +743,70 @@ The following were not checked for run R15.
   not checked, because no metal fill is placed.
 - The calibration copy times of section 7.2 at full hit rate and for the
   longest hit pattern are derived and were not measured in the testbench.
-- No metal-only change has used the spare cells. The patch of release 1.3
-  uses none.
-- ``make check-views-bad`` was not run on the views of R15 (section 13).
+- No metal-only change has used the spare cells of R16.
+- The shortest reset pulses of *Cluster timer: block implementation
+  specification*, section 7.2, rest on the reset trees of run R14 and were
+  not derived again for the trees of R16.
 
-15. Changes in release 1.3
-==========================
+.. R16 bench figures
 
-Release 1.3 is a change in metal on the layout of release 1.2. The ports,
-pins, clocks and port budgets stay as given above. The changes that are seen
-at the ports and registers are given in the following table.
+- The testbench's results in the sign-off run on R16 (bench, coverage,
+  mutants, gate-level simulation and planted faults) are to be given
+  (section 1).
 
-=============== ===============================================================
-Item            Change
-=============== ===============================================================
-ID              the revision field reads 0x02, so ID reads 0x5443_0201 with
-                one cluster engine
-``rst_core_n``  every pulse of the width below resets the whole core, the
-                SRAM enables, the BIST collars and the BIST controller
-                included. A running memory BIST stops, and its results are
-                cleared
-=============== ===============================================================
+15. Changes since release 1.3
+=============================
 
-In release 1.2 a ``rst_core_n`` pulse that spanned no rising edge of
-``clk_core`` cleared the asynchronous registers but left the SRAM enables
-and the memory BIST as they were. The shortest low pulse that each reset port
-must see is given in the following table, as derived in *Cluster timer: block
-implementation specification*, section 7.2.
+Run R16 is a new layout of every layer from the RTL of revision 0x03, not a
+change in metal on release 1.3. The changes that are seen at the ports and
+registers are given in the following table, each as the specification or
+the interface now states it.
 
-=========== ==============
-Reset       Shortest pulse
-=========== ==============
-rst_core_n  1 ns
-hresetn     1 ns
-wrstn       2 ns
-=========== ==============
+=================== ===========================================================
+Item                Change
+=================== ===========================================================
+ID                  the revision field reads 0x03, so ID reads 0x5443_0301 with
+                    one cluster engine
+bank choice         in the grace period, a hit whose other end is alone in the
+                    new bank pairs there (rule 1) even when the old bank also
+                    holds only the other end of its pixel (specification,
+                    section 5.3)
+boundary time       t_last covers only the hits of the window that the swap
+                    ends, and after a window with no hit in any lane T_b keeps
+                    its value, 0 after a core reset or a BIST exit
+                    (specification, section 5.2)
+CTRL.DIR            a bank is clustered with the DIR in force when its
+                    clustering starts, and a DIR written during clustering
+                    applies from the next bank on (specification, section 6.1)
+COMMIT during BIST  a COMMIT written while BIST_ACTIVE reads 1 is ignored, and
+                    a commit pending at entry starts no copy and is cleared at
+                    the exit (specification, section 7.4)
+``hresetn``         a core-side transfer that the core has not taken when
+                    ``hresetn`` falls is not executed (specification, section
+                    7.2). The core takes a transfer one ``clk_core`` cycle
+                    later than in release 1.3, with the wait cycles of
+                    *Cluster timer: interface*, section 3
+MBIST data register bit 0 captures 1 and bits 32:1 capture 0 from the update
+                    that starts a run until the run has ended (*Cluster timer:
+                    interface*, section 5)
+=================== ===========================================================
 
-The registers on SRAM pins now take the core reset up to the fourth rising
-edge of ``clk_core`` after ``rst_core_n`` rises, two edges later than in
-release 1.2, and ``clk_core`` must run until then (section 5). A core reset
-during memory BIST leaves the WIR at MBIST, and the core then enters BIST
-again. A start bit still at 1 begins a new run, so a test program that does
-not want one updates the start bit to 0 before the reset.
+``make check-revision`` read ID as 0x5443_0301 at the AHB-Lite port of the
+final netlist of run R16.
 
-``make check-revision`` read ID as 0x5443_0201 at the AHB-Lite port of the
-final netlist of run R15. The hand-off views of release 1.3 (netlist, SPEF
-of each corner, Liberty model of each mode and corner, LEF, GDS and SDC)
-were written again from the patched layout by ``make patch-views`` (section
-13). The LEF is equal to that of release 1.2. The figures of the other
-sections are those of run R15, the layout of release 1.3, where a section
-names no other run. The clock network power, three full-load figures of the
-idle power, two of the drops in mV, two Metal1 current densities and the
-shift arrival of ``wrck`` at the slow corner differ from those given for run
-R14 in the last digit. The bad cases of ``make check-views-bad`` were run on
-R14 alone.
+The base layers are new, so the chip must take every hand-off view of R16
+(section 13). The abstract of release 1.3, which is also that of release
+1.2, was built again at commit 118c77d by ``make patch-views``. That build
+gave the SHA-256 sums of R15's final DEF, database and GDS that the run
+record "Release 1.3: metal change on the base layers of release 1.2",
+section "Results", gives. Compared with it, the abstract of R16 has the
+same outline, obstructions and supply taps, and the same 356 pins with the
+same names, directions, edges and layers. Of the 354 signal pins, 301 lie
+elsewhere along their edge (section 2), and the antenna data of 350 differ.
+The clock arrivals (section 4), the timing models, the power, the drop and
+the current density are those of R16. The 756 spare cells stand where they
+stood in release 1.3.
+
+The port names and directions, the outline, the supply taps, the clocks,
+the port budgets, the register map apart from ID, and the effects of
+``rst_core_n`` and ``wrstn`` stay as in release 1.3.
