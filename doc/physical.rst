@@ -14,7 +14,7 @@ the engine band. The engines, crossbar, seed dispatcher, used bitmap and
 output FIFO fill the band, whose east edge carries the cluster pins.
 
 The block is built with ``NUM_ENGINES`` = 1. Run R16 is its current layout:
-one ``make gds views`` with 8 threads at commit 3f03860, a full run of the
+one ``make gds views`` with 8 threads at commit ab3f6d2, a full run of the
 flow described here on the RTL of revision 0x03, so its base layers are new.
 The sizes of its synthesized netlist, placement and final layout (sections
 1.1, 5, 6 and 10.1), its stripe densities and read registers (sections 1.2
@@ -73,8 +73,8 @@ The die ratio is 1.4999 and the starting utilization is 54.04% in run R13.
 The outline was frozen with the RTL at commit 2ededc7, and both boxes now
 stand as numbers in the block settings, so a change of the netlist no
 longer moves them. On the RTL of revision 0x03 the floorplan stage of run
-R16 measured 579,247 um2 of standard cells as synthesized and 668,980 um2
-with flops as scan flops, a starting utilization of 53.95% in the same
+R16 measured 578,091 um2 of standard cells as synthesized and 667,824 um2
+with flops as scan flops, a starting utilization of 53.90% in the same
 core. The floorplan stage still measures the area and reports the starting
 utilization, and the floorplan check holds the boxes to the ratio of 1.5,
 the 20 um margin and 54%. Run P1 at two engines gave a die of
@@ -96,11 +96,11 @@ floorplan check.
 ======= =================== ========= =========
 Stripe  y (um)              Height    Density
 ======= =================== ========= =========
-lane 0  22.68 to 283.50     260.82    25.4%
-lane 1  283.50 to 544.32    260.82    41.3%
-engine  544.32 to 839.16    294.84    53.6%
-lane 2  839.16 to 1099.98   260.82    40.4%
-lane 3  1099.98 to 1360.80  260.82    21.7%
+lane 0  22.68 to 283.50     260.82    26.3%
+lane 1  283.50 to 544.32    260.82    39.5%
+engine  544.32 to 839.16    294.84    52.8%
+lane 2  839.16 to 1099.98   260.82    41.9%
+lane 3  1099.98 to 1360.80  260.82    23.2%
 ======= =================== ========= =========
 
 Lanes 0 and 3 stay sparse because the placer pulls each lane's logic toward
@@ -193,7 +193,7 @@ decides. The end gap lowered the overflow at each width tried, from 16 um to
 registered beside the macro. After global placement the flow removes any
 buffer on an ``A_DOUT`` net and moves each read register to the row just
 past the halo at its pin, where legalization spreads them along the edge. In
-run R16 this removed 54 buffers and moved 768 registers, and the floorplan
+run R16 this removed 70 buffers and moved 768 registers, and the floorplan
 check found every ``A_DOUT`` pin of the placed design with its register
 within 50 um.
 
@@ -207,13 +207,13 @@ edge carries only supply pins.
 ================================ ====== ===================== =====================
 Ports                            Edge   Region (um)           Pins in run R16 (um)
 ================================ ====== ===================== =====================
-``hit0_*``                       west   y 151.46 to 283.50    y 152.06 to 282.82
-``hit1_*``                       west   y 412.28 to 544.32    y 413.18 to 543.94
-``hit2_*``                       west   y 839.16 to 969.02    y 839.42 to 952.90
-``hit3_*``                       west   y 1099.98 to 1229.84  y 1100.54 to 1223.62
-``clu_*``                        east   y 544.32 to 839.16    y 692.54 to 806.98
-clocks and resets                south  x 937.52 to 1137.52   x 1129.28 to 1137.04
-``ahb_*``, wrapper, scan,        south  x 446.80 to the east  x 447.20 to 1508.32
+``hit0_*``                       west   y 151.46 to 283.50    y 191.42 to 282.82
+``hit1_*``                       west   y 412.28 to 544.32    y 412.22 to 543.94
+``hit2_*``                       west   y 839.16 to 969.02    y 839.42 to 968.26
+``hit3_*``                       west   y 1099.98 to 1229.84  y 1100.54 to 1224.58
+``clu_*``                        east   y 544.32 to 839.16    y 681.02 to 806.02
+clocks and resets                south  x 937.52 to 1137.52   x 1132.64 to 1137.04
+``ahb_*``, wrapper, scan,        south  x 446.80 to the east  x 447.20 to 1515.04
 ``test_mode``                           corner
 ================================ ====== ===================== =====================
 
@@ -509,18 +509,18 @@ revision ties of section 6.
 =========================================== ============ ============ ============
 Figure                                      Run R10      Run R13      Run R16
 =========================================== ============ ============ ============
-cells after synthesis                       36,094       36,094       36,048
-cells after synthesis, without buffers      33,371       33,371       33,534
+cells after synthesis                       36,094       36,094       36,001
+cells after synthesis, without buffers      33,371       33,371       33,679
 registers                                   6,179        6,179        6,182
-cells after placement and repair            41,762       40,267       41,218
-cells after placement, without buffers      35,569       34,819       35,442
-standard-cell area after placement          708,191 um2  704,114 um2  713,923 um2
-worst setup slack, slow corner, placed      -2.429 ns    -0.712 ns    -2.907 ns
-total negative slack, placed                -15.220 ns   -7.440 ns    -46.887 ns
-worst setup slack, slow corner, repaired    +0.258 ns    +0.664 ns    +0.764 ns
+cells after placement and repair            41,762       40,267       41,296
+cells after placement, without buffers      35,569       34,819       35,487
+standard-cell area after placement          708,191 um2  704,114 um2  716,097 um2
+worst setup slack, slow corner, placed      -2.429 ns    -0.712 ns    -0.713 ns
+total negative slack, placed                -15.220 ns   -7.440 ns    -2.008 ns
+worst setup slack, slow corner, repaired    +0.258 ns    +0.664 ns    +1.015 ns
 total negative slack after repair           0            0            0
-worst hold slack, fast corner, placed       -0.289 ns    -0.261 ns    -0.282 ns
-worst setup slack after the tree (slow)     +0.233 ns    +0.383 ns    +0.596 ns
+worst hold slack, fast corner, placed       -0.289 ns    -0.261 ns    -0.249 ns
+worst setup slack after the tree (slow)     +0.233 ns    +0.383 ns    +0.716 ns
 worst hold slack after the tree (fast)      +0.100 ns    +0.100 ns    +0.100 ns
 =========================================== ============ ============ ============
 
@@ -542,22 +542,22 @@ reset synchronizers include the bypass cell of each synchronizer (section
 ================================ ========= ================= ============
 Unit                             Cells     Without buffers   Area (um2)
 ================================ ========= ================= ============
-``g_engine[0].u_cluster_engine`` 6,453     6,053             87,180
-``g_lane[0].u_hit_lane``         4,616     4,410             83,916
-``g_lane[1].u_hit_lane``         4,618     4,355             83,967
-``g_lane[2].u_hit_lane``         4,613     4,377             83,814
-``g_lane[3].u_hit_lane``         4,676     4,415             84,538
-``u_seed_dispatcher``            4,007     3,570             55,105
-``u_control_registers``          1,388     1,302             26,957
-``u_cluster_output``             908       845               18,532
-``u_ahb_bridge``                 910       811               12,732
-``u_window_control``             764       759               10,522
-top level                        2,501     2,067             20,818
-``u_mbist_controller``           252       251               4,200
-``u_ahb_slave``                  184       170               3,565
-``u_test_wrapper``               150       141               3,132
+``g_engine[0].u_cluster_engine`` 6,468     6,093             86,736
+``g_lane[0].u_hit_lane``         4,666     4,436             84,435
+``g_lane[1].u_hit_lane``         4,612     4,395             83,947
+``g_lane[2].u_hit_lane``         4,619     4,395             83,941
+``g_lane[3].u_hit_lane``         4,617     4,402             84,001
+``u_seed_dispatcher``            3,964     3,603             54,555
+``u_control_registers``          1,385     1,332             26,871
+``u_cluster_output``             896       841               18,411
+``u_ahb_bridge``                 919       821               12,766
+``u_window_control``             759       747               10,478
+top level                        2,503     2,046             20,749
+``u_mbist_controller``           250       249               4,200
+``u_ahb_slave``                  183       170               3,580
+``u_test_wrapper``               152       141               3,152
 clock muxes and reset sync       8         8                 268
-all units                        36,048    33,534            579,247
+all units                        36,001    33,679            578,091
 ================================ ========= ================= ============
 
 6. Flow
@@ -616,8 +616,8 @@ the flow's timer never sees, because the net is constant. After placement
 every such chain is therefore taken out, and each load that it reached goes
 to a tie of the value that it carried. A buffer that drives a port stays.
 The ties are then shared again by up to eight pins within 60 um, at the
-centre of each group. In run R16 this took out 304 buffers and inverters
-and left 1,381 ``sg13g2_tiehi`` for 5,104 pins and 27 ``sg13g2_tielo`` for
+centre of each group. In run R16 this took out 324 buffers and inverters
+and left 1,347 ``sg13g2_tiehi`` for 5,104 pins and 29 ``sg13g2_tielo`` for
 52 pins (1,050 for 3,617 pins and 31 for 52 pins in run R13, before chains
 were taken out). The repairs would split the ties to one for every pin or
 two, so the tie nets are kept as built until routing.
@@ -647,16 +647,16 @@ of each reset. The trees of run R16 are given in the following table.
 Net                             Pins     Buffers  Levels
 =============================== ======== ======== ========
 core reset                      2,390    343      4
-synchronous core reset          196      30       3
-the same, after its inverter    3        1        1
+synchronous core reset          194      30       3
+the same, after its inverter    5        1        1
 ``hresetn``                     42       7        2
 ``wrstn``                       9        3        2
 ``scan_en``                     6,242    895      5
 =============================== ======== ======== ========
 
-In the final layout of run R16 the smallest recovery slack is +4.012 ns, on
-the core reset, and the smallest removal slack +0.236 ns, on ``hresetn``,
-as the final stage's own extraction gives them. In run R13 they were
+In the final layout of run R16 the smallest recovery slack is +4.419 ns, on
+the synchronous core reset, and the smallest removal slack +0.141 ns, on
+``wrstn``, as the final stage's own extraction gives them. In run R13 they were
 +1.506 ns, on the synchronous core reset, and +0.245 ns.
 
 Spare cells are placed for metal-only changes. Each group holds one
@@ -708,7 +708,7 @@ The floorplan check passed on the floorplan and placed databases of run
 R16, with the outline, margins, utilization, stripe densities, macro
 orientations, halos, bank channels, lane gap blockages, read registers, pin
 sides, supply pins, layers and scan chains. The stripe densities ran from
-21.7% (lane 3) to 53.6% (engine) of the free rows, the bank channels are
+23.2% (lane 3) to 52.8% (engine) of the free rows, the bank channels are
 83.06 um, and the eight chains hold 767 or 768 flops with the 63 spare
 flops apart. The check was not run on R13, and it passed on R10 and R14.
 It runs in ``make checks`` as ``check-floorplan``.
@@ -1072,20 +1072,20 @@ given in the following table, beside those of runs R10 and R13.
 =================================== ============== ============== ==============
 Figure                              Run R10        Run R13        Run R16
 =================================== ============== ============== ==============
-standard cells, fill excluded       46,073         44,463         45,184
-buffers, delay and tie cells        9,988          9,126          9,564
-standard-cell area                  766,121 um2    760,137 um2    771,610 um2
+standard cells, fill excluded       46,073         44,463         45,263
+buffers, delay and tie cells        9,988          9,126          9,595
+standard-cell area                  766,121 um2    760,137 um2    773,014 um2
 SRAM area                           799,821 um2    799,821 um2    799,821 um2
 core area                           2,722,700 um2  2,722,700 um2  2,722,700 um2
-utilization                         57.51%         57.29%         57.72%
-fill cells                          85,025         85,681         83,761
+utilization                         57.51%         57.29%         57.77%
+fill cells                          85,025         85,681         84,528
 =================================== ============== ============== ==============
 
-The final layout of run R16 holds 803 delay cells (``sg13g2_dlygate4sd*``),
-250 ``sg13g2_antennanp`` cells, 246 of them port diodes, 1,536 clock buffers
+The final layout of run R16 holds 851 delay cells (``sg13g2_dlygate4sd*``),
+251 ``sg13g2_antennanp`` cells, 247 of them port diodes, 1,569 clock buffers
 and inverters, and the 756 spare cells and 16 revision ties of section 6,
-which runs R10 and R13 did not have. The final report counts 6,625 cells
-put in by the repairs, 1,573 of them for hold, and 10 cells rebuilt by
+which runs R10 and R13 did not have. The final report counts 6,669 cells
+put in by the repairs, 1,814 of them for hold, and 81 cells rebuilt by
 repair. The final layout of run R13 held 629 delay cells, 251
 ``sg13g2_antennanp`` cells, 248 of them port diodes, and 1,386 clock
 buffers and inverters, and its final report counted 7,493 cells put in by
