@@ -20,32 +20,27 @@ The outline is a 3:2 rectangle of 2075.04 x 1383.48 um, fixed at RTL freeze
 from 54% starting utilization. Signals are routed on Metal1 to Metal5 inside
 the block, and Metal5, TopMetal1 and TopMetal2 carry its power grid. Every
 figure in these notes comes from run R16, the block's current layout, from
-the whole sign-off run on it and from the project's checks on it, unless
-another run is named. Run R16 is one ``make gds views`` with 8 threads at
-commit 3f03860, a full run of the flow from the RTL of revision 0x03, so its
-base layers are new (section 15). Run R15 is the layout of release 1.3, the
-base layers of release 1.2 (run R14) with a metal patch. Runs R13 and R10
-are the layouts of releases 1.1 and 1.0.
+the sign-off run on it and from the project's checks on it, unless another
+run is named. Run R16 is one ``make gds views`` with 8 threads at commit
+ab3f6d2, a full run of the flow from the RTL of revision 0x03, so its base
+layers are new (section 15). Run R15 is the layout of release 1.3, the base
+layers of release 1.2 (run R14) with a metal patch. Runs R13 and R10 are
+the layouts of releases 1.1 and 1.0.
 
 ``make signoff`` builds the layout and views from this tree's RTL, then runs
-the whole sign-off command and the project's checks on them. It ran in the
-project folder at commit 3f03860, where make found R16 already built. The
-sign-off command ran on R16 without ``--record``, not as a release run, and
-ended::
+the whole sign-off command and the project's checks on them. It has not
+been run on R16. The sign-off command ran on R16 with its logic, timing,
+layout and deck groups alone, without ``--record``, and ended::
 
-    SIGNOFF FAIL cluster_timer (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim, faults, record; not applicable: frozen, rebuilt, levels
+    SIGNOFF PARTIAL cluster_timer (not signed off): 22 passed; not applicable: frozen; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
 
 .. R16 bench figures
 
 The checks that run the testbench (bench, coverage, mutants, gatesim and
-faults) failed, each on the testbench's wrap run, and faults also on the
-idle and counters runs of its bound-check build. Their figures for R16 are
-to be given. The record check failed on seven of its 24 items, because
-``runs/signoff.csv`` still holds the figures of run R14: the power, setup
-slack, wire length and excepted endpoints of the new layout, and three
-interval bounds of the testbench. Every other check passed, those of the
-layout, timing, crossings, power, IR drop, DRC and LVS included. Every
-project check of the same make passed on R16: floorplan, scan shift,
+faults) and the lock, design, goals and record checks were not run on R16,
+and their figures for R16 are to be given. Every check that ran passed,
+those of the layout, timing, crossings, power, IR drop, DRC and LVS
+included. The project's checks passed on R16: floorplan, scan shift,
 four-state, memory BIST, clock trunk, current density, idle power, views,
 spare cells, revision and event counters. No release run has been made on
 R16.
@@ -64,23 +59,22 @@ are in um from the die's lower left corner.
 ============================================ ====== ====== ===== ======================
 Ports                                        Edge   Layer  Pins  Span (um)
 ============================================ ====== ====== ===== ======================
-``hit0_*``                                   west   Metal3 42    y 152.06 to 282.82
-``hit1_*``                                   west   Metal3 42    y 413.18 to 543.94
-``hit2_*``                                   west   Metal3 42    y 839.42 to 952.90
-``hit3_*``                                   west   Metal3 42    y 1100.54 to 1223.62
-``clu_*``                                    east   Metal3 66    y 692.54 to 806.98
-``ahb_*`` except ``ahb_htrans[0]``           south  Metal2 89    x 1300.64 to 1508.32
+``hit0_*``                                   west   Metal3 42    y 191.42 to 282.82
+``hit1_*``                                   west   Metal3 42    y 412.22 to 543.94
+``hit2_*``                                   west   Metal3 42    y 839.42 to 968.26
+``hit3_*``                                   west   Metal3 42    y 1100.54 to 1224.58
+``clu_*``                                    east   Metal3 66    y 681.02 to 806.02
+``ahb_*`` except ``ahb_htrans[0]``           south  Metal2 89    x 1323.32 to 1515.04
 ``ahb_htrans[0]``                            south  Metal2 1     x 447.20 to 447.40
 ``scan_in[7:0]``                             south  Metal2 8     x 448.04 to 454.12
-``scan_en``                                  south  Metal2 1     x 1052.00 to 1052.20
-``rst_core_n``                               south  Metal2 1     x 1129.28 to 1129.48
-``test_mode``                                south  Metal2 1     x 1132.64 to 1132.84
-``clk_core``, ``wrck``, ``wrstn``,           south  Metal2 5     x 1133.48 to 1137.04
-``hresetn``, ``hclk``
-wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1154.48 to 1159.72
+``scan_en``                                  south  Metal2 1     x 1077.20 to 1077.40
+``clk_core``, ``hclk``, ``hresetn``,         south  Metal2 6     x 1132.64 to 1137.04
+``rst_core_n``, ``wrck``, ``wrstn``
+``test_mode``                                south  Metal2 1     x 1155.32 to 1155.52
+wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1157.00 to 1164.76
 ``selectwir``, ``capturewr``, ``shiftwr``,
 ``updatewr``)
-``scan_out[7:0]``                            south  Metal2 8     x 1334.24 to 1381.48
+``scan_out[7:0]``                            south  Metal2 8     x 1358.60 to 1368.04
 ============================================ ====== ====== ===== ======================
 
 Every pin is 0.20 um wide and reaches 0.72 um into the die from its edge.
@@ -155,18 +149,19 @@ R16. The chip's clock tree can balance the block against it.
 =============== ========== ========== ==========
 Clock (mode)    Slow       Typical    Fast
 =============== ========== ========== ==========
-clk_core (func) 3.060 ns   1.956 ns   1.311 ns
-hclk (func)     0.930 ns   0.587 ns   0.397 ns
-wrck (func)     2.852 ns   1.788 ns   1.202 ns
-wrck (shift)    3.148 ns   2.009 ns   1.349 ns
+clk_core (func) 3.265 ns   2.071 ns   1.378 ns
+hclk (func)     0.898 ns   0.568 ns   0.384 ns
+wrck (func)     2.860 ns   1.794 ns   1.217 ns
+wrck (shift)    3.352 ns   2.123 ns   1.416 ns
 =============== ========== ========== ==========
 
 The mbist mode has the arrivals of the func mode. R16 has a clock tree of
 its own, so every arrival differs from release 1.3 (run R15). The
-``clk_core`` arrivals are 0.071 ns (slow) to 0.010 ns (fast) earlier, those
-of ``hclk`` 0.043 to 0.014 ns later, and those of ``wrck`` 0.072 to
-0.011 ns earlier, so a chip that was balanced against release 1.3 must be
-balanced again.
+``clk_core`` arrivals are 0.134 ns (slow) to 0.057 ns (fast) later, those
+of ``hclk`` 0.011 to 0.001 ns later, and those of ``wrck`` 0.056 to
+0.027 ns earlier in the func mode and 0.132 to 0.056 ns later in the shift
+mode, so a chip that was balanced against release 1.3 must be balanced
+again.
 
 5. Resets
 =========
