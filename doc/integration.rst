@@ -459,13 +459,13 @@ is left out. The result is given in the following table.
 Part                             Power (mW)
 ================================ ============
 registers                        13.80
-combinational logic              4.94
-clock network                    10.69
-standard cells                   29.43
+combinational logic              4.89
+clock network                    10.72
+standard cells                   29.41
 SRAM macros                      14.07
-total                            43.50
-of it internal                   33.46
-of it switching                  10.03
+total                            43.48
+of it internal                   33.49
+of it switching                  9.98
 of it leakage                    0.01
 ================================ ============
 
@@ -482,15 +482,15 @@ typical corner. Its figures are given in the following table.
 ================================ ============ ============
 Group (mW)                       Idle         Full load
 ================================ ============ ============
-registers                        1.572        13.642
-combinational logic              0.019        4.885
-clock network                    1.751        10.880
-standard cells                   3.342        29.404
+registers                        1.572        13.645
+combinational logic              0.022        4.856
+clock network                    1.607        10.918
+standard cells                   3.201        29.417
 SRAM macros                      0.008        14.056
-total                            3.350        43.460
+total                            3.209        43.473
 ================================ ============ ============
 
-The idle standard-cell power is 11.4% of that at full load, against the
+The idle standard-cell power is 10.9% of that at full load, against the
 limit of 15%. The intervals are 8,860.0 to 38,932.0 ns of the idle run and
 165,339.6 to 195,411.6 ns of the workload run. The full-load total differs
 slightly from that of the sign-off run, because the check takes the final
@@ -512,14 +512,14 @@ of each rail is given in the following table.
 ====== ================= ================= ================= ====================
 Rail   Peak power        1.25 times peak   Limit, 1.25 times Place (um)
 ====== ================= ================= ================= ====================
-VDD    0.244% (2.93 mV)  0.305% (3.66 mV)  2% (24.0 mV)      (979.65, 850.67)
-VSS    0.180% (2.16 mV)  0.225% (2.70 mV)  2% (24.0 mV)      (972.72, 853.89)
+VDD    0.240% (2.88 mV)  0.300% (3.60 mV)  2% (24.0 mV)      (827.76, 525.93)
+VSS    0.172% (2.06 mV)  0.215% (2.58 mV)  2% (24.0 mV)      (839.57, 748.77)
 ====== ================= ================= ================= ====================
 
-Both worst places lie near the south edge of lane 2's stripe, 8 um apart.
-That of ``VDD`` is a buffer put in by the timing repair, and that of
-``VSS`` a leaf buffer of lane 2's clock tree. In run R15 the worst drops
-were 2.86 mV on ``VDD`` and 2.18 mV on ``VSS``.
+The worst place of ``VDD`` is the root buffer of a gated clock tree of
+lane 1, near the north edge of lane 1's stripe. That of ``VSS`` is a logic
+gate in the engine band. In run R15 the worst drops were 2.86 mV on
+``VDD`` and 2.18 mV on ``VSS``.
 
 11. Current density
 ===================
@@ -537,38 +537,39 @@ each layer and via layer is given in the following table.
 =========== ========== ======== ======== ======= ======= ================================
 Layer       Shapes     Worst    Limit    Unit    Ratio   Place (um)
 =========== ========== ======== ======== ======= ======= ================================
-Metal1      rail bound 0.131    0.264    mA      0.495   ``VDD`` rail at y = 850.50,
-                                                         x = 970.16 to 1020.16
-Metal1      rail links 0.173    0.600    mA/um   0.288   ``VDD`` at (831.7, 563.22)
-Metal1      cell pins  0.217    0.600    mA/um   0.361   ``VSS`` at (895.1, 431.2)
-Via1        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
-Metal2      via pads   0.0034   1.200    mA/um   0.003   ``VDD`` at (5.1, 963.90)
-Via2        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
-Metal3      via pads   0.0004   1.200    mA/um   0.000   ``VDD`` at (5.0, 963.90)
-Via3        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
-Metal4      via pads   0.0002   1.200    mA/um   0.000   ``VDD`` at (5.1, 963.90)
+Metal1      rail bound 0.125    0.264    mA      0.475   ``VSS`` rail at y = 990.36,
+                                                         x = 695.16 to 745.16
+Metal1      rail links 0.160    0.600    mA/um   0.266   ``VSS`` at (794.5, 945.00)
+Metal1      cell pins  0.194    0.600    mA/um   0.324   ``VDD`` at (704.7, 268.0)
+Via1        stacks     0.0047   0.240    mA/cut  0.019   ``VDD`` at (720.16, 986.58)
+Metal2      via pads   0.0034   1.200    mA/um   0.003   ``VDD`` at (5.1, 419.58)
+Via2        stacks     0.0047   0.240    mA/cut  0.019   ``VDD`` at (720.16, 986.58)
+Metal3      via pads   0.0004   1.200    mA/um   0.000   ``VDD`` at (5.0, 419.58)
+Via3        stacks     0.0047   0.240    mA/cut  0.019   ``VDD`` at (720.16, 986.58)
+Metal4      via pads   0.0002   1.200    mA/um   0.000   ``VDD`` at (5.1, 419.58)
 Metal4      SRAM pins  0.068    1.200    mA/um   0.057   ``VDD`` at (215.6, 79.9)
-Via4        stacks     0.0053   0.240    mA/cut  0.022   ``VDD`` at (970.16, 850.50)
-Metal5      straps     0.119    1.200    mA/um   0.099   ``VDD`` at (1022.3, 60.36)
-TopVia1     vias       0.100    0.840    mA/cut  0.119   ``VDD`` at (320.16, 37.68)
-TopMetal1   straps     0.617    9.000    mA/um   0.069   ``VDD`` at x = 320.16, y = 1354.84
+Via4        vias       0.0050   0.240    mA/cut  0.021   ``VDD`` at (318.74, 37.68)
+Metal5      straps     0.118    1.200    mA/um   0.098   ``VDD`` at (1022.3, 60.36)
+TopVia1     vias       0.100    0.840    mA/cut  0.120   ``VDD`` at (320.16, 1354.84)
+TopMetal1   straps     0.624    9.000    mA/um   0.069   ``VDD`` at x = 320.16, y = 1354.84
                                                          to 1374.80
-TopVia2     vias       0.617    6.000    mA/cut  0.103   ``VDD`` at (320.16, 1374.80)
-TopMetal2   ring       1.110    9.600    mA/um   0.116   ``VDD`` at y = 8.68, x = 992.84
+TopVia2     vias       0.624    6.000    mA/cut  0.104   ``VDD`` at (320.16, 1374.80)
+TopMetal2   ring       1.107    9.600    mA/um   0.115   ``VDD`` at y = 8.68, x = 992.84
                                                          to 1007.52
 =========== ========== ======== ======== ======= ======= ================================
 
-The worst ratio is 0.495, on the Metal1 rail bound, so every layer and via
+The worst ratio is 0.475, on the Metal1 rail bound, so every layer and via
 stays under the derated limit (0.436 in runs R15 and R14, 0.443 in run R13
 and 0.418 in run R10). The limits are given per um of width on the metal
 layers and per cut on the via layers, and the rail bound is compared with
 the limit at the rail width of 0.44 um. The per-instance powers that the
-check read add up to the sign-off run's standard-cell power of 29.43 mW.
-The worst rail bound is the segment that feeds the buffer with the worst
-``VDD`` drop (section 10), and its via stack is the worst of Via1 to Via4.
-The worst rail link lies in the engine band, and the worst cell pin is the
-``VSS`` pin of a clock buffer of lane 1. The worst place of every other row
-lies on ``VDD``.
+check read add up to the sign-off run's standard-cell power of 29.41 mW.
+The worst rail bound and the worst rail link lie in lane 2's bank channel,
+and the worst stack of Via1 to Via3 joins the ``VDD`` rail next to that
+segment. The worst cell pin is the ``VDD`` pin of a leaf clock buffer of
+lane 0, and the worst Via4 array joins a Metal5 strap to a ``VDD`` pin of
+lane 0's calibration SRAM. The worst place of every other row lies on
+``VDD``.
 
 12. Port diodes and keep-outs
 =============================
