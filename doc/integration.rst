@@ -418,8 +418,8 @@ the WIR in BYPASS and STATUS.BIST_ACTIVE clear.
 
 .. R16 bench figures
 
-The result of the testbench's memory BIST test on the final netlist in the
-sign-off run on R16 is to be given.
+The result of the testbench's memory BIST test on the final netlist in a
+whole sign-off run on R16 is to be given.
 
 8.4 Scan
 --------
@@ -577,15 +577,16 @@ lane 0's calibration SRAM. The worst place of every other row lies on
 Each gate that an input pin drives inside the block has an antenna diode
 (``sg13g2_antennanp``) of its own on the port's net, placed beside the gate
 after every repair, so no buffer or delay cell lies between a pin and its
-diodes. Run R16 has 246 port diodes on 244 gates. ``scan_in[3]`` has two for
-its one gate and ``test_mode`` five for its four, because the ECO stage also
-took the router's antenna diode on each of these nets (``ANTENNA_4`` and
-``ANTENNA_1``) for a gate. ``ahb_htrans[0]`` drives no gate and has none.
-The abstract states the antenna data of every signal pin for the chip's
-antenna check: ANTENNAGATEAREA and ANTENNADIFFAREA on each input, equal to
-the gate and diffusion areas of the cells on the port's net with the diodes
-included, and ANTENNADIFFAREA on each output. ``make check-views`` held
-these figures to the cells on each port net of run R16.
+diodes. Run R16 has 247 port diodes on 244 gates. ``scan_in[1]``,
+``scan_in[6]`` and ``scan_in[7]`` have two each for their one gate, because
+the ECO stage also took the router's antenna diode on each of these nets
+(``ANTENNA_1``, ``ANTENNA_4`` and ``ANTENNA_2``) for a gate.
+``ahb_htrans[0]`` drives no gate and has none. The abstract states the
+antenna data of every signal pin for the chip's antenna check:
+ANTENNAGATEAREA and ANTENNADIFFAREA on each input, equal to the gate and
+diffusion areas of the cells on the port's net with the diodes included, and
+ANTENNADIFFAREA on each output. ``make check-views`` held these figures to
+the cells on each port net of run R16.
 
 The abstract closes Metal1 to Metal5 over the whole die, so the chip routes
 no signal over the block below TopMetal1. On TopMetal1 and TopMetal2 it
@@ -693,24 +694,22 @@ pessimistic or exact.
 Model          Ports  Arcs  Input setup  Input hold  Clock to output,  Clock to output,
                                                      late              early
 ============== ====== ===== ============ =========== ================= =================
-func slow      332    662   -1.8 ps      0.0 ps      -5.2 ps           -3.8 ps
-func typical   332    662   -2.5 ps      0.0 ps      -1.4 ps           -2.6 ps
-func fast      332    662   -1.9 ps      0.0 ps      -1.0 ps           -1.7 ps
-shift slow     346    690   -1.8 ps      0.0 ps      -8.7 ps           -4.4 ps
-shift fast     346    690   -1.9 ps      0.0 ps      -1.4 ps           -1.7 ps
-mbist slow     332    662   -1.8 ps      0.0 ps      -5.2 ps           -3.8 ps
-mbist fast     332    662   -1.9 ps      0.0 ps      -1.0 ps           -1.7 ps
+func slow      332    662   -1.9 ps      0.0 ps      -9.8 ps           -4.2 ps
+func typical   332    662   -4.1 ps      0.0 ps      -2.8 ps           -2.8 ps
+func fast      332    662   -4.4 ps      0.0 ps      -1.7 ps           -1.7 ps
+shift slow     346    690   -1.9 ps      -0.1 ps     -9.8 ps           -4.5 ps
+shift fast     346    690   -4.4 ps      -0.1 ps     -1.7 ps           -1.8 ps
+mbist slow     332    662   -1.9 ps      0.0 ps      -9.8 ps           -4.2 ps
+mbist fast     332    662   -4.4 ps      0.0 ps      -1.7 ps           -1.7 ps
 ============== ====== ===== ============ =========== ================= =================
 
 The arcs of ``scan_en`` are compared in no mode, and those of
 ``scan_in[7:0]`` and ``scan_out[7:0]`` in the shift mode alone. The bad
-cases of ``make check-views-bad`` were run on the views of R16 as built
-again at commit 3f03860 in a folder of its own, whose synthesized netlist,
-final DEF and GDS carry the SHA-256 sums that the sign-off run on R16 read.
-They made the check fail on a folder without
-``cluster_timer_shift_slow.lib``, on fast models of the func and shift modes
-in which ``clu_valid`` leaves 50 ps early (52.2 ps over the netlist in
-both), and on an mbist model cut short, which the timer refused to read.
+cases of ``make check-views-bad``, run on the views of R16, made the check
+fail on a folder without ``cluster_timer_shift_slow.lib``, on fast models of
+the func and shift modes in which ``clu_valid`` leaves 50 ps early (52.4 and
+52.3 ps over the netlist), and on an mbist model cut short, which the timer
+refused to read.
 
 14. Not checked
 ===============
@@ -746,9 +745,9 @@ The following were not checked for run R16.
 
 .. R16 bench figures
 
-- The testbench's results in the sign-off run on R16 (bench, coverage,
-  mutants, gate-level simulation and planted faults) are to be given
-  (section 1).
+- The testbench's results in a whole sign-off run on R16 (bench,
+  coverage, mutants, gate-level simulation and planted faults) are to be
+  given (section 1).
 
 15. Changes since release 1.3
 =============================
@@ -797,7 +796,7 @@ gave the SHA-256 sums of R15's final DEF, database and GDS that the run
 record "Release 1.3: metal change on the base layers of release 1.2",
 section "Results", gives. Compared with it, the abstract of R16 has the
 same outline, obstructions and supply taps, and the same 356 pins with the
-same names, directions, edges and layers. Of the 354 signal pins, 301 lie
+same names, directions, edges and layers. Of the 354 signal pins, 298 lie
 elsewhere along their edge (section 2), and the antenna data of 350 differ.
 The clock arrivals (section 4), the timing models, the power, the drop and
 the current density are those of R16. The 756 spare cells stand where they
