@@ -1049,6 +1049,7 @@ task automatic test_races();
     end
     drain(2000, 40000);
   end
+  direction_during_clustering();
   finish_traffic(0, 1000, 20000);
 endtask
 
@@ -1300,6 +1301,502 @@ task automatic test_swap();
   check_ready_high = 0;
   ready_percent    = 100;
   finish_traffic(1, 2000, 40000);
+  grace_rule_order();
+  idle_lane_boundary();
+endtask
+
+// ============================================================================
+// Bank choice, boundary time and DIR during clustering
+// ============================================================================
+
+bit        collect_records;
+bit [63:0] collected_records[$];
+longint    collected_cycles[$];
+
+always @(posedge clk_core)
+  if (collect_records && clu_valid === 1'b1 && clu_ready === 1'b1) begin
+    collected_records.push_back(clu_data);
+    collected_cycles.push_back(cycle);
+  end
+
+function automatic void queue_hit(int lane, bit [39:0] data, int event_id = -1, int index = 0, int spacing = 0);
+  queued_hit_t entry;
+  entry.data     = data;
+  entry.event_id = event_id;
+  entry.index    = index;
+  entry.spacing  = spacing;
+  lane_queue[lane].push_back(entry);
+endfunction
+
+// one end with no event behind it
+function automatic void queue_bare_end(int pixel, int pixel_end, int time_value, int charge, int flags);
+  queue_hit(pixel_lane(pixel), make_hit(2 * pixel_word(pixel) + pixel_end, time_value & TIME_MASK, charge, flags));
+endfunction
+
+function automatic void queue_event_end(hit_event hit_group, int index, int spacing = 0);
+  queue_hit(hit_group.lane[index], hit_group.data[index], hit_group.id, index, spacing);
+endfunction
+
+function automatic string pixel_text(int pixel);
+  return $sformatf("(%0d,%0d)", pixel_row(pixel), pixel_column(pixel));
+endfunction
+
+task automatic wait_lanes_empty();
+  while (lanes_pending() > 0)
+    wait_cycles(1);
+  wait_cycles(8);
+endtask
+
+// gain 1.0 and offset 0 on both channels of each pixel
+task automatic unit_calibration(int pixels[$]);
+  foreach (pixels[i]) begin
+    write_calibration(pixel_lane(pixels[i]), 2 * pixel_word(pixels[i]), 32'h0100_0000);
+    write_calibration(pixel_lane(pixels[i]), 2 * pixel_word(pixels[i]) + 1, 32'h0100_0000);
+  end
+  commit_and_wait();
+endtask
+
+// Window boundary by WINDOW_LEN written to 0 and back to 0xFFFF. The swap
+// falls between the cycles earliest and latest. The bank just closed is in
+// its grace period or being clustered until long after the second write,
+// so exactly one swap falls in between.
+task automatic force_boundary(output longint window, output longint earliest, output longint latest);
+  longint previous;
+  read_counter(REG_WINDOW_COUNT, previous);
+  earliest = cycle;
+  ahb_write(REG_WINDOW_LEN, 0);
+  latest = cycle;
+  ahb_write(REG_WINDOW_LEN, 16'hffff);
+  read_counter(REG_WINDOW_COUNT, window);
+  if (window != previous + 1)
+    fail($sformatf("WINDOW_COUNT went from %0d to %0d over one forced boundary", previous, window));
+endtask
+
+task automatic long_windows(int grace, int time_window);
+  ahb_write(REG_WINDOW_LIMIT, 16'hffff);
+  ahb_write(REG_WINDOW_LEN, 16'hffff);
+  ahb_write(REG_GRACE, grace);
+  ahb_write(REG_TIME_WINDOW, time_window);
+  model.time_window = time_window;
+endtask
+
+task automatic restore_windows(int time_window);
+  ahb_write(REG_WINDOW_LEN, cfg_window_len);
+  ahb_write(REG_WINDOW_LIMIT, cfg_window_limit);
+  ahb_write(REG_GRACE, cfg_grace);
+  ahb_write(REG_TIME_WINDOW, time_window);
+  model.time_window = time_window;
+  wait_cycles(300);
+endtask
+
+// unmatched records with the pixel as seed or last pixel
+function automatic void take_stray_records(int pixel, output bit [63:0] taken[$]);
+  bit [63:0] keep[$];
+  taken.delete();
+  foreach (pending_records[i])
+    if (pending_records[i][25:18] == 8'(pixel) || pending_records[i][33:26] == 8'(pixel))
+      taken.push_back(pending_records[i]);
+    else
+      keep.push_back(pending_records[i]);
+  pending_records = keep;
+endfunction
+
+// ----------------------------------------------------------------------------
+// Rules 1 and 2 of the bank choice at once
+// ----------------------------------------------------------------------------
+
+// End 0 of P alone in window n, then in the grace period end 0 again past
+// T_b, which rule 3 puts in the new bank, and end 1 some cycles later. End 1
+// then finds only the other end in the new bank (rule 1) and in the old bank
+// (rule 2), and must pair in the new bank.
+task automatic grace_rule_order();
+  localparam int GRACE = 255;
+  int        spacing[4];
+  int        pixels[$];
+  hit_event  paired[4];
+  longint    window[4];
+  longint    last_window;
+  longint    earliest;
+  longint    latest;
+  longint    start;
+  int        start_time;
+  int        boundary;
+  int        time_window;
+  bit [63:0] strays[$];
+  bit        all_closed;
+
+  // events whose seeds the window limit dropped stay open
+  abandon_events();
+
+  spacing = '{2, 8, 40, 100};
+  foreach (spacing[i])
+    pixels.push_back(16 * (5 + i) + 3 + 2 * i);
+  unit_calibration(pixels);
+  time_window = model.time_window;
+  long_windows(GRACE, 16);
+  wait_cycles(2 * GRACE + 200);
+  clear_counters();
+
+  foreach (spacing[i]) begin
+    start_time = next_time(event_spacing());
+    boundary   = start_time + 16 * 16 + 1;
+    queue_bare_end(pixels[i], 0, start_time, 100, 1);
+    wait_lanes_empty();
+    force_boundary(window[i], earliest, latest);
+
+    paired[i] = new_event($sformatf("grace_order_%0d", spacing[i]));
+    paired[i].exact = 1;
+    add_end(paired[i], pixels[i], 0, boundary + 5, 120, 4);
+    add_end(paired[i], pixels[i], 1, boundary + 6, 130, 8);
+    open_events.push_back(paired[i]);
+    queue_event_end(paired[i], 0);
+    queue_event_end(paired[i], 1, spacing[i]);
+    wait_lanes_empty();
+    if (paired[i].accepted_at[1] + 2 >= earliest + GRACE)
+      fail($sformatf("grace rule order: end 1 of %s accepted in cycle %0d, after the grace period", pixel_text(pixels[i]),
+                     paired[i].accepted_at[1]));
+    while (cycle < latest + GRACE + 100)
+      wait_cycles(8);
+  end
+  force_boundary(last_window, earliest, latest);
+  start = cycle;
+  do begin
+    wait_cycles(8);
+    all_closed = 1;
+    foreach (paired[i])
+      all_closed &= paired[i].closed;
+  end while (!all_closed && cycle - start < GRACE + 400);
+  wait_cycles(64);
+
+  foreach (paired[i]) begin
+    take_stray_records(pixels[i], strays);
+    foreach (strays[r])
+      fail($sformatf("grace rule order, end 1 %0d cycles after end 0: record of window %0d for %s with charge %0d and flags %h, so end 1 was paired in the old bank",
+                     spacing[i], strays[r][63:62], pixel_text(pixels[i]), strays[r][55:39], strays[r][61:58]));
+    if (paired[i].received.size() != 1) begin
+      fail($sformatf("grace rule order, end 1 %0d cycles after end 0: %0d records of window %0d for %s, expected one with charge 250 and flags c",
+                     spacing[i], paired[i].received.size(), (window[i] + 1) % 4, pixel_text(pixels[i])));
+      paired[i].abandoned = 1;
+    end else if (paired[i].received_window[0] != 2'(window[i] + 1) || paired[i].received[0][55:39] != 250 ||
+                 paired[i].received[0][61:58] != 4'hc) begin
+      fail($sformatf("grace rule order, end 1 %0d cycles after end 0: %s, expected window %0d, charge 250 and flags c",
+                     spacing[i], record_text({paired[i].received_window[0], paired[i].received[0]}), (window[i] + 1) % 4));
+    end
+  end
+  void'(missing_records(0));
+  check_counters(0, 0);
+  restore_windows(time_window);
+endtask
+
+// ----------------------------------------------------------------------------
+// Boundary time after an idle lane
+// ----------------------------------------------------------------------------
+
+// Lane IDLE takes a hit in the first window only, while the other lanes
+// move on by 0x9000 per window, so that in the fifth window its last time
+// lies more than half the time range behind. After each boundary, first ends
+// at the window's latest time + 100 (before T_b) and + 300 (after it) come
+// in the grace period and their other ends after it. The ends at + 100 take
+// the old bank and are split, and those at + 300 pair in the new bank.
+task automatic idle_lane_boundary();
+  localparam int GRACE   = 255;
+  localparam int IDLE    = 2;
+  localparam int STEP    = 32'h9000;
+  localparam int WINDOWS = 5;
+  int        pixels[$];
+  hit_event  late[WINDOWS][4];
+  longint    window[WINDOWS];
+  longint    last_window;
+  longint    earliest;
+  longint    latest;
+  longint    start;
+  longint    lost_before;
+  longint    lost_after;
+  int        base;
+  int        newest;
+  int        time_window;
+  bit        all_closed;
+
+  abandon_events();
+  for (int k = 0; k < WINDOWS; k++)
+    for (int lane = 0; lane < 4; lane++)
+      for (int group = 0; group < 3; group++)
+        pixels.push_back(16 * (4 * group + lane) + 1 + k);
+  unit_calibration(pixels);
+  time_window = model.time_window;
+  long_windows(GRACE, 16);
+  wait_cycles(2 * GRACE + 200);
+  clear_counters();
+
+  base = next_time(event_spacing());
+  for (int k = 0; k < WINDOWS; k++) begin
+    newest = (base + k * STEP) & TIME_MASK;
+    for (int lane = 0; lane < 4; lane++)
+      if (k == 0 || lane != IDLE)
+        queue_bare_end(16 * lane + 1 + k, 0, newest, 300, 0);
+    wait_lanes_empty();
+    force_boundary(window[k], earliest, latest);
+    read_counter(REG_LOST_COUNT, lost_before);
+
+    // first ends in the grace period
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane == IDLE)
+        continue;
+      queue_bare_end(16 * (4 + lane) + 1 + k, 0, newest + 100, 400, 0);
+      late[k][lane] = new_event($sformatf("idle_lane_window%0d", k + 1));
+      late[k][lane].exact = 1;
+      add_end(late[k][lane], 16 * (8 + lane) + 1 + k, 0, newest + 300, 500, 0);
+      add_end(late[k][lane], 16 * (8 + lane) + 1 + k, 1, newest + 320, 500, 0);
+      open_events.push_back(late[k][lane]);
+      queue_event_end(late[k][lane], 0);
+    end
+    wait_lanes_empty();
+    for (int lane = 0; lane < 4; lane++)
+      if (lane != IDLE && late[k][lane].accepted_at[0] + 2 >= earliest + GRACE)
+        fail($sformatf("idle lane, window %0d: first end accepted in cycle %0d, after the grace period", k + 1,
+                       late[k][lane].accepted_at[0]));
+
+    // other ends after it
+    while (cycle <= latest + GRACE + 2)
+      wait_cycles(1);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane == IDLE)
+        continue;
+      queue_bare_end(16 * (4 + lane) + 1 + k, 1, newest + 120, 400, 0);
+      queue_event_end(late[k][lane], 1);
+    end
+    wait_lanes_empty();
+    read_counter(REG_LOST_COUNT, lost_after);
+    lost_expected += 3;
+    if (lost_after - lost_before != 3)
+      fail($sformatf("idle lane %0d, window %0d with times from %h: LOST_COUNT stepped by %0d, expected 3 for the first ends at + 100",
+                     IDLE, k + 1, newest, lost_after - lost_before));
+    wait_cycles(100);
+  end
+  force_boundary(last_window, earliest, latest);
+  start = cycle;
+  do begin
+    wait_cycles(8);
+    all_closed = 1;
+    for (int k = 0; k < WINDOWS; k++)
+      for (int lane = 0; lane < 4; lane++)
+        if (lane != IDLE)
+          all_closed &= late[k][lane].closed;
+  end while (!all_closed && cycle - start < GRACE + 400);
+  wait_cycles(64);
+
+  for (int k = 0; k < WINDOWS; k++) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane == IDLE)
+        continue;
+      if (late[k][lane].received.size() != 1) begin
+        fail($sformatf("idle lane %0d, window %0d with times from %h: pixel %s with its first end at + 300 gave %0d records, expected one of window %0d",
+                       IDLE, k + 1, (base + k * STEP) & TIME_MASK, pixel_text(16 * (8 + lane) + 1 + k),
+                       late[k][lane].received.size(), (window[k] + 1) % 4));
+        late[k][lane].abandoned = 1;
+      end else if (late[k][lane].received_window[0] != 2'(window[k] + 1)) begin
+        fail($sformatf("idle lane %0d, window %0d: pixel %s in a record of window %0d, expected %0d", IDLE, k + 1,
+                       pixel_text(16 * (8 + lane) + 1 + k), late[k][lane].received_window[0], (window[k] + 1) % 4));
+      end
+    end
+  end
+  void'(missing_records(0));
+  check_counters(0, 0);
+  restore_windows(time_window);
+endtask
+
+// ----------------------------------------------------------------------------
+// CTRL.DIR written while a bank is clustered
+// ----------------------------------------------------------------------------
+
+// CTRL written DIR_WRITES times with RUN set and DIR flipped each time, so
+// that DIR ends where it started. Returns the cycle of the first write.
+task automatic flip_direction(bit start_dir, output longint first_write);
+  localparam int DIR_WRITES = 16;
+  bit dir;
+  dir = start_dir;
+  for (int n = 0; n < DIR_WRITES; n++) begin
+    dir = !dir;
+    ahb_write(REG_CTRL, {30'd0, dir, 1'b1});
+    if (n == 0)
+      first_write = cycle;
+    wait_cycles(random_range(0, 24));
+  end
+endtask
+
+function automatic int pixel_charge(int lane, bit [39:0] end0, bit [39:0] end1);
+  pixel_t pixel;
+  pixel = model.pair(model.calibrate(active_table, lane, end0), model.calibrate(active_table, lane, end1));
+  return int'(pixel.charge);
+endfunction
+
+// Every complete pixel of the bank in exactly one record: the sizes add up
+// to the complete pixels, the charges to their sum, and no seed repeats.
+function automatic void check_single_use(string name, longint window, bit complete[256], int pixels, longint charge,
+                                         longint first_write);
+  int     size_sum;
+  longint charge_sum;
+  bit     seeded[256];
+  int     seed;
+
+  size_sum   = 0;
+  charge_sum = 0;
+  foreach (seeded[p])
+    seeded[p] = 0;
+  foreach (collected_records[i]) begin
+    seed = collected_records[i][25:18];
+    size_sum   += collected_records[i][38:34];
+    charge_sum += collected_records[i][55:39];
+    if (collected_records[i][63:62] != 2'(window))
+      fail($sformatf("DIR during clustering, %s: record of window %0d, expected %0d: %s", name,
+                     collected_records[i][63:62], window % 4, record_text(collected_records[i])));
+    if (!complete[seed])
+      fail($sformatf("DIR during clustering, %s: seed %s is not a complete pixel of the bank", name, pixel_text(seed)));
+    if (seeded[seed])
+      fail($sformatf("DIR during clustering, %s: seed %s in two records", name, pixel_text(seed)));
+    seeded[seed] = 1;
+  end
+  $display("DIR during clustering, %s: %0d records holding %0d pixels of %0d, charge %0d of %0d", name,
+           collected_records.size(), size_sum, pixels, charge_sum, charge);
+  if (size_sum != pixels)
+    fail($sformatf("DIR during clustering, %s: the records hold %0d pixels, the bank has %0d complete pixels", name,
+                   size_sum, pixels));
+  if (charge_sum != charge)
+    fail($sformatf("DIR during clustering, %s: the records hold charge %0d, the bank's pixels %0d", name,
+                   charge_sum, charge));
+  if (collected_cycles.size() == 0 || collected_cycles[$] < first_write + 30)
+    fail($sformatf("DIR during clustering, %s: no record came after the first DIR write, so the writes missed the clustering",
+                   name));
+endfunction
+
+task automatic wait_records_quiet(int quiet_cycles, int limit_cycles);
+  longint start;
+  longint last;
+  int     count;
+  start = cycle;
+  last  = cycle;
+  count = collected_records.size();
+  while (cycle - last < quiet_cycles && cycle - start < limit_cycles) begin
+    wait_cycles(8);
+    if (collected_records.size() != count) begin
+      count = collected_records.size();
+      last  = cycle;
+    end
+  end
+endtask
+
+// GRACE 0, TIME_WINDOW 20. First about 150 pixels at similar times over the
+// grid, clustered from d = +1, whose records can only be held to the rule of
+// one record per pixel. Then 16 rows of 10 pixels, adjacent rows 30 apart
+// in time, clustered from d = -1, which the model predicts exactly with the
+// DIR in force when the clustering starts.
+task automatic direction_during_clustering();
+  localparam int CLOUD = 150;
+  bit        complete[256];
+  int        cloud[$];
+  int        pixel;
+  int        lane;
+  int        centre;
+  int        diff;
+  int        first_time;
+  bit [39:0] end0;
+  bit [39:0] end1;
+  longint    charge;
+  longint    window;
+  longint    earliest;
+  longint    latest;
+  longint    first_write;
+  longint    start;
+  int        time_window;
+  hit_event  rows;
+  int        track[$];
+
+  time_window = model.time_window;
+  long_windows(0, 20);
+  clear_counters();
+  wait_cycles(500);
+
+  // cloud
+  foreach (complete[p])
+    complete[p] = 0;
+  while (cloud.size() < CLOUD) begin
+    pixel = random_range(0, 255);
+    if (!complete[pixel]) begin
+      complete[pixel] = 1;
+      cloud.push_back(pixel);
+    end
+  end
+  centre = next_time(event_spacing());
+  charge = 0;
+  foreach (cloud[i]) begin
+    lane       = pixel_lane(cloud[i]);
+    diff       = random_diff(2);
+    first_time = centre + random_range(-12, 12) - (diff >>> 1);
+    end0 = make_hit(2 * pixel_word(cloud[i]), first_time & TIME_MASK, random_range(100, 1000), 0);
+    end1 = make_hit(2 * pixel_word(cloud[i]) + 1, (first_time + diff) & TIME_MASK, random_range(100, 1000), 0);
+    charge += pixel_charge(lane, end0, end1);
+    queue_hit(lane, end0);
+    queue_hit(lane, end1);
+  end
+  wait_lanes_empty();
+  manual_output = 1;
+  clu_ready     = 1;
+  collected_records.delete();
+  collected_cycles.delete();
+  collect_records = 1;
+  force_boundary(window, earliest, latest);
+  flip_direction(cfg_direction < 0, first_write);
+  wait_records_quiet(400, 20000);
+  collect_records = 0;
+  manual_output   = 0;
+  clusters_received += collected_records.size();
+  foreach (collected_records[i])
+    if (collected_records[i][56])
+      zero_weight_received++;
+  check_single_use("150 pixels from d = +1", window, complete, CLOUD, charge, first_write);
+
+  // rows
+  ahb_write(REG_CTRL, {30'd0, 1'b1, 1'b1});
+  model.direction = -1;
+  rows = new_event("dir_rows");
+  rows.exact = 1;
+  centre = next_time(event_spacing());
+  foreach (complete[p])
+    complete[p] = 0;
+  for (int row = 0; row < 16; row++) begin
+    track.delete();
+    for (int column = 12; column >= 3; column--) begin
+      track.push_back(16 * row + column);
+      complete[16 * row + column] = 1;
+    end
+    add_track(rows, track, centre + 30 * (row % 2), 2);
+  end
+  charge = 0;
+  for (int i = 0; i < rows.data.size(); i += 2)
+    charge += rows.data[i][0] ? pixel_charge(rows.lane[i], rows.data[i + 1], rows.data[i])
+                              : pixel_charge(rows.lane[i], rows.data[i], rows.data[i + 1]);
+  send_event(rows);
+  wait_lanes_empty();
+  collected_records.delete();
+  collected_cycles.delete();
+  collect_records = 1;
+  force_boundary(window, earliest, latest);
+  flip_direction(1, first_write);
+  start = cycle;
+  while (!rows.closed && cycle - start < 6000)
+    wait_cycles(8);
+  wait_records_quiet(400, 6000);
+  collect_records = 0;
+  check_single_use("16 rows from d = -1", window, complete, 160, charge, first_write);
+  if (rows.received.size() != 16)
+    fail($sformatf("DIR during clustering, 16 rows from d = -1: %0d of the 16 records that the DIR in force at the start of clustering gives",
+                   rows.received.size()));
+  void'(missing_records(0));
+  check_counters(0, 0);
+
+  set_run(1);
+  model.direction = cfg_direction;
+  restore_windows(time_window);
 endtask
 
 // ============================================================================
