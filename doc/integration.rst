@@ -198,32 +198,13 @@ wrstn       wrck      Taken directly, between ``wrck`` edges, with the test
                       ports' input budget of 20 ns.
 =========== ========= =========================================================
 
-The three resets can be released in any order. The bridge between the
-fabric and the core passes transfers only once both sides are out of
-reset, and for up to five ``hclk`` cycles after ``rst_core_n`` rises an
-AHB access to the core is answered with ERROR, which software can repeat.
+The three resets can be released in any order, and the bridge between the
+fabric and the core passes transfers only once both sides are out of reset.
 The testbench releases all three together, at an ``hclk`` edge with every
-clock running. Each reset can also be asserted alone, with the effect given
-in the following table.
-
-=========== ========= ========================================================
-Reset       Clock     Effect when asserted alone
-=========== ========= ========================================================
-rst_core_n  clk_core  All core state returns to reset, configuration and
-                      counters too. Every hit ready and clu_valid are low.
-                      CAL_VALID is clear, so hit ready stays low until the
-                      next commit. A pending AHB transfer to the core ends
-                      with ERROR, and AHB accesses to the core get ERROR until
-                      the core is out of reset.
-hresetn     hclk      The core's configuration and traffic are untouched. The
-                      bridge drops its handshake, and a transfer still held in
-                      it is not executed.
-wrstn       wrck      The WIR returns to bypass. A running memory BIST is
-                      aborted, and the datapath is cleared as after a BIST
-                      exit.
-=========== ========= ========================================================
-
-No hit or cluster transfer takes place while ``rst_core_n`` is asserted.
+clock running. Each reset can also be asserted alone. Its effect, with what
+it does to an AHB transfer in progress, is given in *Cluster timer: block
+implementation specification*, section 7.2, and how software recovers in
+section 7.3 below.
 
 6. Port timing
 ==============
@@ -293,13 +274,31 @@ fewer than 64 cycles. A GRACE below that can split such a track at a swap.
 
 While the block runs, new calibration words are written to the shadow set
 and COMMIT is written once they are all in. STATUS.COMMIT_PENDING stays set
-until the active set changes at a window boundary. After the change each
-lane copies the new active set into the shadow set in free SRAM cycles,
-while STATUS.COPY_BUSY is set. An AHB access to CAL waits until every copy
-has ended and holds HREADYOUT low meanwhile. At full hit rate a lane has one
-free calibration cycle in two, so its copy of 128 reads and 128 writes can
-take 512 core cycles (3.85 us). This bound is derived from the specification
-and has not been measured.
+until the active set changes at a window boundary. Each lane then copies the
+new active set into the shadow set while STATUS.COPY_BUSY is set, and an AHB
+access to CAL waits with HREADYOUT low until every copy has ended (*Cluster
+timer: block implementation specification*, section 5.4).
+
+A lane copies one word in five core cycles: the read, three cycles to the
+write, and the write. A hit transferred in the cycle of a copy read or write
+delays that access by one cycle, and no hit can follow in the next cycle. A
+copy of 128 words therefore takes the times given in the following table,
+which are derived from the lane's copy sequence in the RTL.
+
+================================== =========== =======
+Hits in the lane during the copy   Core cycles Time
+================================== =========== =======
+none                               640         4.81 us
+one every two cycles (full rate)   768         5.77 us
+any pattern, longest               896         6.74 us
+================================== =========== =======
+
+A monitor on the lanes measured 640 cycles for each of the 18 copies with
+no hit in the testbench's calibration run, and 643 to 708 cycles for its
+six copies with hits below full rate. The figures at full rate and for the
+longest pattern were not measured in the testbench. An AHB access to CAL
+that arrives during a copy waits for the rest of it, at most 896 core cycles
+(6.74 us), and then for its own SRAM cycle.
 
 7.3 After a reset or BIST
 -------------------------
@@ -307,20 +306,25 @@ and has not been measured.
 After a core reset CAL_VALID is clear, and software must reload the
 calibration and delay SRAMs in full and then commit before the lanes take
 hits again. Software recovers from each event in the following table as
-shown.
+shown. The effects of the resets are those of *Cluster timer: block
+implementation specification*, section 7.2.
 
 ====================== ======================================================
 Event                  Software
 ====================== ======================================================
-rst_core_n alone       Repeat steps 2 to 8, reloading both SRAMs in full and
-                       committing. Configuration and counters are at their
-                       reset values.
+rst_core_n alone       Repeat steps 2 to 8, writing every register of step 3
+                       and reloading both SRAMs in full. A write answered
+                       with ERROR around the reset may have been executed,
+                       so the configuration is not known to hold its reset
+                       values.
 BIST exit or abort     Clear RUN, then repeat steps 4 to 8 in full, because
                        BIST leaves test patterns in the macros.
                        Configuration and counters are kept.
-hresetn alone          Repeat the transfer that was in progress when the
-                       reset fell, because it may not have been executed. The
-                       core keeps running.
+hresetn alone          The transfer that was in progress when the reset fell
+                       was executed only if the core had taken it. Repeat
+                       it, except a COMMIT, which is repeated only if STATUS
+                       shows neither COMMIT_PENDING nor a change of
+                       ACTIVE_SET. The core keeps running.
 ====================== ======================================================
 
 While RUN is clear a commit takes effect at once. With RUN set it waits for
@@ -356,23 +360,8 @@ MBIST        001    the core enters BIST mode, and the MBIST data register
 ============ ====== ==========================================================
 
 The MBIST data register is 33 bits long and shifts from ``wsi`` at bit 32
-toward ``wso`` at bit 0, so bit 0 leaves first. Its bits are given in the
-following table, where n is the macro number of section 8.3.
-
-========== ========================== ======================================
-Bits       Capture                    Update
-========== ========================== ======================================
-0          1 while BIST runs, else 0  start: a change to 1 starts the March
-                                      on every macro once, and a 0 must be
-                                      updated before the next start
-16:1       done of macro n at bit     none
-           n + 1, while BIST is not
-           running, else 0
-32:17      fail of macro n at bit     none
-           n + 17, sticky, while
-           BIST is not running,
-           else 0
-========== ========================== ======================================
+toward ``wso`` at bit 0, so bit 0 leaves first. Its bits are given in
+*Cluster timer: interface*, section 5.
 
 8.3 Memory BIST
 ---------------
@@ -404,7 +393,8 @@ Step Wrapper operation                         Expected result
 2    selectwir = 0, shift 33 bits with bit 0   the March starts on every macro
      = 1 (shifted first), update
 3    capture, shift 33 bits out, repeated      bit 0 reads 1 and bits 32:1 read 0
-     while bit 0 reads 1                       while the March runs
+     while bit 0 reads 1                       from the update of step 2 until
+                                               the run has ended
 4    the first capture with bit 0 = 0          bits 16:1 read all ones (done on
                                                all 16 macros) and bits 32:17
                                                read 0 (no fail), the 33-bit
@@ -414,6 +404,16 @@ Step Wrapper operation                         Expected result
                                                then reloads the SRAMs (section
                                                7.3)
 ==== ========================================= ===================================
+
+STATUS.BIST_ACTIVE is set at the third or fourth rising edge of ``clk_core``
+after the update edge of step 1, and every hit ready falls at the next edge,
+which can still transfer a hit. After the update of step 6, BIST_ACTIVE
+clears by the ninth rising edge of ``clk_core``, and hit ready stays low
+until a calibration set is committed again. These edges are derived from
+the mode synchronizer and the BIST sequence in the RTL. A monitor in the
+testbench's mbist run saw BIST_ACTIVE rise at the third edge and hit ready
+fall at the fourth on each of its three entries, and BIST_ACTIVE clear at
+the eighth on each of its two exits.
 
 A run takes 2,560 core cycles of March C- and about 80 cycles of lead and
 settle, about 20 us at 133 MHz. A macro with a fault sets its fail bit
@@ -742,7 +742,8 @@ The following were not checked for run R15.
   wires were not checked for current density.
 - The SRAM macros are the kit's black boxes in DRC and LVS, and density was
   not checked, because no metal fill is placed.
-- The calibration copy time of section 7.2 is derived, not measured.
+- The calibration copy times of section 7.2 at full hit rate and for the
+  longest hit pattern are derived and were not measured in the testbench.
 - No metal-only change has used the spare cells. The patch of release 1.3
   uses none.
 - ``make check-views-bad`` was not run on the views of R15 (section 13).

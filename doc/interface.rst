@@ -71,16 +71,38 @@ word-aligned addresses are accepted. Every other transfer, an address outside
 the map, any access while the core is in reset, and an SRAM access during
 memory BIST, is answered with the two-cycle ERROR response. Writes to
 read-only registers are ignored with OKAY. IDLE and BUSY transfers get a
-zero-wait OKAY. A transfer to the core domain holds HREADYOUT low until the
-core has answered, about six ``hclk`` cycles for a register and longer for an
-SRAM word, which waits for a free SRAM cycle and for the calibration copy.
-Addresses 0x028 to 0x038, above 0x064 in the register page, 0x1800 to 0x1FFF
-and from 0x3000 on are unmapped. HRDATA keeps the last read value.
+zero-wait OKAY. Addresses 0x028 to 0x038, above 0x064 in the register page,
+0x1800 to 0x1FFF and from 0x3000 on are unmapped. HRDATA holds the data of
+the last read answered with OKAY. Writes and ERROR responses leave it
+unchanged, and ``hresetn`` clears it to 0.
+
+A transfer to the core domain holds HREADYOUT low until the core has
+answered. At the rated clocks (``hclk`` 50 MHz, ``clk_core`` 133 MHz) a
+register access has the wait cycles given in the following table, which
+depend on where its address phase falls. The previous end is the ``hclk``
+edge at which the data phase of the previous transfer to the core domain
+ends.
+
+============================================ ===========
+Address phase of the register access         Wait cycles
+============================================ ===========
+two or more cycles after the previous end    5
+one cycle after the previous end             5 or 6
+at the previous end (pipelined)              6 or 7
+first cycle after ``hresetn`` is released    6
+============================================ ===========
+
+These counts are derived from the synchronizers of the slave and the bridge
+in the RTL. A monitor on the port during the testbench's ahb run saw five
+wait cycles on each of its 159 register accesses, all of the first row. An
+SRAM word waits longer, for a free SRAM cycle and for the calibration copy
+(*Cluster timer: integration notes*, section 7.2). A transfer that follows
+a fabric reset can also wait for one that the core had taken, and core-side
+transfers around a core reset end with ERROR, as given in *Cluster timer:
+block implementation specification*, section 7.2.
 
 ``hresetn`` is released synchronously to ``hclk``, as the AHB-Lite protocol
-requires, and the slave takes a transfer in the first cycle after it. After
-``rst_core_n`` rises, core-side accesses are answered with ERROR until the
-release has reached the fabric side, for up to five ``hclk`` cycles.
+requires, and the slave takes a transfer in the first cycle after it.
 
 3.1 Register map
 ----------------
@@ -103,7 +125,8 @@ Offset   Name               Type Reset    Fields
 0x010    WINDOW_LEN         RW   1024     [15:0] cycles
 0x014    WINDOW_LIMIT       RW   4096     [15:0] cycles
 0x018    GRACE              RW   64       [7:0] cycles
-0x01C    TIME_WINDOW        RW   16       [15:0] time units
+0x01C    TIME_WINDOW        RW   16       [15:0] time units, below 8192
+                                          (spec 5.2)
 0x020    SEED_THRESHOLD     RW   0        [12:0] pixel charge
 0x024    POS_THRESHOLD      RW   64       [15:0] time units
 0x03C    CLEAR              WO   0        any write clears the counters
@@ -123,12 +146,12 @@ Offset   Name               Type Reset    Fields
                                           0x2000 + 0x400 L + 4 (4 w + b)
 ======== ================== ==== ======== =====================================
 
-A read of a write-only register returns 0. A read of CAL returns the shadow
-set.
+Bits outside the fields read as 0 and ignore writes. A read of a write-only
+register returns 0. A read of CAL returns the shadow set.
 
 The revision field ID[15:8] is set in metal by eight tie-cell pairs, one for
-each bit, and reads 0x02 in this revision. With one cluster engine, ID
-therefore reads 0x5443_0201. The revisions are listed in *Cluster timer:
+each bit, and reads 0x03 in this revision. With one cluster engine, ID
+therefore reads 0x5443_0301. The revisions are listed in *Cluster timer:
 block implementation specification*, section 11.
 
 3.2 Counters
@@ -175,9 +198,13 @@ Engine and dispatcher on one pixel     cannot meet in one cycle (spec 6.3).
                                        A claim from an earlier cycle wins
 A hit and a swap                       the hit takes the bank of the rules in
                                        spec section 5.3
-A reset during an AHB transfer         rst_core_n: ERROR. hresetn: the core
-                                       does not execute the held transfer
+A reset during an AHB transfer         as given in *Cluster timer: block
+                                       implementation specification*,
+                                       section 7.2
 BIST entry and an AHB SRAM access      ERROR
+COMMIT and memory BIST                 the commit is ignored, as given in
+                                       *Cluster timer: block implementation
+                                       specification*, section 7.4
 A core reset and a running memory      the March stops and its results are
 BIST                                   cleared. With the WIR still at MBIST
                                        the core enters BIST again, and a
@@ -208,10 +235,13 @@ are given in the following table.
 ======== ============ ========================================================
 Bits     Field        Meaning
 ======== ============ ========================================================
-0        running      captures 1 while the March runs. Update: start, a run
-                      begins at each change from 0 to 1
-16:1     done         macro 4L + k done, read as 0 while running
-32:17    fail         macro 4L + k failed, read as 0 while running
+0        running      captures 1 from the update that starts a run until the
+                      run has ended, else 0. Update: start, a run begins at
+                      each change from 0 to 1
+16:1     done         bit n + 1 is done of macro n = 4L + k, captured as 0
+                      while bit 0 captures 1
+32:17    fail         bit n + 17 is the sticky fail of macro n, captured as 0
+                      while bit 0 captures 1
 ======== ============ ========================================================
 
 A run takes 2,560 core cycles of March C- plus about 80 cycles of lead and
