@@ -1642,6 +1642,7 @@ task automatic test_resets();
         for (int k = 0; k <= phase % 2; k++)
           ahb_write(REG_WINDOW_LEN, 200 + k);
         ahb_read(REG_WINDOW_LEN, old_length);
+        held_write_issued();
         fork
           ahb_transfer(1, REG_WINDOW_LEN, 240 + phase);
           begin
@@ -1668,8 +1669,7 @@ task automatic test_resets();
           $display("  read again: %0d", value);
         end
         ahb_read(REG_WINDOW_LEN, value);
-        if (value != old_length && value != 240 + phase)
-          fail($sformatf("WINDOW_LEN %0d after a fabric reset in phase %0d", value, phase));
+        check_held_word("WINDOW_LEN", value, old_length, 240 + phase, $sformatf("in phase %0d", phase));
         ahb_write(REG_WINDOW_LEN, 200);
         repeat (40) @(posedge hclk);
         ahb_check(REG_WINDOW_LEN, 200);
@@ -1737,6 +1737,13 @@ task automatic test_resets();
   delay_access_pulses();
   traffic_pulses();
   bist_pulses();
+
+  // shortest fabric and wrapper reset pulses, each followed by accesses from the first cycle after it
+  fabric_pulses();
+  wrapper_pulses();
+
+  // fabric reset before the core can see a held write
+  held_word_case();
 
   // wrapper reset alone during memory BIST
   mbist_abort_case();
@@ -2111,6 +2118,10 @@ task automatic test_mbist();
   int        pixels[$];
   bit [63:0] captured;
 
+  // start capture and COMMIT in BIST
+  bist_start_capture();
+  bist_commit_case();
+
   bist_exit_clear();
   for (int p = 0; p < 128; p++)
     pixels.push_back(p);
@@ -2340,6 +2351,768 @@ task automatic bist_pulses();
   wait_cycles(50);
   quiet_output = 0;
   resume_after_reset(pixels, 4);
+endtask
+
+// ============================================================================
+// Short fabric and wrapper reset pulses
+// ============================================================================
+
+// shortest low pulses that give the whole reset, and the clocks they sit in
+localparam real FABRIC_PULSE_NS  = 1.0;
+localparam real WRAPPER_PULSE_NS = 2.0;
+localparam real HCLK_PERIOD_NS   = 20.0;
+localparam real WRCK_PERIOD_NS   = 50.0;
+
+// Transfers driven here rather than by the master process, so that an
+// address phase can meet the first rising hclk edge after a fabric reset.
+// The master process must be idle. The address phase is driven at once, and
+// the next rising edge takes it.
+task automatic fabric_address(bit write, bit [15:0] address);
+  if (ahb_completed != ahb_issued)
+    fail("direct AHB transfer while the master process is busy");
+  if (ahb_hreadyout !== 1'b1)
+    fail($sformatf("HREADYOUT %b at the address phase of %h", ahb_hreadyout, address));
+  ahb_hsel   = 1'b1;
+  ahb_haddr  = address;
+  ahb_htrans = 2'b10;
+  ahb_hwrite = write;
+  ahb_hsize  = 3'd2;
+endtask
+
+task automatic fabric_response(input bit [31:0] write_data, output bit error, output bit [31:0] read_data);
+  int waits;
+  @(posedge hclk);
+  ahb_hsel   <= 1'b0;
+  ahb_htrans <= 2'b00;
+  ahb_hwdata <= write_data;
+  waits = 0;
+  do begin
+    @(posedge hclk);
+    waits++;
+  end while (ahb_hreadyout !== 1'b1 && waits < 200);
+  if (ahb_hreadyout !== 1'b1)
+    fail("no AHB response in 200 hclk cycles");
+  error     = (ahb_hresp === 1'b1);
+  read_data = ahb_hrdata;
+endtask
+
+// A low pulse on hresetn the given time after the rising hclk edge at which
+// the caller stands, spanning no edge. A transfer still held is left, as the
+// reset would make the bus master do.
+real fabric_pulse_time;
+
+task automatic fabric_pulse(real start, bit held);
+  if (start + FABRIC_PULSE_NS + 0.5 > HCLK_PERIOD_NS)
+    fail($sformatf("a fabric reset pulse from %0.1f ns reaches the next hclk edge", start));
+  #(start);
+  if (held && ahb_hreadyout !== 1'b0)
+    fail("the write ended before its fabric reset pulse");
+  fabric_pulse_time = $realtime;
+  hresetn = 0;
+  #(FABRIC_PULSE_NS / 2.0);
+  if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+    fail($sformatf("HREADYOUT %b and HRESP %b during a fabric reset pulse, expected 1 and 0",
+                   ahb_hreadyout, ahb_hresp));
+  #(FABRIC_PULSE_NS / 2.0);
+  hresetn    = 1;
+  ahb_hsel   = 1'b0;
+  ahb_htrans = 2'b00;
+endtask
+
+// A write to the core side held in the bridge, with a fabric reset pulse
+// after the given number of data phase edges. The edge that ends the first
+// data phase cycle raises the request, and the time of the pulse after that
+// edge is returned.
+task automatic held_write_pulse(input bit [15:0] address, input bit [31:0] data, input int edges,
+                                input real start, output real after_data);
+  real data_edge;
+  held_write_issued();
+  fabric_address(1, address);
+  @(posedge hclk);
+  ahb_hsel   <= 1'b0;
+  ahb_htrans <= 2'b00;
+  ahb_hwdata <= data;
+  data_edge  = $realtime + HCLK_PERIOD_NS;
+  repeat (edges) @(posedge hclk);
+  fabric_pulse(start, 1);
+  after_data = fabric_pulse_time - data_edge;
+endtask
+
+// configuration registers against what the bench wrote
+task automatic check_configuration(string after);
+  bit [31:0] value;
+  ahb_read(REG_CTRL, value);
+  if (value[1:0] != {(cfg_direction < 0) ? 1'b1 : 1'b0, 1'b1})
+    fail($sformatf("CTRL %h after %s", value, after));
+  ahb_read(REG_WINDOW_LEN, value);
+  if (value != cfg_window_len)
+    fail($sformatf("WINDOW_LEN %0d after %s, written %0d", value, after, cfg_window_len));
+  ahb_read(REG_WINDOW_LIMIT, value);
+  if (value != cfg_window_limit)
+    fail($sformatf("WINDOW_LIMIT %0d after %s, written %0d", value, after, cfg_window_limit));
+  ahb_read(REG_GRACE, value);
+  if (value != cfg_grace)
+    fail($sformatf("GRACE %0d after %s, written %0d", value, after, cfg_grace));
+  ahb_read(REG_TIME_WINDOW, value);
+  if (value != model.time_window)
+    fail($sformatf("TIME_WINDOW %0d after %s, written %0d", value, after, model.time_window));
+  ahb_read(REG_SEED_THRESHOLD, value);
+  if (value != model.seed_threshold)
+    fail($sformatf("SEED_THRESHOLD %0d after %s, written %0d", value, after, model.seed_threshold));
+  ahb_read(REG_POS_THRESHOLD, value);
+  if (value != model.pos_threshold)
+    fail($sformatf("POS_THRESHOLD %0d after %s, written %0d", value, after, model.pos_threshold));
+endtask
+
+// counters against the bench's counts, WINDOW_COUNT not below its last value
+task automatic check_counts_kept(longint windows, string after);
+  longint value;
+  for (int lane = 0; lane < 4; lane++) begin
+    read_counter(REG_HIT_COUNT + 4 * lane, value);
+    if (value != hits_model[lane])
+      fail($sformatf("HIT_COUNT%0d %0d after %s, expected %0d", lane, value, after, hits_model[lane]));
+  end
+  read_counter(REG_CLUSTER_COUNT, value);
+  if (value != clusters_received)
+    fail($sformatf("CLUSTER_COUNT %0d after %s, records received %0d", value, after, clusters_received));
+  read_counter(REG_WINDOW_COUNT, value);
+  if (windows == 0 || value < windows)
+    fail($sformatf("WINDOW_COUNT %0d after %s, %0d before it", value, after, windows));
+endtask
+
+// hresetn pulses of the shortest width: idle, in each phase of a held
+// write to WINDOW_LEN, and in held writes during traffic. The core keeps
+// its configuration and traffic, and a held word is never executed by a
+// core that could not yet have taken it.
+task automatic fabric_pulses();
+  int        pixels[$];
+  longint    windows;
+  longint    value;
+  longint    start_cycle;
+  bit        error;
+  bit [31:0] data;
+  bit [31:0] old_length;
+  bit [31:0] new_length;
+  int        span;
+  int        edges[$];
+  real       start[$];
+  real       after_data;
+  int        outcome;
+  int        outcomes[3];
+  int        executed;
+  real       before_second;
+
+  for (int p = 0; p < 128; p++)
+    pixels.push_back(p);
+  fresh_tables();
+  configure(200, 4000, 64, 16, 0, 64, 1, pixels, 2);
+
+  // idle, then a write and a read from the first cycle after the pulse
+  wait_cycles(300);
+  read_counter(REG_WINDOW_COUNT, windows);
+  check_ready_high = 1;
+  @(posedge hclk);
+  fabric_pulse(7.0, 0);
+  #0.5;
+  fabric_address(1, REG_WINDOW_LIMIT);
+  fabric_response(cfg_window_limit + 1, error, data);
+  if (error)
+    fail("ERROR for a write in the first cycle after a fabric reset pulse");
+  cfg_window_limit++;
+  #0.5;
+  fabric_address(0, REG_WINDOW_LIMIT);
+  fabric_response(0, error, data);
+  if (error || data != cfg_window_limit)
+    fail($sformatf("WINDOW_LIMIT read %s %0d in the second transfer after a fabric reset pulse, written %0d",
+                   error ? "ERROR" : "OKAY", data, cfg_window_limit));
+  check_configuration("an idle fabric reset pulse");
+  check_counts_kept(windows, "an idle fabric reset pulse");
+  read_counter(REG_WINDOW_COUNT, windows);
+  start_cycle = cycle;
+  wait_cycles(1000);
+  read_counter(REG_WINDOW_COUNT, value);
+  if (value - windows < (cycle - start_cycle) / (cfg_window_len + 1) - 1)
+    fail($sformatf("WINDOW_COUNT stepped %0d in %0d cycles of %0d-cycle windows after a fabric reset pulse",
+                   value - windows, cycle - start_cycle, cfg_window_len + 1));
+  check_ready_high = 0;
+
+  // length of a held register write, in data phase edges
+  @(posedge hclk);
+  #2;
+  fabric_address(1, REG_WINDOW_LEN);
+  span = 0;
+  @(posedge hclk);
+  ahb_hsel   <= 1'b0;
+  ahb_htrans <= 2'b00;
+  ahb_hwdata <= cfg_window_len;
+  do begin
+    @(posedge hclk);
+    span++;
+  end while (ahb_hreadyout !== 1'b1 && span < 200);
+  if (span < 4)
+    fail($sformatf("a core register write took %0d data phase edges, too few to hold it", span));
+
+  // The first data phase cycle, then every clk_core phase of the next one,
+  // then one pulse in each later cycle of the access. The first transfer
+  // after each pulse alternates between a read and a write.
+  edges = {0, 0, 0};
+  start = {2.0, 9.0, 16.0};
+  for (real offset = 0.5; offset < 15.0; offset += 1.0) begin
+    edges.push_back(1);
+    start.push_back(offset);
+  end
+  for (int k = 2; k <= span - 3; k++) begin
+    edges.push_back(k);
+    start.push_back(9.0);
+  end
+  outcomes   = '{0, 0, 0};
+  executed   = 0;
+  old_length = cfg_window_len;
+  foreach (edges[n]) begin
+    new_length = 300 + n;
+    @(posedge hclk);
+    #3;
+    held_write_pulse(REG_WINDOW_LEN, new_length, edges[n], start[n], after_data);
+    outcome = held_word_outcome(held_request_edge, fabric_fall_time);
+    #0.5;
+    if (n % 2 == 0) begin
+      fabric_address(0, REG_WINDOW_LEN);
+      fabric_response(0, error, data);
+      if (error)
+        fail("ERROR for a read in the first cycle after a fabric reset pulse");
+    end else begin
+      fabric_address(1, REG_WINDOW_LIMIT);
+      fabric_response(cfg_window_limit + 1, error, data);
+      if (error)
+        fail("ERROR for a write in the first cycle after a fabric reset pulse");
+      cfg_window_limit++;
+      ahb_read(REG_WINDOW_LEN, data);
+    end
+    check_held_word("WINDOW_LEN", data, old_length, new_length, "pulse");
+    outcomes[outcome]++;
+    if (data == new_length) begin
+      executed++;
+      cfg_window_len = new_length;
+    end
+
+    // no late execution, and nothing else written
+    repeat (40) @(posedge hclk);
+    check_configuration($sformatf("a fabric reset pulse %0.1f ns after the write data", after_data));
+    if (cfg_window_len != old_length) begin
+      cfg_window_len = old_length;
+      ahb_write(REG_WINDOW_LEN, old_length);
+    end
+  end
+  $display("fabric reset pulses in %0d held writes of %0d data phase edges: %0d before the core could see the request, %0d after it had taken the word, %0d within 0.5 ns of the edge between, %0d executed",
+           edges.size(), span, outcomes[0], outcomes[1], outcomes[2], executed);
+
+  // Held writes to CLEAR and WINDOW_LEN in mid-traffic. The CLEAR pulses
+  // fall before the core can see the request, so neither CLEAR is executed,
+  // which the counters show at the end of the traffic. The WINDOW_LEN write
+  // has the outcome that the time of its pulse gives.
+  old_length = cfg_window_len;
+  fork
+    steady_traffic(10, 40, 7);
+    begin
+      wait_cycles(60);
+      read_counter(REG_WINDOW_COUNT, windows);
+      for (int n = 0; n < 3; n++) begin
+        if (n == 2) begin
+          held_word_write(REG_CLEAR, 1, 0.5, after_data, before_second);
+        end else begin
+          @(posedge hclk);
+          #3;
+          held_write_pulse((n == 1) ? REG_WINDOW_LEN : REG_CLEAR, (n == 1) ? 32'd333 : 32'd1, n, 4.0 + 4.5 * n,
+                           after_data);
+        end
+        if (n != 1 && held_word_outcome(held_request_edge, fabric_fall_time) != 0)
+          fail($sformatf("a fabric reset pulse in a held CLEAR in traffic came %0.1f ns after the write data, when the core may have taken it",
+                         after_data));
+        #0.5;
+        fabric_address(0, REG_WINDOW_LEN);
+        fabric_response(0, error, data);
+        if (error)
+          fail($sformatf("WINDOW_LEN read ERROR in the first cycle after a fabric reset pulse %0.1f ns after the write data in traffic",
+                         after_data));
+        else if (n == 1)
+          check_held_word("WINDOW_LEN", data, cfg_window_len, 333, "pulse in traffic");
+        else if (data != cfg_window_len)
+          fail($sformatf("WINDOW_LEN read %0d in the first cycle after a fabric reset pulse in a held CLEAR in traffic, written %0d",
+                         data, cfg_window_len));
+        if (!error)
+          cfg_window_len = data;
+        wait_cycles(100);
+      end
+      read_counter(REG_WINDOW_COUNT, value);
+      if (value <= windows)
+        fail($sformatf("WINDOW_COUNT %0d after fabric reset pulses in traffic, %0d before them", value, windows));
+    end
+  join
+  finish_traffic(0, 1500, 20000);
+  check_configuration("fabric reset pulses in traffic");
+  if (cfg_window_len != old_length) begin
+    cfg_window_len = old_length;
+    ahb_write(REG_WINDOW_LEN, old_length);
+  end
+endtask
+
+// A low pulse on wrstn from the given time after a rising wrck edge, ended
+// before the falling edge, so that the next rising edge is the first after
+// it and can take a capture.
+task automatic wrapper_pulse(real start);
+  if (start + WRAPPER_PULSE_NS + 0.5 > WRCK_PERIOD_NS / 2.0)
+    fail($sformatf("a wrapper reset pulse from %0.1f ns reaches the falling wrck edge", start));
+  @(posedge wrck);
+  #(start);
+  wrstn = 0;
+  #(WRAPPER_PULSE_NS);
+  wrstn = 1;
+endtask
+
+// After a wrapper reset in BIST: the core has left BIST with the datapath
+// cleared, and configuration, counters, WINDOW_COUNT and the active set are
+// kept. Hit ready stays low until the next commit.
+task automatic check_after_wrapper_reset(bit active_set, longint windows, string after);
+  bit [31:0] status;
+  read_status(status);
+  if (status[STATUS_BIST_ACTIVE] || status[STATUS_CAL_VALID] || status[STATUS_PENDING])
+    fail($sformatf("STATUS %h after %s, expected BIST_ACTIVE, CAL_VALID and COMMIT_PENDING clear", status, after));
+  if (status[STATUS_ACTIVE_SET] != active_set)
+    fail($sformatf("STATUS.ACTIVE_SET %0d after %s, %0d before it", status[STATUS_ACTIVE_SET], after, active_set));
+  check_configuration(after);
+  check_counts_kept(windows, after);
+endtask
+
+// wrstn pulses of the shortest width: with the WIR at MBIST and no March,
+// then in a running March. The first wrapper access after each pulse is a
+// capture at the next rising wrck edge.
+task automatic wrapper_pulses();
+  int        pixels[$];
+  bit [31:0] status;
+  bit [63:0] captured;
+  longint    windows;
+  longint    start_cycle;
+
+  // known configuration and counts, whatever the fabric pulses left
+  block_pixels(pixels);
+  resume_after_reset(pixels, 4);
+
+  // WIR at MBIST, nothing running
+  read_status(status);
+  read_counter(REG_WINDOW_COUNT, windows);
+  enter_bist();
+  wrapper_pulse(5.0);
+  held_by_reset = 1;
+  check_bypass();
+  bist_hold = 0;
+  check_after_wrapper_reset(status[STATUS_ACTIVE_SET], windows, "a wrapper reset pulse with the WIR at MBIST");
+  quiet_output = 0;
+  resume_after_reset(pixels, 4);
+
+  // A March aborted. With the WIR at MBIST again nothing runs, since the
+  // start bit was cleared, and no macro reports done.
+  read_status(status);
+  read_counter(REG_WINDOW_COUNT, windows);
+  enter_bist();
+  start_march(start_cycle);
+  #3us;
+  wrapper_pulse(12.0);
+  held_by_reset = 1;
+  check_bypass();
+  check_after_wrapper_reset(status[STATUS_ACTIVE_SET], windows, "a wrapper reset pulse in a March");
+  wir_write(WIR_MBIST);
+  #1us;
+  dr_scan(0, MBIST_DR_W, captured);
+  if (captured[MBIST_START_BIT])
+    fail("running captured after a wrapper reset pulse in a March and the MBIST instruction again");
+  while (cycle - start_cycle < MARCH_CYCLES + LEAD_CYCLES + CROSSING_CYCLES)
+    wait_cycles(100);
+  dr_scan(0, MBIST_DR_W, captured);
+  if (captured[MBIST_DR_W - 1:0] != 0)
+    fail($sformatf("MBIST register %h a March length after a wrapper reset pulse in the March, expected 0",
+                   captured[MBIST_DR_W - 1:0]));
+  wir_write(WIR_BYPASS);
+  bist_hold = 0;
+  wait_cycles(50);
+  quiet_output = 0;
+  resume_after_reset(pixels, 4);
+endtask
+
+// ============================================================================
+// Control cases: MBIST start, COMMIT in BIST, held word at a fabric reset
+// ============================================================================
+
+// Update of the start bit from 0 to 1, the given number of idle wrck cycles
+// after an update of 0. The 0 goes in with bit 1 set, so that a single
+// shift then brings a 1 to bit 0. Ends at the falling wrck edge after the
+// update edge.
+task automatic start_update(int zero_gap, output longint start_cycle);
+  bit [63:0] pattern;
+  pattern = 64'h2;
+  @(negedge wrck);
+  selectwir = 0;
+  shiftwr   = 1;
+  for (int i = 0; i < MBIST_DR_W; i++) begin
+    wsi = pattern[i];
+    @(negedge wrck);
+  end
+  shiftwr  = 0;
+  updatewr = 1;
+  @(negedge wrck);
+  updatewr = 0;
+  repeat (zero_gap) @(negedge wrck);
+
+  shiftwr = 1;
+  wsi     = 0;
+  @(negedge wrck);
+  shiftwr  = 0;
+  updatewr = 1;
+  @(negedge wrck);
+  updatewr    = 0;
+  start_cycle = cycle;
+endtask
+
+// Captures at each wrck edge from the first after the start update to the
+// given distance. Bit 0 of each is seen on wso, and the last one is shifted
+// out whole with the start bit kept at 1.
+task automatic capture_after_start(int distance, string run);
+  bit [63:0] start;
+  bit [63:0] captured;
+  start     = 64'h1 << MBIST_START_BIT;
+  capturewr = 1;
+  for (int k = 1; k <= distance; k++) begin
+    @(negedge wrck);
+    if (wso !== 1'b1)
+      fail($sformatf("%s: bit 0 captured as %b %0d wrck cycles after the start update", run, wso, k));
+  end
+  capturewr = 0;
+  shiftwr   = 1;
+  captured  = 0;
+  for (int i = 0; i < MBIST_DR_W; i++) begin
+    captured[i] = (wso === 1'b1);
+    wsi         = start[i];
+    @(negedge wrck);
+  end
+  shiftwr  = 0;
+  updatewr = 1;
+  @(negedge wrck);
+  updatewr = 0;
+  @(negedge wrck);
+  if (captured[MBIST_DR_W - 1:0] != 1)
+    fail($sformatf("%s: MBIST register %h captured %0d wrck cycles after the start update, expected 1",
+                   run, captured[MBIST_DR_W - 1:0], distance));
+endtask
+
+// captures until the run is over, then its results
+task automatic finish_run(longint start_cycle, string run);
+  bit [63:0] start;
+  bit [63:0] captured;
+  longint    begin_ns;
+  bit        late;
+  start    = 64'h1 << MBIST_START_BIT;
+  begin_ns = longint'($realtime);
+  late     = 0;
+  do begin
+    dr_scan(start, MBIST_DR_W, captured);
+    if (captured[MBIST_START_BIT] && !late &&
+        capture_cycle - start_cycle > MARCH_CYCLES + LEAD_CYCLES + CROSSING_CYCLES) begin
+      fail($sformatf("%s: running still captured %0d core cycles after the start", run, capture_cycle - start_cycle));
+      late = 1;
+    end
+  end while (captured[MBIST_START_BIT] && longint'($realtime) - begin_ns < 100000);
+  if (captured[MBIST_DR_W - 1:0] != {16'h0000, 16'hffff, 1'b0})
+    fail($sformatf("%s: MBIST register %h at the end of the run, expected 1fffe", run, captured[MBIST_DR_W - 1:0]));
+endtask
+
+// Captures from the first wrck edge after the start update on, idle lanes.
+// The first run comes right after the bench reset, with no results yet,
+// and the later ones a few cycles after the start bit was updated to 0,
+// with the results of the run before still in the collars. Bit 0 must read
+// 1, and bits 32:1 must read 0, from the update edge until the run is over.
+task automatic bist_start_capture();
+  int     distance[3];
+  int     zero_gap[3];
+  longint start_cycle;
+  string  run;
+
+  distance = '{1, 2, 10};
+  zero_gap = '{0, 2, 5};
+  wir_write(WIR_MBIST);
+  foreach (distance[n]) begin
+    run = $sformatf("start capture, run %0d", n + 1);
+    start_update(zero_gap[n], start_cycle);
+    capture_after_start(distance[n], run);
+    finish_run(start_cycle, run);
+  end
+
+  wir_write(WIR_BYPASS);
+  wait_cycles(50);
+endtask
+
+// BIST_ACTIVE with no copy and the given active set
+function automatic void check_bist_status(bit [31:0] status, bit active_set, string after);
+  if (!status[STATUS_BIST_ACTIVE] || status[STATUS_COPY_BUSY] || status[STATUS_ACTIVE_SET] != active_set)
+    fail($sformatf("STATUS %h %s, expected BIST_ACTIVE set, COPY_BUSY clear and ACTIVE_SET %0d",
+                   status, after, active_set));
+endfunction
+
+// after the exit: CAL_VALID and COMMIT_PENDING clear, the set kept
+task automatic check_exit_status(bit active_set, string after);
+  bit [31:0] status;
+  read_status(status);
+  if (status[STATUS_BIST_ACTIVE] || status[STATUS_CAL_VALID] || status[STATUS_PENDING] ||
+      status[STATUS_COPY_BUSY] || status[STATUS_ACTIVE_SET] != active_set)
+    fail($sformatf("STATUS %h after leaving memory BIST %s, expected only ACTIVE_SET %0d",
+                   status, after, active_set));
+endtask
+
+// A COMMIT written in BIST, and a commit held behind a running copy when
+// BIST is entered. Neither may start a calibration copy while BIST holds
+// the macros, and neither changes the active set.
+task automatic bist_commit_case();
+  int        pixels[$];
+  bit [31:0] status;
+  bit [63:0] captured;
+  bit        active_set;
+  bit        done;
+  longint    start;
+
+  for (int p = 0; p < 128; p++)
+    pixels.push_back(p);
+  fresh_tables();
+  set_registers(200, 4000, 64, 16, 0, 64, 1);
+  set_run(0);
+  load_pixels(pixels, 2);
+  commit_and_wait();
+  read_status(status);
+  active_set = status[STATUS_ACTIVE_SET];
+
+  // COMMIT in BIST, then a March
+  enter_bist();
+  ahb_write(REG_COMMIT, 1);
+  read_status(status);
+  check_bist_status(status, active_set, "after a COMMIT in memory BIST");
+  if (status[STATUS_PENDING])
+    fail($sformatf("STATUS %h after a COMMIT in memory BIST, expected COMMIT_PENDING clear", status));
+  done = 0;
+  fork
+    begin
+      run_march(captured);
+      done = 1;
+    end
+    while (!done) begin
+      read_status(status);
+      check_bist_status(status, active_set, "in a March after a COMMIT in memory BIST");
+      #2us;
+    end
+  join
+  if (captured[MBIST_DR_W - 1:0] != {16'h0000, 16'hffff, 1'b0})
+    fail($sformatf("MBIST register %h after a COMMIT in memory BIST, expected 1fffe", captured[MBIST_DR_W - 1:0]));
+  wir_write(WIR_BYPASS);
+  bist_hold = 0;
+  wait_cycles(50);
+  check_exit_status(active_set, "with a COMMIT written in it");
+  quiet_output = 0;
+
+  // With RUN clear the first commit starts its copy at once, and the second
+  // is held behind it. BIST is entered during that copy.
+  read_status(status);
+  active_set = !status[STATUS_ACTIVE_SET];
+  ahb_write(REG_COMMIT, 1);
+  ahb_write(REG_COMMIT, 1);
+  wir_write(WIR_MBIST);
+  quiet_output = 1;
+  read_status(status);
+  if (!status[STATUS_COPY_BUSY] || !status[STATUS_PENDING] || status[STATUS_ACTIVE_SET] != active_set)
+    fail($sformatf("STATUS %h at the BIST entry, so no commit was held behind a copy", status));
+
+  // the copy ends in the drain, and the held commit starts none
+  start = cycle;
+  do
+    read_status(status);
+  while (status[STATUS_COPY_BUSY] && cycle - start < 1200);
+  check_bist_status(status, active_set, "after the drain with a commit held at the BIST entry");
+  bist_hold = 1;
+  run_march(captured);
+  if (captured[MBIST_DR_W - 1:0] != {16'h0000, 16'hffff, 1'b0})
+    fail($sformatf("MBIST register %h with a commit held at the BIST entry, expected 1fffe",
+                   captured[MBIST_DR_W - 1:0]));
+  read_status(status);
+  check_bist_status(status, active_set, "after a March with a commit held at the BIST entry");
+  wir_write(WIR_BYPASS);
+  bist_hold = 0;
+  wait_cycles(50);
+  check_exit_status(active_set, "with a commit held at the entry");
+  recover_after_bist(pixels);
+endtask
+
+// Rising clk_core edges and hresetn falls as the bench drives them, and the
+// address phase edges of the AHB port.
+real core_edge_time;
+real address_phase_time = -1.0;
+bit  address_offered;
+real held_issue_time;
+real held_request_edge;
+real fabric_fall_time;
+
+always @(posedge clk_core)
+  core_edge_time = $realtime;
+
+// The port is sampled at the falling hclk edge, because the simulator may
+// show a block on the rising edge the values that the design has just
+// written at it.
+always @(negedge hclk)
+  address_offered = (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hreadyout === 1'b1);
+
+always @(posedge hclk)
+  if (address_offered && hresetn === 1'b1)
+    address_phase_time = $realtime;
+
+// The request of a held write rises at the hclk edge that ends its first
+// data-phase cycle, one hclk period after its address phase.
+always @(negedge hresetn) begin
+  fabric_fall_time  = $realtime;
+  held_request_edge = (address_phase_time >= held_issue_time) ? address_phase_time + HCLK_PERIOD_NS : -1.0;
+end
+
+// A write issued from now on is the one that the next fabric reset finds
+function automatic void held_write_issued();
+  held_issue_time = $realtime;
+endfunction
+
+function automatic real core_edge_after(real moment);
+  real edge_time;
+  edge_time = core_edge_time;
+  while (edge_time > moment)
+    edge_time -= core_period;
+  while (edge_time <= moment)
+    edge_time += core_period;
+  return edge_time;
+endfunction
+
+// What a fabric reset falling at the given time does to a write whose
+// request rose at the given hclk edge: 0 not executed, 1 executed, 2 either.
+// The core sees the request from the second clk_core edge after that hclk
+// edge. A reset that falls before it stops the transfer, and one that falls
+// after it finds the word taken. Either outcome is allowed within 0.5 ns of
+// that edge, and the later edge counts too where the first clk_core edge
+// lies within 0.5 ns of the request edge.
+function automatic int held_word_outcome(real request_edge, real fall);
+  real first_edge;
+  real second_early;
+  real second_late;
+  if (request_edge < 0.0 || fall < request_edge)
+    return 0;
+  first_edge   = core_edge_after(request_edge);
+  second_early = first_edge + core_period;
+  second_late  = (first_edge - request_edge < 0.5) ? second_early + core_period : second_early;
+  if (fall < second_early - 0.5)
+    return 0;
+  if (fall > second_late + 0.5)
+    return 1;
+  return 2;
+endfunction
+
+// register value after a fabric reset in a held write of new_value
+function automatic void check_held_word(string name, bit [31:0] value, bit [31:0] old_value, bit [31:0] new_value, string where);
+  int    outcome;
+  string moment;
+  outcome = held_word_outcome(held_request_edge, fabric_fall_time);
+  moment  = (held_request_edge < 0.0) ? "before the request"
+                                      : $sformatf("%0.1f ns after the request edge", fabric_fall_time - held_request_edge);
+  if (outcome == 0 && value != old_value)
+    fail($sformatf("%s %0d after a fabric reset %s %s, before the core could see the request, expected %0d",
+                   name, value, where, moment, old_value));
+  if (outcome == 1 && value != new_value)
+    fail($sformatf("%s %0d after a fabric reset %s %s, after the core had taken the word, expected %0d",
+                   name, value, where, moment, new_value));
+  if (outcome == 2 && value != old_value && value != new_value)
+    fail($sformatf("%s %0d after a fabric reset %s %s, expected %0d or %0d", name, value, where, moment,
+                   old_value, new_value));
+endfunction
+
+// A register write with hresetn falling between the first and the second
+// clk_core edge after the request edge, at the given fraction of that span
+// less 0.5 ns on each side. The reset is released 1 ns later, or 2 ns after
+// the next hclk edge where that would be more than 9 ns after an hclk edge,
+// the input budget of the release.
+task automatic held_word_write(input bit [15:0] address, input bit [31:0] data, input real fraction,
+                               output real after_request, output real before_second);
+  real request_edge;
+  real first_edge;
+  real fall;
+  real release_time;
+
+  @(posedge hclk);
+  #3;
+  held_write_issued();
+  fabric_address(1, address);
+  @(posedge hclk);
+  ahb_hsel     <= 1'b0;
+  ahb_htrans   <= 2'b00;
+  ahb_hwdata   <= data;
+  request_edge  = $realtime + HCLK_PERIOD_NS;
+  first_edge    = core_edge_after(request_edge);
+  fall          = first_edge + 0.5 + fraction * (core_period - 1.0);
+  release_time  = (fall + FABRIC_PULSE_NS <= request_edge + 9.0) ? fall + FABRIC_PULSE_NS
+                                                                  : request_edge + HCLK_PERIOD_NS + 2.0;
+  after_request = fall - request_edge;
+  before_second = first_edge + core_period - fall;
+
+  #(fall - $realtime);
+  if (ahb_hreadyout !== 1'b0)
+    fail("the write ended before its fabric reset");
+  hresetn = 0;
+  #(release_time - $realtime);
+  hresetn = 1;
+endtask
+
+// Held writes to WINDOW_LEN, each cut by an hresetn pulse that falls
+// before the core can have seen the request. None may be executed, and the
+// read in the first cycle after the reset returns the old length.
+task automatic held_word_case();
+  bit [31:0] old_length;
+  bit [31:0] new_length;
+  bit [31:0] data;
+  bit        error;
+  bit        kept;
+  real       fraction[5];
+  real       after_request;
+  real       before_second;
+  real       earliest;
+  real       latest;
+
+  ahb_read(REG_WINDOW_LEN, old_length);
+  fraction = '{0.0, 0.25, 0.5, 0.75, 1.0};
+  earliest = 1000.0;
+  latest   = 0.0;
+
+  for (int n = 0; n < 15; n++) begin
+    new_length = 500 + n;
+    held_word_write(REG_WINDOW_LEN, new_length, fraction[n % 5], after_request, before_second);
+    if (after_request < earliest)
+      earliest = after_request;
+    if (after_request > latest)
+      latest = after_request;
+
+    // first cycle after the reset, then no late execution
+    #0.5;
+    fabric_address(0, REG_WINDOW_LEN);
+    fabric_response(0, error, data);
+    kept = !error && data == old_length;
+    if (!kept)
+      fail($sformatf("WINDOW_LEN read %0s %0d after an hresetn pulse %0.1f ns after the request edge and %0.1f ns before the second clk_core edge, held write of %0d",
+                     error ? "ERROR" : "OKAY", data, after_request, before_second, new_length));
+    repeat (40) @(posedge hclk);
+    ahb_read(REG_WINDOW_LEN, data);
+    if (kept && data != old_length)
+      fail($sformatf("WINDOW_LEN %0d some time after an hresetn pulse %0.1f ns after the request edge, held write of %0d",
+                     data, after_request, new_length));
+    if (data != old_length)
+      ahb_write(REG_WINDOW_LEN, old_length);
+  end
+  $display("held word: 15 hresetn pulses from %0.1f to %0.1f ns after the request edge, each before the second clk_core edge",
+           earliest, latest);
 endtask
 
 // ============================================================================
