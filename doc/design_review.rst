@@ -52,9 +52,9 @@ DR-4  A calibration load spread over high   The set swaps at the first         c
       reset reverts the active set.         clears CAL_VALID, which keeps hit
                                             ready low until the next commit
                                             (5.4, 7.2, 7.3).
-DR-5  A reset of one side alone puts high   Four-phase request and             resets
-      the bridge handshake out of           acknowledge. A core reset ends a
-      step, so a write is replayed          pending transfer with ERROR, and a
+DR-5  A reset of one side alone puts high   Four-phase request and             resets, and its
+      the bridge handshake out of           acknowledge. A core reset ends a   held_word_case for
+      step, so a write is replayed          pending transfer with ERROR, and a the held word
       and each later read returns           fabric reset drops the core half's
       the data of the access before         handshake without executing the
       it.                                   held word (7.2, 9.5).
