@@ -131,7 +131,8 @@ Bits    Field     Meaning
 ======= ========= ==========================================================
 17:0    time      fitted cluster time, modulo 2^18
 25:18   seed      pixel identifier {r, c} of the seed
-33:26   last      pixel identifier of the last pixel accepted
+33:26   last      pixel identifier of the last pixel accepted, the seed
+                  in a one-pixel cluster
 38:34   size      number of pixels, 1 to 16
 55:39   charge    sum of the pixel charges (17 bits, never saturates)
 56      zero_wt   the weight sum was zero, and time is the seed's time
@@ -210,6 +211,7 @@ holds:
   output do not hold the swap, so a receiver that holds ``clu_ready`` low
   cannot stop the windows.
 
+The banks change at the clock edge that ends that cycle, the swap edge.
 Until a swap, the lanes go on writing the current bank, so hit ready never
 depends on the clustering side. Each swap steps WINDOW_COUNT, which only a
 core reset clears. The window number of a bank is WINDOW_COUNT after the step
@@ -222,22 +224,34 @@ Tracks cross the boundary in the hits' own time base, not in the order in
 which hits arrive. A lane takes the 32 hits of a track along one row over 64
 cycles, but their time stamps lie within the track's own duration. At each
 swap the window control takes the boundary time T_b = t_last + 16 x
-TIME_WINDOW + 1, where t_last is the latest time stamp (before calibration)
-of any hit accepted before the swap, the latest by signed modular difference.
-T_b is taken one cycle after the swap, so that the hit in L1 in the cycle of
-the swap, which takes the old bank by arrival, counts in it. A track that
-started before the swap ends within 15 x TIME_WINDOW of its seed, so all its
-hits fall before T_b. A hit belongs to the old window when its time stamp t
-satisfies signed(t - T_b) < 0. If no lane has accepted a hit since the last
-clear, T_b is 0.
+TIME_WINDOW + 1. Here t_last is the latest time stamp (before calibration)
+of the hits accepted in the window that the swap ends, in all four lanes,
+the latest by signed modular difference. Those hits are the ones
+transferred from the previous swap edge up to the edge before this one. A
+track that started before the swap ends within 15 x TIME_WINDOW of its
+seed, so all its hits fall before T_b. A hit belongs to the old window when
+its time stamp t satisfies signed(t - T_b) < 0. After a window with no hit
+in any lane, T_b keeps its previous value, which is 0 after a core reset or
+a BIST exit.
+
+A hit transferred one edge before the swap edge takes the old bank by
+arrival and counts in t_last. A hit transferred at the swap edge is the
+first hit of the grace period and of the new window. It does not count in
+the t_last of this swap, and section 5.4 gives the calibration set that it
+uses. The time stamps of one window are expected to span less than 2^17.
+Where they span more, t_last is one of them, but which one is left open.
+
+TIME_WINDOW must be below 8192. From 8192 on, 16 x TIME_WINDOW + 1 reaches
+2^17, so T_b falls behind t_last, and rule 3 of section 5.3 sends the old
+window's own late ends to the new bank.
 
 5.3 Grace period and bank choice
 --------------------------------
 
-The swap takes place at a clock edge. The grace period is the GRACE cycles
-that follow that edge, and both banks stay open to the lanes during it. A hit
-chooses its bank by these rules, in this order, with grace taken in the cycle
-in which the hit is in L1:
+The grace period is the GRACE cycles that follow the swap edge, and both
+banks stay open to the lanes during it. A hit chooses its bank by these
+rules, in this order, with grace taken in the cycle in which the hit is in
+L1:
 
 1. if the new bank holds only the other end of its pixel, the new bank;
 2. during the grace period, if the old bank holds only the other end of its
@@ -281,10 +295,11 @@ held, and takes effect at the first boundary after all copies have ended, so
 a set is never made active half-copied. AHB reads of the calibration SRAM
 return the shadow set.
 
-The set is chosen for each hit at its transfer, by arrival. Hits accepted from the
-change on use the new set, also those that the grace rules place in the old
-bank. Every hit is calibrated from one set, never from a mix of words of
-both.
+The set is chosen for each hit at its transfer. A hit transferred at the
+edge at which the active set changes, the swap edge when the change takes a
+window boundary, still uses the old set. Every later hit uses the new set,
+also one that the grace rules place in the old bank. Every hit is calibrated
+from one set, never from a mix of words of both.
 
 6. Clustering
 =============
@@ -296,6 +311,10 @@ The seed dispatcher looks for seeds in the bank being clustered. The search
 runs in two passes, each over the columns in direction d (column 0 first for
 d = +1, column 15 first for d = -1) and over the rows from 0 up within a
 column.
+
+A bank is clustered with the CTRL.DIR in force when its clustering starts,
+which the window control takes in the cycle before ``cl_start``. A DIR
+written during clustering applies from the next bank on.
 
 * Pass 1: a pixel is a seed if it is seedable, unused, and none of its three
   predecessors (r-1, c-d), (r, c-d), (r+1, c-d) is complete. Seeds are handed
@@ -338,15 +357,16 @@ G5     the next pixel is selected, its used bit is set, the delay word of
 
 A candidate is within the time window when ``|signed(t_cand - t_cur)| <=
 TIME_WINDOW``, with the difference taken modulo 2^18 as a signed 18-bit
-number. The next pixel is the accepted candidate with the smallest such
-difference, and the lowest row wins a tie. Its time becomes the current time.
-Growth ends when no candidate is accepted, or when the cluster holds 16
-pixels (the seed and 15 accepted pixels, with ``capped`` set). Each step
-reads the delay word of its current pixel in G5, the seed's in the first
-step and the last pixel's in the step that ends growth, so an N-pixel
-cluster takes exactly N steps. A step whose candidates all lie outside the
-grid, or that follows the 16th pixel, still takes its three-lane grant
-without reading, which keeps its G5 free for the delay read.
+number. The next pixel is the accepted candidate with the smallest
+``|signed(t_cand - t_cur)|``, and the lowest row wins a tie. Its time
+becomes the current time. Growth ends when no candidate is accepted, or
+when the cluster holds 16 pixels (the seed and 15 accepted pixels, with
+``capped`` set). Each step reads the delay word of its current pixel in G5,
+the seed's in the first step and the last pixel's in the step that ends
+growth, so an N-pixel cluster takes exactly N steps. A step whose
+candidates all lie outside the grid, or that follows the 16th pixel, still
+takes its three-lane grant without reading, which keeps its G5 free for the
+delay read.
 
 6.3 Claims between engines
 --------------------------
@@ -380,10 +400,11 @@ after the last growth step. When S_w is zero the fitted time is t_seed,
 The clustering side has finished its bank when pass 2 finds no seed and no
 engine is growing. At WINDOW_LIMIT the dispatcher drops the seed that it
 holds or is fetching, waits for growth to end, and then counts the seeds
-left one by one, marking each used. After WINDOW_LIMIT, the seeds left are the pixels that
-are seedable and unused when the dispatcher stops, whichever pass it was
-in. Fits still running and records in the output FIFO do not
-hold the swap, since they no longer read the bank.
+left one by one, marking each used. The dropped seed counts in DROP_COUNT
+too. The seeds left are the pixels that are seedable and unused when the
+dispatcher stops, whichever pass it was in. Fits still running and records
+in the output FIFO do not hold the swap, since they no longer read the
+bank.
 
 6.6 Output
 ----------
@@ -453,24 +474,50 @@ rst_core_n  1 ns     all core state returns to reset, configuration and
                      above. A running memory BIST stops, and its results are
                      cleared (section 7.4). Every hit ready and ``clu_valid``
                      are low. CAL_VALID is clear, so hit ready stays low until
-                     the next commit. The bridge ends a pending core-side
-                     transfer with ERROR, and answers core-side accesses with
-                     ERROR until the core is out of reset. Software must reload
-                     the calibration and delay SRAMs before that commit
+                     the next commit. Core-side AHB transfers end as given
+                     below. Software must reload the calibration and delay
+                     SRAMs before that commit
 hresetn     1 ns     the AHB slave and the bridge's fabric half return to
                      reset. The core's configuration and traffic are
-                     untouched. The bridge's core half drops its handshake
-                     without executing the held word
+                     untouched, and a core-side AHB transfer ends as given
+                     below
 wrstn       2 ns     the WIR returns to bypass and the MBIST start bit is
                      cleared. A running memory BIST is aborted, and the
                      datapath is cleared as after BIST (section 7.4)
 =========== ======== ==========================================================
+
+The core takes a core-side AHB transfer if ``hresetn`` is still high at the
+second rising edge of ``clk_core`` after the ``hclk`` edge that raises the
+bridge's request (section 9.5). That edge ends the transfer's first
+data-phase cycle, or a later one where the transfer waits for the previous
+one (*Cluster timer: interface*, section 3).
+
+A core reset makes the bridge end a pending core-side transfer with ERROR
+and answer core-side accesses with ERROR until the release has reached the
+fabric side, up to five ``hclk`` cycles after ``rst_core_n`` rises. A write
+answered with ERROR in this way, its data phase overlapping the pulse or
+following the release, may still be executed once the core is out of reset.
+
+A transfer that the core has not taken when ``hresetn`` falls is not
+executed. One that it has taken completes, and the first core-side transfer
+after the release waits for it. For a calibration access that waits for the
+copy, that is up to the rest of the copy (*Cluster timer: integration
+notes*, section 7.2). A fall of ``hresetn`` inside the setup window of the
+edge that takes the transfer can give either outcome.
 
 7.3 Lane enable
 ---------------
 
 A lane raises ``hitL_ready`` only when CTRL.RUN and CAL_VALID are set, no
 memory BIST is active, and the core is out of reset.
+
+The window timer and the hit ready registers of every lane take a new value
+of CTRL.RUN at the same rising edge of ``clk_core``, the first after the edge
+at which the write sets the register. When RUN is set, the timer takes its
+first step at that edge and hit ready rises at it, so the first hit can be
+transferred at the next edge. When RUN is cleared, the timer holds from that
+edge on and hit ready falls at it, so a hit can still be transferred at that
+edge.
 
 7.4 Memory BIST
 ---------------
@@ -482,6 +529,12 @@ answered with ERROR. Every memory enable is low for at least one cycle on
 each side of a change of ``A_BIST_EN``. A start bit in the MBIST data
 register then runs March C- on all 16 macros at once, at 133 MHz. Each
 macro's collar compares its read data locally and reports done and fail.
+
+A COMMIT written while BIST_ACTIVE reads 1 is ignored. It does not set
+COMMIT_PENDING, and no copy starts. A commit that is pending when BIST is
+entered starts no copy during BIST and is cleared at the exit, so the active
+set does not change. A copy that started before BIST_ACTIVE rose ends
+during the drain, before the March.
 
 On exit from BIST, or on an abort by ``wrstn``, the datapath is cleared as by
 a core reset, except that configuration, counters, WINDOW_COUNT and the
@@ -559,8 +612,11 @@ swap             window    one cycle. write_bank changes at the same edge,
 cal_active_set   window    active calibration set
 cal_copy_start   window    one cycle, at the edge at which cal_active_set
                            changes
-newest_time      lane      latest calibrated time accepted, valid when
-                           newest_valid is set (cleared by datapath_clear)
+window_start     window    one cycle, the cycle after swap
+newest_time      lane      latest time stamp before calibration of the hits
+                           in L1 since the window_start cycle, that one
+                           included, valid when newest_valid is set
+                           (cleared by datapath_clear)
 old_bank_busy    lane      a hit for the bank that is not write_bank is in
                            L1 to L5
 copy_busy        lane      the lane is copying the active set
@@ -611,6 +667,8 @@ cl_done          dispatcher   level, the bank is finished (section 6.5) or,
                               after cl_stop, the remaining seeds are counted;
                               falls at the next cl_start
 cl_window        window       window number modulo 4 of the clustered bank
+cl_dir           window       CTRL.DIR taken for the clustered bank, one
+                              cycle before cl_start
 seed_valid       dispatcher   a seed for that engine, with seed_pixel and
                               seed_word, taken when seed_ready is high
 seed_ready       engine       the engine is idle and takes a seed
@@ -635,13 +693,19 @@ seed_dropped     dispatcher   one cycle per seed dropped at the limit
 The AHB slave presents one transfer at a time to the bridge as a level
 ``req`` with ``req_write``, ``req_addr`` and ``req_wdata``, held until the
 one-cycle ``done`` with ``error`` and ``rdata``. The bridge carries it into
-the core domain under a four-phase request and acknowledge. On the core side
-``reg_req`` is one cycle, and ``control_registers`` answers with the
-one-cycle ``reg_done`` with ``reg_error`` and ``reg_rdata``, at once for a
-register and after ``sram_ack`` for an SRAM word.
+the core domain under a four-phase request and acknowledge. The core half
+passes the held word to the registers at the fourth rising edge of
+``clk_core`` after the ``hclk`` edge that raises the request, once the
+synchronized request has been high for two cycles. A fabric reset clears
+the request and reaches the core half through a synchronizer of the same
+length, so a reset that falls before the second of those edges stops the
+word, and one that falls after it finds the word taken (section 7.2). On
+the core side ``reg_req`` is one cycle, and ``control_registers`` answers
+with the one-cycle ``reg_done`` with ``reg_error`` and ``reg_rdata``, at once
+for a register and after ``sram_ack`` for an SRAM word.
 
 The revision field of the ID register (ID[15:8]) is set in metal and reads
-0x02 in this revision (section 11). It comes from ``revision_field``
+0x03 in this revision (section 11). It comes from ``revision_field``
 (instance ``u_revision`` of ``control_registers``), which holds one
 ``revision_bit`` for each bit (``g_bit[N].u_bit``). Every bit contains one
 high tie cell (``u_tie_high``) and one low tie cell (``u_tie_low``) of the
@@ -732,4 +796,12 @@ Revision ID          Change
                      reset tree, so every ``rst_core_n`` pulse that the
                      asynchronous registers take resets the whole core
                      (section 7.2)
+0x03     0x5443_0301 a new base-layer revision. Rule 1 of section 5.3 is
+                     taken before rule 2, t_last covers the window that the
+                     swap ends (section 5.2), a bank keeps the DIR taken when
+                     its clustering starts (section 6.1), a fabric reset
+                     stops a core-side transfer that the core has not taken
+                     (section 7.2), a COMMIT during BIST is ignored (section
+                     7.4), and the MBIST data register reads a run as
+                     running from its start update
 ======== =========== ==========================================================
