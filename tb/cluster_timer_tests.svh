@@ -2118,11 +2118,12 @@ task automatic test_mbist();
   int        pixels[$];
   bit [63:0] captured;
 
+  bist_exit_clear();
+
   // start capture and COMMIT in BIST
   bist_start_capture();
   bist_commit_case();
 
-  bist_exit_clear();
   for (int p = 0; p < 128; p++)
     pixels.push_back(p);
   configure(200, 4000, 64, 16, 0, 64, 1, pixels, 2);
@@ -2825,7 +2826,7 @@ task automatic finish_run(longint start_cycle, string run);
 endtask
 
 // Captures from the first wrck edge after the start update on, idle lanes.
-// The first run comes right after the bench reset, with no results yet,
+// The first run is the first since the bench reset, with no results yet,
 // and the later ones a few cycles after the start bit was updated to 0,
 // with the results of the run before still in the collars. Bit 0 must read
 // 1, and bits 32:1 must read 0, from the update edge until the run is over.
@@ -2950,7 +2951,10 @@ endtask
 // address phase edges of the AHB port.
 real core_edge_time;
 real address_phase_time = -1.0;
+real address_gap;
+real transfer_end_time  = -1000.0;
 bit  address_offered;
+bit  slave_waiting;
 real held_issue_time;
 real held_request_edge;
 real fabric_fall_time;
@@ -2961,18 +2965,29 @@ always @(posedge clk_core)
 // The port is sampled at the falling hclk edge, because the simulator may
 // show a block on the rising edge the values that the design has just
 // written at it.
-always @(negedge hclk)
+always @(negedge hclk) begin
+  if (slave_waiting && ahb_hreadyout === 1'b1)
+    transfer_end_time = $realtime - HCLK_PERIOD_NS / 2.0;
+  slave_waiting   = (ahb_hreadyout === 1'b0);
   address_offered = (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hreadyout === 1'b1);
+end
 
 always @(posedge hclk)
-  if (address_offered && hresetn === 1'b1)
+  if (address_offered && hresetn === 1'b1) begin
     address_phase_time = $realtime;
+    address_gap        = $realtime - transfer_end_time;
+  end
 
 // The request of a held write rises at the hclk edge that ends its first
-// data-phase cycle, one hclk period after its address phase.
+// data-phase cycle, one hclk period after its address phase. Closer to the
+// previous core-side transfer it can rise a cycle later, so the bench keeps
+// its held writes two cycles or more from it.
 always @(negedge hresetn) begin
   fabric_fall_time  = $realtime;
   held_request_edge = (address_phase_time >= held_issue_time) ? address_phase_time + HCLK_PERIOD_NS : -1.0;
+  if (held_request_edge >= 0.0 && address_gap < 2.0 * HCLK_PERIOD_NS - 1.0)
+    fail($sformatf("a held write %0.1f ns after the previous core-side transfer, so its request edge is not known",
+                   address_gap));
 end
 
 // A write issued from now on is the one that the next fabric reset finds
