@@ -149,7 +149,7 @@ $(FINAL_GDS): $(FINAL_DIR)/gds.sha256
 		$(foreach macro,$(MACROS),--lef $(SRAM_DIR)/lef/$(macro).lef) \
 		--gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 		$(foreach macro,$(MACROS),--gds $(SRAM_DIR)/gds/$(macro).gds) \
-		--picture $(FINAL_DIR)/layout.png --layer-properties $(PLATFORM_DIR)/sg13g2.lyp
+		--picture runs/layout.png --layer-properties $(PLATFORM_DIR)/sg13g2.lyp
 
 # The abstract and the constraints of each mode come first, then one session
 # for the timing model of each mode and corner. The models and logs of an

@@ -287,3 +287,58 @@ At a release the extra bench does not count, and the mutation check read
 mutants 0, 90 and 108 left. The DRC check noted that the kit's extra rules
 were not run, as for every release of over 10,000 cells. The release run
 took 65 minutes, the layout build included.
+
+Targets
+=======
+
+The targets of release 1.2 against run R13 are given in the following table.
+
+================================= ============ ================== ====================== ==== ==============================
+Figure                            1.1 (R13)    1.2 target         1.2 (R14)              Met  Measured by
+================================= ============ ================== ====================== ==== ==============================
+Spare cells in the final database none         550 to 800, at     756 in 63 complete     yes  ``make check-spares``
+                                               least 45 complete  groups, worst row
+                                               groups, every row  point 196.6 um
+                                               point within 200
+                                               um
+Spares touched after placement    none         none               none of 756            yes  final report,
+                                                                                              ``build/flow/final/final.rpt``
+Revision field                    synthesis    eight              eight tie pairs, ID    yes  ``make check-revision``
+                                  constants    metal-programmable reads 0x5443_0101
+                                               bits, 0x01 on the
+                                               final netlist
+Mutation survivors                6 (26 of 30, none, or each      none with the          in   sign-off mutants, ``make
+                                  18 of 20)    proved equivalent  bound-check bench (30  part proofs``
+                                                                  of 30, 20 of 20); the
+                                                                  port bench alone,
+                                                                  which counts at a
+                                                                  release, leaves 0, 90
+                                                                  and 108 (29 of 30, 18
+                                                                  of 20), and mutant 0
+                                                                  is proved equivalent
+                                                                  by ``make proofs``
+Liberty views read back           functional   every mode, slow   func, shift, mbist at  yes  ``make check-views``
+                                  mode         and fast           slow and fast, func at
+                                                                  typical, worst arc 8.5
+                                                                  ps
+Setup slack, slow, func and mbist +0.417 ns    at least +0.30 ns  +0.468 ns              yes  sign-off
+Hold slack, fast                  +0.090 ns    at least +0.08 ns  +0.086 ns              yes  sign-off
+``power_mw``                      41.74 mW     at most 42.2 mW    41.72 mW               yes  sign-off power check
+Standard-cell area                760,137 um2  at most 770,000    765,561 um2            yes  sign-off ``cell_area_um2``
+                                               um2
+Idle power share                  11.1%        at most 15%        11.1% (3.098 of 27.929 yes  ``make check-idle-power``
+                                                                  mW)
+================================= ============ ================== ====================== ==== ==============================
+
+Mutants 0 and 90 hold clock gates open, and mutant 108 stops the BIST
+compare on one calibration SRAM. The bench build with the bound checks
+catches all three: its idle run fails on a gate that opens with no hits,
+and its memory BIST run plants a stuck-at bit on chosen macros. The
+sign-off command's design check does not let the port bench reach inside
+the design, so the sign-off configuration runs that build as an extra
+bench (idle and memory BIST runs). An extra bench counts in the mutation
+check but not at a release, where the port bench alone leaves the three
+mutants. Mutant 0 is proved equivalent by the project's proof, which the
+sign-off command's own proof does not decide in its time. Mutant 90 is not
+equivalent at the lane level after a core reset pulse shorter than one
+clock, and mutant 108 shows only with a faulty SRAM.

@@ -195,3 +195,57 @@ control mutants (bars 26 and 14). Mutants 0, 90 and 108 survive as in
 release 1.2, and mutant 95 (``rtl/seed_dispatcher.sv``, line 276, in logic
 that 1.3 does not change) survived because the sign-off command's proof did
 not decide it in its time, as in the recording run.
+
+Targets
+=======
+
+The targets of release 1.3 against run R14 are given in the following table.
+
+================================= ============ ================ ====================== === =======================
+Figure                            1.2 (R14)    1.3 target       1.3 (R15)              Met Measured by
+================================= ============ ================ ====================== === =======================
+Counter function                  wraps        saturates at     wraps: the saturating  no  ``eco/saturation.txt``,
+                                               0xFFFF           logic took 54 spare        run record 018
+                                                                gates in 9 groups and
+                                                                read -0.053 ns of
+                                                                setup slack at global
+                                                                route at best, so it
+                                                                moves to the next
+                                                                base-layer revision
+Core reset                        a sub-cycle  full reset on    full reset on pulses   yes bench run ``resets``,
+                                  pulse misses any pulse, by    between two clock          ``make
+                                  the          the port bench   edges, in the bench's      check-counter-top``
+                                  synchronous                   reset run and on the
+                                  reset                         final netlist
+Revision                          0x01         0x02 on the      ID reads 0x5443_0201   yes ``make check-revision``
+                                               final netlist
+Base layers                       n/a          sign-off         ``frozen`` 10 of 10;   yes sign-off ``frozen``
+                                               ``frozen`` PASS; 0, 0, 0, 0
+                                               cells added,
+                                               removed, moved,
+                                               resized: 0
+Masks changed                     n/a          metal and via    Metal1 to Metal5 and   yes ``make check-masks``
+                                               layers only,     Via1 to Via4; TopVia1,
+                                               listed;          TopMetal1, TopVia2,
+                                               TopMetal1 and    TopMetal2 and every
+                                               TopMetal2        base layer unchanged
+                                               unchanged
+Release run                       n/a          ``SIGNOFF PASS`` ``SIGNOFF PASS`` on    yes sign-off ``--release``
+                                               with             118c77d, 32 passed, in
+                                               ``--release``    a fresh clone (see the
+                                                                releases table)
+Spares used                       0 of 756     by kind, with    0 of 756; the longest  yes final report, run
+                                               the longest      patch net, the core        record 018
+                                               patch net and    reset net to the
+                                               its slew and     synchronizer, is 2,183
+                                               delay            um with 0.18 ns slew
+                                                                and 0.04 ns wire delay
+                                                                (slow)
+Setup slack, slow, func and mbist +0.468 ns    at least +0.30   +0.468 ns              yes sign-off
+                                               ns
+Hold slack, fast                  +0.086 ns    at least +0.06   +0.086 ns              yes sign-off
+                                               ns
+``power_mw``                      41.72 mW     at most 42.2 mW  41.72 mW               yes sign-off power check
+Idle power share                  11.1%        at most 15%      11.1% (3.098 of 27.931 yes ``make
+                                                                mW)                        check-idle-power``
+================================= ============ ================ ====================== === =======================

@@ -42,4 +42,5 @@ R12   2026-12-23 sign-off     +0.311    0          +0.107    56/30    n/a   763,
 R13   2026-12-23 sign-off     +0.417    0          +0.090    6/5      0     760,137       016_release_1_1.rst
 R14   2026-12-23 sign-off     +0.468    0          +0.086    19       0     765,561       017_release_1_2.rst
 R15   2026-12-24 sign-off     +0.468    0          +0.086    0        0     765,561       018_release_1_3.rst
+R16   2026-12-25 sign-off     +0.251    0          +0.089    143/136  0     773,014       019_run_r16.rst
 ===== ========== ============ ========= ========== ========= ======== ===== ============= ==========================
