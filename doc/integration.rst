@@ -28,22 +28,20 @@ layers of release 1.2 (run R14) with a metal patch. Runs R13 and R10 are
 the layouts of releases 1.1 and 1.0.
 
 ``make signoff`` builds the layout and views from this tree's RTL, then runs
-the whole sign-off command and the project's checks on them. It has not
-been run on R16. The sign-off command ran on R16 with its logic, timing,
-layout and deck groups alone, without ``--record``, and ended::
+the whole sign-off command and the project's checks on them. R16 is the
+layout of release 1.4, commit 9aca1f1. Its release run was made in a fresh
+clone with HOME set, by ``make signoff SIGNOFF_FLAGS=--release``. It rebuilt
+R16 with the same final DEF, database and GDS as the project folder, and
+ended::
 
-    SIGNOFF PARTIAL cluster_timer (not signed off): 22 passed; not applicable: frozen; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS cluster_timer: 31 passed; not applicable: frozen, rebuilt, levels
 
-.. R16 bench figures
-
-The checks that run the testbench (bench, coverage, mutants, gatesim and
-faults) and the lock, design, goals and record checks were not run on R16,
-and their figures for R16 are to be given. Every check that ran passed,
-those of the layout, timing, crossings, power, IR drop, DRC and LVS
-included. The project's checks passed on R16: floorplan, scan shift,
-four-state, memory BIST, clock trunk, current density, idle power, views,
-spare cells, revision and event counters. No release run has been made on
-R16.
+The testbench passed on the RTL and on the synthesized and final
+netlists, it covered 98.0% of the lines and 96.2% of the branches, the port
+bench caught 29 of 30 mutants and 17 of 20 control mutants, and the three
+planted faults were caught. Every project check of the same make passed:
+floorplan, scan shift, four-state, memory BIST, clock trunk, current
+density, idle power, views, spare cells, revision and event counters.
 
 2. Pins
 =======
@@ -416,10 +414,8 @@ read bit 0 as 1, with done and fail at 0, up to the first capture with bit
 2,926 core cycles of the start update, polling included, and the abort left
 the WIR in BYPASS and STATUS.BIST_ACTIVE clear.
 
-.. R16 bench figures
-
-The result of the testbench's memory BIST test on the final netlist in a
-whole sign-off run on R16 is to be given.
+The testbench's memory BIST run passed on the synthesized and the final
+netlist of R16 in the release run (section 1).
 
 8.4 Scan
 --------
@@ -743,11 +739,6 @@ The following were not checked for run R16.
   specification*, section 7.2, rest on the reset trees of run R14 and were
   not derived again for the trees of R16.
 
-.. R16 bench figures
-
-- The testbench's results in a whole sign-off run on R16 (bench,
-  coverage, mutants, gate-level simulation and planted faults) are to be
-  given (section 1).
 
 15. Changes since release 1.3
 =============================

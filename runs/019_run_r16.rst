@@ -137,7 +137,31 @@ the core clock arrives 0.13 ns later with more skew. No limit of the
 specification is near: the idle share, the drop and the current density
 stay well inside theirs. The release targets of 1.3 on setup slack and
 power (at least +0.30 ns, at most 42.2 mW) were targets of that metal
-change and were not set for R16; R16 misses both. The whole ``make
-signoff`` run and the release run were not made on R16 before this
-record.
+change and were not set for R16; R16 misses both.
+
+Release run
+===========
+
+The release run was made on commit 9aca1f1, which carries R16's record,
+in a fresh clone with HOME set and 8 threads, by ``make signoff
+SIGNOFF_FLAGS=--release``. The flow rebuilt R16 byte for byte::
+
+    5bed33c6398426c0e802b2b6730381e283bdd730ba85f2ae5ba40cc6f31c83dc  cluster_timer.def
+    eca8036ebb64e0ddfd85de89148ad9d2d2891a797242eb7cae165109e42711e5  cluster_timer.odb
+    d121e744106d7cea4474782553eddb4aff19a69091ecc679e6bbb7c7dd5e8fca  cluster_timer.gds
+
+The sign-off command ended::
+
+    PASS  drc          3 of 3 items passed, 591 s
+    PASS  mutants      2 of 2 items passed, 638 s
+    PASS  faults       3 of 3 items passed, 4549 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS cluster_timer: 31 passed; not applicable: frozen, rebuilt, levels
+
+At the release bars the port bench caught 29 of 30 mutants and 17 of 20
+control mutants (bars 26 and 14), with 0, 90, 109 and 110 surviving. Every
+project check of the same make passed: floorplan, scan, four-state, memory
+BIST, clocks, current density 0.475, idle power 10.9%, views, spares (756
+unused, worst row point 196.56 um), revision 0x54430301 and the counters
+at 0xFFFF. Release 1.4 is commit 9aca1f1.
 

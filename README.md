@@ -24,9 +24,12 @@ release stand in its run record.
 | 1.1 | 139b3e6 | run R13 | `SIGNOFF PASS` with `--release` (run record "Release 1.1: clock network, resets and repair") |
 | 1.2 | e1da8ad | run R14 | `SIGNOFF PASS` with `--release` in a fresh clone (run record "Release 1.2: spare cells, revision field and views in every mode") |
 | 1.3 | 118c77d | run R15 | `SIGNOFF PASS` with `--release` in a fresh clone, a metal patch on the base layers of 1.2 (run record "Release 1.3: metal change on the base layers of release 1.2") |
-| 1.4 | not yet | run R16 | the release run of R16 has not been made |
+| 1.4 | 9aca1f1 | run R16 | `SIGNOFF PASS`: `make signoff SIGNOFF_FLAGS=--release` on 9aca1f1 in a fresh clone with HOME set, layout rebuilt byte for byte (31 passed, faults 3 of 3, record 24 of 24, mutants 29 of 30 and 17 of 20 by the port bench, every project check passing) (run record "Run R16: six repairs and a new base-layer revision") |
 
-Release 1.3 is commit 118c77d, on run R15, and its release run passed. Run R16 is signed off in part: every sign-off check but the planted faults passed on it, and every project check, but the whole `make signoff` run and the release run have not yet been made on it.
+Release 1.4 is commit 9aca1f1, on run R16, and its release run passed.
+Every target of the specification holds at sign-off, the memory BIST
+simulation on the final netlist passes on all 16 macros, and
+`signoff/pending` is empty.
 
 Run R16 is a new base-layer revision: the whole flow from the repaired RTL,
 with ID revision 0x03 (ID reads 0x5443_0301). It repairs six faults that
@@ -55,9 +58,10 @@ macros.
 
 ## Targets of the specification
 
-Every figure comes from run R16 and the whole sign-off run on it with
-`--record` (commit 58aae76, every check but DRC and the planted faults; DRC passed on the same layout in a run of the logic, layout, deck and timing groups at commit ab3f6d2), unless the table names a project check, which
-ran on the same layout in the same `make signoff`.
+Every figure comes from run R16 and the release run on it, `make signoff
+SIGNOFF_FLAGS=--release` on commit 9aca1f1 in a fresh clone, whose sign-off
+figures equal those of the record in `runs/signoff.csv`. A table row that
+names a project check gives that check in the same `make signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -80,8 +84,9 @@ ran on the same layout in the same `make signoff`.
 | Outline 3:2 from 54% starting utilization | die area <= 2,871,000 um2 | 2,870,776 um2 | goals |
 | Cells | planned 32,000 (limit 64,000) | 33,679 logic cells in the synthesized netlist | sign-off |
 | Coverage | 90% lines and branches | 98.0% lines, 96.2% branches | sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 with the bound-check bench (92, 96 and 97 proved equivalent, 109 survives), 29 of 30 and 17 of 20 by the port bench alone | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 with the bound-check bench (92, 96 and 97 proved equivalent, 109 survives), 29 of 30 and 17 of 20 by the port bench alone at the release | sign-off |
 | Router, antenna, DRC, LVS | no marker | 0, 0, pass, pass | sign-off |
+| Planted faults | each caught | 3 of 3 | sign-off |
 
 The run table and the run records are in `runs/`.
 
@@ -102,6 +107,14 @@ The run table and the run records are in `runs/`.
   mutants 92, 96 and 97 equivalent. `make proofs` proves the event-count
   gate mutant and the seed-drop mutant (96) equivalent on this RTL, each
   with a copy that must fail and does.
+- The bench's MBIST start-capture case starts each run with the core
+  idle. A start update that comes while the core still drains at BIST
+  entry, for example during a calibration copy, has no case.
+- Several of the reset run's 1 ns `hresetn` pulses are released 10 to
+  17 ns after an `hclk` edge, later than the 9 ns that integration notes
+  section 5 allows. In the simulation, which has no cell delays, their
+  outcome depends only on when they fall. The held word case releases
+  within the 9 ns.
 - A weakness seen in the bench build with the bound checks: after a
   `rst_core_n` pulse between two clock edges, the lane clock gate stays
   shut until the synchronous reset reaches it, so a bank write that was in
