@@ -1700,9 +1700,11 @@ endtask
 
 // GRACE 0, TIME_WINDOW 20. First about 150 pixels at similar times over the
 // grid, clustered from d = +1, whose records can only be held to the rule of
-// one record per pixel. Then 16 rows of 10 pixels, adjacent rows 30 apart
-// in time, clustered from d = -1, which the model predicts exactly with the
-// DIR in force when the clustering starts.
+// one record per pixel. Then 16 rows of 10 pixels, clustered from d = -1,
+// which the model predicts exactly with the DIR in force when the clustering
+// starts. Adjacent rows lie 40 apart in time, because the track spread and
+// the calibration offsets move a pixel's time by up to 7, and a gap within
+// TIME_WINDOW would let two rows' clusters compete for one pixel.
 task automatic direction_during_clustering();
   localparam int CLOUD = 150;
   bit        complete[256];
@@ -1782,7 +1784,7 @@ task automatic direction_during_clustering();
       track.push_back(16 * row + column);
       complete[16 * row + column] = 1;
     end
-    add_track(rows, track, centre + 30 * (row % 2), 2);
+    add_track(rows, track, centre + 40 * (row % 2), 2);
   end
   charge = 0;
   for (int i = 0; i < rows.data.size(); i += 2)
