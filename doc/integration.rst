@@ -334,16 +334,7 @@ update.
 ----------------------------------------
 
 The WIR is three bits long and shifts in least significant bit first. Its
-instructions are given in the following table. Every other code selects the
-bypass register.
-
-============ ====== ==========================================================
-Instruction  Code   Effect
-============ ====== ==========================================================
-BYPASS       000    WBY lies between wsi and wso. The WIR holds it after wrstn
-MBIST        001    the core enters BIST mode, and the MBIST data register
-                    lies between wsi and wso
-============ ====== ==========================================================
+instructions are given in *Cluster timer: interface*, section 5.
 
 The MBIST data register is 33 bits long and shifts from ``wsi`` at bit 32
 toward ``wso`` at bit 0, so bit 0 leaves first. Its bits are given in

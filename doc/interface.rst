@@ -188,7 +188,7 @@ Requests                               Outcome
 ====================================== ========================================
 AHB access and a functional read of    the functional read takes the cycle. The
 the same SRAM                          AHB access waits for a free cycle
-AHB write to CAL and the copy          the write waits until every copy ends
+AHB access to CAL and the copy         the access waits until every copy ends
 COMMIT and a running copy              the commit stays pending until every
                                        copy has ended and then takes the next
                                        window boundary

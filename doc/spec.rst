@@ -289,8 +289,9 @@ copying. At that change CAL_VALID is set.
 
 After the change each lane copies the new active set into the new shadow set
 in cycles in which its calibration SRAM is free, 128 reads and 128 writes.
-STATUS.COPY_BUSY is set while any lane is copying. AHB calibration writes
-and reads wait until every copy has ended. A commit written during a copy is
+STATUS.COPY_BUSY is set while any lane is copying, and AHB calibration
+accesses wait for the copies as *Cluster timer: interface*, section 4,
+gives. A commit written during a copy is
 held, and takes effect at the first boundary after all copies have ended, so
 a set is never made active half-copied. AHB reads of the calibration SRAM
 return the shadow set.
