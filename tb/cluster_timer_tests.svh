@@ -1316,6 +1316,7 @@ task automatic test_swap();
   finish_traffic(1, 2000, 40000);
   grace_rule_order();
   idle_lane_boundary();
+  out_of_order_boundary();
 endtask
 
 // ============================================================================
@@ -1611,6 +1612,91 @@ task automatic idle_lane_boundary();
         fail($sformatf("idle lane %0d, window %0d: pixel %s in a record of window %0d, expected %0d", IDLE, k + 1,
                        pixel_text(16 * (8 + lane) + 1 + k), late[k][lane].received_window[0], (window[k] + 1) % 4));
       end
+    end
+  end
+  void'(missing_records(0));
+  check_counters(0, 0);
+  restore_windows(time_window);
+endtask
+
+// ----------------------------------------------------------------------------
+// Boundary time from hits out of time order
+// ----------------------------------------------------------------------------
+
+// Lane 1 alone takes two pixels in one window, the one at T + 100 before the
+// one at T + 10, so that the latest time stamp is not the last to arrive and
+// T_b is T + 357. Both ends of a third pixel at T + 300 then come in the
+// grace period. It lies before T_b and must pair in the old bank, where a
+// boundary taken from the last hit (T + 267) would send it to the new one.
+task automatic out_of_order_boundary();
+  localparam int GRACE = 255;
+  int        offsets[3];
+  int        pixels[$];
+  hit_event  placed[3];
+  longint    window;
+  longint    last_window;
+  longint    earliest;
+  longint    latest;
+  longint    start;
+  int        base;
+  int        time_window;
+  bit        all_closed;
+
+  abandon_events();
+  offsets = '{100, 10, 300};
+  for (int row = 1; row < 12; row += 4)
+    pixels.push_back(16 * row + 12);
+  unit_calibration(pixels);
+  time_window = model.time_window;
+  long_windows(GRACE, 16);
+  wait_cycles(2 * GRACE + 200);
+  clear_counters();
+
+  base = next_time(event_spacing());
+  foreach (placed[i]) begin
+    placed[i] = new_event($sformatf("out_of_order_t%0d", offsets[i]));
+    placed[i].exact = 1;
+    add_end(placed[i], pixels[i], 0, base + offsets[i], 300, 0);
+    add_end(placed[i], pixels[i], 1, base + offsets[i], 300, 0);
+  end
+
+  // later time first, in a window of its own
+  send_event(placed[0]);
+  send_event(placed[1]);
+  wait_lanes_empty();
+  if (placed[1].accepted_at[0] <= placed[0].accepted_at[1])
+    fail($sformatf("out-of-order boundary: the hits at T + 10 were accepted from cycle %0d, before those at T + 100 (cycle %0d)",
+                   placed[1].accepted_at[0], placed[0].accepted_at[1]));
+  force_boundary(window, earliest, latest);
+
+  // both ends in the grace period
+  send_event(placed[2]);
+  wait_lanes_empty();
+  if (placed[2].accepted_at[1] + 2 >= earliest + GRACE)
+    fail($sformatf("out-of-order boundary: end 1 at T + 300 accepted in cycle %0d, after the grace period",
+                   placed[2].accepted_at[1]));
+  while (cycle < latest + GRACE + 100)
+    wait_cycles(8);
+
+  force_boundary(last_window, earliest, latest);
+  start = cycle;
+  do begin
+    wait_cycles(8);
+    all_closed = 1;
+    foreach (placed[i])
+      all_closed &= placed[i].closed;
+  end while (!all_closed && cycle - start < GRACE + 400);
+  wait_cycles(64);
+
+  // every pixel in the old window
+  foreach (placed[i]) begin
+    if (placed[i].received.size() != 1) begin
+      fail($sformatf("out-of-order boundary: pixel %s at T + %0d gave %0d records, expected one of window %0d",
+                     pixel_text(pixels[i]), offsets[i], placed[i].received.size(), window % 4));
+      placed[i].abandoned = 1;
+    end else if (placed[i].received_window[0] != 2'(window)) begin
+      fail($sformatf("out-of-order boundary: pixel %s at T + %0d in a record of window %0d, expected %0d with T_b at T + 357 (T = %0d)",
+                     pixel_text(pixels[i]), offsets[i], placed[i].received_window[0], window % 4, base));
     end
   end
   void'(missing_records(0));
