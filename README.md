@@ -95,18 +95,19 @@ The run table and the run records are in `runs/`.
 - The saturating event counters that were planned for release 1.3 are not
   in run R16, which carries the six repairs alone. The counters wrap at
   0xFFFF (`make check-counter-top`).
-- Mutant 109 of the sign-off draw, which inverts `!newest_valid` in the
-  lane's newest-time update (`rtl/hit_lane.sv`), survives both benches: a
-  lane that holds a newest time then takes every later hit's time, so
-  t_last is the last arrival and not the latest time stamp. No bench case
-  has one lane's hits arrive out of time order across a boundary. Mutants
-  0 and 90 (a clock gate held open) and 110 (a collar read enable) are caught
-  only by the bench build with the bound checks, which counts in the
-  mutation check but not at a release, so the port bench alone catches
-  29 of 30 and 17 of 20 (bars 26 and 14). The sign-off command proves
-  mutants 92, 96 and 97 equivalent. `make proofs` proves the event-count
-  gate mutant and the seed-drop mutant (96) equivalent on this RTL, each
-  with a copy that must fail and does.
+- Mutants 0 and 90 (a clock gate held open) and 110 (a collar read
+  enable) are caught only by the bench build with the bound checks, which
+  counts in the mutation check but not at a release, so the port bench of
+  release 1.4 caught 29 of 30 and 17 of 20 (bars 26 and 14). Mutant 109,
+  which inverts `!newest_valid` in the lane's newest-time update, survived
+  both benches at the release. A swap-run case added after the release
+  (one lane's hits out of time order across a boundary) catches it:
+  `signoff run --only design,bench,mutants` at commit 1906f41 gave 30 of 30
+  and 20 of 20 with the bound-check bench, and 29 of 30 and 18 of 20 by the
+  port bench alone. The sign-off command proves mutants 92, 96 and 97
+  equivalent, and `make proofs` proves the event-count gate mutant and the
+  seed-drop mutant (96) equivalent on this RTL, each with a copy that must
+  fail and does.
 - The bench's MBIST start-capture case starts each run with the core
   idle. A start update that comes while the core still drains at BIST
   entry, for example during a calibration copy, has no case.
