@@ -165,3 +165,17 @@ BIST, clocks, current density 0.475, idle power 10.9%, views, spares (756
 unused, worst row point 196.56 um), revision 0x54430301 and the counters
 at 0xFFFF. Release 1.4 is commit 9aca1f1.
 
+
+After the release
+=================
+
+A case of the swap run added after the release (commit d26ee1c) sends one
+lane two pixels out of time order, T + 100 and then T + 10, and a pixel at
+T + 300 in the grace period, which must stay in the old window with T_b at
+T + 357. With mutant 109 it went to the new window::
+
+    ERROR 516069.4 ns cycle 68644 [swap] out-of-order boundary: pixel (9,12) at T + 300 in a record of window 0, expected 3 with T_b at T + 357 (T = 219796)
+
+``signoff run --only design,bench,mutants`` at commit 1906f41 then caught
+30 of 30 and 20 of 20 mutants, and 29 of 30 and 18 of 20 by the port bench
+alone. The layout is unchanged.
