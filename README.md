@@ -123,11 +123,15 @@ The run table and the run records are in `runs/`.
   registers on the SRAM pins hold their old value until then. The written
   word is stale and nothing at the ports shows it. The bound hit-path check
   rests while either core reset is low.
-- The reset run pulses `hresetn` for 1 ns (idle, held writes, traffic) and
-  `wrstn` for 2 ns, the shortest widths that the specification states, and
-  checks that a held write whose fabric reset falls before the second
-  `clk_core` edge after its request edge is not executed and one after it
-  is. Within 0.5 ns of that edge either outcome is accepted.
+- The earlier draft of the reset run with 1 ns `hresetn` pulses is now part
+  of the reset run, with 2 ns `wrstn` pulses, and passes on the repaired
+  RTL. Of its failures on release 1.3, the held writes executed before the
+  second `clk_core` edge after their request edge were the bridge's fault,
+  which the repair removes. The others were the draft's: it took pulses
+  after that edge, where the word is taken, as early, and counted a summary
+  line of ERROR answers as a failure. The run now checks that a held write
+  whose fabric reset falls before that edge is not executed and one after
+  it is, and accepts either outcome only within 0.5 ns of the edge.
 - The bench's `races` run passes, but where its events fall against the
   grace periods is set by the timing of earlier steps, not by the run. In
   the run on R16's RTL one event arrived across a grace end, and two ends of
@@ -152,10 +156,10 @@ The run table and the run records are in `runs/`.
   the detailed router closes them (19 in R14).
 - The hand-off SDC of each mode refers to internal register clock pins
   (`-reference_pin`).
-- The ECO stage's port diode step counts the router's antenna diode on
-  `scan_in[7]` as a gate, so that port has two port diodes and the router's
-  diode for one gate (integration notes, section 12). Every antenna and port
-  check passes.
+- The ECO stage's port diode step counts the router's antenna diode on a
+  port net as a gate, so `scan_in[1]`, `scan_in[6]` and `scan_in[7]` each
+  have a second port diode for one gate (integration notes, section 12).
+  Every antenna and port check passes.
 - Release 1.1's eight missed targets on clock buffers, clock power, clock
   arrival and repair cells (run record "Release 1.1: clock network, resets
   and repair") were not taken up again. R16's clock power is 10.72 mW.
