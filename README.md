@@ -108,6 +108,16 @@ The run table and the run records are in `runs/`.
   equivalent, and `make proofs` proves the event-count gate mutant and the
   seed-drop mutant (96) equivalent on this RTL, each with a copy that must
   fail and does.
+- With `NUM_ENGINES` = 3 (a bench build from an uncommitted copy of the
+  top with that default) the `races` run fails two older checks: two tracks
+  from column 2 grown one after the other, records 71 cycles apart, and
+  growth steps of 7.50 cycles each. Both fail the same way on the RTL of
+  release 1.3. The cause was not analysed. The block is built with one
+  engine, and every run passes there.
+- The DIR case's 150-pixel cloud is checked by the sums of sizes and
+  charges and the list of seeds, not by each cluster's members; its rows
+  are checked exactly against the model. No case has every lane idle for
+  more than half the time range.
 - The bench's MBIST start-capture case starts each run with the core
   idle. A start update that comes while the core still drains at BIST
   entry, for example during a calibration copy, has no case.
