@@ -411,15 +411,15 @@ check-spares-used-bad: $(CHECK_DB)
 check-revision: $(CHECK_NETLIST)
 	python3 scripts/check_revision.py --netlist $< --bench tests/revision_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/revision
 
-# Revision bit 1, on its high tie at revision 0x03, moved to its low tie
-# must read revision 0x01.
+# Revision bit 2, on its high tie at revision 0x04, moved to its low tie
+# must read revision 0x00.
 check-revision-bad: $(CHECK_DB)
 	@mkdir -p $(CHECK_DIR)/bad
-	INPUT_DB=$(CHECK_DB) OUTPUT_NETLIST=$(CHECK_DIR)/bad/revision_bit1_low.v $(ROUTER) tests/cases/revision_bit1_low.tcl \
-		> $(CHECK_DIR)/bad/revision_bit1_low.log 2>&1 || { tail -20 $(CHECK_DIR)/bad/revision_bit1_low.log; exit 1; }
-	$(call expect_failure,python3 scripts/check_revision.py --netlist $(CHECK_DIR)/bad/revision_bit1_low.v \
+	INPUT_DB=$(CHECK_DB) OUTPUT_NETLIST=$(CHECK_DIR)/bad/revision_bit2_low.v $(ROUTER) tests/cases/revision_bit2_low.tcl \
+		> $(CHECK_DIR)/bad/revision_bit2_low.log 2>&1 || { tail -20 $(CHECK_DIR)/bad/revision_bit2_low.log; exit 1; }
+	$(call expect_failure,python3 scripts/check_revision.py --netlist $(CHECK_DIR)/bad/revision_bit2_low.v \
 		--bench tests/revision_tb.sv $(CHECK_SIM) --work $(CHECK_DIR)/bad/revision, \
-		$(CHECK_DIR)/bad/revision.out,'^FAIL ID read 0x54430101. expected 0x54430301 (revision 0x1. expected 0x3)')
+		$(CHECK_DIR)/bad/revision.out,'^FAIL ID read 0x54430001. expected 0x54430401 (revision 0x0. expected 0x4)')
 
 # ----------------------------------------------------------------------------
 # Event counters at 0xFFFF

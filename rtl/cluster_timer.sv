@@ -165,6 +165,7 @@ module cluster_timer
   logic                    write_bank;
   logic                    grace_active;
   logic [TIME_W-1:0]       boundary_time;
+  logic                    boundary_valid;
   logic                    swap;
   logic                    window_start;
 
@@ -237,6 +238,7 @@ module cluster_timer
       .write_bank      (write_bank),
       .grace           (grace_active),
       .boundary_time   (boundary_time),
+      .boundary_valid  (boundary_valid),
       .swap            (swap),
       .window_start    (window_start),
       .cal_active_set  (cal_active_set),
@@ -333,6 +335,7 @@ module cluster_timer
     .write_bank     (write_bank),
     .grace          (grace_active),
     .boundary_time  (boundary_time),
+    .boundary_valid (boundary_valid),
     .swap           (swap),
     .window_start   (window_start),
 

@@ -227,7 +227,7 @@ module control_registers
   logic [7:0] revision;
 
   revision_field #(
-    .REVISION (8'h03)
+    .REVISION (8'h04)
   ) u_revision (
     .revision (revision)
   );

@@ -27,6 +27,7 @@ module hit_lane
   input  logic                  write_bank,
   input  logic                  grace,
   input  logic [TIME_W-1:0]     boundary_time,
+  input  logic                  boundary_valid,
   input  logic                  swap,
   input  logic                  window_start,
   input  logic                  cal_active_set,
@@ -320,7 +321,10 @@ module hit_lane
   logic              l3_merge;
   logic              l3_repeat_old;
   logic              l3_repeat_new;
-  logic [TIME_W-1:0] l3_from_boundary;
+  logic              l3_old_window;
+  logic [TIME_W-1:0] l2_from_boundary;
+
+  assign l2_from_boundary = l2_time - boundary_time;
 
   clock_gate u_stage3_gate (
     .clk         (lane_clk),
@@ -329,7 +333,7 @@ module hit_lane
     .gated_clk   (stage3_clk)
   );
 
-  // time relative to the boundary, so that L3 needs one adder to place it
+  // window of a rule 3 hit taken in L2, so that L3 needs one adder
   always_ff @(posedge stage3_clk) begin
     l3_word          <= l2_word;
     l3_end           <= l2_end;
@@ -342,14 +346,13 @@ module hit_lane
     l3_merge         <= l2_merge;
     l3_repeat_old    <= l2_repeat_old;
     l3_repeat_new    <= l2_repeat_new;
-    l3_from_boundary <= l2_time - boundary_time;
+    l3_old_window    <= boundary_valid && l2_from_boundary[TIME_W-1];
   end
 
   logic [31:0]       cal_rdata;
   logic [TIME_W-1:0] offset;
   logic [15:0]       gain;
   logic [TIME_W-1:0] l3_time_cal;
-  logic              l3_old_window;
   logic [18:0]       l3_scaled;
   logic [11:0]       l3_charge_cal;
 
@@ -363,7 +366,6 @@ module hit_lane
 
   // The window boundary lies in the hits' own time stamps, before calibration.
   assign l3_time_cal    = l3_time + offset;
-  assign l3_old_window  = l3_from_boundary[TIME_W-1];
 
   assign {l3_scaled, l3_fraction} = l3_charge * gain;
   assign l3_charge_cal = (|l3_scaled[18:12]) ? 12'hFFF : l3_scaled[11:0];

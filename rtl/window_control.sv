@@ -34,6 +34,7 @@ module window_control
   output logic                     write_bank,
   output logic                     grace,
   output logic [TIME_W-1:0]        boundary_time,
+  output logic                     boundary_valid,
   output logic                     swap,
   output logic                     window_start,
 
@@ -191,7 +192,6 @@ module window_control
 
   assign window_start = swap_last;
 
-  // after a window with no hit the previous boundary is kept
   always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       boundary_time <= '0;
@@ -199,6 +199,18 @@ module window_control
       boundary_time <= '0;
     end else if (swap_last && latest[TIME_W]) begin
       boundary_time <= latest[TIME_W-1:0] + track_span + 1'b1;
+    end
+  end
+
+  // A window with no hit in any lane holds no track, so no grace hit
+  // belongs to it. The lanes then send every grace hit to the new bank.
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      boundary_valid <= 1'b0;
+    end else if (datapath_clear) begin
+      boundary_valid <= 1'b0;
+    end else if (swap_last) begin
+      boundary_valid <= latest[TIME_W];
     end
   end
 

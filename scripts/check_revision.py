@@ -10,8 +10,8 @@ import sys
 
 from netlist_sim import kit_models, simulate, write_filelist
 
-# Signature 0x5443, revision 0x03 from the tie cells, one cluster engine
-EXPECTED_ID = 0x5443_0301
+# Signature 0x5443, revision 0x04 from the tie cells, one cluster engine
+EXPECTED_ID = 0x5443_0401
 
 FIELDS = [
     ("signature", 31, 16),

@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
-# revision_bit1_low.tcl : netlist with revision bit 1 on its low tie
+# revision_bit2_low.tcl : netlist with revision bit 2 on its low tie
 # ----------------------------------------------------------------------------
 
-# Revision 0x02 holds bit 1 on its high tie. Its read logic is moved to the
+# Revision 0x04 holds bit 2 on its high tie. Its read logic is moved to the
 # low tie, as a metal change to revision 0x00 would do, so ID reads
 # 0x5443_0001.
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 
-set bit {u_control_registers.u_revision.g_bit[1].u_bit}
+set bit {u_control_registers.u_revision.g_bit[2].u_bit}
 set high ""
 set low  ""
 foreach inst [$block getInsts] {
@@ -28,7 +28,7 @@ set high_pin [$high findITerm L_HI]
 set low_pin  [$low findITerm L_LO]
 set bit_net  [$high_pin getNet]
 if {$bit_net eq "NULL" || [llength [$bit_net getITerms]] < 2} {
-    error "[$high getName] drives no load, so bit 1 is not on its high tie"
+    error "[$high getName] drives no load, so bit 2 is not on its high tie"
 }
 
 # The layout keeps the pair from every repair. This copy takes the marks off
