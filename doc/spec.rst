@@ -230,8 +230,9 @@ the latest by signed modular difference. Those hits are the ones
 transferred from the previous swap edge up to the edge before this one. A
 track that started before the swap ends within 15 x TIME_WINDOW of its
 seed, so all its hits fall before T_b. A hit belongs to the old window when
-its time stamp t satisfies signed(t - T_b) < 0. After a window with no hit
-in any lane, T_b keeps its previous value, which is 0 after a core reset or
+its time stamp t satisfies signed(t - T_b) < 0. A window with no hit in any
+lane holds no track, so after it no hit belongs to the old window and rule 3
+takes the new bank. The same holds for the first swap after a core reset or
 a BIST exit.
 
 A hit transferred one edge before the swap edge takes the old bank by
@@ -606,7 +607,10 @@ Signal           From      Meaning
 enable           top       RUN and CAL_VALID set and no BIST hold
 write_bank       window    bank written by rule 4 (0 = A, 1 = B)
 grace            window    high during the grace period after a swap
-boundary_time    window    T_b of the last swap
+boundary_time    window    T_b of the last swap that ended a window with a
+                           hit
+boundary_valid   window    the window that the last swap ended had a hit
+                           (cleared by datapath_clear)
 swap             window    one cycle. write_bank changes at the same edge,
                            and the lanes clear the bitmaps of the bank that
                            becomes the write bank
@@ -706,7 +710,7 @@ with the one-cycle ``reg_done`` with ``reg_error`` and ``reg_rdata``, at once
 for a register and after ``sram_ack`` for an SRAM word.
 
 The revision field of the ID register (ID[15:8]) is set in metal and reads
-0x03 in this revision (section 11). It comes from ``revision_field``
+0x04 in this revision (section 11). It comes from ``revision_field``
 (instance ``u_revision`` of ``control_registers``), which holds one
 ``revision_bit`` for each bit (``g_bit[N].u_bit``). Every bit contains one
 high tie cell (``u_tie_high``) and one low tie cell (``u_tie_low``) of the
@@ -814,4 +818,8 @@ Revision ID          Change
                      (section 7.2), a COMMIT during BIST is ignored (section
                      7.4), and the MBIST data register reads a run as
                      running from its start update
+0x04     0x5443_0401 a new base-layer revision. After a window with no hit,
+                     and at the first swap after a core reset or a BIST
+                     exit, rule 3 of section 5.3 takes the new bank (section
+                     5.2)
 ======== =========== ==========================================================
