@@ -81,7 +81,10 @@ answered. At the rated clocks (``hclk`` 50 MHz, ``clk_core`` 133 MHz) a
 register access has the wait cycles given in the following table, which
 depend on where its address phase falls. The previous end is the ``hclk``
 edge at which the data phase of the previous transfer to the core domain
-ends.
+ends. Where that transfer was answered with ERROR, it is the edge that ends
+the first cycle of the two-cycle response, because the core has answered
+one cycle before the response ends. A register access whose address phase
+falls in the second cycle of that response therefore waits 5 or 6 cycles.
 
 ============================================ ===========
 Address phase of the register access         Wait cycles
