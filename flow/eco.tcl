@@ -384,21 +384,43 @@ if {$pass eq "func"} {
 # Router markers
 # ----------------------------------------------------------------------------
 
-# A new cell whose pin the router cannot reach beside a rail is moved by
-# two sites, and its nets are routed again. Rerouted nets can break an
-# antenna rule again, so diodes are checked in the same round. The move
-# alternates right and left, at most three rounds.
+# A new cell whose pin the router cannot reach beside a rail is moved, and
+# its nets are routed again. Rerouted nets can break an antenna rule again,
+# so diodes are checked in the same round. The cell lands two sites right of
+# where it stood, then two left, then four right, at most three rounds, so
+# that no round tries a spot that an earlier one left with a marker.
 set site_width    [[[lindex [$block getRows] 0] getSite] getWidth]
 set antenna_count [check_antennas -report_file $stage/antenna_$pass.rpt]
 for {set attempt 1} {$attempt <= 3 && ($drc_count > 0 || $antenna_count > 0)} {incr attempt} {
     set moved [marker_cells $stage/drc.rpt]
-    set step  [expr {$attempt % 2 ? 2 * $site_width : -2 * $site_width}]
+    set step  [expr {($attempt % 2 ? 2 : -2) * $attempt * $site_width}]
     puts "eco: round $attempt moves [llength $moved] cells at router markers"
     remove_fillers
     global_route -start_incremental
+
+    # The moved cell is held while the legalizer makes room, or it would go
+    # back to the nearest free spot, which in a full row is where it stood.
+    # Every cell that the legalizer shifts is routed again.
+    set placed {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend placed [list $inst {*}[$inst getLocation]]
+        }
+    }
     foreach inst $moved {
         lassign [$inst getLocation] x y
         $inst setLocation [expr {$x + $step}] $y
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $moved {
+        $inst setPlacementStatus PLACED
+    }
+    foreach entry $placed {
+        lassign $entry inst x y
+        if {[$inst getLocation] eq [list $x $y]} {
+            continue
+        }
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -406,7 +428,6 @@ for {set attempt 1} {$attempt <= 3 && ($drc_count > 0 || $antenna_count > 0)} {i
             }
         }
     }
-    detailed_placement
     global_route -end_incremental
     repair_antennas sg13g2_antennanp -ratio_margin 10
     detailed_placement
