@@ -261,8 +261,11 @@ global_connect
 
 # The placer does not know that A_DOUT drives only a short wire, so it may
 # buffer the read data and leave the register far off. Those buffers are
-# removed, every register on a macro's read data is moved just past the halo
-# at its pin, and legalization then spreads them along the pin edge.
+# removed, and every register on a macro's read data is moved just past the
+# halo at its pin. A register is wider than the 11.24 um pin pitch, so in
+# one row legalization had to push the registers of a pin group up to 50 um
+# along the edge. They take two rows instead, alternating in the order of
+# their pins.
 set read_pins {}
 foreach macro [$block getInsts] {
     if {[[$macro getMaster] isBlock]} {
@@ -286,24 +289,34 @@ if {[llength $buffers]} {
     remove_buffers {*}$buffers
 }
 
-set halo  [expr {round($::env(HALO_PIN_EDGE) * $dbu)}]
-set moved 0
+set halo    [expr {round($::env(HALO_PIN_EDGE) * $dbu)}]
+set readers {}
 foreach term $read_pins {
-    set macro [$term getInst]
-    set box   [$macro getBBox]
     set pin_x [expr {([[$term getBBox] xMin] + [[$term getBBox] xMax]) / 2}]
     foreach sink [[$term getNet] getITerms] {
-        set register [$sink getInst]
-        set master   [$register getMaster]
-        if {[$master isBlock] || ![$master isSequential]} {
-            continue
+        set master [[$sink getInst] getMaster]
+        if {![$master isBlock] && [$master isSequential]} {
+            dict lappend readers [[$term getInst] getName] [list $pin_x [$sink getInst]]
         }
+    }
+}
+
+set moved 0
+dict for {name entries} $readers {
+    set macro [$block findInst $name]
+    set box   [$macro getBBox]
+    set index 0
+    foreach entry [lsort -integer -index 0 $entries] {
+        lassign $entry pin_x register
+        set master [$register getMaster]
+        set row    [expr {$index % 2}]
         if {[$macro getOrient] eq "MX"} {
-            set y [expr {[$box yMax] + $halo}]
+            set y [expr {[$box yMax] + $halo + $row * [$master getHeight]}]
         } else {
-            set y [expr {[$box yMin] - $halo - [$master getHeight]}]
+            set y [expr {[$box yMin] - $halo - (1 + $row) * [$master getHeight]}]
         }
         $register setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+        incr index
         incr moved
     }
 }
