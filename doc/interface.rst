@@ -153,8 +153,8 @@ Bits outside the fields read as 0 and ignore writes. A read of a write-only
 register returns 0. A read of CAL returns the shadow set.
 
 The revision field ID[15:8] is set in metal by eight tie-cell pairs, one for
-each bit, and reads 0x03 in this revision. With one cluster engine, ID
-therefore reads 0x5443_0301. The revisions are listed in *Cluster timer:
+each bit, and reads 0x04 in this revision. With one cluster engine, ID
+therefore reads 0x5443_0401. The revisions are listed in *Cluster timer:
 block implementation specification*, section 11.
 
 3.2 Counters
