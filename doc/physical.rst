@@ -13,28 +13,31 @@ shared channel, and the delay SRAM sits at the east end with its pins toward
 the engine band. The engines, crossbar, seed dispatcher, used bitmap and
 output FIFO fill the band, whose east edge carries the cluster pins.
 
-The block is built with ``NUM_ENGINES`` = 1. Run R16 is its current layout:
-one ``make gds views`` with 8 threads at commit ab3f6d2, a full run of the
-flow described here on the RTL of revision 0x03, so its base layers are new.
-The sizes of its synthesized netlist, placement and final layout (sections
-1.1, 5, 6 and 10.1), its stripe densities and read registers (sections 1.2
-and 1.5) and its pins (section 2) come from the flow's reports, the
-abstract and the floorplan check of R16. The other figures in this document come from run
-R13, the layout of release 1.1, and from the whole sign-off run and the
-project's checks on its final layout. Run R13 is one ``make gds views`` with
-8 threads on the RTL of release 1.0, frozen at commit 2ededc7. Figures of
-runs other than R16 and R13 are kept only where a derivation or a comparison
-needs them, or where neither run measured them again, and each is marked
-with its run. Run R10 is the layout of release 1.0. Run R14, the layout of
-release 1.2, adds the spare cells and revision ties of section 6 and the
-models of every mode of section 10.3 to R13's flow, with a setup repair
-margin of 0.15 ns. Run R15, the layout of release 1.3, is R14 with a metal
-patch. R16 differs from R14 in two steps: placement takes out buffer chains
-on tie nets, and the test bypass of each reset synchronizer is a cell of its
-own in the RTL (section 6). The sign-off figures of R16 are given in
-*Cluster timer: integration notes*. The SRAM figures rest on the kit's
-Liberty views, which are characterized at the slow, typical and fast
-corners.
+The block is built with ``NUM_ENGINES`` = 1. Run R17 is its current layout:
+``make gds views`` with 8 threads at commit b7ec435, a full run of the flow
+described here on the RTL of revision 0x04, so its base layers are new. The
+sizes of its synthesized netlist, placement and final layout (sections 1.1,
+5, 6 and 10.1), its stripe densities and read registers (sections 1.2 and
+1.5) and its pins (section 2) come from the flow's reports, the abstract
+and the floorplan check of R17. The other figures in this document come
+from run R13, the layout of release 1.1, and from the whole sign-off run
+and the project's checks on its final layout. Run R13 is one ``make gds
+views`` with 8 threads on the RTL of release 1.0, frozen at commit 2ededc7.
+Figures of runs other than R17 and R13 are kept only where a derivation or
+a comparison needs them, or where neither run measured them again, and each
+is marked with its run. Run R10 is the layout of release 1.0. Run R14, the
+layout of release 1.2, adds the spare cells and revision ties of section 6
+and the models of every mode of section 10.3 to R13's flow, with a setup
+repair margin of 0.15 ns. Run R15, the layout of release 1.3, is R14 with a
+metal patch. Run R16, the layout of release 1.4, differs from R14 in two
+steps: placement takes out buffer chains on tie nets, and the test bypass
+of each reset synchronizer is a cell of its own in the RTL (section 6). R17
+differs from R16 in two steps of the flow: the read registers take two rows
+(section 1.5), and the ECO stage holds a cell that it moves at a router
+marker while the legalizer makes room (section 9). The sign-off figures of
+R17 are given in *Cluster timer: integration notes*. The SRAM figures rest
+on the kit's Liberty views, which are characterized at the slow, typical
+and fast corners.
 
 1.1 Outline
 -----------
@@ -72,9 +75,9 @@ core    2034.72 x 1338.12  (20.16, 22.68) to (2054.88, 1360.80) 2.723
 The die ratio is 1.4999 and the starting utilization is 54.04% in run R13.
 The outline was frozen with the RTL at commit 2ededc7, and both boxes now
 stand as numbers in the block settings, so a change of the netlist no
-longer moves them. On the RTL of revision 0x03 the floorplan stage of run
-R16 measured 578,091 um2 of standard cells as synthesized and 667,824 um2
-with flops as scan flops, a starting utilization of 53.90% in the same
+longer moves them. On the RTL of revision 0x04 the floorplan stage of run
+R17 measured 577,576 um2 of standard cells as synthesized and 667,324 um2
+with flops as scan flops, a starting utilization of 53.89% in the same
 core. The floorplan stage still measures the area and reports the starting
 utilization, and the floorplan check holds the boxes to the ratio of 1.5,
 the 20 um margin and 54%. Run P1 at two engines gave a die of
@@ -90,17 +93,17 @@ rows above and below it. Beside each 118.78 um calibration or delay SRAM it
 leaves 142 um, or 34 rows past the 10 um halo, for the lane's logic. The
 engine band takes the rest of the core height. The stripes are listed in the
 following table, with the cell density that each reached at the place stage
-of run R16 against the budget of 60% of its free rows, as measured by the
+of run R17 against the budget of 60% of its free rows, as measured by the
 floorplan check.
 
 ======= =================== ========= =========
 Stripe  y (um)              Height    Density
 ======= =================== ========= =========
-lane 0  22.68 to 283.50     260.82    26.3%
-lane 1  283.50 to 544.32    260.82    39.5%
-engine  544.32 to 839.16    294.84    52.8%
-lane 2  839.16 to 1099.98   260.82    41.9%
-lane 3  1099.98 to 1360.80  260.82    23.2%
+lane 0  22.68 to 283.50     260.82    29.4%
+lane 1  283.50 to 544.32    260.82    39.3%
+engine  544.32 to 839.16    294.84    49.5%
+lane 2  839.16 to 1099.98   260.82    38.7%
+lane 3  1099.98 to 1360.80  260.82    29.4%
 ======= =================== ========= =========
 
 Lanes 0 and 3 stay sparse because the placer pulls each lane's logic toward
@@ -191,11 +194,15 @@ decides. The end gap lowered the overflow at each width tried, from 16 um to
 
 ``A_DOUT`` allows 0.064 pF, about 350 um of wire, and the read data must be
 registered beside the macro. After global placement the flow removes any
-buffer on an ``A_DOUT`` net and moves each read register to the row just
-past the halo at its pin, where legalization spreads them along the edge. In
-run R16 this removed 70 buffers and moved 768 registers, and the floorplan
-check found every ``A_DOUT`` pin of the placed design with its register
-within 50 um.
+buffer on an ``A_DOUT`` net and moves each read register just past the halo
+at its pin. A read register is 16.80 um wide (17.28 um at drive 2), more
+than the pin pitch of 11.24 um, so in a single row legalization pushes the
+registers of a group of pins along the edge, away from their pins. The
+registers of each macro therefore take the two rows next to the halo,
+alternating between them in the order of their pins, and legalization then
+spreads them along the edge. In run R17 this removed 124 buffers and moved
+768 registers, and the floorplan check found every ``A_DOUT`` pin of the
+placed design with its register within 50 um.
 
 2. Pins
 =======
@@ -205,22 +212,22 @@ table. West and east pins are on Metal3 and south pins on Metal2. The north
 edge carries only supply pins.
 
 ================================ ====== ===================== =====================
-Ports                            Edge   Region (um)           Pins in run R16 (um)
+Ports                            Edge   Region (um)           Pins in run R17 (um)
 ================================ ====== ===================== =====================
-``hit0_*``                       west   y 151.46 to 283.50    y 191.42 to 282.82
-``hit1_*``                       west   y 412.28 to 544.32    y 412.22 to 543.94
+``hit0_*``                       west   y 151.46 to 283.50    y 205.82 to 282.82
+``hit1_*``                       west   y 412.28 to 544.32    y 418.94 to 543.94
 ``hit2_*``                       west   y 839.16 to 969.02    y 839.42 to 968.26
-``hit3_*``                       west   y 1099.98 to 1229.84  y 1100.54 to 1224.58
-``clu_*``                        east   y 544.32 to 839.16    y 681.02 to 806.02
+``hit3_*``                       west   y 1099.98 to 1229.84  y 1100.54 to 1181.38
+``clu_*``                        east   y 544.32 to 839.16    y 594.62 to 714.82
 clocks and resets                south  x 937.52 to 1137.52   x 1132.64 to 1137.04
-``ahb_*``, wrapper, scan,        south  x 446.80 to the east  x 447.20 to 1515.04
+``ahb_*``, wrapper, scan,        south  x 446.80 to the east  x 447.20 to 1488.16
 ``test_mode``                           corner
 ================================ ====== ===================== =====================
 
 Each hit region is the part of its stripe that the calibration SRAM and its
 halo leave free, so the input registers sit between the pins and the SRAM.
 The south pins stay clear of lane 0's calibration SRAM, which stands on the
-south core edge from x = 20.16 um to 436.80 um. The spans in run R16 are
+south core edge from x = 20.16 um to 436.80 um. The spans in run R17 are
 those of the pin shapes, so a pin centred at the end of its region reaches
 0.1 um past it.
 
@@ -498,41 +505,41 @@ enters a pin.
 5. Results
 ==========
 
-The synthesis and placement of run R16 gave the figures in the following
+The synthesis and placement of run R17 gave the figures in the following
 table, beside those of runs R10 and R13. Cells are counted without the 16
 macros, and the count without buffers leaves out buffers, delay cells and
 tie cells. Runs R10 and R13 synthesize the RTL frozen at commit 2ededc7,
-and synthesis gave the same counts and area. Run R16 synthesizes the RTL of
-revision 0x03, and its placement also holds the 756 spare cells and 16
+and synthesis gave the same counts and area. Run R17 synthesizes the RTL of
+revision 0x04, and its placement also holds the 756 spare cells and 16
 revision ties of section 6.
 
 =========================================== ============ ============ ============
-Figure                                      Run R10      Run R13      Run R16
+Figure                                      Run R10      Run R13      Run R17
 =========================================== ============ ============ ============
-cells after synthesis                       36,094       36,094       36,001
-cells after synthesis, without buffers      33,371       33,371       33,679
-registers                                   6,179        6,179        6,182
-cells after placement and repair            41,762       40,267       41,296
-cells after placement, without buffers      35,569       34,819       35,487
-standard-cell area after placement          708,191 um2  704,114 um2  716,097 um2
-worst setup slack, slow corner, placed      -2.429 ns    -0.712 ns    -0.713 ns
-total negative slack, placed                -15.220 ns   -7.440 ns    -2.008 ns
-worst setup slack, slow corner, repaired    +0.258 ns    +0.664 ns    +1.015 ns
+cells after synthesis                       36,094       36,094       35,929
+cells after synthesis, without buffers      33,371       33,371       33,549
+registers                                   6,179        6,179        6,183
+cells after placement and repair            41,762       40,267       41,324
+cells after placement, without buffers      35,569       34,819       35,595
+standard-cell area after placement          708,191 um2  704,114 um2  715,258 um2
+worst setup slack, slow corner, placed      -2.429 ns    -0.712 ns    +0.356 ns
+total negative slack, placed                -15.220 ns   -7.440 ns    0
+worst setup slack, slow corner, repaired    +0.258 ns    +0.664 ns    +0.978 ns
 total negative slack after repair           0            0            0
-worst hold slack, fast corner, placed       -0.289 ns    -0.261 ns    -0.249 ns
-worst setup slack after the tree (slow)     +0.233 ns    +0.383 ns    +0.716 ns
+worst hold slack, fast corner, placed       -0.289 ns    -0.261 ns    -0.283 ns
+worst setup slack after the tree (slow)     +0.233 ns    +0.383 ns    +0.629 ns
 worst hold slack after the tree (fast)      +0.100 ns    +0.100 ns    +0.100 ns
 =========================================== ============ ============ ============
 
 The placed slack is taken after global placement, design repair and
 legalization, and the repaired slack after ``repair_timing -setup``, both
 with ideal clocks, estimated wires, OCV derates and the clock uncertainty.
-The repair closed the placed slack in every run. The hold slack before the
-tree is left to the later stages. The figures after the tree come from the
-clock stage of the same run, with propagated clocks and placement wire
-estimates.
+The repair closed the placed slack of runs R10 and R13, and the placed
+slack of run R17 was already positive. The hold slack before the tree is
+left to the later stages. The figures after the tree come from the clock
+stage of the same run, with propagated clocks and placement wire estimates.
 
-Area by unit after synthesis, as read at the floorplan stage of run R16, is
+Area by unit after synthesis, as read at the floorplan stage of run R17, is
 given in the following table. Synthesis optimizes across the module borders
 and then groups each cell into one unit, so small glue such as the
 crossbar's multiplexers lands in the units around it. The clock muxes and
@@ -542,22 +549,22 @@ reset synchronizers include the bypass cell of each synchronizer (section
 ================================ ========= ================= ============
 Unit                             Cells     Without buffers   Area (um2)
 ================================ ========= ================= ============
-``g_engine[0].u_cluster_engine`` 6,468     6,093             86,736
-``g_lane[0].u_hit_lane``         4,666     4,436             84,435
-``g_lane[1].u_hit_lane``         4,612     4,395             83,947
-``g_lane[2].u_hit_lane``         4,619     4,395             83,941
-``g_lane[3].u_hit_lane``         4,617     4,402             84,001
-``u_seed_dispatcher``            3,964     3,603             54,555
-``u_control_registers``          1,385     1,332             26,871
-``u_cluster_output``             896       841               18,411
-``u_ahb_bridge``                 919       821               12,766
-``u_window_control``             759       747               10,478
-top level                        2,503     2,046             20,749
-``u_mbist_controller``           250       249               4,200
-``u_ahb_slave``                  183       170               3,580
-``u_test_wrapper``               152       141               3,152
+``g_engine[0].u_cluster_engine`` 6,440     6,104             86,792
+``g_lane[0].u_hit_lane``         4,632     4,416             83,934
+``g_lane[1].u_hit_lane``         4,627     4,380             84,050
+``g_lane[2].u_hit_lane``         4,613     4,390             83,804
+``g_lane[3].u_hit_lane``         4,648     4,411             84,116
+``u_seed_dispatcher``            3,953     3,597             54,506
+``u_control_registers``          1,387     1,299             26,969
+``u_cluster_output``             899       816               18,411
+``u_ahb_bridge``                 917       821               12,871
+``u_window_control``             747       743               10,411
+top level                        2,468     1,999             20,535
+``u_mbist_controller``           254       253               4,180
+``u_ahb_slave``                  184       171               3,574
+``u_test_wrapper``               152       141               3,153
 clock muxes and reset sync       8         8                 268
-all units                        36,001    33,679            578,091
+all units                        35,929    33,549            577,576
 ================================ ========= ================= ============
 
 6. Flow
@@ -603,7 +610,7 @@ wrong edge, as seen once on a broken DEF.
 
 The flops are swapped for their scan twins after the macros are placed and
 before the grid is built, and the eight chains are stitched by location
-after global placement. In run R16 6,140 flops took their scan twins (6,036
+after global placement. In run R17 6,141 flops took their scan twins (6,037
 on the core tree and 104 on the fabric tree), and the chains hold 767 or 768
 flops. Chain 7 passes from the core tree to the fabric tree through one
 lockup latch.
@@ -616,8 +623,8 @@ the flow's timer never sees, because the net is constant. After placement
 every such chain is therefore taken out, and each load that it reached goes
 to a tie of the value that it carried. A buffer that drives a port stays.
 The ties are then shared again by up to eight pins within 60 um, at the
-centre of each group. In run R16 this took out 324 buffers and inverters
-and left 1,347 ``sg13g2_tiehi`` for 5,104 pins and 29 ``sg13g2_tielo`` for
+centre of each group. In run R17 this took out 313 buffers and inverters
+and left 1,361 ``sg13g2_tiehi`` for 5,104 pins and 27 ``sg13g2_tielo`` for
 52 pins (1,050 for 3,617 pins and 31 for 52 pins in run R13, before chains
 were taken out). The repairs would split the ties to one for every pin or
 two, so the tie nets are kept as built until routing.
@@ -641,22 +648,22 @@ of its bypass cell. Where synthesis drives part of a reset through an
 inverter, one inverter beside the driver keeps its own tree. The trees are
 kept from the repairs until routing, and the final report gives the
 recovery slack at the slow corner and the removal slack at the fast corner
-of each reset. The trees of run R16 are given in the following table.
+of each reset. The trees of run R17 are given in the following table.
 
 =============================== ======== ======== ========
 Net                             Pins     Buffers  Levels
 =============================== ======== ======== ========
-core reset                      2,390    343      4
-synchronous core reset          194      30       3
+core reset                      2,391    343      4
+synchronous core reset          193      30       3
 the same, after its inverter    5        1        1
 ``hresetn``                     42       7        2
 ``wrstn``                       9        3        2
-``scan_en``                     6,242    895      5
+``scan_en``                     6,243    895      5
 =============================== ======== ======== ========
 
-In the final layout of run R16 the smallest recovery slack is +4.419 ns, on
-the synchronous core reset, and the smallest removal slack +0.141 ns, on
-``wrstn``, as the final stage's own extraction gives them. In run R13 they were
+In the final layout of run R17 the smallest recovery slack is +4.457 ns, on
+the core reset, and the smallest removal slack +0.134 ns, on ``wrstn``, as
+the final stage's own extraction gives them. In run R13 they were
 +1.506 ns, on the synchronous core reset, and +0.245 ns.
 
 Spare cells are placed for metal-only changes. Each group holds one
@@ -705,13 +712,13 @@ fixed there, so that a later revision can move a bit from one tie to the
 other in Metal1 to Metal5 and vias alone.
 
 The floorplan check passed on the floorplan and placed databases of run
-R16, with the outline, margins, utilization, stripe densities, macro
+R17, with the outline, margins, utilization, stripe densities, macro
 orientations, halos, bank channels, lane gap blockages, read registers, pin
 sides, supply pins, layers and scan chains. The stripe densities ran from
-23.2% (lane 3) to 52.8% (engine) of the free rows, the bank channels are
-83.06 um, and the eight chains hold 767 or 768 flops with the 63 spare
-flops apart. The check was not run on R13, and it passed on R10 and R14.
-It runs in ``make checks`` as ``check-floorplan``.
+29.4% (lanes 0 and 3) to 49.5% (engine) of the free rows, the bank channels
+are 83.06 um, and the eight chains hold 767 or 768 flops with the 63 spare
+flops apart. The check was not run on R13, and it passed on R10, R14 and
+R16. It runs in ``make checks`` as ``check-floorplan``.
 
 7. Clock tree
 =============
@@ -988,11 +995,17 @@ removes by estimate. The functional pass comes last, so that the hold cells
 of the shift pass cannot take the last setup slack. Each round places
 antenna diodes with a 10% margin and fills the rows before it routes. The
 functional pass then places the port diodes and routes again any trunk net
-that narrows away from a pin (section 7.2). A new cell at which a router
-marker stays is moved by two sites, to the right in the first round and to
-the left in the next, and its nets are routed again with the antennas
-checked in the same round, at most three rounds. The ECO of run R13 is
-summarized in the following table.
+that narrows away from a pin (section 7.2).
+
+A cell at which a router marker stays is moved along its row and held there
+while the legalizer makes room, because in a full row the legalizer would
+put it back where it stood. The nets of every cell that moved are then
+routed again, with the antennas checked in the same round. The rounds place
+the cell two sites right of its first spot, then two sites left and then
+four sites right, at most three rounds, so that no round tries a spot that
+an earlier one left with a marker. In run R17 one round of the shift pass
+moved two cells and cleared their markers. The ECO of run R13 is summarized
+in the following table.
 
 ======================================= ========= =========
 Figure (stage's own extraction)         Routed    After ECO
@@ -1066,26 +1079,26 @@ of slew, capacitance and fanout, port buffers, clocks, routing, antennas,
 placement, macros, the supply grid, power and IR drop passed. The final
 stage's own extraction read +0.333 ns of setup and +0.095 ns of hold. In run
 R10 sign-off read +0.224 ns of setup and +0.082 ns of hold in the functional
-mode. The size of the final layout of run R16, from its final report, is
+mode. The size of the final layout of run R17, from its final report, is
 given in the following table, beside those of runs R10 and R13.
 
 =================================== ============== ============== ==============
-Figure                              Run R10        Run R13        Run R16
+Figure                              Run R10        Run R13        Run R17
 =================================== ============== ============== ==============
-standard cells, fill excluded       46,073         44,463         45,263
-buffers, delay and tie cells        9,988          9,126          9,595
-standard-cell area                  766,121 um2    760,137 um2    773,014 um2
+standard cells, fill excluded       46,073         44,463         45,237
+buffers, delay and tie cells        9,988          9,126          9,437
+standard-cell area                  766,121 um2    760,137 um2    772,165 um2
 SRAM area                           799,821 um2    799,821 um2    799,821 um2
 core area                           2,722,700 um2  2,722,700 um2  2,722,700 um2
-utilization                         57.51%         57.29%         57.77%
-fill cells                          85,025         85,681         84,528
+utilization                         57.51%         57.29%         57.74%
+fill cells                          85,025         85,681         84,796
 =================================== ============== ============== ==============
 
-The final layout of run R16 holds 851 delay cells (``sg13g2_dlygate4sd*``),
-251 ``sg13g2_antennanp`` cells, 247 of them port diodes, 1,569 clock buffers
+The final layout of run R17 holds 748 delay cells (``sg13g2_dlygate4sd*``),
+248 ``sg13g2_antennanp`` cells, 246 of them port diodes, 1,764 clock buffers
 and inverters, and the 756 spare cells and 16 revision ties of section 6,
-which runs R10 and R13 did not have. The final report counts 6,669 cells
-put in by the repairs, 1,814 of them for hold, and 81 cells rebuilt by
+which runs R10 and R13 did not have. The final report counts 6,447 cells
+put in by the repairs, 1,430 of them for hold, and 240 cells rebuilt by
 repair. The final layout of run R13 held 629 delay cells, 251
 ``sg13g2_antennanp`` cells, 248 of them port diodes, and 1,386 clock
 buffers and inverters, and its final report counted 7,493 cells put in by
@@ -1169,10 +1182,11 @@ integration notes*, section 13, gives the figures of each corner.
 ----------
 
 The kit's DRC deck, 862 rules, found no marker in the GDS of run R13, and
-LVS matched all 130,160 instances, 45,224 nets and 356 ports. The SRAMs are
-the kit's black boxes in both, and density was not checked, because no
-metal fill is placed. Power and IR drop are given in section 3.3 and
-current density in section 3.4.
+LVS matched all 130,160 instances, 45,224 nets and 356 ports. On run R17
+the deck found no marker either, and LVS matched 130,049 instances, 46,064
+nets and 356 ports. The SRAMs are the kit's black boxes in both, and
+density was not checked, because no metal fill is placed. Power and IR drop
+are given in section 3.3 and current density in section 3.4.
 
 10.5 Open items
 ---------------
@@ -1186,4 +1200,4 @@ The following remain open on run R13.
   clock check alone, which leaves out the vias of the supply grid (section
   7.2).
 - The floorplan rules were not checked on run R13 (section 6). The
-  floorplan check passed on run R16.
+  floorplan check passed on run R17.
