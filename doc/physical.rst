@@ -1147,15 +1147,20 @@ File                                Content
                                     obstructions and antenna data
 ``cluster_timer.v``                 final netlist, fill cells left out
 ``cluster_timer_power.v``           the same with supply pins
-``cluster_timer_slow.lib``          timing model, 1.08 V, 125 C
-``cluster_timer_typical.lib``       timing model, 1.20 V, 25 C
-``cluster_timer_fast.lib``          timing model, 1.32 V, -40 C
+``cluster_timer_func_slow.lib``     functional timing model, 1.08 V, 125 C
+``cluster_timer_func_typical.lib``  functional timing model, 1.20 V, 25 C
+``cluster_timer_func_fast.lib``     functional timing model, 1.32 V, -40 C
+``cluster_timer_shift_slow.lib``    scan shift timing model, slow
+``cluster_timer_shift_fast.lib``    scan shift timing model, fast
+``cluster_timer_mbist_slow.lib``    memory BIST timing model, slow
+``cluster_timer_mbist_fast.lib``    memory BIST timing model, fast
 ``cluster_timer.slow.spef``         parasitics, capacitance +12%
 ``cluster_timer.typical.spef``      parasitics, nominal
 ``cluster_timer.fast.spef``         parasitics, capacitance -12%
 ``cluster_timer_func.sdc``          functional constraints
 ``cluster_timer_shift.sdc``         scan shift constraints
 ``cluster_timer_mbist.sdc``         memory BIST constraints
+``cluster_timer_spares.csv``        spare cells with their places
 =================================== =======================================
 
 The abstract writer closes every layer in use over the whole die. The stage
@@ -1173,10 +1178,10 @@ port that faces it and a TopMetal2 strap from the nearer die edge to every
 supply tap, and holds the antenna figures to the areas of the cells on each
 port net. It reads the GDS for its top cell, outline and pin shapes, and
 compares each timing model with the final netlist and its parasitics at the
-same corner, within 25 ps on every port arc of the functional mode. On run
-R13 the check passed, with the largest difference between a model and the
-netlist at 3.9 ps (slow corner, clock to output). *Cluster timer:
-integration notes*, section 13, gives the figures of each corner.
+same corner and mode, within 25 ps on every port arc, for the seven models.
+On run R17 the check passed, with the largest difference between a model
+and the netlist at -5.4 ps. *Cluster timer: integration notes*, section 13,
+gives the figures of each corner.
 
 10.4 Decks
 ----------
