@@ -79,7 +79,7 @@ package cluster_model_pkg;
   // ==========================================================================
 
   localparam bit [15:0] ID_UPPER    = 16'h5443;
-  localparam bit [7:0]  ID_REVISION = 8'h03;
+  localparam bit [7:0]  ID_REVISION = 8'h04;
 
   function automatic bit [31:0] id_word(bit [7:0] engines);
     return {ID_UPPER, ID_REVISION, engines};

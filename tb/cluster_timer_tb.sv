@@ -133,7 +133,7 @@ module cluster_timer_tb;
   localparam int STATUS_BIST_ACTIVE = 4;
 
   localparam bit [15:0] ID_UPPER    = 16'h5443;
-  localparam bit [7:0]  ID_REVISION = 8'h03;
+  localparam bit [7:0]  ID_REVISION = 8'h04;
 
   // shortest low pulse on rst_core_n that gives the whole core reset
   localparam real CORE_PULSE_NS = 1.0;
