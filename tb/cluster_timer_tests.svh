@@ -1317,6 +1317,7 @@ task automatic test_swap();
   grace_rule_order();
   idle_lane_boundary();
   out_of_order_boundary();
+  beam_return_boundary();
 endtask
 
 // ============================================================================
@@ -1701,6 +1702,207 @@ task automatic out_of_order_boundary();
   end
   void'(missing_records(0));
   check_counters(0, 0);
+  restore_windows(time_window);
+endtask
+
+// ----------------------------------------------------------------------------
+// Grace period after a window with no hit
+// ----------------------------------------------------------------------------
+
+// delay 0 and weight 1 in the four bins of each pixel, so that a one-pixel
+// record carries the pixel time
+task automatic unit_delays(int pixels[$]);
+  foreach (pixels[i])
+    for (int bin = 0; bin < 4; bin++)
+      write_delay(pixel_lane(pixels[i]), 4 * pixel_word(pixels[i]) + bin, 32'h0001_0000);
+endtask
+
+// First ends in the grace period of the boundary just forced, the other
+// ends one time unit later after it, then one more boundary. The window
+// that the forced boundary ended had no hit, so every pixel must give one
+// record of the new window with charge 250, flags 3 and the time of its
+// first end, and LOST_COUNT must not step.
+task automatic new_window_pairs(string name, string tag, int pixels[$], int times[$], int grace, longint window,
+                                longint earliest, longint latest);
+  hit_event  paired[$];
+  longint    last_window;
+  longint    lost_before;
+  longint    lost_after;
+  longint    start;
+  bit [63:0] strays[$];
+  bit [63:0] record;
+  bit        all_closed;
+
+  read_counter(REG_LOST_COUNT, lost_before);
+  foreach (pixels[i]) begin
+    paired.push_back(new_event(tag));
+    paired[i].exact = 1;
+    add_end(paired[i], pixels[i], 0, times[i], 120, 1);
+    add_end(paired[i], pixels[i], 1, times[i] + 1, 130, 2);
+    open_events.push_back(paired[i]);
+    queue_event_end(paired[i], 0);
+  end
+  wait_lanes_empty();
+  foreach (paired[i])
+    if (paired[i].accepted_at[0] + 2 >= earliest + grace)
+      fail($sformatf("%s: first end of %s accepted in cycle %0d, after the grace period", name,
+                     pixel_text(pixels[i]), paired[i].accepted_at[0]));
+
+  // other ends after it
+  while (cycle <= latest + grace + 20)
+    wait_cycles(1);
+  foreach (paired[i])
+    queue_event_end(paired[i], 1);
+  wait_lanes_empty();
+  read_counter(REG_LOST_COUNT, lost_after);
+  if (lost_after != lost_before)
+    fail($sformatf("%s: LOST_COUNT stepped by %0d when the other ends came, expected 0", name,
+                   lost_after - lost_before));
+
+  force_boundary(last_window, earliest, latest);
+  start = cycle;
+  do begin
+    wait_cycles(8);
+    all_closed = 1;
+    foreach (paired[i])
+      all_closed &= paired[i].closed;
+  end while (!all_closed && cycle - start < grace + 1000);
+  wait_cycles(64);
+
+  foreach (paired[i]) begin
+    take_stray_records(pixels[i], strays);
+    foreach (strays[r])
+      fail($sformatf("%s: record for %s that matches no prediction: %s", name, pixel_text(pixels[i]),
+                     record_text(strays[r])));
+    if (paired[i].received.size() != 1) begin
+      fail($sformatf("%s: pixel %s with its first end at 0x%05h in the grace period gave %0d records, expected one of window %0d with size 1, charge 250, flags 3 and time 0x%05h",
+                     name, pixel_text(pixels[i]), times[i] & TIME_MASK, paired[i].received.size(), (window + 1) % 4,
+                     times[i] & TIME_MASK));
+      paired[i].abandoned = 1;
+      continue;
+    end
+    record = {paired[i].received_window[0], paired[i].received[0]};
+    if (record[63:62] != 2'(window + 1) || record[25:18] != 8'(pixels[i]) || record[33:26] != 8'(pixels[i]) ||
+        record[38:34] != 1 || record[55:39] != 250 || record[61:58] != 4'h3 || record[17:0] != 18'(times[i]))
+      fail($sformatf("%s: %s, expected window %0d, pixel %s, size 1, charge 250, flags 3 and time 0x%05h", name,
+                     record_text(record), (window + 1) % 4, pixel_text(pixels[i]), times[i] & TIME_MASK));
+  end
+  void'(missing_records(0));
+  check_counters(0, 0);
+endtask
+
+// Called just after a core reset or a BIST exit, with WINDOW_COUNT at the
+// given value. The first window then ends with no hit. A boundary time of 0
+// would put the first ends from 0x20000 to 0x3FFFF in the empty old bank,
+// so the times cover both halves of the range. Pixel (8,0) at 0x2E6C4 and
+// (12,2) at 0x0F5CE come first.
+task automatic empty_first_window(string name, string tag, longint windows);
+  localparam int GRACE = 255;
+  int     everything[$];
+  int     pixels[$];
+  int     times[$];
+  longint window;
+  longint earliest;
+  longint latest;
+  longint value;
+
+  pixels = {16 * 8 + 0, 16 * 12 + 2, 16 * 0 + 0, 16 * 1 + 3, 16 * 2 + 5, 16 * 3 + 7, 16 * 5 + 9, 16 * 6 + 11,
+            16 * 7 + 13, 16 * 13 + 6, 16 * 14 + 10, 16 * 15 + 14};
+  times  = {32'h2e6c4, 32'h0f5ce, 32'h20000, 32'h23a51, 32'h27f0c, 32'h2b3e7, 32'h33c92, 32'h3a105,
+            32'h3ffff, 32'h00400, 32'h1ffff, 32'h08a31};
+
+  // unit calibration in every word, committed with RUN clear
+  set_registers(16'hffff, 16'hffff, GRACE, 16, 0, 64, 1);
+  set_run(0);
+  fresh_tables();
+  all_pixels(everything);
+  unit_calibration(everything);
+  unit_delays(pixels);
+  clear_counters();
+
+  // first window with no hit
+  if (lanes_pending() != 0)
+    fail($sformatf("%s: %0d hits still offered before RUN, so the first window would not be empty", name,
+                   lanes_pending()));
+  set_run(1);
+  wait_cycles(2 * GRACE);
+  for (int lane = 0; lane < 4; lane++) begin
+    read_counter(REG_HIT_COUNT + 4 * lane, value);
+    if (value != 0)
+      fail($sformatf("%s: HIT_COUNT%0d %0d in the first window, which must have no hit", name, lane, value));
+  end
+  read_counter(REG_WINDOW_COUNT, value);
+  if (value != windows)
+    fail($sformatf("%s: WINDOW_COUNT %0d before the forced boundary, expected %0d, so it is not the first swap",
+                   name, value, windows));
+  force_boundary(window, earliest, latest);
+
+  new_window_pairs(name, tag, pixels, times, GRACE, window, earliest, latest);
+endtask
+
+// One first end in each lane at time T, alone in its window, sets T_b to
+// T + 257. That window gives no record, since it holds no pixel with both
+// ends. The next window has no hit. In the grace period after it come first
+// ends from T + 0x20400 to T + 0x3F400, which lie behind T + 257, and from
+// T + 0x400 to T + 0x1F400, ahead of it.
+task automatic beam_return_boundary();
+  localparam int GRACE = 255;
+  localparam int STEP  = 32'h3e00;
+  int        first_pixels[$];
+  int        pixels[$];
+  int        calibrated[$];
+  int        times[$];
+  longint    first_window;
+  longint    window;
+  longint    earliest;
+  longint    latest;
+  int        base;
+  int        time_window;
+  bit [63:0] strays[$];
+
+  abandon_events();
+  for (int lane = 0; lane < 4; lane++)
+    first_pixels.push_back(16 * lane + 15);
+
+  // even columns, so that no two of them are neighbours
+  for (int k = 0; k < 9; k++) begin
+    pixels.push_back(16 * (4 + k) + 2 * (k % 8));
+    pixels.push_back(16 * (4 + k) + 2 * ((k + 4) % 8));
+  end
+  calibrated = first_pixels;
+  foreach (pixels[i])
+    calibrated.push_back(pixels[i]);
+  unit_calibration(calibrated);
+  unit_delays(pixels);
+  time_window = model.time_window;
+  long_windows(GRACE, 16);
+  wait_cycles(2 * GRACE + 200);
+  clear_counters();
+
+  // first ends at T
+  base = next_time(event_spacing());
+  foreach (first_pixels[i])
+    queue_bare_end(first_pixels[i], 0, base, 300, 0);
+  wait_lanes_empty();
+  force_boundary(first_window, earliest, latest);
+
+  // window with no hit
+  while (cycle <= latest + GRACE + 200)
+    wait_cycles(8);
+  force_boundary(window, earliest, latest);
+  foreach (first_pixels[i]) begin
+    take_stray_records(first_pixels[i], strays);
+    foreach (strays[r])
+      fail($sformatf("beam return, T = 0x%05h: record for %s, whose window %0d held one end of it: %s", base,
+                     pixel_text(first_pixels[i]), first_window % 4, record_text(strays[r])));
+  end
+
+  for (int k = 0; k < 9; k++) begin
+    times.push_back((base + 32'h20400 + k * STEP) & TIME_MASK);
+    times.push_back((base + 32'h400 + k * STEP) & TIME_MASK);
+  end
+  new_window_pairs($sformatf("beam return, T = 0x%05h", base), "beam_return", pixels, times, GRACE, window,
+                   earliest, latest);
   restore_windows(time_window);
 endtask
 
@@ -2294,6 +2496,11 @@ task automatic test_resets();
     ahb_check(REG_GRACE, 64);
   end
 
+  // first window after a core reset with no hit
+  core_reset(20);
+  wait_cycles(20);
+  empty_first_window("empty first window after a core reset", "reset_empty_window", 0);
+
   // core reset alone mid-traffic, with an access during it
   fresh_tables();
   configure(200, 4000, 64, 16, 0, 64, 1, pixels, 2);
@@ -2715,12 +2922,26 @@ endtask
 task automatic test_mbist();
   int        pixels[$];
   bit [63:0] captured;
+  longint    windows;
 
   bist_exit_clear();
 
   // start capture and COMMIT in BIST
   bist_start_capture();
   bist_commit_case();
+
+  // first window after a BIST exit with no hit, and no swap between the two
+  long_windows(255, 16);
+  enter_bist();
+  run_march(captured);
+  if (captured[MBIST_DR_W - 1:0] != {16'h0000, 16'hffff, 1'b0})
+    fail($sformatf("MBIST register %h before the empty first window, expected 1fffe", captured[MBIST_DR_W - 1:0]));
+  wir_write(WIR_BYPASS);
+  bist_hold = 0;
+  wait_cycles(50);
+  quiet_output = 0;
+  read_counter(REG_WINDOW_COUNT, windows);
+  empty_first_window("empty first window after a BIST exit", "bist_empty_window", windows);
 
   for (int p = 0; p < 128; p++)
     pixels.push_back(p);
