@@ -837,10 +837,10 @@ endtask
 // ============================================================================
 
 // The pairs, the cluster and the first track of this run are older than the
-// boundary time of the window before them, so in a grace period their first
-// ends take the old bank. Each event is sent once a swap and its grace period
-// have passed, because a pixel with one end on each side of the grace end
-// would be split.
+// boundary time of the window before them, so in a grace period after a
+// window with hits their first ends take the old bank. Each event is sent
+// once a swap and its grace period have passed, because a pixel with one end
+// on each side of the grace end would be split.
 task automatic run_after_grace(hit_event hit_group);
   longint windows;
   read_counter(REG_WINDOW_COUNT, windows);
