@@ -30,20 +30,13 @@ metal patch. Runs R13 and R10 are the layouts of releases 1.1 and 1.0.
 ``make signoff`` builds the layout and views from this tree's RTL, then runs
 the whole sign-off command and the project's checks on them. It has not been
 run on R17, and no release has been made from R17. The figures come from
-run R17 in the project folder and from a sign-off run on it, which left out
-the testbench, coverage, mutant, gate-level simulation, planted fault,
-record, DRC and LVS checks, and ended::
-
-    SIGNOFF FAIL cluster_timer (not signed off): 22 passed; failed: goals; not applicable: frozen, rebuilt, levels; not run: bench, coverage, mutants, gatesim, drc, lvs, faults, record
-
-The goals check failed because its throughput goals are measured by the
-testbench, which did not run. Every other check that ran passed, those of
-equivalence, crossings, placement, routing, antennas, the supply grid,
-timing, power and IR drop included. A second sign-off run on the same final
-DEF and GDS ran DRC and LVS alone, and both passed. The kit's deck of 862
-rules found no marker, and LVS matched 130,049 instances, 46,064 nets and
-356 ports, with the SRAM macros as the kit's black boxes. The project's
-checks, run by ``make -k checks`` on R17 and the first sign-off run,
+run R17 in the project folder and from three sign-off runs on it, which
+together ran every check of the command but the planted faults, and all
+passed: the logic, layout and timing groups (22 checks), DRC and LVS, and
+the function group (testbench, coverage, gate-level simulation and
+mutants). The kit's deck of 862 rules found no marker, and LVS matched
+130,049 instances, 46,064 nets and 356 ports, with the SRAM macros as the
+kit's black boxes. The project's checks, run by ``make -k checks`` on R17,
 passed: floorplan, scan shift, four-state, memory BIST, clock trunk, current
 density, idle power, views, spare cells, revision and event counters.
 
@@ -707,9 +700,8 @@ netlist), and on an mbist model cut short, which the timer refused to read.
 
 The following were not checked for run R17.
 
-- The sign-off run on R17 left out the testbench and the record, so these
-  notes give no testbench result, coverage, mutant or planted fault figure
-  and no measured throughput for R17 (section 1).
+- The planted faults of the sign-off configuration were not run on R17
+  (section 1).
 - The timing models were compared with the netlist at one operating point
   per corner, with ideal input transitions and 20 fF loads. No shift or
   mbist model was written or compared at the typical corner. The ports

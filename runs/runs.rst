@@ -43,4 +43,6 @@ R13   2026-12-23 sign-off     +0.417    0          +0.090    6/5      0     760,
 R14   2026-12-23 sign-off     +0.468    0          +0.086    19       0     765,561       017_release_1_2.rst
 R15   2026-12-24 sign-off     +0.468    0          +0.086    0        0     765,561       018_release_1_3.rst
 R16   2026-12-25 sign-off     +0.251    0          +0.089    143/136  0     773,014       019_run_r16.rst
+R17a  2026-12-25 sign-off     +0.136    0          +0.064    143/156  n/a   776,924       020_run_r17.rst
+R17   2026-12-25 sign-off     +0.201    0          +0.088    84/111   0     772,165       020_run_r17.rst
 ===== ========== ============ ========= ========== ========= ======== ===== ============= ==========================

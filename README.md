@@ -26,25 +26,22 @@ release stand in its run record.
 | 1.3 | 118c77d | run R15 | `SIGNOFF PASS` with `--release` in a fresh clone, a metal patch on the base layers of 1.2 (run record "Release 1.3: metal change on the base layers of release 1.2") |
 | 1.4 | 9aca1f1 | run R16 | `SIGNOFF PASS`: `make signoff SIGNOFF_FLAGS=--release` on 9aca1f1 in a fresh clone with HOME set, layout rebuilt byte for byte (31 passed, faults 3 of 3, record 24 of 24, mutants 29 of 30 and 17 of 20 by the port bench, every project check passing) (run record "Run R16: six repairs and a new base-layer revision") |
 
-Release 1.4 is commit 9aca1f1, on run R16, and its release run passed.
-Every target of the specification holds at sign-off, the memory BIST
-simulation on the final netlist passes on all 16 macros, and
-`signoff/pending` is empty.
+Run R17 passed every check of the sign-off command in three runs in the
+project folder, which together leave out only the planted faults, and every
+project check passed on it (run record "Run R17: rule 3 after a window with
+no hit"). Every target of the specification holds on R17, the memory BIST
+simulation on its final netlist passes on all 16 macros, and
+`signoff/pending` is empty. The last release is 1.4.
 
-Run R16 is a new base-layer revision: the whole flow from the repaired RTL,
-with ID revision 0x03 (ID reads 0x5443_0301). It repairs six faults that
-were seen at the ports: the bank choice now takes rule 1 before rule 2 in
-the grace period, a capture of the MBIST data register right after the start
-reads the run as running, COMMIT is ignored during memory BIST and a pending
-commit starts no calibration copy while the BIST holds the macros, a bank is
-clustered with the CTRL.DIR in force when its clustering starts, the
-boundary time comes from the hits of the window that the swap ends, and a
-fabric reset that falls before the core has seen a held AHB transfer stops
-it. The specification, the interface and the integration notes state the
-repaired behaviour. The layout flow gained two steps: each reset
-synchronizer's test bypass is a cell of its own, and the placement takes
-out the buffer chains that the timed placement hangs on tie nets (run record
-"Run R16: six repairs and a new base-layer revision").
+Run R17 is a new base-layer revision: the whole flow from the RTL of ID
+revision 0x04 (ID reads 0x5443_0401). After a window in which no lane took
+a hit, and at the first swap after a core reset or a BIST exit, rule 3 of
+the grace period sends every hit to the new bank, as the specification
+states in section 5.2. The layout flow changed
+in two steps: the read registers of each macro take two rows past the
+halo, and the ECO stage holds a cell that it moves at a router marker
+while the legalizer makes room (run record "Run R17: rule 3 after a window
+with no hit").
 
 The metal patch of release 1.3 (`flow/patch.tcl`, `eco/`,
 `scripts/metal_patch.py`, `scripts/compare_masks.py` and the bad case
@@ -58,69 +55,72 @@ macros.
 
 ## Targets of the specification
 
-Every figure comes from run R16 and the release run on it, `make signoff
-SIGNOFF_FLAGS=--release` on commit 9aca1f1 in a fresh clone, whose sign-off
-figures equal those of the record in `runs/signoff.csv`. A table row that
-names a project check gives that check in the same `make signoff`.
+Every figure comes from run R17 in the project folder (`make gds views`
+with 8 threads at commit b7ec435), from the sign-off runs on it, whose
+figures are the record in `runs/signoff.csv`, and from `make checks` on
+it. A table row that names a project check gives that check.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 133 MHz, slow corner, 5% OCV | setup slack >= 0 | +0.251 ns (func, mbist), +7.16 ns (shift) | sign-off |
-| Hold, every mode, fast and slow | >= 0 | +0.089 ns fast, +0.241 ns slow | sign-off |
+| Core clock 133 MHz, slow corner, 5% OCV | setup slack >= 0 | +0.201 ns (func, mbist), +7.01 ns (shift) | sign-off |
+| Hold, every mode, fast and slow | >= 0 | +0.088 ns fast, +0.241 ns slow | sign-off |
 | Fabric 50 MHz, test 20 MHz, uncertainty, hold 50 ps | constraints | sdc, constrained, exceptions pass | sign-off |
-| Port budgets: hit 3.0 ns, cluster 4.0 ns, AHB 9 ns | at mean clock arrival | sdc passes, port skew 0.537 ns | sign-off |
-| Clocks | sign-off clock check | latency 3.352 ns, skew 0.720 ns, clock slew 55.7 ps | sign-off |
-| Core clock trunks at double width and spacing | every trunk segment off the pin tapers | 36 trunk nets, none narrow off the tapers, every taper within 1.26 um of a pin, no spacing fault | `make check-clocks` |
+| Port budgets: hit 3.0 ns, cluster 4.0 ns, AHB 9 ns | at mean clock arrival | sdc passes, port skew 0.331 ns | sign-off |
+| Clocks | sign-off clock check | latency 3.069 ns, skew 0.543 ns, clock slew 55.5 ps | sign-off |
+| Core clock trunks at double width and spacing | every trunk segment off the pin tapers | 30 trunk nets, none narrow off the tapers, every taper within 1.26 um of a pin, no spacing fault | `make check-clocks` |
 | Scan: eight chains within 2% | lengths | 767 to 768 flops (0.13%), shift simulation passes | `make check-scan` |
-| Static IR drop | 2% at 1.25 x peak (1.6% at peak) | 0.240% (2.88 mV) at 43.48 mW | sign-off |
-| Current density, 60% of LEF limit at 1.25 x peak | ratio <= 1 | worst 0.475 | `make check-em` |
-| Idle standard-cell power | <= 15% of full load | 3.201 mW against 29.417 mW, 10.9% | `make check-idle-power` |
+| Static IR drop | 2% at 1.25 x peak (1.6% at peak) | 0.286% (3.44 mV) at 43.48 mW | sign-off |
+| Current density, 60% of LEF limit at 1.25 x peak | ratio <= 1 | worst 0.552 | `make check-em` |
+| Idle standard-cell power | <= 15% of full load | 3.300 mW against 29.420 mW, 11.2% | `make check-idle-power` |
 | Hits accepted, four lanes | >= 1,950 per 1,000 cycles | 2,000 | bench |
 | Clusters per engine | >= 8 per 1,000 cycles | 11.5 | bench |
 | Hit port to bank write, growth step, fit | <= 9 cycles, 5N + 24 | bound checks and bench pass | bench with the bound checks, sign-off faults |
 | Memory BIST on the final netlist, 16 macros | done, no fail | passes | `make check-mbist`, gatesim |
 | No unknown control output after reset | four-state | passes on the final netlist | `make check-xprop` |
-| Hand-off views read back | model within 25 ps of the netlist | passes, worst arc -9.8 ps | `make check-views` |
+| Hand-off views read back | model within 25 ps of the netlist | passes, worst arc -5.4 ps | `make check-views` |
 | Outline 3:2 from 54% starting utilization | die area <= 2,871,000 um2 | 2,870,776 um2 | goals |
-| Cells | planned 32,000 (limit 64,000) | 33,679 logic cells in the synthesized netlist | sign-off |
+| Cells | planned 32,000 (limit 64,000) | 33,549 logic cells in the synthesized netlist | sign-off |
 | Coverage | 90% lines and branches | 98.0% lines, 96.2% branches | sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 with the bound-check bench (92, 96 and 97 proved equivalent, 109 survives), 29 of 30 and 17 of 20 by the port bench alone at the release | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 with the bound-check bench (92 and 97 proved equivalent), 29 of 30 and 18 of 20 by the port bench alone | sign-off |
 | Router, antenna, DRC, LVS | no marker | 0, 0, pass, pass | sign-off |
-| Planted faults | each caught | 3 of 3 | sign-off |
+| Planted faults | each caught | not run on R17 (3 of 3 on R16) | sign-off |
 
 The run table and the run records are in `runs/`.
 
 ## Open items
 
 - The saturating event counters that were planned for release 1.3 are not
-  in run R16, which carries the six repairs alone. The counters wrap at
+  in run R17. The counters wrap at
   0xFFFF (`make check-counter-top`).
 - Mutants 0 and 90 (a clock gate held open) and 110 (a collar read
   enable) are caught only by the bench build with the bound checks, which
-  counts in the mutation check but not at a release, so the port bench of
-  release 1.4 caught 29 of 30 and 17 of 20 (bars 26 and 14). Mutant 109,
-  which inverts `!newest_valid` in the lane's newest-time update, survived
-  both benches at the release. A swap-run case added after the release
-  (one lane's hits out of time order across a boundary) catches it:
-  `signoff run --only design,bench,mutants` at commit 1906f41 gave 30 of 30
-  and 20 of 20 with the bound-check bench, and 29 of 30 and 18 of 20 by the
-  port bench alone. The sign-off command proves mutants 92, 96 and 97
-  equivalent, and `make proofs` proves the event-count gate mutant and the
-  seed-drop mutant (96) equivalent on this RTL, each with a copy that must
-  fail and does.
+  counts in the mutation check but not at a release. On the RTL of R17 the
+  mutation check caught 30 of 30 and 20 of 20 with it, and the port bench
+  alone 29 of 30 and 18 of 20 (bars 26 and 14). The sign-off command proves
+  mutants 92 and 97 equivalent and sets 96 aside by its rule, and `make
+  proofs` proves the event-count gate mutant and the seed-drop mutant (96)
+  equivalent on this RTL, each with a copy that must fail and does.
 - With `NUM_ENGINES` = 3 (a bench build from an uncommitted copy of the
   top with that default) the `races` run fails two older checks: two tracks
   from column 2 grown one after the other, records 71 cycles apart, and
   growth steps of 7.50 cycles each. Both fail the same way on the RTL of
-  release 1.3. The cause was not analysed. The block is built with one
-  engine, and every run passes there.
+  release 1.3. The cause was not analysed, and the three-engine build was
+  not run on the RTL of revision 0x04. The block is built with one engine,
+  and every run passes there.
 - The DIR case's 150-pixel cloud is checked by the sums of sizes and
   charges and the list of seeds, not by each cluster's members; its rows
-  are checked exactly against the model. No case has every lane idle for
-  more than half the time range.
+  are checked exactly against the model.
 - The bench's MBIST start-capture case starts each run with the core
   idle. A start update that comes while the core still drains at BIST
   entry, for example during a calibration copy, has no case.
+- The cases of rule 3 after a window with no hit (resets, swap and mbist
+  runs) send the other ends a fixed number of cycles after the forced
+  boundary, which assumes that the swap comes at once. Had it come more
+  than about 20 cycles later, the other ends of the old RTL would have
+  paired in the old bank by rule 2, and the cases would no longer catch the
+  fault. At the ports, the clear of the window's hit flag at a core reset
+  or a BIST exit cannot be told apart from the rule for a window with no
+  hit, because a first window with hits sets the flag from its own hits.
 - Several of the reset run's 1 ns `hresetn` pulses are released 10 to
   17 ns after an `hclk` edge, later than the 9 ns that integration notes
   section 5 allows. In the simulation, which has no cell delays, their
@@ -158,21 +158,21 @@ The run table and the run records are in `runs/`.
 - The test-mode reset case of the bench runs on the RTL and, in the sign-off
   gate-level check, on the netlists. It is not run in the project's own
   netlist simulations.
-- The core clock arrives late: sign-off latency 3.352 ns, skew
-  0.720 ns, port skew 0.537 ns in R16, against 2.720, 0.337 and
+- The core clock arrives late: sign-off latency 3.069 ns, skew
+  0.543 ns, port skew 0.331 ns in R17, against 2.720, 0.337 and
   0.238 ns in R13. A trunk built by script was not tried.
-- Global routing ends with 143 tracks of overflow on single gcell edges
-  before its repair and 136 after it, each within the raw track count, and
-  the detailed router closes them (19 in R14).
+- Global routing ends with overflow on 84 single gcell edges before its
+  repair and 111 after it, each within the raw track count, and the
+  detailed router closes them (19 in R14).
 - The hand-off SDC of each mode refers to internal register clock pins
   (`-reference_pin`).
 - The ECO stage's port diode step counts the router's antenna diode on a
-  port net as a gate, so `scan_in[1]`, `scan_in[6]` and `scan_in[7]` each
-  have a second port diode for one gate (integration notes, section 12).
-  Every antenna and port check passes.
+  port net as a gate, so `scan_in[7]` has two port diodes for its one gate
+  and `test_mode` five for its four (integration notes, section 12). Every
+  antenna and port check passes.
 - Release 1.1's eight missed targets on clock buffers, clock power, clock
   arrival and repair cells (run record "Release 1.1: clock network, resets
-  and repair") were not taken up again. R16's clock power is 10.72 mW.
+  and repair") were not taken up again. R17's clock power is 11.39 mW.
 - The latency bounds of the hit path are checked only in the bench build
   with the bound checks, because no port shows when a hit reaches its bank.
 
