@@ -28,17 +28,18 @@ R15 that of release 1.3, the base layers of release 1.2 (run R14) with a
 metal patch. Runs R13 and R10 are the layouts of releases 1.1 and 1.0.
 
 ``make signoff`` builds the layout and views from this tree's RTL, then runs
-the whole sign-off command and the project's checks on them. It has not been
-run on R17, and no release has been made from R17. The figures come from
-run R17 in the project folder and from three sign-off runs on it, which
-together ran every check of the command but the planted faults, and all
-passed: the logic, layout and timing groups (22 checks), DRC and LVS, and
-the function group (testbench, coverage, gate-level simulation and
-mutants). The kit's deck of 862 rules found no marker, and LVS matched
-130,049 instances, 46,064 nets and 356 ports, with the SRAM macros as the
-kit's black boxes. The project's checks, run by ``make -k checks`` on R17,
-passed: floorplan, scan shift, four-state, memory BIST, clock trunk, current
-density, idle power, views, spare cells, revision and event counters.
+the whole sign-off command and the project's checks on them. Release 1.5 is
+R17: the release run, ``make signoff SIGNOFF_FLAGS=--release`` on commit
+19cde4d in a fresh clone with 8 threads, rebuilt R17 with the same final
+DEF, database and GDS as the project folder, and ended::
+
+    SIGNOFF PASS cluster_timer: 31 passed; not applicable: frozen, rebuilt, levels
+
+The kit's deck of 862 rules found no marker, and LVS matched 130,049
+instances, 46,064 nets and 356 ports, with the SRAM macros as the kit's
+black boxes. The project's checks of the same run passed: floorplan, scan
+shift, four-state, memory BIST, clock trunk, current density, idle power,
+views, spare cells, revision and event counters.
 
 2. Pins
 =======
@@ -700,8 +701,6 @@ netlist), and on an mbist model cut short, which the timer refused to read.
 
 The following were not checked for run R17.
 
-- The planted faults of the sign-off configuration were not run on R17
-  (section 1).
 - The timing models were compared with the netlist at one operating point
   per corner, with ideal input transitions and 20 fF loads. No shift or
   mbist model was written or compared at the typical corner. The ports

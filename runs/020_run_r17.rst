@@ -153,5 +153,30 @@ mutants, port bench            29/30, 17/20    29/30, 18/20
 R17 is a new synthesis, placement and tree. Its setup slack is 0.05 ns
 below R16's, with its worst path from ``hit0_valid`` to lane 0's bank
 address, and its clock arrives 0.28 ns earlier with less skew. The drop and the current density
-rose without coming near their limits (2% and 1). The planted faults were
-not run on R17 before its release run.
+rose without coming near their limits (2% and 1).
+
+Release run
+===========
+
+The release run was made on commit 19cde4d, which carries R17's record,
+in a fresh clone with HOME set and 8 threads, by ``make signoff
+SIGNOFF_FLAGS=--release``. The flow rebuilt R17 byte for byte::
+
+    e70d54f9933dba35cfc0f125d9df372cb8c3f376797eeb4be9257978f1adc700  cluster_timer.def
+    b58a97f9e2984a4f175be11746e0ca929bd284bbb0e1429d8b420680e3361d0f  cluster_timer.odb
+    06df7a9823a32b4b97e21536db5350a02d75393db1034f8367dfb8f41a3bc878  cluster_timer.gds
+
+The sign-off command ended::
+
+    PASS  drc          3 of 3 items passed, 535 s
+    PASS  mutants      2 of 2 items passed, 688 s
+    PASS  faults       3 of 3 items passed, 6018 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS cluster_timer: 31 passed; not applicable: frozen, rebuilt, levels
+
+At the release bars the port bench caught 29 of 30 mutants and 18 of 20
+control mutants (bars 26 and 14), with 0, 90 and 110 surviving. Every
+project check of the same make passed: floorplan, scan, four-state, memory
+BIST, clocks, current density 0.552, idle power 11.2%, views, spares (756
+unused, worst row point 196.56 um), revision 0x54430401 and the counters at
+0xFFFF. Release 1.5 is commit 19cde4d.

@@ -25,13 +25,12 @@ release stand in its run record.
 | 1.2 | e1da8ad | run R14 | `SIGNOFF PASS` with `--release` in a fresh clone (run record "Release 1.2: spare cells, revision field and views in every mode") |
 | 1.3 | 118c77d | run R15 | `SIGNOFF PASS` with `--release` in a fresh clone, a metal patch on the base layers of 1.2 (run record "Release 1.3: metal change on the base layers of release 1.2") |
 | 1.4 | 9aca1f1 | run R16 | `SIGNOFF PASS`: `make signoff SIGNOFF_FLAGS=--release` on 9aca1f1 in a fresh clone with HOME set, layout rebuilt byte for byte (31 passed, faults 3 of 3, record 24 of 24, mutants 29 of 30 and 17 of 20 by the port bench, every project check passing) (run record "Run R16: six repairs and a new base-layer revision") |
+| 1.5 | 19cde4d | run R17 | `SIGNOFF PASS`: `make signoff SIGNOFF_FLAGS=--release` on 19cde4d in a fresh clone with HOME set, layout rebuilt byte for byte (31 passed, faults 3 of 3, record 24 of 24, mutants 29 of 30 and 18 of 20 by the port bench, every project check passing) (run record "Run R17: rule 3 after a window with no hit") |
 
-Run R17 passed every check of the sign-off command in three runs in the
-project folder, which together leave out only the planted faults, and every
-project check passed on it (run record "Run R17: rule 3 after a window with
-no hit"). Every target of the specification holds on R17, the memory BIST
-simulation on its final netlist passes on all 16 macros, and
-`signoff/pending` is empty. The last release is 1.4.
+Release 1.5 is commit 19cde4d, on run R17, and its release run passed.
+Every target of the specification holds at sign-off, the memory BIST
+simulation on the final netlist passes on all 16 macros, and
+`signoff/pending` is empty.
 
 Run R17 is a new base-layer revision: the whole flow from the RTL of ID
 revision 0x04 (ID reads 0x5443_0401). After a window in which no lane took
@@ -55,10 +54,10 @@ macros.
 
 ## Targets of the specification
 
-Every figure comes from run R17 in the project folder (`make gds views`
-with 8 threads at commit b7ec435), from the sign-off runs on it, whose
-figures are the record in `runs/signoff.csv`, and from `make checks` on
-it. A table row that names a project check gives that check.
+Every figure comes from run R17 and the release run on it, `make signoff
+SIGNOFF_FLAGS=--release` on commit 19cde4d in a fresh clone, whose sign-off
+figures equal those of the record in `runs/signoff.csv`. A table row that
+names a project check gives that check in the same `make signoff`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -81,9 +80,9 @@ it. A table row that names a project check gives that check.
 | Outline 3:2 from 54% starting utilization | die area <= 2,871,000 um2 | 2,870,776 um2 | goals |
 | Cells | planned 32,000 (limit 64,000) | 33,549 logic cells in the synthesized netlist | sign-off |
 | Coverage | 90% lines and branches | 98.0% lines, 96.2% branches | sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 with the bound-check bench (92 and 97 proved equivalent), 29 of 30 and 18 of 20 by the port bench alone | sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 with the bound-check bench (92 and 97 proved equivalent), 29 of 30 and 18 of 20 by the port bench alone at the release | sign-off |
 | Router, antenna, DRC, LVS | no marker | 0, 0, pass, pass | sign-off |
-| Planted faults | each caught | not run on R17 (3 of 3 on R16) | sign-off |
+| Planted faults | each caught | 3 of 3 | sign-off |
 
 The run table and the run records are in `runs/`.
 
