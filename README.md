@@ -36,11 +36,10 @@ Run R17 is a new base-layer revision: the whole flow from the RTL of ID
 revision 0x04 (ID reads 0x5443_0401). After a window in which no lane took
 a hit, and at the first swap after a core reset or a BIST exit, rule 3 of
 the grace period sends every hit to the new bank, as the specification
-states in section 5.2. The layout flow changed
-in two steps: the read registers of each macro take two rows past the
-halo, and the ECO stage holds a cell that it moves at a router marker
-while the legalizer makes room (run record "Run R17: rule 3 after a window
-with no hit").
+states in section 5.2. The layout flow changed in two steps: the read
+registers of each macro take two rows past the halo, and the ECO stage
+holds a cell that it moves at a router marker while the legalizer makes
+room (run record "Run R17: rule 3 after a window with no hit").
 
 The metal patch of release 1.3 (`flow/patch.tcl`, `eco/`,
 `scripts/metal_patch.py`, `scripts/compare_masks.py` and the bad case
@@ -89,8 +88,7 @@ The run table and the run records are in `runs/`.
 ## Open items
 
 - The saturating event counters that were planned for release 1.3 are not
-  in run R17. The counters wrap at
-  0xFFFF (`make check-counter-top`).
+  in run R17. The counters wrap at 0xFFFF (`make check-counter-top`).
 - Mutants 0 and 90 (a clock gate held open) and 110 (a collar read
   enable) are caught only by the bench build with the bound checks, which
   counts in the mutation check but not at a release. On the RTL of R17 the
@@ -163,6 +161,12 @@ The run table and the run records are in `runs/`.
 - Global routing ends with overflow on 84 single gcell edges before its
   repair and 111 after it, each within the raw track count, and the
   detailed router closes them (19 in R14).
+- The ECO stage does not time the design after its trunk rounds, which
+  route a tapered core clock trunk net again with more of its surroundings
+  closed each round. In run R17a three such rounds cost 0.27 ns of setup
+  by the flow's timer, because a 1.28 mm lane net's capacitance rose from
+  0.198 to 0.347 pF, and sign-off read +0.136 ns. R17 needed no trunk
+  round.
 - The hand-off SDC of each mode refers to internal register clock pins
   (`-reference_pin`).
 - The ECO stage's port diode step counts the router's antenna diode on a
