@@ -743,8 +743,7 @@ Item                Change
 =================== ===========================================================
 ID                  the revision field reads 0x04, so ID reads 0x5443_0401 with
                     one cluster engine
-bank choice         after a window with no hit in any lane, and at the first
-                    swap after a core reset or a BIST exit, no hit belongs to
+bank choice         after a window with no hit in any lane, no hit belongs to
                     the old window, so rule 3 takes the new bank
                     (specification, section 5.2). In release 1.4 T_b kept its
                     previous value there, 0 after a core reset or a BIST exit

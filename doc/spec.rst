@@ -232,8 +232,7 @@ track that started before the swap ends within 15 x TIME_WINDOW of its
 seed, so all its hits fall before T_b. A hit belongs to the old window when
 its time stamp t satisfies signed(t - T_b) < 0. A window with no hit in any
 lane holds no track, so after it no hit belongs to the old window and rule 3
-takes the new bank. The same holds for the first swap after a core reset or
-a BIST exit.
+takes the new bank.
 
 A hit transferred one edge before the swap edge takes the old bank by
 arrival and counts in t_last. A hit transferred at the swap edge is the
@@ -819,7 +818,5 @@ Revision ID          Change
                      7.4), and the MBIST data register reads a run as
                      running from its start update
 0x04     0x5443_0401 a new base-layer revision. After a window with no hit,
-                     and at the first swap after a core reset or a BIST
-                     exit, rule 3 of section 5.3 takes the new bank (section
-                     5.2)
+                     rule 3 of section 5.3 takes the new bank (section 5.2)
 ======== =========== ==========================================================

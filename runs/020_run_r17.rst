@@ -180,3 +180,15 @@ project check of the same make passed: floorplan, scan, four-state, memory
 BIST, clocks, current density 0.552, idle power 11.2%, views, spares (756
 unused, worst row point 196.56 um), revision 0x54430401 and the counters at
 0xFFFF. Release 1.5 is commit 19cde4d.
+
+Correction of the documents
+===========================
+
+Release 1.5's documents said in four places that rule 3 takes the new bank
+at the first swap after a core reset or a BIST exit: specification 5.2 and
+its revision table in 11, the bank-choice row of integration notes 15 and
+the README. That holds only when the first window had no hit. A first
+window with hits sets the flag from its own hits at its swap, and its grace
+hits before T_b take the old bank, as the main rule of specification 5.2
+requires. The RTL does this, and so the clause was dropped from the four
+places. No RTL, bench or layout changed, and no run was made for it.

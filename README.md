@@ -34,12 +34,11 @@ simulation on the final netlist passes on all 16 macros, and
 
 Run R17 is a new base-layer revision: the whole flow from the RTL of ID
 revision 0x04 (ID reads 0x5443_0401). After a window in which no lane took
-a hit, and at the first swap after a core reset or a BIST exit, rule 3 of
-the grace period sends every hit to the new bank, as the specification
-states in section 5.2. The layout flow changed in two steps: the read
-registers of each macro take two rows past the halo, and the ECO stage
-holds a cell that it moves at a router marker while the legalizer makes
-room (run record "Run R17: rule 3 after a window with no hit").
+a hit, rule 3 of the grace period sends every hit to the new bank, as the
+specification states in section 5.2. The layout flow changed in two steps:
+the read registers of each macro take two rows past the halo, and the ECO
+stage holds a cell that it moves at a router marker while the legalizer
+makes room (run record "Run R17: rule 3 after a window with no hit").
 
 The metal patch of release 1.3 (`flow/patch.tcl`, `eco/`,
 `scripts/metal_patch.py`, `scripts/compare_masks.py` and the bad case
