@@ -1372,15 +1372,32 @@ task automatic unit_calibration(int pixels[$]);
 endtask
 
 // Window boundary by WINDOW_LEN written to 0 and back to 0xFFFF. The swap
-// falls between the cycles earliest and latest. The bank just closed is in
-// its grace period or being clustered until long after the second write,
-// so exactly one swap falls in between.
-task automatic force_boundary(output longint window, output longint earliest, output longint latest);
+// waits for the clustering side, so WINDOW_COUNT is read until it steps. A
+// read that still returns the old count began before the swap, and the
+// first one that returns the new count ended after it, so the swap falls
+// between the cycles earliest and latest however long it waited. The bank
+// just closed is in its grace period or being clustered until long after
+// the second write, so exactly one swap falls in between.
+task automatic force_boundary(output longint window, output longint earliest, output longint latest,
+                              input int limit_cycles = 5000);
   longint previous;
+  longint value;
+  longint start;
+  longint read_start;
   read_counter(REG_WINDOW_COUNT, previous);
-  earliest = cycle;
+  start    = cycle;
+  earliest = start;
   ahb_write(REG_WINDOW_LEN, 0);
+  do begin
+    read_start = cycle;
+    read_counter(REG_WINDOW_COUNT, value);
+    if (value == previous)
+      earliest = read_start;
+  end while (value == previous && cycle - start < limit_cycles);
   latest = cycle;
+  if (value == previous)
+    fail($sformatf("no swap within %0d cycles of WINDOW_LEN written to 0, WINDOW_COUNT still %0d", limit_cycles,
+                   previous));
   ahb_write(REG_WINDOW_LEN, 16'hffff);
   read_counter(REG_WINDOW_COUNT, window);
   if (window != previous + 1)
@@ -1718,10 +1735,11 @@ task automatic unit_delays(int pixels[$]);
 endtask
 
 // First ends in the grace period of the boundary just forced, the other
-// ends one time unit later after it, then one more boundary. The window
-// that the forced boundary ended had no hit, so every pixel must give one
-// record of the new window with charge 250, flags 3 and the time of its
-// first end, and LOST_COUNT must not step.
+// ends one time unit later after it, then one more boundary. The other ends
+// are timed from the latest cycle of the swap that force_boundary saw, not
+// from its write. The window that the forced boundary ended had no hit, so
+// every pixel must give one record of the new window with charge 250, flags
+// 3 and the time of its first end, and LOST_COUNT must not step.
 task automatic new_window_pairs(string name, string tag, int pixels[$], int times[$], int grace, longint window,
                                 longint earliest, longint latest);
   hit_event  paired[$];
@@ -1748,7 +1766,7 @@ task automatic new_window_pairs(string name, string tag, int pixels[$], int time
       fail($sformatf("%s: first end of %s accepted in cycle %0d, after the grace period", name,
                      pixel_text(pixels[i]), paired[i].accepted_at[0]));
 
-  // other ends after it
+  // other ends after the grace period of the swap seen
   while (cycle <= latest + grace + 20)
     wait_cycles(1);
   foreach (paired[i])
@@ -1842,9 +1860,11 @@ endtask
 
 // One first end in each lane at time T, alone in its window, sets T_b to
 // T + 257. That window gives no record, since it holds no pixel with both
-// ends. The next window has no hit. In the grace period after it come first
-// ends from T + 0x20400 to T + 0x3F400, which lie behind T + 257, and from
-// T + 0x400 to T + 0x1F400, ahead of it.
+// ends. The next window has no hit. Its boundary is forced in the grace
+// period of the one before, so that its swap waits for the clustering side.
+// In the grace period after it come first ends from T + 0x20400 to
+// T + 0x3F400, which lie behind T + 257, and from T + 0x400 to T + 0x1F400,
+// ahead of it.
 task automatic beam_return_boundary();
   localparam int GRACE = 255;
   localparam int STEP  = 32'h3e00;
@@ -1853,6 +1873,7 @@ task automatic beam_return_boundary();
   int        calibrated[$];
   int        times[$];
   longint    first_window;
+  longint    first_earliest;
   longint    window;
   longint    earliest;
   longint    latest;
@@ -1884,12 +1905,13 @@ task automatic beam_return_boundary();
   foreach (first_pixels[i])
     queue_bare_end(first_pixels[i], 0, base, 300, 0);
   wait_lanes_empty();
-  force_boundary(first_window, earliest, latest);
+  force_boundary(first_window, first_earliest, latest);
 
   // window with no hit
-  while (cycle <= latest + GRACE + 200)
-    wait_cycles(8);
   force_boundary(window, earliest, latest);
+  if (latest < first_earliest + GRACE)
+    fail($sformatf("beam return, T = 0x%05h: swap seen by cycle %0d, within the grace period of the one before from cycle %0d",
+                   base, latest, first_earliest));
   foreach (first_pixels[i]) begin
     take_stray_records(first_pixels[i], strays);
     foreach (strays[r])
