@@ -1809,6 +1809,19 @@ task automatic new_window_pairs(string name, string tag, int pixels[$], int time
   check_counters(0, 0);
 endtask
 
+// Unit calibration in every word, committed with RUN clear, and unit delays
+// for the given pixels. Windows end only when a boundary is forced.
+task automatic unit_first_window(int grace, int pixels[$]);
+  int everything[$];
+  set_registers(16'hffff, 16'hffff, grace, 16, 0, 64, 1);
+  set_run(0);
+  fresh_tables();
+  all_pixels(everything);
+  unit_calibration(everything);
+  unit_delays(pixels);
+  clear_counters();
+endtask
+
 // Called just after a core reset or a BIST exit, with WINDOW_COUNT at the
 // given value. The first window then ends with no hit. A boundary time of 0
 // would put the first ends from 0x20000 to 0x3FFFF in the empty old bank,
@@ -1816,7 +1829,6 @@ endtask
 // (12,2) at 0x0F5CE come first.
 task automatic empty_first_window(string name, string tag, longint windows);
   localparam int GRACE = 255;
-  int     everything[$];
   int     pixels[$];
   int     times[$];
   longint window;
@@ -1829,14 +1841,7 @@ task automatic empty_first_window(string name, string tag, longint windows);
   times  = {32'h2e6c4, 32'h0f5ce, 32'h20000, 32'h23a51, 32'h27f0c, 32'h2b3e7, 32'h33c92, 32'h3a105,
             32'h3ffff, 32'h00400, 32'h1ffff, 32'h08a31};
 
-  // unit calibration in every word, committed with RUN clear
-  set_registers(16'hffff, 16'hffff, GRACE, 16, 0, 64, 1);
-  set_run(0);
-  fresh_tables();
-  all_pixels(everything);
-  unit_calibration(everything);
-  unit_delays(pixels);
-  clear_counters();
+  unit_first_window(GRACE, pixels);
 
   // first window with no hit
   if (lanes_pending() != 0)
@@ -1856,6 +1861,151 @@ task automatic empty_first_window(string name, string tag, longint windows);
   force_boundary(window, earliest, latest);
 
   new_window_pairs(name, tag, pixels, times, GRACE, window, earliest, latest);
+endtask
+
+// ----------------------------------------------------------------------------
+// Grace period after a first window with hits
+// ----------------------------------------------------------------------------
+
+// Called just after power-up, a core reset or a BIST exit, with WINDOW_COUNT
+// at the given value. The first window holds one pixel in each lane, both
+// ends at T + lane, so T_b is T + 260. In the grace period after it come the
+// first ends of four pixels before T_b, which take the old bank, and of four
+// at or after it, which take the new one. The other end of each follows one
+// time unit later, still in the grace period, and pairs in the bank of its
+// first end. A window after a reset or an exit is treated like any other.
+task automatic filled_first_window(string name, string tag, longint windows);
+  localparam int GRACE    = 200;
+  localparam int BASE     = 32'h32e59;
+  localparam int BOUNDARY = BASE + 3 + 16 * 16 + 1;
+  int        first_pixels[$];
+  int        grace_pixels[$];
+  int        grace_offsets[$];
+  int        pixels[$];
+  hit_event  first[$];
+  hit_event  paired[$];
+  hit_event  checked[$];
+  int        times[$];
+  longint    expected_window[$];
+  longint    window;
+  longint    last_window;
+  longint    earliest;
+  longint    latest;
+  longint    lost_before;
+  longint    lost_after;
+  longint    start;
+  longint    value;
+  int        first_time;
+  bit [63:0] strays[$];
+  bit [63:0] record;
+  bit        all_closed;
+
+  // first window in column 1, grace pixels in columns 5 and 9, so no two are neighbours
+  for (int lane = 0; lane < 4; lane++)
+    first_pixels.push_back(16 * lane + 1);
+  grace_pixels  = {16 * 9 + 5, 16 * 8 + 5, 16 * 10 + 5, 16 * 11 + 5,
+                   16 * 12 + 9, 16 * 13 + 9, 16 * 14 + 9, 16 * 15 + 9};
+  grace_offsets = {10, 96, 210, 259, 260, 261, 1000, 32'h1f000};
+  pixels = first_pixels;
+  foreach (grace_pixels[i])
+    pixels.push_back(grace_pixels[i]);
+  unit_first_window(GRACE, pixels);
+
+  // first window
+  if (lanes_pending() != 0)
+    fail($sformatf("%s: %0d hits still offered before RUN, so the first window would hold them", name,
+                   lanes_pending()));
+  set_run(1);
+  foreach (first_pixels[i]) begin
+    first.push_back(new_event(tag));
+    first[i].exact = 1;
+    add_end(first[i], first_pixels[i], 0, BASE + i, 120, 1);
+    add_end(first[i], first_pixels[i], 1, BASE + i, 130, 2);
+    send_event(first[i]);
+  end
+  wait_lanes_empty();
+  read_counter(REG_WINDOW_COUNT, value);
+  if (value != windows)
+    fail($sformatf("%s: WINDOW_COUNT %0d before the forced boundary, expected %0d, so it is not the first swap",
+                   name, value, windows));
+  read_counter(REG_LOST_COUNT, lost_before);
+  force_boundary(window, earliest, latest);
+
+  // first ends in the grace period, then the other ends
+  foreach (grace_pixels[i]) begin
+    paired.push_back(new_event(tag));
+    paired[i].exact = 1;
+    add_end(paired[i], grace_pixels[i], 0, BASE + grace_offsets[i], 120, 1);
+    add_end(paired[i], grace_pixels[i], 1, BASE + grace_offsets[i] + 1, 130, 2);
+    open_events.push_back(paired[i]);
+    queue_event_end(paired[i], 0);
+  end
+  wait_lanes_empty();
+  foreach (paired[i])
+    queue_event_end(paired[i], 1);
+  wait_lanes_empty();
+  foreach (paired[i])
+    if (paired[i].accepted_at[1] + 2 >= earliest + GRACE)
+      fail($sformatf("%s: other end of %s accepted in cycle %0d, after the grace period from cycle %0d", name,
+                     pixel_text(grace_pixels[i]), paired[i].accepted_at[1], earliest));
+  read_counter(REG_LOST_COUNT, lost_after);
+  if (lost_after != lost_before)
+    fail($sformatf("%s: LOST_COUNT stepped by %0d over the boundary and the grace period, expected 0", name,
+                   lost_after - lost_before));
+
+  // boundary after the grace period
+  while (cycle <= latest + GRACE + 20)
+    wait_cycles(1);
+  force_boundary(last_window, earliest, latest);
+  start = cycle;
+  do begin
+    wait_cycles(8);
+    all_closed = 1;
+    foreach (first[i])
+      all_closed &= first[i].closed;
+    foreach (paired[i])
+      all_closed &= paired[i].closed;
+  end while (!all_closed && cycle - start < GRACE + 1000);
+  wait_cycles(64);
+
+  // one record each: the first window's pixels and those before T_b in the
+  // first window, the others in the next
+  foreach (first[i]) begin
+    checked.push_back(first[i]);
+    times.push_back(BASE + i);
+    expected_window.push_back(window);
+  end
+  foreach (paired[i]) begin
+    checked.push_back(paired[i]);
+    times.push_back(BASE + grace_offsets[i]);
+    expected_window.push_back((signed_time(BASE + grace_offsets[i] - BOUNDARY) < 0) ? window : last_window);
+  end
+  foreach (checked[i]) begin
+    take_stray_records(pixels[i], strays);
+    foreach (strays[r])
+      fail($sformatf("%s: record for %s that matches no prediction: %s", name, pixel_text(pixels[i]),
+                     record_text(strays[r])));
+    first_time = times[i] & TIME_MASK;
+    if (checked[i].received.size() != 1) begin
+      fail($sformatf("%s: pixel %s at 0x%05h gave %0d records, expected one of window %0d with size 1, charge 250, flags 3 and time 0x%05h (T_b 0x%05h)",
+                     name, pixel_text(pixels[i]), first_time, checked[i].received.size(), expected_window[i] % 4,
+                     first_time, BOUNDARY & TIME_MASK));
+      checked[i].abandoned = 1;
+      continue;
+    end
+    record = {checked[i].received_window[0], checked[i].received[0]};
+    if (record[63:62] != 2'(expected_window[i]) || record[25:18] != 8'(pixels[i]) ||
+        record[33:26] != 8'(pixels[i]) || record[38:34] != 1 || record[55:39] != 250 || record[61:58] != 4'h3 ||
+        record[17:0] != 18'(first_time))
+      fail($sformatf("%s: pixel %s at 0x%05h: %s, expected window %0d, size 1, charge 250, flags 3 and time 0x%05h (T_b 0x%05h)",
+                     name, pixel_text(pixels[i]), first_time, record_text(record), expected_window[i] % 4, first_time,
+                     BOUNDARY & TIME_MASK));
+  end
+  if (window != windows + 1 || last_window != windows + 2)
+    fail($sformatf("%s: WINDOW_COUNT %0d and %0d after the two boundaries, expected %0d and %0d", name, window,
+                   last_window, windows + 1, windows + 2));
+  void'(missing_records(0));
+  check_counters(0, 0);
 endtask
 
 // One first end in each lane at time T, alone in its window, sets T_b to
@@ -2451,6 +2601,9 @@ task automatic test_resets();
   bit [31:0] old_length;
   bit        done;
 
+  // first window after power-up with hits
+  filled_first_window("first window with hits after power-up", "powerup_filled_window", 0);
+
   for (int p = 0; p < 128; p++)
     pixels.push_back(p);
   configure(200, 4000, 64, 16, 0, 64, 1, pixels, 2);
@@ -2522,6 +2675,11 @@ task automatic test_resets();
   core_reset(20);
   wait_cycles(20);
   empty_first_window("empty first window after a core reset", "reset_empty_window", 0);
+
+  // first window after a core reset with hits
+  core_reset(20);
+  wait_cycles(20);
+  filled_first_window("first window with hits after a core reset", "reset_filled_window", 0);
 
   // core reset alone mid-traffic, with an access during it
   fresh_tables();
@@ -2964,6 +3122,18 @@ task automatic test_mbist();
   quiet_output = 0;
   read_counter(REG_WINDOW_COUNT, windows);
   empty_first_window("empty first window after a BIST exit", "bist_empty_window", windows);
+
+  // first window after a BIST exit with hits
+  enter_bist();
+  run_march(captured);
+  if (captured[MBIST_DR_W - 1:0] != {16'h0000, 16'hffff, 1'b0})
+    fail($sformatf("MBIST register %h before the first window with hits, expected 1fffe", captured[MBIST_DR_W - 1:0]));
+  wir_write(WIR_BYPASS);
+  bist_hold = 0;
+  wait_cycles(50);
+  quiet_output = 0;
+  read_counter(REG_WINDOW_COUNT, windows);
+  filled_first_window("first window with hits after a BIST exit", "bist_filled_window", windows);
 
   for (int p = 0; p < 128; p++)
     pixels.push_back(p);
