@@ -109,14 +109,14 @@ The run table and the run records are in `runs/`.
 - The bench's MBIST start-capture case starts each run with the core
   idle. A start update that comes while the core still drains at BIST
   entry, for example during a calibration copy, has no case.
-- The cases of rule 3 after a window with no hit (resets, swap and mbist
-  runs) send the other ends a fixed number of cycles after the forced
-  boundary, which assumes that the swap comes at once. Had it come more
-  than about 20 cycles later, the other ends of the old RTL would have
-  paired in the old bank by rule 2, and the cases would no longer catch the
-  fault. At the ports, the clear of the window's hit flag at a core reset
-  or a BIST exit cannot be told apart from the rule for a window with no
-  hit, because a first window with hits sets the flag from its own hits.
+- The bench finds the swap of a forced boundary by reading WINDOW_COUNT
+  until it steps, so the grace-period cases of rule 3 place the swap only
+  within one register read (about 20 core cycles). Their timing assumes
+  that WINDOW_COUNT steps within about two cycles of the swap, which the
+  interface description does not state. At the ports, the clear of the
+  window's hit flag at a core reset or a BIST exit cannot be told apart
+  from the rule for a window with no hit, because every swap sets the flag
+  again from the window's own hits.
 - Several of the reset run's 1 ns `hresetn` pulses are released 10 to
   17 ns after an `hclk` edge, later than the 9 ns that integration notes
   section 5 allows. In the simulation, which has no cell delays, their
