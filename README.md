@@ -115,8 +115,9 @@ The run table and the run records are in `runs/`.
   engine neither repair can change an output, because an engine that grows
   is never ready, yet synthesis of the RTL without the term gave 64 more
   cells than run R17's netlist. A repair therefore needs a new layout run,
-  and none was made. The block is built with one engine, and every run
-  passes there.
+  and none was made. The bench's growth pace check reports the held
+  hand-off as slow growth steps, which misleads. The block is built with
+  one engine, and every run passes there.
 - The DIR case's 150-pixel cloud is checked by the sums of sizes and
   charges and the list of seeds, not by each cluster's members; its rows
   are checked exactly against the model.
