@@ -110,8 +110,10 @@ The run table and the run records are in `runs/`.
   of the claim and gates `hand_off` in place of `second_pass` made the
   races run pass, with the two tracks 4 cycles apart and 5.00 cycles per
   step, and the other twelve runs passed too. Taking the term out of
-  `hand_off` would serve as well, because a second-pass claim already
-  waits for every engine to be idle, but that was not simulated. With one
+  `hand_off` serves as well, because a second-pass claim already waits for
+  every engine to be idle: the port bench of commit be32bb5 built with
+  three engines and without the term passed all twelve runs, with the same
+  4 cycles and 5.00 cycles per step. With one
   engine neither repair can change an output, because an engine that grows
   is never ready, yet synthesis of the RTL without the term gave 64 more
   cells than run R17's netlist. A repair therefore needs a new layout run,
