@@ -71,6 +71,21 @@ threads, at commit 0505399) gave::
 Coverage stays at 98.0% of lines and 96.2% of branches, and the mutants at
 30 of 30 and 20 of 20 (29 of 30 and 18 of 20 by the port bench alone).
 
+The release run (``make signoff SIGNOFF_FLAGS=--release`` with 8 threads
+and HOME set, in a fresh clone at commit ab382d5, which holds these bench
+cases) rebuilt run R17 byte for byte (DEF e70d54f9..., ODB b58a97f9...,
+GDS 06df7a98...) and ended::
+
+    PASS  bench        17 of 17 items passed, 473 s
+    PASS  mutants      2 of 2 items passed, 734 s
+    PASS  faults       3 of 3 items passed, 6939 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS cluster_timer: 31 passed; not applicable: frozen, rebuilt, levels
+
+At the release bars the port bench caught 29 of 30 and 18 of 20 mutants,
+with 0, 90 and 110 surviving as before, and every project check of the
+same make passed.
+
 The swap is placed only within one register read, about 20 core cycles,
 and the cases assume that WINDOW_COUNT steps within about two cycles of
 the swap, which the interface description does not state. The resets run
