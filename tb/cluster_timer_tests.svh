@@ -3099,6 +3099,81 @@ task automatic faulted_march(bit [15:0] faulty);
     fail($sformatf("fail %h with stuck-at bits on macros %h", captured[MBIST_FAIL_LSB +: 16], faulty));
 endtask
 
+// BIST is entered while a bank of isolated seeds is being clustered with the
+// output held, so that most seeds wait, and the window timer passes
+// WINDOW_LIMIT during the hold. A seed is counted only as it is marked used,
+// no used bit is set twice in a window, and the exit keeps the counters
+// (*Cluster timer: block implementation specification*, sections 6.5, 6.3
+// and 7.4), so DROP_COUNT can step at most once for each seed that gave no
+// record. The stop at the entry leaves open whether the seed held at the
+// limit drops during the hold, so the step is bounded rather than fixed.
+task automatic limit_during_bist(int pixels[$]);
+  localparam int LIMIT  = 2000;
+  localparam int BEYOND = 3000;
+  int        seeds[$];
+  hit_event  hit_group;
+  longint    window;
+  longint    earliest;
+  longint    latest;
+  longint    start;
+  longint    drops_before;
+  longint    drops_after;
+  int        unrecorded;
+  int        step;
+
+  for (int row = 8; row < 16; row++)
+    for (int column = 2; column < 16; column += 4)
+      seeds.push_back(16 * row + column);
+  configure(200, 4000, 64, 16, 0, 64, 1, seeds, 2);
+
+  // all seeds in one bank
+  ahb_write(REG_WINDOW_LEN, 16'hffff);
+  ahb_write(REG_WINDOW_LIMIT, 16'hffff);
+  ready_percent = 0;
+  foreach (seeds[i]) begin
+    hit_group = new_event("bist_limit_seed");
+    hit_group.exact = 1;
+    add_pixel(hit_group, seeds[i], next_time(event_spacing()), 20, 800, 800, 0);
+    send_event(hit_group);
+  end
+  wait_lanes_empty();
+  force_boundary(window, earliest, latest);
+  ahb_write(REG_WINDOW_LIMIT, LIMIT);
+
+  // A record at the held output shows that clustering has started. The
+  // engines and the FIFO hold far fewer clusters than the bank has seeds.
+  start = cycle;
+  while (clu_valid !== 1'b1 && cycle - start < 2000)
+    wait_cycles(1);
+  if (clu_valid !== 1'b1)
+    fail("BIST at the window limit: no record reached the held output, so clustering never started");
+  wait_cycles(100);
+  read_counter(REG_DROP_COUNT, drops_before);
+
+  quiet_output = 1;
+  enter_bist();
+  if (cycle >= earliest + LIMIT)
+    fail($sformatf("BIST at the window limit: entry done %0d cycles after the swap, not before WINDOW_LIMIT %0d",
+                   cycle - earliest, LIMIT));
+  $display("MBIST entered %0d to %0d cycles after the swap, WINDOW_LIMIT %0d", cycle - latest, cycle - earliest,
+           LIMIT);
+  wait_cycles(int'(latest + LIMIT + BEYOND - cycle));
+  wir_write(WIR_BYPASS);
+
+  read_counter(REG_DROP_COUNT, drops_after);
+  step       = int'((drops_after - drops_before) & 16'hffff);
+  unrecorded = seeds.size() - int'(clusters_received);
+  $display("MBIST held across WINDOW_LIMIT: DROP_COUNT stepped by %0d, %0d seeds gave no record", step, unrecorded);
+  if (step > unrecorded)
+    fail($sformatf("DROP_COUNT stepped by %0d over a BIST hold across WINDOW_LIMIT, above the %0d seeds without a record",
+                   step, unrecorded));
+
+  ahb_write(REG_WINDOW_LEN, cfg_window_len);
+  ahb_write(REG_WINDOW_LIMIT, cfg_window_limit);
+  ready_percent = 100;
+  recover_after_bist(pixels);
+endtask
+
 task automatic test_mbist();
   int        pixels[$];
   bit [63:0] captured;
@@ -3163,6 +3238,9 @@ task automatic test_mbist();
   wir_write(WIR_BYPASS);
   check_bypass();
   recover_after_bist(pixels);
+
+  // window limit passed while BIST holds a bank with waiting seeds
+  limit_during_bist(pixels);
 
   // abort with wrstn in the middle of a March
   mbist_abort_case();
