@@ -147,7 +147,9 @@ DR-5   resets passes: ``hresetn`` alone at ten points of the handshake and
        ``hresetn`` (the slave was held in reset two cycles longer than the
        port), and the fabric domain now takes ``hresetn`` directly
 DR-6   mbist passes on the RTL: entry during traffic, done without fail on
-       all 16 macros, exit and an abort by ``wrstn``. The project's BIST
+       all 16 macros, exit and an abort by ``wrstn``. An entry while a bank
+       of waiting seeds is clustered, held past WINDOW_LIMIT, steps
+       DROP_COUNT by 1 for 32 seeds without a record. The project's BIST
        check on the placed netlist passes with the abort too. The random
        runs give 4% of the delay words a zero weight, and every record with
        ``zero_wt`` matches the model and ZERO_WEIGHT_COUNT

@@ -126,6 +126,11 @@ The run table and the run records are in `runs/`.
 - The bench's MBIST start-capture case starts each run with the core
   idle. A start update that comes while the core still drains at BIST
   entry, for example during a calibration copy, has no case.
+- The specification does not say whether the seed that the dispatcher
+  holds when WINDOW_LIMIT passes during a memory BIST hold is dropped. The
+  RTL counts it once in DROP_COUNT, and the mbist run checks only that the
+  step stays within the seeds that gave no record (run record "Bench:
+  window limit during a memory BIST hold").
 - The bench finds the swap of a forced boundary by reading WINDOW_COUNT
   until it steps, so the grace-period cases of rule 3 place the swap only
   within one register read (about 20 core cycles). Their timing assumes
