@@ -389,8 +389,11 @@ module seed_dispatcher
     end
   end
 
+  // The hand-off does not look at the pass. A second-pass seed already
+  // waited for every engine to be idle at its claim, and no engine starts
+  // between the claim and this hand-off.
   assign hand_off   = (search_state == SEARCH_RUN) && (slot_state == SLOT_FULL) && !hold &&
-                      !cl_stop && !cl_start && (!second_pass || !any_busy);
+                      !cl_stop && !cl_start;
   assign seed_valid = target & {NUM_ENGINES{hand_off}};
   assign seed_take  = |(seed_valid & seed_ready);
 

@@ -96,30 +96,6 @@ The run table and the run records are in `runs/`.
   mutants 92 and 97 equivalent and sets 96 aside by its rule, and `make
   proofs` proves the event-count gate mutant and the seed-drop mutant (96)
   equivalent on this RTL, each with a copy that must fail and does.
-- With `NUM_ENGINES` = 3 (a bench build from an uncommitted copy of the
-  top with that default) the `races` run fails two checks: two tracks from
-  column 2 grown one after the other, records 71 cycles apart, and growth
-  steps of 7.50 cycles each. The fault is in the seed dispatcher, and the
-  bench is right. The hand-off of the held seed is gated by the search's
-  current pass rather than the pass in which the seed was claimed. The
-  search reports its first pass exhausted in the cycle in which the last
-  first-pass seed reaches the slot, so that seed waits, like a second-pass
-  seed, until no engine grows, and the engine that just grew takes it. The
-  growth step itself stays at 5 cycles. In an instrumented three-engine
-  build of the bench with the bound checks, a register that keeps the pass
-  of the claim and gates `hand_off` in place of `second_pass` made the
-  races run pass, with the two tracks 4 cycles apart and 5.00 cycles per
-  step, and the other twelve runs passed too. Taking the term out of
-  `hand_off` serves as well, because a second-pass claim already waits for
-  every engine to be idle: the port bench of commit be32bb5 built with
-  three engines and without the term passed all twelve runs, with the same
-  4 cycles and 5.00 cycles per step. With one
-  engine neither repair can change an output, because an engine that grows
-  is never ready, yet synthesis of the RTL without the term gave 64 more
-  cells than run R17's netlist. A repair therefore needs a new layout run,
-  and none was made. The bench's growth pace check reports the held
-  hand-off as slow growth steps, which misleads. The block is built with
-  one engine, and every run passes there.
 - The DIR case's 150-pixel cloud is checked by the sums of sizes and
   charges and the list of seeds, not by each cluster's members; its rows
   are checked exactly against the model.
