@@ -531,6 +531,11 @@ each side of a change of ``A_BIST_EN``. A start bit in the MBIST data
 register then runs March C- on all 16 macros at once, at 133 MHz. Each
 macro's collar compares its read data locally and reports done and fail.
 
+The window timer runs on during BIST while CTRL.RUN is set. If it reaches
+WINDOW_LIMIT while the dispatcher is stopped, the dispatcher drops the seed
+that it holds or is fetching, which counts in DROP_COUNT, and counts no other
+seed. The exit clears the rest of the bank.
+
 A COMMIT written while BIST_ACTIVE reads 1 is ignored. It does not set
 COMMIT_PENDING, and no copy starts. A commit that is pending when BIST is
 entered starts no copy during BIST and is cleared at the exit, so the active

@@ -102,11 +102,10 @@ The run table and the run records are in `runs/`.
 - The bench's MBIST start-capture case starts each run with the core
   idle. A start update that comes while the core still drains at BIST
   entry, for example during a calibration copy, has no case.
-- The specification does not say whether the seed that the dispatcher
-  holds when WINDOW_LIMIT passes during a memory BIST hold is dropped. The
-  RTL counts it once in DROP_COUNT, and the mbist run checks only that the
-  step stays within the seeds that gave no record (run record "Bench:
-  window limit during a memory BIST hold").
+- The mbist run's case with WINDOW_LIMIT passed during a BIST hold checks
+  that DROP_COUNT steps by no more than the seeds that gave no record, not
+  by exactly one as specification 7.4 gives. The step was 1 in run record
+  "Bench: window limit during a memory BIST hold".
 - The bench finds the swap of a forced boundary by reading WINDOW_COUNT
   until it steps, so the grace-period cases of rule 3 place the swap only
   within one register read (about 20 core cycles). Their timing assumes
