@@ -967,6 +967,164 @@ task automatic growth_pace();
                    span[0], span[1]));
 endtask
 
+// ----------------------------------------------------------------------------
+// Pass-1 seeds and idle engines
+// ----------------------------------------------------------------------------
+
+// A row of 16 complete pixels in track order, both ends of the i-th at
+// start + i with charge 200
+function automatic hit_event row_track(string name, int row, int start);
+  hit_event hit_group;
+  int       column;
+  hit_group = new_event(name);
+  hit_group.exact = 1;
+  for (int i = 0; i < 16; i++) begin
+    column = (model.direction > 0) ? i : 15 - i;
+    add_end(hit_group, 16 * row + column, 0, start + i, 200, 0);
+    add_end(hit_group, 16 * row + column, 1, start + i, 200, 0);
+  end
+  return hit_group;
+endfunction
+
+// Tracks A (row 6) and B (row 11) from the first column, and with lone set
+// pixel C in row 15 and the last column, then a forced boundary. Each gives
+// one record, whose cycle goes to leave.
+task automatic handoff_window(input string name, input int start, input bit lone, output longint leave[3]);
+  hit_event tracks[$];
+  int       pixel;
+  longint   window;
+  longint   earliest;
+  longint   latest;
+  longint   begin_wait;
+  bit       all_closed;
+
+  tracks.push_back(row_track("handoff_A", 6, start));
+  tracks.push_back(row_track("handoff_B", 11, start + 100));
+  if (lone) begin
+    pixel = 16 * 15 + ((model.direction > 0) ? 15 : 0);
+    tracks.push_back(new_event("handoff_C"));
+    tracks[2].exact = 1;
+    add_end(tracks[2], pixel, 0, start + 400, 200, 0);
+    add_end(tracks[2], pixel, 1, start + 400, 200, 0);
+  end
+  foreach (tracks[k])
+    send_event(tracks[k]);
+  wait_lanes_empty();
+  force_boundary(window, earliest, latest);
+
+  begin_wait = cycle;
+  do begin
+    wait_cycles(8);
+    all_closed = 1;
+    foreach (tracks[k])
+      all_closed &= tracks[k].closed;
+  end while (!all_closed && cycle - begin_wait < 3000);
+
+  leave = '{-1, -1, -1};
+  foreach (tracks[k]) begin
+    if (tracks[k].received.size() != 1) begin
+      fail($sformatf("idle engines, %s: %s gave %0d records, expected one", name, tracks[k].name,
+                     tracks[k].received.size()));
+      tracks[k].abandoned = 1;
+    end else begin
+      leave[k] = tracks[k].received_cycle[0];
+    end
+  end
+endtask
+
+// Every pass-1 seed goes to an idle engine once the dispatcher has it, the
+// last one of the bank too. A step takes 5 cycles and a fit at most 24, so
+// B grown after A's 16 steps would leave at least 80 - 24 = 56 cycles after
+// A. With a second engine, B's claim, bank read and hand-off are given one
+// step, so B must leave within 5 + 24 = 29 cycles of A. C grown after the
+// last steps of A and B would leave at most 24 - 5 + 1 = 20 cycles before
+// the later of the two (one cycle for the output arbiter), so with a third
+// engine it must leave earlier. The search has no pace in the
+// specification, and this also asks that C is handed out within about 30
+// cycles of A. With one engine B follows A, and C follows B, each within
+// one hand-off.
+task automatic idle_engine_handoff();
+  localparam int STEP         = 5;
+  localparam int FIT          = 24;
+  localparam int PIXELS       = 16;
+  localparam int SERIAL_GAP   = PIXELS * STEP - FIT;
+  localparam int PARALLEL_GAP = STEP + FIT;
+  localparam int HELD_LEAD    = FIT - STEP + 1;
+  int     pixels[$];
+  int     directions[2];
+  int     start;
+  longint leave[3];
+  longint gap;
+  longint lead;
+  string  name;
+  string  tracks_text[2];
+  int     window_len;
+  int     window_limit;
+  int     grace;
+  int     direction;
+
+  window_len   = cfg_window_len;
+  window_limit = cfg_window_limit;
+  grace        = cfg_grace;
+  direction    = cfg_direction;
+  for (int column = 0; column < 16; column++)
+    pixels.push_back(16 * 6 + column);
+  for (int column = 0; column < 16; column++)
+    pixels.push_back(16 * 11 + column);
+  pixels.push_back(16 * 15 + 0);
+  pixels.push_back(16 * 15 + 15);
+  set_registers(16'hffff, 16'hffff, 64, 12, 0, 64, 1);
+  set_run(0);
+  unit_calibration(pixels);
+  unit_delays(pixels);
+  wait_cycles(300);
+
+  directions   = '{1, -1};
+  tracks_text  = '{"A and B", "A, B and C"};
+  foreach (directions[d]) begin
+    cfg_direction   = directions[d];
+    model.direction = directions[d];
+    set_run(1);
+    wait_cycles(300);
+    start = next_time(event_spacing());
+    void'(next_time(6000));
+
+    for (int lone = 0; lone < 2; lone++) begin
+      name = $sformatf("DIR %0d, window with %s", d, tracks_text[lone]);
+      handoff_window(name, start + 5000 * lone, lone[0], leave);
+      if (leave[0] < 0 || leave[1] < 0 || (lone && leave[2] < 0))
+        continue;
+      gap = leave[1] - leave[0];
+      if (lone) begin
+        lead = ((leave[0] > leave[1]) ? leave[0] : leave[1]) - leave[2];
+        $display("idle engines, %s: records of B and C at %0d and %0d cycles from A's", name, gap,
+                 leave[2] - leave[0]);
+      end else begin
+        $display("idle engines, %s: record of B at %0d cycles from A's", name, gap);
+      end
+
+      if (engine_count >= 2 && gap > PARALLEL_GAP)
+        fail($sformatf("idle engines, %s: B's record left %0d cycles after A's, over %0d, so its pass-1 seed waited for A's growth while an engine was idle",
+                       name, gap, PARALLEL_GAP));
+      if (engine_count >= 3 && lone && lead <= HELD_LEAD)
+        fail($sformatf("idle engines, %s: C's record left %0d cycles before the later of A's and B's, not more than %0d, so the last pass-1 seed waited for their growth while an engine was idle",
+                       name, lead, HELD_LEAD));
+      if (engine_count == 1 && (gap < SERIAL_GAP || gap > PIXELS * STEP + PARALLEL_GAP))
+        fail($sformatf("idle engines, %s: B's record left %0d cycles after A's on one engine, expected %0d to %0d",
+                       name, gap, SERIAL_GAP, PIXELS * STEP + PARALLEL_GAP));
+      if (engine_count == 1 && lone && (lead > HELD_LEAD || -lead > STEP + PARALLEL_GAP))
+        fail($sformatf("idle engines, %s: C's record left %0d cycles after B's on one engine, expected %0d to %0d",
+                       name, -lead, -HELD_LEAD, STEP + PARALLEL_GAP));
+    end
+  end
+
+  void'(missing_records(0));
+  check_counters(0, 0);
+  set_registers(window_len, window_limit, grace, 16, 0, 64, direction);
+  set_run(1);
+  wait_cycles(300);
+endtask
+
 task automatic test_races();
   int       pixels[$];
   int       track[$];
@@ -1063,6 +1221,7 @@ task automatic test_races();
     drain(2000, 40000);
   end
   direction_during_clustering();
+  idle_engine_handoff();
   finish_traffic(0, 1000, 20000);
 endtask
 
