@@ -4,6 +4,7 @@
 
 BENCH_DIR    ?= build/tb
 CHECKS_DIR   ?= build/tb_checks
+ENGINES3_DIR ?= build/tb_engines3
 BENCH_PERIOD ?= 7.518
 BENCH_JOBS   ?= 4
 
@@ -26,7 +27,10 @@ BENCH_RUNS   := test=workload test=idle test=resets test=races test=swap \
 # with the bound checks has it
 CHECKS_RUNS  := $(BENCH_RUNS) test=counters
 
-.PHONY: bench bench-build bench-checks bench-checks-build
+# the runs in which several engines grow at once
+ENGINES3_RUNS := test=races test=workload
+
+.PHONY: bench bench-build bench-checks bench-checks-build bench-engines3 bench-engines3-build
 
 # ---------------------------------------------------------------------------
 # Builds
@@ -51,9 +55,15 @@ $(BENCH_DIR)/obj/Vcluster_timer_tb: $(BENCH_DEPS)
 $(CHECKS_DIR)/obj/Vcluster_timer_tb: $(BENCH_DEPS)
 	$(call bench_build,$(CHECKS_DIR),-DBOUND_CHECKS)
 
-bench-build: $(BENCH_DIR)/obj/Vcluster_timer_tb
+# The same bench with three cluster engines
+$(ENGINES3_DIR)/obj/Vcluster_timer_tb: $(BENCH_DEPS)
+	$(call bench_build,$(ENGINES3_DIR),-DBENCH_ENGINES=3)
+
+bench-build: $(BENCH_DIR)/obj/Vcluster_timer_tb $(ENGINES3_DIR)/obj/Vcluster_timer_tb
 
 bench-checks-build: $(CHECKS_DIR)/obj/Vcluster_timer_tb
+
+bench-engines3-build: $(ENGINES3_DIR)/obj/Vcluster_timer_tb
 
 # ---------------------------------------------------------------------------
 # Runs
@@ -62,8 +72,8 @@ bench-checks-build: $(CHECKS_DIR)/obj/Vcluster_timer_tb
 # Every run from the project root. A run passes when its last verdict is
 # BENCH PASS and the simulator reports no error. The errors of a failed run
 # are printed. $(1) build folder, $(2) runs
-define bench_runs
-	@failed=0; \
+define run_list
+	echo "$(1)"; \
 	for run in $(2); do \
 	  args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
 	  start=$$(date +%s.%N); \
@@ -76,13 +86,25 @@ define bench_runs
 	    failed=$$((failed + 1)); \
 	    grep -h -E '%Error|^ERROR' $(1)/$$run.log | head -5 | sed 's/^/    /'; \
 	  fi; \
-	done; \
-	echo "$$failed runs failed"; \
-	[ $$failed -eq 0 ]
+	done;
 endef
 
-bench: $(BENCH_DIR)/obj/Vcluster_timer_tb
-	$(call bench_runs,$(BENCH_DIR),$(BENCH_RUNS))
+# The one-engine runs and the three-engine runs, all run before the verdict
+bench: $(BENCH_DIR)/obj/Vcluster_timer_tb $(ENGINES3_DIR)/obj/Vcluster_timer_tb
+	@failed=0; \
+	$(call run_list,$(BENCH_DIR),$(BENCH_RUNS)) \
+	$(call run_list,$(ENGINES3_DIR),$(ENGINES3_RUNS)) \
+	echo "$$failed runs failed"; \
+	[ $$failed -eq 0 ]
 
 bench-checks: $(CHECKS_DIR)/obj/Vcluster_timer_tb
-	$(call bench_runs,$(CHECKS_DIR),$(CHECKS_RUNS))
+	@failed=0; \
+	$(call run_list,$(CHECKS_DIR),$(CHECKS_RUNS)) \
+	echo "$$failed runs failed"; \
+	[ $$failed -eq 0 ]
+
+bench-engines3: $(ENGINES3_DIR)/obj/Vcluster_timer_tb
+	@failed=0; \
+	$(call run_list,$(ENGINES3_DIR),$(ENGINES3_RUNS)) \
+	echo "$$failed runs failed"; \
+	[ $$failed -eq 0 ]

@@ -231,6 +231,11 @@ module cluster_timer_tb;
     .wrstn         (wrstn)
   );
 
+  // engine count of the three-engine bench build
+`ifdef BENCH_ENGINES
+  defparam dut.NUM_ENGINES = `BENCH_ENGINES;
+`endif
+
   // ==========================================================================
   // Bench state
   // ==========================================================================
