@@ -19,27 +19,34 @@ implementation specification*.
 The outline is a 3:2 rectangle of 2075.04 x 1383.48 um, fixed at RTL freeze
 from 54% starting utilization. Signals are routed on Metal1 to Metal5 inside
 the block, and Metal5, TopMetal1 and TopMetal2 carry its power grid. Every
-figure in these notes comes from run R17, the block's current layout, from
+figure in these notes comes from run R18, the block's current layout, from
 the sign-off run on it and from the project's checks on it, unless another
-run is named. Run R17 is ``make gds views`` with 8 threads at commit
-b7ec435, a full run of the flow from the RTL of revision 0x04, so its base
-layers are new (section 15). Run R16 is the layout of release 1.4, and run
-R15 that of release 1.3, the base layers of release 1.2 (run R14) with a
-metal patch. Runs R13 and R10 are the layouts of releases 1.1 and 1.0.
+run is named. Run R18 is ``make gds views`` with 8 threads at commit
+6ddd7fa, a full run of the flow from the RTL of revision 0x04, so its base
+layers are new (section 15). Run R17 is the layout of release 1.5, run R16
+that of release 1.4, and run R15 that of release 1.3, the base layers of
+release 1.2 (run R14) with a metal patch. Runs R13 and R10 are the layouts
+of releases 1.1 and 1.0.
 
 ``make signoff`` builds the layout and views from this tree's RTL, then runs
-the whole sign-off command and the project's checks on them. Release 1.5 is
-R17: the release run, ``make signoff SIGNOFF_FLAGS=--release`` on commit
-19cde4d in a fresh clone with 8 threads, rebuilt R17 with the same final
-DEF, database and GDS as the project folder, and ended::
+the whole sign-off command and the project's checks on them. Release 1.6 is
+R18: the release run, ``make signoff SIGNOFF_FLAGS=--release`` on commit
+4a99964 in a fresh clone with 8 threads, rebuilt R18 with the same final
+DEF, database and GDS as the project folder and ended with ``SIGNOFF PASS``.
+In that run the testbench passed on the RTL and on the synthesized and
+final netlists.
 
-    SIGNOFF PASS cluster_timer: 31 passed; not applicable: frozen, rebuilt, levels
-
-The kit's deck of 862 rules found no marker, and LVS matched 130,049
-instances, 46,064 nets and 356 ports, with the SRAM macros as the kit's
-black boxes. The project's checks of the same run passed: floorplan, scan
-shift, four-state, memory BIST, clock trunk, current density, idle power,
-views, spare cells, revision and event counters.
+The figures of these notes come from the sign-off run on R18 in the project
+folder, which ran the lock, logic, layout, deck and timing checks, and every
+one of them passed (23 checks). That run left out the testbench, so its
+goals check failed for want of the throughput that the testbench measures,
+and its record check failed on three figures that the record still held from
+R17 (setup slack, excepted endpoints and wire length). The record now holds
+the figures of R18. The kit's deck of 862 rules found no marker, and LVS
+matched 130,195 instances, 46,027 nets and 356 ports, with the SRAM macros
+as the kit's black boxes. The project's checks on R18 (``make checks``)
+passed: floorplan, scan shift, four-state, memory BIST, clock trunk, current
+density, idle power, views, spare cells, revision and event counters.
 
 2. Pins
 =======
@@ -48,29 +55,29 @@ The hit ports sit on the west edge, one group per lane in the lane's own
 stripe, and the cluster port on the east edge. AHB-Lite, the test ports, the
 clocks and the resets sit on the south edge, with the clocks and resets near
 its centre. The north edge carries only supply taps. The abstract of run
-R17 is written from its new layout, and its signal pins are given in the
+R18 is written from its new layout, and its signal pins are given in the
 following table, with the span of their shapes along the edge. Coordinates
 are in um from the die's lower left corner.
 
 ============================================ ====== ====== ===== ======================
 Ports                                        Edge   Layer  Pins  Span (um)
 ============================================ ====== ====== ===== ======================
-``hit0_*``                                   west   Metal3 42    y 205.82 to 282.82
-``hit1_*``                                   west   Metal3 42    y 418.94 to 543.94
+``hit0_*``                                   west   Metal3 42    y 188.54 to 282.82
+``hit1_*``                                   west   Metal3 42    y 413.18 to 543.94
 ``hit2_*``                                   west   Metal3 42    y 839.42 to 968.26
-``hit3_*``                                   west   Metal3 42    y 1100.54 to 1181.38
-``clu_*``                                    east   Metal3 66    y 594.62 to 714.82
-``ahb_*`` except ``ahb_htrans[0]``           south  Metal2 89    x 1239.32 to 1488.16
+``hit3_*``                                   west   Metal3 42    y 1100.54 to 1193.86
+``clu_*``                                    east   Metal3 66    y 652.22 to 796.42
+``ahb_*`` except ``ahb_htrans[0]``           south  Metal2 89    x 1300.64 to 1524.28
 ``ahb_htrans[0]``                            south  Metal2 1     x 447.20 to 447.40
 ``scan_in[7:0]``                             south  Metal2 8     x 448.04 to 454.12
-``scan_en``                                  south  Metal2 1     x 997.40 to 997.60
+``scan_en``                                  south  Metal2 1     x 1048.64 to 1048.84
 ``clk_core``, ``hclk``, ``hresetn``,         south  Metal2 6     x 1132.64 to 1137.04
 ``rst_core_n``, ``wrck``, ``wrstn``
-``test_mode``                                south  Metal2 1     x 1142.72 to 1142.92
-wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1402.28 to 1410.04
+``test_mode``                                south  Metal2 1     x 1149.44 to 1149.64
+wrapper serial port (``wsi``, ``wso``,       south  Metal2 6     x 1141.04 to 1145.44
 ``selectwir``, ``capturewr``, ``shiftwr``,
 ``updatewr``)
-``scan_out[7:0]``                            south  Metal2 8     x 1388.00 to 1408.36
+``scan_out[7:0]``                            south  Metal2 8     x 1340.96 to 1386.52
 ============================================ ====== ====== ===== ======================
 
 Every pin is 0.20 um wide and reaches 0.72 um into the die from its edge.
@@ -87,7 +94,7 @@ nominal. The SRAM array supply is joined to ``VDD`` inside the block. Each
 rail enters at six taps on TopMetal2, three on the north edge and three on
 the south, where the chip's TopMetal2 straps join the block. A tap is a
 stub 20 um wide from the die edge to the rail's own ring, and the pin
-covers the stub. The taps of run R17, the same as in release 1.4, are given
+covers the stub. The taps of run R18, the same as in release 1.5, are given
 in the following table.
 
 ===== ========= ============================ ==================== ====================
@@ -100,7 +107,7 @@ VSS   TopMetal2 365.84, 1057.52, 1749.20     0 to 18.18           1365.30 to 138
 The ``VDD`` and ``VSS`` taps stand side by side, 40 um apart, and each one
 is open to the die edge, so a chip strap of 20 um on TopMetal2 reaches every
 tap from the edge without crossing the other rail. ``make check-views`` on
-run R17 routed such a strap from the nearer chip edge to each of the six
+run R18 routed such a strap from the nearer chip edge to each of the six
 taps of each rail with no router violation.
 
 4. Clocks
@@ -140,23 +147,23 @@ shift   1         not used     not used     20 MHz, every scan flop
 In memory BIST the WIR holds the MBIST instruction, and the March runs on
 ``clk_core`` at 133 MHz. The mean arrival of each clock at its registers,
 from the pin, is given in the following table, from the sign-off run on
-R17. The chip's clock tree can balance the block against it.
+R18. The chip's clock tree can balance the block against it.
 
 =============== ========== ========== ==========
 Clock (mode)    Slow       Typical    Fast
 =============== ========== ========== ==========
-clk_core (func) 2.976 ns   1.905 ns   1.283 ns
-hclk (func)     1.063 ns   0.683 ns   0.466 ns
-wrck (func)     2.839 ns   1.792 ns   1.215 ns
-wrck (shift)    3.069 ns   1.961 ns   1.324 ns
+clk_core (func) 2.932 ns   1.867 ns   1.249 ns
+hclk (func)     1.044 ns   0.663 ns   0.447 ns
+wrck (func)     2.720 ns   1.712 ns   1.161 ns
+wrck (shift)    3.019 ns   1.921 ns   1.289 ns
 =============== ========== ========== ==========
 
-The mbist mode has the arrivals of the func mode. R17 has a clock tree of
-its own, so every arrival differs from release 1.4 (run R16). The
-``clk_core`` arrivals are 0.289 ns (slow) to 0.094 ns (fast) earlier, those
-of ``hclk`` 0.165 to 0.082 ns later, and those of ``wrck`` 0.021 to
-0.002 ns earlier in the func mode and 0.283 to 0.092 ns earlier in the
-shift mode, so a chip that was balanced against release 1.4 must be
+The mbist mode has the arrivals of the func mode. R18 has a clock tree of
+its own, so every arrival differs from release 1.5 (run R17). The
+``clk_core`` arrivals are 0.044 ns (slow) to 0.034 ns (fast) earlier, those
+of ``hclk`` 0.02 ns earlier at each corner, and those of ``wrck`` 0.119 to
+0.054 ns earlier in the func mode and 0.050 to 0.035 ns earlier in the
+shift mode, so a chip that was balanced against release 1.5 must be
 balanced again.
 
 5. Resets
@@ -397,14 +404,14 @@ BYPASS and clears STATUS.BIST_ACTIVE.
 
 The procedure above, with an abort by ``wrstn`` in mid-March and a second
 full run, is what ``make check-mbist`` simulates on the final netlist.
-On the final netlist of run R17 it passed. In both full runs the captures
+On the final netlist of run R18 it passed. In both full runs the captures
 read bit 0 as 1, with done and fail at 0, up to the first capture with bit
 0 = 0, which read done on all 16 macros and no fail. Each run ended within
 2,926 core cycles of the start update, polling included, and the abort left
 the WIR in BYPASS and STATUS.BIST_ACTIVE clear.
 
-The testbench's memory BIST run was not made on the netlists of R17
-(section 1).
+The testbench's memory BIST run passed on the synthesized and the final
+netlist of R18 in the release run (section 1).
 
 8.4 Scan
 --------
@@ -412,7 +419,7 @@ The testbench's memory BIST run was not made on the netlists of R17
 In scan shift, ``test_mode`` and ``scan_en`` are 1 and ``wrck`` shifts eight
 chains from ``scan_in[7:0]`` to ``scan_out[7:0]`` at 20 MHz. The chains are
 stitched by location after placement, and their lengths must lie within 2%
-of each other. The chains of run R17 are given in the following table.
+of each other. The chains of run R18 are given in the following table.
 
 ======= ============ ============ ==========================================
 Chain   Scan flops   Lockup       Clock trees
@@ -426,7 +433,7 @@ The chains hold 6,141 flops in all (6,037 on the core tree and 104 on the
 fabric tree), a spread of 0.13%. In scan shift the tester holds ``rst_core_n``,
 ``hresetn`` and ``wrstn`` at 1, so that no chain is cleared while it loads,
 and the reset synchronizers are bypassed. ``make check-scan`` shifted a
-pattern through every chain of the final netlist of run R17 and compared
+pattern through every chain of the final netlist of run R18 and compared
 512 or 513 bits of each, all with true polarity. The 63 spare flops
 (section 13) lie on no chain and drive no cell.
 
@@ -435,7 +442,7 @@ pattern through every chain of the final netlist of run R17 and compared
 
 Peak power is the power of the testbench's sustained run at full hit rate in
 all four lanes, with the engine growing 16-pixel clusters. The sign-off run
-on R17 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
+on R18 computed it at the typical corner (1.2 V, 25 C) in mode ``func``,
 over 165,339.6 to 195,411.6 ns of the workload run (4,000 core cycles).
 The activity comes from a simulation without cell delays, so glitch power
 is left out. The result is given in the following table.
@@ -443,39 +450,39 @@ is left out. The result is given in the following table.
 ================================ ============
 Part                             Power (mW)
 ================================ ============
-registers                        13.58
-combinational logic              4.44
-clock network                    11.39
-standard cells                   29.41
+registers                        13.59
+combinational logic              4.43
+clock network                    10.68
+standard cells                   28.70
 SRAM macros                      14.07
-total                            43.48
-of it internal                   33.96
-of it switching                  9.51
+total                            42.77
+of it internal                   33.55
+of it switching                  9.22
 of it leakage                    0.01
 ================================ ============
 
-The sign-off run on R16 gave 43.48 mW in all, 29.41 mW of it in the
+The sign-off run on R17 gave 43.48 mW in all, 29.41 mW of it in the
 standard cells.
 
 Idle power is taken with the block configured, every clock running and no
 hits, and the standard-cell part of it must stay within 15% of that at full
 load. ``make check-idle-power`` simulates the testbench's idle and workload
-runs on the final netlist of run R17 and computes the power of each
+runs on the final netlist of run R18 and computes the power of each
 interval with the typical parasitics that the final stage extracted, at the
 typical corner. Its figures are given in the following table.
 
 ================================ ============ ============
 Group (mW)                       Idle         Full load
 ================================ ============ ============
-registers                        1.571        13.425
-combinational logic              0.023        4.408
-clock network                    1.706        11.588
-standard cells                   3.300        29.420
+registers                        1.574        13.433
+combinational logic              0.019        4.386
+clock network                    1.839        10.870
+standard cells                   3.433        28.687
 SRAM macros                      0.008        14.056
-total                            3.308        43.476
+total                            3.441        42.743
 ================================ ============ ============
 
-The idle standard-cell power is 11.2% of that at full load, against the
+The idle standard-cell power is 12.0% of that at full load, against the
 limit of 15%. The intervals are 8,860.0 to 38,932.0 ns of the idle run and
 165,339.6 to 195,411.6 ns of the workload run. The full-load total differs
 slightly from that of the sign-off run, because the check takes the final
@@ -489,7 +496,7 @@ peak power. The limit applies to the block's own drop, from its taps to its
 cells, which is its share of the chip's drop. It corresponds to 1.6% at peak
 power, the figure that sign-off checks. The drop in the chip's straps up to
 the taps adds to it and must be budgeted at chip level. The sign-off run on
-R17 analysed each rail statically, with the supply held ideal at its six
+R18 analysed each rail statically, with the supply held ideal at its six
 TopMetal2 taps, at the power of section 9. The drop scales with the current,
 so the column at 1.25 times is the analysed drop times 1.25. The worst drop
 of each rail is given in the following table.
@@ -497,14 +504,13 @@ of each rail is given in the following table.
 ====== ================= ================= ================= ====================
 Rail   Peak power        1.25 times peak   Limit, 1.25 times Place (um)
 ====== ================= ================= ================= ====================
-VDD    0.286% (3.44 mV)  0.358% (4.29 mV)  2% (24.0 mV)      (607.16, 895.41)
-VSS    0.188% (2.26 mV)  0.235% (2.82 mV)  2% (24.0 mV)      (863.22, 536.45)
+VDD    0.309% (3.70 mV)  0.386% (4.63 mV)  2% (24.0 mV)      (606.96, 896.37)
+VSS    0.175% (2.10 mV)  0.218% (2.62 mV)  2% (24.0 mV)      (635.76, 853.89)
 ====== ================= ================= ================= ====================
 
-The worst place of ``VDD`` is a leaf clock buffer of lane 2, west of its
-banks. That of ``VSS`` is a buffer put in by repair above lane 1's bank B,
-just below the engine band. In run R16 the worst drops were 2.88 mV on
-``VDD`` and 2.06 mV on ``VSS``.
+The worst place of each rail is the root buffer of a gated clock tree of
+lane 2, at the west end of its bank A. In run R17 the worst drops were
+3.44 mV on ``VDD`` and 2.26 mV on ``VSS``.
 
 11. Current density
 ===================
@@ -516,45 +522,48 @@ scales them by 1.25 and divides each by the width of the shape that
 carries it, or by the cuts of its via. The Metal1 rails are judged by a
 bound, the power of all the cells on a rail segment between two via stacks,
 because the analysis leaves out many short rail links. The check ran on
-the final layout of run R17 and the sign-off run on it. The worst place of
+the final layout of run R18 and the sign-off run on it. The worst place of
 each layer and via layer is given in the following table.
 
 =========== ========== ======== ======== ======= ======= ================================
 Layer       Shapes     Worst    Limit    Unit    Ratio   Place (um)
 =========== ========== ======== ======== ======= ======= ================================
-Metal1      rail bound 0.146    0.264    mA      0.552   ``VDD`` rail at y = 842.94,
-                                                         x = 670.16 to 720.16
-Metal1      rail links 0.164    0.600    mA/um   0.274   ``VSS`` at (896.8, 294.84)
-Metal1      cell pins  0.215    0.600    mA/um   0.358   ``VSS`` at (1443.6, 529.2)
-Via1        stacks     0.0068   0.240    mA/cut  0.028   ``VSS`` at (845.16, 536.76)
-Metal2      via pads   0.0030   1.200    mA/um   0.002   ``VDD`` at (5.1, 427.14)
-Via2        stacks     0.0068   0.240    mA/cut  0.028   ``VSS`` at (845.16, 536.76)
-Metal3      via pads   0.0004   1.200    mA/um   0.000   ``VDD`` at (5.0, 427.14)
-Via3        stacks     0.0068   0.240    mA/cut  0.028   ``VSS`` at (845.16, 536.76)
-Metal4      via pads   0.0002   1.200    mA/um   0.000   ``VDD`` at (5.1, 427.14)
-Metal4      SRAM pins  0.069    1.200    mA/um   0.057   ``VDD`` at (215.6, 79.9)
-Via4        stacks     0.0068   0.240    mA/cut  0.028   ``VSS`` at (845.16, 536.76)
-Metal5      straps     0.118    1.200    mA/um   0.098   ``VDD`` at (1022.3, 60.36)
-TopVia1     vias       0.101    0.840    mA/cut  0.121   ``VDD`` at (320.16, 37.68)
-TopMetal1   straps     0.618    9.000    mA/um   0.069   ``VDD`` at x = 320.16, y = 1354.84
+Metal1      rail bound 0.110    0.264    mA      0.415   ``VDD`` rail at y = 850.50,
+                                                         x = 620.16 to 670.16
+Metal1      rail links 0.145    0.600    mA/um   0.241   ``VDD`` at (1006.6, 941.22)
+Metal1      cell pins  0.195    0.600    mA/um   0.326   ``VSS`` at (1035.1, 536.8)
+Via1        stacks     0.0048   0.240    mA/cut  0.020   ``VSS`` at (645.16, 854.28)
+Metal2      via pads   0.0031   1.200    mA/um   0.003   ``VSS`` at (12.1, 423.36)
+Via2        stacks     0.0048   0.240    mA/cut  0.020   ``VSS`` at (645.16, 854.28)
+Metal3      via pads   0.0004   1.200    mA/um   0.000   ``VSS`` at (12.0, 423.36)
+Via3        stacks     0.0048   0.240    mA/cut  0.020   ``VSS`` at (645.16, 854.28)
+Metal4      via pads   0.0002   1.200    mA/um   0.000   ``VSS`` at (12.1, 423.36)
+Metal4      SRAM pins  0.068    1.200    mA/um   0.057   ``VDD`` at (215.6, 79.9)
+Via4        vias       0.0050   0.240    mA/cut  0.021   ``VDD`` at (318.74, 37.68)
+Metal5      straps     0.116    1.200    mA/um   0.097   ``VDD`` at (1022.3, 60.36)
+TopVia1     vias       0.100    0.840    mA/cut  0.119   ``VDD`` at (320.16, 37.68)
+TopMetal1   straps     0.612    9.000    mA/um   0.068   ``VDD`` at x = 320.16, y = 1354.84
                                                          to 1374.80
-TopVia2     vias       0.618    6.000    mA/cut  0.103   ``VDD`` at (320.16, 1374.80)
-TopMetal2   ring       1.113    9.600    mA/um   0.116   ``VDD`` at y = 8.68, x = 992.84
+TopVia2     vias       0.612    6.000    mA/cut  0.102   ``VDD`` at (320.16, 1374.80)
+TopMetal2   ring       1.089    9.600    mA/um   0.113   ``VDD`` at y = 8.68, x = 992.84
                                                          to 1007.52
 =========== ========== ======== ======== ======= ======= ================================
 
-The worst ratio is 0.552, on the Metal1 rail bound, so every layer and via
-stays under the derated limit (0.475 in run R16, 0.436 in runs R15 and R14,
-0.443 in run R13 and 0.418 in run R10). The limits are given per um of
-width on the metal layers and per cut on the via layers, and the rail bound
-is compared with the limit at the rail width of 0.44 um. The per-instance
-powers that the check read add up to the sign-off run's standard-cell power
-of 29.41 mW. The worst rail bound lies on a ``VDD`` rail in the rows below
-lane 2's bank A, and the worst rail link on ``VSS`` in the lane gap between
-lanes 0 and 1. The worst stack of Via1 to Via4 joins a ``VSS`` rail above
-lane 1's bank B, beside the worst ``VSS`` drop, and the worst cell pin is
-the ``VSS`` pin of a logic gate of lane 0. The worst place of every other
-row lies on ``VDD``.
+The worst ratio is 0.415, on the Metal1 rail bound, so every layer and via
+stays under the derated limit (0.552 in run R17, 0.475 in run R16, 0.436 in
+runs R15 and R14, 0.443 in run R13 and 0.418 in run R10). The limits are
+given per um of width on the metal layers and per cut on the via layers, and
+the rail bound is compared with the limit at the rail width of 0.44 um. The
+per-instance powers that the check read add up to the sign-off run's
+standard-cell power of 28.70 mW. The worst rail bound lies on a ``VDD`` rail
+in the rows below lane 2's bank A, at its west end, and the worst stack of
+Via1 to Via3 joins a ``VSS`` rail beside it, near the worst ``VSS`` drop.
+The worst rail link lies on ``VDD`` in lane 2's bank channel, and the worst
+cell pin is the ``VSS`` pin of the root clock buffer of lane 1, just below
+the engine band. The worst via pads of Metal2 to Metal4 lie under the
+``VSS`` ring at the west edge, and the worst Via4 array joins a Metal5 strap
+to a ``VDD`` pin of lane 0's calibration SRAM. The worst place of every
+other row lies on ``VDD``.
 
 12. Port diodes and keep-outs
 =============================
@@ -562,16 +571,15 @@ row lies on ``VDD``.
 Each gate that an input pin drives inside the block has an antenna diode
 (``sg13g2_antennanp``) of its own on the port's net, placed beside the gate
 after every repair, so no buffer or delay cell lies between a pin and its
-diodes. Run R17 has 246 port diodes on 244 gates. ``scan_in[7]`` has two
-for its one gate and ``test_mode`` five for its four, because the ECO stage
-also took the router's antenna diode on each of these nets (``ANTENNA_1``
-and ``ANTENNA_2``) for a gate. Every other scan input has one.
+diodes. Run R18 has 245 port diodes on 244 gates. ``test_mode`` has five
+for its four gates, because the ECO stage also took the router's antenna
+diode on its net (``ANTENNA_1``) for a gate. Every scan input has one.
 ``ahb_htrans[0]`` drives no gate and has none. The abstract states the
 antenna data of every signal pin for the chip's antenna check:
 ANTENNAGATEAREA and ANTENNADIFFAREA on each input, equal to the gate and
 diffusion areas of the cells on the port's net with the diodes included, and
 ANTENNADIFFAREA on each output. ``make check-views`` held these figures to
-the cells on each port net of run R17.
+the cells on each port net of run R18.
 
 The abstract closes Metal1 to Metal5 over the whole die, so the chip routes
 no signal over the block below TopMetal1. On TopMetal1 and TopMetal2 it
@@ -583,7 +591,7 @@ spacing. The block has no signal pin on TopMetal1 or TopMetal2.
 13. Hand-off views
 ==================
 
-``make gds views`` wrote the views of run R17 from its final layout, in
+``make gds views`` wrote the views of run R18 from its final layout, in
 ``build/flow/views``. They are the netlists, the SPEF of each corner, the
 Liberty model of each mode and corner, the abstract (LEF), the GDS, the
 constraints of each mode and the spare cell list. The abstract and the
@@ -668,7 +676,7 @@ every supply tap, the GDS against the abstract, and each timing model
 against the final netlist with its parasitics, in the model's own mode and
 at its corner. Each model must be present, read without error and carry its
 own library name and its corner's supply and temperature, and each port arc
-must lie within 25 ps of the netlist. On the views of run R17 the check
+must lie within 25 ps of the netlist. On the views of run R18 the check
 passed. The largest differences, model slack less netlist slack, are given
 in the following table. The ports are those with a delay on one clock and
 no exception or case analysis of their own, and the arcs are their setup
@@ -679,18 +687,18 @@ pessimistic or exact.
 Model          Ports  Arcs  Input setup  Input hold  Clock to output,  Clock to output,
                                                      late              early
 ============== ====== ===== ============ =========== ================= =================
-func slow      332    662   -0.8 ps      0.0 ps      -5.3 ps           -3.7 ps
-func typical   332    662   -1.5 ps      0.0 ps      -0.9 ps           -2.7 ps
-func fast      332    662   -1.6 ps      0.0 ps      -0.6 ps           -1.6 ps
-shift slow     346    690   -0.8 ps      -0.1 ps     -5.4 ps           -3.9 ps
-shift fast     346    690   -1.6 ps      0.0 ps      -0.7 ps           -1.5 ps
-mbist slow     332    662   -0.8 ps      0.0 ps      -5.3 ps           -3.7 ps
-mbist fast     332    662   -1.6 ps      0.0 ps      -0.6 ps           -1.6 ps
+func slow      332    662   -0.9 ps      0.0 ps      -5.3 ps           -3.6 ps
+func typical   332    662   -1.6 ps      0.0 ps      -1.5 ps           -2.2 ps
+func fast      332    662   -1.6 ps      0.0 ps      -1.3 ps           -1.4 ps
+shift slow     346    690   -0.9 ps      -0.2 ps     -5.5 ps           -4.0 ps
+shift fast     346    690   -1.6 ps      -0.2 ps     -1.7 ps           -1.5 ps
+mbist slow     332    662   -0.9 ps      0.0 ps      -5.3 ps           -3.6 ps
+mbist fast     332    662   -1.6 ps      0.0 ps      -1.3 ps           -1.4 ps
 ============== ====== ===== ============ =========== ================= =================
 
 The arcs of ``scan_en`` are compared in no mode, and those of
 ``scan_in[7:0]`` and ``scan_out[7:0]`` in the shift mode alone. The bad
-cases of ``make check-views-bad`` were not run on the views of R17. On the
+cases of ``make check-views-bad`` were not run on the views of R18. On the
 views of R16 they made the check fail on a folder without
 ``cluster_timer_shift_slow.lib``, on fast models of the func and shift
 modes in which ``clu_valid`` leaves 50 ps early (52.4 and 52.3 ps over the
@@ -699,7 +707,7 @@ netlist), and on an mbist model cut short, which the timer refused to read.
 14. Not checked
 ===============
 
-The following were not checked for run R17.
+The following were not checked for run R18.
 
 - The timing models were compared with the netlist at one operating point
   per corner, with ideal input transitions and 20 fF loads. No shift or
@@ -723,49 +731,46 @@ The following were not checked for run R17.
   not checked, because no metal fill is placed.
 - The calibration copy times of section 7.2 at full hit rate and for the
   longest hit pattern are derived and were not measured in the testbench.
-- ``make check-views-bad`` was not run on the views of R17 (section 13).
-- No metal-only change has used the spare cells of R17.
+- ``make check-views-bad`` was not run on the views of R18 (section 13).
+- The abstract and the spare cell list of R18 were not compared pin by pin
+  and cell by cell with those of release 1.5 (section 15).
+- No metal-only change has used the spare cells of R18.
 - The shortest reset pulses of *Cluster timer: block implementation
   specification*, section 7.2, rest on the reset trees of run R14 and were
-  not derived again for the trees of R17.
+  not derived again for the trees of R18.
 
 
-15. Changes since release 1.4
+15. Changes since release 1.5
 =============================
 
-Run R17 is a new layout of every layer from the RTL of revision 0x04, not a
-change in metal on release 1.4. The changes that are seen at the ports and
-registers are given in the following table, each as the specification now
-states it.
+Run R18 is a new layout of every layer from the RTL at commit 6ddd7fa, not
+a change in metal on release 1.5. Its ports and registers behave as in
+release 1.5. The RTL differs from that of release 1.5 in the seed
+dispatcher alone, which hands a held seed to an idle engine in either pass
+of its search (*Cluster timer: block implementation specification*, section
+6.1). With the one cluster engine of this block no output changes, so the
+revision field still reads 0x04. ``make check-revision`` read ID as
+0x5443_0401 at the AHB-Lite port of the final netlist of run R18.
 
-=================== ===========================================================
-Item                Change
-=================== ===========================================================
-ID                  the revision field reads 0x04, so ID reads 0x5443_0401 with
-                    one cluster engine
-bank choice         after a window with no hit in any lane, no hit belongs to
-                    the old window, so rule 3 takes the new bank
-                    (specification, section 5.2). In release 1.4 T_b kept its
-                    previous value there, 0 after a core reset or a BIST exit
-=================== ===========================================================
+*Cluster timer: block implementation specification*, section 7.4, now
+states what happens when the window timer reaches WINDOW_LIMIT while memory
+BIST has stopped the seed dispatcher. The dispatcher drops the seed that it
+holds or is fetching, which counts once in DROP_COUNT, and the BIST exit
+clears the rest of the bank. That is an addition to the document. The block
+behaves there as in release 1.5.
 
-``make check-revision`` read ID as 0x5443_0401 at the AHB-Lite port of the
-final netlist of run R17.
-
-*Cluster timer: interface*, section 3, now states that a register access
-whose address phase falls in the second cycle of an ERROR response to a
-core-domain transfer waits 5 or 6 cycles. That is a correction of the
-document. The block behaves there as in release 1.4.
-
-The base layers are new, so the chip must take every hand-off view of R17
-(section 13). Compared with the abstract of release 1.4 (run R16), the
-abstract of R17 has the same outline, obstructions and supply taps, and the
-same 356 pins with the same names, directions, edges and layers. Of the 354
-signal pins, 266 lie elsewhere along their edge (section 2), and the
-antenna data of 348 differ. The clock arrivals (section 4), the timing
-models, the power, the drop and the current density are those of R17. The
-756 spare cells stand where they stood in release 1.4.
+The base layers are new, so the chip must take every hand-off view of R18
+(section 13). The abstract of R18 has the outline and supply taps of release
+1.5, and its 356 pins have the same names, directions, edges and layers.
+Signal pins have moved along their edges. Of the groups of section 2, only
+``hit2_*``, ``ahb_htrans[0]``, ``scan_in[7:0]`` and the clocks and resets
+span the same stretch as in release 1.5. The two abstracts were not compared
+pin by pin, nor in their obstructions and antenna data. The clock arrivals
+(section 4), the timing models, the power, the drop and the current density
+are those of R18. The 756 spare cells take their sites from the rows and
+blockages of the floorplan, which R18 shares with release 1.5, but the two
+spare lists were not compared.
 
 The port names and directions, the outline, the supply taps, the clocks,
-the port budgets, the register map apart from ID, and the effects of the
-resets stay as in release 1.4.
+the port budgets, the register map, ID included, and the effects of the
+resets stay as in release 1.5.

@@ -13,31 +13,37 @@ shared channel, and the delay SRAM sits at the east end with its pins toward
 the engine band. The engines, crossbar, seed dispatcher, used bitmap and
 output FIFO fill the band, whose east edge carries the cluster pins.
 
-The block is built with ``NUM_ENGINES`` = 1. Run R17 is its current layout:
-``make gds views`` with 8 threads at commit b7ec435, a full run of the flow
-described here on the RTL of revision 0x04, so its base layers are new. The
-sizes of its synthesized netlist, placement and final layout (sections 1.1,
-5, 6 and 10.1), its stripe densities and read registers (sections 1.2 and
-1.5) and its pins (section 2) come from the flow's reports, the abstract
-and the floorplan check of R17. The other figures in this document come
-from run R13, the layout of release 1.1, and from the whole sign-off run
-and the project's checks on its final layout. Run R13 is one ``make gds
-views`` with 8 threads on the RTL of release 1.0, frozen at commit 2ededc7.
-Figures of runs other than R17 and R13 are kept only where a derivation or
-a comparison needs them, or where neither run measured them again, and each
-is marked with its run. Run R10 is the layout of release 1.0. Run R14, the
-layout of release 1.2, adds the spare cells and revision ties of section 6
-and the models of every mode of section 10.3 to R13's flow, with a setup
-repair margin of 0.15 ns. Run R15, the layout of release 1.3, is R14 with a
-metal patch. Run R16, the layout of release 1.4, differs from R14 in two
-steps: placement takes out buffer chains on tie nets, and the test bypass
-of each reset synchronizer is a cell of its own in the RTL (section 6). R17
+The block is built with ``NUM_ENGINES`` = 1. Run R18, the layout of
+release 1.6, is its current layout: ``make gds views`` with 8 threads at
+commit 6ddd7fa, a full run of the flow described here on the RTL of
+revision 0x04, so its base layers are new. The sizes of its synthesized
+netlist, placement and final layout (sections 1.1, 5, 6 and 10.1), its
+stripe densities and read registers (sections 1.2 and 1.5), its pins
+(section 2), its ECO stage (section 9) and its views and decks (sections
+10.3 and 10.4) come from the flow's reports and logs, the abstract, the
+floorplan and view checks and the sign-off run of R18. The other figures in
+this document come from run R13, the layout of release 1.1, and from the
+whole sign-off run and the project's checks on its final layout. Run R13
+is one ``make gds views`` with 8 threads on the RTL of release 1.0, frozen
+at commit 2ededc7. Figures of runs other than R18 and R13 are kept only
+where a derivation or a comparison needs them, or where neither run
+measured them again, and each is marked with its run. Run R10 is the
+layout of release 1.0. Run R14, the layout of release 1.2, adds the spare
+cells and revision ties of section 6 and the models of every mode of
+section 10.3 to R13's flow, with a setup repair margin of 0.15 ns. Run R15,
+the layout of release 1.3, is R14 with a metal patch. Run R16, the layout
+of release 1.4, differs from R14 in two steps: placement takes out buffer
+chains on tie nets, and the test bypass of each reset synchronizer is a
+cell of its own in the RTL (section 6). Run R17, the layout of release 1.5,
 differs from R16 in two steps of the flow: the read registers take two rows
 (section 1.5), and the ECO stage holds a cell that it moves at a router
-marker while the legalizer makes room (section 9). The sign-off figures of
-R17 are given in *Cluster timer: integration notes*. The SRAM figures rest
-on the kit's Liberty views, which are characterized at the slow, typical
-and fast corners.
+marker while the legalizer makes room (section 9). R18 has the outline,
+floorplan settings and flow scripts of R17. Its RTL differs from that of
+R17 in the seed dispatcher alone, whose hand-off of a held seed changes no
+output of a block with one engine. The sign-off figures of R18 are given in
+*Cluster timer: integration notes*. The SRAM figures rest on the kit's
+Liberty views, which are characterized at the slow, typical and fast
+corners.
 
 1.1 Outline
 -----------
@@ -75,9 +81,9 @@ core    2034.72 x 1338.12  (20.16, 22.68) to (2054.88, 1360.80) 2.723
 The die ratio is 1.4999 and the starting utilization is 54.04% in run R13.
 The outline was frozen with the RTL at commit 2ededc7, and both boxes now
 stand as numbers in the block settings, so a change of the netlist no
-longer moves them. On the RTL of revision 0x04 the floorplan stage of run
-R17 measured 577,576 um2 of standard cells as synthesized and 667,324 um2
-with flops as scan flops, a starting utilization of 53.89% in the same
+longer moves them. On the RTL of commit 6ddd7fa the floorplan stage of run
+R18 measured 579,581 um2 of standard cells as synthesized and 669,329 um2
+with flops as scan flops, a starting utilization of 53.96% in the same
 core. The floorplan stage still measures the area and reports the starting
 utilization, and the floorplan check holds the boxes to the ratio of 1.5,
 the 20 um margin and 54%. Run P1 at two engines gave a die of
@@ -93,17 +99,17 @@ rows above and below it. Beside each 118.78 um calibration or delay SRAM it
 leaves 142 um, or 34 rows past the 10 um halo, for the lane's logic. The
 engine band takes the rest of the core height. The stripes are listed in the
 following table, with the cell density that each reached at the place stage
-of run R17 against the budget of 60% of its free rows, as measured by the
+of run R18 against the budget of 60% of its free rows, as measured by the
 floorplan check.
 
 ======= =================== ========= =========
 Stripe  y (um)              Height    Density
 ======= =================== ========= =========
-lane 0  22.68 to 283.50     260.82    29.4%
-lane 1  283.50 to 544.32    260.82    39.3%
-engine  544.32 to 839.16    294.84    49.5%
-lane 2  839.16 to 1099.98   260.82    38.7%
-lane 3  1099.98 to 1360.80  260.82    29.4%
+lane 0  22.68 to 283.50     260.82    29.2%
+lane 1  283.50 to 544.32    260.82    38.5%
+engine  544.32 to 839.16    294.84    49.6%
+lane 2  839.16 to 1099.98   260.82    38.8%
+lane 3  1099.98 to 1360.80  260.82    30.4%
 ======= =================== ========= =========
 
 Lanes 0 and 3 stay sparse because the placer pulls each lane's logic toward
@@ -200,7 +206,7 @@ than the pin pitch of 11.24 um, so in a single row legalization pushes the
 registers of a group of pins along the edge, away from their pins. The
 registers of each macro therefore take the two rows next to the halo,
 alternating between them in the order of their pins, and legalization then
-spreads them along the edge. In run R17 this removed 124 buffers and moved
+spreads them along the edge. In run R18 this removed 81 buffers and moved
 768 registers, and the floorplan check found every ``A_DOUT`` pin of the
 placed design with its register within 50 um.
 
@@ -212,22 +218,22 @@ table. West and east pins are on Metal3 and south pins on Metal2. The north
 edge carries only supply pins.
 
 ================================ ====== ===================== =====================
-Ports                            Edge   Region (um)           Pins in run R17 (um)
+Ports                            Edge   Region (um)           Pins in run R18 (um)
 ================================ ====== ===================== =====================
-``hit0_*``                       west   y 151.46 to 283.50    y 205.82 to 282.82
-``hit1_*``                       west   y 412.28 to 544.32    y 418.94 to 543.94
+``hit0_*``                       west   y 151.46 to 283.50    y 188.54 to 282.82
+``hit1_*``                       west   y 412.28 to 544.32    y 413.18 to 543.94
 ``hit2_*``                       west   y 839.16 to 969.02    y 839.42 to 968.26
-``hit3_*``                       west   y 1099.98 to 1229.84  y 1100.54 to 1181.38
-``clu_*``                        east   y 544.32 to 839.16    y 594.62 to 714.82
+``hit3_*``                       west   y 1099.98 to 1229.84  y 1100.54 to 1193.86
+``clu_*``                        east   y 544.32 to 839.16    y 652.22 to 796.42
 clocks and resets                south  x 937.52 to 1137.52   x 1132.64 to 1137.04
-``ahb_*``, wrapper, scan,        south  x 446.80 to the east  x 447.20 to 1488.16
+``ahb_*``, wrapper, scan,        south  x 446.80 to the east  x 447.20 to 1524.28
 ``test_mode``                           corner
 ================================ ====== ===================== =====================
 
 Each hit region is the part of its stripe that the calibration SRAM and its
 halo leave free, so the input registers sit between the pins and the SRAM.
 The south pins stay clear of lane 0's calibration SRAM, which stands on the
-south core edge from x = 20.16 um to 436.80 um. The spans in run R17 are
+south core edge from x = 20.16 um to 436.80 um. The spans in run R18 are
 those of the pin shapes, so a pin centred at the end of its region reaches
 0.1 um past it.
 
@@ -505,41 +511,41 @@ enters a pin.
 5. Results
 ==========
 
-The synthesis and placement of run R17 gave the figures in the following
+The synthesis and placement of run R18 gave the figures in the following
 table, beside those of runs R10 and R13. Cells are counted without the 16
 macros, and the count without buffers leaves out buffers, delay cells and
 tie cells. Runs R10 and R13 synthesize the RTL frozen at commit 2ededc7,
-and synthesis gave the same counts and area. Run R17 synthesizes the RTL of
-revision 0x04, and its placement also holds the 756 spare cells and 16
+and synthesis gave the same counts and area. Run R18 synthesizes the RTL of
+commit 6ddd7fa, and its placement also holds the 756 spare cells and 16
 revision ties of section 6.
 
 =========================================== ============ ============ ============
-Figure                                      Run R10      Run R13      Run R17
+Figure                                      Run R10      Run R13      Run R18
 =========================================== ============ ============ ============
-cells after synthesis                       36,094       36,094       35,929
-cells after synthesis, without buffers      33,371       33,371       33,549
+cells after synthesis                       36,094       36,094       35,993
+cells after synthesis, without buffers      33,371       33,371       33,439
 registers                                   6,179        6,179        6,183
-cells after placement and repair            41,762       40,267       41,324
-cells after placement, without buffers      35,569       34,819       35,595
-standard-cell area after placement          708,191 um2  704,114 um2  715,258 um2
-worst setup slack, slow corner, placed      -2.429 ns    -0.712 ns    +0.356 ns
-total negative slack, placed                -15.220 ns   -7.440 ns    0
-worst setup slack, slow corner, repaired    +0.258 ns    +0.664 ns    +0.978 ns
+cells after placement and repair            41,762       40,267       41,287
+cells after placement, without buffers      35,569       34,819       35,580
+standard-cell area after placement          708,191 um2  704,114 um2  715,962 um2
+worst setup slack, slow corner, placed      -2.429 ns    -0.712 ns    -0.936 ns
+total negative slack, placed                -15.220 ns   -7.440 ns    -29.569 ns
+worst setup slack, slow corner, repaired    +0.258 ns    +0.664 ns    +0.969 ns
 total negative slack after repair           0            0            0
-worst hold slack, fast corner, placed       -0.289 ns    -0.261 ns    -0.283 ns
-worst setup slack after the tree (slow)     +0.233 ns    +0.383 ns    +0.629 ns
+worst hold slack, fast corner, placed       -0.289 ns    -0.261 ns    -0.234 ns
+worst setup slack after the tree (slow)     +0.233 ns    +0.383 ns    +0.769 ns
 worst hold slack after the tree (fast)      +0.100 ns    +0.100 ns    +0.100 ns
 =========================================== ============ ============ ============
 
 The placed slack is taken after global placement, design repair and
 legalization, and the repaired slack after ``repair_timing -setup``, both
 with ideal clocks, estimated wires, OCV derates and the clock uncertainty.
-The repair closed the placed slack of runs R10 and R13, and the placed
-slack of run R17 was already positive. The hold slack before the tree is
-left to the later stages. The figures after the tree come from the clock
-stage of the same run, with propagated clocks and placement wire estimates.
+The repair closed the placed slack in every run. The hold slack before the
+tree is left to the later stages. The figures after the tree come from the
+clock stage of the same run, with propagated clocks and placement wire
+estimates.
 
-Area by unit after synthesis, as read at the floorplan stage of run R17, is
+Area by unit after synthesis, as read at the floorplan stage of run R18, is
 given in the following table. Synthesis optimizes across the module borders
 and then groups each cell into one unit, so small glue such as the
 crossbar's multiplexers lands in the units around it. The clock muxes and
@@ -549,22 +555,22 @@ reset synchronizers include the bypass cell of each synchronizer (section
 ================================ ========= ================= ============
 Unit                             Cells     Without buffers   Area (um2)
 ================================ ========= ================= ============
-``g_engine[0].u_cluster_engine`` 6,440     6,104             86,792
-``g_lane[0].u_hit_lane``         4,632     4,416             83,934
-``g_lane[1].u_hit_lane``         4,627     4,380             84,050
-``g_lane[2].u_hit_lane``         4,613     4,390             83,804
-``g_lane[3].u_hit_lane``         4,648     4,411             84,116
-``u_seed_dispatcher``            3,953     3,597             54,506
-``u_control_registers``          1,387     1,299             26,969
-``u_cluster_output``             899       816               18,411
-``u_ahb_bridge``                 917       821               12,871
-``u_window_control``             747       743               10,411
-top level                        2,468     1,999             20,535
-``u_mbist_controller``           254       253               4,180
-``u_ahb_slave``                  184       171               3,574
-``u_test_wrapper``               152       141               3,153
+``g_engine[0].u_cluster_engine`` 6,436     6,070             87,215
+``g_lane[0].u_hit_lane``         4,647     4,400             84,154
+``g_lane[1].u_hit_lane``         4,583     4,357             83,938
+``g_lane[2].u_hit_lane``         4,647     4,359             84,150
+``g_lane[3].u_hit_lane``         4,618     4,352             84,152
+``u_seed_dispatcher``            4,012     3,609             55,085
+``u_control_registers``          1,381     1,312             26,833
+``u_cluster_output``             905       836               18,703
+``u_ahb_bridge``                 926       824               12,821
+``u_window_control``             749       738               10,435
+top level                        2,485     2,001             20,884
+``u_mbist_controller``           265       265               4,251
+``u_ahb_slave``                  180       166               3,558
+``u_test_wrapper``               151       142               3,135
 clock muxes and reset sync       8         8                 268
-all units                        35,929    33,549            577,576
+all units                        35,993    33,439            579,581
 ================================ ========= ================= ============
 
 6. Flow
@@ -610,7 +616,7 @@ wrong edge, as seen once on a broken DEF.
 
 The flops are swapped for their scan twins after the macros are placed and
 before the grid is built, and the eight chains are stitched by location
-after global placement. In run R17 6,141 flops took their scan twins (6,037
+after global placement. In run R18 6,141 flops took their scan twins (6,037
 on the core tree and 104 on the fabric tree), and the chains hold 767 or 768
 flops. Chain 7 passes from the core tree to the fabric tree through one
 lockup latch.
@@ -623,8 +629,8 @@ the flow's timer never sees, because the net is constant. After placement
 every such chain is therefore taken out, and each load that it reached goes
 to a tie of the value that it carried. A buffer that drives a port stays.
 The ties are then shared again by up to eight pins within 60 um, at the
-centre of each group. In run R17 this took out 313 buffers and inverters
-and left 1,361 ``sg13g2_tiehi`` for 5,104 pins and 27 ``sg13g2_tielo`` for
+centre of each group. In run R18 this took out 294 buffers and inverters
+and left 1,350 ``sg13g2_tiehi`` for 5,104 pins and 34 ``sg13g2_tielo`` for
 52 pins (1,050 for 3,617 pins and 31 for 52 pins in run R13, before chains
 were taken out). The repairs would split the ties to one for every pin or
 two, so the tie nets are kept as built until routing.
@@ -648,7 +654,7 @@ of its bypass cell. Where synthesis drives part of a reset through an
 inverter, one inverter beside the driver keeps its own tree. The trees are
 kept from the repairs until routing, and the final report gives the
 recovery slack at the slow corner and the removal slack at the fast corner
-of each reset. The trees of run R17 are given in the following table.
+of each reset. The trees of run R18 are given in the following table.
 
 =============================== ======== ======== ========
 Net                             Pins     Buffers  Levels
@@ -661,8 +667,8 @@ the same, after its inverter    5        1        1
 ``scan_en``                     6,243    895      5
 =============================== ======== ======== ========
 
-In the final layout of run R17 the smallest recovery slack is +4.457 ns, on
-the core reset, and the smallest removal slack +0.134 ns, on ``wrstn``, as
+In the final layout of run R18 the smallest recovery slack is +4.309 ns, on
+the core reset, and the smallest removal slack +0.158 ns, on ``wrstn``, as
 the final stage's own extraction gives them. In run R13 they were
 +1.506 ns, on the synchronous core reset, and +0.245 ns.
 
@@ -712,13 +718,13 @@ fixed there, so that a later revision can move a bit from one tie to the
 other in Metal1 to Metal5 and vias alone.
 
 The floorplan check passed on the floorplan and placed databases of run
-R17, with the outline, margins, utilization, stripe densities, macro
+R18, with the outline, margins, utilization, stripe densities, macro
 orientations, halos, bank channels, lane gap blockages, read registers, pin
 sides, supply pins, layers and scan chains. The stripe densities ran from
-29.4% (lanes 0 and 3) to 49.5% (engine) of the free rows, the bank channels
-are 83.06 um, and the eight chains hold 767 or 768 flops with the 63 spare
-flops apart. The check was not run on R13, and it passed on R10, R14 and
-R16. It runs in ``make checks`` as ``check-floorplan``.
+29.2% (lane 0) to 49.6% (engine) of the free rows, the bank channels are
+83.06 um, and the eight chains hold 767 or 768 flops with the 63 spare
+flops apart. The check was not run on R13, and it passed on R10, R14, R16
+and R17. It runs in ``make checks`` as ``check-floorplan``.
 
 7. Clock tree
 =============
@@ -821,8 +827,8 @@ The router cannot be kept from narrowing a trunk wire away from any pin.
 After the port diodes are in, the ECO stage therefore looks for such a
 stretch, closes the spot on its layer with an obstruction 0.6 um wider than
 the stretch, routes the net again and removes the obstruction, at most
-three times. In run R13 one round routed one net again
-(``clknet_leaf_7__3551_``).
+three times. In runs R13 and R18 one round routed one net again
+(``clknet_leaf_7__3551_`` and ``clknet_2_0_0__3553_``).
 
 ``make check-clocks`` holds the trunk to these rules. Every trunk net must
 carry the rule, every segment away from the tapers must be at least twice
@@ -846,10 +852,16 @@ taper wire in all                           169.0 um     203.1 um     127.0 um
 spacing faults to the wide trunk wire       not checked  0            0
 =========================================== ============ ============ ============
 
-The check passes on run R13. Its spacing part leaves out the vias of the
-supply grid, which the router keeps apart by its own rules. The sign-off
-routing check holds these nets to the LEF's spacing, not to the rule's, so
-the rule's spacing rests on the project's check.
+The check passes on runs R13 and R18. On run R18 it found 60 trunk nets,
+every one with the rule, none of their 752 segments off the tapers narrower
+than the rule, 316 tapers, all within three tracks of a pin, the longest
+4.41 um and 200.5 um of taper wire in all, and no spacing fault. The first
+global route of R18 set the rule aside on one trunk net
+(``clknet_4_1__f__3553_``) to ease congestion, and the final layout holds
+that net with the rule and its wide wires. The spacing part of the check
+leaves out the vias of the supply grid, which the router keeps apart by its
+own rules. The sign-off routing check holds these nets to the LEF's spacing,
+not to the rule's, so the rule's spacing rests on the project's check.
 
 7.3 Via resistance
 ------------------
@@ -975,6 +987,14 @@ channel ends, of the supply vias there and of the alignment of the bank
 edges to the routing grid did not reach zero (the run record "Global-route
 overflow at the bank ends", section "Trials").
 
+In run R18 the congestion reports of the route stage list 103 gcells over
+the capacity less the reserve, by 136 tracks in all, at the end of the
+first global route, and 189 gcells, by 236 tracks, at the end of the global
+route after repair. Three edges of the first global route held more wires
+than they had free tracks, and none after the repair. The detailed router
+closed the overflow with no violation, in 60.4 s, after a first global
+route of 27.5 s.
+
 9. ECO stage
 ============
 
@@ -1003,9 +1023,9 @@ put it back where it stood. The nets of every cell that moved are then
 routed again, with the antennas checked in the same round. The rounds place
 the cell two sites right of its first spot, then two sites left and then
 four sites right, at most three rounds, so that no round tries a spot that
-an earlier one left with a marker. In run R17 one round of the shift pass
-moved two cells and cleared their markers. The ECO of run R13 is summarized
-in the following table.
+an earlier one left with a marker. Run R18 needed no such round, because
+every route of its ECO stage ended with no marker. The ECO of run R13 is
+summarized in the following table.
 
 ======================================= ========= =========
 Figure (stage's own extraction)         Routed    After ECO
@@ -1079,26 +1099,26 @@ of slew, capacitance and fanout, port buffers, clocks, routing, antennas,
 placement, macros, the supply grid, power and IR drop passed. The final
 stage's own extraction read +0.333 ns of setup and +0.095 ns of hold. In run
 R10 sign-off read +0.224 ns of setup and +0.082 ns of hold in the functional
-mode. The size of the final layout of run R17, from its final report, is
+mode. The size of the final layout of run R18, from its final report, is
 given in the following table, beside those of runs R10 and R13.
 
 =================================== ============== ============== ==============
-Figure                              Run R10        Run R13        Run R17
+Figure                              Run R10        Run R13        Run R18
 =================================== ============== ============== ==============
-standard cells, fill excluded       46,073         44,463         45,237
-buffers, delay and tie cells        9,988          9,126          9,437
-standard-cell area                  766,121 um2    760,137 um2    772,165 um2
+standard cells, fill excluded       46,073         44,463         45,198
+buffers, delay and tie cells        9,988          9,126          9,554
+standard-cell area                  766,121 um2    760,137 um2    772,464 um2
 SRAM area                           799,821 um2    799,821 um2    799,821 um2
 core area                           2,722,700 um2  2,722,700 um2  2,722,700 um2
-utilization                         57.51%         57.29%         57.74%
-fill cells                          85,025         85,681         84,796
+utilization                         57.51%         57.29%         57.75%
+fill cells                          85,025         85,681         84,981
 =================================== ============== ============== ==============
 
-The final layout of run R17 holds 748 delay cells (``sg13g2_dlygate4sd*``),
-248 ``sg13g2_antennanp`` cells, 246 of them port diodes, 1,764 clock buffers
+The final layout of run R18 holds 826 delay cells (``sg13g2_dlygate4sd*``),
+246 ``sg13g2_antennanp`` cells, 245 of them port diodes, 1,680 clock buffers
 and inverters, and the 756 spare cells and 16 revision ties of section 6,
-which runs R10 and R13 did not have. The final report counts 6,447 cells
-put in by the repairs, 1,430 of them for hold, and 240 cells rebuilt by
+which runs R10 and R13 did not have. The final report counts 6,631 cells
+put in by the repairs, 1,441 of them for hold, and 109 cells rebuilt by
 repair. The final layout of run R13 held 629 delay cells, 251
 ``sg13g2_antennanp`` cells, 248 of them port diodes, and 1,386 clock
 buffers and inverters, and its final report counted 7,493 cells put in by
@@ -1179,30 +1199,32 @@ supply tap, and holds the antenna figures to the areas of the cells on each
 port net. It reads the GDS for its top cell, outline and pin shapes, and
 compares each timing model with the final netlist and its parasitics at the
 same corner and mode, within 25 ps on every port arc, for the seven models.
-On run R17 the check passed, with the largest difference between a model
-and the netlist at -5.4 ps. *Cluster timer: integration notes*, section 13,
+On run R18 the check passed, with the largest difference between a model
+and the netlist at -5.5 ps. *Cluster timer: integration notes*, section 13,
 gives the figures of each corner.
 
 10.4 Decks
 ----------
 
 The kit's DRC deck, 862 rules, found no marker in the GDS of run R13, and
-LVS matched all 130,160 instances, 45,224 nets and 356 ports. On run R17
-the deck found no marker either, and LVS matched 130,049 instances, 46,064
-nets and 356 ports. The SRAMs are the kit's black boxes in both, and
-density was not checked, because no metal fill is placed. Power and IR drop
-are given in section 3.3 and current density in section 3.4.
+LVS matched all 130,160 instances, 45,224 nets and 356 ports. On run R18 the
+deck found no marker either, and LVS matched 130,195 instances, 46,027 nets
+and 356 ports, in the sign-off run on R18. The SRAMs are the kit's black
+boxes in both, and density was not checked, because no metal fill is placed.
+Power and IR drop are given in section 3.3 and current density in section
+3.4.
 
 10.5 Open items
 ---------------
 
-The following remain open on run R13.
+The following remain open on run R18.
 
-- The global route ends with an overflow of 5 tracks, four of them at the
-  west end of lane 1's bank channel (section 8.3). The goal of no overflow
-  is not met, although the detailed router closes it with no violation.
+- The global route ends with an overflow of 236 tracks in 189 gcells
+  (section 8.3), against 5 tracks in run R13. The goal of no overflow is
+  not met, although the detailed router closes it with no violation.
 - The rule's double spacing of the clock trunk is checked by the project's
   clock check alone, which leaves out the vias of the supply grid (section
   7.2).
-- The floorplan rules were not checked on run R13 (section 6). The
-  floorplan check passed on run R17.
+- The floorplan rules were not checked on run R13, whose figures sections
+  3, 4 and 7 to 10 give (section 6). The floorplan check passed on run
+  R18.

@@ -770,9 +770,10 @@ gates in all.
 
 The RTL was frozen at commit 2ededc7. From then on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit. The
-RTL has changed since then for releases 1.2 and 1.3 and for revisions 0x03
-and 0x04 (section 11), and the current layout, run R17, is built from the
-RTL of revision 0x04 at commit b7ec435.
+RTL has changed since then for releases 1.2 and 1.3, for revisions 0x03 and
+0x04 (section 11) and for the seed dispatcher's hand-off of a held seed
+(section 6.1), which changes no output with one cluster engine. The current
+layout, run R18, is built from the RTL of revision 0x04 at commit 6ddd7fa.
 
 The outline was computed at freeze from the synthesized netlist of commit
 2ededc7, with every flop counted at the area of its scan twin, and the 16
@@ -792,8 +793,8 @@ die                            2075.04 x 1383.48 um, 2.871 mm2
 core                           2034.72 x 1338.12 um, 2.723 mm2
 ============================== =====================================
 
-The synthesized netlist of revision 0x04 fills the same core at 53.89%
-starting utilization in run R17, with 667,324 um2 of standard cells counted
+The synthesized netlist of commit 6ddd7fa fills the same core at 53.96%
+starting utilization in run R18, with 669,329 um2 of standard cells counted
 as scan flops.
 
 11. Revision history
