@@ -195,19 +195,3 @@ files     = ["tb/cluster_timer_tb.sv"]
 defines   = ["BOUND_CHECKS"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=idle", "+test=mbist", "+test=counters"]
-
-# ------------------------------------------------------------------
-# Bench with three cluster engines
-# ------------------------------------------------------------------
-
-# The block is built with one engine, and NUM_ENGINES may be 1 to 3. This
-# build sets three, so that the engines' hand-offs, claims and crossbar
-# turns are checked where several engines grow at once. It takes only the
-# two runs that keep several engines busy, because the mutation check
-# repeats every run.
-[[extra_bench]]
-top       = "cluster_timer_tb"
-files     = ["tb/cluster_timer_tb.sv"]
-defines   = ["BENCH_ENGINES=3"]
-timescale = "1ns/1ps"
-plusargs  = ["+test=races", "+test=workload"]

@@ -36,28 +36,31 @@ ENGINES3_RUNS := test=races test=workload
 # Builds
 # ---------------------------------------------------------------------------
 
-# $(1) build folder, $(2) extra options
+# $(1) build folder, $(2) extra options, $(3) optimization level
 define bench_build
 	mkdir -p $(1)
 	verilator --cc --main --exe --timing --top-module cluster_timer_tb -o Vcluster_timer_tb \
 	  -Mdir $(1)/obj -DFUNCTIONAL $(2) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --output-groups $(BENCH_JOBS) --output-split-cfuncs 1000 \
 	  $(BENCH_MODELS) $(DESIGN_FILES) $(BENCH_FILES) > $(1)/build.log 2>&1
-	$(MAKE) -s -C $(1)/obj -f Vcluster_timer_tb.mk -j $(BENCH_JOBS) OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(1)/build.log 2>&1
+	$(MAKE) -s -C $(1)/obj -f Vcluster_timer_tb.mk -j $(BENCH_JOBS) OPT_FAST=$(3) OPT_GLOBAL=$(3) >> $(1)/build.log 2>&1
 endef
 
 # The sign-off bench: ports only.
 $(BENCH_DIR)/obj/Vcluster_timer_tb: $(BENCH_DEPS)
-	$(call bench_build,$(BENCH_DIR),)
+	$(call bench_build,$(BENCH_DIR),,-O1)
 
 # The same bench with the checks bound into the lanes, engines, clock gates
 # and macros.
 $(CHECKS_DIR)/obj/Vcluster_timer_tb: $(BENCH_DEPS)
-	$(call bench_build,$(CHECKS_DIR),-DBOUND_CHECKS)
+	$(call bench_build,$(CHECKS_DIR),-DBOUND_CHECKS,-O1)
 
-# The same bench with three cluster engines
+# The same bench with three cluster engines. It is compiled without
+# optimization, which builds in about a tenth of the time, so that CI can
+# run it. The sign-off command cannot take it, because its benches keep the
+# design's parameters.
 $(ENGINES3_DIR)/obj/Vcluster_timer_tb: $(BENCH_DEPS)
-	$(call bench_build,$(ENGINES3_DIR),-DBENCH_ENGINES=3)
+	$(call bench_build,$(ENGINES3_DIR),-DBENCH_ENGINES=3,-O0)
 
 bench-build: $(BENCH_DIR)/obj/Vcluster_timer_tb $(ENGINES3_DIR)/obj/Vcluster_timer_tb
 
