@@ -124,7 +124,8 @@ design*, sections 1 and 2.
 ==========
 
 The bench runs were made on the RTL of the commit that adds the bench, with
-``NUM_ENGINES`` = 1, and all twelve pass. The physical runs are those of the
+``NUM_ENGINES`` = 1, and all twelve pass. The races and workload runs also
+pass on the bench's three-engine build. The physical runs are those of the
 run table. The result of each row is given in the following table.
 
 ====== ====================================================================
@@ -132,8 +133,11 @@ ID     Result
 ====== ====================================================================
 DR-1   races passes: one 6-pixel track gives one cluster, converging and
        merging tracks give no pixel in two clusters, and the dispatcher's
-       assertion that no used bit is set twice holds. Races between two
-       engines are not run, because the bench cannot change NUM_ENGINES
+       assertion that no used bit is set twice holds. On the three-engine
+       build races and workload pass with several engines growing at once,
+       and the last pass-1 seed of a bank goes to an idle engine (case
+       ``idle_engine_handoff``). Whether two engines met at one pixel in
+       the same cycle in those runs was not measured
 DR-2   workload passes with 2,000 hits per 1,000 cycles, one accept every two
        cycles on each lane. swap passes with ``clu_ready`` low over several
        windows and with a window shorter than clustering
@@ -211,8 +215,8 @@ OP-8  A commit with RUN clear could meet a running copy. It now also waits for
 
 The runs leave out the following cases:
 
-* DR-1 with two or three engines, because the bench cannot override
-  NUM_ENGINES.
+* DR-1 with two engines, and a measured race of two engines at one pixel
+  with three.
 * R2-5 at the macro pins, since a zero-delay simulation cannot show a hold
   violation.
 

@@ -32,20 +32,16 @@ of releases 1.1 and 1.0.
 the whole sign-off command and the project's checks on them. Release 1.6 is
 R18: the release run, ``make signoff SIGNOFF_FLAGS=--release`` on commit
 4a99964 in a fresh clone with 8 threads, rebuilt R18 with the same final
-DEF, database and GDS as the project folder and ended with ``SIGNOFF PASS``.
-In that run the testbench passed on the RTL and on the synthesized and
-final netlists.
-
-The figures of these notes come from the sign-off run on R18 in the project
-folder, which ran the lock, logic, layout, deck and timing checks, and every
-one of them passed (23 checks). That run left out the testbench, so its
-goals check failed for want of the throughput that the testbench measures,
-and its record check failed on three figures that the record still held from
-R17 (setup slack, excepted endpoints and wire length). The record now holds
-the figures of R18. The kit's deck of 862 rules found no marker, and LVS
+DEF, database and GDS as the project folder and ended with ``SIGNOFF PASS``
+(30 checks passed). The clone lay outside the project's parent folder, so
+its lock check found no locked files to compare and was not applicable. The
+lock check passed on the same locked files in the project folder. In the
+release run the testbench passed on the RTL and on the synthesized and
+final netlists, the three planted faults were caught, and the figures
+equalled the record. The kit's deck of 862 rules found no marker, and LVS
 matched 130,195 instances, 46,027 nets and 356 ports, with the SRAM macros
-as the kit's black boxes. The project's checks on R18 (``make checks``)
-passed: floorplan, scan shift, four-state, memory BIST, clock trunk, current
+as the kit's black boxes. The project's checks in the same run passed:
+floorplan, scan shift, four-state, memory BIST, clock trunk, current
 density, idle power, views, spare cells, revision and event counters.
 
 2. Pins

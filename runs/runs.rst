@@ -45,4 +45,5 @@ R15   2026-12-24 sign-off     +0.468    0          +0.086    0        0     765,
 R16   2026-12-25 sign-off     +0.251    0          +0.089    143/136  0     773,014       019_run_r16.rst
 R17a  2026-12-25 sign-off     +0.136    0          +0.064    143/156  n/a   776,924       020_run_r17.rst
 R17   2026-12-25 sign-off     +0.201    0          +0.088    84/111   0     772,165       020_run_r17.rst
+R18   2026-12-26 sign-off     +0.357    0          +0.086    136/236  0     772,464       023_run_r18.rst
 ===== ========== ============ ========= ========== ========= ======== ===== ============= ==========================
