@@ -31,10 +31,11 @@ The testbench sets the instance's ``NUM_ENGINES`` from the define
 ``build/tb_engines3``, without optimization, and runs its races and
 workload runs there after the twelve one-engine runs. CI runs the same
 build by ``make -f tb/bench.mk bench-engines3``. The sign-off command does
-not run it, because its benches keep the design's parameters: as an extra
-bench of the sign-off configuration it passed the bench check, but the
-mutation check, which writes the design at its own parameters, could not
-build it::
+not run it, because its benches keep the design's parameters. As an extra
+bench of the sign-off configuration it was left out of the bench check,
+which runs only the design's own bench, and run by the coverage check, but
+the mutation check, which writes the design without its parameters, could
+not build it::
 
     ERROR mutants      0 of 1 items passed, 1380 s
             error run: the bench does not build: %Error-PINNOTFOUND: tb/cluster_timer_tb.sv:236:28: Parameter not found: 'NUM_ENGINES'
